@@ -1,0 +1,20 @@
+# Quail-LSC build
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all test model cases synth floorplan place ci-flow early signoff clean
+
+all: place
+
+include flow/flow.mk
+include model/murphi/murphi.mk
+include tests/cases/cases.mk
+
+# run the sign-off function checks that CI gates on
+test:
+	signoff run signoff/quail_lsc.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*
