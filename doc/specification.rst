@@ -1,0 +1,997 @@
+=========================
+Quail-LSC specification
+=========================
+
+Quail-LSC is the lockstep cluster of the safety microcontroller. It contains two barrel RV32IM
+pipelines with eight thread slots each. In each pipeline, slots 0 to 3 run leading threads and slot
+k+4 runs the trailing copy of slot k, four cycles behind it. A leading slot and its trailing slot form
+pair k of that pipeline. Nothing architectural changes until both copies agree, and a mismatch replays
+the pair from its unchanged state. The cluster commits one checked instruction per core cycle.
+
+The block is hardened flat as one level, ``quail_lsc``, in IHP SG13G2 at 138 MHz (7.25 ns). It holds
+16 SRAM macros: the register files, the code memory of each pipeline and a shared data memory behind a
+2x4 crossbar. A 32-bit AHB-Lite slave on the fabric clock gives access to configuration, boot load,
+fault status and memory BIST. A 144-bit feed-through stream from the DMA engine to the memory
+controller crosses the block in two registers.
+
+The ports, the registers, the address map and the instruction set conventions are specified in the
+Quail-LSC interface specification. This document describes how the design works and derives its sizes
+and margins.
+
+
+Pipeline
+========
+
+Each pipeline starts one slot per core cycle, in the fixed order 0 to 7. A slot's next instruction
+therefore starts eight cycles after its previous one, and no interlock is needed inside a slot. Every
+instruction passes through ten stages.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Name
+     - Work
+   * - 0
+     - TS
+     - Select the slot and drive the fetch address to its code bank.
+   * - 1
+     - IF
+     - Code bank access. The word is registered at the macro pins.
+   * - 2
+     - ID
+     - SEC-DED correction, decode, slip-buffer hit check and register file read addresses.
+   * - 3
+     - RR
+     - Register file access. Both operands are registered at the macro pins.
+   * - 4
+     - OP
+     - SEC-DED correction of both operands and forwarding from the slip buffer.
+   * - 5
+     - EX
+     - ALU, branch, address generation and the first half of a multiply pass.
+   * - 6
+     - MA
+     - Crossbar request, compare of a trailing store and the second half of a multiply pass.
+   * - 7
+     - MD
+     - Data bank access. The word is registered at the macro pins.
+   * - 8
+     - LA
+     - Crossbar return, SEC-DED correction and load alignment.
+   * - 9
+     - WB
+     - SEC-DED encode, then a slip-buffer write (leading copy) or a compare (trailing copy), and the
+       register file write.
+
+Every SRAM output goes straight into a register at the macro pins, and no logic stands between them
+(see `Timing per stage`_). A branch resolves in EX, three cycles before the slot's next TS, so no
+instruction is fetched on a wrong path and no branch costs a cycle. The divider runs alongside the
+stages from OP to LA.
+
+Pair timing
+-----------
+
+The leading copy of an instruction starts at cycle t. Its trailing copy starts at t+4 and reaches WB
+at t+13, where the two are compared. The requirement allows the compare at most 13 cycles after the
+leading copy issues, slip included, for any instruction but a multiply and without bank conflicts.
+The pipeline meets it with no cycle to spare, so it cannot grow. Timing fixes must stay inside these
+ten stages.
+
+The table follows one pair through instruction i and its next two instructions, i+1 and i+2, on the
+path that the slip buffer and the deferred writes serve.
+
+.. list-table:: One pair, instruction i and its successors
+   :header-rows: 1
+   :widths: 8 22 22 48
+
+   * - Cycle
+     - Leading slot k
+     - Trailing slot k+4
+     - Event
+   * - t
+     - i in TS
+     -
+     - The leading copy of i issues.
+   * - t+3
+     - i in RR
+     -
+     - The leading copy reads its own context.
+   * - t+4
+     - i in OP
+     - i in TS
+     - The trailing copy of i issues, four slots later.
+   * - t+5
+     - i in EX
+     - i in IF
+     - A branch of the leading copy resolves and sets its next PC.
+   * - t+6
+     - i in MA
+     - i in ID
+     - A load, or the old-word read of a byte or halfword store, requests its bank.
+   * - t+8
+     - i in LA, i+1 in TS
+     - i in OP
+     - The leading copy of i+1 issues. A sub-word store's old word enters the slip entry at the end of
+       this cycle.
+   * - t+9
+     - i in WB
+     - i in EX
+     - The leading result of i is written to the slip entry at the end of the cycle.
+   * - t+10
+     - i+1 in ID
+     - i in MA
+     - The trailing copy of a store compares and gates the bank write. i+1 checks the slip entry for
+       its source registers.
+   * - t+11
+     - i+1 in RR
+     - i in MD
+     - i+1 reads the register file, which does not hold the result of i yet.
+   * - t+12
+     - i+1 in OP
+     - i in LA, i+1 in TS
+     - i+1 takes the result of i from the slip entry.
+   * - t+13
+     - i+1 in EX
+     - i in WB
+     - Compare of i. On a match, i commits and the trailing context is written. On a mismatch or any
+       other replay cause, the pair replays from i.
+   * - t+15
+     - i+1 in MD
+     - i+1 in RR
+     - The trailing copy of i+1 reads its context, which holds the result of i since t+13.
+   * - t+17
+     - i+1 in WB
+     - i+1 in EX
+     - The committed result of i is written to the leading context. The slip entry then takes i+1.
+   * - t+19
+     - i+2 in RR
+     - i+1 in MD
+     - The leading copy of i+2 reads the leading context, which holds the result of i since t+17.
+   * - t+21
+     -
+     - i+1 in WB
+     - Compare of i+1.
+
+A trailing instruction never forwards, because its own write at t+13 comes before its next RR at t+15.
+A load result is ready in LA at t+8, so a load followed by a use in the next instruction costs no
+cycle.
+
+
+Slip buffer, compare and commit
+===============================
+
+Each leading slot has one slip entry. It holds the 39-bit encoded result, rd, the instruction's PC and
+next PC, a store's word address, encoded word and byte mask, the old word of a byte or halfword store
+as read from the bank (39 bits, not corrected), and the flags valid, committed and stale.
+
+Forwarding and deferred writes
+------------------------------
+
+A leading WB writes the slot's entry. If the entry still holds a committed result at that moment, that
+result is written to the leading context of the register file in the same cycle. A leading WB never
+writes its own result, so port A of the register file is free for this deferred write. Because the
+barrel puts exactly one slot in WB per cycle, port A takes at most one write per cycle.
+
+The leading copy's next instruction finds its operand in the entry through the hit check in ID and
+takes it in OP. An entry keeps forwarding after it is committed, until the next leading WB replaces it.
+A slot that has stopped still passes an empty instruction through WB every eight cycles, so a committed
+entry reaches the leading context within eight cycles of the stop.
+
+Compare and commit
+------------------
+
+A trailing WB compares its encoded result, rd, PC and next PC with the entry. On a match, the trailing
+result is written to its own context through port A of both register file sets, the entry is marked
+committed, and both slots' committed PCs advance. On a mismatch every write enable stays low in that
+cycle and the pair replays.
+
+The compare gates the write enables in its own cycle. That cycle holds the encoder, a 39-bit equality
+and the gating of the register file write enables, which makes it one of the two critical paths of the
+design (see `Timing per stage`_).
+
+Replay
+------
+
+Every replay takes effect in the compare cycle of the instruction that caused it. A cause that is found
+earlier only marks the instruction, which goes on to WB. The causes are:
+
+- a compare mismatch at WB, or a store mismatch in MA (counted as a failure),
+- a request or fetch that lost its bank (not counted),
+- a stale load or stale sub-word store (not counted),
+- a write refused by a reservation or an AHB lock (not counted).
+
+A replay kills the pair's younger instructions in both slots and returns both fetch PCs to the
+instruction's PC. The leading copy restarts at its next turn, and the trailing copy stays four cycles
+behind it. A replay invalidates the slip entry only if the entry is uncommitted. A committed entry keeps
+forwarding and is written to the leading context at the slot's next leading WB, whatever that WB holds.
+
+Only a mismatch counts as a failure. A commit clears the failure count, and a replay that is not
+counted leaves it unchanged. The third consecutive failure halts the pair instead of replaying it, and
+raises ``fault`` with cause 1. The halting compare counts as a mismatch but not as a replay, so a pair
+that fails three times in a row shows three mismatches and two replays in the counters.
+
+A pair that is replayed for a conflict or a stale load claims a reservation on that bank (see
+`Reservations`_).
+
+Stores
+------
+
+A word store does not use the bank in its leading copy. The leading copy records the word address, the
+encoded word and the byte mask in its entry at WB (t+9). The trailing copy compares PC, next PC, word
+address, encoded word and mask with the entry in MA (t+10), and that compare gates the bank write in
+the same cycle.
+
+The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
+
+- a mismatch of PC, next PC, word address, encoded word or mask,
+- a lost request or a stale mark of either copy, including a mark raised in that same cycle,
+- an uncorrectable mark of either copy,
+- an injected flip that is pending for this compare.
+
+Nothing that is found after MA can replay a store, so a store that has written its bank always commits
+at its WB. A store that is gated leaves the bank unwritten and replays at its WB. The interface
+specification states the outcome for each case in which a store meets another request on the same
+word.
+
+A byte or halfword store reads its word in the leading copy's MA, the bank cycle that the leading copy
+of a store otherwise leaves unused. The word as read, with its seven check bits, enters the slip entry
+at the end of the leading copy's LA (t+8), one cycle before the rest of the entry. Each copy then
+corrects that word on its own, so that an upset in one corrector gives a mismatch and not a wrong word
+in memory. The leading copy corrects it in LA, merges its bytes and records the encoded result at WB.
+The trailing copy corrects it in EX (t+9), merges its own bytes, and compares the encoded results in
+MA. The trailing copy writes the whole word. A sub-word store therefore takes one bank cycle in each
+copy and never locks a bank. The stale rule covers a write by another requester between the read and
+the write.
+
+Halts
+-----
+
+An uncorrectable word from a code bank, the register file or a data bank is carried as a mark to the
+pair's compare cycle. The pair halts there only if the instruction was not killed by an older replay
+and both copies agree on its PC and, for a load or store, its word address. Otherwise the compare
+replays the pair as usual. This way a wrong-path fetch of an unwritten code word, caused by an upset in
+one copy's next PC, leads to a replay and not to a fault. An illegal instruction halts the pair in the
+same way, at its compare, when both copies agree on its PC.
+
+A halted pair stops issuing, its younger instructions are killed, and its halted bit is set. The
+``fault`` output is the OR of the halted bits. The first fault is recorded with its pipeline, pair, PC
+and cause in the fault record (Quail-LSC interface, Registers). A halted pair stays halted until its
+next RUN_START or a core reset. A halt releases any reservation that the pair holds.
+
+
+Multiply and divide
+===================
+
+MUL, MULH, MULHSU and MULHU run as passes through EX and MA on an array of ``MUL_A_WIDTH`` by
+``MUL_B_WIDTH`` bits. The partial products are accumulated in a 64-bit register per slot, so the
+leading and trailing copies accumulate separately. Each pass re-fetches the instruction at the slot's
+next turn, and only the last pass reaches WB and the compare. A replay restarts the multiply from its
+first pass.
+
+.. list-table:: Multiplier size against passes
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Array (A by B)
+     - Passes per multiply
+     - Compare of a multiply
+   * - 16 by 8
+     - 8
+     - t+69
+   * - 16 by 16 (planned)
+     - 4
+     - t+37
+   * - 32 by 8
+     - 4
+     - t+37
+   * - 32 by 16
+     - 2
+     - t+21
+
+A multiply of P passes is compared at t+8(P-1)+13. The 13-cycle bound does not apply to multiplies.
+The array size is the size lever of the design. After the first synthesis it is set within 16 by 8 to
+32 by 16 to come nearest the planned cell count, and the result is recorded in the runs table.
+
+DIV, DIVU, REM and REMU are single-pass, because the 13-cycle bound applies to them. Each pipeline has
+a divider pipelined from OP to LA. It is a radix-4 SRT divider with a carry-save remainder and
+on-the-fly quotient conversion, and it produces eight quotient bits per stage. It takes its operands
+after correction and forwarding in OP and delivers quotient or remainder to WB at the end of LA, with
+the RISC-V results for a zero divisor and for signed overflow. How the operand setup and the final
+remainder correction share the five stages is the divider's own design.
+
+At the slow corner the divider needs about 0.75 ns per quotient bit, which is the hardest timing in
+the design (see `Timing per stage`_). It adds about 6,000 cells per pipeline, so the estimate for the
+block is about 44,000 cells with a 16 by 16 multiplier. If the divider cannot meet the slow corner at
+placement after three well-founded attempts, the 13-cycle bound for divide is listed as a miss with
+its figure, and divide falls back to passes.
+
+
+Memories and ECC
+================
+
+.. list-table:: Memory macros
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Count
+     - Kit macro
+     - Use
+   * - 4
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Register file data, one per read port and pipeline.
+   * - 4
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - Register file check bits [6:0], one per read port and pipeline.
+   * - 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Code, two banks per pipeline.
+   * - 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Data, shared through the crossbar.
+
+Each macro sits behind a wrapper in ``rtl/``, which holds the output register at the macro pins and the
+memory BIST collar. ``A_DLY`` and ``B_DLY`` are tied to 1, the setting that the kit recommends. The
+macro's ``VDDARRAY`` pin is connected to VDD.
+
+Error correction
+----------------
+
+Every word is a (39,32) Hsiao SEC-DED code word, 32 data bits and 7 check bits. A single-bit error is
+corrected on every read and counted. The stored word is not rewritten, so a later read corrects and
+counts it again. Every correction counts, so one stored error that both copies of a load read counts
+twice. An uncorrectable word is carried as a mark to the pair's compare (see `Halts`_). Since the code
+is linear, the all-zero word is a valid code word, which the clear and memory BIST rely on.
+
+Bits 47 to 39 of the 48-bit macros and bits 15 to 7 of the check macros are written 0 and never read.
+Memory BIST tests them all the same.
+
+Register file
+-------------
+
+Each pipeline has two register file sets, one for each read port. A set is a 256x32 macro for the data
+and a 256x16 macro for the check bits, and it holds all eight contexts at address {slot, register}.
+Port B of the rs1 set reads the first operand, port B of the rs2 set the second. Port A writes both
+sets with the same word, at most once per cycle. A write and a read in one cycle never meet on one
+address, because only the slot in WB writes and only the slot in RR reads, and these are different
+slots. Register x0 is never written and reads as zero.
+
+After a core reset each pipeline writes zero, with its check bits, to all 256 words of both sets before
+any thread can start. No context therefore holds an uncorrectable word after the clear.
+
+Code memory
+-----------
+
+Each pipeline has 512 words of code in two banks. Bank 0 holds words 0 to 255 and bank 1 words 256 to
+511, so you can reload one half over AHB while threads run in the other. A fetch uses PC[10:2] as word
+address and PC[10] selects the bank. The code banks keep their contents through a core reset and are
+undefined at power-up. Memory BIST leaves them at zero, so you load the code again after BIST.
+
+A code word that a running pair executes must not be rewritten. The two copies of the pair can then
+fetch different words, which counts as a mismatch. Reload a half only while no running pair fetches
+from it.
+
+Data memory
+-----------
+
+The data memory holds 1024 words in four banks of 256. Bank n holds the 1 KB block n, so load and store
+address[11:10] selects the bank and address[9:2] the word. A pipeline that keeps its data in two banks
+that the other pipeline does not use never conflicts with it. Banks 0 and 2 face pipeline 0 and banks 1
+and 3 face pipeline 1 in the floorplan, but the crossbar gives every bank the same latency from both
+pipelines.
+
+After a core reset the four data banks are cleared to zero with check bits, in parallel with the
+register file clear. AHB accesses to the core side end with ERROR until both clears have ended.
+
+
+Data crossbar
+=============
+
+Each data bank takes one access per cycle. The crossbar has a request multiplexer at each bank and a 4
+to 1 return multiplexer for each pipeline. A pipeline presents at most one request per cycle, in MA,
+and learns in the same cycle whether it was granted. The bank is accessed in MD and the word returns in
+LA, two cycles after the grant. The requesters are the two pipelines and the AHB side.
+
+Arbitration
+-----------
+
+When requests meet on one bank, they are granted in this order:
+
+1. a request from the pair that holds the bank's reservation,
+2. the AHB side, once it has waited eight core cycles,
+3. the two pipelines, which alternate. The pipeline that lost the bank's last conflict wins the next.
+4. the AHB side.
+
+A request that loses marks its instruction, and the pair replays at its compare without counting a
+failure. The same rules hold for an AHB access to a code bank against fetches, with the pipeline's
+fetch in the place of a bank request.
+
+Stale loads
+-----------
+
+Both copies of a load read the bank. Each pair holds its load's word address from the grant of the
+leading copy's read to the grant of the trailing copy's read. A write to that word granted inside that
+window, by either pipeline or the AHB side, marks the load stale, and the pair replays without counting
+a failure. For a byte or halfword store the window runs from the leading copy's read to the trailing
+copy's write, and a stale mark gates the write (see `Stores`_). A stale load counts as a bank conflict
+for the 13-cycle bound.
+
+Reservations
+------------
+
+A pair that replays for a conflict or a stale load claims a reservation on that bank for its next
+attempt. Each bank holds one reservation, with the pipeline, the pair and the word. A claim on a free
+bank takes it, and a claim on a held bank is ignored. While a pair holds the reservation, its requests
+to that bank win every arbitration, and every other write to the reserved word is refused. A pair whose
+write is refused replays uncounted and claims the reservation in turn once it is free. An AHB write to
+the reserved word waits. The reservation is released when the holder's reserved instruction commits,
+when the pair stops or halts, or by a core reset.
+
+With these rules every pair makes progress while others store and conflict. The pipeline model (see
+`Model checking`_) checks that every pair commits within a bound.
+
+AHB sub-word writes
+-------------------
+
+An AHB byte or halfword write to data memory must read, merge and write, because the check bits cover
+the whole word. It holds a lock on its word from its read to its write, and every other write to that
+word is refused meanwhile. A pair whose write is refused replays uncounted. The AHB side does not start
+the read while its word is reserved by a pair. Once it has read, its merged write is not refused by a
+reservation that is claimed later, so the lock and a reservation never wait on each other. If the old
+word is uncorrectable, the AHB write ends with ERROR and leaves the word unchanged. A full-word write
+needs no read and replaces such a word.
+
+
+AHB-Lite slave
+==============
+
+The slave runs on ``clk_fabric`` and decodes ``haddr[15:0]``. It gives access to the code memory of
+both pipelines, the data memory, and the control and status registers. The address map and the
+registers are specified in the Quail-LSC interface specification (Address map, Registers). An AHB
+write is not posted. An OKAY response means that the write has taken effect, and an ERROR response
+means that it has not, except where the interface specification states that the outcome is open.
+
+The fabric side holds the AHB protocol, the fault record and the registers that answer while the core
+is in reset. Every other access crosses to the core side, which performs it on a code bank, a data bank
+or a core-side register and answers with its data.
+
+Clock crossing
+--------------
+
+The two clocks are asynchronous. The crossing is a four-phase request and acknowledge, each through a
+two-flop synchronizer. Address, write data and read data are held stable while the request or
+acknowledge is high. A tag bit toggles with each new request and returns with its acknowledge, so an
+acknowledge is never taken for another transfer. Each path of the crossing, the held data included, is
+bounded by a maximum delay of one core period (7.25 ns) with no hold check. Held data needs no
+synchronizer because it is read only after the request or acknowledge has passed its synchronizer.
+
+The fault record is fed from the core side through a crossing of its own, so a fault is recorded a few
+fabric cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - Period in func and mbist
+     - Period in shift
+   * - clk_core
+     - clk_core
+     - 7.25 ns (138 MHz)
+     - 40 ns (25 MHz)
+   * - clk_fabric
+     - clk_fabric
+     - 10 ns (100 MHz)
+     - 40 ns (25 MHz)
+
+The setup uncertainty is 3% of the period (0.2175 ns for clk_core, 0.3 ns for clk_fabric) and the hold
+uncertainty is 50 ps. The clocks are asynchronous to each other in every mode.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` assert asynchronously and release through a two-flop synchronizer
+in their own domain. In ``test_mode`` the synchronizers are bypassed. Every register that drives an
+SRAM address, data, mask or enable pin has a synchronous reset from the synchronized ``rst_core_n``, or
+no reset. A reset therefore never changes an SRAM input inside the macro's hold window. Setup, hold,
+recovery and removal checks do not cover the moment of reset assertion, and a functional SRAM model
+would not show the damage, so this rule is kept by design.
+
+A core reset alone does the following:
+
+- Both pipelines stop. Slip buffers, PCs, reservations, counters and the core-side registers return to
+  their reset values. ``irq`` and ``fault`` fall.
+- The register file clear and the data clear start. They take 256 core cycles.
+- The code banks keep their contents. An access that is under way when the reset asserts completes in
+  its cycle.
+- Memory BIST, if it runs, stops. Its pass bits read 0.
+- AHB accesses to the core side end with ERROR until ``CORE_STATUS.ready`` is 1 again. The fabric-side
+  registers, the fault record among them, answer throughout.
+- A request raised before the reset is never performed after it. After its reset the core side
+  performs no request until it has seen the request low.
+- The feed-through registers have no reset, so the stream passes through a core reset without a gap.
+
+A fabric reset alone does the following:
+
+- The AHB slave returns to idle and the fault record is cleared. While ``rst_fabric_n`` is low, no
+  transfer is sampled and ``hreadyout`` is high.
+- The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
+- A core-side access already in flight completes. Its acknowledge carries its own tag, which the fabric
+  side ignores.
+- After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
+  core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
+  raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
+  Transfers to the fabric-side registers are answered at once.
+- A fault that occurs while the fabric side is in reset can be missing from the fault record. The
+  STATUS register and the ``fault`` output still show it.
+
+Either reset returns its own half of the handshake to idle. The outcome of a reset in the middle of
+each kind of access, and of the first access after each reset, is listed in the interface
+specification (Requests that meet).
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mode
+     - Held by case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+     - clk_core 7.25 ns, clk_fabric 10 ns
+   * - mbist
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+     - clk_core 7.25 ns, clk_fabric 10 ns
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1
+     - both 40 ns
+
+The BIST enable is the sequencer's registered ``mbist_en`` output, which selects the macros' BIST pins.
+In func mode the BIST pins are not timed, and in mbist mode the functional pins are not timed.
+
+Scan
+----
+
+Scan has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the fabric domain and
+chains 0 to 6 the core domain, balanced within 10% and stitched by placement. No chain ends on the first
+stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, opened in test mode.
+In the RTL the scan ports stand unconnected and ``scan_out`` is tied low, and the flow stitches the
+chains. Memory contents are undefined after scan shift.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- through every port of every macro at core speed, with all macros at once. A
+sequencer at the centre drives a broadcast bus (enable, valid, port, write, address, background value
+and check), registered at its source. Each macro has a collar inside its wrapper. The collar registers
+the bus once, drives the macro's BIST pins, compares the read data one cycle after the wrapper's output
+register and keeps a sticky fail bit, which is cleared at the start. No BIST path therefore crosses the
+die in one cycle.
+
+March C- runs on port A of all 16 macros and then on port B of the 12 two-port macros, while the
+single-port macros stay idle. Each run is 10 operations per word, so one run over 256 words takes 2560
+cycles and the two take about 5,120 cycles, or about 37 us. The macro datasheet forbids any access in
+the cycle before and after ``BIST_EN`` changes. The sequencer and the clear after a core reset keep that
+gap. March C- ends with every word read as zero, so every macro holds valid zero words afterwards.
+
+You start memory BIST through MBIST_CTRL while no pair runs, poll it until done, and read a pass bit
+per macro in MBIST_PASS.
+
+
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Pipeline 0 takes the west third of the core and pipeline 1 the
+east third, as mirror images. The centre third holds the data banks, the crossbar, the AHB slave,
+memory BIST, and the control and status registers.
+
+Macro placement
+---------------
+
+- In each pipeline third, the rs1 register file set stands as a column at the outer core edge and the
+  rs2 set as a second column about 250 um inboard. Each column is a 256x32 above a 256x16, turned a
+  quarter turn, with the pins facing the band between the columns. That band holds the register
+  capture, OP, the slip buffer and WB, so both sets' reads and writes stay short. A column is 137 um
+  wide and 1143 um tall, which is 1122.78 um of macro and a 20 um channel between the two macros.
+- The two code banks of a pipeline lie flat at the north and south core edges, above and below its
+  columns, with their pins facing inward and channels of at least 35 um.
+- The four data banks stand at the centre as two back-to-back pairs, the pair of banks 0 and 1 above
+  the pair of banks 2 and 3. They are turned so that banks 0 and 2 face west and banks 1 and 3 face
+  east. Each pipeline's EX, MA and LA logic lies between its inner column and the data banks.
+- The AHB slave and the event outputs lie at the south centre, between the code banks, where their pins
+  are. No macro is closer than 120 um to the south edge there.
+
+Pins
+----
+
+The feed-through input pins are on the west edge and the output pins on the east edge, on Metal5. The
+first feed-through register stands near the west pins and the second near the east pins, both inboard
+of the outer register file column, so the path between them has a whole cycle to cross the die. The AHB, event, clock, reset and test pins are on the south edge. The
+supply enters at six TopMetal1 taps per rail, three on the north edge and three on the south. The
+interface specification lists every port with its side.
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip. The
+macros block Metal1 to Metal4, so every east-west route across a column uses Metal5. These are the
+feed-through (145 nets), each pipeline's traffic between the register band and its EX to LA logic over
+the inner column, the crossbar traffic over the data pairs, and the clock branches. North-south routes
+never cross a macro. The turned macros' supply pins run east-west on Metal4, so TopMetal1 straps reach
+them through vias, and Metal5 over the columns stays mostly free for signals.
+
+Clock tree
+----------
+
+The clock root is at the south centre. A trunk runs north in the centre third and branches east and
+west on Metal5 to each band. The trunk nets from the root to the first branch buffers use a rule of
+twice the minimum width and spacing. The macros' clock pins are tapped from the tree about 0.6 ns ahead
+of the registers around them (see `Timing per stage`_). ``clk_fabric`` serves only the fabric domain, which
+lies with the AHB slave at the south centre, so its tree stays local there.
+
+Power grid
+----------
+
+The grid is Metal1 followpins, Metal5 straps running east-west and TopMetal1 straps running
+north-south. The rails enter only at six taps per rail, TopMetal1 pins at x = W/6, W/2 and 5W/6 on the
+north and south edges, with VDD and VSS side by side. Sign-off feeds the IR analysis at these taps and
+nowhere else. The flat code banks connect to the Metal5 straps through Via4 on their Metal4 pins, and
+the turned macros connect to the TopMetal1 straps through stacked vias.
+
+
+Derived sizes and margins
+=========================
+
+The figures in this section are derived from the kit's LEF and Liberty files and from the plan's
+estimates. No synthesis, placement or power run has produced a figure yet. Each estimate is marked as
+such and is replaced by the first run that measures it.
+
+Outline
+-------
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Value
+     - Source
+   * - RM_IHPSG13_2P_256x32, 702.83 by 136.97 um, 4 of them
+     - 385,067 um2
+     - kit LEF
+   * - RM_IHPSG13_2P_256x16, 419.95 by 136.97 um, 4 of them
+     - 230,082 um2
+     - kit LEF
+   * - RM_IHPSG13_1P_256x48, 596.48 by 118.78 um, 8 of them
+     - 566,799 um2
+     - kit LEF
+   * - Macro area
+     - 1,181,948 um2
+     - sum
+   * - Cell area, 32,000 cells at 18 um2
+     - 576,000 um2
+     - the plan's estimate
+   * - Core area at 52% utilization
+     - 3.381 mm2
+     - derived
+   * - Core at 1.6 to 1
+     - 2326 by 1454 um
+     - derived
+   * - Core height needed by the columns and code banks
+     - 1451 um
+     - derived
+   * - Planned core
+     - 2330 by 1456 um
+     - rounded up
+
+Utilization counts standard cells and macros over the core area, as the floorplan and sign-off's
+placement figure count it. The cell area is the plan's estimate and must be replaced by the first
+synthesis, which includes the dividers. At about 44,000 cells the same rule gives 3.80 mm2, or 2465 by
+1540 um. The outline is fixed at RTL freeze.
+
+The core height has a floor of its own. A column is 1143 um tall, each code bank is 118.78 um, and each
+of the two channels is at least 35 um, which gives 1143 + 2 x 118.78 + 2 x 35 = 1451 um. The planned
+core of 1456 um leaves 5 um for the channels. A larger cell area widens this margin, while a smaller one
+cannot lower the height below 1451 um, and the utilization then falls below 52%.
+
+Each pipeline third is 777 um wide. It holds the outer column (137 um), the band between the columns
+(about 250 um), the inner column (137 um) and about 250 um for EX, MA and LA. A flat code bank of
+596.48 um fits within the third. In the centre third the data pairs take 2 x 118.78 = 238 um of width
+and 2 x 596.48 = 1193 um of height, which leaves 143 um above the 120 um keep-out at the south edge for
+a channel between the pairs and at the north edge.
+
+Over the inner column, Metal5 has 1143 / 0.42 = 2,721 tracks running east-west. The feed-through takes
+145 of them. The operand, result and control nets between the register band and the EX to LA logic are
+estimated at 200 to 300 nets, so signals use under a fifth of the tracks before the power straps.
+
+Timing per stage
+----------------
+
+The core period is 7.25 ns. After the 3% setup uncertainty (0.2175 ns), 7.03 ns remain. Sign-off
+applies a 5% derate, early and late, on cells and nets.
+
+.. list-table:: Budget per stage at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Budget
+     - Use
+   * - Register to register
+     - 7.03 ns less the flip-flop's clock-to-output (0.35 to 0.41 ns) and setup (about 0.3 ns), about
+       6.3 ns, or about 6.0 ns of cell and wire delay before the derate
+     - OP, EX, MA, LA, WB, divider stages
+   * - SRAM output to register
+     - macro clock-to-output 5.15 to 5.57 ns, 5.85 ns with the derate. The macro clock is 0.6 ns early,
+       so about 1.5 ns remain for the wire to the register.
+     - IF, RR, MD, no logic
+   * - Register to SRAM input
+     - the macro clock is 0.6 ns early, so the path loses 0.6 ns. The macro's setup at the slow corner
+       is negative (-0.2 to -0.7 ns), so about 6.2 ns remain.
+     - fetch address, register file and bank requests
+   * - Divider stage
+     - eight quotient bits at about 0.75 ns each, about 6.0 ns
+     - the tightest stage, no margin
+   * - Compare in WB
+     - encode, 39-bit equality and write enable gating within one stage
+     - register file write enables
+   * - Correction and forwarding in OP
+     - syndrome, correction and the slip-buffer multiplexer within one stage
+     - both operands
+
+Without the early macro clock only about 0.9 ns would remain behind the SRAM output, which is why no
+logic stands there and every SRAM output is registered at the macro pins.
+
+Hold sets the other side of the early clock. The SRAM inputs need 0.85 to 1.06 ns of hold at the slow
+corner, and a scan flip-flop gives 0.35 to 0.41 ns of clock-to-output. The early macro clock covers 0.6
+ns of the difference. Delay cells cover the rest, about 0.2 ns on each register-driven SRAM input after
+the 50 ps hold uncertainty. At the fast corner the macro hold falls to 0.34 to 0.42 ns and the early
+clock shrinks with the tree, so the delay cells are sized by the hold repair at both corners.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Interface
+     - Outside delay
+     - Inside the block
+   * - Feed-through in and out
+     - 2.9 ns (40% of 7.25 ns)
+     - 4.1 ns from pin to the first register and from the last register to the pin
+   * - Feed-through, middle path
+     - none
+     - one core cycle across the die, repeaters in the channels between macros
+   * - AHB-Lite
+     - 4.5 ns of 10 ns
+     - 5.2 ns after the 0.3 ns uncertainty
+   * - fault, irq
+     - 4.0 ns (55% of 7.25 ns)
+     - 3.0 ns, straight from registers
+   * - scan ports in shift
+     - 16 ns of 40 ns
+     - 22.8 ns
+
+The AHB outputs and the event outputs come straight from registers. The feed-through carries 144 bits
+at 138 MHz, 19.9 Gb/s.
+
+Power
+-----
+
+Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C). The plan
+estimates the peak power at 150 mW. This is an estimate and is replaced by sign-off's power analysis of
+the peak workload on the final netlist.
+
+The kit's datasheets give the energy of one macro access at the typical corner, and these give the
+share of the macros at 138 MHz in the peak workload. Each register file macro reads and writes in every
+cycle. Each pipeline fetches once per cycle and both crossbar ports load in every cycle.
+
+.. list-table:: Macro power in the peak workload (estimate from datasheet figures)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - Energy per access
+     - Accesses per cycle
+     - Power
+   * - 256x32 register file data
+     - 37.7 pJ
+     - 8
+     - 41.7 mW
+   * - 256x16 register file check bits
+     - 20.3 pJ
+     - 8
+     - 22.4 mW
+   * - 256x48 code banks
+     - 55.1 pJ
+     - 2
+     - 15.2 mW
+   * - 256x48 data banks
+     - 55.1 pJ
+     - 2
+     - 15.2 mW
+   * - All macros
+     -
+     -
+     - 94.5 mW
+
+That leaves about 55 mW of the 150 mW estimate for the logic, the clock tree and the feed-through.
+Memory BIST accesses every macro in every cycle and draws about 93 mW of macro power by the same
+figures, with the logic mostly idle, so its total stays below the peak workload. Its current falls on
+the code and data banks more than the peak workload's does.
+
+IR drop
+-------
+
+The static IR drop may be 1.6% per rail at the workload's power, which is 2% at 1.25 times that power.
+At the typical corner's 1.2 V that is 19.2 mV per rail. The block is flat and the only level, so this is
+the whole of its share of the chip's drop. The chip's drop on TopMetal2 is the chip's own.
+
+Current density
+---------------
+
+Every wire and via of the grid is held to 60% of the technology LEF's DC limit at 1.25 times the peak
+workload's current. The derating covers a 15-year mission profile at 150 C junction.
+
+.. list-table:: Current density limits (technology LEF, DCCURRENTDENSITY AVERAGE)
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Layer
+     - LEF limit
+     - 60% of the limit
+     - Owner
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+     - block
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+     - block
+   * - TopMetal1
+     - 15 mA/um
+     - 9 mA/um
+     - block
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+     - block
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+     - block
+   * - TopVia2
+     - 10 mA a cut
+     - 6 mA a cut
+     - chip
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+     - chip
+
+At 150 mW and 1.2 V, 1.25 times the current is 156 mA per rail, or 26 mA per tap on an even share. The
+load is not even. A mesh estimate puts the outer taps (W/6 and 5W/6) about 15% above an even share,
+near 30 mA each. These figures follow the power estimate and scale with it.
+
+.. list-table:: Derived sizes at 1.25 times the estimated peak current
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Current
+     - Size at 60% of the limit
+   * - Outer tap, TopMetal1
+     - 30 mA
+     - at least 3.4 um, planned at 6 um or more for IR margin
+   * - Middle tap, TopMetal1
+     - 26 mA or less
+     - at least 2.9 um, planned at 6 um or more
+   * - Chip's TopVia2 onto one tap
+     - 30 mA
+     - at least 5 cuts
+   * - 256x32 register file macro, 8.7 mA at the workload (estimate), per rail
+     - 10.9 mA
+     - 46 Via4 cuts and 13 TopVia1 cuts
+   * - 256x48 bank, 6.3 mA at the workload (estimate), per rail
+     - 7.9 mA
+     - 33 Via4 cuts
+   * - Metal1 followpin, 0.44 um wide
+     - up to 0.264 mA
+     - sets no pitch at the average cell current density
+
+Each tap's TopMetal1 is sized from its own current in the analysis. A 6 um tap holds the current
+density limit up to about 270 mW of peak power with the same 15% imbalance.
+
+For the followpins, the estimated logic power of 55 mW at 1.25 times spreads over about 2.2 mm2 of
+standard cell area at about 2.6e-5 mA per um2. A followpin serves a 3.78 um row and collects about
+1e-4 mA per um of its length. It would reach its 0.264 mA limit only on a run of about 2.6 mm to the
+nearest strap crossing, so the strap pitch is set by IR drop. A local cluster at ten times the average
+density still allows about 500 um between TopMetal1 straps.
+
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The self-checking testbench is written
+from this specification and the interface specification. Its runs are listed here with what each
+covers. None of them has run at this revision.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - isa
+     - Every instruction, divide and remainder with their corner cases.
+   * - stream
+     - A sustained stream of single-pass instructions, sub-word stores among them. Prints
+       ``FIGURE checked_per_kcycle``, counted from a counter snapshot over whole rounds after the
+       pipelines fill. The target is 1000.
+   * - peak_workload
+     - The two-phase peak workload, which gives the activity for power. Prints each phase's port loads
+       and multiply passes per kcycle.
+   * - replay
+     - Error injection, replay and the third failure.
+   * - ecc
+     - Single-bit and uncorrectable errors in every memory, and halts at the compare.
+   * - sharing
+     - Bank conflicts, stale loads, reservations, sub-word stores and progress between pairs and
+       pipelines, with a commit watchdog per pair.
+   * - ahb
+     - The address map, sizes and errors.
+   * - reset_core
+     - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
+   * - reset_fabric
+     - A fabric reset alone in mid-traffic, at varied phases, with an access in the first cycle after
+       it.
+   * - mbist
+     - Memory BIST on every macro.
+   * - feedthrough
+     - Every beat delivered two cycles later, through core resets too.
+
+The pipeline RTL carries an assertion that every compare but a multiply's comes within 13 cycles of
+its leading issue, conflicts aside.
+
+Peak workload
+-------------
+
+A multiply pass and a load cannot share an issue, so no loop can load both crossbar ports in every
+cycle while it multiplies. The peak workload therefore has two phases. Each keeps all sixteen slots
+busy, keeps each pipeline's data in its own banks and toggles the feed-through on every cycle with
+random data. In the first phase every slot loads on every turn, so both ports load in every cycle. In
+the second every slot runs a multiply-and-load loop. Sign-off power, IR, current density and the
+current per tap use the phase with the higher power, and the other phase's figures are recorded too.
+
+Because a multiply takes several passes, the peak workload commits fewer than one instruction per
+cycle, so throughput is measured on the stream run. Two pipelines each commit four pairs every eight
+cycles, which is one checked instruction per cycle when nothing replays.
+
+Model checking
+--------------
+
+The commit, replay and crossbar rules are model-checked in Murphi before the pipeline RTL. One model
+covers the pair messages: leading result, trailing result, compare, commit, replay, store, stale mark,
+and the AHB request and acknowledge with its tag under one-sided resets. A message that a state does not
+expect is an error there. The other model follows a pipeline cycle by cycle with its slip entries,
+deferred leading writes, forwarding, bank conflicts, reservations, stale loads and sub-word stores, and
+only the stalls and bypasses that this specification states. Both run at the smallest size at which
+requests collide, two pairs and a second requester on one bank.
+
+They check that nothing commits without agreement, that after every commit the leading context with
+its committed entry applied equals the trailing context, that committed state and store order equal
+the reference, and that every pair commits within a bound while others store, conflict and reset.
+Neither model has run at this revision. Their results, what they leave out and what had to be decided
+for them will be recorded here, and each counterexample becomes a testbench case.
