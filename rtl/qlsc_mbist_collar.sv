@@ -63,7 +63,7 @@ module qlsc_mbist_collar #(
   always_ff @(posedge clk) begin
     port_pipe <= {port_pipe[0], port_q};
     value_pipe <= {value_pipe[0], value_q};
-    check_pipe <= {check_pipe[0], check_q & valid_q & ~write_q};
+    check_pipe <= {check_pipe[0], check_q & (bist_men_a | bist_men_b) & ~write_q};
   end
 
   // Compare and keep a sticky fail bit

@@ -1,0 +1,225 @@
+// Core side of the AHB crossing
+
+module qlsc_core_bridge (
+  input  logic             clk,
+  input  logic             rst_n,
+  // crossing from the fabric side
+  input  logic             cross_req,
+  input  logic             cross_tag,
+  input  logic             cross_write,
+  input  logic [15:0]      cross_addr,
+  input  logic [31:0]      cross_wdata,
+  input  logic [3:0]       cross_strobe,
+  output logic             cross_ack,
+  output logic             cross_ack_tag,
+  output logic [31:0]      cross_rdata,
+  output logic             cross_error,
+  // core state
+  input  logic             clear_busy,
+  input  logic             mbist_running,
+  output logic             core_ready,
+  // code banks
+  output logic [1:0]       code_req,
+  output logic             code_write,
+  output logic [8:0]       code_addr,
+  output logic [31:0]      code_wdata,
+  output logic [6:0]       code_check_flip,
+  input  logic [1:0]       code_done,
+  input  logic [1:0][31:0] code_rdata,
+  input  logic [1:0]       code_rerror,
+  input  logic [1:0]       code_corrected,
+  input  logic             inject_code_valid,
+  input  logic [6:0]       inject_code_mask,
+  output logic             inject_code_done,
+  // data banks
+  output logic             data_req,
+  output logic             data_write,
+  output logic [9:0]       data_addr,
+  output logic [31:0]      data_wdata,
+  output logic [3:0]       data_strobe,
+  input  logic             data_done,
+  input  logic [31:0]      data_rdata,
+  input  logic             data_rerror,
+  input  logic             data_corrected,
+  // control and status
+  output logic             csr_req,
+  output logic             csr_write,
+  output logic [6:2]       csr_addr,
+  output logic [31:0]      csr_wdata,
+  input  logic             csr_done,
+  input  logic [31:0]      csr_rdata,
+  input  logic             csr_error,
+  // corrected words seen by AHB reads
+  output logic             ecc_corrected
+);
+
+  typedef enum logic [1:0] {
+    BRIDGE_IDLE,
+    BRIDGE_ACCESS,
+    BRIDGE_ACK
+  } bridge_state_t;
+
+  bridge_state_t state;
+  logic          req_sync;
+  logic          armed;
+  logic          start;
+  logic          target_code;
+  logic          target_data;
+  logic          target_csr;
+  logic          code_pipe;
+  logic          code_finished;
+  logic          finished;
+  logic [31:0]   finished_rdata;
+  logic          finished_error;
+
+  // Synchronize the request
+  // The synchronizer has no reset, so that after a core reset the bridge waits for the
+  // request's real level instead of a reset value.
+  qlsc_sync2 req_synchronizer (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cross_req),
+    .q     (req_sync)
+  );
+
+  // Arm after seeing the request low
+  // A request raised before a core reset must never be performed after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // Report the core side ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= ~clear_busy;
+    end
+  end
+
+  // Decode the held address
+  assign start = (state == BRIDGE_IDLE) & armed & req_sync;
+  assign target_code = cross_addr[13:12] == 2'b00;
+  assign target_data = cross_addr[13:12] == 2'b01;
+  assign target_csr = ~target_code & ~target_data;
+
+  // Launch the access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_req <= 2'b00;
+      code_write <= 1'b0;
+      code_addr <= 9'd0;
+      code_wdata <= 32'h00000000;
+      code_check_flip <= 7'd0;
+      code_pipe <= 1'b0;
+      data_req <= 1'b0;
+      data_write <= 1'b0;
+      data_addr <= 10'd0;
+      data_wdata <= 32'h00000000;
+      data_strobe <= 4'h0;
+      csr_req <= 1'b0;
+      csr_write <= 1'b0;
+      csr_addr <= 5'd0;
+      csr_wdata <= 32'h00000000;
+    end else begin
+      csr_req <= 1'b0;
+      if (start && !(mbist_running && !target_csr)) begin
+        code_req[0] <= target_code & ~cross_addr[11];
+        code_req[1] <= target_code & cross_addr[11];
+        code_write <= cross_write;
+        code_addr <= cross_addr[10:2];
+        code_wdata <= cross_wdata;
+        code_check_flip <= (inject_code_valid & target_code & cross_write) ? inject_code_mask : 7'd0;
+        code_pipe <= cross_addr[11];
+        data_req <= target_data;
+        data_write <= cross_write;
+        data_addr <= cross_addr[11:2];
+        data_wdata <= cross_wdata;
+        data_strobe <= cross_strobe;
+        csr_req <= target_csr;
+        csr_write <= cross_write;
+        csr_addr <= cross_addr[6:2];
+        csr_wdata <= cross_wdata;
+      end
+      if (code_finished) begin
+        code_req <= 2'b00;
+      end
+      if (data_done) begin
+        data_req <= 1'b0;
+      end
+    end
+  end
+
+  assign inject_code_done = start & ~mbist_running & inject_code_valid & target_code & cross_write;
+
+  // Collect the response
+  // Code and data accesses are refused while memory BIST holds the macros.
+  assign code_finished = |(code_done & code_req);
+  assign finished = code_finished | (data_done & data_req) | csr_done;
+
+  always_comb begin
+    if (code_finished) begin
+      finished_rdata = code_rdata[code_pipe];
+      finished_error = code_rerror[code_pipe] & ~code_write;
+    end else if (data_req) begin
+      finished_rdata = data_rdata;
+      finished_error = data_rerror;
+    end else begin
+      finished_rdata = csr_rdata;
+      finished_error = csr_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected <= 1'b0;
+    end else begin
+      ecc_corrected <= (code_finished & code_corrected[code_pipe] & ~code_write) | (data_done & data_req & data_corrected);
+    end
+  end
+
+  // Acknowledge with the request's tag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= BRIDGE_IDLE;
+      cross_ack <= 1'b0;
+      cross_ack_tag <= 1'b0;
+      cross_rdata <= 32'h00000000;
+      cross_error <= 1'b0;
+    end else begin
+      case (state)
+        BRIDGE_IDLE: begin
+          if (start) begin
+            cross_ack_tag <= cross_tag;
+            if (mbist_running && !target_csr) begin
+              cross_error <= 1'b1;
+              cross_ack <= 1'b1;
+              state <= BRIDGE_ACK;
+            end else begin
+              state <= BRIDGE_ACCESS;
+            end
+          end
+        end
+        BRIDGE_ACCESS: begin
+          if (finished) begin
+            cross_rdata <= finished_rdata;
+            cross_error <= finished_error;
+            cross_ack <= 1'b1;
+            state <= BRIDGE_ACK;
+          end
+        end
+        default: begin
+          if (!req_sync) begin
+            cross_ack <= 1'b0;
+            state <= BRIDGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,309 @@
+// Data banks and crossbar
+
+module qlsc_data_xbar (
+  input  logic             clk,
+  input  logic             rst_n,
+  // pipeline requests
+  input  logic [1:0]       dreq_valid,
+  input  logic [1:0]       dreq_write,
+  input  logic [1:0][9:0]  dreq_addr,
+  input  logic [1:0][38:0] dreq_wdata,
+  input  logic [1:0][1:0]  dreq_pair,
+  output logic [1:0]       dreq_gnt,
+  output logic [1:0][38:0] drsp_rdata,
+  // bank write broadcast
+  output logic [3:0]       bank_wr_valid,
+  output logic [31:0]      bank_wr_index,
+  // reservations
+  input  logic [1:0]       resv_claim,
+  input  logic [1:0][1:0]  resv_pair,
+  input  logic [1:0][9:0]  resv_addr,
+  input  logic [1:0]       resv_release,
+  // AHB port
+  input  logic             ahb_req,
+  input  logic             ahb_write,
+  input  logic [9:0]       ahb_addr,
+  input  logic [31:0]      ahb_wdata,
+  input  logic [3:0]       ahb_strobe,
+  output logic             ahb_done,
+  output logic [31:0]      ahb_rdata,
+  output logic             ahb_rerror,
+  output logic             ahb_corrected,
+  // check-bit injection
+  input  logic             inject_valid,
+  input  logic [6:0]       inject_mask,
+  output logic             inject_done,
+  // clear after reset
+  output logic             clear_busy,
+  // memory BIST
+  input  logic             mbist_en,
+  input  logic             mbist_clear,
+  input  logic             mbist_valid,
+  input  logic             mbist_port,
+  input  logic             mbist_write,
+  input  logic [7:0]       mbist_addr,
+  input  logic             mbist_value,
+  input  logic             mbist_check,
+  output logic [3:0]       mbist_fail
+);
+
+  typedef enum logic [2:0] {
+    AHB_IDLE,
+    AHB_READ,
+    AHB_READ_WAIT,
+    AHB_READ_CHECK,
+    AHB_ENCODE,
+    AHB_WRITE,
+    AHB_DONE
+  } ahb_state_t;
+
+  ahb_state_t       ahb_state;
+  logic [3:0]       ahb_wait;
+  logic             ahb_urgent;
+  logic             ahb_subword;
+  logic [38:0]      ahb_code;
+  logic [31:0]      ahb_merged;
+  logic [38:0]      ahb_wdata_code;
+  logic [38:0]      ahb_merged_code;
+  logic [38:0]      ahb_read_code;
+  logic [31:0]      ahb_read_data;
+  logic             ahb_read_corrected;
+  logic             ahb_read_uncorrectable;
+  logic             ahb_granted;
+  logic             lock_valid;
+  logic [9:0]       lock_addr;
+  logic [7:0]       clear_index;
+  logic [38:0]      zero_code;
+  logic [3:0]       ahb_bank_valid;
+  logic [3:0][1:0]  grant_pipe;
+  logic [3:0]       grant_ahb;
+  logic [3:0]       bank_req;
+  logic [3:0]       bank_write;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][38:0] bank_wdata;
+  logic [3:0][47:0] bank_rdata;
+  logic [3:0]       data_write;
+  logic [6:0]       inject_flip;
+  logic [1:0][1:0]  return_bank;
+  logic [1:0][1:0]  return_bank_late;
+
+  // Clear all banks after reset
+  // The clear writes word 0 during reset as well, which is harmless and keeps reset out of the enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_index <= 8'd0;
+    end else if (clear_busy) begin
+      clear_index <= clear_index + 8'd1;
+      if (clear_index == 8'd255) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  qlsc_secded_enc zero_encoder (
+    .data (32'h0),
+    .code (zero_code)
+  );
+
+  // Arbitrate each bank
+  assign ahb_urgent = ahb_wait[3];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ahb_bank_valid[b] = ((ahb_state == AHB_READ) | (ahb_state == AHB_WRITE)) & (ahb_addr[9:8] == b[1:0]);
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : bank
+    qlsc_bank_arbiter #(
+      .BANK (2'(b))
+    ) arbiter (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .dreq_valid   (dreq_valid),
+      .dreq_write   (dreq_write),
+      .dreq_addr    (dreq_addr),
+      .dreq_pair    (dreq_pair),
+      .resv_claim   (resv_claim),
+      .resv_pair    (resv_pair),
+      .resv_addr    (resv_addr),
+      .resv_release (resv_release),
+      .lock_valid   (lock_valid),
+      .lock_addr    (lock_addr),
+      .ahb_valid    (ahb_bank_valid[b]),
+      .ahb_urgent   (ahb_urgent),
+      .clear        (clear_busy),
+      .grant_pipe   (grant_pipe[b]),
+      .grant_ahb    (grant_ahb[b])
+    );
+
+    qlsc_sram_1p_256x48 memory (
+      .clk         (clk),
+      .req         (bank_req[b]),
+      .write       (bank_write[b]),
+      .addr        (bank_addr[b]),
+      .wdata       ({9'h000, bank_wdata[b]}),
+      .wmask       ({48{1'b1}}),
+      .rdata       (bank_rdata[b]),
+      .mbist_en    (mbist_en),
+      .mbist_clear (mbist_clear),
+      .mbist_valid (mbist_valid),
+      .mbist_port  (mbist_port),
+      .mbist_write (mbist_write),
+      .mbist_addr  (mbist_addr),
+      .mbist_value (mbist_value),
+      .mbist_check (mbist_check),
+      .mbist_fail  (mbist_fail[b])
+    );
+  end
+
+  // Drive the bank pins
+  // The injected check-bit flip goes on every data write of its cycle, so it stays off the grant path.
+  assign inject_flip = inject_valid ? inject_mask : 7'h00;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      data_write[b] = (grant_pipe[b][0] & dreq_write[0]) | (grant_pipe[b][1] & dreq_write[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
+      bank_req[b] = clear_busy | (|grant_pipe[b]) | grant_ahb[b];
+      bank_write[b] = clear_busy | data_write[b];
+      bank_addr[b] = ({8{clear_busy}} & clear_index) | ({8{grant_pipe[b][0]}} & dreq_addr[0][7:0]) | ({8{grant_pipe[b][1]}} & dreq_addr[1][7:0]) | ({8{grant_ahb[b]}} & ahb_addr[7:0]);
+      bank_wdata[b] = ({39{clear_busy}} & zero_code) | ({39{grant_pipe[b][0]}} & dreq_wdata[0]) | ({39{grant_pipe[b][1]}} & dreq_wdata[1]) | ({39{grant_ahb[b]}} & ahb_code);
+      bank_wdata[b][38:32] = bank_wdata[b][38:32] ^ (clear_busy ? 7'h00 : inject_flip);
+    end
+  end
+
+  assign inject_done = inject_valid & (|data_write);
+
+  // Broadcast bank writes
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_wr_valid[b] = bank_write[b] & bank_req[b];
+      bank_wr_index[8 * b +: 8] = bank_addr[b];
+    end
+  end
+
+  // Grant and return to each pipeline
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      dreq_gnt[p] = grant_pipe[0][p] | grant_pipe[1][p] | grant_pipe[2][p] | grant_pipe[3][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      return_bank[p] <= dreq_addr[p][9:8];
+      return_bank_late[p] <= return_bank[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      drsp_rdata[p] = bank_rdata[return_bank_late[p]][38:0];
+    end
+  end
+
+  // Encode and merge the AHB word
+  qlsc_secded_enc ahb_wdata_encoder (
+    .data (ahb_wdata),
+    .code (ahb_wdata_code)
+  );
+
+  qlsc_secded_enc ahb_merged_encoder (
+    .data (ahb_merged),
+    .code (ahb_merged_code)
+  );
+
+  assign ahb_read_code = bank_rdata[ahb_addr[9:8]][38:0];
+
+  qlsc_secded_dec ahb_decoder (
+    .code          (ahb_read_code),
+    .data          (ahb_read_data),
+    .corrected     (ahb_read_corrected),
+    .uncorrectable (ahb_read_uncorrectable)
+  );
+
+  assign ahb_granted = |grant_ahb;
+  assign ahb_subword = ahb_write & (ahb_strobe != 4'hF);
+
+  // Sequence the AHB access
+  // A sub-word write locks its word from the read grant to the write grant, so no pipeline
+  // write to that word can land in between and be lost by the merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahb_state <= AHB_IDLE;
+      ahb_wait <= 4'd0;
+      lock_valid <= 1'b0;
+      lock_addr <= 10'd0;
+      ahb_code <= 39'd0;
+      ahb_rerror <= 1'b0;
+      ahb_corrected <= 1'b0;
+    end else begin
+      case (ahb_state)
+        AHB_IDLE: begin
+          ahb_wait <= 4'd0;
+          ahb_rerror <= 1'b0;
+          ahb_corrected <= 1'b0;
+          if (ahb_req && ahb_write && !ahb_subword) begin
+            ahb_code <= ahb_wdata_code;
+            ahb_state <= AHB_WRITE;
+          end else if (ahb_req) begin
+            ahb_state <= AHB_READ;
+          end
+        end
+        AHB_READ: begin
+          if (ahb_granted) begin
+            ahb_wait <= 4'd0;
+            lock_valid <= ahb_write;
+            lock_addr <= ahb_addr;
+            ahb_state <= AHB_READ_WAIT;
+          end else if (!ahb_urgent) begin
+            ahb_wait <= ahb_wait + 4'd1;
+          end
+        end
+        AHB_READ_WAIT: begin
+          ahb_state <= AHB_READ_CHECK;
+        end
+        AHB_READ_CHECK: begin
+          ahb_rerror <= ahb_read_uncorrectable;
+          ahb_corrected <= ahb_read_corrected;
+          if (!ahb_write || ahb_read_uncorrectable) begin
+            lock_valid <= 1'b0;
+            ahb_state <= AHB_DONE;
+          end else begin
+            ahb_state <= AHB_ENCODE;
+          end
+        end
+        AHB_ENCODE: begin
+          ahb_code <= ahb_merged_code;
+          ahb_state <= AHB_WRITE;
+        end
+        AHB_WRITE: begin
+          if (ahb_granted) begin
+            ahb_wait <= 4'd0;
+            lock_valid <= 1'b0;
+            ahb_state <= AHB_DONE;
+          end else if (!ahb_urgent) begin
+            ahb_wait <= ahb_wait + 4'd1;
+          end
+        end
+        default: begin
+          ahb_state <= AHB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Capture the corrected word and merge the written bytes
+  always_ff @(posedge clk) begin
+    if (ahb_state == AHB_READ_CHECK) begin
+      ahb_rdata <= ahb_read_data;
+      for (int k = 0; k < 4; k++) begin
+        ahb_merged[8 * k +: 8] <= ahb_strobe[k] ? ahb_wdata[8 * k +: 8] : ahb_read_data[8 * k +: 8];
+      end
+    end
+  end
+
+  assign ahb_done = ahb_state == AHB_DONE;
+
+endmodule
