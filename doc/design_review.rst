@@ -8,9 +8,9 @@ each before the design started. Findings R1 to R12 come from the first review of
 S1 to S6 from a second one. Every case of the second review held for the plan, and each fix was taken
 into the design.
 
-The last column names the testbench run (Quail-LSC specification, Verification), the Murphi model or
-the sign-off check that covers the case. None of them has run at this revision, so a row is closed only
-when its run passes.
+The last column names the testbench run (Quail-LSC specification, Verification), the Murphi model or the
+sign-off check that covers the case. None of them has run at this revision. A row is closed when its run
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ when its run passes.
      - A byte store as a two-cycle read and write locked banks at fixed barrel phases, read random check
        bits of unwritten words and held the stream below 1000 checked per kcycle.
      - medium
-     - The leading copy reads the old word in its own MA, both copies merge, the trailing copy writes the
+     - The leading copy reads the old word in its MA, both copies merge, the trailing copy writes the
        whole word, and the data banks are cleared after a core reset.
      - ``sharing``, with byte stores against loads on one bank. ``stream``, with sub-word stores, at
        1000. ``reset_core``, with a byte store to a fresh word after the reset and no fault.
@@ -82,7 +82,7 @@ when its run passes.
      - ``feedthrough``, with a scoreboard on a continuous stream and core reset pulses at varied phases.
    * - R9
      - One load and one four-pass multiply per loop loads each port on one cycle in five, so the power of
-       loading in every cycle never reached the IR, current density and tap figures.
+       loading in each cycle did not reach the IR, current density and tap figures.
      - medium
      - A two-phase peak workload, load-saturated and multiply-and-load, with sign-off power from the
        higher phase.
@@ -111,7 +111,7 @@ when its run passes.
        replay it, so a byte committed by the other pipeline reverted.
      - high
      - The trailing store's bank write is gated by every replay or halt cause known in MA, marks raised
-       in that cycle included, so a store that has written always commits.
+       in that cycle included. A store that has written then always commits.
      - ``sharing``, with a byte store against another pipeline's store to another byte of the word at
        each phase. Pipeline model.
    * - S2
@@ -121,7 +121,7 @@ when its run passes.
      - Every register that drives an SRAM address, data, mask or enable pin has a synchronous reset from
        the synchronized core reset, or none.
      - ``reset_core``, with the reset asserted mid-cycle and a check that no SRAM input changes between
-       clock edges. The check is not written yet, so the row is open.
+       clock edges. The check is not written yet, and the row is open.
    * - S3
      - Both copies of a sub-word store merged into one corrected old word, so an upset in the shared
        corrector was written with valid check bits and never detected.

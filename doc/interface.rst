@@ -204,9 +204,10 @@ Clocks and resets
      - 2.9 ns (func, mbist), 16 ns (shift)
      - south
 
-Both resets are active low. Each asserts asynchronously and releases through a two-flop synchronizer
-on its own clock, so the logic behind it leaves reset on the second rising edge of its clock after the
-pin rises. In this document a reset ends at that edge. In ``test_mode`` the synchronizers are bypassed.
+Both resets are active low. Each asserts asynchronously and releases through a two-flop synchronizer on
+its own clock. The logic behind it therefore leaves reset on the second rising edge of its clock after
+the pin rises. In this document a reset ends at that edge. In ``test_mode`` the synchronizers are
+bypassed.
 
 Test
 ----
@@ -247,7 +248,7 @@ Test
      - south
 
 ``test_mode`` is 0 in func and mbist modes and 1 in shift mode. It bypasses the reset synchronizers and
-opens the clock gates. ``scan_en`` selects the scan path of every scan flip-flop. Chain n runs from
+opens the clock gates. ``scan_en`` selects the scan path of the scan flip-flops. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. In the RTL ``scan_out`` is tied to 0 and ``scan_en`` and ``scan_in``
 are not read, and the flow stitches the chains.
 
@@ -287,7 +288,7 @@ AHB-Lite protocol
 
 The slave samples a transfer at a rising edge of ``clk_fabric`` when ``hsel``, ``htrans[1]`` and
 ``hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY response. The slave has no
-``hburst``, ``hprot`` or ``hmastlock`` input, so a SEQ transfer is treated as a NONSEQ transfer.
+``hburst``, ``hprot`` or ``hmastlock`` input, and a SEQ transfer is treated as a NONSEQ transfer.
 
 Every transfer may have wait states, with ``hreadyout`` low. Their number is not fixed. A transfer to
 the code memory, the data memory or a core-side register crosses to the core clock and back, and the
@@ -298,8 +299,8 @@ second with both high.
 
 Byte lanes are little-endian. A write of byte a of a word uses ``hwdata[8a+7:8a]``, and a halfword write
 at offset 2 uses ``hwdata[31:16]``. A byte or halfword read returns the whole corrected word on
-``hrdata``, so the addressed bytes stand on their own lanes. ``hrdata`` is defined only in the last cycle
-of an OKAY read.
+``hrdata``, with the addressed bytes on their lanes. ``hrdata`` is defined only in the last cycle of an
+OKAY read.
 
 While ``rst_fabric_n`` is low or the fabric-side reset has not ended, no transfer is sampled,
 ``hreadyout`` is high and ``hresp`` is OKAY.
@@ -353,13 +354,13 @@ the corrected word. A thread's data address a (bits 11 to 0 of a load or store a
 Registers
 =========
 
-The registers start at 0x2000. Every register is 32 bits wide and is accessed as a word. Registers
+The registers start at 0x2000. All registers are 32 bits wide and are accessed as words. Registers
 marked fabric are in the fabric domain. They answer even while the core is in reset, and a fabric
 reset returns them to their reset values. All other registers are in the core domain. A core reset
 returns them to their reset values, and they answer with ERROR while ``CORE_STATUS.ready`` is 0.
 
-Pair index i is 4 times the pipeline plus the pair within the pipeline, so pairs 0 to 3 are in
-pipeline 0 and pairs 4 to 7 in pipeline 1.
+Pair index i is 4 times the pipeline plus the pair within the pipeline. Pairs 0 to 3 are in pipeline 0
+and pairs 4 to 7 in pipeline 1.
 
 .. list-table:: Register summary
    :header-rows: 1
@@ -533,7 +534,7 @@ RUN_START (0x04)
      - Writing 1 to bit i starts pair i at START_PC[i] and clears its halted bit. The bit is ignored
        while pair i runs or memory BIST runs. Writing 0 has no effect.
 
-A start keeps the pair's registers as they stand, so the program sets up the registers that it needs.
+A start keeps the pair's registers as they stand, and the program sets up the registers that it needs.
 Its leading copy issues first and its trailing copy four cycles later.
 
 RUN_STOP (0x08)
@@ -709,8 +710,8 @@ START_PC[i] (0x20 + 4i)
 SNAPSHOT (0x40)
 ---------------
 
-Any write copies all six counters into their snapshot registers in one core cycle, so the snapshot is
-consistent across counters. The written value is ignored.
+Any write copies all six counters into their snapshot registers in one core cycle, which keeps the
+snapshot consistent across counters. The written value is ignored.
 
 Counters (0x44 to 0x58)
 -----------------------
@@ -757,7 +758,7 @@ the live count.
      - RO
      - 0
      - Single-bit corrections in all memories, from fetches, operand reads, loads, old-word reads of
-       sub-word stores and AHB reads. Every correction counts, so a stored error read by both copies of
+       sub-word stores and AHB reads. Each correction counts, and a stored error read by both copies of
        a load counts twice.
 
 INJ_CMP (0x60)
@@ -863,7 +864,7 @@ MBIST_CTRL (0x70)
      - 1 when done is 1 and every macro passed.
 
 BIST takes about 5,120 core cycles. It leaves every macro holding zero words, which are valid code
-words, so you load the code again afterwards.
+words. You load the code again afterwards.
 
 MBIST_PASS (0x74)
 -----------------
@@ -925,10 +926,10 @@ write a mask of the pairs to RUN_START. A pair that reaches ECALL or EBREAK stop
 ``fault``, and the first fault stands in FAULT and FAULT_PC. You restart a halted pair with RUN_START,
 which clears its halted bit.
 
-A pair replays at its compare when its two copies disagree, when a request or fetch loses its bank,
-when a load or sub-word store is stale, or when a write is refused. A replay restarts the pair from the
-replayed instruction. Each replay counts in CNT_REPLAY, and a mismatch also counts in CNT_MISMATCH. The third
-consecutive mismatch, with no commit in between, halts the pair with cause 1.
+A pair replays at its compare when its two copies disagree, when a request or fetch loses its bank, when
+a load or sub-word store is stale, or when a write is refused. A replay restarts the pair from the
+replayed instruction. Each replay counts in CNT_REPLAY, and a mismatch also counts in CNT_MISMATCH. The
+third consecutive mismatch, with no commit in between, halts the pair with cause 1.
 
 
 Requests that meet
@@ -1058,13 +1059,13 @@ Reset in the middle of an access
      - Outcome
    * - An AHB transfer to the core side that the core side has not answered when a core reset asserts.
      - ERROR. A data write and a register write are undone by the reset anyway. A code write may or may
-       not have taken effect, so you write it again.
+       not have taken effect, and you write it again.
    * - A fetch or an AHB code write, at a core reset.
      - The macro access of that cycle completes. No code word other than the one being written changes.
    * - A pair's store or an AHB byte or halfword write, at a core reset.
      - The data memory is cleared after the reset. The AHB side's lock is released.
    * - Memory BIST, at a core reset.
-     - BIST stops. MBIST_CTRL and MBIST_PASS read 0. The code memory is undefined, so you load it
+     - BIST stops. MBIST_CTRL and MBIST_PASS read 0. The code memory is undefined and must be loaded
        again.
    * - The feed-through stream, at a core reset.
      - Every beat is delivered two cycles later, without a gap.

@@ -65,10 +65,10 @@ instruction passes through ten stages.
      - SEC-DED encode, then a slip-buffer write (leading copy) or a compare (trailing copy), and the
        register file write.
 
-Every SRAM output goes straight into a register at the macro pins, and no logic stands between them
-(see `Timing per stage`_). A branch resolves in EX, three cycles before the slot's next TS, so no
-instruction is fetched on a wrong path and no branch costs a cycle. The divider runs alongside the
-stages from OP to LA.
+Every SRAM output goes straight into a register at the macro pins, and no logic stands between them (see
+`Timing per stage`_). A branch resolves in EX, three cycles before the slot's next TS. No instruction is
+therefore fetched on a wrong path, and no branch costs a cycle. The divider runs alongside the stages
+from OP to LA.
 
 Pair timing
 -----------
@@ -76,7 +76,7 @@ Pair timing
 The leading copy of an instruction starts at cycle t. Its trailing copy starts at t+4 and reaches WB
 at t+13, where the two are compared. The requirement allows the compare at most 13 cycles after the
 leading copy issues, slip included, for any instruction but a multiply and without bank conflicts.
-The pipeline meets it with no cycle to spare, so it cannot grow. Timing fixes must stay inside these
+The pipeline meets it with no cycle to spare and cannot grow. Timing fixes must stay inside these
 ten stages.
 
 The table follows one pair through instruction i and its next two instructions, i+1 and i+2, on the
@@ -154,9 +154,8 @@ path that the slip buffer and the deferred writes serve.
      - i+1 in WB
      - Compare of i+1.
 
-A trailing instruction never forwards, because its own write at t+13 comes before its next RR at t+15.
-A load result is ready in LA at t+8, so a load followed by a use in the next instruction costs no
-cycle.
+A trailing instruction never forwards, because its write at t+13 comes before its next RR at t+15.
+Because a load result is ready in LA at t+8, a use of it in the next instruction costs no cycle.
 
 
 Slip buffer, compare and commit
@@ -170,8 +169,8 @@ Forwarding and deferred writes
 ------------------------------
 
 A leading WB writes the slot's entry. If the entry still holds a committed result at that moment, that
-result is written to the leading context of the register file in the same cycle. A leading WB never
-writes its own result, so port A of the register file is free for this deferred write. Because the
+result is written to the leading context of the register file in the same cycle. Port A of the register
+file is free for this deferred write because a leading WB never writes its own result. Because the
 barrel puts exactly one slot in WB per cycle, port A takes at most one write per cycle.
 
 The leading copy's next instruction finds its operand in the entry through the hit check in ID and
@@ -187,7 +186,7 @@ result is written to its own context through port A of both register file sets, 
 committed, and both slots' committed PCs advance. On a mismatch every write enable stays low in that
 cycle and the pair replays.
 
-The compare gates the write enables in its own cycle. That cycle holds the encoder, a 39-bit equality
+The compare gates the write enables in the same cycle. That cycle holds the encoder, a 39-bit equality
 and the gating of the register file write enables, which makes it one of the two critical paths of the
 design (see `Timing per stage`_).
 
@@ -207,13 +206,13 @@ instruction's PC. The leading copy restarts at its next turn, and the trailing c
 behind it. A replay invalidates the slip entry only if the entry is uncommitted. A committed entry keeps
 forwarding and is written to the leading context at the slot's next leading WB, whatever that WB holds.
 
-Only a mismatch counts as a failure. A commit clears the failure count, and a replay that is not
-counted leaves it unchanged. The third consecutive failure halts the pair instead of replaying it, and
-raises ``fault`` with cause 1. The halting compare counts as a mismatch but not as a replay, so a pair
-that fails three times in a row shows three mismatches and two replays in the counters.
+Only a mismatch counts as a failure. A commit clears the failure count, and a replay that is not counted
+leaves it unchanged. The third consecutive failure halts the pair instead of replaying it, and raises
+``fault`` with cause 1. The halting compare counts as a mismatch but not as a replay. A pair that fails
+three times in a row therefore shows three mismatches and two replays in the counters.
 
-A pair that is replayed for a conflict or a stale load claims a reservation on that bank (see
-`Reservations`_).
+A pair that is replayed for a conflict, a stale load or a refused write claims a reservation on that
+bank (see `Reservations`_).
 
 Stores
 ------
@@ -230,17 +229,16 @@ The bank write in MA is gated by every cause that would replay or halt the pair 
 - an uncorrectable mark of either copy,
 - an injected flip that is pending for this compare.
 
-Nothing that is found after MA can replay a store, so a store that has written its bank always commits
-at its WB. A store that is gated leaves the bank unwritten and replays at its WB. The interface
-specification states the outcome for each case in which a store meets another request on the same
-word.
+Because nothing that is found after MA can replay a store, a store that has written its bank always
+commits at its WB. A store that is gated leaves the bank unwritten and replays at its WB. The interface
+specification states the outcome for each case in which a store meets another request on the same word.
 
 A byte or halfword store reads its word in the leading copy's MA, the bank cycle that the leading copy
 of a store otherwise leaves unused. The word as read, with its seven check bits, enters the slip entry
 at the end of the leading copy's LA (t+8), one cycle before the rest of the entry. Each copy then
 corrects that word on its own, so that an upset in one corrector gives a mismatch and not a wrong word
 in memory. The leading copy corrects it in LA, merges its bytes and records the encoded result at WB.
-The trailing copy corrects it in EX (t+9), merges its own bytes, and compares the encoded results in
+The trailing copy corrects it in EX (t+9), merges its bytes, and compares the encoded results in
 MA. The trailing copy writes the whole word. A sub-word store therefore takes one bank cycle in each
 copy and never locks a bank. The stale rule covers a write by another requester between the read and
 the write.
@@ -265,7 +263,7 @@ Multiply and divide
 ===================
 
 MUL, MULH, MULHSU and MULHU run as passes through EX and MA on an array of ``MUL_A_WIDTH`` by
-``MUL_B_WIDTH`` bits. The partial products are accumulated in a 64-bit register per slot, so the
+``MUL_B_WIDTH`` bits. The partial products are accumulated in a 64-bit register per slot, and the
 leading and trailing copies accumulate separately. Each pass re-fetches the instruction at the slot's
 next turn, and only the last pass reaches WB and the compare. A replay restarts the multiply from its
 first pass.
@@ -301,10 +299,10 @@ after correction and forwarding in OP and delivers quotient or remainder to WB a
 the RISC-V results for a zero divisor and for signed overflow. How the operand setup and the final
 remainder correction share the five stages is the divider's own design.
 
-At the slow corner the divider needs about 0.75 ns per quotient bit, which is the hardest timing in
-the design (see `Timing per stage`_). It adds about 6,000 cells per pipeline, so the estimate for the
-block is about 44,000 cells with a 16 by 16 multiplier. If the divider cannot meet the slow corner at
-placement after three well-founded attempts, the 13-cycle bound for divide is listed as a miss with
+At the slow corner the divider needs about 0.75 ns per quotient bit, which is the hardest timing in the
+design (see `Timing per stage`_). It adds about 6,000 cells per pipeline, which brings the estimate for
+the block to about 44,000 cells with a 16 by 16 multiplier. If the divider cannot meet the slow corner
+at placement after three well-founded attempts, the 13-cycle bound for divide is listed as a miss with
 its figure, and divide falls back to passes.
 
 
@@ -339,10 +337,10 @@ Error correction
 ----------------
 
 Every word is a (39,32) Hsiao SEC-DED code word, 32 data bits and 7 check bits. A single-bit error is
-corrected on every read and counted. The stored word is not rewritten, so a later read corrects and
-counts it again. Every correction counts, so one stored error that both copies of a load read counts
-twice. An uncorrectable word is carried as a mark to the pair's compare (see `Halts`_). Since the code
-is linear, the all-zero word is a valid code word, which the clear and memory BIST rely on.
+corrected on every read and counted. The stored word is not rewritten, and a later read corrects and
+counts it again. Each correction counts, which means that one stored error read by both copies of a load
+counts twice. An uncorrectable word is carried as a mark to the pair's compare (see `Halts`_). Since the
+code is linear, the all-zero word is a valid code word, which the clear and memory BIST rely on.
 
 Bits 47 to 39 of the 48-bit macros and bits 15 to 7 of the check macros are written 0 and never read.
 Memory BIST tests them all the same.
@@ -366,7 +364,7 @@ Code memory
 Each pipeline has 512 words of code in two banks. Bank 0 holds words 0 to 255 and bank 1 words 256 to
 511, so you can reload one half over AHB while threads run in the other. A fetch uses PC[10:2] as word
 address and PC[10] selects the bank. The code banks keep their contents through a core reset and are
-undefined at power-up. Memory BIST leaves them at zero, so you load the code again after BIST.
+undefined at power-up. Memory BIST leaves them at zero, and you load the code again after BIST.
 
 A code word that a running pair executes must not be rewritten. The two copies of the pair can then
 fetch different words, which counts as a mismatch. Reload a half only while no running pair fetches
@@ -375,11 +373,11 @@ from it.
 Data memory
 -----------
 
-The data memory holds 1024 words in four banks of 256. Bank n holds the 1 KB block n, so load and store
-address[11:10] selects the bank and address[9:2] the word. A pipeline that keeps its data in two banks
-that the other pipeline does not use never conflicts with it. Banks 0 and 2 face pipeline 0 and banks 1
-and 3 face pipeline 1 in the floorplan, but the crossbar gives every bank the same latency from both
-pipelines.
+The data memory holds 1024 words in four banks of 256. Bank n holds the 1 KB block n. Bits 11 and 10 of
+a load or store address select the bank and bits 9 to 2 the word. A pipeline that keeps its data in two
+banks that the other pipeline does not use does not conflict with it. Banks 0 and 2 face pipeline 0 and
+banks 1 and 3 face pipeline 1 in the floorplan, but the crossbar gives all banks the same latency from
+both pipelines.
 
 After a core reset the four data banks are cleared to zero with check bits, in parallel with the
 register file clear. AHB accesses to the core side end with ERROR until both clears have ended.
@@ -400,7 +398,7 @@ When requests meet on one bank, they are granted in this order:
 
 1. a request from the pair that holds the bank's reservation,
 2. the AHB side, once it has waited eight core cycles,
-3. the two pipelines, which alternate. The pipeline that lost the bank's last conflict wins the next.
+3. the two pipelines in turn, the one that lost the bank's last conflict first,
 4. the AHB side.
 
 A request that loses marks its instruction, and the pair replays at its compare without counting a
@@ -420,13 +418,13 @@ for the 13-cycle bound.
 Reservations
 ------------
 
-A pair that replays for a conflict or a stale load claims a reservation on that bank for its next
-attempt. Each bank holds one reservation, with the pipeline, the pair and the word. A claim on a free
-bank takes it, and a claim on a held bank is ignored. While a pair holds the reservation, its requests
-to that bank win every arbitration, and every other write to the reserved word is refused. A pair whose
-write is refused replays uncounted and claims the reservation in turn once it is free. An AHB write to
-the reserved word waits. The reservation is released when the holder's reserved instruction commits,
-when the pair stops or halts, or by a core reset.
+A pair that replays for a conflict, a stale load or a refused write claims a reservation on that bank
+for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word. A claim
+on a free bank takes it, and a claim on a held bank is ignored. While a pair holds the reservation, its
+requests to that bank win all arbitration, and any other write to the reserved word is refused. A pair
+whose write is refused replays uncounted and claims the reservation in turn. An AHB write to the
+reserved word waits. The reservation is released when the holder's reserved instruction commits, when
+the pair stops or halts, or by a core reset.
 
 With these rules every pair makes progress while others store and conflict. The pipeline model (see
 `Model checking`_) checks that every pair commits within a bound.
@@ -435,10 +433,10 @@ AHB sub-word writes
 -------------------
 
 An AHB byte or halfword write to data memory must read, merge and write, because the check bits cover
-the whole word. It holds a lock on its word from its read to its write, and every other write to that
+the whole word. It holds a lock on its word from its read to its write, and any other write to that
 word is refused meanwhile. A pair whose write is refused replays uncounted. The AHB side does not start
 the read while its word is reserved by a pair. Once it has read, its merged write is not refused by a
-reservation that is claimed later, so the lock and a reservation never wait on each other. If the old
+reservation that is claimed later, so the lock and a reservation cannot wait on each other. If the old
 word is uncorrectable, the AHB write ends with ERROR and leaves the word unchanged. A full-word write
 needs no read and replaces such a word.
 
@@ -466,8 +464,8 @@ acknowledge is never taken for another transfer. Each path of the crossing, the 
 bounded by a maximum delay of one core period (7.25 ns) with no hold check. Held data needs no
 synchronizer because it is read only after the request or acknowledge has passed its synchronizer.
 
-The fault record is fed from the core side through a crossing of its own, so a fault is recorded a few
-fabric cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
+The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
+cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
 
 
 Clocks, resets and modes
@@ -504,7 +502,7 @@ in their own domain. In ``test_mode`` the synchronizers are bypassed. Every regi
 SRAM address, data, mask or enable pin has a synchronous reset from the synchronized ``rst_core_n``, or
 no reset. A reset therefore never changes an SRAM input inside the macro's hold window. Setup, hold,
 recovery and removal checks do not cover the moment of reset assertion, and a functional SRAM model
-would not show the damage, so this rule is kept by design.
+would not show the damage, which is why the rule is kept by design.
 
 A core reset alone does the following:
 
@@ -516,7 +514,7 @@ A core reset alone does the following:
 - Memory BIST, if it runs, stops. Its pass bits read 0.
 - AHB accesses to the core side end with ERROR until ``CORE_STATUS.ready`` is 1 again. The fabric-side
   registers, the fault record among them, answer throughout.
-- A request raised before the reset is never performed after it. After its reset the core side
+- A request raised before the reset is not performed after it. After its reset the core side
   performs no request until it has seen the request low.
 - The feed-through registers have no reset, so the stream passes through a core reset without a gap.
 
@@ -525,7 +523,7 @@ A fabric reset alone does the following:
 - The AHB slave returns to idle and the fault record is cleared. While ``rst_fabric_n`` is low, no
   transfer is sampled and ``hreadyout`` is high.
 - The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
-- A core-side access already in flight completes. Its acknowledge carries its own tag, which the fabric
+- A core-side access already in flight completes. Its acknowledge carries its tag, which the fabric
   side ignores.
 - After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
   core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
@@ -581,10 +579,10 @@ register and keeps a sticky fail bit, which is cleared at the start. No BIST pat
 die in one cycle.
 
 March C- runs on port A of all 16 macros and then on port B of the 12 two-port macros, while the
-single-port macros stay idle. Each run is 10 operations per word, so one run over 256 words takes 2560
-cycles and the two take about 5,120 cycles, or about 37 us. The macro datasheet forbids any access in
-the cycle before and after ``BIST_EN`` changes. The sequencer and the clear after a core reset keep that
-gap. March C- ends with every word read as zero, so every macro holds valid zero words afterwards.
+single-port macros stay idle. One run is 10 operations per word and takes 2,560 cycles over 256 words.
+The two runs take about 5,120 cycles, or about 37 us. The macro datasheet forbids any access in the
+cycle before and after ``BIST_EN`` changes. The sequencer and the clear after a core reset keep that
+gap. March C- ends with all words read as zero. All macros then hold valid zero words.
 
 You start memory BIST through MBIST_CTRL while no pair runs, poll it until done, and read a pass bit
 per macro in MBIST_PASS.
@@ -617,10 +615,11 @@ Pins
 ----
 
 The feed-through input pins are on the west edge and the output pins on the east edge, on Metal5. The
-first feed-through register stands near the west pins and the second near the east pins, both inboard
-of the outer register file column, so the path between them has a whole cycle to cross the die. The AHB, event, clock, reset and test pins are on the south edge. The
-supply enters at six TopMetal1 taps per rail, three on the north edge and three on the south. The
-interface specification lists every port with its side.
+first feed-through register stands near the west pins and the second near the east pins, both inboard of
+the outer register file column, so the path between them has a whole cycle to cross the die. The AHB,
+event, clock, reset and test pins are on the south edge. The supply enters at six TopMetal1 taps per
+rail, three on the north edge and three on the south. The interface specification lists all ports with
+their sides.
 
 Routing layers
 --------------
@@ -629,17 +628,17 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
 macros block Metal1 to Metal4, so every east-west route across a column uses Metal5. These are the
 feed-through (145 nets), each pipeline's traffic between the register band and its EX to LA logic over
 the inner column, the crossbar traffic over the data pairs, and the clock branches. North-south routes
-never cross a macro. The turned macros' supply pins run east-west on Metal4, so TopMetal1 straps reach
-them through vias, and Metal5 over the columns stays mostly free for signals.
+never cross a macro. The turned macros' supply pins run east-west on Metal4. TopMetal1 straps reach them
+through vias, and Metal5 over the columns stays mostly free for signals.
 
 Clock tree
 ----------
 
-The clock root is at the south centre. A trunk runs north in the centre third and branches east and
-west on Metal5 to each band. The trunk nets from the root to the first branch buffers use a rule of
-twice the minimum width and spacing. The macros' clock pins are tapped from the tree about 0.6 ns ahead
-of the registers around them (see `Timing per stage`_). ``clk_fabric`` serves only the fabric domain, which
-lies with the AHB slave at the south centre, so its tree stays local there.
+The clock root is at the south centre. A trunk runs north in the centre third and branches east and west
+on Metal5 to each band. The trunk nets from the root to the first branch buffers use a rule of twice the
+minimum width and spacing. The macros' clock pins are tapped from the tree about 0.6 ns ahead of the
+registers around them (see `Timing per stage`_). ``clk_fabric`` serves only the fabric domain, which
+lies with the AHB slave at the south centre, and its tree stays local there.
 
 Power grid
 ----------
@@ -701,20 +700,20 @@ placement figure count it. The cell area is the plan's estimate and must be repl
 synthesis, which includes the dividers. At about 44,000 cells the same rule gives 3.80 mm2, or 2465 by
 1540 um. The outline is fixed at RTL freeze.
 
-The core height has a floor of its own. A column is 1143 um tall, each code bank is 118.78 um, and each
-of the two channels is at least 35 um, which gives 1143 + 2 x 118.78 + 2 x 35 = 1451 um. The planned
-core of 1456 um leaves 5 um for the channels. A larger cell area widens this margin, while a smaller one
-cannot lower the height below 1451 um, and the utilization then falls below 52%.
+The core height has a lower bound. A column is 1143 um tall, each code bank is 118.78 um, and each of
+the two channels is at least 35 um, which gives 1143 + 2 x 118.78 + 2 x 35 = 1451 um. The planned core
+of 1456 um leaves 5 um beyond the minimum channels. A larger cell area widens this margin, while a
+smaller one cannot lower the height below 1451 um, and the utilization then falls below 52%.
 
 Each pipeline third is 777 um wide. It holds the outer column (137 um), the band between the columns
-(about 250 um), the inner column (137 um) and about 250 um for EX, MA and LA. A flat code bank of
-596.48 um fits within the third. In the centre third the data pairs take 2 x 118.78 = 238 um of width
-and 2 x 596.48 = 1193 um of height, which leaves 143 um above the 120 um keep-out at the south edge for
-a channel between the pairs and at the north edge.
+(about 250 um), the inner column (137 um) and about 250 um for EX, MA and LA. A flat code bank of 596.48
+um fits within the third. In the centre third the data pairs take 2 x 118.78 = 238 um of width and 2 x
+596.48 = 1193 um of height. With the 120 um keep-out at the south edge, 143 um of height remain for the
+channel between the pairs and the margin at the north edge.
 
 Over the inner column, Metal5 has 1143 / 0.42 = 2,721 tracks running east-west. The feed-through takes
 145 of them. The operand, result and control nets between the register band and the EX to LA logic are
-estimated at 200 to 300 nets, so signals use under a fifth of the tracks before the power straps.
+estimated at 200 to 300 nets. Signals therefore use under a fifth of the tracks before the power straps.
 
 Timing per stage
 ----------------
@@ -738,14 +737,15 @@ applies a 5% derate, early and late, on cells and nets.
        so about 1.5 ns remain for the wire to the register.
      - IF, RR, MD, no logic
    * - Register to SRAM input
-     - the macro clock is 0.6 ns early, so the path loses 0.6 ns. The macro's setup at the slow corner
-       is negative (-0.2 to -0.7 ns), so about 6.2 ns remain.
+     - the early macro clock takes 0.6 ns from the path. The macro's setup at the slow corner is
+       negative (-0.2 to -0.7 ns), and about 6.2 ns remain.
      - fetch address, register file and bank requests
    * - Divider stage
      - eight quotient bits at about 0.75 ns each, about 6.0 ns
      - the tightest stage, no margin
    * - Compare in WB
-     - encode, 39-bit equality and write enable gating within one stage
+     - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
+       register to SRAM input budget
      - register file write enables
    * - Correction and forwarding in OP
      - syndrome, correction and the slip-buffer multiplexer within one stage
@@ -758,7 +758,7 @@ Hold sets the other side of the early clock. The SRAM inputs need 0.85 to 1.06 n
 corner, and a scan flip-flop gives 0.35 to 0.41 ns of clock-to-output. The early macro clock covers 0.6
 ns of the difference. Delay cells cover the rest, about 0.2 ns on each register-driven SRAM input after
 the 50 ps hold uncertainty. At the fast corner the macro hold falls to 0.34 to 0.42 ns and the early
-clock shrinks with the tree, so the delay cells are sized by the hold repair at both corners.
+clock shrinks with the tree. The delay cells are therefore sized by the hold repair at both corners.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -789,9 +789,9 @@ at 138 MHz, 19.9 Gb/s.
 Power
 -----
 
-Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C). The plan
-estimates the peak power at 150 mW. This is an estimate and is replaced by sign-off's power analysis of
-the peak workload on the final netlist.
+Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C). The plan's
+estimate of the peak power is 150 mW. It is replaced by sign-off's power analysis of the peak workload
+on the final netlist.
 
 The kit's datasheets give the energy of one macro access at the typical corner, and these give the
 share of the macros at 138 MHz in the peak workload. Each register file macro reads and writes in every
@@ -826,17 +826,19 @@ cycle. Each pipeline fetches once per cycle and both crossbar ports load in ever
      -
      - 94.5 mW
 
-That leaves about 55 mW of the 150 mW estimate for the logic, the clock tree and the feed-through.
-Memory BIST accesses every macro in every cycle and draws about 93 mW of macro power by the same
-figures, with the logic mostly idle, so its total stays below the peak workload. Its current falls on
-the code and data banks more than the peak workload's does.
+A register file macro that reads and writes in each cycle draws 2 x 37.7 pJ x 138 MHz = 10.4 mW, or 8.7
+mA at 1.2 V, and a 256x48 bank accessed in each cycle draws 7.6 mW, or 6.3 mA. The macros leave about 55
+mW of the 150 mW estimate for the logic, the clock tree and the feed-through. Memory BIST accesses all
+macros in each cycle and draws about 93 mW of macro power by the same figures, with the logic mostly
+idle, and its total stays below the peak workload. Its current falls on the code and data banks more
+than the peak workload's does.
 
 IR drop
 -------
 
 The static IR drop may be 1.6% per rail at the workload's power, which is 2% at 1.25 times that power.
-At the typical corner's 1.2 V that is 19.2 mV per rail. The block is flat and the only level, so this is
-the whole of its share of the chip's drop. The chip's drop on TopMetal2 is the chip's own.
+At the typical corner's 1.2 V that is 19.2 mV per rail. Because the block is flat and the only level,
+this is the whole of its share of the chip's drop. The chip's drop on TopMetal2 is the chip's own.
 
 Current density
 ---------------
@@ -915,18 +917,17 @@ Each tap's TopMetal1 is sized from its own current in the analysis. A 6 um tap h
 density limit up to about 270 mW of peak power with the same 15% imbalance.
 
 For the followpins, the estimated logic power of 55 mW at 1.25 times spreads over about 2.2 mm2 of
-standard cell area at about 2.6e-5 mA per um2. A followpin serves a 3.78 um row and collects about
-1e-4 mA per um of its length. It would reach its 0.264 mA limit only on a run of about 2.6 mm to the
-nearest strap crossing, so the strap pitch is set by IR drop. A local cluster at ten times the average
+standard cell area at about 2.6e-5 mA per um2. A followpin serves a 3.78 um row and collects about 1e-4
+mA per um of its length. It would reach its 0.264 mA limit only on a run of about 2.6 mm to the nearest
+strap crossing. The strap pitch is therefore set by IR drop. A local cluster at ten times the average
 density still allows about 500 um between TopMetal1 straps.
 
 
 Verification
 ============
 
-The specification and a reference model come before the RTL. The self-checking testbench is written
-from this specification and the interface specification. Its runs are listed here with what each
-covers. None of them has run at this revision.
+The self-checking testbench is written from this specification and the interface specification. Its runs
+are listed here with what each covers. None of them has run at this revision.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -946,7 +947,7 @@ covers. None of them has run at this revision.
    * - replay
      - Error injection, replay and the third failure.
    * - ecc
-     - Single-bit and uncorrectable errors in every memory, and halts at the compare.
+     - Single-bit and uncorrectable errors in each memory, and halts at the compare.
    * - sharing
      - Bank conflicts, stale loads, reservations, sub-word stores and progress between pairs and
        pipelines, with a commit watchdog per pair.
@@ -971,18 +972,18 @@ Peak workload
 A multiply pass and a load cannot share an issue, so no loop can load both crossbar ports in every
 cycle while it multiplies. The peak workload therefore has two phases. Each keeps all sixteen slots
 busy, keeps each pipeline's data in its own banks and toggles the feed-through on every cycle with
-random data. In the first phase every slot loads on every turn, so both ports load in every cycle. In
+random data. In the first phase each slot loads on each turn, and both ports load in every cycle. In
 the second every slot runs a multiply-and-load loop. Sign-off power, IR, current density and the
 current per tap use the phase with the higher power, and the other phase's figures are recorded too.
 
-Because a multiply takes several passes, the peak workload commits fewer than one instruction per
-cycle, so throughput is measured on the stream run. Two pipelines each commit four pairs every eight
+Because a multiply takes several passes, the peak workload commits fewer than one instruction per cycle.
+Throughput is therefore measured on the stream run. Two pipelines each commit four pairs every eight
 cycles, which is one checked instruction per cycle when nothing replays.
 
 Model checking
 --------------
 
-The commit, replay and crossbar rules are model-checked in Murphi before the pipeline RTL. One model
+The commit, replay and crossbar rules are model-checked in Murphi. One model
 covers the pair messages: leading result, trailing result, compare, commit, replay, store, stale mark,
 and the AHB request and acknowledge with its tag under one-sided resets. A message that a state does not
 expect is an error there. The other model follows a pipeline cycle by cycle with its slip entries,
