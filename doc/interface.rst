@@ -747,7 +747,8 @@ the live count.
      - CNT_REPLAY
      - RO
      - 0
-     - Replays of any cause in both pipelines. The compare that halts a pair is not a replay.
+     - Replays of any cause in both pipelines, the compare that halts a pair on its third mismatch
+       included.
    * - 0x54
      - CNT_MISMATCH
      - RO
@@ -1091,7 +1092,7 @@ First access after a reset
      - Accepted. It waits with ``hreadyout`` low for 64 fabric cycles and until the acknowledge of any
        earlier access is low, then completes normally.
    * - A transfer to the core side after a core reset, while ``CORE_STATUS.ready`` is 0.
-     - ERROR, with no effect. The clear takes 256 core cycles after the core reset ends.
+     - ERROR, with no effect. The clear takes a little over 256 core cycles after the core reset ends.
    * - The first transfer to the core side after ``CORE_STATUS.ready`` has risen.
      - Completes normally. Counters, registers and data memory read their reset values.
    * - A request that the fabric side raised before a core reset.

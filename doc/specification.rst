@@ -207,9 +207,9 @@ behind it. A replay invalidates the slip entry only if the entry is uncommitted.
 forwarding and is written to the leading context at the slot's next leading WB, whatever that WB holds.
 
 Only a mismatch counts as a failure. A commit clears the failure count, and a replay that is not counted
-leaves it unchanged. The third consecutive failure halts the pair instead of replaying it, and raises
-``fault`` with cause 1. The halting compare counts as a mismatch but not as a replay. A pair that fails
-three times in a row therefore shows three mismatches and two replays in the counters.
+leaves it unchanged. The third consecutive failure squashes the pair like a replay, but the pair halts
+instead of restarting and raises ``fault`` with cause 1. The counters take that compare as a mismatch
+and as a replay, and a pair that fails three times in a row shows three of each.
 
 A pair that is replayed for a conflict, a stale load or a refused write claims a reservation on that
 bank (see `Reservations`_).
@@ -508,7 +508,8 @@ A core reset alone does the following:
 
 - Both pipelines stop. Slip buffers, PCs, reservations, counters and the core-side registers return to
   their reset values. ``irq`` and ``fault`` fall.
-- The register file clear and the data clear start. They take 256 core cycles.
+- The register file clear and the data clear start a few cycles after the reset ends. Each writes one
+  word per cycle to all 256 words of its macros.
 - The code banks keep their contents. An access that is under way when the reset asserts completes in
   its cycle.
 - Memory BIST, if it runs, stops. Its pass bits read 0.
