@@ -5,9 +5,9 @@ Quail-LSC interface
 Quail-LSC is seen from outside through four interfaces: a 144-bit feed-through stream on the core
 clock, a 32-bit AHB-Lite slave on the fabric clock, the ``fault`` and ``irq`` event outputs on the core
 clock, and the scan and test pins. Software sees the code memory of each pipeline, the data memory and
-a set of control and status registers through the AHB-Lite slave. This document gives every port,
-every register and every rule that a testbench needs, and the outcome wherever two requests meet on
-one address or resource. How the design works is described in the Quail-LSC specification.
+a set of control and status registers through the AHB-Lite slave. This document gives the ports, the
+registers and the rules that a testbench needs, and the outcome wherever two requests meet on one
+address or resource. How the design works is described in the Quail-LSC specification.
 
 Port timing budgets are outside delays. They are counted from the mean clock arrival at the block's
 registers. Side names the die edge of the pin.
