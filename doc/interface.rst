@@ -163,8 +163,8 @@ Events
 
 ``fault`` is high while any pair is halted by a fault. It rises within two core cycles of the compare
 that halts the pair and falls within two core cycles of the RUN_START that clears the last halted bit,
-or at the first core clock edge after a core reset asserts. ``irq[i]`` is the pending bit of pair i in the IRQ register. Both come straight from
-registers and are 0 while the core is in reset.
+or at the first core clock edge after a core reset asserts. ``irq[i]`` is the pending bit of pair i in
+the IRQ register. Both come straight from registers and are 0 while the core is in reset.
 
 Clocks and resets
 -----------------
