@@ -112,16 +112,19 @@ class Pair:
     def issue(self, force_replay=False):
         """Issue one turn of the leading slot; a multiply takes several turns."""
         self.turns += 1
-        if self.passes_left > 1:
-            self.passes_left -= 1
-            return
         if self.passes_left == 0:
             decoded = self.pipeline.peek(self.pc)
             if decoded is not None and decoded.kind == isa.MULTIPLY:
-                passes = self.cluster.multiply_passes
-                if passes > 1:
-                    self.passes_left = passes - 1
-                    return
+                self.passes_left = self.cluster.multiply_passes
+        if self.passes_left > 1:
+            # every pass fetches and reads its operands again, in both copies
+            self.passes_left -= 1
+            try:
+                self.pipeline.execute(self.leading_slot, self.pc)
+                self.pipeline.execute(self.trailing_slot, self.pc)
+            except Fault as fault:
+                self.halt(fault.cause)
+            return
         self.passes_left = 0
         self.complete(force_replay)
 
@@ -141,11 +144,12 @@ class Pair:
         if cluster.take_compare_flip(self.number) or force_replay:
             mismatch = True
         if mismatch:
-            cluster.counters["replay"] += 1
             cluster.counters["mismatch"] += 1
             self.failures += 1
             if self.failures >= 3:
                 self.halt(CAUSE_MISMATCH)
+            else:
+                cluster.counters["replay"] += 1
             return
 
         try:
@@ -322,6 +326,13 @@ class Cluster:
         self.mbist_done = False
         self.mbist_pass = 0
 
+    def hold_core_reset(self):
+        self.core_in_reset = True
+        self.reset_core()
+
+    def release_core_reset(self):
+        self.core_in_reset = False
+
     def reset_fabric(self):
         self.fault_record = 0
         self.fault_pc = 0
@@ -440,6 +451,7 @@ class Cluster:
         if offset == FAULT:
             if write and value & 1:
                 self.fault_record = 0
+                self.fault_pc = 0
             return (0 if write else self.fault_record), True
         if offset == FAULT_PC:
             return (0 if write else self.fault_pc), True

@@ -131,6 +131,7 @@ def test_third_mismatch_halts():
     assert read(cluster, model.FAULT) == 0x1 | (model.CAUSE_MISMATCH << 4)
     assert read(cluster, model.FAULT_PC) == 0
     assert read(cluster, model.CNT_MISMATCH) == 3
+    assert read(cluster, model.CNT_REPLAY) == 2
 
 
 def test_data_check_flip():
@@ -152,6 +153,12 @@ def test_ahb_errors():
     assert cluster.ahb_write(model.DATA_BASE + 3, 0xAB000000, size=0)
     assert cluster.ahb_read(model.DATA_BASE) == (0xAB000000, True)
     assert cluster.ahb_read(model.CONTROL_BASE + model.ID) == (model.ID_VALUE, True)
+    cluster.hold_core_reset()
+    assert cluster.ahb_read(model.DATA_BASE) == (0, False)
+    assert not cluster.ahb_write(model.CONTROL_BASE + model.RUN_START, 1)
+    assert cluster.ahb_read(model.CONTROL_BASE + model.CORE_STATUS) == (0, True)
+    cluster.release_core_reset()
+    assert cluster.ahb_read(model.DATA_BASE) == (0, True)
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
