@@ -519,8 +519,8 @@ class Cluster:
 
     # execution
 
-    def run(self, seed=None, replay_chance=0.0, max_cycles=5_000_000):
-        """Run until no pair runs.
+    def run(self, seed=None, replay_chance=0.0, max_cycles=5_000_000, cycles=None):
+        """Run until no pair runs, or for the given number of cycles.
 
         Without a seed, slots issue in the barrel order. With a seed, any running
         pair may issue next, at a speed drawn anew every 256 turns, and a turn
@@ -528,7 +528,7 @@ class Cluster:
         """
         chooser = random.Random(seed) if seed is not None else None
         start = self.cycle
-        while True:
+        while cycles is None or self.cycle - start < cycles:
             if chooser is None:
                 active = any(pair.running for pair in self.pairs)
                 if not active:

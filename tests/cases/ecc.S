@@ -2,12 +2,15 @@
 
     .include "common.inc"
     .set pairs_to_start, 0xff
-    .equ ITERATIONS, 48
+    .equ ITERATIONS, 32
 
 # Every pair writes a ring of eight words in its own region and reads each
-# word back one turn of the loop later, so a check-bit flip injected into a
-# data, code or register write is read and corrected within about 60 core
-# cycles. Each turn is eight instructions, about 3,000 core cycles in all.
+# word back in the next turn of the loop, so a check-bit flip injected into
+# a store is read about 8 core cycles later. Every register that the loop
+# writes is read as a first operand before its next write (the branches on
+# "below zero" are never taken and only read), so an injected register flip,
+# which goes into the rs1 set only, is always read. Each turn is twelve
+# instructions, about 3,100 core cycles in all.
 .macro ecc_pair pipeline, pair
     begin_pair \pipeline, \pair
     li s1, ITERATIONS
@@ -16,12 +19,16 @@
 1:  add t0, s0, s3
     lw t1, 0x100(t0)
     add s2, s2, t1
+    bltu t1, zero, 2f
     xor t2, s2, s1
-    sw t2, 0x104(t0)
     addi s3, s3, 4
     andi s3, s3, 0x1c
+    add t0, s0, s3
+    sw t2, 0x100(t0)
+    bltu t2, zero, 2f
     addi s1, s1, -1
     bnez s1, 1b
+2:  bltu s3, zero, 2b
     put s2
     ecall
 .endm
