@@ -202,7 +202,11 @@ module qlsc_ahb_slave (
             cross_write <= hwrite;
             cross_addr <= haddr;
             cross_strobe <= strobe;
-            state <= hwrite ? SLAVE_DATA : SLAVE_LAUNCH;
+            if (hwrite) begin
+              state <= SLAVE_DATA;
+            end else begin
+              state <= SLAVE_LAUNCH;
+            end
           end
         end
       endcase
@@ -229,6 +233,9 @@ module qlsc_ahb_slave (
         fault_pc <= fault_record_pc;
       end else if (fault_clear) begin
         fault_valid <= 1'b0;
+        fault_pair <= 3'd0;
+        fault_cause <= 4'd0;
+        fault_pc <= 32'h00000000;
       end
       if (fault_req_sync) begin
         fault_ack <= 1'b1;

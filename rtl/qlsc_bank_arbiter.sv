@@ -17,6 +17,8 @@ module qlsc_bank_arbiter #(
   input  logic [9:0]      lock_addr,
   input  logic            ahb_valid,
   input  logic            ahb_urgent,
+  input  logic            ahb_guarded,
+  input  logic [7:0]      ahb_index,
   input  logic            clear,
   output logic [1:0]      grant_pipe,
   output logic            grant_ahb
@@ -34,25 +36,30 @@ module qlsc_bank_arbiter #(
   logic [1:0] claim;
   logic [1:0] release_hit;
   logic       holder_wins;
+  logic       ahb_eligible;
   logic       ahb_wins;
   logic       contest;
 
   // Classify the pipeline requests
   // A write to a reserved word is turned away unless it comes from the holder, and every
   // write to the word locked by an AHB read-merge-write is turned away.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      request[p] = dreq_valid[p] & (dreq_addr[p][9:8] == BANK);
-      holder[p] = resv_valid & (resv_pipe == p[0]) & (resv_holder_pair == dreq_pair[p]);
-      refused[p] = dreq_write[p] & ((resv_valid & ~holder[p] & (resv_index == dreq_addr[p][7:0])) | (lock_valid & (lock_addr == dreq_addr[p])));
-      eligible[p] = request[p] & ~refused[p];
-    end
+  for (genvar p = 0; p < 2; p++) begin : pipe
+    assign request[p] = dreq_valid[p] & (dreq_addr[p][9:8] == BANK);
+    assign holder[p] = resv_valid & (resv_pipe == (p == 1)) & (resv_holder_pair == dreq_pair[p]);
+    assign refused[p] = dreq_write[p] & ((resv_valid & ~holder[p] & (resv_index == dreq_addr[p][7:0])) | (lock_valid & (lock_addr == dreq_addr[p])));
+    assign eligible[p] = request[p] & ~refused[p];
+    assign claim[p] = resv_claim[p] & (resv_addr[p][9:8] == BANK);
+    assign release_hit[p] = resv_release[p] & (resv_pipe == (p == 1)) & (resv_holder_pair == resv_pair[p]);
   end
+
+  // Hold back an AHB write to a reserved word
+  // The read of a sub-word write waits as well; once its word is locked, its write goes ahead.
+  assign ahb_eligible = ahb_valid & ~(ahb_guarded & resv_valid & (resv_index == ahb_index));
 
   // Pick the winner
   // Order: clear, reserved pair, AHB after its wait, alternating pipelines, AHB.
   assign holder_wins = |(eligible & holder);
-  assign ahb_wins = ahb_valid & ahb_urgent & ~holder_wins;
+  assign ahb_wins = ahb_eligible & ahb_urgent & ~holder_wins;
   assign contest = eligible[0] & eligible[1];
 
   always_comb begin
@@ -69,7 +76,7 @@ module qlsc_bank_arbiter #(
     end else if (|eligible) begin
       grant_pipe = eligible;
     end else begin
-      grant_ahb = ahb_valid;
+      grant_ahb = ahb_eligible;
     end
   end
 
@@ -82,14 +89,7 @@ module qlsc_bank_arbiter #(
     end
   end
 
-  // Reservation claims and releases
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      claim[p] = resv_claim[p] & (resv_addr[p][9:8] == BANK);
-      release_hit[p] = resv_release[p] & (resv_pipe == p[0]) & (resv_holder_pair == resv_pair[p]);
-    end
-  end
-
+  // Take and release the reservation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resv_valid <= 1'b0;

@@ -63,6 +63,7 @@ module qlsc_data_xbar (
   logic             ahb_subword;
   logic [38:0]      ahb_code;
   logic [31:0]      ahb_merged;
+  logic [31:0]      ahb_merge_data;
   logic [38:0]      ahb_wdata_code;
   logic [38:0]      ahb_merged_code;
   logic [38:0]      ahb_read_code;
@@ -72,6 +73,8 @@ module qlsc_data_xbar (
   logic             ahb_granted;
   logic             lock_valid;
   logic [9:0]       lock_addr;
+  logic             clear_active;
+  logic [1:0]       clear_lead;
   logic [7:0]       clear_index;
   logic [38:0]      zero_code;
   logic [3:0]       ahb_bank_valid;
@@ -84,18 +87,23 @@ module qlsc_data_xbar (
   logic [3:0][47:0] bank_rdata;
   logic [3:0]       data_write;
   logic [6:0]       inject_flip;
-  logic [1:0][1:0]  return_bank;
-  logic [1:0][1:0]  return_bank_late;
 
   // Clear all banks after reset
-  // The clear writes word 0 during reset as well, which is harmless and keeps reset out of the enables.
+  // The clear waits a few cycles after the reset, so that no write falls next to the edge of
+  // BIST_EN when the reset has stopped a BIST run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
+      clear_active <= 1'b0;
+      clear_lead <= 2'd0;
       clear_index <= 8'd0;
-    end else if (clear_busy) begin
+    end else if (clear_busy && !clear_active) begin
+      clear_lead <= clear_lead + 2'd1;
+      clear_active <= clear_lead == 2'd3;
+    end else if (clear_active) begin
       clear_index <= clear_index + 8'd1;
       if (clear_index == 8'd255) begin
+        clear_active <= 1'b0;
         clear_busy <= 1'b0;
       end
     end
@@ -109,13 +117,9 @@ module qlsc_data_xbar (
   // Arbitrate each bank
   assign ahb_urgent = ahb_wait[3];
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      ahb_bank_valid[b] = ((ahb_state == AHB_READ) | (ahb_state == AHB_WRITE)) & (ahb_addr[9:8] == b[1:0]);
-    end
-  end
-
   for (genvar b = 0; b < 4; b++) begin : bank
+    assign ahb_bank_valid[b] = ((ahb_state == AHB_READ) | (ahb_state == AHB_WRITE)) & (ahb_addr[9:8] == b);
+
     qlsc_bank_arbiter #(
       .BANK (2'(b))
     ) arbiter (
@@ -133,7 +137,9 @@ module qlsc_data_xbar (
       .lock_addr    (lock_addr),
       .ahb_valid    (ahb_bank_valid[b]),
       .ahb_urgent   (ahb_urgent),
-      .clear        (clear_busy),
+      .ahb_guarded  (ahb_write & ~lock_valid),
+      .ahb_index    (ahb_addr[7:0]),
+      .clear        (clear_active),
       .grant_pipe   (grant_pipe[b]),
       .grant_ahb    (grant_ahb[b])
     );
@@ -162,45 +168,48 @@ module qlsc_data_xbar (
   // The injected check-bit flip goes on every data write of its cycle, so it stays off the grant path.
   assign inject_flip = inject_valid ? inject_mask : 7'h00;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      data_write[b] = (grant_pipe[b][0] & dreq_write[0]) | (grant_pipe[b][1] & dreq_write[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
-      bank_req[b] = clear_busy | (|grant_pipe[b]) | grant_ahb[b];
-      bank_write[b] = clear_busy | data_write[b];
-      bank_addr[b] = ({8{clear_busy}} & clear_index) | ({8{grant_pipe[b][0]}} & dreq_addr[0][7:0]) | ({8{grant_pipe[b][1]}} & dreq_addr[1][7:0]) | ({8{grant_ahb[b]}} & ahb_addr[7:0]);
-      bank_wdata[b] = ({39{clear_busy}} & zero_code) | ({39{grant_pipe[b][0]}} & dreq_wdata[0]) | ({39{grant_pipe[b][1]}} & dreq_wdata[1]) | ({39{grant_ahb[b]}} & ahb_code);
-      bank_wdata[b][38:32] = bank_wdata[b][38:32] ^ (clear_busy ? 7'h00 : inject_flip);
-    end
+  for (genvar b = 0; b < 4; b++) begin : pins
+    logic [38:0] selected;
+
+    assign data_write[b] = (grant_pipe[b][0] & dreq_write[0]) | (grant_pipe[b][1] & dreq_write[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
+    assign bank_req[b] = clear_active | (|grant_pipe[b]) | grant_ahb[b];
+    assign bank_write[b] = clear_active | data_write[b];
+    assign bank_addr[b] = ({8{clear_active}} & clear_index) | ({8{grant_pipe[b][0]}} & dreq_addr[0][7:0]) | ({8{grant_pipe[b][1]}} & dreq_addr[1][7:0]) | ({8{grant_ahb[b]}} & ahb_addr[7:0]);
+    assign selected = ({39{clear_active}} & zero_code) | ({39{grant_pipe[b][0]}} & dreq_wdata[0]) | ({39{grant_pipe[b][1]}} & dreq_wdata[1]) | ({39{grant_ahb[b]}} & ahb_code);
+    assign bank_wdata[b] = {selected[38:32] ^ (clear_active ? 7'h00 : inject_flip), selected[31:0]};
   end
 
   assign inject_done = inject_valid & (|data_write);
 
   // Broadcast bank writes
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_wr_valid[b] = bank_write[b] & bank_req[b];
-      bank_wr_index[8 * b +: 8] = bank_addr[b];
-    end
+  for (genvar b = 0; b < 4; b++) begin : broadcast
+    assign bank_wr_valid[b] = bank_write[b];
+    assign bank_wr_index[8 * b +: 8] = bank_addr[b];
   end
 
   // Grant and return to each pipeline
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      dreq_gnt[p] = grant_pipe[0][p] | grant_pipe[1][p] | grant_pipe[2][p] | grant_pipe[3][p];
-    end
-  end
+  for (genvar p = 0; p < 2; p++) begin : pipe
+    logic [1:0]  return_bank;
+    logic [1:0]  return_bank_late;
+    logic [38:0] returned;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      return_bank[p] <= dreq_addr[p][9:8];
-      return_bank_late[p] <= return_bank[p];
-    end
-  end
+    assign dreq_gnt[p] = grant_pipe[0][p] | grant_pipe[1][p] | grant_pipe[2][p] | grant_pipe[3][p];
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      drsp_rdata[p] = bank_rdata[return_bank_late[p]][38:0];
+    always_ff @(posedge clk) begin
+      return_bank <= dreq_addr[p][9:8];
+      return_bank_late <= return_bank;
     end
+
+    always_comb begin
+      case (return_bank_late)
+        2'd0: returned = bank_rdata[0][38:0];
+        2'd1: returned = bank_rdata[1][38:0];
+        2'd2: returned = bank_rdata[2][38:0];
+        default: returned = bank_rdata[3][38:0];
+      endcase
+    end
+
+    assign drsp_rdata[p] = returned;
   end
 
   // Encode and merge the AHB word
@@ -214,7 +223,14 @@ module qlsc_data_xbar (
     .code (ahb_merged_code)
   );
 
-  assign ahb_read_code = bank_rdata[ahb_addr[9:8]][38:0];
+  always_comb begin
+    case (ahb_addr[9:8])
+      2'd0: ahb_read_code = bank_rdata[0][38:0];
+      2'd1: ahb_read_code = bank_rdata[1][38:0];
+      2'd2: ahb_read_code = bank_rdata[2][38:0];
+      default: ahb_read_code = bank_rdata[3][38:0];
+    endcase
+  end
 
   qlsc_secded_dec ahb_decoder (
     .code          (ahb_read_code),
@@ -295,12 +311,14 @@ module qlsc_data_xbar (
   end
 
   // Capture the corrected word and merge the written bytes
+  for (genvar k = 0; k < 4; k++) begin : merge
+    assign ahb_merge_data[8 * k +: 8] = ahb_strobe[k] ? ahb_wdata[8 * k +: 8] : ahb_read_data[8 * k +: 8];
+  end
+
   always_ff @(posedge clk) begin
     if (ahb_state == AHB_READ_CHECK) begin
       ahb_rdata <= ahb_read_data;
-      for (int k = 0; k < 4; k++) begin
-        ahb_merged[8 * k +: 8] <= ahb_strobe[k] ? ahb_wdata[8 * k +: 8] : ahb_read_data[8 * k +: 8];
-      end
+      ahb_merged <= ahb_merge_data;
     end
   end
 

@@ -26,6 +26,7 @@ module qlsc_mbist_collar #(
   output logic             mbist_fail
 );
 
+  logic       enable_q;
   logic       clear_q;
   logic       valid_q;
   logic       port_q;
@@ -40,8 +41,11 @@ module qlsc_mbist_collar #(
   logic       mismatch;
 
   // Register the broadcast bus once
+  // BIST_EN takes one more stage than the operation bits, so that after a reset of the
+  // sequencer it falls one cycle after the last operation and no access meets its edge.
   always_ff @(posedge clk) begin
-    bist_en <= mbist_en;
+    enable_q <= mbist_en;
+    bist_en <= enable_q;
     clear_q <= mbist_clear;
     valid_q <= mbist_valid;
     port_q <= mbist_port;

@@ -24,6 +24,7 @@ module qlsc_mbist_seq (
   logic [7:0] index;
   logic       second_op;
   logic [3:0] drain;
+  logic [1:0] lead;
   logic       op_write;
   logic       op_value;
   logic       read_value;
@@ -41,6 +42,8 @@ module qlsc_mbist_seq (
   assign last_index = index == 8'd255;
 
   // Step through ports, elements and addresses
+  // The first operation waits a few cycles after the enable rises, because the macros take no
+  // access in the cycle next to a change of BIST_EN.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -51,17 +54,22 @@ module qlsc_mbist_seq (
       index <= 8'd0;
       second_op <= 1'b0;
       drain <= 4'd0;
+      lead <= 2'd0;
     end else if (!running) begin
       if (start) begin
         running <= 1'b1;
-        stepping <= 1'b1;
+        stepping <= 1'b0;
         done <= 1'b0;
         port <= 1'b0;
         element <= 3'd0;
         index <= 8'd0;
         second_op <= 1'b0;
         drain <= 4'd0;
+        lead <= 2'd0;
       end
+    end else if (lead != 2'd3) begin
+      lead <= lead + 2'd1;
+      stepping <= lead == 2'd2;
     end else if (stepping) begin
       if (!last_op) begin
         second_op <= 1'b1;
