@@ -4,11 +4,19 @@
     .set pairs_to_start, 0xff
     .equ ITERATIONS, 48
 
-# Most instructions of the loop are stores of all sizes, so an injected flip
-# most often lands on a store's compare. Each turn is eight instructions,
-# about 3,000 core cycles in all.
+# The first instruction of every pair is a word store of zero to the last
+# word of its region, so a compare flip armed before RUN_START lands on a
+# store: a flipped data bit written by mistake would show as a non-zero word
+# there. Most instructions of the loop are stores of all sizes, so a flip
+# armed while the loop runs most often lands on a store too. Each turn is
+# eight instructions, about 3,100 core cycles in all.
 .macro replay_pair pipeline, pair
-    begin_pair \pipeline, \pair
+    .set region, 0x800 * \pipeline + 0x200 * \pair
+    .section .text\pipeline, "ax"
+    .org 0x200 * \pair
+    sw zero, ((region + 0x1fc + 0x800) & 0xfff) - 0x800(zero)
+    .set result_offset, 0
+    li s0, region
     li s1, ITERATIONS
     li s2, 0x100 * (4 * \pipeline + \pair + 1)
 1:  add s2, s2, s1
