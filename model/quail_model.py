@@ -188,7 +188,7 @@ class Pair:
             text += f" x{outcome.rd}={outcome.value:08x}"
         if outcome.store_index is not None:
             text += (f" mem[{4 * outcome.store_index:03x}] mask {outcome.store_mask:x}"
-                     f" data {outcome.store_data:08x}")
+                     f" lanes {outcome.store_data:08x}")
         return text
 
 
@@ -594,16 +594,21 @@ def main():
     expected = read_hex(arguments.stem + ".expect.hex", DATA_WORDS)
     actual = [cluster.ahb_read(DATA_BASE + 4 * index)[0] for index in range(DATA_WORDS)]
     wrong = [index for index in range(DATA_WORDS) if expected[index] != actual[index]]
-    print(f"model: {cycles} cycles, commits {cluster.counters['commit0']} and "
-          f"{cluster.counters['commit1']}, expected {meta[1]} and {meta[2]}")
     for index in wrong[:10]:
-        print(f"model: data word {index:#05x} is {actual[index]:08x}, "
+        print(f"model: data word {4 * index:03x} is {actual[index]:08x}, "
               f"expected {expected[index]:08x}")
-    if wrong or cluster.counters["commit0"] != meta[1] or cluster.counters["commit1"] != meta[2]:
-        print("model: FAIL")
-        return 1
-    print("model: PASS")
-    return 0
+
+    # compare the counts of the meta file
+    counts = (cluster.counters["commit0"], cluster.counters["commit1"], cluster.irq_pending,
+              cluster.halted_mask(), cluster.fault_record, cluster.fault_pc)
+    names = ("commits 0", "commits 1", "irq", "halted", "FAULT", "FAULT_PC")
+    for name, value, wanted in zip(names, counts, meta[1:7]):
+        print(f"model: {name} {value:#x}, expected {wanted:#x}")
+        if value != wanted:
+            wrong.append(name)
+    print(f"model: {cycles} cycles in barrel order")
+    print("model: FAIL" if wrong else "model: PASS")
+    return 1 if wrong else 0
 
 
 if __name__ == "__main__":

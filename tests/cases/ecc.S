@@ -2,35 +2,43 @@
 
     .include "common.inc"
     .set pairs_to_start, 0xff
-    .equ ITERATIONS, 32
+    .equ ITERATIONS, 9
 
-# Every pair writes a ring of eight words in its own region and reads each
-# word back in the next turn of the loop, so a check-bit flip injected into
-# a store is read about 8 core cycles later. Every register that the loop
-# writes is read as a first operand before its next write (the branches on
-# "below zero" are never taken and only read), so an injected register flip,
-# which goes into the rs1 set only, is always read. Each turn is twelve
-# instructions, about 3,100 core cycles in all.
-.macro ecc_pair pipeline, pair
-    begin_pair \pipeline, \pair
-    li s1, ITERATIONS
-    li s2, 0
-    li s3, 0
-1:  add t0, s0, s3
-    lw t1, 0x100(t0)
-    add s2, s2, t1
-    bltu t1, zero, 2f
+# Every pair keeps a ring of eight words in its own region, and each step
+# loads the word that the step before stored, so a check-bit flip injected
+# into a store is read one step later.
+#
+# An injected register flip goes into the rs1 set only, and the leading copy
+# takes the result of its previous instruction from the slip buffer instead
+# of the register file. Every register that a pair writes is therefore read
+# as a first operand at least two instructions later and before its next
+# write. The branches on "below zero" are never taken and serve only as such
+# reads. Each turn of the loop is 42 instructions, about 3,100 core cycles
+# in all.
+.macro ring_step offset
+    lw t1, 0x100 + \offset(s0)
     xor t2, s2, s1
-    addi s3, s3, 4
-    andi s3, s3, 0x1c
-    add t0, s0, s3
-    sw t2, 0x100(t0)
+    add s2, t1, s2
+    sw t2, 0x100 + ((\offset + 4) & 0x1c)(s0)
     bltu t2, zero, 2f
-    addi s1, s1, -1
+.endm
+
+.macro ecc_pair pipeline, pair
+    .section .text\pipeline, "ax"
+    .org 0x200 * \pair
+    .set result_offset, 0
+    lui s0, \pipeline
+    li s1, ITERATIONS
+    addi s0, s0, 0x200 * \pair - 0x800 * \pipeline
+    li s2, 0
+1:  addi s1, s1, -1
+    .irp offset, 0, 4, 8, 12, 16, 20, 24, 28
+    ring_step \offset
+    .endr
     bnez s1, 1b
-2:  bltu s3, zero, 2b
+    bltu s2, zero, 2f
     put s2
-    ecall
+2:  ecall
 .endm
 
     ecc_pair 0, 0
