@@ -125,9 +125,12 @@ module qlsc_core_bridge (
       csr_write <= 1'b0;
       csr_addr <= 5'd0;
       csr_wdata <= 32'h00000000;
+      inject_code_done <= 1'b0;
     end else begin
       csr_req <= 1'b0;
+      inject_code_done <= 1'b0;
       if (start && !(mbist_running && !target_csr)) begin
+        inject_code_done <= inject_code_valid & target_code & cross_write;
         code_req[0] <= target_code & ~cross_addr[11];
         code_req[1] <= target_code & cross_addr[11];
         code_write <= cross_write;
@@ -153,8 +156,6 @@ module qlsc_core_bridge (
       end
     end
   end
-
-  assign inject_code_done = start & ~mbist_running & inject_code_valid & target_code & cross_write;
 
   // Collect the response
   // Code and data accesses are refused while memory BIST holds the macros.
