@@ -13,7 +13,7 @@ cases: test-model
 check-cases: test-model
 	rm -rf $(BUILD)/cases/check
 	$(CASE_GENERATOR) --out $(BUILD)/cases/check $(CASE_SOURCES)
-	@if diff -r --exclude='*.S' --exclude='*.inc' --exclude='*.mk' tests/cases $(BUILD)/cases/check; then \
+	@if diff -r --exclude='*.S' --exclude='*.inc' --exclude='*.mk' --exclude='*.rst' tests/cases $(BUILD)/cases/check; then \
 	  echo "check-cases: every generated file equals its generator's output"; \
 	else \
 	  echo "check-cases: FAIL, the files above differ from a fresh run of the generator (make cases)"; \
