@@ -2,6 +2,7 @@
 # Reference model self-test
 
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -89,6 +90,17 @@ def test_secded():
         assert secded.decode(code ^ (1 << bit)) == (0x12345678, secded.CORRECTED)
     assert secded.decode(code ^ 0x3)[1] == secded.UNCORRECTABLE
     assert secded.decode(code ^ (1 << 38) ^ 1)[1] == secded.UNCORRECTABLE
+
+
+def test_secded_rows_match_rtl():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    for name in ("qlsc_secded_enc.sv", "qlsc_secded_dec.sv"):
+        with open(os.path.join(root, "rtl", name)) as handle:
+            text = handle.read()
+        block = text[text.index("ROW_MASK"):]
+        block = block[:block.index("};")]
+        rows = tuple(int(value, 16) for value in re.findall(r"32'h([0-9A-Fa-f_]+)", block))
+        assert rows == secded.ROW_MASK, f"rtl/{name} rows differ from model/secded.py"
 
 
 def run_program(compare_control=0, memory_control=0):
