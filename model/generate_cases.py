@@ -39,6 +39,19 @@ META_LABELS = (
 )
 
 
+def multiply_passes(top="rtl/quail_lsc.sv"):
+    """Passes of a multiply with the array size that the top level sets."""
+    widths = {}
+    with open(top) as handle:
+        for line in handle:
+            fields = line.replace(",", " ").split()
+            if len(fields) >= 5 and fields[:2] == ["parameter", "int"] and fields[3] == "=":
+                widths[fields[2]] = int(fields[4])
+    if "MUL_A_WIDTH" not in widths or "MUL_B_WIDTH" not in widths:
+        raise SystemExit(f"generate_cases: no MUL_A_WIDTH and MUL_B_WIDTH in {top}")
+    return (32 // widths["MUL_A_WIDTH"]) * (32 // widths["MUL_B_WIDTH"])
+
+
 def run_tool(arguments):
     result = subprocess.run(arguments, capture_output=True, text=True)
     if result.returncode != 0:
@@ -90,9 +103,9 @@ def assemble(source, work):
     return code, data, mask
 
 
-def simulate(code, data, mask, seed=None):
+def simulate(code, data, mask, passes, seed=None):
     """Load and start a program through the AHB map, as the testbench does."""
-    cluster = model.Cluster()
+    cluster = model.Cluster(multiply_passes=passes)
     for pipeline in range(model.PIPELINES):
         for index, word in enumerate(code[pipeline]):
             assert cluster.ahb_write(model.CODE_BASE[pipeline] + 4 * index, word)
@@ -136,10 +149,12 @@ def generate(source, out, work):
     print(f"generate_cases: {name}: assembling")
     code, data, mask = assemble(source, os.path.join(work, name))
 
-    print(f"generate_cases: {name}: running the model in barrel order")
-    result = simulate(code, data, mask)
+    passes = multiply_passes()
+    print(f"generate_cases: {name}: running the model in barrel order, "
+          f"{passes} passes a multiply")
+    result = simulate(code, data, mask, passes)
     for seed in RANDOM_SEEDS:
-        other = simulate(code, data, mask, seed)
+        other = simulate(code, data, mask, passes, seed)
         for key in ("memory", "commit0", "commit1", "irq", "halted", "pair_commits"):
             if other[key] != result[key]:
                 raise SystemExit(f"generate_cases: {name}: {key} depends on the order of "
