@@ -103,21 +103,25 @@ def assemble(source, work):
     return code, data, mask
 
 
+def write(cluster, address, value):
+    if not cluster.ahb_write(address, value):
+        raise SystemExit(f"generate_cases: AHB write of {address:#06x} ended with ERROR")
+
+
 def simulate(code, data, mask, passes, seed=None):
     """Load and start a program through the AHB map, as the testbench does."""
     cluster = model.Cluster(multiply_passes=passes)
     for pipeline in range(model.PIPELINES):
         for index, word in enumerate(code[pipeline]):
-            assert cluster.ahb_write(model.CODE_BASE[pipeline] + 4 * index, word)
+            write(cluster, model.CODE_BASE[pipeline] + 4 * index, word)
     for index, word in enumerate(data):
-        assert cluster.ahb_write(model.DATA_BASE + 4 * index, word)
+        write(cluster, model.DATA_BASE + 4 * index, word)
     control = model.CONTROL_BASE
     for number in range(model.PIPELINES * model.PAIRS):
-        assert cluster.ahb_write(control + model.START_PC + 4 * number,
-                                 0x200 * (number % model.PAIRS))
-    assert cluster.ahb_write(control + model.RUN_START, mask)
+        write(cluster, control + model.START_PC + 4 * number, 0x200 * (number % model.PAIRS))
+    write(cluster, control + model.RUN_START, mask)
     cluster.run(seed=seed, replay_chance=0.0 if seed is None else REPLAY_CHANCE)
-    assert cluster.ahb_write(control + model.SNAPSHOT, 1)
+    write(cluster, control + model.SNAPSHOT, 1)
 
     memory = [cluster.ahb_read(model.DATA_BASE + 4 * index) for index in range(model.DATA_WORDS)]
     if not all(okay for _, okay in memory):
