@@ -43,6 +43,9 @@ module qlsc_mbist_collar #(
   // Register the broadcast bus once
   // BIST_EN takes one more stage than the operation bits, so that after a reset of the
   // sequencer it falls one cycle after the last operation and no access meets its edge.
+  // The keep attribute stops synthesis from merging the same register of all 16 collars
+  // into one, which would put the whole bus back on a single cycle across the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     enable_q <= mbist_en;
     bist_en <= enable_q;
@@ -64,6 +67,7 @@ module qlsc_mbist_collar #(
   assign bist_bm = {WIDTH{1'b1}};
 
   // Align the expected value with the read data register
+  (* keep *)
   always_ff @(posedge clk) begin
     port_pipe <= {port_pipe[0], port_q};
     value_pipe <= {value_pipe[0], value_q};
