@@ -7,7 +7,7 @@ module qlsc_clock_gate (
   output logic gated_clk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 gate (
     .GATE (enable),
     .SCE  (test_mode),
     .CLK  (clk),
