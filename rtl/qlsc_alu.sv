@@ -1,0 +1,92 @@
+// Execute-stage ALU and branch unit
+
+module qlsc_alu (
+  input  logic [31:0] pc,
+  input  logic [31:0] op_a,
+  input  logic [31:0] op_b,
+  input  logic [31:0] rs1,
+  input  logic [31:0] imm,
+  input  logic [2:0]  alu_funct,
+  input  logic        alu_alt,
+  input  logic        link,
+  input  logic        branch,
+  input  logic [2:0]  branch_funct,
+  input  logic        jal,
+  input  logic        jalr,
+  input  logic        hold_pc,
+  output logic [31:0] result,
+  output logic [11:0] address,
+  output logic [31:0] next_pc
+);
+
+  logic [32:0] difference;
+  logic [31:0] sum;
+  logic        less_unsigned;
+  logic        less_signed;
+  logic        equal;
+  logic        taken;
+  logic [31:0] shift_left;
+  logic [31:0] shift_right;
+  logic [31:0] target_base;
+  logic [31:0] target;
+  logic [31:0] pc_plus4;
+  logic [31:0] logic_result;
+
+  // add, subtract and compare share one adder
+  assign difference = {1'b0, op_a} + {1'b0, ~op_b} + 33'd1;
+  assign sum = alu_alt ? difference[31:0] : op_a + op_b;
+  assign less_unsigned = ~difference[32];
+  assign less_signed = (op_a[31] ^ op_b[31]) ? op_a[31] : difference[31];
+  assign equal = op_a == op_b;
+  assign address = sum[11:0];
+
+  // shifts
+  assign shift_left = op_a << op_b[4:0];
+  assign shift_right = 32'($signed({alu_alt & op_a[31], op_a}) >>> op_b[4:0]);
+
+  // select the result
+  always_comb begin
+    case (alu_funct)
+      3'b001:  logic_result = shift_left;
+      3'b010:  logic_result = {31'd0, less_signed};
+      3'b011:  logic_result = {31'd0, less_unsigned};
+      3'b100:  logic_result = op_a ^ op_b;
+      3'b101:  logic_result = shift_right;
+      3'b110:  logic_result = op_a | op_b;
+      3'b111:  logic_result = op_a & op_b;
+      default: logic_result = sum;
+    endcase
+  end
+
+  assign pc_plus4 = pc + 32'd4;
+  assign result = link ? pc_plus4 : logic_result;
+
+  // branch condition
+  always_comb begin
+    case (branch_funct)
+      3'b000:  taken = equal;
+      3'b001:  taken = ~equal;
+      3'b100:  taken = less_signed;
+      3'b101:  taken = ~less_signed;
+      3'b110:  taken = less_unsigned;
+      default: taken = ~less_unsigned;
+    endcase
+  end
+
+  // next fetch address of this slot
+  assign target_base = jalr ? rs1 : pc;
+  assign target = target_base + imm;
+
+  always_comb begin
+    if (hold_pc) begin
+      next_pc = pc;
+    end else if (jal | (branch & taken)) begin
+      next_pc = target;
+    end else if (jalr) begin
+      next_pc = {target[31:1], 1'b0};
+    end else begin
+      next_pc = pc_plus4;
+    end
+  end
+
+endmodule

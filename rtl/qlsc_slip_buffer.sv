@@ -1,0 +1,224 @@
+// Slip buffer, compare and commit
+
+module qlsc_slip_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  // ID: forwarding hit check
+  input  logic [1:0]  id_pair,
+  input  logic [4:0]  id_rs1,
+  input  logic [4:0]  id_rs2,
+  output logic        id_hit1,
+  output logic        id_hit2,
+  // OP: forwarded value
+  input  logic [1:0]  op_pair,
+  output logic [31:0] op_forward,
+  // EX: old word of a sub-word store, as read
+  input  logic [1:0]  ex_pair,
+  output logic [38:0] ex_old_word,
+  // MA: leading store word for the trailing store compare
+  input  logic [1:0]  ma_pair,
+  output logic [38:0] ma_store_code,
+  // LA: leading store records the old word
+  input  logic        la_old_write,
+  input  logic [1:0]  la_pair,
+  input  logic [38:0] la_old_word,
+  // WB
+  input  logic [2:0]  wb_slot,
+  input  logic        wb_valid,
+  input  logic        wb_final,
+  input  logic [38:0] wb_code,
+  input  logic [4:0]  wb_rd,
+  input  logic        wb_has_rd,
+  input  logic [31:0] wb_pc,
+  input  logic [31:0] wb_next_pc,
+  input  logic [9:0]  wb_addr,
+  input  logic [4:0]  wb_kind,
+  input  logic [2:0]  wb_marks,
+  input  logic [2:0]  wb_unc,
+  input  logic        wb_store_written,
+  input  logic        wb_store_match,
+  // compare injection
+  input  logic        inject_valid,
+  input  logic [1:0]  inject_pair,
+  input  logic [5:0]  inject_bit,
+  output logic        inject_applied,
+  // pair starts clear the failure count
+  input  logic [3:0]  pair_start,
+  // outcome of this cycle's compare
+  output logic        commit,
+  output logic        replay,
+  output logic        mismatch,
+  output logic        halt,
+  output logic [3:0]  halt_cause,
+  output logic        ecall_commit,
+  output logic        claim,
+  output logic [31:0] next_pc,
+  output logic [3:0]  pending,
+  // register file port A
+  output logic        rf_wr_req,
+  output logic [7:0]  rf_wr_addr,
+  output logic [38:0] rf_wr_code
+);
+
+  localparam int KIND_STORE = 0;
+  localparam int KIND_ECALL = 2;
+  localparam int KIND_ILLEGAL = 3;
+  localparam int MARK_CONFLICT = 1;
+  localparam int MARK_STALE = 2;
+  localparam int UNC_CODE = 0;
+  localparam int UNC_REG = 1;
+
+  logic [3:0]  committed;
+  logic [38:0] code [4];
+  logic [4:0]  rd [4];
+  logic [3:0]  has_rd;
+  logic [31:0] pc [4];
+  logic [31:0] entry_next_pc [4];
+  logic [9:0]  addr [4];
+  logic [4:0]  kind [4];
+  logic [2:0]  marks [4];
+  logic [2:0]  unc [4];
+  logic [38:0] old_word [4];
+  logic [1:0]  failures [4];
+  logic [1:0]  pair;
+  logic        lead;
+  logic        trail;
+  logic        lead_present;
+  logic        trail_present;
+  logic        active;
+  logic        marked;
+  logic        conflict;
+  logic        uncorrectable;
+  logic        agree;
+  logic        unc_halt;
+  logic [38:0] flip;
+  logic        code_equal;
+  logic        fields_equal;
+  logic        checked;
+  logic        written;
+  logic        counted;
+  logic        third;
+  logic        deferred;
+
+  // forwarding
+  assign id_hit1 = (pending[id_pair] | committed[id_pair]) & has_rd[id_pair] & (rd[id_pair] == id_rs1);
+  assign id_hit2 = (pending[id_pair] | committed[id_pair]) & has_rd[id_pair] & (rd[id_pair] == id_rs2);
+  assign op_forward = code[op_pair][31:0];
+  assign ex_old_word = old_word[ex_pair];
+  assign ma_store_code = code[ma_pair];
+
+  // the pair at WB
+  assign pair = wb_slot[1:0];
+  assign lead = ~wb_slot[2];
+  assign trail = wb_slot[2];
+  assign lead_present = pending[pair];
+  assign trail_present = wb_valid & wb_final;
+  assign active = trail & (lead_present | trail_present);
+
+  // marks and uncorrectable reads of either copy
+  assign marked = (trail_present & (|wb_marks)) | (lead_present & (|marks[pair]));
+  assign conflict = (trail_present & (wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE])) | (lead_present & (marks[pair][MARK_CONFLICT] | marks[pair][MARK_STALE]));
+  assign uncorrectable = (trail_present & (|wb_unc)) | (lead_present & (|unc[pair]));
+  assign agree = trail_present & lead_present & (wb_pc == pc[pair]) & (wb_addr == addr[pair]);
+  assign unc_halt = uncorrectable & agree;
+
+  // A store's word was compared in MA, so the flip applies there instead.
+  assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_kind[KIND_STORE] & ~marked & ~unc_halt & ~wb_store_written;
+  assign flip = inject_applied ? (39'd1 << inject_bit) : 39'd0;
+
+  // compare with the leading entry
+  assign code_equal = (wb_code ^ flip) == code[pair];
+  assign checked = wb_kind[KIND_STORE] ? wb_store_match : (code_equal & (wb_rd == rd[pair]) & (wb_has_rd == has_rd[pair]) & (wb_next_pc == entry_next_pc[pair]));
+  assign fields_equal = trail_present & lead_present & (wb_kind == kind[pair]) & (wb_pc == pc[pair]) & (wb_addr == addr[pair]) & checked;
+
+  // outcome, in order of precedence
+  assign written = trail & wb_valid & wb_store_written;
+  assign counted = active & ~written & ~marked & ~unc_halt & ~fields_equal;
+  assign third = failures[pair] == 2'd2;
+  assign commit = written | (active & ~marked & ~unc_halt & fields_equal & ~wb_kind[KIND_ILLEGAL]);
+  assign replay = active & ~written & (marked | (counted & ~third));
+  assign mismatch = counted;
+  assign halt = active & ~written & ~marked & (unc_halt | (counted & third) | (fields_equal & wb_kind[KIND_ILLEGAL]));
+  assign ecall_commit = commit & wb_kind[KIND_ECALL];
+  assign claim = active & ~written & marked & conflict;
+  assign next_pc = wb_next_pc;
+
+  always_comb begin
+    if (unc_halt) begin
+      if ((trail_present & wb_unc[UNC_CODE]) | (lead_present & unc[pair][UNC_CODE])) begin
+        halt_cause = 4'd2;
+      end else if ((trail_present & wb_unc[UNC_REG]) | (lead_present & unc[pair][UNC_REG])) begin
+        halt_cause = 4'd3;
+      end else begin
+        halt_cause = 4'd4;
+      end
+    end else if (counted) begin
+      halt_cause = 4'd1;
+    end else begin
+      halt_cause = 4'd5;
+    end
+  end
+
+  // Port A: a commit writes the trailing context; a leading WB writes the committed entry.
+  assign deferred = lead & committed[pair] & has_rd[pair];
+  assign rf_wr_req = (commit & wb_has_rd) | deferred;
+  assign rf_wr_addr = lead ? {wb_slot, rd[pair]} : {wb_slot, wb_rd};
+  assign rf_wr_code = lead ? code[pair] : wb_code;
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 4'd0;
+      committed <= 4'd0;
+    end else if (lead) begin
+      pending[pair] <= wb_valid & wb_final;
+      committed[pair] <= 1'b0;
+    end else if (active) begin
+      pending[pair] <= 1'b0;
+      committed[pair] <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lead & wb_valid & wb_final) begin
+      code[pair] <= wb_code;
+      rd[pair] <= wb_rd;
+      has_rd[pair] <= wb_has_rd;
+      pc[pair] <= wb_pc;
+      entry_next_pc[pair] <= wb_next_pc;
+      addr[pair] <= wb_addr;
+      kind[pair] <= wb_kind;
+      marks[pair] <= wb_marks;
+      unc[pair] <= wb_unc;
+    end
+  end
+
+  // The old word is recorded at LA, so that the trailing copy can correct it in its EX.
+  always_ff @(posedge clk) begin
+    if (la_old_write) begin
+      old_word[la_pair] <= la_old_word;
+    end
+  end
+
+  // consecutive counted mismatches
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        failures[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (pair_start[p]) begin
+          failures[p] <= 2'd0;
+        end else if (trail && pair == 2'(p)) begin
+          if (commit | halt) begin
+            failures[p] <= 2'd0;
+          end else if (counted) begin
+            failures[p] <= failures[p] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
