@@ -1,0 +1,144 @@
+// Multiply pass
+
+module qlsc_mul_pass #(
+  parameter int MUL_A_WIDTH = 16,
+  parameter int MUL_B_WIDTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   in_valid,
+  input  logic [MUL_A_WIDTH-1:0] in_a,
+  input  logic                   in_a_signed,
+  input  logic [MUL_B_WIDTH-1:0] in_b,
+  input  logic                   in_b_signed,
+  input  logic [5:0]             in_shift,
+  input  logic [63:0]            acc_in,
+  output logic [63:0]            out_acc
+);
+
+  localparam int WIDTH = MUL_A_WIDTH + MUL_B_WIDTH;
+  localparam int ROWS = MUL_B_WIDTH + 1;
+
+  // rows left after a number of 3:2 levels
+  function automatic int rows_after(int levels);
+    int count;
+    count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // count 3:2 levels down to two rows
+  function automatic int tree_levels();
+    int levels;
+    levels = 0;
+    while (rows_after(levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  // add with a Kogge-Stone carry tree
+  function automatic logic [63:0] prefix_add(input logic [63:0] x, input logic [63:0] y);
+    logic [63:0] carry_generate;
+    logic [63:0] carry_propagate;
+    for (int i = 0; i < 64; i++) begin
+      carry_generate[i] = x[i] & y[i];
+      carry_propagate[i] = x[i] ^ y[i];
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 63; i >= (1 << level); i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
+      end
+    end
+    return x ^ y ^ {carry_generate[62:0], 1'b0};
+  endfunction
+
+  // Negated terms of a signed top bit are complemented, and this row adds their -1 weights.
+  localparam logic [WIDTH-1:0] FIX_A = ((WIDTH'(1) << (MUL_B_WIDTH - 1)) - WIDTH'(1)) << (MUL_A_WIDTH - 1);
+  localparam logic [WIDTH-1:0] FIX_B = ((WIDTH'(1) << (MUL_A_WIDTH - 1)) - WIDTH'(1)) << (MUL_B_WIDTH - 1);
+  localparam logic [WIDTH-1:0] FIX_TOP = WIDTH'(1) << (WIDTH - 2);
+  localparam logic [WIDTH-1:0] FIX_SIGNED_A = -(FIX_A + FIX_TOP);
+  localparam logic [WIDTH-1:0] FIX_SIGNED_B = -(FIX_B + FIX_TOP);
+  localparam logic [WIDTH-1:0] FIX_SIGNED_BOTH = -(FIX_A + FIX_B);
+
+  if (WIDTH > 64) begin : width_check
+    $error("qlsc_mul_pass: product wider than the accumulator");
+  end
+
+  logic [MUL_A_WIDTH-1:0] a;
+  logic [MUL_B_WIDTH-1:0] b;
+  logic                   a_signed;
+  logic                   b_signed;
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
+  logic [WIDTH-1:0]       product_sum;
+  logic [WIDTH-1:0]       product_q;
+  logic [5:0]             shift_q;
+  logic                   signed_q;
+  logic [63:0]            product_extended;
+
+  // gate operands outside a pass
+  assign a = in_a & {MUL_A_WIDTH{in_valid}};
+  assign b = in_b & {MUL_B_WIDTH{in_valid}};
+  assign a_signed = in_a_signed & in_valid;
+  assign b_signed = in_b_signed & in_valid;
+
+  // form partial products and reduce them
+  always_comb begin
+    tree = '0;
+
+    for (int j = 0; j < MUL_B_WIDTH; j++) begin
+      for (int i = 0; i < MUL_A_WIDTH; i++) begin
+        logic negate;
+        negate = ((i == MUL_A_WIDTH - 1) & a_signed) ^ ((j == MUL_B_WIDTH - 1) & b_signed);
+        if (i + j < WIDTH) begin
+          tree[0][j][i + j] = (a[i] & b[j]) ^ negate;
+        end
+      end
+    end
+    case ({a_signed, b_signed})
+      2'b10:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_A;
+      2'b01:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_B;
+      2'b11:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_BOTH;
+      default: tree[0][MUL_B_WIDTH] = '0;
+    endcase
+
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int group = 0; group < ROWS / 3; group++) begin
+        if (group < rows_after(level) / 3) begin
+          logic [WIDTH-1:0] x;
+          logic [WIDTH-1:0] y;
+          logic [WIDTH-1:0] z;
+          x = tree[level][3 * group];
+          y = tree[level][3 * group + 1];
+          z = tree[level][3 * group + 2];
+          tree[level + 1][2 * group] = x ^ y ^ z;
+          tree[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        end
+      end
+      for (int row = 0; row < 2; row++) begin
+        if (row < rows_after(level) % 3) begin
+          tree[level + 1][2 * (rows_after(level) / 3) + row] = tree[level][3 * (rows_after(level) / 3) + row];
+        end
+      end
+    end
+  end
+
+  // The pair is added in EX, where the tree leaves time, so that MA only shifts and accumulates.
+  assign product_sum = WIDTH'(prefix_add(64'(tree[LEVELS][0]), 64'(tree[LEVELS][1])));
+
+  // register the product
+  always_ff @(posedge clk) begin
+    product_q <= product_sum;
+    shift_q <= in_shift;
+    signed_q <= a_signed | b_signed;
+  end
+
+  // extend, shift and accumulate
+  assign product_extended = {{(64 - WIDTH){signed_q & product_q[WIDTH-1]}}, product_q};
+  assign out_acc = prefix_add(acc_in, product_extended << shift_q);
+
+endmodule
