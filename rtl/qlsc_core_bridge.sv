@@ -67,6 +67,10 @@ module qlsc_core_bridge (
   logic          target_data;
   logic          target_csr;
   logic          code_pipe;
+  logic          access_write;
+  logic [11:2]   access_addr;
+  logic [31:0]   access_wdata;
+  logic [3:0]    access_strobe;
   logic          code_finished;
   logic          finished;
   logic [31:0]   finished_rdata;
@@ -108,45 +112,34 @@ module qlsc_core_bridge (
   assign target_csr = ~target_code & ~target_data;
 
   // Launch the access
+  // The address, write data and direction are held once and shared by all three targets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       code_req <= 2'b00;
-      code_write <= 1'b0;
-      code_addr <= 9'd0;
-      code_wdata <= 32'h00000000;
       code_check_flip <= 7'd0;
       code_pipe <= 1'b0;
       data_req <= 1'b0;
-      data_write <= 1'b0;
-      data_addr <= 10'd0;
-      data_wdata <= 32'h00000000;
-      data_strobe <= 4'h0;
       csr_req <= 1'b0;
-      csr_write <= 1'b0;
-      csr_addr <= 5'd0;
-      csr_wdata <= 32'h00000000;
+      access_write <= 1'b0;
+      access_addr <= 10'd0;
+      access_wdata <= 32'h00000000;
+      access_strobe <= 4'h0;
       inject_code_done <= 1'b0;
     end else begin
       csr_req <= 1'b0;
       inject_code_done <= 1'b0;
       if (start && !(mbist_running && !target_csr)) begin
-        inject_code_done <= inject_code_valid & target_code & cross_write;
         code_req[0] <= target_code & ~cross_addr[11];
         code_req[1] <= target_code & cross_addr[11];
-        code_write <= cross_write;
-        code_addr <= cross_addr[10:2];
-        code_wdata <= cross_wdata;
         code_check_flip <= (inject_code_valid & target_code & cross_write) ? inject_code_mask : 7'd0;
         code_pipe <= cross_addr[11];
         data_req <= target_data;
-        data_write <= cross_write;
-        data_addr <= cross_addr[11:2];
-        data_wdata <= cross_wdata;
-        data_strobe <= cross_strobe;
         csr_req <= target_csr;
-        csr_write <= cross_write;
-        csr_addr <= cross_addr[6:2];
-        csr_wdata <= cross_wdata;
+        access_write <= cross_write;
+        access_addr <= cross_addr[11:2];
+        access_wdata <= cross_wdata;
+        access_strobe <= cross_strobe;
+        inject_code_done <= inject_code_valid & target_code & cross_write;
       end
       if (code_finished) begin
         code_req <= 2'b00;
@@ -156,6 +149,17 @@ module qlsc_core_bridge (
       end
     end
   end
+
+  assign code_write = access_write;
+  assign code_addr = access_addr[10:2];
+  assign code_wdata = access_wdata;
+  assign data_write = access_write;
+  assign data_addr = access_addr;
+  assign data_wdata = access_wdata;
+  assign data_strobe = access_strobe;
+  assign csr_write = access_write;
+  assign csr_addr = access_addr[6:2];
+  assign csr_wdata = access_wdata;
 
   // Collect the response
   // Code and data accesses are refused while memory BIST holds the macros.

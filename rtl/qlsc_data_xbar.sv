@@ -64,8 +64,8 @@ module qlsc_data_xbar (
   logic [38:0]      ahb_code;
   logic [31:0]      ahb_merged;
   logic [31:0]      ahb_merge_data;
-  logic [38:0]      ahb_wdata_code;
-  logic [38:0]      ahb_merged_code;
+  logic [31:0]      ahb_encoder_data;
+  logic [38:0]      ahb_encoded;
   logic [38:0]      ahb_read_code;
   logic [31:0]      ahb_read_data;
   logic             ahb_read_corrected;
@@ -212,15 +212,13 @@ module qlsc_data_xbar (
     assign drsp_rdata[p] = returned;
   end
 
-  // Encode and merge the AHB word
-  qlsc_secded_enc ahb_wdata_encoder (
-    .data (ahb_wdata),
-    .code (ahb_wdata_code)
-  );
+  // Encode the AHB word
+  // One encoder serves both the full word and the merged word, which never wait for it together.
+  assign ahb_encoder_data = (ahb_state == AHB_ENCODE) ? ahb_merged : ahb_wdata;
 
-  qlsc_secded_enc ahb_merged_encoder (
-    .data (ahb_merged),
-    .code (ahb_merged_code)
+  qlsc_secded_enc ahb_encoder (
+    .data (ahb_encoder_data),
+    .code (ahb_encoded)
   );
 
   always_comb begin
@@ -261,7 +259,7 @@ module qlsc_data_xbar (
           ahb_rerror <= 1'b0;
           ahb_corrected <= 1'b0;
           if (ahb_req && ahb_write && !ahb_subword) begin
-            ahb_code <= ahb_wdata_code;
+            ahb_code <= ahb_encoded;
             ahb_state <= AHB_WRITE;
           end else if (ahb_req) begin
             ahb_state <= AHB_READ;
@@ -291,7 +289,7 @@ module qlsc_data_xbar (
           end
         end
         AHB_ENCODE: begin
-          ahb_code <= ahb_merged_code;
+          ahb_code <= ahb_encoded;
           ahb_state <= AHB_WRITE;
         end
         AHB_WRITE: begin
