@@ -1,0 +1,72 @@
+# Flow session helpers
+
+# Read the kit's LEF and the timing views of one corner
+proc read_views {corner} {
+  global tech_lef cell_lef kit macro_masters cell_lib macro_corner
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+  read_liberty $cell_lib($corner)
+  foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+  }
+}
+
+# Open a stage's database with the slow corner's views
+proc open_stage {stage} {
+  global design flow_threads
+  set_thread_count $flow_threads
+  read_views slow
+  read_db $::env(BUILD_DIR)/$stage/$design.odb
+}
+
+# Write the stage's database
+proc save_stage {stage} {
+  global design
+  file mkdir $::env(BUILD_DIR)/$stage
+  write_db $::env(BUILD_DIR)/$stage/$design.odb
+}
+
+# Read a mode's constraints and stop on any that match nothing
+# OpenSTA only warns about an object that a command does not find, so the log of the read is scanned.
+proc read_constraints {mode} {
+  set log $::env(BUILD_DIR)/sdc_$mode.log
+  tee -file $log -quiet [list read_sdc constraints/$mode.sdc]
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set missing [regexp -all -inline -line {^.*(not found|matches nothing|no .* objects).*$} $text]
+  if {[llength $missing]} {
+    puts $text
+    error "constraints/$mode.sdc names objects that do not exist"
+  }
+}
+
+# Set the wire parasitics that placement estimates
+proc set_wire_parasitics {} {
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal5
+}
+
+# Write the placed timing reports of a stage
+proc report_placed_timing {reports} {
+  file delete $reports/timing.rpt
+  foreach command {
+    {report_worst_slack -max -digits 3}
+    {report_worst_slack -min -digits 3}
+    {report_tns -digits 3}
+    {report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+    {report_checks -path_delay min -group_path_count 10 -digits 3}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  } {
+    tee -file $reports/timing.rpt -append -quiet $command
+  }
+  tee -file $reports/endpoints.rpt -quiet {report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format end -digits 3}
+  tee -file $reports/design.rpt -quiet {report_design_area}
+  tee -file $reports/design.rpt -append -quiet {report_cell_usage}
+  puts [format "timing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}

@@ -1,0 +1,282 @@
+# Quail-LSC floorplan
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+source flow/lib/macros.tcl
+
+set_thread_count $flow_threads
+read_views slow
+read_verilog $::env(BUILD_DIR)/synth/$design.v
+link_design $design
+read_constraints func
+
+# Size the core from the synthesized cells and the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+
+# Keep room for a register file column between the code banks
+# Below this height the outline follows the column, not the utilization.
+if {$core_height < $min_core_height} {
+  puts "floorplan: core height [format %.1f $core_height] um raised to $min_core_height um for the columns"
+  set core_height $min_core_height
+}
+
+# Snap the core to whole rows and sites, and its corner to the row and track grids
+set row_height 3.78
+set site_width 0.48
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Lay tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set west $margin_x
+set south $margin_y
+set east [expr {$margin_x + $core_width}]
+set north [expr {$margin_y + $core_height}]
+
+# Find the macros by master and hierarchy
+# Register file and code macros sit below a pipeline instance, data banks below the crossbar.
+set data_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set check_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+foreach name [concat [instances_of $data_master] [instances_of $check_master]] {
+  set pipe [index_after $name pipeline]
+  set set [expr {[string match *rs1* $name] ? "rs1" : "rs2"}]
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set part [expr {[$master getName] eq $data_master ? "data" : "check"}]
+  set regfile($pipe,$set,$part) $name
+}
+foreach name [instances_of $bank_master] {
+  set pipe [index_after $name pipeline]
+  set bank [index_after $name bank]
+  if {$pipe >= 0} {
+    set code($pipe,$bank) $name
+  } else {
+    set data_bank($bank) $name
+  }
+}
+if {[array size regfile] != 8 || [array size code] != 4 || [array size data_bank] != 4} {
+  error "floorplan: expected 8 register file, 4 code and 4 data macros, found [array size regfile], [array size code] and [array size data_bank]"
+}
+
+# Register file columns
+# Each column is a 256x32 above a 256x16, turned so that the pins face the band between the
+# pipeline's two columns. Pipeline 1 is the mirror image of pipeline 0.
+lassign [placed_size $data_master R90] column_width data_height
+lassign [placed_size $check_master R90] column_width check_height
+lassign [placed_size $bank_master R0] bank_width bank_height
+set column_gap 20.0
+set band_width 250.0
+set column_height [expr {$data_height + $column_gap + $check_height}]
+set column_south [expr {$south + ($core_height - $column_height) / 2}]
+set channel [expr {$column_south - $south - $bank_height}]
+if {$channel < 35.0} {
+  error "floorplan: channel of [format %.1f $channel] um between code banks and columns is under 35 um"
+}
+
+set column_x(0,rs1) $west
+set column_x(0,rs2) [expr {$west + $column_width + $band_width}]
+set column_x(1,rs1) [expr {$east - $column_width}]
+set column_x(1,rs2) [expr {$east - 2 * $column_width - $band_width}]
+set column_orient(0,rs1) R90
+set column_orient(0,rs2) MXR90
+set column_orient(1,rs1) MXR90
+set column_orient(1,rs2) R90
+foreach pipe {0 1} {
+  foreach set {rs1 rs2} {
+    set x $column_x($pipe,$set)
+    set orient $column_orient($pipe,$set)
+    place_fixed $regfile($pipe,$set,check) $x $column_south $orient
+    place_fixed $regfile($pipe,$set,data) $x [expr {$column_south + $check_height + $column_gap}] $orient
+  }
+}
+
+# Code banks
+# They lie flat at the north and south edges of their pipeline's third, pins facing inward.
+place_fixed $code(0,0) $west [expr {$north - $bank_height}] R0
+place_fixed $code(0,1) $west $south MX
+place_fixed $code(1,0) [expr {$east - $bank_width}] [expr {$north - $bank_height}] MY
+place_fixed $code(1,1) [expr {$east - $bank_width}] $south R180
+
+# Data banks
+# Two back-to-back pairs at the centre: banks 0 and 2 face west, 1 and 3 face east. The south pair
+# keeps 120 um clear above the south edge for the AHB slave and the event outputs.
+set south_clear 120.0
+set north_clear 35.0
+set pair_gap 2.0
+lassign [placed_size $bank_master R90] turned_width turned_height
+set centre [expr {($west + $east) / 2}]
+set spare [expr {$core_height - $south_clear - $north_clear - 2 * $turned_height}]
+set pair_south(2) [expr {$south + $south_clear + $spare / 4}]
+set pair_south(0) [expr {$north - $north_clear - $spare / 4 - $turned_height}]
+foreach pair {0 2} {
+  set y $pair_south($pair)
+  place_fixed $data_bank($pair) [expr {$centre - $pair_gap / 2 - $turned_width}] $y MXR90
+  place_fixed $data_bank([expr {$pair + 1}]) [expr {$centre + $pair_gap / 2}] $y R90
+}
+
+# Keep cells out of the macros' halos
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+suppress_message PPL 70
+
+# Pins
+# The feed-through crosses the die on Metal5: bit n enters on the west edge and leaves on the east
+# edge at the same height, centred on the core.
+set ft_pitch 3.36
+set ft_bits [concat ft_in_valid [lmap bit [lsort -integer -decreasing [lmap port [get_ports ft_in_data*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {format "ft_in_data\[%d\]" $bit}]]
+set ft_south [expr {($south + $north) / 2 - $ft_pitch * [llength $ft_bits] / 2}]
+set ft_south [expr {round($ft_south / 0.42) * 0.42}]
+set index 0
+foreach in_pin $ft_bits {
+  set out_pin [string map {ft_in ft_out} $in_pin]
+  set y [expr {$ft_south + $index * $ft_pitch}]
+  place_pin -pin_name $in_pin -layer $pin_layer_east_west -location [list 0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
+  place_pin -pin_name $out_pin -layer $pin_layer_east_west -location [list $die_width $y] -pin_size {1.0 0.3} -force_to_die_boundary
+  incr index
+}
+
+# Every other signal leaves on the south edge, around the clock root at the centre
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+set south_west [concat \
+  [bus hrdata 32] hresp hreadyout [bus hwdata 32] [bus haddr 16] [bus hsize 3] hwrite [bus htrans 2] hsel hready \
+  rst_fabric_n clk_fabric]
+set south_east [concat \
+  rst_core_n fault [bus irq 8] test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+set south_pitch 2.88
+set x [expr {round($die_width / 2 / 0.48) * 0.48}]
+place_pin -pin_name clk_core -layer $pin_layer_south -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+foreach pin [lreverse $south_west] {
+  set x [expr {$x - $south_pitch}]
+  place_pin -pin_name $pin -layer $pin_layer_south -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+}
+set x [expr {round($die_width / 2 / 0.48) * 0.48}]
+foreach pin $south_east {
+  set x [expr {$x + $south_pitch}]
+  place_pin -pin_name $pin -layer $pin_layer_south -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+}
+
+# Replace flops with scan flops
+# This runs before the grid, because scan_replace crashes on this kit once the grid exists.
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# TopMetal1 pairs stand every forty-eighth of the die width. Pairs so fall on the taps at W/6, W/2
+# and 5W/6, and every turned macro has a VDD strap over both its VDD! and its VDDARRAY! pins. Metal1
+# reaches TopMetal1 through a via stack two cuts wide, to leave Metal2 to Metal4 free for signals
+# beneath the straps. The Metal5 straps lie between two rails, because a strap over a rail would
+# block that rail's via stacks along its whole length.
+set strap_width 6.0
+set strap_spacing 4.0
+set strap_pitch [expr {$die_width / 48}]
+set strap_offset [expr {$strap_pitch - ($strap_width + $strap_spacing) / 2 - $margin_x}]
+set bridge_width 2.5
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $bridge_width -spacing [expr {$row_height - $bridge_width}] \
+  -pitch [expr {20 * $row_height}] -offset [expr {10.5 * $row_height}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Turned macros
+# Their Metal4 supply pins run east-west, under the TopMetal1 straps, which reach them by via stacks.
+define_pdn_grid -macro -name turned -cells $macro_masters -orient {R90 R270 MXR90 MYR90} -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid turned -layers {Metal4 TopMetal1}
+
+# Flat code banks
+# Their Metal4 supply pins stand north-south, so Metal5 stripes cross them and meet TopMetal1.
+define_pdn_grid -macro -name flat -cells $macro_masters -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid flat -layer Metal5 -width 3.0 -spacing 3.0 -pitch 30.0 -offset 10.0
+add_pdn_connect -grid flat -layers {Metal4 Metal5}
+add_pdn_connect -grid flat -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Supply taps
+# Each rail enters at six TopMetal1 pins, at W/6, W/2 and 5W/6 on the north and south edges, on
+# the ends of the straps there. pdngen puts a pin on every strap end, so those go first.
+set tap_length 10.0
+foreach net_name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set bterm [[ord::get_db_block] findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  foreach fraction {1 3 5} {
+    set target [expr {$die_width * $fraction / 6}]
+    set strap {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($middle - $target) < $strap_width + $strap_spacing} {
+          set strap $box
+        }
+      }
+    }
+    if {$strap eq ""} {
+      error "grid: no $net_name strap on TopMetal1 near x = [format %.1f $target] um"
+    }
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set top [ord::microns_to_dbu $die_height]
+    set length [ord::microns_to_dbu $tap_length]
+    foreach {low high} [list 0 $length [expr {$top - $length}] $top] {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer [$strap xMin] $low [$strap xMax] $high
+      $pin setPlacementStatus FIRM
+    }
+    puts [format "grid: %s taps at x = %.2f to %.2f um" $net_name \
+      [ord::dbu_to_microns [$strap xMin]] [ord::dbu_to_microns [$strap xMax]]]
+  }
+}
+
+save_stage floorplan
