@@ -19,8 +19,9 @@ module qlsc_alu (
   output logic [31:0] next_pc
 );
 
-  logic [32:0] difference;
+  logic        subtract;
   logic [31:0] sum;
+  logic        carry;
   logic        less_unsigned;
   logic        less_signed;
   logic        equal;
@@ -29,14 +30,27 @@ module qlsc_alu (
   logic [31:0] shift_right;
   logic [31:0] target_base;
   logic [31:0] target;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        target_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] pc_plus4;
   logic [31:0] logic_result;
 
   // add, subtract and compare share one adder
-  assign difference = {1'b0, op_a} + {1'b0, ~op_b} + 33'd1;
-  assign sum = alu_alt ? difference[31:0] : op_a + op_b;
-  assign less_unsigned = ~difference[32];
-  assign less_signed = (op_a[31] ^ op_b[31]) ? op_a[31] : difference[31];
+  assign subtract = alu_alt | (alu_funct == 3'b010) | (alu_funct == 3'b011);
+
+  qlsc_adder #(
+    .WIDTH (32)
+  ) main_adder (
+    .a         (op_a),
+    .b         (op_b ^ {32{subtract}}),
+    .carry_in  (subtract),
+    .sum       (sum),
+    .carry_out (carry)
+  );
+
+  assign less_unsigned = ~carry;
+  assign less_signed = (op_a[31] ^ op_b[31]) ? op_a[31] : sum[31];
   assign equal = op_a == op_b;
   assign address = sum[11:0];
 
@@ -75,7 +89,16 @@ module qlsc_alu (
 
   // next fetch address of this slot
   assign target_base = jalr ? rs1 : pc;
-  assign target = target_base + imm;
+
+  qlsc_adder #(
+    .WIDTH (32)
+  ) target_adder (
+    .a         (target_base),
+    .b         (imm),
+    .carry_in  (1'b0),
+    .sum       (target),
+    .carry_out (target_carry)
+  );
 
   always_comb begin
     if (hold_pc) begin

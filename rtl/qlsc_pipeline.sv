@@ -247,6 +247,7 @@ module qlsc_pipeline #(
   logic                 ex_mul_b_signed;
   logic [5:0]           ex_mul_shift;
   logic                 ex_mul_first;
+  logic [63:0]          ex_acc;
   logic [31:0]          ex_result;
   logic [11:0]          ex_address;
   logic [31:0]          ex_next_pc;
@@ -272,6 +273,7 @@ module qlsc_pipeline #(
   logic [2:0]           ma_slot;
   logic [31:0]          ma_pc;
   logic [31:0]          ma_next_pc;
+  logic [PASS_BITS-1:0] ma_pass_next;
   control_t             ma_control;
   logic [2:0]           ma_marks;
   logic [2:0]           ma_unc;
@@ -281,7 +283,6 @@ module qlsc_pipeline #(
   logic [31:0]          ma_lanes;
   logic [3:0]           ma_mask;
   logic [38:0]          ma_store_code;
-  logic                 ma_mul_first;
   logic                 ma_lead_clean;
   logic                 ma_fields_equal;
   logic [63:0]          ma_acc_in;
@@ -339,6 +340,7 @@ module qlsc_pipeline #(
   logic [31:0]          la_loaded;
   logic [31:0]          la_merged;
   logic [31:0]          la_final_result;
+  logic [4:0]           la_kind;
 
   // WB
   logic                 wb_valid;
@@ -368,7 +370,15 @@ module qlsc_pipeline #(
   logic [3:0]           compare_cause;
   logic                 compare_ecall;
   logic                 compare_claim;
-  logic [31:0]          compare_next_pc;
+  logic                 outcome_valid;
+  logic [1:0]           outcome_pair;
+  logic                 outcome_commit;
+  logic                 outcome_replay;
+  logic                 outcome_halt;
+  logic                 outcome_ecall;
+  logic                 outcome_claim;
+  logic [31:0]          outcome_next_pc;
+  logic [9:0]           outcome_addr;
   logic                 compare_kill;
   logic                 compare_inject;
   logic [3:0]           entry_pending;
@@ -688,6 +698,9 @@ module qlsc_pipeline #(
 
   assign ex_pass_next = (ex_control.mul & ~ex_control.last) ? ex_pass + PASS_BITS'(1) : '0;
 
+  // The previous pass wrote its sum in its MA, so the accumulator is read a cycle early here.
+  assign ex_acc = ex_mul_first ? 64'd0 : slot_acc[ex_slot];
+
   // word address and byte lanes
   assign ex_addr = ex_address[11:2];
   assign ex_offset = ex_address[1:0];
@@ -744,6 +757,7 @@ module qlsc_pipeline #(
     ma_slot <= ex_slot;
     ma_pc <= ex_pc;
     ma_next_pc <= ex_next_pc;
+    ma_pass_next <= ex_pass_next;
     ma_control <= ex_control;
     ma_marks <= ex_marks;
     ma_unc <= ex_unc | {ex_trailing_store & ~ex_control.funct3[1] & ex_old_uncorrectable, 2'b00};
@@ -753,7 +767,7 @@ module qlsc_pipeline #(
     ma_lanes <= ex_lanes;
     ma_mask <= ex_mask;
     ma_store_code <= ex_store_code;
-    ma_mul_first <= ex_mul_first;
+    ma_acc_in <= ex_acc;
     ma_lead_clean <= ex_lead_clean;
     ma_fields_equal <= ex_fields_equal;
   end
@@ -773,7 +787,6 @@ module qlsc_pipeline #(
     .out_acc     (ma_acc_out)
   );
 
-  assign ma_acc_in = ma_mul_first ? 64'd0 : slot_acc[ma_slot];
 
   always_ff @(posedge clk) begin
     if (ma_valid & ma_control.mul) begin
@@ -938,6 +951,7 @@ module qlsc_pipeline #(
     .code (wb_code)
   );
 
+  assign la_kind = {la_control.mul, la_control.illegal, la_control.ecall, la_control.load, la_control.store};
   assign wb_kind = {wb_control.mul, wb_control.illegal, wb_control.ecall, wb_control.load, wb_control.store};
   assign wb_pair = wb_slot[1:0];
   assign wb_trailing = wb_slot[2];
@@ -959,6 +973,12 @@ module qlsc_pipeline #(
     .la_old_write     (la_valid & ~la_slot[2] & la_control.store),
     .la_pair          (la_slot[1:0]),
     .la_old_word      (drsp_rdata),
+    .la_rd            (la_control.rd),
+    .la_has_rd        (la_control.has_rd),
+    .la_pc            (la_pc),
+    .la_next_pc       (la_next_pc),
+    .la_addr          (la_addr),
+    .la_kind          (la_kind),
     .wb_slot          (wb_slot),
     .wb_valid         (wb_valid),
     .wb_final         (wb_control.last),
@@ -969,6 +989,9 @@ module qlsc_pipeline #(
     .wb_next_pc       (wb_next_pc),
     .wb_addr          (wb_addr),
     .wb_kind          (wb_kind),
+    .wb_store         (wb_control.store),
+    .wb_illegal       (wb_control.illegal),
+    .wb_ecall         (wb_control.ecall),
     .wb_marks         (wb_marks),
     .wb_unc           (wb_unc),
     .wb_store_written (wb_written),
@@ -985,7 +1008,6 @@ module qlsc_pipeline #(
     .halt_cause       (compare_cause),
     .ecall_commit     (compare_ecall),
     .claim            (compare_claim),
-    .next_pc          (compare_next_pc),
     .pending          (entry_pending),
     .rf_wr_req        (rf_wr_req),
     .rf_wr_addr       (rf_wr_addr),
@@ -1050,6 +1072,32 @@ module qlsc_pipeline #(
     end
   end
 
+  // The pair state follows the compare a cycle later. The leading copy's next TS is three
+  // cycles after its compare, so a registered update is in time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_valid <= 1'b0;
+      outcome_commit <= 1'b0;
+      outcome_replay <= 1'b0;
+      outcome_halt <= 1'b0;
+      outcome_ecall <= 1'b0;
+      outcome_claim <= 1'b0;
+    end else begin
+      outcome_valid <= wb_trailing;
+      outcome_commit <= compare_commit;
+      outcome_replay <= compare_replay;
+      outcome_halt <= compare_halt;
+      outcome_ecall <= compare_ecall;
+      outcome_claim <= compare_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome_pair <= wb_pair;
+    outcome_next_pc <= wb_next_pc;
+    outcome_addr <= wb_addr;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 4'd0;
@@ -1065,16 +1113,16 @@ module qlsc_pipeline #(
         if (run_stop[p]) begin
           run[p] <= 1'b0;
         end
-        if (wb_trailing && wb_pair == 2'(p)) begin
-          if (compare_halt | compare_ecall) begin
+        if (outcome_valid && outcome_pair == 2'(p)) begin
+          if (outcome_halt | outcome_ecall) begin
             run[p] <= 1'b0;
           end
-          if (compare_halt) begin
+          if (outcome_halt) begin
             halted[p] <= 1'b1;
           end
           if (release_now) begin
             reserved[p] <= 1'b0;
-          end else if (compare_claim) begin
+          end else if (outcome_claim) begin
             reserved[p] <= 1'b1;
           end
         end
@@ -1089,14 +1137,14 @@ module qlsc_pipeline #(
     for (int p = 0; p < 4; p++) begin
       if (pair_start[p]) begin
         commit_pc[p] <= start_pc[32 * p +: 32];
-      end else if (wb_trailing && wb_pair == 2'(p) && compare_commit) begin
-        commit_pc[p] <= compare_next_pc;
+      end else if (outcome_valid && outcome_pair == 2'(p) && outcome_commit) begin
+        commit_pc[p] <= outcome_next_pc;
       end
     end
   end
 
-  // A replay returns both copies to the committed PC and the first multiply pass. It
-  // comes in the leading slot's EX cycle and overrides that update.
+  // A replay returns both copies to the committed PC and the first multiply pass. It lands in
+  // the MA cycle of the leading copy that it killed, and overrides that slot's update.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
@@ -1108,21 +1156,21 @@ module qlsc_pipeline #(
         if (pair_start[s % 4]) begin
           slot_pc[s] <= start_pc[32 * (s % 4) +: 32];
           slot_pass[s] <= '0;
-        end else if (wb_trailing && wb_pair == 2'(s % 4) && compare_replay) begin
+        end else if (outcome_valid && outcome_pair == 2'(s % 4) && outcome_replay) begin
           slot_pc[s] <= commit_pc[s % 4];
           slot_pass[s] <= '0;
-        end else if (ex_valid && ex_slot == 3'(s) && !compare_kill) begin
-          slot_pc[s] <= ex_next_pc;
-          slot_pass[s] <= ex_pass_next;
+        end else if (ma_valid && ma_slot == 3'(s)) begin
+          slot_pc[s] <= ma_next_pc;
+          slot_pass[s] <= ma_pass_next;
         end
       end
     end
   end
 
-  // Events, reservations and counts, registered
+  // Events, reservations and counts
 
   // A reservation ends when its instruction commits or the pair stops.
-  assign release_now = wb_trailing & reserved[wb_pair] & (compare_commit | compare_halt | compare_ecall | ~run[wb_pair]);
+  assign release_now = outcome_valid & reserved[outcome_pair] & (outcome_commit | outcome_halt | outcome_ecall | ~run[outcome_pair]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1142,7 +1190,7 @@ module qlsc_pipeline #(
       mismatch_event <= compare_mismatch;
       fault_event <= compare_halt;
       ecall_event <= {3'd0, compare_ecall} << wb_pair;
-      resv_claim <= compare_claim & run[wb_pair] & ~release_now;
+      resv_claim <= outcome_claim & run[outcome_pair] & ~release_now;
       resv_release <= release_now;
       inject_cmp_done <= compare_inject | ma_flip_applied;
       inject_rf_done <= rf_inject_now;
@@ -1156,8 +1204,8 @@ module qlsc_pipeline #(
       fault_cause <= compare_cause;
       fault_pc <= commit_pc[wb_pair];
     end
-    resv_pair <= wb_pair;
-    resv_addr <= wb_addr;
+    resv_pair <= outcome_pair;
+    resv_addr <= outcome_addr;
   end
 
   // corrections this cycle: fetch, both operands, load

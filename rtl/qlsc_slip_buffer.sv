@@ -18,10 +18,16 @@ module qlsc_slip_buffer (
   // MA: leading store word for the trailing store compare
   input  logic [1:0]  ma_pair,
   output logic [38:0] ma_store_code,
-  // LA: leading store records the old word
+  // LA: leading store records the old word; the entry of the slot at LA is taken for WB
   input  logic        la_old_write,
   input  logic [1:0]  la_pair,
   input  logic [38:0] la_old_word,
+  input  logic [4:0]  la_rd,
+  input  logic        la_has_rd,
+  input  logic [31:0] la_pc,
+  input  logic [31:0] la_next_pc,
+  input  logic [9:0]  la_addr,
+  input  logic [4:0]  la_kind,
   // WB
   input  logic [2:0]  wb_slot,
   input  logic        wb_valid,
@@ -33,6 +39,9 @@ module qlsc_slip_buffer (
   input  logic [31:0] wb_next_pc,
   input  logic [9:0]  wb_addr,
   input  logic [4:0]  wb_kind,
+  input  logic        wb_store,
+  input  logic        wb_illegal,
+  input  logic        wb_ecall,
   input  logic [2:0]  wb_marks,
   input  logic [2:0]  wb_unc,
   input  logic        wb_store_written,
@@ -52,7 +61,6 @@ module qlsc_slip_buffer (
   output logic [3:0]  halt_cause,
   output logic        ecall_commit,
   output logic        claim,
-  output logic [31:0] next_pc,
   output logic [3:0]  pending,
   // register file port A
   output logic        rf_wr_req,
@@ -60,9 +68,6 @@ module qlsc_slip_buffer (
   output logic [38:0] rf_wr_code
 );
 
-  localparam int KIND_STORE = 0;
-  localparam int KIND_ECALL = 2;
-  localparam int KIND_ILLEGAL = 3;
   localparam int MARK_CONFLICT = 1;
   localparam int MARK_STALE = 2;
   localparam int UNC_CODE = 0;
@@ -80,6 +85,16 @@ module qlsc_slip_buffer (
   logic [2:0]  unc [4];
   logic [38:0] old_word [4];
   logic [1:0]  failures [4];
+  logic        taken_pending;
+  logic        taken_committed;
+  logic [38:0] taken_code;
+  logic [4:0]  taken_rd;
+  logic        taken_has_rd;
+  logic [2:0]  taken_marks;
+  logic [2:0]  taken_unc;
+  logic        taken_third;
+  logic        taken_agree;
+  logic        taken_equal;
   logic [1:0]  pair;
   logic        lead;
   logic        trail;
@@ -107,47 +122,61 @@ module qlsc_slip_buffer (
   assign ex_old_word = old_word[ex_pair];
   assign ma_store_code = code[ma_pair];
 
+  // Take the entry of the slot now at LA. It does not change before that slot's WB, so WB
+  // compares registers only.
+  always_ff @(posedge clk) begin
+    taken_pending <= pending[la_pair];
+    taken_committed <= committed[la_pair];
+    taken_code <= code[la_pair];
+    taken_rd <= rd[la_pair];
+    taken_has_rd <= has_rd[la_pair];
+    taken_marks <= marks[la_pair];
+    taken_unc <= unc[la_pair];
+    taken_third <= failures[la_pair] == 2'd2;
+    taken_agree <= (la_pc == pc[la_pair]) & (la_addr == addr[la_pair]);
+    taken_equal <= (la_pc == pc[la_pair]) & (la_addr == addr[la_pair]) & (la_next_pc == entry_next_pc[la_pair]) & (la_rd == rd[la_pair]) & (la_has_rd == has_rd[la_pair]) & (la_kind == kind[la_pair]);
+  end
+
   // the pair at WB
   assign pair = wb_slot[1:0];
   assign lead = ~wb_slot[2];
   assign trail = wb_slot[2];
-  assign lead_present = pending[pair];
+  assign lead_present = taken_pending;
   assign trail_present = wb_valid & wb_final;
   assign active = trail & (lead_present | trail_present);
 
   // marks and uncorrectable reads of either copy
-  assign marked = (trail_present & (|wb_marks)) | (lead_present & (|marks[pair]));
-  assign conflict = (trail_present & (wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE])) | (lead_present & (marks[pair][MARK_CONFLICT] | marks[pair][MARK_STALE]));
-  assign uncorrectable = (trail_present & (|wb_unc)) | (lead_present & (|unc[pair]));
-  assign agree = trail_present & lead_present & (wb_pc == pc[pair]) & (wb_addr == addr[pair]);
+  assign marked = (trail_present & (|wb_marks)) | (lead_present & (|taken_marks));
+  assign conflict = (trail_present & (wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE])) | (lead_present & (taken_marks[MARK_CONFLICT] | taken_marks[MARK_STALE]));
+  assign uncorrectable = (trail_present & (|wb_unc)) | (lead_present & (|taken_unc));
+  assign agree = trail_present & lead_present & taken_agree;
   assign unc_halt = uncorrectable & agree;
 
   // A store's word was compared in MA, so the flip applies there instead.
-  assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_kind[KIND_STORE] & ~marked & ~unc_halt & ~wb_store_written;
+  assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_store & ~marked & ~unc_halt & ~wb_store_written;
   assign flip = inject_applied ? (39'd1 << inject_bit) : 39'd0;
 
   // compare with the leading entry
-  assign code_equal = (wb_code ^ flip) == code[pair];
-  assign checked = wb_kind[KIND_STORE] ? wb_store_match : (code_equal & (wb_rd == rd[pair]) & (wb_has_rd == has_rd[pair]) & (wb_next_pc == entry_next_pc[pair]));
-  assign fields_equal = trail_present & lead_present & (wb_kind == kind[pair]) & (wb_pc == pc[pair]) & (wb_addr == addr[pair]) & checked;
+  assign code_equal = (wb_code ^ flip) == taken_code;
+  assign checked = wb_store ? wb_store_match : code_equal;
+  assign fields_equal = trail_present & lead_present & taken_equal & checked;
 
   // outcome, in order of precedence
   assign written = trail & wb_valid & wb_store_written;
   assign counted = active & ~written & ~marked & ~unc_halt & ~fields_equal;
-  assign third = failures[pair] == 2'd2;
-  assign commit = written | (active & ~marked & ~unc_halt & fields_equal & ~wb_kind[KIND_ILLEGAL]);
+  assign third = taken_third;
+  assign commit = written | (active & ~marked & ~unc_halt & fields_equal & ~wb_illegal);
   assign replay = active & ~written & (marked | (counted & ~third));
   assign mismatch = counted;
-  assign halt = active & ~written & ~marked & (unc_halt | (counted & third) | (fields_equal & wb_kind[KIND_ILLEGAL]));
-  assign ecall_commit = commit & wb_kind[KIND_ECALL];
+  assign halt = active & ~written & ~marked & (unc_halt | (counted & third) | (fields_equal & wb_illegal));
+  assign ecall_commit = commit & wb_ecall;
   assign claim = active & ~written & marked & conflict;
-  assign next_pc = wb_next_pc;
 
   always_comb begin
     if (unc_halt) begin
-      if ((trail_present & wb_unc[UNC_CODE]) | (lead_present & unc[pair][UNC_CODE])) begin
+      if ((trail_present & wb_unc[UNC_CODE]) | (lead_present & taken_unc[UNC_CODE])) begin
         halt_cause = 4'd2;
-      end else if ((trail_present & wb_unc[UNC_REG]) | (lead_present & unc[pair][UNC_REG])) begin
+      end else if ((trail_present & wb_unc[UNC_REG]) | (lead_present & taken_unc[UNC_REG])) begin
         halt_cause = 4'd3;
       end else begin
         halt_cause = 4'd4;
@@ -160,10 +189,10 @@ module qlsc_slip_buffer (
   end
 
   // Port A: a commit writes the trailing context; a leading WB writes the committed entry.
-  assign deferred = lead & committed[pair] & has_rd[pair];
+  assign deferred = lead & taken_committed & taken_has_rd;
   assign rf_wr_req = (commit & wb_has_rd) | deferred;
-  assign rf_wr_addr = lead ? {wb_slot, rd[pair]} : {wb_slot, wb_rd};
-  assign rf_wr_code = lead ? code[pair] : wb_code;
+  assign rf_wr_addr = lead ? {wb_slot, taken_rd} : {wb_slot, wb_rd};
+  assign rf_wr_code = lead ? taken_code : wb_code;
 
   // entry state
   always_ff @(posedge clk) begin
