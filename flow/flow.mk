@@ -24,7 +24,7 @@ endef
 # A stage reruns when the hash of its inputs changes, not when a file's date does: each rule
 # rewrites its hash file only when the new hash differs.
 define stage_inputs
-$(FLOW_DIR)/$(1)/inputs.sha256: FORCE
+$(FLOW_DIR)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
@@ -40,7 +40,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/lib/open.tcl constraints/func.sdc
 
 $(eval $(call stage_inputs,synth,$(FLOW_COMMON) flow/lib/synth.tcl design.json $(RTL_FILES)))
 $(eval $(call stage_inputs,floorplan,$(OPENROAD_COMMON) flow/lib/macros.tcl flow/$(FLOW_DESIGN)/floorplan.tcl $(FLOW_DIR)/synth/$(FLOW_DESIGN).v))
-$(eval $(call stage_inputs,global_place,$(OPENROAD_COMMON) flow/lib/global_place.tcl $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,global_place,$(OPENROAD_COMMON) flow/lib/global_place.tcl flow/lib/stitch.tcl $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,detail_place,$(OPENROAD_COMMON) flow/lib/detail_place.tcl $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb))
 
 # Synthesis
@@ -86,3 +86,9 @@ early: $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb
 # Floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb
 	$(call openroad_run,scripts/check_floorplan.tcl,$(FLOW_DIR)/global_place/check_floorplan.log)
+
+# Picture of the placed design
+layout-image: $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
+	  openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/detail_place/image.log 2>&1
+	@ls -l doc/layout.png

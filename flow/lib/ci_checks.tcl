@@ -79,8 +79,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "checks: $supply_pins supply pins checked"
+# Cells are not legal yet, so the grid check leaves out all but the fixed instances.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "check_power_grid on $net: $message"
   }
 }

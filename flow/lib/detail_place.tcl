@@ -15,6 +15,9 @@ foreach cell $dont_use_cells {
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 
+# Buffer the ports
+buffer_ports -inputs -outputs
+
 # Buffer long wires and repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

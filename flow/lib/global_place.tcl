@@ -14,4 +14,8 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # Connect the supplies of the buffers that timing-driven placement keeps
 global_connect
 
+# Stitch the scan chains by location
+source flow/lib/stitch.tcl
+stitch_chains $scan_chains $scan_enable
+
 save_stage global_place

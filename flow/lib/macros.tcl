@@ -11,6 +11,16 @@ proc instances_of {master} {
   return [lsort -dictionary $found]
 }
 
+# Return the pipeline that an instance path lies in, or -1 outside the pipelines
+# The pipelines are instances of one generate loop, so the first index in the path is the pipeline's.
+proc pipeline_of {path} {
+  set path [string map {\\ {}} $path]
+  if {[string match *.pipeline.* $path] && [regexp {\[(\d+)\]} $path -> index]} {
+    return $index
+  }
+  return -1
+}
+
 # Return the number that follows a word in an instance path, or -1
 proc index_after {path word} {
   set path [string map {\\ {}} $path]

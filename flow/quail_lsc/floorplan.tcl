@@ -61,19 +61,20 @@ set east [expr {$margin_x + $core_width}]
 set north [expr {$margin_y + $core_height}]
 
 # Find the macros by master and hierarchy
-# Register file and code macros sit below a pipeline instance, data banks below the crossbar.
+# Register file and code macros sit below a pipeline instance, data banks below the crossbar, and
+# a bank's number follows the word bank in its path.
 set data_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set check_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 foreach name [concat [instances_of $data_master] [instances_of $check_master]] {
-  set pipe [index_after $name pipeline]
+  set pipe [pipeline_of $name]
   set set [expr {[string match *rs1* $name] ? "rs1" : "rs2"}]
   set master [[[ord::get_db_block] findInst $name] getMaster]
   set part [expr {[$master getName] eq $data_master ? "data" : "check"}]
   set regfile($pipe,$set,$part) $name
 }
 foreach name [instances_of $bank_master] {
-  set pipe [index_after $name pipeline]
+  set pipe [pipeline_of $name]
   set bank [index_after $name bank]
   if {$pipe >= 0} {
     set code($pipe,$bank) $name

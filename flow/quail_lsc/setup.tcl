@@ -45,6 +45,10 @@ set route_layer_bottom Metal2
 set pin_layer_east_west Metal5
 set pin_layer_south Metal4
 
+# Scan chains: seven on clk_core, then one on clk_fabric
+set scan_chains {clk_core 7 clk_fabric 1}
+set scan_enable scan_en
+
 # Timing
 set timing_mode func
 set timing_corner slow

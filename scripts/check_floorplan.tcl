@@ -1,0 +1,304 @@
+# Floorplan and scan target check
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+source flow/lib/macros.tcl
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "global_place"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage/$design.odb"}]
+set_thread_count $flow_threads
+read_views slow
+read_db $database
+puts "check: reading $database"
+
+set block [ord::get_db_block]
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "check: ok   $message"
+  } else {
+    puts "check: FAIL $message"
+    incr failures
+  }
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set aspect [expr {$die_width / $die_height}]
+check [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
+  [format "outline %.2f x %.2f um, %.3f:1 long side east-west (1.55 to 1.65)" $die_width $die_height $aspect]
+
+# Utilization at floorplan: synthesized cells and macros over the core
+set stat [open $::env(BUILD_DIR)/synth/stat.txt]
+regexp {Chip area for module '\\[^']+': ([0-9.]+)} [read $stat] -> cell_area
+close $stat
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+check [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] \
+  [format "utilization at floorplan %.1f%% (synthesized cells %.0f um2, macros %.0f um2, core %.0f um2; target 52%%)" \
+    $utilization $cell_area $macro_area $core_area]
+
+# Macro roles from master and hierarchy
+set data_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set check_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set columns {}
+foreach name [concat [instances_of $data_master] [instances_of $check_master]] {
+  set inst [$block findInst $name]
+  set pipe [pipeline_of $name]
+  set set [expr {[string match *rs1* $name] ? "rs1" : "rs2"}]
+  lappend column($pipe,$set) $inst
+}
+set code_banks {}
+set data_banks {}
+foreach name [instances_of $bank_master] {
+  set inst [$block findInst $name]
+  if {[pipeline_of $name] >= 0} {
+    lappend code_banks $inst
+  } else {
+    set data_bank([index_after $name bank]) $inst
+  }
+}
+check [expr {[array size column] == 4 && [llength $code_banks] == 4 && [array size data_bank] == 4}] \
+  "macros found: 4 register file columns, [llength $code_banks] code banks, [array size data_bank] data banks"
+
+# Return the side of the instance outline nearest to all its signal pins
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set distance [dict create south 0 north 0 west 0 east 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    dict incr distance south [expr {$y - [$box yMin]}]
+    dict incr distance north [expr {[$box yMax] - $y}]
+    dict incr distance west [expr {$x - [$box xMin]}]
+    dict incr distance east [expr {[$box xMax] - $x}]
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+}
+
+# Register file columns: turned, pins toward the band, 256x32 above 256x16
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach key [lsort [array names column]] {
+  lassign [split $key ,] pipe set
+  set other [expr {$set eq "rs1" ? "rs2" : "rs1"}]
+  set band_x [[[lindex $column($pipe,$other) 0] getBBox] xMin]
+  foreach inst $column($key) {
+    set box [$inst getBBox]
+    set toward [expr {$band_x > [$box xMin] ? "east" : "west"}]
+    set side [pin_side $inst]
+    check [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90} && $side eq $toward}] \
+      "[$inst getName] turned [$inst getOrient], pins face $side, band to the $toward"
+  }
+  lassign $column($key) first second
+  set data [expr {[[$first getMaster] getName] eq $data_master ? $first : $second}]
+  set check_macro [expr {$data eq $first ? $second : $first}]
+  check [expr {[[$data getBBox] yMin] > [[$check_macro getBBox] yMin]}] "pipeline $pipe $set column: 256x32 above 256x16"
+}
+
+# Pipeline thirds: pipeline 0 west, pipeline 1 east
+foreach key [array names column] {
+  lassign [split $key ,] pipe set
+  foreach inst $column($key) {
+    set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    set third [expr {$x < [$core xMin] + [$core dx] / 3 ? 0 : ($x > [$core xMax] - [$core dx] / 3 ? 1 : -1)}]
+    check [expr {$third == $pipe}] "[$inst getName] in the [expr {$pipe ? "east" : "west"}] third"
+  }
+}
+
+# Code banks: flat at the north and south edges, pins inward, 35 um channels to the columns
+foreach inst $code_banks {
+  set box [$inst getBBox]
+  set north [expr {[$box yMax] == [$core yMax]}]
+  set south [expr {[$box yMin] == [$core yMin]}]
+  set inward [expr {$north ? "south" : "north"}]
+  set side [pin_side $inst]
+  check [expr {[$inst getOrient] in {R0 R180 MX MY} && ($north || $south) && $side eq $inward}] \
+    "[$inst getName] flat [$inst getOrient] at the [expr {$north ? "north" : "south"}] edge, pins face $side"
+  set pipe [pipeline_of [$inst getName]]
+  foreach key [array names column $pipe,*] {
+    foreach macro $column($key) {
+      set other [$macro getBBox]
+      set gap [expr {$north ? [$box yMin] - [$other yMax] : [$other yMin] - [$box yMax]}]
+      if {[$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && $gap >= 0} {
+        set nearest($inst) [expr {[info exists nearest($inst)] ? min($nearest($inst), $gap) : $gap}]
+      }
+    }
+  }
+  check [expr {[um $nearest($inst)] >= 35.0}] [format "[$inst getName] channel to its columns %.1f um (35 um)" [um $nearest($inst)]]
+}
+
+# Data banks: two back-to-back pairs at the centre, 0 and 2 facing west, 1 and 3 facing east
+foreach bank {0 1 2 3} {
+  set inst $data_bank($bank)
+  set facing [expr {$bank % 2 ? "east" : "west"}]
+  set side [pin_side $inst]
+  check [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90} && $side eq $facing}] \
+    "data bank $bank turned [$inst getOrient], pins face $side"
+}
+foreach pair {0 2} {
+  set west [$data_bank($pair) getBBox]
+  set east [$data_bank([expr {$pair + 1}]) getBBox]
+  set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  set middle [expr {([$west xMax] + [$east xMin]) / 2}]
+  check [expr {$gap >= 0 && $gap <= 5.0 && [$west yMin] == [$east yMin] && abs($middle - $centre_x) <= [ord::microns_to_dbu 1.0]}] \
+    [format "data banks %d and %d back to back at the centre, %.1f um apart" $pair [expr {$pair + 1}] $gap]
+}
+
+# South centre kept clear of macros for 120 um
+set clear_top [expr {[$core yMin] + [ord::microns_to_dbu 120.0]}]
+set south_west_bank 0
+set south_east_bank [$core xMax]
+foreach inst $code_banks {
+  set box [$inst getBBox]
+  if {[$box yMin] != [$core yMin]} continue
+  if {[$box xMax] < $centre_x} {
+    set south_west_bank [$box xMax]
+  } else {
+    set south_east_bank [$box xMin]
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $clear_top && [$box xMax] > $south_west_bank && [$box xMin] < $south_east_bank} {
+    lappend intruders [$inst getName]
+  }
+}
+check [expr {![llength $intruders]}] "no macro within 120 um of the south edge between the code banks $intruders"
+
+# Keep-outs: no row inside a macro's halo
+set halo [ord::microns_to_dbu 10.0]
+set crossing 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    if {[$box xMin] < [$macro xMax] + $halo && [$macro xMin] - $halo < [$box xMax] \
+      && [$box yMin] < [$macro yMax] + $halo && [$macro yMin] - $halo < [$box yMax]} {
+      incr crossing
+    }
+  }
+}
+check [expr {$crossing == 0}] "no placement row within 10 um of a macro ($crossing found)"
+
+# Signal pins: feed-through west in and east out on Metal5 at one height, the rest on the south edge
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend wrong "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[string match ft_in* $name]} {
+    set want [list west $pin_layer_east_west]
+  } elseif {[string match ft_out* $name]} {
+    set want [list east $pin_layer_east_west]
+  } else {
+    set want [list south $pin_layer_south]
+  }
+  set side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : \
+    ([$box yMin] == [$die yMin] ? "south" : ([$box yMax] == [$die yMax] ? "north" : "inside")))}]
+  if {[list $side $layer] ne $want} {
+    lappend wrong "$name on $side $layer"
+  }
+  set pin_y($name) [$box yMin]
+}
+foreach name [array names pin_y ft_in*] {
+  set out [string map {ft_in ft_out} $name]
+  if {![info exists pin_y($out)] || $pin_y($out) != $pin_y($name)} {
+    lappend wrong "$out not level with $name"
+  }
+}
+check [expr {![llength $wrong]}] "[array size pin_y] signal pins on their sides and layers [lrange $wrong 0 9]"
+
+# Supply taps: six TopMetal1 pins per rail at W/6, W/2 and 5W/6, north and south, side by side
+foreach net {VDD VSS} {
+  set taps {}
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend taps [list [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set tap($net) $taps
+  check [expr {[llength $taps] == 6}] "$net has [llength $taps] tap pins (6)"
+}
+foreach fraction {1 3 5} {
+  set x [expr {[$die xMin] + [$die dx] * $fraction / 6}]
+  foreach edge {south north} {
+    set found {}
+    foreach net {VDD VSS} {
+      foreach box $tap($net) {
+        lassign $box layer x0 x1 y0 y1
+        set on_edge [expr {$edge eq "south" ? $y0 == [$die yMin] : $y1 == [$die yMax]}]
+        if {$layer eq "TopMetal1" && $on_edge && abs(($x0 + $x1) / 2 - $x) < [ord::microns_to_dbu 20.0]} {
+          lappend found [list $net $x0 $x1]
+        }
+      }
+    }
+    set ok [expr {[llength $found] == 2}]
+    if {$ok} {
+      lassign [lsort -index 1 -integer $found] left right
+      set middle [expr {([lindex $left 2] + [lindex $right 1]) / 2}]
+      set widths [list [um [expr {[lindex $left 2] - [lindex $left 1]}]] [um [expr {[lindex $right 2] - [lindex $right 1]}]]]
+      set ok [expr {[lindex $left 0] ne [lindex $right 0] && abs($middle - $x) <= [ord::microns_to_dbu 1.0] \
+        && [::tcl::mathfunc::min {*}$widths] >= 6.0 && [lindex $right 1] - [lindex $left 2] <= [ord::microns_to_dbu 10.0]}]
+    }
+    check $ok [format "taps at x = %d/6 W on the %s edge: %s" $fraction $edge $found]
+  }
+}
+
+# Layers: signals on Metal1 to Metal5 by the flow's settings, nothing on TopMetal2
+check [expr {$signal_layer_bottom eq "Metal1" && $signal_layer_top eq "Metal5" && $pin_layer_east_west in {Metal2 Metal3 Metal4 Metal5} && $pin_layer_south in {Metal2 Metal3 Metal4 Metal5}}] \
+  "flow settings route signals on $signal_layer_bottom to $signal_layer_top with pins on $pin_layer_east_west and $pin_layer_south"
+set top_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_shapes
+      }
+    }
+  }
+}
+check [expr {$top_shapes == 0}] "no supply or signal shape on TopMetal2 ($top_shapes found)"
+
+# Scan: every register a scan flop
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+check [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+
+if {$failures} {
+  error "check: $failures targets missed"
+}
+puts "check: all targets met"
