@@ -176,7 +176,11 @@ module qlsc_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (read_stage2) begin
+    if (!rst_n) begin
+      code_rdata <= 32'h00000000;
+      code_rerror <= 1'b0;
+      code_corrected <= 1'b0;
+    end else if (read_stage2) begin
       code_rdata <= read_data;
       code_rerror <= read_uncorrectable;
       code_corrected <= read_corrected;

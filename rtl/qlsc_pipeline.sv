@@ -441,13 +441,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if_valid <= 1'b0;
+      if_slot <= 3'd0;
     end else begin
       if_valid <= ts_issue;
+      if_slot <= ts_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if_slot <= ts_slot;
     if_pc <= slot_pc[ts_slot];
     if_pass <= slot_pass[ts_slot];
     if_lost <= fetch_lost;
@@ -459,13 +460,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       id_valid <= 1'b0;
+      id_slot <= 3'd0;
     end else begin
       id_valid <= if_valid & ~compare_kill;
+      id_slot <= if_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    id_slot <= if_slot;
     id_pc <= if_pc;
     id_pass <= if_pass;
     id_lost <= if_lost;
@@ -483,14 +485,15 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_valid <= 1'b0;
+      rr_slot <= 3'd0;
     end else begin
       rr_valid <= id_valid;
+      rr_slot <= id_slot;
     end
   end
 
   // Trailing copies never forward.
   always_ff @(posedge clk) begin
-    rr_slot <= id_slot;
     rr_pc <= id_pc;
     rr_pass <= id_pass;
     rr_instr <= id_instr;
@@ -546,13 +549,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
+      op_slot <= 3'd0;
     end else begin
       op_valid <= rr_valid;
+      op_slot <= rr_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_slot <= rr_slot;
     op_pc <= rr_pc;
     op_pass <= rr_pass;
     op_control <= rr_control;
@@ -645,13 +649,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ex_valid <= 1'b0;
+      ex_slot <= 3'd0;
     end else begin
       ex_valid <= op_valid;
+      ex_slot <= op_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    ex_slot <= op_slot;
     ex_pc <= op_pc;
     ex_pass <= op_pass;
     ex_control <= op_control;
@@ -748,13 +753,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ma_valid <= 1'b0;
+      ma_slot <= 3'd0;
     end else begin
       ma_valid <= ex_valid & ~compare_kill;
+      ma_slot <= ex_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    ma_slot <= ex_slot;
     ma_pc <= ex_pc;
     ma_next_pc <= ex_next_pc;
     ma_pass_next <= ex_pass_next;
@@ -841,13 +847,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_valid <= 1'b0;
+      md_slot <= 3'd0;
     end else begin
       md_valid <= ma_valid;
+      md_slot <= ma_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    md_slot <= ma_slot;
     md_pc <= ma_pc;
     md_next_pc <= ma_next_pc;
     md_control <= ma_control;
@@ -868,13 +875,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       la_valid <= 1'b0;
+      la_slot <= 3'd0;
     end else begin
       la_valid <= md_valid;
+      la_slot <= md_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    la_slot <= md_slot;
     la_pc <= md_pc;
     la_next_pc <= md_next_pc;
     la_control <= md_control;
@@ -915,13 +923,14 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
+      wb_slot <= 3'd0;
     end else begin
       wb_valid <= la_valid;
+      wb_slot <= la_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    wb_slot <= la_slot;
     wb_pc <= la_pc;
     wb_next_pc <= la_next_pc;
     wb_control <= la_control;
@@ -1199,13 +1208,21 @@ module qlsc_pipeline #(
   end
 
   always_ff @(posedge clk) begin
-    if (compare_halt) begin
-      fault_pair <= wb_pair;
-      fault_cause <= compare_cause;
-      fault_pc <= commit_pc[wb_pair];
+    if (!rst_n) begin
+      fault_pair <= 2'd0;
+      fault_cause <= 4'd0;
+      fault_pc <= 32'h00000000;
+      resv_pair <= 2'd0;
+      resv_addr <= 10'd0;
+    end else begin
+      if (compare_halt) begin
+        fault_pair <= wb_pair;
+        fault_cause <= compare_cause;
+        fault_pc <= commit_pc[wb_pair];
+      end
+      resv_pair <= outcome_pair;
+      resv_addr <= outcome_addr;
     end
-    resv_pair <= outcome_pair;
-    resv_addr <= outcome_addr;
   end
 
   // corrections this cycle: fetch, both operands, load
@@ -1247,7 +1264,7 @@ module qlsc_pipeline #(
   logic [3:0]  entry_exempt;
 
   // Carry each instruction's first-pass issue cycle beside it.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       cycle <= 0;
     end else begin
@@ -1267,7 +1284,7 @@ module qlsc_pipeline #(
   end
 
   // Every compare but a multiply's comes within 13 cycles of its leading issue.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
         if (entry_pending[p] && !entry_exempt[p]) begin
