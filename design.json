@@ -1,0 +1,107 @@
+{
+  "top": "quail_lsc",
+  "files": [
+    "rtl/qlsc_ahb_slave.sv",
+    "rtl/qlsc_alu.sv",
+    "rtl/qlsc_bank_arbiter.sv",
+    "rtl/qlsc_clock_gate.sv",
+    "rtl/qlsc_core_bridge.sv",
+    "rtl/qlsc_csr.sv",
+    "rtl/qlsc_data_xbar.sv",
+    "rtl/qlsc_decode.sv",
+    "rtl/qlsc_feedthrough.sv",
+    "rtl/qlsc_fetch.sv",
+    "rtl/qlsc_mbist_collar.sv",
+    "rtl/qlsc_mbist_seq.sv",
+    "rtl/qlsc_mul_pass.sv",
+    "rtl/qlsc_pipeline.sv",
+    "rtl/qlsc_regfile.sv",
+    "rtl/qlsc_reset_sync.sv",
+    "rtl/qlsc_secded_dec.sv",
+    "rtl/qlsc_secded_enc.sv",
+    "rtl/qlsc_slip_buffer.sv",
+    "rtl/qlsc_sram_1p_256x48.sv",
+    "rtl/qlsc_sram_2p_256x16.sv",
+    "rtl/qlsc_sram_2p_256x32.sv",
+    "rtl/qlsc_stale_watch.sv",
+    "rtl/qlsc_sync2.sv",
+    "rtl/quail_lsc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.25,
+      "target_ns": 7.25
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "quail_lsc_tb",
+    "files": [
+      "tb/quail_lsc_tb_pkg.sv",
+      "tb/quail_lsc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=isa",
+      "+test=stream",
+      "+test=peak_workload",
+      "+test=replay",
+      "+test=ecc",
+      "+test=sharing",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=mbist",
+      "+test=feedthrough"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/quail_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/mbist.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_checked_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
