@@ -101,14 +101,17 @@ module qlsc_pipeline #(
   logic [2:0]  slot_count;
 
   // per-slot and per-pair state
-  logic [31:0]          slot_pc [8];
-  logic [PASS_BITS-1:0] slot_pass [8];
+  logic [31:0]          ring_pc [8];
+  logic [PASS_BITS-1:0] ring_pass [8];
+  logic [1:0]           ring_start_pair;
+  logic                 ring_start;
   logic [63:0]          slot_acc [8];
   logic [3:0]           run;
   logic [3:0]           halted;
   logic [31:0]          commit_pc [4];
   logic [3:0]           reserved;
   logic [3:0]           pair_start;
+  logic [3:0]           start_pending;
   logic [3:0]           pair_busy;
 
   // TS
@@ -413,7 +416,7 @@ module qlsc_pipeline #(
     .clk             (clk),
     .rst_n           (rst_n),
     .fetch_req       (ts_issue),
-    .fetch_addr      (slot_pc[ts_slot][10:2]),
+    .fetch_addr      (ring_pc[0][10:2]),
     .fetch_lost      (fetch_lost),
     .fetch_code      (id_code),
     .code_req        (code_req),
@@ -449,8 +452,8 @@ module qlsc_pipeline #(
   end
 
   always_ff @(posedge clk) begin
-    if_pc <= slot_pc[ts_slot];
-    if_pass <= slot_pass[ts_slot];
+    if_pc <= ring_pc[0];
+    if_pass <= ring_pass[0];
     if_lost <= fetch_lost;
   end
 
@@ -1067,7 +1070,7 @@ module qlsc_pipeline #(
   // pairs with an instruction in flight
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pair_busy[p] = entry_pending[p];
+      pair_busy[p] = entry_pending[p] | start_pending[p];
       pair_busy[p] = pair_busy[p] | (if_valid & (if_slot[1:0] == 2'(p)));
       pair_busy[p] = pair_busy[p] | (id_valid & (id_slot[1:0] == 2'(p)));
       pair_busy[p] = pair_busy[p] | (rr_valid & (rr_slot[1:0] == 2'(p)));
@@ -1110,14 +1113,19 @@ module qlsc_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 4'd0;
+      start_pending <= 4'd0;
       halted <= 4'd0;
       reserved <= 4'd0;
       pair_running <= 4'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (pair_start[p]) begin
-          run[p] <= 1'b1;
+          start_pending[p] <= 1'b1;
           halted[p] <= 1'b0;
+        end
+        if (ring_start && ring_start_pair == 2'(p)) begin
+          start_pending[p] <= 1'b0;
+          run[p] <= 1'b1;
         end
         if (run_stop[p]) begin
           run[p] <= 1'b0;
@@ -1152,26 +1160,41 @@ module qlsc_pipeline #(
     end
   end
 
-  // A replay returns both copies to the committed PC and the first multiply pass. It lands in
-  // the MA cycle of the leading copy that it killed, and overrides that slot's update.
+  // Slot PCs and pass numbers circulate: position j holds slot (slot_count - j), so TS reads
+  // position 0 and the MA update enters position 7. A replay lands in the killed leading
+  // copy's MA cycle, when its trailing slot is at position 2. A start enters the leading
+  // slot just before its TS, when the trailing slot is at position 3.
+  assign ring_start_pair = 2'(slot_count + 3'd1);
+  assign ring_start = start_pending[ring_start_pair];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
-        slot_pc[s] <= 32'h00000000;
-        slot_pass[s] <= '0;
+      for (int j = 0; j < 8; j++) begin
+        ring_pc[j] <= 32'h00000000;
+        ring_pass[j] <= '0;
       end
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        if (pair_start[s % 4]) begin
-          slot_pc[s] <= start_pc[32 * (s % 4) +: 32];
-          slot_pass[s] <= '0;
-        end else if (outcome_valid && outcome_pair == 2'(s % 4) && outcome_replay) begin
-          slot_pc[s] <= commit_pc[s % 4];
-          slot_pass[s] <= '0;
-        end else if (ma_valid && ma_slot == 3'(s)) begin
-          slot_pc[s] <= ma_next_pc;
-          slot_pass[s] <= ma_pass_next;
-        end
+      for (int j = 1; j < 8; j++) begin
+        ring_pc[j] <= ring_pc[j - 1];
+        ring_pass[j] <= ring_pass[j - 1];
+      end
+      if (ring_start) begin
+        ring_pc[0] <= commit_pc[ring_start_pair];
+        ring_pass[0] <= '0;
+        ring_pc[4] <= commit_pc[ring_start_pair];
+        ring_pass[4] <= '0;
+      end else begin
+        ring_pc[0] <= ring_pc[7];
+        ring_pass[0] <= ring_pass[7];
+      end
+      if (outcome_valid & outcome_replay) begin
+        ring_pc[7] <= commit_pc[outcome_pair];
+        ring_pass[7] <= '0;
+        ring_pc[3] <= commit_pc[outcome_pair];
+        ring_pass[3] <= '0;
+      end else if (ma_valid) begin
+        ring_pc[7] <= ma_next_pc;
+        ring_pass[7] <= ma_pass_next;
       end
     end
   end
@@ -1270,10 +1293,10 @@ module qlsc_pipeline #(
     end else begin
       cycle <= cycle + 1;
     end
-    if (ts_issue && slot_pass[ts_slot] == '0) begin
+    if (ts_issue && ring_pass[0] == '0) begin
       pass_issue[ts_slot] <= cycle;
     end
-    stage_issue[1] <= (slot_pass[ts_slot] == '0) ? cycle : pass_issue[ts_slot];
+    stage_issue[1] <= (ring_pass[0] == '0) ? cycle : pass_issue[ts_slot];
     for (int i = 2; i < 10; i++) begin
       stage_issue[i] <= stage_issue[i - 1];
     end
