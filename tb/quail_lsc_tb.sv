@@ -773,7 +773,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "isa") begin
       run_isa();
       run_over = 1'b1;
@@ -781,7 +781,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "stream") begin
       run_stream();
       run_over = 1'b1;
@@ -789,7 +789,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "peak_workload") begin
       run_peak_workload();
       run_over = 1'b1;
@@ -797,7 +797,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "replay") begin
       run_replay();
       run_over = 1'b1;
@@ -805,7 +805,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "ecc") begin
       run_ecc();
       run_over = 1'b1;
@@ -813,7 +813,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "sharing") begin
       run_sharing();
       run_over = 1'b1;
@@ -821,7 +821,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "ahb") begin
       run_ahb();
       run_over = 1'b1;
@@ -829,7 +829,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "reset_core") begin
       run_reset_core();
       run_over = 1'b1;
@@ -837,7 +837,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "reset_fabric") begin
       run_reset_fabric();
       run_over = 1'b1;
@@ -845,7 +845,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "mbist") begin
       run_mbist();
       run_over = 1'b1;
@@ -853,7 +853,7 @@ module quail_lsc_tb;
   end
 
   initial begin
-    wait (run_go);
+    @(posedge run_go);
     if (test_name == "feedthrough") begin
       run_feedthrough();
       run_over = 1'b1;

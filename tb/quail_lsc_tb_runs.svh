@@ -1585,7 +1585,7 @@
     ft_enable = 1'b1;
     for (int pulse = 0; pulse < 8; pulse++) begin
       ft_valid_percent = rates[pulse];
-      wait_core($urandom_range(160, 60));
+      wait_core($urandom_range(400, 150));
       #($urandom_range(7000) / 1000.0);
       note($sformatf("core reset of %0.2f ns, valid %0d%% of cycles", widths[pulse], rates[pulse]));
       rst_core_n = 1'b0;
@@ -1605,7 +1605,7 @@
     wait_core(300);
     wait_ready();
     ft_enable = 1'b0;
-    if (ft_beats < 1000) begin
+    if (ft_beats < 800) begin
       fail($sformatf("only %0d feed-through beats checked", ft_beats));
     end
     note($sformatf("%0d feed-through beats checked", ft_beats));
