@@ -1,6 +1,7 @@
 {
   "top": "quail_lsc",
   "files": [
+    "rtl/qlsc_adder.sv",
     "rtl/qlsc_ahb_slave.sv",
     "rtl/qlsc_alu.sv",
     "rtl/qlsc_bank_arbiter.sv",
@@ -9,6 +10,7 @@
     "rtl/qlsc_csr.sv",
     "rtl/qlsc_data_xbar.sv",
     "rtl/qlsc_decode.sv",
+    "rtl/qlsc_divider.sv",
     "rtl/qlsc_feedthrough.sv",
     "rtl/qlsc_fetch.sv",
     "rtl/qlsc_mbist_collar.sv",
