@@ -291,6 +291,7 @@ module qlsc_pipeline #(
   logic [63:0]          ma_acc_in;
   logic [63:0]          ma_acc_out;
   logic [38:0]          ma_entry_code;
+  logic [31:0]          ma_entry_next_pc;
   logic                 ma_trailing;
   logic                 ma_subword;
   logic                 ma_read;
@@ -746,10 +747,11 @@ module qlsc_pipeline #(
     .code (ex_store_code)
   );
 
-  // The leading copy is in WB now: compare the fields other than the word here.
+  // The leading copy is in WB now: compare PC, address and mask here, the word and next PC
+  // in MA.
   assign ex_trailing_store = ex_slot[2] & ex_control.store;
   assign ex_lead_clean = wb_valid & wb_control.last & ~(|wb_marks) & ~(|wb_unc);
-  assign ex_fields_equal = wb_valid & wb_control.last & wb_control.store & (wb_pc == ex_pc) & (wb_next_pc == ex_next_pc) & (wb_addr == ex_addr) & (wb_mask == ex_mask);
+  assign ex_fields_equal = wb_valid & wb_control.last & wb_control.store & (wb_pc == ex_pc) & (wb_addr == ex_addr) & (wb_mask == ex_mask);
 
   // MA: crossbar request, trailing store compare, multiply accumulate
 
@@ -830,12 +832,13 @@ module qlsc_pipeline #(
     .bank_wr_index (bank_wr_index)
   );
 
-  // The trailing store writes only if every replay cause known now is clear.
-  assign ma_clean = ma_lead_clean & ~(|ma_marks) & ~(|ma_unc) & ~(ma_subword & ma_stale);
+  // The trailing store writes only if every replay cause known now is clear. A stale old
+  // word found in this cycle does not hold back an armed flip.
+  assign ma_clean = ma_lead_clean & ~(|ma_marks) & ~(|ma_unc);
   assign ma_flip_applied = inject_cmp_valid & (inject_cmp_pair == ma_slot[1:0]) & ma_trailing_store & ma_clean;
   assign ma_flip = ma_flip_applied ? (39'd1 << inject_cmp_bit) : 39'd0;
-  assign ma_code_equal = (ma_store_code ^ ma_flip) == ma_entry_code;
-  assign ma_write = ma_trailing_store & ma_clean & ma_fields_equal & ma_code_equal;
+  assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & (ma_next_pc == ma_entry_next_pc);
+  assign ma_write = ma_trailing_store & ma_clean & ~(ma_subword & ma_stale) & ma_fields_equal & ma_code_equal;
 
   assign dreq_valid = ma_read | ma_write;
   assign dreq_write = ma_write;
@@ -982,6 +985,7 @@ module qlsc_pipeline #(
     .ex_old_word      (ex_old_word),
     .ma_pair          (ma_slot[1:0]),
     .ma_store_code    (ma_entry_code),
+    .ma_next_pc       (ma_entry_next_pc),
     .la_old_write     (la_valid & ~la_slot[2] & la_control.store),
     .la_pair          (la_slot[1:0]),
     .la_old_word      (drsp_rdata),
