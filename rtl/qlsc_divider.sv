@@ -1,36 +1,41 @@
-// Pipelined divider
+// Two-pass radix-4 divider
 
 module qlsc_divider (
   input  logic        clk,
-  // No register here needs a reset.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        in_valid,
   input  logic [1:0]  in_op,
+  input  logic        in_pass,
+  // A second pass enters EX exactly eight cycles after its first pass, so it takes its state from
+  // the end of a fixed chain of registers and needs no slot number.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  in_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
   output logic [31:0] out_result
 );
 
-  // Quotient digits per stage, 16 in all. EX also normalizes and LA corrects, so they take fewer.
-  localparam int DIGITS_EX = 3;
-  localparam int DIGITS_MA = 5;
-  localparam int DIGITS_MD = 5;
-  localparam int DIGITS_LA = 3;
+  // A digit of zero has no bit set.
+  typedef struct packed {
+    logic plus_two;
+    logic plus_one;
+    logic minus_one;
+    logic minus_two;
+  } digit_t;
 
   // The residual is held in units of 2^-33 of the normalized divisor's scale, 37 bits with sign.
+  // The quotient is converted on the fly, with the quotient minus one beside it. A stage's two
+  // digits are appended to the quotient in the next stage, off the residual's path.
   typedef struct packed {
-    logic [36:0] sum;
-    logic [36:0] carry;
-    logic [30:0] dividend_low;
-    logic [31:0] quotient;
-    logic [31:0] quotient_minus;
+    logic [36:0]  sum;
+    logic [36:0]  carry;
+    logic [31:0]  quotient;
+    logic [31:0]  quotient_minus;
+    digit_t [1:0] digits;
   } residual_t;
 
   typedef struct packed {
     logic [31:0] divisor;
-    logic [3:0][7:0] offsets;
     logic [4:0]  shift;
     logic        remainder;
     logic        is_unsigned;
@@ -39,35 +44,13 @@ module qlsc_divider (
     logic        divisor_zero;
   } control_t;
 
-  typedef struct packed {
-    logic plus_two;
-    logic plus_one;
-    logic minus_one;
-    logic minus_two;
-  } digit_t;
-
   // Selection limits for the residual estimate in sixteenths, by the divisor's three bits after its
-  // leading one. A digit is the number of limits reached, minus two. The limits leave no margin,
+  // leading one. A digit is the number of limits reached, minus two. Some limits leave no margin,
   // so the estimate must be the sum of the truncated sum and carry, exactly as formed here.
   localparam logic signed [7:0] LIMIT_MINUS_ONE [8] = '{-13, -15, -16, -18, -20, -21, -23, -25};
   localparam logic signed [7:0] LIMIT_ZERO [8] = '{-5, -6, -6, -7, -8, -8, -9, -10};
   localparam logic signed [7:0] LIMIT_ONE [8] = '{3, 4, 4, 4, 5, 5, 5, 6};
   localparam logic signed [7:0] LIMIT_TWO [8] = '{12, 14, 15, 16, 18, 19, 20, 22};
-
-  // add with a Kogge-Stone carry tree
-  function automatic logic [36:0] prefix_add(input logic [36:0] x, input logic [36:0] y);
-    logic [36:0] carry_generate;
-    logic [36:0] carry_propagate;
-    carry_generate = x & y;
-    carry_propagate = x ^ y;
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 36; i >= (1 << level); i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
-      end
-    end
-    return x ^ y ^ {carry_generate[35:0], 1'b0};
-  endfunction
 
   // test whether sum + carry + offset is not negative, in 8 bits
   function automatic logic at_least(input logic [7:0] sum, input logic [7:0] carry, input logic [7:0] offset);
@@ -75,8 +58,8 @@ module qlsc_divider (
     logic [7:0] half_carry;
     logic [6:0] carry_generate;
     logic [6:0] carry_propagate;
-    half_sum = sum ^ carry ^ offset;
-    half_carry = {(sum[6:0] & carry[6:0]) | (sum[6:0] & offset[6:0]) | (carry[6:0] & offset[6:0]), 1'b0};
+    half_sum = (sum ^ carry) ^ offset;
+    half_carry = {(sum[6:0] & carry[6:0]) | ((sum[6:0] ^ carry[6:0]) & offset[6:0]), 1'b0};
     carry_generate = half_sum[6:0] & half_carry[6:0];
     carry_propagate = half_sum[6:0] ^ half_carry[6:0];
     for (int level = 0; level < 3; level++) begin
@@ -88,17 +71,17 @@ module qlsc_divider (
     return ~(half_sum[7] ^ half_carry[7] ^ carry_generate[6]);
   endfunction
 
-  // select a digit from the top bits of the shifted residual
-  function automatic digit_t select_digit(input logic [7:0] sum, input logic [7:0] carry, input logic [3:0][7:0] offsets);
+  // select a digit from the residual's top bits before its shift
+  function automatic digit_t select_digit(input logic [7:0] sum, input logic [7:0] carry, input logic [2:0] index);
     digit_t digit;
     logic   reach_minus_one;
     logic   reach_zero;
     logic   reach_one;
     logic   reach_two;
-    reach_minus_one = at_least(sum, carry, offsets[0]);
-    reach_zero = at_least(sum, carry, offsets[1]);
-    reach_one = at_least(sum, carry, offsets[2]);
-    reach_two = at_least(sum, carry, offsets[3]);
+    reach_minus_one = at_least(sum, carry, -LIMIT_MINUS_ONE[index]);
+    reach_zero = at_least(sum, carry, -LIMIT_ZERO[index]);
+    reach_one = at_least(sum, carry, -LIMIT_ONE[index]);
+    reach_two = at_least(sum, carry, -LIMIT_TWO[index]);
     digit.plus_two = reach_two;
     digit.plus_one = reach_one & ~reach_two;
     digit.minus_one = reach_minus_one & ~reach_zero;
@@ -106,41 +89,25 @@ module qlsc_divider (
     return digit;
   endfunction
 
-  // retire one radix-4 digit
-  function automatic residual_t divide_step(input residual_t state, input digit_t digit, input logic [31:0] divisor, input logic negate);
-    residual_t   next;
-    logic [36:0] shifted_sum;
-    logic [36:0] shifted_carry;
-    logic [36:0] single;
-    logic [36:0] double;
-    logic [36:0] multiple;
+  // append a digit to the quotient, negated for a negative divisor
+  function automatic logic [63:0] append_digit(input logic [31:0] quotient, input logic [31:0] quotient_minus, input digit_t digit, input logic negate);
     logic        digit_positive;
     logic        digit_negative;
     logic        digit_one;
     logic        digit_two;
-
-    // subtract the multiple
-    single = {4'b0000, divisor, 1'b0};
-    double = {3'b000, divisor, 2'b00};
-    shifted_sum = {state.sum[34:0], state.dividend_low[30:29]};
-    shifted_carry = {state.carry[34:0], 1'b0, digit.plus_one | digit.plus_two};
-    multiple = ({37{digit.plus_one}} & ~single) | ({37{digit.plus_two}} & ~double) | ({37{digit.minus_one}} & single) | ({37{digit.minus_two}} & double);
-    next.sum = shifted_sum ^ shifted_carry ^ multiple;
-    next.carry = {(shifted_sum[35:0] & shifted_carry[35:0]) | (shifted_sum[35:0] & multiple[35:0]) | (shifted_carry[35:0] & multiple[35:0]), 1'b0};
-    next.dividend_low = {state.dividend_low[28:0], 2'b00};
-
-    // append the digit, negated for a negative divisor
+    logic [31:0] next_quotient;
+    logic [31:0] next_minus;
     digit_positive = negate ? (digit.minus_one | digit.minus_two) : (digit.plus_one | digit.plus_two);
     digit_negative = negate ? (digit.plus_one | digit.plus_two) : (digit.minus_one | digit.minus_two);
     digit_one = digit.plus_one | digit.minus_one;
     digit_two = digit.plus_two | digit.minus_two;
-    next.quotient = {(digit_negative ? state.quotient_minus[29:0] : state.quotient[29:0]), digit_two | (digit_one & digit_negative), digit_one};
-    next.quotient_minus = {(digit_positive ? state.quotient[29:0] : state.quotient_minus[29:0]), ~digit_positive & ~digit_two, ~digit_one};
-    return next;
+    next_quotient = ((digit_negative ? quotient_minus : quotient) << 2) | {30'd0, digit_two | (digit_one & digit_negative), digit_one};
+    next_minus = ((digit_positive ? quotient : quotient_minus) << 2) | {30'd0, ~digit_positive & ~digit_two, ~digit_one};
+    return {next_quotient, next_minus};
   endfunction
 
-  // form the quotient plus one after the last digit
-  function automatic logic [31:0] quotient_plus_step(input logic [29:0] quotient, input logic [29:0] quotient_minus, input digit_t digit, input logic negate);
+  // form the quotient plus one with the last digit
+  function automatic logic [31:0] append_digit_plus(input logic [31:0] quotient, input logic [31:0] quotient_minus, input digit_t digit, input logic negate);
     logic digit_positive;
     logic digit_negative;
     logic digit_one;
@@ -149,7 +116,53 @@ module qlsc_divider (
     digit_negative = negate ? (digit.plus_one | digit.plus_two) : (digit.minus_one | digit.minus_two);
     digit_one = digit.plus_one | digit.minus_one;
     digit_two = digit.plus_two | digit.minus_two;
-    return {((digit_negative & digit_two) ? quotient_minus : quotient), digit_positive | digit_two, ~digit_one};
+    return (((digit_negative & digit_two) ? quotient_minus : quotient) << 2) | {30'd0, digit_positive | digit_two, ~digit_one};
+  endfunction
+
+  // shift in two dividend bits and subtract the digit's multiple
+  function automatic logic [73:0] subtract_multiple(input logic [36:0] sum, input logic [36:0] carry, input logic [1:0] dividend_bits, input digit_t digit, input logic [31:0] divisor);
+    logic [36:0] shifted_sum;
+    logic [36:0] shifted_carry;
+    logic [36:0] single;
+    logic [36:0] double;
+    logic [36:0] multiple;
+    logic [36:0] next_sum;
+    logic [36:0] next_carry;
+    single = {4'b0000, divisor, 1'b0};
+    double = {3'b000, divisor, 2'b00};
+    shifted_sum = (sum << 2) | {35'd0, dividend_bits};
+    shifted_carry = (carry << 2) | {36'd0, digit.plus_one | digit.plus_two};
+    multiple = ({37{digit.plus_one}} & ~single) | ({37{digit.plus_two}} & ~double) | ({37{digit.minus_one}} & single) | ({37{digit.minus_two}} & double);
+    next_sum = shifted_sum ^ shifted_carry ^ multiple;
+    next_carry = ((shifted_sum & shifted_carry) | (shifted_sum & multiple) | (shifted_carry & multiple)) << 1;
+    return {next_sum, next_carry};
+  endfunction
+
+  // append the two digits of the previous stage
+  function automatic residual_t settle(input residual_t state, input logic negate);
+    residual_t   next;
+    logic [63:0] between;
+    next = state;
+    between = append_digit(state.quotient, state.quotient_minus, state.digits[1], negate);
+    {next.quotient, next.quotient_minus} = append_digit(between[63:32], between[31:0], state.digits[0], negate);
+    next.digits = '0;
+    return next;
+  endfunction
+
+  // retire two digits
+  function automatic residual_t two_digits(input residual_t state, input logic [3:0] dividend_bits, input logic [31:0] divisor);
+    residual_t   next;
+    digit_t      first;
+    digit_t      second;
+    logic [36:0] between_sum;
+    logic [36:0] between_carry;
+    next = state;
+    first = select_digit(state.sum[34:27], state.carry[34:27], divisor[30:28]);
+    {between_sum, between_carry} = subtract_multiple(state.sum, state.carry, dividend_bits[3:2], first, divisor);
+    second = select_digit(between_sum[34:27], between_carry[34:27], divisor[30:28]);
+    {next.sum, next.carry} = subtract_multiple(between_sum, between_carry, dividend_bits[1:0], second, divisor);
+    next.digits = {first, second};
+    return next;
   endfunction
 
   // count leading zeros with a tree
@@ -179,77 +192,133 @@ module qlsc_divider (
     return (octet_zero[3] & octet_zero[2]) ? {1'b1, half_count[0]} : {1'b0, half_count[1]};
   endfunction
 
+  // one level of a Kogge-Stone carry tree
+  function automatic logic [73:0] prefix_level(input logic [36:0] carry_generate, input logic [36:0] carry_propagate, input int level);
+    logic [36:0] next_generate;
+    logic [36:0] next_propagate;
+    next_generate = carry_generate;
+    next_propagate = carry_propagate;
+    for (int i = 36; i >= (1 << level); i--) begin
+      next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
+      next_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
+    end
+    return {next_generate, next_propagate};
+  endfunction
+
+  // EX
   logic        dividend_signed;
   logic        divisor_signed;
   logic [31:0] a;
   logic [31:0] b;
-  logic [31:0] lower_nonzero;
-  logic [31:0] b_negated;
   logic        divisor_zero;
+  logic [31:0] b_negated;
   logic [31:0] divisor_magnitude;
+  logic        negative_power;
+  logic [31:0] complement;
+  logic [31:0] count_input;
   logic [4:0]  shift;
   logic [63:0] dividend_shifted;
   logic [36:0] divisor_negated_shifted;
   control_t    control_ex;
+  residual_t   start_first;
+  residual_t   start_second;
+  logic [31:0] divisor_second;
+  residual_t   second_ex;
+
+  // MA, MD, LA
   control_t    control_ma;
   control_t    control_md;
   control_t    control_la;
-  residual_t   residual_ex;
   residual_t   residual_ma;
   residual_t   residual_md;
   residual_t   residual_la;
-  residual_t   residual_ex_done;
+  logic [19:0] dividend_ma;
+  logic [15:0] dividend_md;
+  logic [11:0] dividend_la;
   residual_t   residual_ma_done;
   residual_t   residual_md_done;
-  residual_t   residual_la_last;
-  digit_t      digit_last;
+  residual_t   settled_la;
+  residual_t   first_la_done;
+
+  // First pass after LA, in registers named by the cycle after EX in which they hold it
+  residual_t   first_cycle4;
+  logic [7:0]  dividend_cycle4;
+  logic [31:0] divisor_cycle4;
+  logic        negate_cycle4;
+  residual_t   first_cycle4_done;
+  residual_t   first_cycle5;
+  logic [3:0]  dividend_cycle5;
+  logic [31:0] divisor_cycle5;
+  logic        negate_cycle5;
+  residual_t   first_cycle5_done;
+  residual_t   first_cycle6;
+  logic        negate_cycle6;
+  logic [30:0] divisor_cycle6;
+  // Only the remainder's low 34 bits and the quotient's low 20 bits go on to the second pass.
   /* verilator lint_off UNUSEDSIGNAL */
-  residual_t   residual_la_done;
+  logic [36:0] remainder_cycle6;
+  residual_t   settled_cycle6;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0] remainder_cycle7;
+  logic [19:0] quotient_cycle7;
+  logic [30:0] divisor_cycle7;
+  logic [33:0] remainder_cycle8;
+  logic [19:0] quotient_cycle8;
+  logic [30:0] divisor_cycle8;
+
+  // LA, second pass
+  logic [63:0] quotient_between;
+  logic [31:0] quotient_final;
+  logic [31:0] quotient_final_minus;
   logic [31:0] quotient_plus;
+  logic [36:0] sum_final;
+  logic [36:0] carry_final;
   logic [36:0] divisor_twice;
-  logic [36:0] plus_sum;
-  logic [36:0] plus_carry;
-  logic [36:0] minus_sum;
-  logic [36:0] minus_carry;
+  logic [36:0] correction;
+  logic [36:0] moved_sum;
+  logic [36:0] moved_carry;
   logic [36:0] remainder_scaled;
-  logic [36:0] remainder_plus;
-  logic [36:0] remainder_minus;
+  logic [36:0] remainder_moved;
   logic        remainder_zero;
-  logic        correct_down;
-  logic        correct_up;
+  logic        correct;
+  logic        step_up;
   logic [36:0] remainder_corrected;
   logic [31:0] remainder_aligned;
   logic [31:0] quotient_corrected;
   logic [31:0] result;
 
-  // gate operands outside a divide
+  // gate the operands outside a divide
   assign a = in_a & {32{in_valid}};
   assign b = in_b & {32{in_valid}};
   assign dividend_signed = ~in_op[0] & a[31];
   assign divisor_signed = ~in_op[0] & b[31];
+  assign divisor_zero = ~|b;
 
-  // negate the divisor by flipping the bits above its lowest one
-  always_comb begin
-    lower_nonzero = {b[30:0], 1'b0};
-    for (int level = 0; level < 5; level++) begin
-      lower_nonzero = lower_nonzero | (lower_nonzero << (1 << level));
+  // Negate the divisor by flipping the bits above its lowest one. Each level of the OR tree is kept,
+  // or the first mapping pass of synthesis folds the tree into a chain.
+  for (genvar level = 0; level < 5; level++) begin : negate_tree
+    (* keep *) logic [31:0] lower;
+    if (level == 0) begin : first
+      assign lower = {b[30:0], 1'b0} | {b[29:0], 2'b00};
+    end else begin : next
+      assign lower = negate_tree[level - 1].lower | (negate_tree[level - 1].lower << (1 << level));
     end
   end
 
-  assign b_negated = b ^ lower_nonzero;
-  assign divisor_zero = ~lower_nonzero[31] & ~b[31];
-
-  // Normalize the divisor. A zero divisor keeps the dividend in place, so that the remainder
-  // comes out as the dividend.
+  assign b_negated = b ^ negate_tree[4].lower;
   assign divisor_magnitude = divisor_signed ? b_negated : b;
-  assign shift = leading_zeros(divisor_magnitude) & {5{~divisor_zero}};
+
+  // Count the magnitude's leading zeros beside the negation. A negative divisor's complement has
+  // the same count, except for minus a power of two, whose complement has one more.
+  assign negative_power = divisor_signed & ~|(b[30:0] & ~b[31:1]);
+  assign complement = b ^ {32{divisor_signed}};
+  assign count_input = negative_power ? {complement[30:0], 1'b1} : complement;
+
+  // Normalize the divisor on both passes. A zero divisor keeps the dividend in place, so that the
+  // remainder comes out as the dividend.
+  assign shift = leading_zeros(count_input) & {5{~divisor_zero}};
 
   assign control_ex.divisor = divisor_magnitude << shift;
-  assign control_ex.offsets[0] = -LIMIT_MINUS_ONE[control_ex.divisor[30:28]];
-  assign control_ex.offsets[1] = -LIMIT_ZERO[control_ex.divisor[30:28]];
-  assign control_ex.offsets[2] = -LIMIT_ONE[control_ex.divisor[30:28]];
-  assign control_ex.offsets[3] = -LIMIT_TWO[control_ex.divisor[30:28]];
   assign control_ex.shift = shift;
   assign control_ex.remainder = in_op[1];
   assign control_ex.is_unsigned = in_op[0];
@@ -257,98 +326,157 @@ module qlsc_divider (
   assign control_ex.divisor_negative = divisor_signed;
   assign control_ex.divisor_zero = divisor_zero;
 
-  // An unsigned dividend can reach the divisor, so it starts at minus half the divisor and the
-  // quotient's bit 31 is flipped at the end. A signed one never passes half the divisor.
+  // Start the first pass. An unsigned dividend can reach the divisor, so it starts at minus half the
+  // divisor and the quotient's bit 31 is flipped at the end. A signed one never passes half the
+  // divisor.
   assign dividend_shifted = {{32{dividend_signed}}, a} << shift;
   assign divisor_negated_shifted = {{5{~divisor_zero}}, b_negated} << shift;
 
-  assign residual_ex.sum = {{4{dividend_shifted[63]}}, dividend_shifted[63:31]};
-  assign residual_ex.carry = in_op[0] ? divisor_negated_shifted : 37'd0;
-  assign residual_ex.dividend_low = dividend_shifted[30:0];
-  assign residual_ex.quotient = 32'd0;
-  assign residual_ex.quotient_minus = '1;
+  assign start_first.sum = {{4{dividend_shifted[63]}}, dividend_shifted[63:31]};
+  assign start_first.carry = in_op[0] ? divisor_negated_shifted : 37'd0;
+  assign start_first.quotient = 32'd0;
+  assign start_first.quotient_minus = '1;
+  assign start_first.digits = '0;
 
-  // iterate in EX
-  always_comb begin
-    residual_ex_done = residual_ex;
-    for (int i = 0; i < DIGITS_EX; i++) begin
-      residual_ex_done = divide_step(residual_ex_done, select_digit(residual_ex_done.sum[34:27], residual_ex_done.carry[34:27], control_ex.offsets), control_ex.divisor, control_ex.divisor_negative);
-    end
-  end
+  // resume the second pass with two digits
+  assign start_second.sum = {{3{remainder_cycle8[33]}}, remainder_cycle8};
+  assign start_second.carry = 37'd0;
+  assign start_second.quotient = {12'd0, quotient_cycle8};
+  assign start_second.quotient_minus = {12'd0, quotient_cycle8 - 20'd1};
+  assign start_second.digits = '0;
+  assign divisor_second = {~divisor_zero, divisor_cycle8};
+
+  assign second_ex = two_digits(start_second, dividend_shifted[10:7], divisor_second);
 
   always_ff @(posedge clk) begin
     control_ma <= control_ex;
-    residual_ma <= residual_ex_done;
+    residual_ma <= in_pass ? second_ex : start_first;
+    dividend_ma <= in_pass ? {dividend_shifted[6:0], 13'd0} : dividend_shifted[30:11];
   end
 
-  // iterate in MA
-  always_comb begin
-    residual_ma_done = residual_ma;
-    for (int i = 0; i < DIGITS_MA; i++) begin
-      residual_ma_done = divide_step(residual_ma_done, select_digit(residual_ma_done.sum[34:27], residual_ma_done.carry[34:27], control_ma.offsets), control_ma.divisor, control_ma.divisor_negative);
-    end
-  end
+  // retire two digits in MA
+  assign residual_ma_done = two_digits(settle(residual_ma, control_ma.divisor_negative), dividend_ma[19:16], control_ma.divisor);
 
   always_ff @(posedge clk) begin
     control_md <= control_ma;
     residual_md <= residual_ma_done;
+    dividend_md <= dividend_ma[15:0];
   end
 
-  // iterate in MD
-  always_comb begin
-    residual_md_done = residual_md;
-    for (int i = 0; i < DIGITS_MD; i++) begin
-      residual_md_done = divide_step(residual_md_done, select_digit(residual_md_done.sum[34:27], residual_md_done.carry[34:27], control_md.offsets), control_md.divisor, control_md.divisor_negative);
-    end
-  end
+  // retire two digits in MD
+  assign residual_md_done = two_digits(settle(residual_md, control_md.divisor_negative), dividend_md[15:12], control_md.divisor);
 
   always_ff @(posedge clk) begin
     control_la <= control_md;
     residual_la <= residual_md_done;
+    dividend_la <= dividend_md[11:0];
   end
 
-  // iterate in LA
-  always_comb begin
-    residual_la_last = residual_la;
-    for (int i = 0; i < DIGITS_LA - 1; i++) begin
-      residual_la_last = divide_step(residual_la_last, select_digit(residual_la_last.sum[34:27], residual_la_last.carry[34:27], control_la.offsets), control_la.divisor, control_la.divisor_negative);
-    end
-    digit_last = select_digit(residual_la_last.sum[34:27], residual_la_last.carry[34:27], control_la.offsets);
-    residual_la_done = divide_step(residual_la_last, digit_last, control_la.divisor, control_la.divisor_negative);
-    quotient_plus = quotient_plus_step(residual_la_last.quotient[29:0], residual_la_last.quotient_minus[29:0], digit_last, control_la.divisor_negative);
+  // retire two digits in LA on the first pass
+  assign settled_la = settle(residual_la, control_la.divisor_negative);
+  assign first_la_done = two_digits(settled_la, dividend_la[11:8], control_la.divisor);
+
+  always_ff @(posedge clk) begin
+    first_cycle4 <= first_la_done;
+    dividend_cycle4 <= dividend_la[7:0];
+    divisor_cycle4 <= control_la.divisor;
+    negate_cycle4 <= control_la.divisor_negative;
   end
 
-  // Form the remainder and its corrections by one divisor. The remainder is twice the true one,
-  // shifted left by the normalizing shift.
+  // retire two digits in cycle 4
+  assign first_cycle4_done = two_digits(settle(first_cycle4, negate_cycle4), dividend_cycle4[7:4], divisor_cycle4);
+
+  always_ff @(posedge clk) begin
+    first_cycle5 <= first_cycle4_done;
+    dividend_cycle5 <= dividend_cycle4[3:0];
+    divisor_cycle5 <= divisor_cycle4;
+    negate_cycle5 <= negate_cycle4;
+  end
+
+  // retire two digits in cycle 5
+  assign first_cycle5_done = two_digits(settle(first_cycle5, negate_cycle5), dividend_cycle5, divisor_cycle5);
+
+  always_ff @(posedge clk) begin
+    first_cycle6 <= first_cycle5_done;
+    negate_cycle6 <= negate_cycle5;
+    divisor_cycle6 <= divisor_cycle5[30:0];
+  end
+
+  // Add up the residual in cycle 6. It stays within two thirds of the divisor, so 34 bits hold it.
+  assign remainder_cycle6 = first_cycle6.sum + first_cycle6.carry;
+  assign settled_cycle6 = settle(first_cycle6, negate_cycle6);
+
+  always_ff @(posedge clk) begin
+    remainder_cycle7 <= remainder_cycle6[33:0];
+    quotient_cycle7 <= settled_cycle6.quotient[19:0];
+    divisor_cycle7 <= divisor_cycle6;
+    remainder_cycle8 <= remainder_cycle7;
+    quotient_cycle8 <= quotient_cycle7;
+    divisor_cycle8 <= divisor_cycle7;
+  end
+
+  // form the final quotient and its neighbours in LA
+  assign quotient_between = append_digit(residual_la.quotient, residual_la.quotient_minus, residual_la.digits[1], control_la.divisor_negative);
+  assign quotient_final = settled_la.quotient;
+  assign quotient_final_minus = settled_la.quotient_minus;
+  assign quotient_plus = append_digit_plus(quotient_between[63:32], quotient_between[31:0], residual_la.digits[0], control_la.divisor_negative);
+
+  // The remainder and its correction by one divisor are twice the true ones, shifted left by the
+  // normalizing shift. The correction moves the remainder toward the dividend's sign.
+  assign sum_final = residual_la.sum;
+  assign carry_final = residual_la.carry;
   assign divisor_twice = {4'b0000, control_la.divisor, 1'b0};
-  assign plus_sum = residual_la_done.sum ^ residual_la_done.carry ^ divisor_twice;
-  assign plus_carry = {(residual_la_done.sum[35:0] & residual_la_done.carry[35:0]) | (residual_la_done.sum[35:0] & divisor_twice[35:0]) | (residual_la_done.carry[35:0] & divisor_twice[35:0]), 1'b0};
-  assign minus_sum = residual_la_done.sum ^ residual_la_done.carry ^ ~divisor_twice;
-  assign minus_carry = {(residual_la_done.sum[35:0] & residual_la_done.carry[35:0]) | (residual_la_done.sum[35:0] & ~divisor_twice[35:0]) | (residual_la_done.carry[35:0] & ~divisor_twice[35:0]), 1'b1};
+  assign correction = control_la.dividend_negative ? ~divisor_twice : divisor_twice;
+  assign moved_sum = sum_final ^ carry_final ^ correction;
+  assign moved_carry = {(sum_final[35:0] & carry_final[35:0]) | (sum_final[35:0] & correction[35:0]) | (carry_final[35:0] & correction[35:0]), control_la.dividend_negative};
 
-  assign remainder_scaled = prefix_add(residual_la_done.sum, residual_la_done.carry);
-  assign remainder_plus = prefix_add(plus_sum, plus_carry);
-  assign remainder_minus = prefix_add(minus_sum, minus_carry);
-  assign remainder_zero = ((residual_la_done.sum ^ residual_la_done.carry) == {(residual_la_done.sum[35:0] | residual_la_done.carry[35:0]), 1'b0});
+  // Add both with Kogge-Stone trees. Each generate level is kept, as for the OR tree in EX. The
+  // top level's propagate and the carry out are not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  for (genvar level = 0; level < 7; level++) begin : remainder_tree
+    (* keep *) logic [36:0] carry_generate;
+    logic [36:0] carry_propagate;
+    if (level == 0) begin : first
+      assign carry_generate = sum_final & carry_final;
+      assign carry_propagate = sum_final ^ carry_final;
+    end else begin : next
+      assign {carry_generate, carry_propagate} = prefix_level(remainder_tree[level - 1].carry_generate, remainder_tree[level - 1].carry_propagate, level - 1);
+    end
+  end
+
+  for (genvar level = 0; level < 7; level++) begin : moved_tree
+    (* keep *) logic [36:0] carry_generate;
+    logic [36:0] carry_propagate;
+    if (level == 0) begin : first
+      assign carry_generate = moved_sum & moved_carry;
+      assign carry_propagate = moved_sum ^ moved_carry;
+    end else begin : next
+      assign {carry_generate, carry_propagate} = prefix_level(moved_tree[level - 1].carry_generate, moved_tree[level - 1].carry_propagate, level - 1);
+    end
+  end
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign remainder_scaled = remainder_tree[0].carry_propagate ^ {remainder_tree[6].carry_generate[35:0], 1'b0};
+  assign remainder_moved = moved_tree[0].carry_propagate ^ {moved_tree[6].carry_generate[35:0], 1'b0};
+  assign remainder_zero = ((sum_final ^ carry_final) == {(sum_final[35:0] | carry_final[35:0]), 1'b0});
 
   // correct toward the dividend's sign
-  assign correct_down = ~control_la.dividend_negative & remainder_scaled[36];
-  assign correct_up = control_la.dividend_negative & ~remainder_scaled[36] & ~remainder_zero;
+  assign correct = control_la.dividend_negative ? (~remainder_scaled[36] & ~remainder_zero) : remainder_scaled[36];
+  assign step_up = control_la.dividend_negative ^ control_la.divisor_negative;
+  assign remainder_corrected = correct ? remainder_moved : remainder_scaled;
 
   always_comb begin
-    if (correct_down) begin
-      remainder_corrected = remainder_plus;
-      quotient_corrected = control_la.divisor_negative ? quotient_plus : residual_la_done.quotient_minus;
-    end else if (correct_up) begin
-      remainder_corrected = remainder_minus;
-      quotient_corrected = control_la.divisor_negative ? residual_la_done.quotient_minus : quotient_plus;
+    if (!correct) begin
+      quotient_corrected = quotient_final;
+    end else if (step_up) begin
+      quotient_corrected = quotient_plus;
     end else begin
-      remainder_corrected = remainder_scaled;
-      quotient_corrected = residual_la_done.quotient;
+      quotient_corrected = quotient_final_minus;
     end
   end
 
-  assign remainder_aligned = 32'($signed(remainder_corrected) >>> (control_la.shift + 6'd1));
+  assign remainder_aligned = 32'(($signed(remainder_corrected) >>> control_la.shift) >>> 1);
 
   // select the result
   always_comb begin
