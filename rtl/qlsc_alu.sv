@@ -32,6 +32,7 @@ module qlsc_alu (
   logic [31:0] target;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        target_carry;
+  logic        increment_carry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] pc_plus4;
   logic [31:0] logic_result;
@@ -72,7 +73,17 @@ module qlsc_alu (
     endcase
   end
 
-  assign pc_plus4 = pc + 32'd4;
+  qlsc_adder #(
+    .WIDTH (30)
+  ) increment_adder (
+    .a         (pc[31:2]),
+    .b         (30'd0),
+    .carry_in  (1'b1),
+    .sum       (pc_plus4[31:2]),
+    .carry_out (increment_carry)
+  );
+
+  assign pc_plus4[1:0] = pc[1:0];
   assign result = link ? pc_plus4 : logic_result;
 
   // branch condition

@@ -76,7 +76,8 @@ module qlsc_pipeline #(
   localparam int A_CHUNKS = (32 + MUL_A_WIDTH - 1) / MUL_A_WIDTH;
   localparam int B_CHUNKS = (32 + MUL_B_WIDTH - 1) / MUL_B_WIDTH;
   localparam int PASSES = A_CHUNKS * B_CHUNKS;
-  localparam int PASS_BITS = (PASSES > 1) ? $clog2(PASSES) : 1;
+  localparam int DIVIDE_PASSES = 2;
+  localparam int PASS_BITS = (PASSES > DIVIDE_PASSES) ? $clog2(PASSES) : 1;
   localparam int A_EXTENDED = A_CHUNKS * MUL_A_WIDTH;
   localparam int B_EXTENDED = B_CHUNKS * MUL_B_WIDTH;
 
@@ -538,7 +539,7 @@ module qlsc_pipeline #(
   always_comb begin
     rr_control.rd = rr_rd;
     rr_control.has_rd = rr_has_rd;
-    rr_control.last = ~rr_mul | (rr_pass == PASS_BITS'(PASSES - 1));
+    rr_control.last = (~rr_mul & ~rr_div) | (rr_mul & (rr_pass == PASS_BITS'(PASSES - 1))) | (rr_div & (rr_pass == PASS_BITS'(DIVIDE_PASSES - 1)));
     rr_control.load = rr_load;
     rr_control.store = rr_store;
     rr_control.funct3 = rr_funct3;
@@ -705,7 +706,7 @@ module qlsc_pipeline #(
     .next_pc      (ex_next_pc)
   );
 
-  assign ex_pass_next = (ex_control.mul & ~ex_control.last) ? ex_pass + PASS_BITS'(1) : '0;
+  assign ex_pass_next = ~ex_control.last ? ex_pass + PASS_BITS'(1) : '0;
 
   // The previous pass wrote its sum in its MA, so the accumulator is read a cycle early here.
   assign ex_acc = ex_mul_first ? 64'd0 : slot_acc[ex_slot];
@@ -949,11 +950,13 @@ module qlsc_pipeline #(
     wb_store_match <= la_store_match;
   end
 
+  // Divide takes two passes; the divider carries the first pass's state to the second.
   qlsc_divider divider (
     .clk        (clk),
-    .rst_n      (rst_n),
     .in_valid   (ex_valid & ex_control.div),
     .in_op      (ex_control.funct3[1:0]),
+    .in_pass    (ex_pass[0]),
+    .in_slot    (ex_slot),
     .in_a       (ex_rs1_value),
     .in_b       (ex_rs2_value),
     .out_result (divide_result)
@@ -1306,11 +1309,12 @@ module qlsc_pipeline #(
     end
     if (!wb_trailing && wb_valid && wb_control.last) begin
       entry_issue[wb_pair] <= stage_issue[9];
-      entry_exempt[wb_pair] <= wb_control.mul | wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE];
+      entry_exempt[wb_pair] <= wb_control.mul | wb_control.div | wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE];
     end
   end
 
-  // Every compare but a multiply's comes within 13 cycles of its leading issue.
+  // Every compare but a multi-pass one (multiply, two-pass divide) comes within 13 cycles of
+  // its leading issue.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
