@@ -27,8 +27,7 @@ set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]
 # Drivers and loads
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.010 [get_ports {ft_out_valid ft_out_data[*]}]
-set_load 0.020 [get_ports {hreadyout hresp hrdata[*] scan_out[*]}]
+set_load 0.020 [get_ports {ft_out_valid ft_out_data[*] hreadyout hresp hrdata[*] scan_out[*]}]
 set_load 0.050 [get_ports {fault irq[*]}]
 
 # Scan ports, chains 0 to 6 on clk_core and chain 7 on clk_fabric

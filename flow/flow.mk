@@ -16,7 +16,7 @@ export RTL_FILES
 # Run an OpenROAD script into a log, showing the script's own progress lines
 define openroad_run
 	set -o pipefail; \
-	$(OPENROAD) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(floorplan|grid|place|timing|check[a-z_]*):|ERROR' || true; } \
+	$(OPENROAD) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(floorplan|grid|stitch|timing|check[a-z_]*):|ERROR' || true; } \
 	  || { echo "flow: $(1) failed, see $(2)"; tail -5 $(2); exit 1; }
 endef
 

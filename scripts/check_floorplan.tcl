@@ -255,6 +255,7 @@ foreach fraction {1 3 5} {
         set on_edge [expr {$edge eq "south" ? $y0 == [$die yMin] : $y1 == [$die yMax]}]
         if {$layer eq "TopMetal1" && $on_edge && abs(($x0 + $x1) / 2 - $x) < [ord::microns_to_dbu 20.0]} {
           lappend found [list $net $x0 $x1]
+          set shown($net) [format "%s %.2f to %.2f" $net [um $x0] [um $x1]]
         }
       }
     }
@@ -266,7 +267,39 @@ foreach fraction {1 3 5} {
       set ok [expr {[lindex $left 0] ne [lindex $right 0] && abs($middle - $x) <= [ord::microns_to_dbu 1.0] \
         && [::tcl::mathfunc::min {*}$widths] >= 6.0 && [lindex $right 1] - [lindex $left 2] <= [ord::microns_to_dbu 10.0]}]
     }
-    check $ok [format "taps at x = %d/6 W on the %s edge: %s" $fraction $edge $found]
+    check $ok [format "taps at x = %d/6 W on the %s edge: %s" $fraction $edge [join [lmap {net box} [array get shown] {set box}] ", "]]
+    array unset shown
+  }
+}
+
+# Sign-off feed points on the taps
+# The outline follows synthesis until RTL freeze, so a stale point is reported, not failed.
+set config [open signoff/$design.toml]
+set text [read $config]
+close $config
+foreach net {VDD VSS} {
+  set list_pattern [string map [list NET $net] {sources\.NET = \[(.*?)\n\]}]
+  set listed [lindex [regexp -inline $list_pattern $text] 1]
+  set points [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $listed]
+  set off {}
+  foreach {match x y} $points {
+    set hit 0
+    foreach box $tap($net) {
+      lassign $box layer x0 x1 y0 y1
+      set px [ord::microns_to_dbu $x]
+      set py [ord::microns_to_dbu $y]
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      lappend off "$x $y"
+    }
+  }
+  if {[llength $points] == 18 && ![llength $off]} {
+    puts "check: ok   sign-off feeds $net at its six taps"
+  } else {
+    puts "check: note sign-off sources for $net in signoff/$design.toml miss the taps: [expr {[llength $points] / 3}] points, off the taps: $off"
   }
 }
 
@@ -297,6 +330,62 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+
+# Scan chains: scan_in[n] to scan_out[n] through SCD and Q, across buffers
+source flow/lib/stitch.tcl
+proc next_on_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop $inst]
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      return [list buffer $inst]
+    }
+  }
+  return {}
+}
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set ended 0
+  while {[llength $flops] <= $scan} {
+    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+      set ended 1
+      break
+    }
+    lassign [next_on_chain $net] kind inst
+    if {$kind eq ""} break
+    if {$kind eq "flop"} {
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set net [[$inst findITerm X] getNet]
+    }
+  }
+  if {!$ended} {
+    check 0 "chain $chain does not reach scan_out\[$chain\] after [llength $flops] flops"
+    continue
+  }
+  set want [expr {$chain == 7 ? "clk_fabric" : "clk_core"}]
+  set foreign [llength [lsearch -all -inline -not [lmap inst $flops {clock_source [$inst findITerm CLK]}] $want]]
+  set last [lindex $flops end]
+  check [expr {$foreign == 0 && [may_end_chain $last $want]}] \
+    "chain $chain: [llength $flops] flops on $want, $foreign on another clock, ends at [$last getName]"
+  incr chained [llength $flops]
+  if {$chain < 7} {
+    lappend lengths [llength $flops]
+  }
+}
+if {[llength $lengths] == 7} {
+  set spread [expr {double([::tcl::mathfunc::max {*}$lengths]) / [::tcl::mathfunc::min {*}$lengths]}]
+  check [expr {$spread <= 1.10}] [format "core chains balanced within 10%% (longest %.3f times the shortest)" $spread]
+}
+check [expr {$chained == $scan}] "$chained of $scan scan flops on the chains"
 
 if {$failures} {
   error "check: $failures targets missed"

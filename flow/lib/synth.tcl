@@ -18,9 +18,11 @@ hierarchy -check -top $design
 
 
 # Synthesize flat
+# Carries map to Sklansky prefix trees: the default ripple chain costs several nanoseconds
+# in a 32-bit adder at the slow corner.
 synth -top $design -flatten -run :fine
 opt -purge
-synth -top $design -run fine:check
+synth -top $design -run fine:check -extra-map +/choices/sklansky.v
 
 # Keep register names for equivalence
 splitnets
