@@ -12,25 +12,32 @@ module qlsc_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0] generate_bits [LEVELS + 1];
-  logic [WIDTH-1:0] propagate_bits [LEVELS + 1];
+  // Sklansky tree: at each level, every bit in the upper half of a group takes the carry of the
+  // lower half's top bit. Each level is kept, or the first mapping pass of synthesis folds the
+  // tree into a ripple chain.
+  (* keep *) logic [LEVELS:0][WIDTH-1:0]   generate_bits;
+  (* keep *) logic [LEVELS-1:0][WIDTH-1:0] propagate_bits;
   logic [WIDTH-1:0] half_sum;
   logic [WIDTH:0]   carry;
 
-  // Kogge-Stone tree; the carry in enters as the generate of bit 0
-  always_comb begin
-    half_sum = a ^ b;
-    generate_bits[0] = a & b;
-    propagate_bits[0] = half_sum;
-    generate_bits[0][0] = (a[0] & b[0]) | (half_sum[0] & carry_in);
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (i >= (1 << level)) begin
-          generate_bits[level + 1][i] = generate_bits[level][i] | (propagate_bits[level][i] & generate_bits[level][i - (1 << level)]);
-          propagate_bits[level + 1][i] = propagate_bits[level][i] & propagate_bits[level][i - (1 << level)];
-        end else begin
-          generate_bits[level + 1][i] = generate_bits[level][i];
-          propagate_bits[level + 1][i] = propagate_bits[level][i];
+  // The carry in enters as the generate of bit 0.
+  assign half_sum = a ^ b;
+  assign generate_bits[0] = (a & b) | {{(WIDTH - 1){1'b0}}, half_sum[0] & carry_in};
+  assign propagate_bits[0] = half_sum;
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : tree
+    for (genvar i = 0; i < WIDTH; i++) begin : bits
+      localparam int HALF = 1 << (level - 1);
+      localparam int SOURCE = ((i / HALF) * HALF) - 1;
+      if ((i / HALF) % 2 == 1) begin : combine
+        assign generate_bits[level][i] = generate_bits[level - 1][i] | (propagate_bits[level - 1][i] & generate_bits[level - 1][SOURCE]);
+        if (level < LEVELS) begin : span
+          assign propagate_bits[level][i] = propagate_bits[level - 1][i] & propagate_bits[level - 1][SOURCE];
+        end
+      end else begin : pass
+        assign generate_bits[level][i] = generate_bits[level - 1][i];
+        if (level < LEVELS) begin : span
+          assign propagate_bits[level][i] = propagate_bits[level - 1][i];
         end
       end
     end
