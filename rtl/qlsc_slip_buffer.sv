@@ -69,6 +69,7 @@ module qlsc_slip_buffer (
   output logic [38:0] rf_wr_code
 );
 
+  localparam int KIND_ILLEGAL = 3;
   localparam int MARK_CONFLICT = 1;
   localparam int MARK_STALE = 2;
   localparam int UNC_CODE = 0;
@@ -95,6 +96,7 @@ module qlsc_slip_buffer (
   logic [2:0]  taken_unc;
   logic        taken_third;
   logic        taken_agree;
+  logic        taken_illegal;
   logic        taken_equal;
   logic [1:0]  pair;
   logic        lead;
@@ -107,6 +109,8 @@ module qlsc_slip_buffer (
   logic        uncorrectable;
   logic        agree;
   logic        unc_halt;
+  logic        illegal_halt;
+  logic        stop;
   logic [38:0] flip;
   logic        code_equal;
   logic        fields_equal;
@@ -136,6 +140,7 @@ module qlsc_slip_buffer (
     taken_unc <= unc[la_pair];
     taken_third <= failures[la_pair] == 2'd2;
     taken_agree <= (la_pc == pc[la_pair]) & (la_addr == addr[la_pair]);
+    taken_illegal <= kind[la_pair][KIND_ILLEGAL];
     taken_equal <= (la_pc == pc[la_pair]) & (la_addr == addr[la_pair]) & (la_next_pc == entry_next_pc[la_pair]) & (la_rd == rd[la_pair]) & (la_has_rd == has_rd[la_pair]) & (la_kind == kind[la_pair]);
   end
 
@@ -153,9 +158,11 @@ module qlsc_slip_buffer (
   assign uncorrectable = (trail_present & (|wb_unc)) | (lead_present & (|taken_unc));
   assign agree = trail_present & lead_present & taken_agree;
   assign unc_halt = uncorrectable & agree;
+  assign illegal_halt = wb_illegal & taken_illegal & agree;
+  assign stop = unc_halt | illegal_halt;
 
   // A store's word was compared in MA, so the flip applies there instead.
-  assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_store & ~marked & ~unc_halt & ~wb_store_written;
+  assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_store & ~marked & ~stop & ~wb_store_written;
   assign flip = inject_applied ? (39'd1 << inject_bit) : 39'd0;
 
   // compare with the leading entry
@@ -165,12 +172,12 @@ module qlsc_slip_buffer (
 
   // outcome, in order of precedence
   assign written = trail & wb_valid & wb_store_written;
-  assign counted = active & ~written & ~marked & ~unc_halt & ~fields_equal;
+  assign counted = active & ~written & ~marked & ~stop & ~fields_equal;
   assign third = taken_third;
-  assign commit = written | (active & ~marked & ~unc_halt & fields_equal & ~wb_illegal);
+  assign commit = written | (active & ~marked & ~stop & fields_equal & ~wb_illegal);
   assign replay = active & ~written & (marked | (counted & ~third));
   assign mismatch = counted;
-  assign halt = active & ~written & ~marked & (unc_halt | (counted & third) | (fields_equal & wb_illegal));
+  assign halt = active & ~written & ~marked & (stop | (counted & third));
   assign ecall_commit = commit & wb_ecall;
   assign claim = active & ~written & marked & conflict;
 
