@@ -2,7 +2,7 @@
 
 module quail_lsc #(
   parameter int MUL_A_WIDTH = 16,
-  parameter int MUL_B_WIDTH = 16
+  parameter int MUL_B_WIDTH = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
