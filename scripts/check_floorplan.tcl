@@ -132,16 +132,21 @@ foreach inst $code_banks {
   check [expr {[$inst getOrient] in {R0 R180 MX MY} && ($north || $south) && $side eq $inward}] \
     "[$inst getName] flat [$inst getOrient] at the [expr {$north ? "north" : "south"}] edge, pins face $side"
   set pipe [pipeline_of [$inst getName]]
+  set nearest($inst) -1
   foreach key [array names column $pipe,*] {
     foreach macro $column($key) {
       set other [$macro getBBox]
       set gap [expr {$north ? [$box yMin] - [$other yMax] : [$other yMin] - [$box yMax]}]
       if {[$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && $gap >= 0} {
-        set nearest($inst) [expr {[info exists nearest($inst)] ? min($nearest($inst), $gap) : $gap}]
+        set nearest($inst) [expr {$nearest($inst) < 0 ? $gap : min($nearest($inst), $gap)}]
       }
     }
   }
-  check [expr {[um $nearest($inst)] >= 35.0}] [format "[$inst getName] channel to its columns %.1f um (35 um)" [um $nearest($inst)]]
+  if {$nearest($inst) < 0} {
+    check 0 "[$inst getName] has no column of its pipeline beside it"
+  } else {
+    check [expr {[um $nearest($inst)] >= 35.0}] [format "[$inst getName] channel to its columns %.1f um (35 um)" [um $nearest($inst)]]
+  }
 }
 
 # Data banks: two back-to-back pairs at the centre, 0 and 2 facing west, 1 and 3 facing east
@@ -354,7 +359,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set flops {}
   set ended 0
   while {[llength $flops] <= $scan} {
-    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
       set ended 1
       break
     }
