@@ -473,6 +473,7 @@ module quail_lsc_tb;
   // Code memory keeps its words through a core reset, so only changed words are loaded again. Data memory
   // is zero after a core reset.
   logic [31:0] program_code [2][512];
+  bit          program_used [2][512];
   logic [31:0] code_shadow [2][512];
   bit          code_shadow_valid [2][512];
   logic [31:0] data_image [1024];
@@ -514,7 +515,8 @@ module quail_lsc_tb;
     count = 0;
     for (int pipe = 0; pipe < 2; pipe++) begin
       for (int word = 0; word < 512; word++) begin
-        if (!code_shadow_valid[pipe][word] || code_shadow[pipe][word] != program_code[pipe][word]) begin
+        if (program_used[pipe][word] &&
+            (!code_shadow_valid[pipe][word] || code_shadow[pipe][word] != program_code[pipe][word])) begin
           ahb_write(code_address(pipe, 4 * word), program_code[pipe][word]);
           code_shadow[pipe][word] = program_code[pipe][word];
           code_shadow_valid[pipe][word] = 1'b1;
@@ -663,10 +665,12 @@ module quail_lsc_tb;
   int emit_pipe;
   int emit_address;
 
+  // Only the words that a program uses are loaded, since no pair fetches beyond its ECALL
   function automatic void program_clear();
     for (int pipe = 0; pipe < 2; pipe++) begin
       for (int word = 0; word < 512; word++) begin
         program_code[pipe][word] = ECALL;
+        program_used[pipe][word] = 1'b0;
       end
     end
   endfunction
@@ -681,6 +685,7 @@ module quail_lsc_tb;
       fail($sformatf("program runs past the code memory at %0h", emit_address));
     end
     program_code[emit_pipe][emit_address / 4] = instruction;
+    program_used[emit_pipe][emit_address / 4] = 1'b1;
     emit_address = emit_address + 4;
   endfunction
 

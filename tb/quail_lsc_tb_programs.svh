@@ -224,3 +224,212 @@
     emit(ECALL);
     return read_pc;
   endfunction
+
+  // Random single-pass and multiply instructions with their results computed here
+  //
+  // Every pair loads fifteen registers from its own region, runs a straight sequence of register and
+  // immediate operations, branches, jumps and fences, and stores what its registers hold at the end.
+  // The pair starts at a PC with random upper bits, so links and auipc show the whole PC adder.
+  logic [31:0] random_start [8];
+  logic [31:0] random_expect [8][20];
+
+  function automatic logic [31:0] special_value();
+    case ($urandom_range(9))
+      0: return 32'h0;
+      1: return 32'h1;
+      2: return 32'hFFFFFFFF;
+      3: return 32'h80000000;
+      4: return 32'h7FFFFFFF;
+      5: return 32'($urandom_range(31));
+      6: return -32'($urandom_range(40));
+      default: return $urandom();
+    endcase
+  endfunction
+
+  function automatic logic [31:0] divide_result(input int kind, input logic [31:0] a, input logic [31:0] b);
+    logic signed [31:0] sa;
+    logic signed [31:0] sb;
+    sa = $signed(a);
+    sb = $signed(b);
+    case (kind)
+      0: begin
+        if (b == 0) return 32'hFFFFFFFF;
+        if (a == 32'h80000000 && b == 32'hFFFFFFFF) return 32'h80000000;
+        return 32'(sa / sb);
+      end
+      1: begin
+        if (b == 0) return 32'hFFFFFFFF;
+        return a / b;
+      end
+      2: begin
+        if (b == 0) return a;
+        if (a == 32'h80000000 && b == 32'hFFFFFFFF) return 32'h0;
+        return 32'(sa % sb);
+      end
+      default: begin
+        if (b == 0) return a;
+        return a % b;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] multiply_result(input int kind, input logic [31:0] a, input logic [31:0] b);
+    logic [63:0] product;
+    case (kind)
+      0: product = 64'(a) * 64'(b);
+      1: product = 64'($signed({{32{a[31]}}, a}) * $signed({{32{b[31]}}, b}));
+      2: product = 64'($signed({{32{a[31]}}, a}) * $signed({32'h0, b}));
+      default: product = 64'(a) * 64'(b);
+    endcase
+    return (kind == 0) ? product[31:0] : product[63:32];
+  endfunction
+
+  function automatic bit branch_taken(input int kind, input logic [31:0] a, input logic [31:0] b);
+    case (kind)
+      0: return a == b;
+      1: return a != b;
+      2: return $signed(a) < $signed(b);
+      3: return $signed(a) >= $signed(b);
+      4: return a < b;
+      default: return a >= b;
+    endcase
+  endfunction
+
+  function automatic void emit_random_pair(input int pair);
+    logic [31:0] register_file [32];
+    logic [31:0] pc;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] result;
+    int area;
+    int rd;
+    int rs1;
+    int rs2;
+    int immediate;
+    int kind;
+    area = 'h800 * (pair / 4) + 'h200 * (pair % 4);
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    pc = random_start[pair];
+    for (int index = 0; index < 32; index++) begin
+      register_file[index] = 32'h0;
+    end
+
+    // operands from the region
+    emit(lui(20, upper_of(32'(area))));
+    emit(addi(20, 20, lower_of(32'(area))));
+    register_file[20] = 32'(area);
+    for (int index = 1; index < 16; index++) begin
+      data_image[area / 4 + index] = special_value();
+      emit(lw(index, 20, 4 * index));
+      register_file[index] = data_image[area / 4 + index];
+    end
+    for (int index = 16; index < 20; index++) begin
+      emit(addi(index, 0, 0));
+    end
+    pc = pc + 4 * 21;
+
+    // operations until the results and the end need the rest of the region
+    while (here() + 4 * 24 <= 'h200 * (pair % 4 + 1)) begin
+      rd = $urandom_range(15, 1);
+      rs1 = $urandom_range(15);
+      rs2 = $urandom_range(15);
+      a = register_file[rs1];
+      b = register_file[rs2];
+      immediate = int'($signed(12'($urandom())));
+      kind = $urandom_range(39);
+      if (kind < 10) begin
+        // register-register
+        case (kind)
+          0: begin emit(add(rd, rs1, rs2)); result = a + b; end
+          1: begin emit(sub(rd, rs1, rs2)); result = a - b; end
+          2: begin emit(sll(rd, rs1, rs2)); result = a << b[4:0]; end
+          3: begin emit(slt(rd, rs1, rs2)); result = 32'($signed(a) < $signed(b)); end
+          4: begin emit(sltu(rd, rs1, rs2)); result = 32'(a < b); end
+          5: begin emit(xor_register(rd, rs1, rs2)); result = a ^ b; end
+          6: begin emit(srl(rd, rs1, rs2)); result = a >> b[4:0]; end
+          7: begin emit(sra(rd, rs1, rs2)); result = 32'($signed(a) >>> b[4:0]); end
+          8: begin emit(or_register(rd, rs1, rs2)); result = a | b; end
+          default: begin emit(and_register(rd, rs1, rs2)); result = a & b; end
+        endcase
+        register_file[rd] = result;
+        pc = pc + 4;
+      end else if (kind < 20) begin
+        // register-immediate
+        case (kind)
+          10: begin emit(addi(rd, rs1, immediate)); result = a + 32'(immediate); end
+          11: begin emit(slti(rd, rs1, immediate)); result = 32'($signed(a) < $signed(32'(immediate))); end
+          12: begin emit(sltiu(rd, rs1, immediate)); result = 32'(a < 32'(immediate)); end
+          13: begin emit(xori(rd, rs1, immediate)); result = a ^ 32'(immediate); end
+          14: begin emit(ori(rd, rs1, immediate)); result = a | 32'(immediate); end
+          15: begin emit(andi(rd, rs1, immediate)); result = a & 32'(immediate); end
+          16: begin emit(slli(rd, rs1, immediate & 31)); result = a << (immediate & 31); end
+          17: begin emit(srli(rd, rs1, immediate & 31)); result = a >> (immediate & 31); end
+          18: begin emit(srai(rd, rs1, immediate & 31)); result = 32'($signed(a) >>> (immediate & 31)); end
+          default: begin
+            b = $urandom();
+            emit(lui(rd, b));
+            result = {b[31:12], 12'h0};
+          end
+        endcase
+        register_file[rd] = result;
+        pc = pc + 4;
+      end else if (kind < 24) begin
+        emit(kind == 20 ? mul(rd, rs1, rs2) : kind == 21 ? mulh(rd, rs1, rs2) : kind == 22 ? mulhsu(rd, rs1, rs2)
+                        : mulhu(rd, rs1, rs2));
+        register_file[rd] = multiply_result(kind - 20, a, b);
+        pc = pc + 4;
+      end else if (kind < 30) begin
+        // divide and remainder, with a corner-case divisor at times
+        if ($urandom_range(3) == 0) begin
+          rs2 = 0;
+          b = 32'h0;
+        end
+        emit(kind % 4 == 0 ? div(rd, rs1, rs2) : kind % 4 == 1 ? divu(rd, rs1, rs2) : kind % 4 == 2 ? rem(rd, rs1, rs2)
+                           : remu(rd, rs1, rs2));
+        register_file[rd] = divide_result(kind % 4, a, b);
+        pc = pc + 4;
+      end else if (kind < 37) begin
+        // a branch over one instruction that marks x16 when it is not taken
+        kind = $urandom_range(5);
+        if ($urandom_range(3) == 0) begin
+          rs2 = rs1;
+          b = a;
+        end
+        emit(kind == 0 ? beq(rs1, rs2, 8) : kind == 1 ? bne(rs1, rs2, 8) : kind == 2 ? blt(rs1, rs2, 8)
+                       : kind == 3 ? bge(rs1, rs2, 8) : kind == 4 ? bltu(rs1, rs2, 8) : bgeu(rs1, rs2, 8));
+        immediate = 1 << $urandom_range(10);
+        emit(xori(16, 16, immediate));
+        if (!branch_taken(kind, a, b)) begin
+          register_file[16] = register_file[16] ^ 32'(immediate);
+        end
+        pc = pc + 8;
+      end else if (kind < 38) begin
+        // jumps forward and back, with their links
+        emit(jal(17, 12));
+        emit(jalr(19, 17, 12));
+        emit(addi(17, 0, 'h5A));
+        emit(jal(0, -8));
+        register_file[17] = pc + 4;
+        register_file[19] = pc + 8;
+        pc = pc + 16;
+      end else if (kind < 39) begin
+        b = $urandom();
+        emit(auipc(18, b));
+        register_file[18] = pc + {b[31:12], 12'h0};
+        pc = pc + 4;
+      end else begin
+        emit($urandom_range(1) ? FENCE : 32'h8330000F);
+        pc = pc + 4;
+      end
+    end
+
+    // results
+    for (int index = 1; index < 20; index++) begin
+      emit(sw(index, 20, 'h40 + 4 * index));
+      random_expect[pair][index] = register_file[index];
+    end
+    emit(pair % 2 ? EBREAK : ECALL);
+    if (here() > 'h200 * (pair % 4 + 1)) begin
+      fail($sformatf("random program of pair %0d runs past its 0x200 bytes", pair));
+    end
+  endfunction

@@ -72,6 +72,8 @@
       end
       program_code[0][word] = case_code0[word][31:0];
       program_code[1][word] = case_code1[word][31:0];
+      program_used[0][word] = 1'b1;
+      program_used[1][word] = 1'b1;
     end
     for (int word = 0; word < 1024; word++) begin
       if (case_expect[word][32]) begin
@@ -290,14 +292,142 @@
     end
   endtask
 
-  // isa: every instruction of the case, then an illegal instruction
+  // Random instructions on all sixteen slots, checked against results computed here
+  task automatic random_round(input int round);
+    counters_t start_counts;
+    counters_t end_counts;
+    program_clear();
+    data_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      random_start[pair] = {$urandom() & 32'hFFFFF800} | 32'(default_start(pair));
+      emit_random_pair(pair);
+    end
+    load_code();
+    load_data();
+    for (int pair = 0; pair < 8; pair++) begin
+      ahb_write(REG_START_PC + 16'(4 * pair), random_start[pair]);
+      start_pc_written[pair] = 1'b1;
+    end
+    note($sformatf("random round %0d: starting all pairs", round));
+    snapshot(start_counts);
+    start_pairs(8'hFF);
+    wait_irq(8'hFF, 20000, "random instructions");
+    snapshot(end_counts);
+    if (end_counts.mismatch != start_counts.mismatch) begin
+      fail($sformatf("random instructions: %s", counters_text(start_counts, end_counts)));
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int index = 1; index < 20; index++) begin
+        check_word('h800 * (pair / 4) + 'h200 * (pair % 4) + 'h40 + 4 * index, random_expect[pair][index],
+                   $sformatf("random round %0d, pair %0d, x%0d", round, pair, index));
+      end
+    end
+    clear_irq(8'hFF);
+    for (int pair = 0; pair < 8; pair++) begin
+      start_pc_written[pair] = 1'b0;
+    end
+  endtask
+
+  // Encodings that RV32IM does not define, each of which halts its pair with cause 5
+  logic [31:0] illegal_words [32];
+
+  task automatic illegal_batch(input int batch);
+    logic [31:0] status;
+    logic [31:0] record;
+    int polls;
+    int area;
+    program_clear();
+    data_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      area = pair_area(pair);
+      emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+      emit(lui(22, upper_of(32'(area))));
+      emit(addi(22, 22, lower_of(32'(area))));
+      emit(addi(21, 0, 'h11));
+      emit(sw(21, 22, 0));
+      emit(illegal_words[8 * batch + pair]);
+      emit(sw(0, 22, 0));
+      emit(ECALL);
+    end
+    load_code();
+    load_data();
+    fault_allowed = 1'b1;
+    start_pairs(8'hFF);
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (polls > 200) begin
+        fail($sformatf("illegal batch %0d: STATUS %08h", batch, status));
+      end
+    end while (status[15:0] != 16'hFF00);
+    irq_allowed = 8'h00;
+    ahb_read(REG_FAULT, record);
+    if (!record[0] || record[7:4] != CAUSE_ILLEGAL) begin
+      fail($sformatf("illegal batch %0d: FAULT %08h", batch, record));
+    end
+    check_register(REG_FAULT_PC, 32'hFFFFFFFF, default_start(record[3:1]) + 16,
+                   $sformatf("illegal batch %0d: FAULT_PC of pair %0d", batch, record[3:1]));
+    for (int pair = 0; pair < 8; pair++) begin
+      check_word(pair_area(pair), 32'h11, $sformatf("illegal word %08h: store before it", illegal_words[8 * batch + pair]));
+    end
+    clear_fault_record();
+  endtask
+
+  // isa: every instruction of the case with AHB code reads beside it, random instructions, illegal encodings
   task automatic run_isa();
-    string name;
+    string       name;
+    logic [7:0]  pairs;
+    logic [31:0] value;
+    int          pipe;
+    int          word;
+    int          reads;
     name = (case_override != "") ? case_override : "isa";
-    run_case(name);
+    case_begin(name);
+    pairs = case_meta[META_PAIRS][7:0];
+    reads = 0;
+    while ((irq & pairs) != pairs) begin
+      pipe = $urandom_range(1);
+      word = $urandom_range(511);
+      ahb_read(code_address(pipe, 4 * word), value);
+      if (value != program_code[pipe][word]) begin
+        fail($sformatf("code word %0d of pipeline %0d read %08h beside running pairs, expected %08h", word, pipe, value,
+                       program_code[pipe][word]));
+      end
+      reads = reads + 1;
+    end
+    note($sformatf("%0d code reads beside the running pairs", reads));
+    case_end(name, 0);
+
     case_begin("illegal");
     case_end("illegal", 0);
     clear_fault_record();
+
+    for (int round = 0; round < 3; round++) begin
+      random_round(round);
+    end
+
+    illegal_words = '{32'h00000000, 32'hFFFFFFFF, 32'hB0002373, 32'h34011173, 32'h0000100F, 32'h30200073,
+                      32'h10500073, 32'h10200073, 32'h40001033, 32'h40002033, 32'h40003033, 32'h40004033,
+                      32'h40006033, 32'h40007033, 32'h04000033, 32'h40001013, 32'h02005013, 32'h42005013,
+                      32'h00003003, 32'h00006003, 32'h00007003, 32'h00003023, 32'h00004023, 32'h00002063,
+                      32'h00003063, 32'h00001067, 32'h00000001, 32'h0000001B, 32'h0000003B, 32'h00200073,
+                      32'h0000007F, 32'h00005067};
+    for (int batch = 0; batch < 4; batch++) begin
+      note($sformatf("illegal encodings, batch %0d", batch));
+      illegal_batch(batch);
+    end
+
+    // every pair ends normally again, which clears the halted bits
+    program_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+      emit(ECALL);
+    end
+    load_code();
+    restart_halted(8'hFF);
+    wait_irq(8'hFF, 2000, "pairs after the illegal encodings");
+    clear_irq(8'hFF);
   endtask
 
   // stream: checked instructions per kcycle over whole rounds
@@ -465,6 +595,7 @@
     emit_worker(2, 60, 13, 1'b0);
     emit_worker(3, 12, 14, 1'b0);
     emit_worker(5, 12, 15, 1'b0);
+    emit_worker(6, 8, 16, 1'b0);
     data_image[(pair_area(0) + 12) / 4] = 32'hDEADBEEF;
     load_code();
     load_data();
@@ -544,6 +675,23 @@
     check_register(REG_STATUS, 32'h0000FF00, 32'h0, "halted bits after the restart");
     check_worker(3, 12, 14, "restarted pair");
     clear_irq(8'h08);
+
+    // a flip armed for a pair that does not run waits for its first compare
+    note("flip armed for pair 6 before it runs");
+    ahb_write(REG_INJ_CMP, compare_flip(1, 0, 6, 30));
+    wait_core(300);
+    check_register(REG_INJ_CMP, 32'hFFFFFFFF, compare_flip(1, 0, 6, 30), "INJ_CMP armed for a pair that does not run");
+    snapshot(start_counts);
+    start_pairs(8'h40);
+    wait_irq(8'h40, 20000, "pair 6 after a flip armed before its start");
+    snapshot(end_counts);
+    if (end_counts.mismatch - start_counts.mismatch != 1 || end_counts.replay - start_counts.replay != 1) begin
+      fail($sformatf("flip armed before the start: %s, expected one mismatch and one replay",
+                     counters_text(start_counts, end_counts)));
+    end
+    check_register(REG_INJ_CMP, 32'h3, 32'h0, "INJ_CMP after its flip");
+    check_worker(6, 8, 16, "flip armed before the start");
+    clear_irq(8'h40);
 
     // the case, with one flip for six pairs at varied times
     case_begin("replay");
@@ -747,6 +895,9 @@
     longint      judged_at;
     ahb_status_e status;
     int          stored;
+    int          pollers [6];
+    logic [31:0] word;
+    pollers = '{0, 1, 3, 4, 5, 7};
 
     // the case, with each pair's counter word watched (review finding R1 among its loads)
     case_begin("sharing");
@@ -757,28 +908,26 @@
     watch_until_final(3000, 400, "sharing case");
     case_end("sharing", 0);
 
-    // stale loads against word stores of the other pipeline and AHB writes (review finding R3)
-    note("pollers against word stores and AHB writes on one bank");
+    // stale loads against word stores of both pipelines and AHB writes (review finding R3)
+    note("pollers of both pipelines against word stores and AHB writes on one bank");
     program_clear();
     data_clear();
-    emit_storer(4, 'h300, 60, SIZE_WORD);
-    emit_storer(5, 'h304, 60, SIZE_WORD);
-    emit_poller(0, 'h300, 80, pair_area(0));
+    emit_storer(2, 'h300, 60, SIZE_WORD);
+    emit_storer(6, 'h304, 60, SIZE_WORD);
     emit_poller(1, 'h300, 80, pair_area(1));
-    emit_poller(2, 'h308, 80, pair_area(2));
-    emit_poller(3, 'h304, 80, pair_area(3));
-    emit_worker(6, 30, 61, 1'b0);
-    emit_worker(7, 30, 62, 1'b0);
+    emit_poller(4, 'h300, 80, pair_area(4));
+    emit_poller(0, 'h304, 80, pair_area(0));
+    emit_poller(5, 'h304, 80, pair_area(5));
+    emit_poller(3, 'h308, 80, pair_area(3));
+    emit_poller(7, 'h308, 80, pair_area(7));
     load_code();
     load_data();
     watch_clear();
-    watch_add('h300, 0, 32'hFFFFFFFF, 60, 4);
-    watch_add('h304, 0, 32'hFFFFFFFF, 60, 5);
-    for (int pair = 0; pair < 4; pair++) begin
-      watch_add(pair_area(pair), 0, 32'hFFFFFFFF, 80, pair);
+    watch_add('h300, 0, 32'hFFFFFFFF, 60, 2);
+    watch_add('h304, 0, 32'hFFFFFFFF, 60, 6);
+    foreach (pollers[index]) begin
+      watch_add(pair_area(pollers[index]), 0, 32'hFFFFFFFF, 80, pollers[index]);
     end
-    watch_add(pair_area(6), 0, 32'hFFFFFFFF, 30, 6);
-    watch_add(pair_area(7), 0, 32'hFFFFFFFF, 30, 7);
     snapshot(start_counts);
     start_pairs(8'hFF);
     judged_at = core_edges;
@@ -798,14 +947,12 @@
     if (end_counts.mismatch != start_counts.mismatch) begin
       fail($sformatf("pollers: %s, expected no mismatch", counters_text(start_counts, end_counts)));
     end
-    for (int pair = 0; pair < 4; pair++) begin
-      check_word(pair_area(pair) + 4, 32'h0, $sformatf("pair %0d saw a word go back", pair));
+    foreach (pollers[index]) begin
+      check_word(pair_area(pollers[index]) + 4, 32'h0, $sformatf("pair %0d saw a word go back", pollers[index]));
     end
-    check_word('h300, 32'd60, "word of the first storer");
-    check_word('h304, 32'd60, "word of the second storer");
+    check_word('h300, 32'd60, "word of the pipeline 0 storer");
+    check_word('h304, 32'd60, "word of the pipeline 1 storer");
     check_word('h308, 32'd40, "word of the AHB writes");
-    check_worker(6, 30, 61, "worker beside the pollers");
-    check_worker(7, 30, 62, "worker beside the pollers");
     clear_irq(8'hFF);
 
     // sub-word stores on shared words after a core reset (review finding R5, second review cases 1, 3, 5)
@@ -842,6 +989,12 @@
       ahb_write_sized(data_address('h313), SIZE_BYTE, 32'(stored), status);
       if (status != AHB_OKAY) begin
         fail($sformatf("AHB byte write %0d into a shared word ended %s", stored, status.name()));
+      end
+
+      // only the AHB side writes lane 3, so a read must show its last byte
+      ahb_read(data_address('h310), word);
+      if (word[31:24] != 8'(stored)) begin
+        fail($sformatf("lane 3 of a shared word reads %0d after the AHB side wrote %0d", word[31:24], stored));
       end
       if (stored % 6 == 0) begin
         watch_look(core_edges - judged_at >= 3000, finished);
@@ -937,7 +1090,10 @@
     logic [15:0] reserved [5];
     logic [15:0] read_only [10];
     ahb_status_e status;
-    bit          taken;
+    counters_t   start_counts;
+    counters_t   end_counts;
+    counters_t   first_counts;
+    counters_t   last_counts;
 
     // reset values
     note("register reset values");
@@ -1170,12 +1326,29 @@
     end
     load_code();
     load_data();
+    snapshot(start_counts);
     start_pairs(8'hFF);
     wait_irq(8'hFF, 20000, "workers");
+    snapshot(end_counts);
     for (int pair = 0; pair < 8; pair++) begin
       check_worker(pair, 4, 40 + pair, "program loaded through the map");
     end
     check_register(REG_STATUS, 32'hFFFFFFFF, 32'h00FF0000, "STATUS with every pair ended");
+    clear_irq(8'hFF);
+
+    // a second RUN_START while the pairs run is ignored, so they commit exactly as many instructions
+    note("RUN_START for running pairs");
+    snapshot(first_counts);
+    start_pairs(8'hFF);
+    wait_core(120);
+    ahb_write(REG_RUN_START, 32'hFF);
+    wait_irq(8'hFF, 20000, "workers started twice");
+    snapshot(last_counts);
+    if (last_counts.commit0 - first_counts.commit0 != end_counts.commit0 - start_counts.commit0 ||
+        last_counts.commit1 - first_counts.commit1 != end_counts.commit1 - start_counts.commit1) begin
+      fail($sformatf("a second RUN_START changed the commits: %s against %s", counters_text(first_counts, last_counts),
+                     counters_text(start_counts, end_counts)));
+    end
     clear_irq(8'hFF);
   endtask
 
@@ -1277,6 +1450,7 @@
           1: ahb_transfer(1'b0, data_address(pair_area(round)), SIZE_WORD, 32'h0, value, status);
           default: ahb_transfer(1'b0, REG_STATUS, SIZE_WORD, 32'h0, value, status);
         endcase
+        note($sformatf("transfer %0d ended %s, reset pin %0b", transfers, status.name(), rst_core_n));
         transfers = transfers + 1;
       end
       check_after_core_reset(core_reset_released_at, record, "after a core reset in mid-traffic");
