@@ -76,7 +76,7 @@ $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/detail_place/inputs.sha
 ci-flow: $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb
 	@echo "flow: checks on the global placement"
 	@for mode in func shift mbist; do \
-	  TIMING_MODE=$$mode $(call openroad_run,flow/lib/ci_checks.tcl,$(FLOW_DIR)/global_place/checks_$$mode.log) || exit 1; \
+	  export TIMING_MODE=$$mode; $(call openroad_run,flow/lib/ci_checks.tcl,$(FLOW_DIR)/global_place/checks_$$mode.log) || exit 1; \
 	done
 
 # Early sign-off on the placed database

@@ -21,6 +21,9 @@ buffer_ports -inputs -outputs
 # Buffer long wires and repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Repair setup by sizing, pin swaps and buffers, with the clocks still ideal
+repair_timing -setup
 global_connect
 
 # Legalize

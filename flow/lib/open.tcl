@@ -57,8 +57,8 @@ proc report_placed_timing {reports} {
     {report_worst_slack -max -digits 3}
     {report_worst_slack -min -digits 3}
     {report_tns -digits 3}
-    {report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
-    {report_checks -path_delay min -group_path_count 10 -digits 3}
+    {report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+    {report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 3}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   } {
     tee -file $reports/timing.rpt -append -quiet $command

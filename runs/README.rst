@@ -1,0 +1,27 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is the placed
+timing of ``make place`` at the slow corner (1.08 V, 125 C) in functional mode, with
+ideal clocks, 5% derates, 3% setup uncertainty and wire parasitics estimated from
+placement. Hold is reported but not repaired before the clock tree. Overflow is global
+placement's final density overflow. No run has been routed yet, so there is no DRC count.
+Cell area is the synthesized standard-cell area without macros.
+
+===== =============================== =========== ======== ========= ======== ======== ===== ============
+run   what                            reached     WNS ns   TNS ns    hold ns  overflow DRC   cells, um2
+===== =============================== =========== ======== ========= ======== ======== ===== ============
+001   first full-size placement       placement   -9.459   -8319.4   -0.553   0.0992   --    1,036,144
+002   prefix adders                   placement   -8.578   -8115.0   -0.497   < 0.10   --    1,023,218
+003   divider in two passes           placement   -0.930   -261.6    -0.616   0.0986   --    1,073,288
+004   setup repair at placement       placement   -0.357   -9.2      -0.616   0.0986   --    1,073,288
+005   floorplan check, damaged input  check       --       --        --       --       --    --
+===== =============================== =========== ======== ========= ======== ======== ===== ============
+
+Records:
+
+- ``001-first-placement.rst``
+- ``002-prefix-adders.rst``
+- ``003-divider-two-passes.rst``
+- ``004-placement-repair.rst``
+- ``005-floorplan-check-bad-input.rst``
