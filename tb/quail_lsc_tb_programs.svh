@@ -84,7 +84,10 @@
   endfunction
 
   // Stores 1 to count into one word, at the given size
-  function automatic void emit_storer(input int pair, input int address, input int count, input logic [2:0] size);
+  //
+  // Padding lengthens the loop, so that loops of different lengths meet at every relative phase.
+  function automatic void emit_storer(input int pair, input int address, input int count, input logic [2:0] size,
+                                      input int padding = 0);
     int loop;
     emit_at(pair_pipe(pair), 'h200 * (pair % 4));
     emit_li(10, address);
@@ -92,6 +95,9 @@
     emit(addi(12, 0, 0));
     loop = here();
     emit(addi(12, 12, 1));
+    for (int index = 0; index < padding; index++) begin
+      emit(NOP);
+    end
     if (size == SIZE_BYTE) begin
       emit(sb(12, 10, 0));
     end else if (size == SIZE_HALF) begin
@@ -106,7 +112,8 @@
   // Loads one word repeatedly and fails if it ever decreases
   //
   // Words at result: progress count, failure flag, last value seen.
-  function automatic void emit_poller(input int pair, input int address, input int iterations, input int result);
+  function automatic void emit_poller(input int pair, input int address, input int iterations, input int result,
+                                      input int padding = 0);
     int failure;
     int loop;
     emit_at(pair_pipe(pair), 'h200 * (pair % 4));
@@ -124,6 +131,9 @@
     emit(lw(6, 10, 0));
     emit(bltu(6, 9, failure - here()));
     emit(addi(9, 6, 0));
+    for (int index = 0; index < padding; index++) begin
+      emit(NOP);
+    end
     emit(addi(12, 12, 1));
     emit(sw(12, 20, 0));
     emit(bne(12, 11, loop - here()));

@@ -912,24 +912,26 @@
     note("pollers of both pipelines against word stores and AHB writes on one bank");
     program_clear();
     data_clear();
-    emit_storer(2, 'h300, 60, SIZE_WORD);
-    emit_storer(6, 'h304, 60, SIZE_WORD);
-    emit_poller(1, 'h300, 80, pair_area(1));
-    emit_poller(4, 'h300, 80, pair_area(4));
-    emit_poller(0, 'h304, 80, pair_area(0));
-    emit_poller(5, 'h304, 80, pair_area(5));
-    emit_poller(3, 'h308, 80, pair_area(3));
-    emit_poller(7, 'h308, 80, pair_area(7));
+    emit_storer(2, 'h300, 150, SIZE_WORD, 1);
+    emit_storer(6, 'h304, 150, SIZE_WORD, 0);
+    emit_poller(1, 'h300, 80, pair_area(1), 0);
+    emit_poller(4, 'h300, 80, pair_area(4), 1);
+    emit_poller(0, 'h304, 80, pair_area(0), 2);
+    emit_poller(5, 'h304, 80, pair_area(5), 0);
+    emit_poller(3, 'h308, 80, pair_area(3), 1);
+    emit_poller(7, 'h308, 80, pair_area(7), 2);
     load_code();
     load_data();
     watch_clear();
-    watch_add('h300, 0, 32'hFFFFFFFF, 60, 2);
-    watch_add('h304, 0, 32'hFFFFFFFF, 60, 6);
+    watch_add('h300, 0, 32'hFFFFFFFF, 150, 2);
+    watch_add('h304, 0, 32'hFFFFFFFF, 150, 6);
     foreach (pollers[index]) begin
       watch_add(pair_area(pollers[index]), 0, 32'hFFFFFFFF, 80, pollers[index]);
     end
     snapshot(start_counts);
-    start_pairs(8'hFF);
+    start_pairs(8'h0F);
+    wait_core($urandom_range(7));
+    start_pairs(8'hF0);
     judged_at = core_edges;
     for (stored = 1; stored <= 40; stored++) begin
       ahb_write(data_address('h308), 32'(stored));
@@ -950,8 +952,8 @@
     foreach (pollers[index]) begin
       check_word(pair_area(pollers[index]) + 4, 32'h0, $sformatf("pair %0d saw a word go back", pollers[index]));
     end
-    check_word('h300, 32'd60, "word of the pipeline 0 storer");
-    check_word('h304, 32'd60, "word of the pipeline 1 storer");
+    check_word('h300, 32'd150, "word of the pipeline 0 storer");
+    check_word('h304, 32'd150, "word of the pipeline 1 storer");
     check_word('h308, 32'd40, "word of the AHB writes");
     clear_irq(8'hFF);
 
@@ -962,12 +964,12 @@
     wait_ready();
     program_clear();
     data_clear();
-    emit_storer(0, 'h310, 40, SIZE_BYTE);
-    emit_storer(4, 'h311, 40, SIZE_BYTE);
-    emit_storer(1, 'h312, 40, SIZE_BYTE);
-    emit_lane_checker(5, 'h310, 100, pair_area(5));
-    emit_storer(2, 'h314, 40, SIZE_HALF);
-    emit_storer(6, 'h316, 40, SIZE_HALF);
+    emit_storer(0, 'h310, 200, SIZE_BYTE, 0);
+    emit_storer(4, 'h311, 200, SIZE_BYTE, 1);
+    emit_storer(1, 'h312, 200, SIZE_BYTE, 2);
+    emit_lane_checker(5, 'h310, 60, pair_area(5));
+    emit_storer(2, 'h314, 200, SIZE_HALF, 1);
+    emit_storer(6, 'h316, 200, SIZE_HALF, 0);
     emit_merge_store(7, 'h319, SIZE_BYTE, 32'h5A, pair_area(7));
     emit_merge_store(3, 'h31E, SIZE_BYTE, 32'h99, pair_area(3));
     load_code();
@@ -976,16 +978,18 @@
     ahb_write(data_address('h31C), 32'h11223344);
     wait_memory_flip_applied("word under a byte store");
     watch_clear();
-    watch_add('h310, 0, 32'hFF, 40, 0);
-    watch_add('h310, 8, 32'hFF, 40, 4);
-    watch_add('h310, 16, 32'hFF, 40, 1);
-    watch_add('h314, 0, 32'hFFFF, 40, 2);
-    watch_add('h314, 16, 32'hFFFF, 40, 6);
-    watch_add(pair_area(5), 0, 32'hFFFFFFFF, 100, 5);
+    watch_add('h310, 0, 32'hFF, 200, 0);
+    watch_add('h310, 8, 32'hFF, 200, 4);
+    watch_add('h310, 16, 32'hFF, 200, 1);
+    watch_add('h314, 0, 32'hFFFF, 200, 2);
+    watch_add('h314, 16, 32'hFFFF, 200, 6);
+    watch_add(pair_area(5), 0, 32'hFFFFFFFF, 60, 5);
     snapshot(start_counts);
-    start_pairs(8'hFF);
+    start_pairs(8'hF0);
+    wait_core($urandom_range(7));
+    start_pairs(8'h0F);
     judged_at = core_edges;
-    for (stored = 1; stored <= 30; stored++) begin
+    for (stored = 1; stored <= 60; stored++) begin
       ahb_write_sized(data_address('h313), SIZE_BYTE, 32'(stored), status);
       if (status != AHB_OKAY) begin
         fail($sformatf("AHB byte write %0d into a shared word ended %s", stored, status.name()));
@@ -996,7 +1000,7 @@
       if (word[31:24] != 8'(stored)) begin
         fail($sformatf("lane 3 of a shared word reads %0d after the AHB side wrote %0d", word[31:24], stored));
       end
-      if (stored % 6 == 0) begin
+      if (stored % 10 == 0) begin
         watch_look(core_edges - judged_at >= 3000, finished);
         if (core_edges - judged_at >= 3000) begin
           judged_at = core_edges;
@@ -1013,9 +1017,9 @@
     if (end_counts.ecc == start_counts.ecc) begin
       fail("byte store into a word with a single-bit error counted no correction");
     end
-    check_word('h310, 32'h1E282828, "word shared by three byte storers and the AHB side");
+    check_word('h310, 32'h3CC8C8C8, "word shared by three byte storers and the AHB side");
     check_word(pair_area(5) + 4, 32'h0, "lane checker saw a byte go back");
-    check_word('h314, 32'h00280028, "word shared by two halfword storers");
+    check_word('h314, 32'h00C800C8, "word shared by two halfword storers");
     check_word('h318, 32'h00005A00, "byte store to a fresh word after reset");
     check_word(pair_area(7), 32'h00005A00, "fresh word loaded back");
     check_word('h31C, 32'h11993344, "byte store into a word with a single-bit error");
