@@ -104,6 +104,43 @@ run pair_messages_crossing_data_reset pair_messages.m "core side performed an ac
 run pair_messages_error_never_performed pair_messages.m "ERROR response after the access took effect" \
   WITH_PAIRS=false WITH_CROSSING=true ERROR_NEVER_PERFORMED=true
 
+# pipeline, with every fix
+run pipeline pipeline.m pass
+
+# pipeline with a leading copy's lost bank replaying at once, where a
+# replay can meet a committed entry (R1); an attempt can then be 8 cycles
+run pipeline_early_leading_replay pipeline.m pass REPLAY_TIMING=1 REPLAY_BOUND=8
+run pipeline_r1_committed_entry_lost pipeline.m \
+  'invariant "leading context with its committed entry equals the trailing context" failed' \
+  REPLAY_TIMING=1 REPLAY_BOUND=8 KEEP_COMMITTED_ENTRY=false
+
+# pipeline without each fix
+run pipeline_r2_replay_in_ma pipeline.m "trailing result without its leading result" \
+  REPLAY_TIMING=2
+run pipeline_r3_stale_window pipeline.m "stored word differs from the reference" \
+  STALE_FROM_LEADING_READ=false
+# one placement, pair 1 in slot 1 of pipeline 0, keeps this run short
+run pipeline_r3_no_reservations pipeline.m "pair did not commit within the bound" \
+  RESERVATIONS=false FIRST_PLACEMENT=0 LAST_PLACEMENT=0
+run pipeline_r5_trailing_merge_no_clear pipeline.m "read of a data word never written" \
+  MERGE_IN_BOTH_COPIES=false CLEAR_DATA_AFTER_RESET=false
+run pipeline_store_written_then_replayed pipeline.m "a store that wrote its bank was replayed" \
+  GATE_STORE_BY_ALL_CAUSES=false
+run pipeline_shared_old_word_correction pipeline.m "stored word differs from the reference" \
+  CORRECT_IN_EACH_COPY=false
+run pipeline_ahb_byte_write_unlocked pipeline.m "AHB byte write erased another write" \
+  AHB_SUBWORD_LOCK=false
+run pipeline_uncorrectable_halts_in_decode pipeline.m "pair halted with a fault" \
+  UNCORRECTABLE_AT_COMPARE=false
+run pipeline_old_word_from_entry pipeline.m "mismatch without an injected fault" \
+  OLD_WORD_FROM_WB_STAGE=false
+run pipeline_byte_lock_against_reservation pipeline.m "AHB access did not finish within the bound" \
+  AHB_BYTE_WRITE_YIELDS=false
+
+# pipeline with claims stopped while the AHB side waits: other bounds
+run pipeline_claims_stopped_for_ahb pipeline.m pass \
+  AHB_STOPS_CLAIMS=true REPLAY_BOUND=8 AHB_ACCESS_BOUND=42
+
 if [ $failures != 0 ]; then
   echo "model: $failures run(s) failed"
   exit 1
