@@ -96,9 +96,9 @@ run pair_messages_crossing pair_messages.m pass WITH_PAIRS=false WITH_CROSSING=t
 
 # pair messages without each fix
 run pair_messages_no_quiet_period pair_messages.m "acknowledge while the fabric side is idle" \
-  WITH_PAIRS=false WITH_CROSSING=true FABRIC_QUIET_FIX=false
+  WITH_PAIRS=false WITH_CROSSING=true FABRIC_QUIET_PERIOD=false
 run pair_messages_no_request_low pair_messages.m "request raised before a core reset was performed after it" \
-  WITH_PAIRS=false WITH_CROSSING=true CORE_REQUEST_LOW_FIX=false
+  WITH_PAIRS=false WITH_CROSSING=true CORE_WAITS_FOR_REQUEST_LOW=false
 run pair_messages_crossing_data_reset pair_messages.m "core side performed an access that the master never made" \
   WITH_PAIRS=false WITH_CROSSING=true CROSSING_DATA_KEPT=false
 run pair_messages_error_never_performed pair_messages.m "ERROR response after the access took effect" \

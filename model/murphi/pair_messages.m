@@ -1,9 +1,9 @@
 -- Quail-LSC pair and crossing messages
 
 const
-  -- fixes, each kept as a switch so that its failure can be shown
-  FABRIC_QUIET_FIX : true;
-  CORE_REQUEST_LOW_FIX : true;
+  -- rules that can be switched off to show their failure
+  FABRIC_QUIET_PERIOD : true;
+  CORE_WAITS_FOR_REQUEST_LOW : true;
   CROSSING_DATA_KEPT : true;
 
   -- With true, every ERROR must leave state unchanged. A code write that is
@@ -385,7 +385,7 @@ procedure bridge_request_rises();
 begin
   switch bridge
   case BRIDGE_IDLE:
-    if CORE_REQUEST_LOW_FIX ? bridge_armed : true then
+    if CORE_WAITS_FOR_REQUEST_LOW ? bridge_armed : true then
       bridge_latched := request_wires;
       bridge := BRIDGE_ACCESS;
     endif;
@@ -664,7 +664,7 @@ rule "fabric reset releases"
   fabric = FABRIC_RESET
 ==>
 begin
-  if FABRIC_QUIET_FIX then
+  if FABRIC_QUIET_PERIOD then
     fabric := FABRIC_QUIET;
   else
     fabric := FABRIC_IDLE;
@@ -732,7 +732,7 @@ begin
   core_request_2 := core_request_1;
   if core_request_2 then
     bridge_request_rises();
-  elsif CORE_REQUEST_LOW_FIX & core_state = CORE_READY then
+  elsif CORE_WAITS_FOR_REQUEST_LOW & core_state = CORE_READY then
     bridge_armed := true;
   endif;
 end;
@@ -815,7 +815,7 @@ rule "core clear ends"
 ==>
 begin
   core_state := CORE_READY;
-  if CORE_REQUEST_LOW_FIX & !core_request_2 then
+  if CORE_WAITS_FOR_REQUEST_LOW & !core_request_2 then
     bridge_armed := true;
   endif;
 end;
