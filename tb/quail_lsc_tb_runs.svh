@@ -897,7 +897,9 @@
     int          stored;
     int          pollers [6];
     logic [31:0] word;
+    logic [31:0] lanes_seen;
     pollers = '{0, 1, 3, 4, 5, 7};
+    lanes_seen = 32'h0;
 
     // the case, with each pair's counter word watched (review finding R1 among its loads)
     case_begin("sharing");
@@ -995,11 +997,18 @@
         fail($sformatf("AHB byte write %0d into a shared word ended %s", stored, status.name()));
       end
 
-      // only the AHB side writes lane 3, so a read must show its last byte
+      // only the AHB side writes lane 3, so a read must show its last byte, and no lane goes back
       ahb_read(data_address('h310), word);
       if (word[31:24] != 8'(stored)) begin
         fail($sformatf("lane 3 of a shared word reads %0d after the AHB side wrote %0d", word[31:24], stored));
       end
+      for (int lane = 0; lane < 3; lane++) begin
+        if (word[8 * lane +: 8] < lanes_seen[8 * lane +: 8]) begin
+          fail($sformatf("lane %0d of a shared word went back from %0d to %0d", lane, lanes_seen[8 * lane +: 8],
+                         word[8 * lane +: 8]));
+        end
+      end
+      lanes_seen = word;
       if (stored % 10 == 0) begin
         watch_look(core_edges - judged_at >= 3000, finished);
         if (core_edges - judged_at >= 3000) begin
