@@ -77,7 +77,11 @@ The leading copy of an instruction starts at cycle t. Its trailing copy starts a
 at t+13, where the two are compared. The requirement allows the compare at most 13 cycles after the
 leading copy issues, slip included, for any instruction but a multiply and without bank conflicts.
 The pipeline meets it with no cycle to spare and cannot grow. Timing fixes must stay inside these
-ten stages.
+ten stages. Divide misses the bound, because it takes two passes (see `Multiply and divide`_).
+
+When a pair starts, or restarts after a replay, its trailing copy issues only after the leading
+copy's first issue. The trailing copy therefore never reaches its compare before the leading copy has
+written the slip entry.
 
 The table follows one pair through instruction i and its next two instructions, i+1 and i+2, on the
 path that the slip buffer and the deferred writes serve.
@@ -206,10 +210,18 @@ instruction's PC. The leading copy restarts at its next turn, and the trailing c
 behind it. A replay invalidates the slip entry only if the entry is uncommitted. A committed entry keeps
 forwarding and is written to the leading context at the slot's next leading WB, whatever that WB holds.
 
-Only a mismatch counts as a failure. A commit clears the failure count, and a replay that is not counted
-leaves it unchanged. The third consecutive failure squashes the pair like a replay, but the pair halts
-instead of restarting and raises ``fault`` with cause 1. The counters take that compare as a mismatch
-and as a replay, and a pair that fails three times in a row shows three of each.
+Because every replay comes in the compare cycle, the entry then holds the replayed instruction's own
+uncommitted result, and a replay never meets a committed entry. The rule for a committed entry matters
+only if a cause ever replays earlier. The pipeline model shows the loss that it prevents in that case
+(see `Model checking`_).
+
+Only a mismatch counts as a failure. A marked instruction (a lost request or fetch, a stale load or
+store, a refused write) replays uncounted even if its compare also differs, because the mark can be
+the cause of the difference, as with a load whose two copies read different words. A commit clears the
+failure count, and a replay that is not counted leaves it unchanged. The third consecutive failure
+squashes the pair like a replay, but the pair halts instead of restarting and raises ``fault`` with
+cause 1. The counters take that compare as a mismatch and as a replay, and a pair that fails three times
+in a row shows three of each.
 
 A pair that is replayed for a conflict, a stale load or a refused write claims a reservation on that
 bank (see `Reservations`_).
@@ -234,14 +246,15 @@ commits at its WB. A store that is gated leaves the bank unwritten and replays a
 specification states the outcome for each case in which a store meets another request on the same word.
 
 A byte or halfword store reads its word in the leading copy's MA, the bank cycle that the leading copy
-of a store otherwise leaves unused. The word as read, with its seven check bits, enters the slip entry
-at the end of the leading copy's LA (t+8), one cycle before the rest of the entry. Each copy then
-corrects that word on its own, so that an upset in one corrector gives a mismatch and not a wrong word
-in memory. The leading copy corrects it in LA, merges its bytes and records the encoded result at WB.
-The trailing copy corrects it in EX (t+9), merges its bytes, and compares the encoded results in
-MA. The trailing copy writes the whole word. A sub-word store therefore takes one bank cycle in each
-copy and never locks a bank. The stale rule covers a write by another requester between the read and
-the write.
+of a store otherwise leaves unused. The word as read, with its seven check bits, is recorded at the end
+of the leading copy's LA (t+8), one cycle before the rest of the entry. It cannot wait for the entry,
+which is written at the end of t+9, the very cycle in which the trailing copy needs the word. Each copy
+then corrects that word on its own, so that an upset in one corrector gives a mismatch and not a wrong
+word in memory. The leading copy corrects it in LA, merges its bytes and records the encoded result at
+WB. The trailing copy corrects it in EX (t+9), merges its bytes, and compares the encoded results in MA.
+The trailing copy writes the whole word. A sub-word store therefore takes one bank cycle in each copy
+and never locks a bank. The stale rule covers a write by another requester between the read and the
+write.
 
 Halts
 -----
@@ -275,10 +288,10 @@ first pass.
    * - Array (A by B)
      - Passes per multiply
      - Compare of a multiply
-   * - 16 by 8
+   * - 16 by 8 (set after the first synthesis)
      - 8
      - t+69
-   * - 16 by 16 (planned)
+   * - 16 by 16 (the plan's starting size)
      - 4
      - t+37
    * - 32 by 8
@@ -289,21 +302,32 @@ first pass.
      - t+21
 
 A multiply of P passes is compared at t+8(P-1)+13. The 13-cycle bound does not apply to multiplies.
-The array size is the size lever of the design. After the first synthesis it is set within 16 by 8 to
-32 by 16 to come nearest the planned cell count, and the result is recorded in the runs table.
+The array size is the size lever of the design. After the first synthesis it was set to 16 by 8, the
+smallest size in the range, to come nearest the planned cell count (see `Planned size`_). A multiply
+therefore takes eight passes and is compared at t+69.
 
-DIV, DIVU, REM and REMU are single-pass, because the 13-cycle bound applies to them. Each pipeline has
-a divider pipelined from OP to LA. It is a radix-4 SRT divider with a carry-save remainder and
-on-the-fly quotient conversion, and it produces eight quotient bits per stage. It takes its operands
-after correction and forwarding in OP and delivers quotient or remainder to WB at the end of LA, with
-the RISC-V results for a zero divisor and for signed overflow. How the operand setup and the final
-remainder correction share the five stages is the divider's own design.
+DIV, DIVU, REM and REMU run in two passes, like a short multiply. Each pipeline has a radix-4 SRT
+divider with a carry-save residual and on-the-fly quotient conversion, which takes its operands after
+correction and forwarding in OP and retires two radix-4 digits per core cycle. The first pass forms ten
+digits in MA, MD, LA and the two cycles after LA. Its state, 85 bits per slot, moves down a fixed chain
+of registers, and the second pass, which enters EX exactly eight cycles after the first, takes it from
+the end of that chain. The second pass forms the last six digits, and quotient or remainder reaches WB
+at the end of its LA, with the RISC-V results for a zero divisor and for signed overflow. Each pass
+re-fetches the instruction, and a replay restarts the divide from its first pass.
 
-At the slow corner the divider needs about 0.75 ns per quotient bit, which is the hardest timing in the
-design (see `Timing per stage`_). It adds about 6,000 cells per pipeline, which brings the estimate for
-the block to about 44,000 cells with a 16 by 16 multiplier. If the divider cannot meet the slow corner
-at placement after three well-founded attempts, the 13-cycle bound for divide is listed as a miss with
-its figure, and divide falls back to passes.
+A divide is compared at t+21. The 13-cycle bound for divide is therefore missed, and it stands as a
+listed miss with its figure. The plan had a single-pass divider from OP to LA with eight quotient bits
+per stage, at about 0.75 ns a bit. One radix-4 digit costs about 2.15 ns at the slow corner, however,
+and three attempts at a single-pass divider left a worst stage of 11.43 ns at best, against the 7.04 ns
+that a stage has. These figures come from synthesis of the divider alone with buffering, unplaced, at
+the slow corner. The two-pass divider's worst stage in the same synthesis is 5.59 ns. It takes 11,919
+cells with 1,167 flip-flops per pipeline, about twice the plan's estimate of 6,000 cells. At placement
+(run 004 of the runs table, which still had the 16 by 16 multiplier) the divider's worst endpoint has
+-0.116 ns of slack, and the worst path of the block, at -0.357 ns, ends in the multiplier's
+accumulator.
+
+The compare latency assertion in the pipeline RTL exempts multiply and divide, and an instruction that
+lost its bank or read a stale word.
 
 
 Memories and ECC
@@ -398,12 +422,18 @@ When requests meet on one bank, they are granted in this order:
 
 1. a request from the pair that holds the bank's reservation,
 2. the AHB side, once it has waited eight core cycles,
-3. the two pipelines in turn, the one that lost the bank's last conflict first,
+3. the two pipelines in turn,
 4. the AHB side.
 
-A request that loses marks its instruction, and the pair replays at its compare without counting a
-failure. The same rules hold for an AHB access to a code bank against fetches, with the pipeline's
-fetch in the place of a bank request.
+The pipelines take turns on each bank. When both request it and the tie is not settled by a
+reservation or by the waiting AHB side, the pipeline that lost the bank's previous such tie wins. A
+write that a reservation or an AHB lock refuses takes no part. A request that loses marks its
+instruction, and the pair replays at its compare without counting a failure. The same rules hold for an
+AHB access to a code bank against fetches, with the pipeline's fetch in the place of a bank request.
+
+The AHB side waits at most eight cycles for a bank only while no pair holds the bank's reservation.
+A holder wins even against an AHB side that has waited its eight cycles, so the AHB wait also depends on
+how long reservations are held (see `Open item on the AHB wait`_).
 
 Stale loads
 -----------
@@ -426,19 +456,36 @@ whose write is refused replays uncounted and claims the reservation in turn. An 
 reserved word waits. The reservation is released when the holder's reserved instruction commits, when
 the pair stops or halts, or by a core reset.
 
-With these rules every pair makes progress while others store and conflict. The pipeline model (see
-`Model checking`_) checks that every pair commits within a bound.
+With these rules every pair makes progress while others store and conflict. In the pipeline model
+(see `Model checking`_), with two pairs on one bank, AHB traffic and one transient fault, a pair
+replays at most five times between two commits. The next compare comes 8 cycles after a commit, and
+each replay adds 16 cycles, so a pair commits within 8 + 16 x 5 = 88 core cycles of its previous
+commit. A bound of four replays fails. In the same model an AHB data access reaches its bank write
+within 51 core cycles of its start.
+
+Open item on the AHB wait
+-------------------------
+
+The two bounds above hold at the model's size. At full size eight pairs can use one bank, and a chain
+of reservation holders, each of which beats the AHB side, can be longer than the two-pair case. Nothing
+bounds the AHB wait then, and the quiet period after a fabric reset (64 fabric cycles, about 88 core
+cycles), which must outlast any core-side access, may not cover it. A second setting ignores a claim
+while the AHB side has waited its eight cycles. With it the pipeline model gives 42 cycles for the AHB
+side and eight replays, or 136 cycles, for a pair. Both settings are checked by ``make model``, and the
+RTL implements the first. The item stays open until a bound at full size is shown or the setting is
+changed.
 
 AHB sub-word writes
 -------------------
 
 An AHB byte or halfword write to data memory must read, merge and write, because the check bits cover
-the whole word. It holds a lock on its word from its read to its write, and any other write to that
-word is refused meanwhile. A pair whose write is refused replays uncounted. The AHB side does not start
-the read while its word is reserved by a pair. Once it has read, its merged write is not refused by a
-reservation that is claimed later, so the lock and a reservation cannot wait on each other. If the old
-word is uncorrectable, the AHB write ends with ERROR and leaves the word unchanged. A full-word write
-needs no read and replaces such a word.
+the whole word. It holds a lock on its word from the grant of its read to the grant of its write, and
+any other write to that word is refused meanwhile, the reservation holder's included. A pair whose
+write is refused replays uncounted. The AHB side does not start the read while its word is reserved by
+a pair. Once it has read, its merged write is not refused by a reservation that is claimed later. If
+the lock and a reservation could each refuse the other's write, they would wait on each other, and the
+pipeline model found that deadlock. If the old word is uncorrectable, the AHB write ends with ERROR and
+leaves the word unchanged. A full-word write needs no read and replaces such a word.
 
 
 AHB-Lite slave
@@ -448,7 +495,10 @@ The slave runs on ``clk_fabric`` and decodes ``haddr[15:0]``. It gives access to
 both pipelines, the data memory, and the control and status registers. The address map and the
 registers are specified in the Quail-LSC interface specification (Address map, Registers). An AHB
 write is not posted. An OKAY response means that the write has taken effect, and an ERROR response
-means that it has not, except where the interface specification states that the outcome is open.
+means that it has not. The one exception is an access in flight when a core reset asserts. Its ERROR
+means that it may have taken effect, because the core side can perform it just before the reset while
+its acknowledge is lost. Of such accesses only a code write leaves a trace, since the data memory and
+the core-side registers are cleared.
 
 The fabric side holds the AHB protocol, the fault record and the registers that answer while the core
 is in reset. Every other access crosses to the core side, which performs it on a code bank, a data bank
@@ -463,6 +513,13 @@ acknowledge is high. A tag bit toggles with each new request and returns with it
 acknowledge is never taken for another transfer. Each path of the crossing, the held data included, is
 bounded by a maximum delay of one core period (7.25 ns) with no hold check. Held data needs no
 synchronizer because it is read only after the request or acknowledge has passed its synchronizer.
+
+The held signals on the fabric side (address, write data, direction, byte lanes and tag) have no
+fabric reset. A fabric reset drops the request but leaves them as they were. A core side that has
+already seen the request rise therefore performs exactly the access that was asked. If they were
+cleared, the core side could perform an access that no master made, such as a write of zero to code
+word 0. The quiet period after a fabric reset (see `Resets`_) keeps any acknowledge with a stale tag
+from reaching the fabric side, so the tag is a second defence.
 
 The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
 cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
@@ -508,15 +565,22 @@ A core reset alone does the following:
 
 - Both pipelines stop. Slip buffers, PCs, reservations, counters and the core-side registers return to
   their reset values. ``irq`` and ``fault`` fall.
-- The register file clear and the data clear start a few cycles after the reset ends. Each writes one
-  word per cycle to all 256 words of its macros.
+- The register file clear starts as the reset ends and the data clear four cycles later, so that no
+  data bank access falls next to a change of ``BIST_EN`` when the reset has stopped a BIST run. Each
+  writes one word per cycle to all 256 words of its macros, so the data clear ends 260 core cycles
+  after the reset. ``CORE_STATUS.ready`` rises one core cycle later and reaches the fabric side through
+  its two-flop synchronizer.
 - The code banks keep their contents. An access that is under way when the reset asserts completes in
   its cycle.
 - Memory BIST, if it runs, stops. Its pass bits read 0.
 - AHB accesses to the core side end with ERROR until ``CORE_STATUS.ready`` is 1 again. The fabric-side
   registers, the fault record among them, answer throughout.
-- A request raised before the reset is not performed after it. After its reset the core side
-  performs no request until it has seen the request low.
+- A request raised before the reset is not performed after it. After its reset the core side acts
+  only on a request that rises after the clear has ended and after its synchronizer has shown the
+  request low. A request that reaches the core side during the clear is not performed, and its
+  transfer ends with ERROR.
+- An AHB transfer to the core side that is in flight when the reset asserts ends with ERROR, which
+  here means that it may have taken effect (see `AHB-Lite slave`_).
 - The feed-through registers have no reset, so the stream passes through a core reset without a gap.
 
 A fabric reset alone does the following:
@@ -525,13 +589,15 @@ A fabric reset alone does the following:
   transfer is sampled and ``hreadyout`` is high.
 - The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
 - A core-side access already in flight completes. Its acknowledge carries its tag, which the fabric
-  side ignores.
+  side ignores. The held address, data, direction and tag keep their values, so the access is the one
+  that was asked.
 - After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
   core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
   raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
   Transfers to the fabric-side registers are answered at once.
-- A fault that occurs while the fabric side is in reset can be missing from the fault record. The
-  STATUS register and the ``fault`` output still show it.
+- A fault that occurs while the fabric side is in reset is recorded once the reset has ended, because
+  the core side holds its report until the fabric side acknowledges it. The STATUS register and the
+  ``fault`` output show it throughout.
 
 Either reset returns its own half of the handshake to idle. The outcome of a reset in the middle of
 each kind of access, and of the first access after each reset, is listed in the interface
@@ -579,11 +645,12 @@ the bus once, drives the macro's BIST pins, compares the read data one cycle aft
 register and keeps a sticky fail bit, which is cleared at the start. No BIST path therefore crosses the
 die in one cycle.
 
-March C- runs on port A of all 16 macros and then on port B of the 12 two-port macros, while the
-single-port macros stay idle. One run is 10 operations per word and takes 2,560 cycles over 256 words.
-The two runs take about 5,120 cycles, or about 37 us. The macro datasheet forbids any access in the
-cycle before and after ``BIST_EN`` changes. The sequencer and the clear after a core reset keep that
-gap. March C- ends with all words read as zero. All macros then hold valid zero words.
+March C- runs on port A of all 16 macros and then on port B of the 8 two-port macros, the register
+file's, while the single-port macros stay idle. One run is 10 operations per word and takes 2,560 cycles
+over 256 words. The two runs take about 5,120 cycles, or about 37 us. The macro datasheet forbids any
+access in the cycle before and after ``BIST_EN`` changes. The sequencer and the clears after a core
+reset must keep that gap, and each collar lowers ``BIST_EN`` one cycle after the last BIST operation
+that it drives. March C- ends with all words read as zero. All macros then hold valid zero words.
 
 You start memory BIST through MBIST_CTRL while no pair runs, poll it until done, and read a pass bit
 per macro in MBIST_PASS.
@@ -596,31 +663,127 @@ The floorplan follows the data flow. Pipeline 0 takes the west third of the core
 east third, as mirror images. The centre third holds the data banks, the crossbar, the AHB slave,
 memory BIST, and the control and status registers.
 
+The flow builds the floorplan from the synthesized netlist (``flow/quail_lsc/floorplan.tcl``). It sizes
+the core from the cell and macro area at 52% utilization and 1.6 to 1, but never below the height that
+the columns and code banks need (1451 um, see `Outline`_). It snaps the core to whole rows of 3.78 um
+and sites of 0.48 um and leaves about 20 um between core and die (20.16 um east and west, 22.68 um north
+and south). It finds each macro by its master and its place in the hierarchy and places it as
+described below. The outline therefore follows the cell area until RTL freeze, when it is fixed.
+
+The latest run record is run 004 of the runs table, which placed the floorplan of run 003 again. Its
+core is 2637.12 by 1648.08 um (4.346 mm2) at 51.9% utilization, and its die 2677.44 by 1693.44 um
+(4.534 mm2). The coordinates below are those of that run, in um from the die's south-west corner.
+
 Macro placement
 ---------------
 
 - In each pipeline third, the rs1 register file set stands as a column at the outer core edge and the
-  rs2 set as a second column about 250 um inboard. Each column is a 256x32 above a 256x16, turned a
-  quarter turn, with the pins facing the band between the columns. That band holds the register
-  capture, OP, the slip buffer and WB, so both sets' reads and writes stay short. A column is 137 um
-  wide and 1143 um tall, which is 1122.78 um of macro and a 20 um channel between the two macros.
-- The two code banks of a pipeline lie flat at the north and south core edges, above and below its
-  columns, with their pins facing inward and channels of at least 35 um.
-- The four data banks stand at the centre as two back-to-back pairs, the pair of banks 0 and 1 above
-  the pair of banks 2 and 3. They are turned so that banks 0 and 2 face west and banks 1 and 3 face
-  east. Each pipeline's EX, MA and LA logic lies between its inner column and the data banks.
-- The AHB slave and the event outputs lie at the south centre, between the code banks, where their pins
-  are. No macro is closer than 120 um to the south edge there.
+  rs2 set as a second column 250 um inboard. Each column is a 256x32 above a 256x16, turned a quarter
+  turn, with the pins facing the band between the columns. That band holds the register capture, OP,
+  the slip buffer and WB, so both sets' reads and writes stay short. A column is 136.97 um wide and
+  1142.78 um tall, which is 1122.78 um of macro and a 20 um channel between the two macros. The columns
+  are centred on the core's height.
+- The two code banks of a pipeline lie flat at the north and south core edges, at the outer corner of
+  their third above and below its columns, with their pins facing inward. Bank 0 lies at the north edge
+  and bank 1 at the south edge. The channel between a code bank and the columns must be at least 35 um.
+- The four data banks stand at the centre as two back-to-back pairs, 2 um apart within a pair, the pair
+  of banks 0 and 1 above the pair of banks 2 and 3. They are turned so that banks 0 and 2 face west and
+  banks 1 and 3 face east. Each pipeline's EX, MA and LA logic lies between its inner column and the
+  data banks. The south pair keeps 120 um clear above the south edge and the north pair 35 um below
+  the north edge. Of the height that remains, a quarter is added at each edge and a half lies between
+  the pairs.
+- The AHB slave and the event outputs lie at the south centre, below the south pair of data banks,
+  where their pins are.
+- No standard cell row lies within 10 um of a macro.
+
+.. list-table:: Macro places in run 003, lower-left and upper-right corners of the outline
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Macro
+     - Orientation
+     - From (x, y)
+     - To (x, y)
+   * - pipeline 0, rs1 check bits (256x16)
+     - R90
+     - 20.16, 275.33
+     - 157.13, 695.28
+   * - pipeline 0, rs1 data (256x32)
+     - R90
+     - 20.16, 715.28
+     - 157.13, 1418.11
+   * - pipeline 0, rs2 check bits
+     - MXR90
+     - 407.13, 275.33
+     - 544.10, 695.28
+   * - pipeline 0, rs2 data
+     - MXR90
+     - 407.13, 715.28
+     - 544.10, 1418.11
+   * - pipeline 1, rs2 check bits
+     - R90
+     - 2133.34, 275.33
+     - 2270.31, 695.28
+   * - pipeline 1, rs2 data
+     - R90
+     - 2133.34, 715.28
+     - 2270.31, 1418.11
+   * - pipeline 1, rs1 check bits
+     - MXR90
+     - 2520.31, 275.33
+     - 2657.28, 695.28
+   * - pipeline 1, rs1 data
+     - MXR90
+     - 2520.31, 715.28
+     - 2657.28, 1418.11
+   * - pipeline 0, code bank 0
+     - R0
+     - 20.16, 1551.98
+     - 616.64, 1670.76
+   * - pipeline 0, code bank 1
+     - MX
+     - 20.16, 22.68
+     - 616.64, 141.46
+   * - pipeline 1, code bank 0
+     - MY
+     - 2060.80, 1551.98
+     - 2657.28, 1670.76
+   * - pipeline 1, code bank 1
+     - R180
+     - 2060.80, 22.68
+     - 2657.28, 141.46
+   * - data bank 0
+     - MXR90
+     - 1218.94, 964.25
+     - 1337.72, 1560.73
+   * - data bank 1
+     - R90
+     - 1339.72, 964.25
+     - 1458.50, 1560.73
+   * - data bank 2
+     - MXR90
+     - 1218.94, 217.71
+     - 1337.72, 814.19
+   * - data bank 3
+     - R90
+     - 1339.72, 217.71
+     - 1458.50, 814.19
+
+In run 003 the channel between a code bank and the columns is 133.87 um. The south pair of data banks
+stands 195.03 um above the south core edge, the north pair 110.03 um below the north core edge, and
+150.06 um lie between the pairs.
 
 Pins
 ----
 
-The feed-through input pins are on the west edge and the output pins on the east edge, on Metal5. The
-first feed-through register stands near the west pins and the second near the east pins, both inboard of
-the outer register file column, so the path between them has a whole cycle to cross the die. The AHB,
-event, clock, reset and test pins are on the south edge. The supply enters at six TopMetal1 taps per
-rail, three on the north edge and three on the south. The interface specification lists all ports with
-their sides.
+The feed-through pins are on Metal5. Bit n enters on the west edge and leaves on the east edge at the
+same height, at a pitch of 3.36 um, centred on the core's height. The first feed-through register
+stands near the west pins and the second near the east pins, both inboard of the outer register file
+column, so the path between them has a whole cycle to cross the die. All other signal pins are on the
+south edge on Metal4, at a pitch of 2.88 um. ``clk_core`` is at the centre of the edge. The AHB pins,
+``clk_fabric`` and ``rst_fabric_n`` lie west of it, and ``rst_core_n``, ``fault``, ``irq``, the test and
+the scan pins east of it. The supply enters at six TopMetal1 taps per rail, three on the north edge and
+three on the south (see `Power grid`_). The interface specification lists all ports with their sides.
 
 Routing layers
 --------------
@@ -635,28 +798,86 @@ through vias, and Metal5 over the columns stays mostly free for signals.
 Clock tree
 ----------
 
-The clock root is at the south centre. A trunk runs north in the centre third and branches east and west
-on Metal5 to each band. The trunk nets from the root to the first branch buffers use a rule of twice the
-minimum width and spacing. The macros' clock pins are tapped from the tree about 0.6 ns ahead of the
-registers around them (see `Timing per stage`_). ``clk_fabric`` serves only the fabric domain, which
-lies with the AHB slave at the south centre, and its tree stays local there.
+No run has built the clock tree yet. The clock root is at the south centre. A trunk runs north in the
+centre third and branches east and west on Metal5 to each band. The trunk nets from the root to the
+first branch buffers use a rule of twice the minimum width and spacing. The macros' clock pins are
+tapped from the tree about 0.6 ns ahead of the registers around them (see `Timing per stage`_).
+``clk_fabric`` serves only the fabric domain, which lies with the AHB slave at the south centre, and its
+tree stays local there.
 
 Power grid
 ----------
 
 The grid is Metal1 followpins, Metal5 straps running east-west and TopMetal1 straps running
-north-south. The rails enter only at six taps per rail, TopMetal1 pins at x = W/6, W/2 and 5W/6 on the
-north and south edges, with VDD and VSS side by side. Sign-off feeds the IR analysis at these taps and
-nowhere else. The flat code banks connect to the Metal5 straps through Via4 on their Metal4 pins, and
-the turned macros connect to the TopMetal1 straps through stacked vias.
+north-south, as the flow builds it:
+
+- Metal1 followpins, 0.44 um wide, on every row.
+- Metal5 straps 2.5 um wide, one VDD and one VSS every 20 rows (75.6 um). Each lies between two rails
+  and not over one, because a strap over a rail blocks that rail's via stacks along its whole length.
+- TopMetal1 straps 6 um wide with 4 um between VDD and VSS, one pair every forty-eighth of the die
+  width (55.78 um in run 003). The pairs so fall on the taps, and every turned macro has a VDD strap
+  over both its ``VDD!`` and its ``VDDARRAY!`` pins.
+- Metal1 reaches TopMetal1 through via stacks two cuts wide, which leaves Metal2 to Metal4 free for
+  signals beneath the straps.
+- The turned macros' Metal4 supply pins run east-west under the TopMetal1 straps, which reach them by
+  via stacks. The flat code banks' Metal4 pins run north-south, so Metal5 stripes 3 um wide at a pitch
+  of 30 um cross them and meet TopMetal1.
+
+The rails enter only at six taps per rail, TopMetal1 pins 6 um wide and 10 um long at the ends of the
+straps nearest x = W/6, W/2 and 5W/6 of the die width W, on the north and south edges. VDD lies just
+west of each point and VSS just east of it, 10 um apart from centre to centre. In run 003 the VDD taps
+are at x = 438.24, 1330.72 and 2223.20 um and the VSS taps at x = 448.24, 1340.72 and 2233.20 um
+(west edges). Sign-off feeds the IR analysis at these taps and nowhere else.
 
 
 Derived sizes and margins
 =========================
 
-The figures in this section are derived from the kit's LEF and Liberty files and from the plan's
-estimates. No synthesis, placement or power run has produced a figure yet. Each estimate is marked as
-such and is replaced by the first run that measures it.
+The figures in this section are derived from the kit's LEF and Liberty files, from the plan's
+estimates and from the runs of the runs table, each of which is named where its figure is used. No run
+has built the clock tree, routed the design or analysed power and IR drop yet, so the power, IR and
+current density figures are still estimates. Each estimate is marked as such and is replaced by the
+first run that measures it.
+
+Planned size
+------------
+
+The plan estimated about 32,000 cells, and about 44,000 with two single-pass dividers of about 6,000
+cells each. The first synthesis of the full RTL (run 001) gave 70,313 cells with the 16 by 16
+multiplier, and run 003, with the two-pass divider, 69,371 cells. The multiplier was then set to 16 by
+8, the smallest size in the allowed range, to come nearest the planned size. The corrected planned size
+is about 68,000 cells (an estimate from run 003 less the smaller array).
+
+.. list-table:: Planned size by part (estimate)
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Part
+     - Cells
+     - Source
+   * - Divider, two passes, per pipeline
+     - 11,919
+     - synthesis of the divider alone
+   * - Multiplier at 16 by 8, per pipeline
+     - about 2,000
+     - estimate
+   * - Pipeline, all of it, each of two
+     - about 30,000
+     - estimate from run 003
+   * - Crossbar, AHB slave, crossing, control registers, BIST and wrappers
+     - about 8,000
+     - estimate from run 003
+   * - Block
+     - about 68,000
+     - estimate
+
+The planned size is about twice the plan's estimate. The plan's 32,000 cells did not include the
+dividers, and the two dividers take about 24,000 cells where the plan assumed about 12,000. The divider
+in two passes carries 85 bits of state per slot from one pass to the next in a chain of registers, and
+it has 1,167 flip-flops per pipeline. The remaining 12,000 cells beyond the plan's estimate are spread
+over the pipelines and the uncore, for which the plan gave no breakdown. The locked limit keeps its
+planned size of 64,000 cells, and sign-off's size check allows 1.5 times that, 96,000 cells. The ceiling
+therefore holds with about 28,000 cells to spare.
 
 Outline
 -------
@@ -680,37 +901,41 @@ Outline
    * - Macro area
      - 1,181,948 um2
      - sum
-   * - Cell area, 32,000 cells at 18 um2
-     - 576,000 um2
-     - the plan's estimate
+   * - Cell area, run 003, 69,371 cells
+     - 1,073,388 um2
+     - synthesis
    * - Core area at 52% utilization
-     - 3.381 mm2
+     - 4.337 mm2
      - derived
    * - Core at 1.6 to 1
-     - 2326 by 1454 um
+     - 2636.9 by 1646.4 um
      - derived
    * - Core height needed by the columns and code banks
      - 1451 um
      - derived
-   * - Planned core
-     - 2330 by 1456 um
-     - rounded up
+   * - Core, snapped to rows and sites
+     - 2637.12 by 1648.08 um, 51.9%
+     - run 003
+   * - Die, with the margins to the core
+     - 2677.44 by 1693.44 um
+     - run 003
 
 Utilization counts standard cells and macros over the core area, as the floorplan and sign-off's
-placement figure count it. The cell area is the plan's estimate and must be replaced by the first
-synthesis, which includes the dividers. At about 44,000 cells the same rule gives 3.80 mm2, or 2465 by
-1540 um. The outline is fixed at RTL freeze.
+placement figure count it. The plan's estimate of 32,000 cells at 18 um2 each (576,000 um2) gave a core
+of about 2330 by 1456 um. Synthesis replaced it, and the cells of run 003 take about 15.5 um2 each. At
+the corrected planned size of about 68,000 cells (estimate) the core shrinks by about 8 um in height.
+The outline is fixed at RTL freeze.
 
-The core height has a lower bound. A column is 1143 um tall, each code bank is 118.78 um, and each of
-the two channels is at least 35 um, which gives 1143 + 2 x 118.78 + 2 x 35 = 1451 um. The planned core
-of 1456 um leaves 5 um beyond the minimum channels. A larger cell area widens this margin, while a
-smaller one cannot lower the height below 1451 um, and the utilization then falls below 52%.
+The core height has a lower bound. A column is 1142.78 um tall, each code bank is 118.78 um, and each
+of the two channels is at least 35 um, which gives 1142.78 + 2 x 118.78 + 2 x 35 = 1451 um. The core of
+run 003 is 197 um taller, which leaves channels of 133.87 um. A smaller cell area could not lower the
+height below 1451 um, and the utilization would then fall below 52%.
 
-Each pipeline third is 777 um wide. It holds the outer column (137 um), the band between the columns
-(about 250 um), the inner column (137 um) and about 250 um for EX, MA and LA. A flat code bank of 596.48
-um fits within the third. In the centre third the data pairs take 2 x 118.78 = 238 um of width and 2 x
-596.48 = 1193 um of height. With the 120 um keep-out at the south edge, 143 um of height remain for the
-channel between the pairs and the margin at the north edge.
+Each pipeline third is 879 um wide in run 003. It holds the outer column (137 um), the band between the
+columns (250 um), the inner column (137 um) and, between the inner column and the data banks, 675 um
+for EX, MA and LA. A flat code bank of 596.48 um fits within the third. In the centre third the data
+pairs take 2 x 118.78 + 2 = 240 um of width and 2 x 596.48 = 1193 um of height. With 120 um kept at the
+south edge and 35 um at the north edge, 300 um of height remain, of which 150 um lie between the pairs.
 
 Over the inner column, Metal5 has 1143 / 0.42 = 2,721 tracks running east-west. The feed-through takes
 145 of them. The operand, result and control nets between the register band and the EX to LA logic are
@@ -742,8 +967,9 @@ applies a 5% derate, early and late, on cells and nets.
        negative (-0.2 to -0.7 ns), and about 6.2 ns remain.
      - fetch address, register file and bank requests
    * - Divider stage
-     - eight quotient bits at about 0.75 ns each, about 6.0 ns
-     - the tightest stage, no margin
+     - two radix-4 digits at about 2.15 ns each. The worst stage is 5.59 ns in synthesis of the
+       divider alone, unplaced.
+     - divider stages of both passes
    * - Compare in WB
      - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
        register to SRAM input budget
@@ -928,7 +1154,9 @@ Verification
 ============
 
 The self-checking testbench is written from this specification and the interface specification. Its runs
-are listed here with what each covers. None of them has run at this revision.
+are listed here with what each covers. A run that fails on the RTL stands in ``tb/pending`` with its
+figure. At this revision that list holds ``reset_core``, for review finding R7 (Quail-LSC design
+review).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -964,8 +1192,8 @@ are listed here with what each covers. None of them has run at this revision.
    * - feedthrough
      - Every beat delivered two cycles later, through core resets too.
 
-The pipeline RTL carries an assertion that every compare but a multiply's comes within 13 cycles of
-its leading issue, conflicts aside.
+The pipeline RTL carries an assertion that every compare comes within 13 cycles of its leading issue.
+Multiply and divide are exempt, and so is an instruction that lost its bank or read a stale word.
 
 Peak workload
 -------------
@@ -981,19 +1209,216 @@ Because a multiply takes several passes, the peak workload commits fewer than on
 Throughput is therefore measured on the stream run. Two pipelines each commit four pairs every eight
 cycles, which is one checked instruction per cycle when nothing replays.
 
+
 Model checking
+==============
+
+The commit, replay and crossbar rules and the AHB crossing are model-checked in Murphi. Two models
+stand in ``model/murphi/``, and ``make model`` runs them outside CI. Rumur generates each verifier,
+which is compiled with ``-O2 -mcx16``, and each run has a limit of 300 s.
+Every rule that a counterexample showed is kept as a switch in its model. One group of runs checks the
+models with every rule in force, and another switches off one rule per run. A run of the second group
+passes only if it stops with the error that the rule prevents, and it uses one thread, so that the
+first error found is always the same one. Idle fields are undefined, so that states that differ only
+in them are counted once.
+
+The figures below come from one ``make model`` run on the models of commit 326fe35. Its 21 runs gave
+their expected results in 9 min 49 s on four threads. The message model's switches were renamed
+afterwards without a change of function, and the table gives the current names.
+
+Pair message model
+------------------
+
+``pair_messages.m`` holds the messages of one pair's slip entry: leading result, trailing result,
+store compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one
+data word. A message that a state does not expect is an error. It also holds the AHB crossing: the
+request and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset
+of each domain alone. It checks that an acknowledge is never taken for another transfer, that an OKAY
+access was performed exactly once, that a request raised before a core reset is never performed after
+it, and that every transfer ends.
+
+The pairs and the crossing meet only at the data bank, where a core-side access is one bank read or
+write. Together they exceeded 100 million states without finishing in five minutes, so each run checks
+one of them and replaces the other by a requester that can act at any time. The pair half has 24,324
+states (1 s) and the crossing half 2,141,133 states (7 s).
+
+The model has no time, and its events are untimed. Two timing facts enter as guards instead. The
+64-cycle quiet period after a fabric reset outlasts any core-side access plus both synchronizers, and
+the 256-cycle clear outlasts every synchronizer. It has one data word, word stores only and no
+transient faults. A run makes at most three transfers and one reset of each domain. Progress is
+checked only as "a commit can always still be reached".
+
+Pipeline model
 --------------
 
-The commit, replay and crossbar rules are model-checked in Murphi. One model
-covers the pair messages: leading result, trailing result, compare, commit, replay, store, stale mark,
-and the AHB request and acknowledge with its tag under one-sided resets. A message that a state does not
-expect is an error there. The other model follows a pipeline cycle by cycle with its slip entries,
-deferred leading writes, forwarding, bank conflicts, reservations, stale loads and sub-word stores, and
-only the stalls and bypasses that this specification states. Both run at the smallest size at which
-requests collide, two pairs and a second requester on one bank.
+``pipeline.m`` follows one pipeline cycle by cycle: the barrel of eight phases with the four-slot
+offset and the ten stages, for two pairs while the other slots stay idle. Pair 1 is checked in all 11
+placements, in slots 1 to 3 of pipeline 0 and at every barrel phase of pipeline 1. The model holds the
+slip entries, the deferred leading write "whatever WB holds", forwarding in OP only, the store compare
+and its gate in MA, and one data bank arbitrated against the other pipeline and the AHB side. The AHB
+side makes word reads, word writes and byte writes with their lock. Reservations, stale windows and
+byte stores merged in both copies are modelled, as is one transient flip at any time: of the leading or
+trailing result, the leading or trailing next PC, the leading copy's corrected old word, or the
+trailing store word.
 
-They check that nothing commits without agreement, that after every commit the leading context with
-its committed entry applied equals the trailing context, that committed state and store order equal
-the reference, and that every pair commits within a bound while others store, conflict and reset.
-Neither model has run at this revision. Their results, what they leave out and what had to be decided
-for them will be recorded here, and each counterexample becomes a testbench case.
+It checks that every commit equals sequential execution, that every store and AHB byte write equals a
+reference word in store order, and that the leading context with its committed entry equals the
+trailing context. It also checks that a store that has written always commits, that a mismatch is
+counted only for the flip and never twice, that no pair halts, that a pair replays at most five times
+between two commits (88 cycles, see `Reservations`_), and that an AHB data access reaches its bank
+write within 51 core cycles. A bound of four replays or of 50 cycles fails, in runs made by hand.
+
+The model leaves out the following. The data word has two byte lanes of one bit each, each thread has
+one register, and values run from 0 to 3. The programs are fixed loops of three instructions, ``sb``, ``lw``,
+``addi`` for pair 0 and ``sw``, ``lw``, ``addi`` for pair 1. There is no multiply or divide, no
+code bank conflict and no run stop. There is no core or fabric reset, since a core reset returns the
+model to its start state. Flips hit pair 0 only, the AHB side makes one access at a time and writes
+bytes to lane 1 only, and the run without reservations checks placement 0 only.
+
+Runs with every rule
+--------------------
+
+.. list-table:: Model runs that must pass
+   :header-rows: 1
+   :widths: 30 44 14 12
+
+   * - Run
+     - Setting
+     - States
+     - Time
+   * - pair_messages_pairs
+     - pairs and data word, with a stand-in for the crossing
+     - 24,324
+     - 1 s
+   * - pair_messages_crossing
+     - AHB crossing, with a stand-in for the pairs
+     - 2,141,133
+     - 7 s
+   * - pipeline
+     - every rule, 11 placements
+     - 21,553,464
+     - 106 s
+   * - pipeline_early_leading_replay
+     - a leading copy's lost bank replays at once in MA, the setting of review finding R1, with a
+       bound of eight replays
+     - 24,026,345
+     - 110 s
+   * - pipeline_claims_stopped_for_ahb
+     - a claim is ignored while the AHB side has waited its eight cycles, with bounds of eight replays
+       and 42 cycles (see `Open item on the AHB wait`_)
+     - 23,754,576
+     - 115 s
+
+Counterexamples
+---------------
+
+Each run below switches off one rule and must stop with the error named. The last column gives the
+testbench case that the counterexample became, or why it has none.
+
+.. list-table:: Model runs that must fail
+   :header-rows: 1
+   :widths: 24 38 10 28
+
+   * - Run (rule switched off)
+     - What the model found
+     - States
+     - Testbench case
+   * - pair_messages_no_quiet_period (``FABRIC_QUIET_PERIOD``)
+     - After a short fabric reset the acknowledge of an old access arrives while the fabric side is
+       idle (second review case S4).
+     - 9,092
+     - ``reset_fabric``: the first core-side transfer after each reset waits at least 64 cycles.
+   * - pair_messages_no_request_low (``CORE_WAITS_FOR_REQUEST_LOW``)
+     - A request held through a core reset is performed after it (R7).
+     - 26,210
+     - ``reset_core``: a write with a 5 ns core reset at 21 phases. Open, the RTL fails it.
+   * - pair_messages_crossing_data_reset (``CROSSING_DATA_KEPT``)
+     - With the held crossing signals cleared by a fabric reset, the core side writes code word 0 with
+       the cleared address and data, an access that no master made.
+     - 884
+     - ``reset_fabric``. Open, the run does not read code word 0 back yet.
+   * - pair_messages_error_never_performed (stricter check switched on)
+     - A code write performed just before a core reset still gets ERROR, so "ERROR never took effect"
+       cannot hold. The rule was decided instead (see `AHB-Lite slave`_).
+     - 3,669
+     - ``reset_core``: data and register writes cut by a core reset read their reset values.
+   * - pipeline_r1_committed_entry_lost (``KEEP_COMMITTED_ENTRY``, early replay)
+     - A committed ``addi`` never reaches the leading context, and every retry mismatches (R1).
+     - 346,746
+     - ``sharing``: every pair's counter word watched, no mismatch counted.
+   * - pipeline_r2_replay_in_ma (replay in MA)
+     - The trailing copy restarts ahead of its leading copy, and its compare finds no entry (R2).
+     - 58,269
+     - ``replay``: a flip on a trailing store gives one replay, one mismatch and no fault.
+   * - pipeline_r3_stale_window (``STALE_FROM_LEADING_READ``)
+     - An AHB word write at t+9, after a byte store's leading read, is erased by the store (R3).
+     - 38,742
+     - ``sharing``: word stores of both pipelines and AHB writes against loads of one word.
+   * - pipeline_r3_no_reservations (``RESERVATIONS``)
+     - A pair replays more than five times between commits (R3).
+     - 1,234,851
+     - ``sharing``: commit watchdog per pair.
+   * - pipeline_r5_trailing_merge_no_clear (``MERGE_IN_BOTH_COPIES``, ``CLEAR_DATA_AFTER_RESET``)
+     - A byte store into a word never written reads an uncorrectable word (R5). Only the missing data
+       clear fails. The plan's original two-cycle lock alone gave no error in 19.1 million states, in
+       one run made by hand.
+     - 11,438
+     - ``sharing``: a byte store to a fresh word after a core reset.
+   * - pipeline_store_written_then_replayed (``GATE_STORE_BY_ALL_CAUSES``)
+     - With a flipped trailing next PC, a store writes its bank in MA and replays at WB (S1).
+     - 30,939
+     - ``sharing``: byte stores of the other pipeline into other lanes between the two copies, and
+       every lane kept.
+   * - pipeline_shared_old_word_correction (``CORRECT_IN_EACH_COPY``)
+     - A flip in the leading copy's corrected old word is written with valid check bits (S3).
+     - 30,898
+     - None. The flip needs a force inside the design, so the model alone covers it.
+   * - pipeline_ahb_byte_write_unlocked (``AHB_SUBWORD_LOCK``)
+     - An AHB byte write puts back the old value of a byte that a pair stored (S5).
+     - 683,004
+     - ``sharing``: AHB byte writes into a word whose other lanes pairs store, and no lane goes back.
+   * - pipeline_uncorrectable_halts_in_decode (``UNCORRECTABLE_AT_COMPARE``)
+     - A flipped leading next PC fetches an unwritten code word, and the pair halts in ID (S6).
+     - 15,624
+     - None. A next PC cannot be flipped from the ports, so the model alone covers it.
+   * - pipeline_old_word_from_entry (``OLD_WORD_FROM_WB_STAGE``)
+     - The trailing copy takes the old word from the slip entry before the entry is written, and
+       the compare mismatches without any fault.
+     - 39,421
+     - ``stream``: sub-word stores with no mismatch.
+   * - pipeline_byte_lock_against_reservation (``AHB_BYTE_WRITE_YIELDS``)
+     - The AHB byte-write lock and a reservation refuse each other's writes, and the AHB access never
+       ends.
+     - 3,375,703
+     - ``sharing``: AHB byte writes against pairs that store and hold reservations, with the
+       watchdog.
+
+What had to be decided
+----------------------
+
+The models needed rules that the plan did not state. Each is folded into the section named.
+
+- The old word of a sub-word store is recorded at the end of the leading copy's LA, because the entry
+  is written too late for the trailing copy (`Stores`_).
+- The read of an AHB byte or halfword write waits while its word is reserved, and once its word is
+  locked its write is never refused. The plan's rule that refuses every write to a reserved word
+  deadlocks against the lock (`AHB sub-word writes`_).
+- A pair commits within 88 core cycles of its previous commit, at most five replays, with the other
+  pair, AHB traffic and one transient at the model's size (`Reservations`_).
+- Every replay comes in the compare cycle, where the entry holds the replayed instruction's own
+  result, so a replay never meets a committed entry. The rule of review finding R1 matters only if a
+  cause replays earlier (`Replay`_).
+- For an access in flight at a core reset, ERROR means that it may have taken effect (`AHB-Lite
+  slave`_).
+- The core side acts only on a request that rises after the clear has ended and after its
+  synchronizer has shown the request low (`Resets`_).
+- A fabric reset does not reset the held crossing signals (address, data, direction, tag)
+  (`Clock crossing`_).
+- The fabric side abandons a transfer, and the core side arms, on the same edge at which its
+  synchronizer output changes.
+- The trailing copy starts only after its leading copy's first issue (`Pair timing`_).
+- A marked instruction replays uncounted even if its compare also differs (`Replay`_).
+- With the quiet period no acknowledge with the wrong tag arrives, so the tag is a second defence
+  (`Clock crossing`_).
+
+The bound of the AHB wait with eight pairs on one bank is still open (see `Open item on the AHB wait`_).
