@@ -164,7 +164,8 @@ Events
 ``fault`` is high while any pair is halted by a fault. It rises within two core cycles of the compare
 that halts the pair and falls within two core cycles of the RUN_START that clears the last halted bit,
 or at the first core clock edge after a core reset asserts. ``irq[i]`` is the pending bit of pair i in
-the IRQ register. Both come straight from registers and are 0 while the core is in reset.
+the IRQ register. Both come straight from registers, fall at the first core clock edge after a core
+reset asserts, and stay 0 until the core side runs again.
 
 Clocks and resets
 -----------------
@@ -278,9 +279,9 @@ Supply
      - ground
      - north and south, TopMetal1, three taps each
 
-The taps stand at x = W/6, W/2 and 5W/6 of the core width W, with VDD and VSS side by side. The chip
-connects its TopMetal2 straps to them. The current per tap is given in the specification (Derived
-sizes and margins, Current density).
+The taps stand at x = W/6, W/2 and 5W/6 of the die width W, with VDD and VSS side by side, VDD just
+west of each point and VSS just east of it. The chip connects its TopMetal2 straps to them. The current
+per tap is given in the specification (Derived sizes and margins, Current density).
 
 
 AHB-Lite protocol
@@ -292,10 +293,14 @@ The slave samples a transfer at a rising edge of ``clk_fabric`` when ``hsel``, `
 
 Every transfer may have wait states, with ``hreadyout`` low. Their number is not fixed. A transfer to
 the code memory, the data memory or a core-side register crosses to the core clock and back, and the
-slave holds ``hreadyout`` low until the core side has answered. A write is not posted. OKAY means that
-the write has taken effect, and ERROR means that it has not, except where `Requests that meet`_ states
-otherwise. An ERROR response takes two cycles, the first with ``hreadyout`` low and ``hresp`` high, the
-second with both high.
+slave holds ``hreadyout`` low until the core side has answered. A data memory access waits for its bank
+at most eight core cycles while no pair holds the bank's reservation. A reservation holder wins even
+then, and no bound on the wait with eight pairs on one bank is specified yet (Quail-LSC specification,
+Open item on the AHB wait).
+
+A write is not posted. OKAY means that the write has taken effect, and ERROR means that it has not,
+except where `Requests that meet`_ states otherwise. An ERROR response takes two cycles, the first with
+``hreadyout`` low and ``hresp`` high, the second with both high.
 
 Byte lanes are little-endian. A write of byte a of a word uses ``hwdata[8a+7:8a]``, and a halfword write
 at offset 2 uses ``hwdata[31:16]``. A byte or halfword read returns the whole corrected word on
@@ -355,8 +360,9 @@ Registers
 =========
 
 The registers start at 0x2000. All registers are 32 bits wide and are accessed as words. Registers
-marked fabric are in the fabric domain. They answer even while the core is in reset, and a fabric
-reset returns them to their reset values. All other registers are in the core domain. A core reset
+marked fabric are in the fabric domain. They answer even while the core is in reset. A fabric reset
+returns FAULT and FAULT_PC to their reset values, while CORE_STATUS shows the core side's state through
+a fabric reset too. All other registers are in the core domain. A core reset
 returns them to their reset values, and they answer with ERROR while ``CORE_STATUS.ready`` is 0.
 
 Pair index i is 4 times the pipeline plus the pair within the pipeline. Pairs 0 to 3 are in pipeline 0
@@ -620,7 +626,8 @@ FAULT (0x14, fabric)
      - valid
      - RO, W1C
      - 0
-     - 1 when the record holds a fault. Writing 1 clears the record, FAULT_PC included.
+     - 1 when the record holds a fault. Writing 1 clears valid, pair and cause, and FAULT_PC, which
+       then all read 0. Writing 0 has no effect.
    * - 3:1
      - pair
      - RO
@@ -633,7 +640,9 @@ FAULT (0x14, fabric)
      - Cause of the first fault, from the table below.
 
 The record keeps the first fault after the record was last cleared. Later faults show only in STATUS
-and on ``fault``. The record survives a core reset.
+and on ``fault``. The record survives a core reset, and a fabric reset clears it. A fault that occurs
+while the fabric side is in reset is recorded once the reset has ended, because the core side holds
+its report until the fabric side acknowledges it.
 
 .. list-table:: Fault causes
    :header-rows: 1
@@ -687,7 +696,8 @@ CORE_STATUS (0x1C, fabric)
      - RO
      - 0
      - 1 when the core side is out of reset, its register file and data clear has ended and the fabric
-       side has seen it through its synchronizer. Falls within three fabric cycles of a core reset.
+       side has seen it through its synchronizer. Rises 261 core cycles after a core reset ends, plus
+       two to three fabric cycles. Falls within three fabric cycles of a core reset.
 
 START_PC[i] (0x20 + 4i)
 -----------------------
@@ -759,8 +769,8 @@ the live count.
      - RO
      - 0
      - Single-bit corrections in all memories, from fetches, operand reads, loads, old-word reads of
-       sub-word stores and AHB reads. Each correction counts, and a stored error read by both copies of
-       a load counts twice.
+       sub-word stores, AHB reads and the reads of AHB byte and halfword writes. Each correction
+       counts, and a stored error read by both copies of a load counts twice.
 
 INJ_CMP (0x60)
 --------------
@@ -821,19 +831,20 @@ INJ_MEM (0x64)
      - target
      - RW
      - 0
-     - 0 the next data memory write, 1 the next code memory write, 2 the next register file write of
-       pipeline 0, 3 the next register file write of pipeline 1.
+     - 0 the data memory writes of the next core cycle that has one, 1 the next code memory write, 2
+       the next register file write of pipeline 0, 3 the next register file write of pipeline 1.
    * - 31
      - armed
      - RW
      - 0
      - Arms the injection. Clears when it is applied.
 
-A data memory write is a pair's store or an AHB write. A code memory write is an AHB write. A register
-file write is any port A write of that pipeline, the deferred leading writes included, and the flip
-goes into the rs1 set only, so only reads of the first operand see it. A mask with one bit set gives a
-word that the next read corrects and counts. A mask with two bits set gives an uncorrectable word. A
-mask of three or more bits is outside what the code guarantees.
+A data memory write is a pair's store or an AHB write. When several data banks are written in the
+core cycle in which target 0 fires, each of those writes takes the flip. A code memory write is an AHB
+write. A register file write is any port A write of that pipeline, the deferred leading writes
+included, and the flip goes into the rs1 set only, so only reads of the first operand see it. A mask
+with one bit set gives a word that the next read corrects and counts. A mask with two bits set gives an
+uncorrectable word. A mask of three or more bits is outside what the code guarantees.
 
 MBIST_CTRL (0x70)
 -----------------
@@ -864,7 +875,8 @@ MBIST_CTRL (0x70)
      - 0
      - 1 when done is 1 and every macro passed.
 
-BIST takes about 5,120 core cycles. It leaves every macro holding zero words, which are valid code
+BIST runs March C- on port A of all 16 macros, then on port B of the 8 two-port macros of the register
+files. It takes about 5,120 core cycles. It leaves every macro holding zero words, which are valid code
 words. You load the code again afterwards.
 
 MBIST_PASS (0x74)
@@ -952,13 +964,19 @@ attempt and takes it if it is free.
 
    * - Requests
      - Outcome
-   * - Both pipelines request one data bank in one cycle, neither holding its reservation.
-     - The pipeline that lost the bank's previous conflict wins. The other pair replays.
+   * - Both pipelines request one data bank in one cycle, neither holding its reservation, and the
+       AHB side has not waited eight core cycles.
+     - The pipelines take turns on each bank. The pipeline that lost the bank's previous tie of this
+       kind wins, and the other pair replays. A tie that a reservation holder or the waiting AHB side
+       settles does not change the turn.
    * - A pair that holds the bank's reservation, and any other requester.
-     - The holder wins. The other requester loses, or waits if it is the AHB side.
-   * - The AHB side and a pipeline on one data bank.
+     - The holder wins. The other requester loses, or waits if it is the AHB side, even after eight
+       cycles.
+   * - The AHB side and a pipeline on one data bank, no reservation held by that pipeline's pair.
      - The pipeline wins until the AHB side has waited eight core cycles. Then the AHB side wins and
        the pipeline's pair replays.
+   * - A write refused by a reservation or an AHB lock, and another request to the bank.
+     - The refused write takes no part. The other request is granted as if it were alone.
    * - The AHB side and a fetch on one code bank.
      - The same as for a data bank. A fetch that loses replays its pair. A bank that no running pair
        fetches from serves the AHB side at once.
@@ -1041,7 +1059,8 @@ Control
    * - A write to INJ_CMP or INJ_MEM in the core cycle in which the injection fires.
      - The written value stands.
    * - INJ_MEM armed for the data memory, with a store and an AHB write pending.
-     - The flip goes into whichever write is granted first.
+     - The flip goes into whichever write is granted first, and into every other data write granted in
+       the same core cycle.
    * - A write of 1 to an IRQ bit in the cycle in which the same pair sets it.
      - The bit stays set.
    * - A write of 1 to FAULT.valid in the cycle in which a new fault reaches the record.
@@ -1059,8 +1078,9 @@ Reset in the middle of an access
    * - Access under way
      - Outcome
    * - An AHB transfer to the core side that the core side has not answered when a core reset asserts.
-     - ERROR. A data write and a register write are undone by the reset anyway. A code write may or may
-       not have taken effect, and you write it again.
+     - ERROR, which here means that the access may have taken effect. A data write and a register write
+       are undone by the reset anyway. A code write may or may not have taken effect, and you write it
+       again.
    * - A fetch or an AHB code write, at a core reset.
      - The macro access of that cycle completes. No code word other than the one being written changes.
    * - A pair's store or an AHB byte or halfword write, at a core reset.
@@ -1071,7 +1091,9 @@ Reset in the middle of an access
    * - The feed-through stream, at a core reset.
      - Every beat is delivered two cycles later, without a gap.
    * - An AHB transfer to the core side, at a fabric reset.
-     - The core side completes it, so a write may have taken effect. Its answer is ignored.
+     - The held address, data, direction and tag keep their values through the fabric reset. The core
+       side performs exactly that access, or nothing if its request had not reached the core side, so a
+       write may have taken effect. Its answer is ignored.
    * - A write to a fabric-side register, at a fabric reset.
      - The register returns to its reset value.
    * - Both resets at once.
@@ -1089,13 +1111,19 @@ First access after a reset
    * - A transfer to a fabric-side register in the first cycle after a fabric reset ends.
      - Accepted and answered normally.
    * - A transfer to the core side in the first cycle after a fabric reset ends.
-     - Accepted. It waits with ``hreadyout`` low for 64 fabric cycles and until the acknowledge of any
-       earlier access is low, then completes normally.
+     - Accepted. It waits with ``hreadyout`` low until 64 fabric cycles have passed since the reset
+       ended and the acknowledge of any earlier access is low, then completes normally.
    * - A transfer to the core side after a core reset, while ``CORE_STATUS.ready`` is 0.
-     - ERROR, with no effect. The clear takes a little over 256 core cycles after the core reset ends.
+     - ERROR, with no effect. The register file clear takes 256 core cycles after the core reset ends
+       and the data clear 260, and ``CORE_STATUS.ready`` rises one core cycle after both.
+   * - A transfer to the core side that starts after a core reset has asserted, before
+       ``CORE_STATUS.ready`` has fallen at the fabric side.
+     - ERROR, with no effect. The core side performs no request that reaches it while it is in reset or
+       clearing.
    * - The first transfer to the core side after ``CORE_STATUS.ready`` has risen.
      - Completes normally. Counters, registers and data memory read their reset values.
    * - A request that the fabric side raised before a core reset.
-     - Never performed after the reset. The core side waits until it has seen the request low.
+     - Never performed after the reset. The core side acts only on a request that rises after the clear
+       has ended and after it has seen the request low.
    * - A feed-through beat in the first cycle after a core reset.
      - Delivered two cycles later like any other.
