@@ -67,8 +67,8 @@ instruction passes through ten stages.
 
 Every SRAM output goes straight into a register at the macro pins, and no logic stands between them (see
 `Timing per stage`_). A branch resolves in EX, three cycles before the slot's next TS. No instruction is
-therefore fetched on a wrong path, and no branch costs a cycle. The divider runs alongside the stages
-from OP to LA.
+therefore fetched on a wrong path, and no branch costs a cycle. The divider takes its operands from OP
+and runs alongside the stages from EX to LA, in two passes.
 
 Pair timing
 -----------
@@ -1155,8 +1155,7 @@ Verification
 
 The self-checking testbench is written from this specification and the interface specification. Its runs
 are listed here with what each covers. A run that fails on the RTL stands in ``tb/pending`` with its
-figure. At this revision that list holds ``reset_core``, for review finding R7 (Quail-LSC design
-review).
+figure. The Quail-LSC design review marks the findings that are open for this reason, R7 among them.
 
 .. list-table:: Testbench runs
    :header-rows: 1
