@@ -63,6 +63,7 @@ module qlsc_core_bridge (
   logic          req_sync;
   logic          armed;
   logic          start;
+  logic          refuse;
   logic          target_code;
   logic          target_data;
   logic          target_csr;
@@ -111,6 +112,12 @@ module qlsc_core_bridge (
   assign target_data = cross_addr[13:12] == 2'b01;
   assign target_csr = ~target_code & ~target_data;
 
+  // Refuse accesses that must end with ERROR
+  // The fabric side sees a core reset only through its synchronizer and can raise a request
+  // after the reset has asserted. Such a request is answered with ERROR here, without the access,
+  // until the clear has ended. Code and data are also refused while memory BIST holds the macros.
+  assign refuse = ~core_ready | (mbist_running & ~target_csr);
+
   // Launch the access
   // The address, write data and direction are held once and shared by all three targets.
   always_ff @(posedge clk) begin
@@ -128,7 +135,7 @@ module qlsc_core_bridge (
     end else begin
       csr_req <= 1'b0;
       inject_code_done <= 1'b0;
-      if (start && !(mbist_running && !target_csr)) begin
+      if (start && !refuse) begin
         code_req[0] <= target_code & ~cross_addr[11];
         code_req[1] <= target_code & cross_addr[11];
         code_check_flip <= (inject_code_valid & target_code & cross_write) ? inject_code_mask : 7'd0;
@@ -162,7 +169,6 @@ module qlsc_core_bridge (
   assign csr_wdata = access_wdata;
 
   // Collect the response
-  // Code and data accesses are refused while memory BIST holds the macros.
   assign code_finished = |(code_done & code_req);
   assign finished = code_finished | (data_done & data_req) | csr_done;
 
@@ -200,7 +206,7 @@ module qlsc_core_bridge (
         BRIDGE_IDLE: begin
           if (start) begin
             cross_ack_tag <= cross_tag;
-            if (mbist_running && !target_csr) begin
+            if (refuse) begin
               cross_error <= 1'b1;
               cross_ack <= 1'b1;
               state <= BRIDGE_ACK;
