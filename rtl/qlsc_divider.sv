@@ -47,10 +47,16 @@ module qlsc_divider (
   // Selection limits for the residual estimate in sixteenths, by the divisor's three bits after its
   // leading one. A digit is the number of limits reached, minus two. Some limits leave no margin,
   // so the estimate must be the sum of the truncated sum and carry, exactly as formed here.
-  localparam logic signed [7:0] LIMIT_MINUS_ONE [8] = '{-13, -15, -16, -18, -20, -21, -23, -25};
-  localparam logic signed [7:0] LIMIT_ZERO [8] = '{-5, -6, -6, -7, -8, -8, -9, -10};
-  localparam logic signed [7:0] LIMIT_ONE [8] = '{3, 4, 4, 4, 5, 5, 5, 6};
-  localparam logic signed [7:0] LIMIT_TWO [8] = '{12, 14, 15, 16, 18, 19, 20, 22};
+  // Each table is one packed constant, entry 0 first, because Icarus takes no array parameter.
+  localparam logic [63:0] LIMIT_MINUS_ONE = {8'(-13), 8'(-15), 8'(-16), 8'(-18), 8'(-20), 8'(-21), 8'(-23), 8'(-25)};
+  localparam logic [63:0] LIMIT_ZERO = {8'(-5), 8'(-6), 8'(-6), 8'(-7), 8'(-8), 8'(-8), 8'(-9), 8'(-10)};
+  localparam logic [63:0] LIMIT_ONE = {8'(3), 8'(4), 8'(4), 8'(4), 8'(5), 8'(5), 8'(5), 8'(6)};
+  localparam logic [63:0] LIMIT_TWO = {8'(12), 8'(14), 8'(15), 8'(16), 8'(18), 8'(19), 8'(20), 8'(22)};
+
+  // read one entry of a limit table
+  function automatic logic [7:0] limit(input logic [63:0] limits, input logic [2:0] index);
+    return limits[8 * (7 - index) +: 8];
+  endfunction
 
   // test whether sum + carry + offset is not negative, in 8 bits
   function automatic logic at_least(input logic [7:0] sum, input logic [7:0] carry, input logic [7:0] offset);
@@ -78,10 +84,10 @@ module qlsc_divider (
     logic   reach_zero;
     logic   reach_one;
     logic   reach_two;
-    reach_minus_one = at_least(sum, carry, -LIMIT_MINUS_ONE[index]);
-    reach_zero = at_least(sum, carry, -LIMIT_ZERO[index]);
-    reach_one = at_least(sum, carry, -LIMIT_ONE[index]);
-    reach_two = at_least(sum, carry, -LIMIT_TWO[index]);
+    reach_minus_one = at_least(sum, carry, -limit(LIMIT_MINUS_ONE, index));
+    reach_zero = at_least(sum, carry, -limit(LIMIT_ZERO, index));
+    reach_one = at_least(sum, carry, -limit(LIMIT_ONE, index));
+    reach_two = at_least(sum, carry, -limit(LIMIT_TWO, index));
     digit.plus_two = reach_two;
     digit.plus_one = reach_one & ~reach_two;
     digit.minus_one = reach_minus_one & ~reach_zero;

@@ -40,6 +40,12 @@ module qlsc_mul_pass #(
 
   localparam int LEVELS = tree_levels();
 
+  // Row r of level l is tree[row_base(l, r) +: WIDTH]. The tree is one flat vector because
+  // Icarus takes no variable index into a packed array of more than one dimension.
+  function automatic int row_base(int level, int row);
+    return (level * ROWS + row) * WIDTH;
+  endfunction
+
   // add with a Kogge-Stone carry tree
   function automatic logic [63:0] prefix_add(input logic [63:0] x, input logic [63:0] y);
     logic [63:0] carry_generate;
@@ -73,7 +79,7 @@ module qlsc_mul_pass #(
   logic [MUL_B_WIDTH-1:0] b;
   logic                   a_signed;
   logic                   b_signed;
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
+  logic [(LEVELS+1)*ROWS*WIDTH-1:0] tree;
   logic [WIDTH-1:0]       product_sum;
   logic [WIDTH-1:0]       product_q;
   logic [5:0]             shift_q;
@@ -95,15 +101,15 @@ module qlsc_mul_pass #(
         logic negate;
         negate = ((i == MUL_A_WIDTH - 1) & a_signed) ^ ((j == MUL_B_WIDTH - 1) & b_signed);
         if (i + j < WIDTH) begin
-          tree[0][j][i + j] = (a[i] & b[j]) ^ negate;
+          tree[row_base(0, j) + i + j] = (a[i] & b[j]) ^ negate;
         end
       end
     end
     case ({a_signed, b_signed})
-      2'b10:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_A;
-      2'b01:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_B;
-      2'b11:   tree[0][MUL_B_WIDTH] = FIX_SIGNED_BOTH;
-      default: tree[0][MUL_B_WIDTH] = '0;
+      2'b10:   tree[row_base(0, MUL_B_WIDTH) +: WIDTH] = FIX_SIGNED_A;
+      2'b01:   tree[row_base(0, MUL_B_WIDTH) +: WIDTH] = FIX_SIGNED_B;
+      2'b11:   tree[row_base(0, MUL_B_WIDTH) +: WIDTH] = FIX_SIGNED_BOTH;
+      default: tree[row_base(0, MUL_B_WIDTH) +: WIDTH] = '0;
     endcase
 
     for (int level = 0; level < LEVELS; level++) begin
@@ -112,23 +118,23 @@ module qlsc_mul_pass #(
           logic [WIDTH-1:0] x;
           logic [WIDTH-1:0] y;
           logic [WIDTH-1:0] z;
-          x = tree[level][3 * group];
-          y = tree[level][3 * group + 1];
-          z = tree[level][3 * group + 2];
-          tree[level + 1][2 * group] = x ^ y ^ z;
-          tree[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+          x = tree[row_base(level, 3 * group) +: WIDTH];
+          y = tree[row_base(level, 3 * group + 1) +: WIDTH];
+          z = tree[row_base(level, 3 * group + 2) +: WIDTH];
+          tree[row_base(level + 1, 2 * group) +: WIDTH] = x ^ y ^ z;
+          tree[row_base(level + 1, 2 * group + 1) +: WIDTH] = ((x & y) | (x & z) | (y & z)) << 1;
         end
       end
       for (int row = 0; row < 2; row++) begin
         if (row < rows_after(level) % 3) begin
-          tree[level + 1][2 * (rows_after(level) / 3) + row] = tree[level][3 * (rows_after(level) / 3) + row];
+          tree[row_base(level + 1, 2 * (rows_after(level) / 3) + row) +: WIDTH] = tree[row_base(level, 3 * (rows_after(level) / 3) + row) +: WIDTH];
         end
       end
     end
   end
 
   // The pair is added in EX, where the tree leaves time, so that MA only shifts and accumulates.
-  assign product_sum = WIDTH'(prefix_add(64'(tree[LEVELS][0]), 64'(tree[LEVELS][1])));
+  assign product_sum = WIDTH'(prefix_add(64'(tree[row_base(LEVELS, 0) +: WIDTH]), 64'(tree[row_base(LEVELS, 1) +: WIDTH])));
 
   // register the product
   always_ff @(posedge clk) begin

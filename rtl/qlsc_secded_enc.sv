@@ -6,7 +6,8 @@ module qlsc_secded_enc (
 );
 
   // Hsiao rows: 32 distinct weight-3 columns, 13 or 14 bits a row
-  localparam logic [31:0] ROW_MASK [7] = '{
+  // The rows are one packed constant, row 0 first, because Icarus takes no array parameter.
+  localparam logic [223:0] ROW_MASK = {
     32'h00001FFF,
     32'h003FE00F,
     32'h0FC1E0F0,
@@ -21,7 +22,7 @@ module qlsc_secded_enc (
   // form check bits
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      check[i] = ^(data & ROW_MASK[i]);
+      check[i] = ^(data & ROW_MASK[32 * (6 - i) +: 32]);
     end
   end
 
