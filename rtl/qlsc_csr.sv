@@ -26,7 +26,7 @@ module qlsc_csr (
   input  logic [1:0]       commit_event,
   input  logic [1:0]       replay_event,
   input  logic [1:0]       mismatch_event,
-  input  logic [1:0][1:0]  ecc_corrected,
+  input  logic [1:0][2:0]  ecc_corrected,
   input  logic             ahb_ecc_corrected,
   // compare injection
   output logic [1:0]       inject_cmp_valid,
@@ -84,7 +84,7 @@ module qlsc_csr (
   logic [5:0][31:0] snapshot;
   logic [1:0]       replay_sum;
   logic [1:0]       mismatch_sum;
-  logic [2:0]       ecc_sum;
+  logic [3:0]       ecc_sum;
   logic             inj_cmp_once;
   logic             inj_cmp_repeat;
   logic [2:0]       inj_cmp_target;
@@ -151,7 +151,7 @@ module qlsc_csr (
   // Event counters
   assign replay_sum = {1'b0, replay_event[0]} + {1'b0, replay_event[1]};
   assign mismatch_sum = {1'b0, mismatch_event[0]} + {1'b0, mismatch_event[1]};
-  assign ecc_sum = {1'b0, ecc_corrected[0]} + {1'b0, ecc_corrected[1]} + {2'b00, ahb_ecc_corrected};
+  assign ecc_sum = {1'b0, ecc_corrected[0]} + {1'b0, ecc_corrected[1]} + {3'b000, ahb_ecc_corrected};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +162,7 @@ module qlsc_csr (
       counter[2] <= counter[2] + {31'd0, commit_event[1]};
       counter[3] <= counter[3] + {30'd0, replay_sum};
       counter[4] <= counter[4] + {30'd0, mismatch_sum};
-      counter[5] <= counter[5] + {29'd0, ecc_sum};
+      counter[5] <= counter[5] + {28'd0, ecc_sum};
     end
   end
 

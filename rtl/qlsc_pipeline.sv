@@ -26,7 +26,7 @@ module qlsc_pipeline #(
   output logic         commit_event,
   output logic         replay_event,
   output logic         mismatch_event,
-  output logic [1:0]   ecc_corrected,
+  output logic [2:0]   ecc_corrected,
   // error injection
   input  logic         inject_cmp_valid,
   input  logic [1:0]   inject_cmp_pair,
@@ -1222,7 +1222,7 @@ module qlsc_pipeline #(
       resv_release <= 1'b0;
       inject_cmp_done <= 1'b0;
       inject_rf_done <= 1'b0;
-      ecc_corrected <= 2'd0;
+      ecc_corrected <= 3'd0;
     end else begin
       commit_event <= compare_commit;
       replay_event <= compare_replay;
@@ -1233,7 +1233,7 @@ module qlsc_pipeline #(
       resv_release <= release_now;
       inject_cmp_done <= compare_inject | ma_flip_applied;
       inject_rf_done <= rf_inject_now;
-      ecc_corrected <= (ecc_sum > 3'd3) ? 2'd3 : ecc_sum[1:0];
+      ecc_corrected <= ecc_sum;
     end
   end
 

@@ -54,7 +54,7 @@ module quail_lsc #(
   logic [1:0]       commit_event;
   logic [1:0]       replay_event;
   logic [1:0]       mismatch_event;
-  logic [1:0][1:0]  ecc_corrected;
+  logic [1:0][2:0]  ecc_corrected;
   logic             ahb_ecc_corrected;
   // injection
   logic [1:0]       inject_cmp_valid;
