@@ -6,7 +6,8 @@
 
 # Each turn of the loop is 21 instructions, so 120 turns keep every slot busy
 # for about 20,000 core cycles. Byte and halfword stores go to a ring of 32
-# double words in the upper half of the pair's own region.
+# double words in the upper half of the pair's own region. The loop holds no
+# multiply or divide, because both run in several passes.
 .macro stream_pair pipeline, pair
     begin_pair \pipeline, \pair
     li s1, ITERATIONS
@@ -29,7 +30,7 @@
     add s5, s5, t3
     xor s5, s5, t4
     sub s5, s5, t5
-    remu t6, s2, s1
+    sltu t6, s2, s1
     add s5, s5, t6
     addi s6, s6, 8
     andi s6, s6, 0xf8
