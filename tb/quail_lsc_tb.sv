@@ -9,7 +9,6 @@ module quail_lsc_tb;
   // Limits
   localparam int AHB_WAIT_LIMIT = 4000;
   localparam int READY_POLL_LIMIT = 2000;
-  localparam int CASE_CYCLE_LIMIT = 400000;
   localparam int LONG_RUN = 1000000;
 
   // Design ports
@@ -73,8 +72,6 @@ module quail_lsc_tb;
   bit         monitors_on;
   bit         fault_allowed;
   logic [7:0] irq_allowed;
-  logic [7:0] irq_seen;
-  realtime    fault_rise_ns;
   int         fabric_up_cycles;
 
   // Verdict
@@ -118,16 +115,12 @@ module quail_lsc_tb;
   // Fault and interrupt outputs
   always @(negedge clk_core) begin
     if (monitors_on && rst_core_n) begin
-      if (fault && fault_rise_ns == 0.0) begin
-        fault_rise_ns = $realtime;
-      end
       if (fault && !fault_allowed) begin
         fail("fault output raised while no fault was expected");
       end
       if ((irq & ~irq_allowed) != 8'h00) begin
         fail($sformatf("irq %02h raised for a pair that was not started", irq));
       end
-      irq_seen = irq_seen | irq;
     end
   end
 
@@ -203,8 +196,10 @@ module quail_lsc_tb;
   //
   // The bench drives and samples on the falling edge of clk_fabric. What it reads there holds until the
   // next rising edge, so it is what the design presents at that edge.
-  bit ahb_in_data_phase;
   int ahb_last_waits;
+
+  // Transfer type of single transfers, NONSEQ but where a run tries SEQ
+  logic [1:0] ahb_trans;
 
   task automatic ahb_idle();
     hsel = 1'b0;
@@ -212,7 +207,6 @@ module quail_lsc_tb;
     haddr = 16'($urandom());
     hwrite = 1'($urandom());
     hsize = SIZE_WORD;
-    ahb_in_data_phase = 1'b0;
   endtask
 
   // Requests to the master process
@@ -229,6 +223,7 @@ module quail_lsc_tb;
   logic        master_write [2];
   logic [15:0] master_address [2];
   logic [2:0]  master_size [2];
+  logic [1:0]  master_trans [2];
   logic [31:0] master_wdata [2];
   logic [31:0] master_rdata [2];
   ahb_status_e master_status [2];
@@ -240,7 +235,6 @@ module quail_lsc_tb;
     master_rdata[index] = 32'h0;
     master_status[index] = AHB_ABORTED;
     hwdata = master_wdata[index];
-    ahb_in_data_phase = 1'b1;
     waits = 0;
     error_first = 1'b0;
     forever begin
@@ -269,7 +263,6 @@ module quail_lsc_tb;
       end
     end
     ahb_last_waits = waits;
-    ahb_in_data_phase = 1'b0;
     hwdata = $urandom();
   endtask
 
@@ -279,7 +272,7 @@ module quail_lsc_tb;
     taken = 1'b0;
     hsel = 1'b1;
     haddr = master_address[index];
-    htrans = HTRANS_NONSEQ;
+    htrans = master_trans[index];
     hwrite = master_write[index];
     hsize = master_size[index];
     waits = 0;
@@ -330,7 +323,7 @@ module quail_lsc_tb;
     if (count > 1) begin
       hsel = 1'b1;
       haddr = master_address[1];
-      htrans = HTRANS_NONSEQ;
+      htrans = master_trans[1];
       hwrite = master_write[1];
       hsize = master_size[1];
     end
@@ -358,6 +351,7 @@ module quail_lsc_tb;
                               input logic [31:0] wdata, output logic [31:0] rdata, output ahb_status_e status);
     wait (!master_busy);
     master_kind = MASTER_SINGLE;
+    master_trans[0] = ahb_trans;
     master_write[0] = write;
     master_address[0] = address;
     master_size[0] = size;
@@ -741,12 +735,11 @@ module quail_lsc_tb;
     scan_in = 8'h00;
     monitors_on = 1'b0;
     fault_allowed = 1'b0;
-    fault_rise_ns = 0.0;
     irq_allowed = 8'h00;
-    irq_seen = 8'h00;
     fabric_up_cycles = 0;
     core_edges = 0;
     ahb_last_waits = 0;
+    ahb_trans = HTRANS_NONSEQ;
     run_go = 1'b0;
     run_over = 1'b0;
     memories_unknown();

@@ -647,7 +647,6 @@
     // repeated flips: two replays, then the third failure halts the pair
     note("repeated flips on pair 3 while pair 1 runs");
     fault_allowed = 1'b1;
-    fault_rise_ns = 0.0;
     snapshot(start_counts);
     ahb_write(REG_INJ_CMP, compare_flip(0, 1, 3, 0));
     start_pairs(8'h0A);
@@ -1073,6 +1072,8 @@
                                   output logic [31:0] second_read);
     wait (!master_busy);
     master_kind = MASTER_PAIR;
+    master_trans[0] = HTRANS_NONSEQ;
+    master_trans[1] = HTRANS_NONSEQ;
     master_write[0] = first_write;
     master_address[0] = first_address;
     master_size[0] = SIZE_WORD;
@@ -1310,6 +1311,13 @@
     if (status != AHB_OKAY || value != 32'hBEEF1234) begin
       fail($sformatf("read taken after another slave's wait states gave %08h %s", value, status.name()));
     end
+
+    // SEQ transfers behave as NONSEQ ones
+    ahb_trans = HTRANS_SEQ;
+    ahb_write(data_address('h7F8), 32'h5E05E000);
+    check_word('h7F8, 32'h5E05E000, "word written and read with SEQ transfers");
+    check_register(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID read with a SEQ transfer");
+    ahb_trans = HTRANS_NONSEQ;
 
     // back to back: a write and a read of the same word, a read and a write, a register and memory
     ahb_back_to_back(1'b1, data_address('h7F4), 32'h600DF00D, 1'b0, data_address('h7F4), 32'h0, first_read, second_read);
