@@ -131,10 +131,10 @@ module quail_lsc_tb;
     core_edges = core_edges + 1;
   end
 
-  // Fabric cycles since the fabric reset ended
+  // Fabric cycles since the fabric reset pin rose, and the idle slave until the reset has ended
   always @(negedge clk_fabric) begin
-    if (monitors_on && !rst_fabric_n && (!hreadyout || hresp)) begin
-      fail($sformatf("hreadyout %0b hresp %0b while rst_fabric_n is low", hreadyout, hresp));
+    if (monitors_on && (!rst_fabric_n || fabric_up_cycles <= 1) && (!hreadyout || hresp)) begin
+      fail($sformatf("hreadyout %0b hresp %0b while the fabric side is in reset", hreadyout, hresp));
     end
     if (!rst_fabric_n) begin
       fabric_up_cycles = 0;
@@ -509,7 +509,7 @@ module quail_lsc_tb;
     count = 0;
     for (int pipe = 0; pipe < 2; pipe++) begin
       for (int word = 0; word < 512; word++) begin
-        if (program_used[pipe][word] &&
+        if ((program_used[pipe][word] || (word > 0 && program_used[pipe][word - 1])) &&
             (!code_shadow_valid[pipe][word] || code_shadow[pipe][word] != program_code[pipe][word])) begin
           ahb_write(code_address(pipe, 4 * word), program_code[pipe][word]);
           code_shadow[pipe][word] = program_code[pipe][word];
@@ -659,7 +659,9 @@ module quail_lsc_tb;
   int emit_pipe;
   int emit_address;
 
-  // Only the words that a program uses are loaded, since no pair fetches beyond its ECALL
+  // Only the words that a program uses are loaded, and the word after each of them. The leading copy
+  // fetches the word after an ECALL before the ECALL's compare stops the pair, and a stray single-bit
+  // error there would count in CNT_ECC.
   function automatic void program_clear();
     for (int pipe = 0; pipe < 2; pipe++) begin
       for (int word = 0; word < 512; word++) begin

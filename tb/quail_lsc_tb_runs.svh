@@ -1466,10 +1466,16 @@
       core_reset_later(10.0 + $urandom_range(20000) / 1000.0, widths[round]);
       transfers = 0;
       while (core_reset_busy || transfers < 2) begin
-        case (transfers % 3)
+        case (transfers % 4)
           0: ahb_transfer(1'b1, data_address('h1F0), SIZE_WORD, 32'hA5A50000 + 32'(round), value, status);
           1: ahb_transfer(1'b0, data_address(pair_area(round)), SIZE_WORD, 32'h0, value, status);
-          default: ahb_transfer(1'b0, REG_STATUS, SIZE_WORD, 32'h0, value, status);
+          2: ahb_transfer(1'b0, REG_STATUS, SIZE_WORD, 32'h0, value, status);
+          default: begin
+            ahb_transfer(1'b0, REG_CORE_STATUS, SIZE_WORD, 32'h0, value, status);
+            if (status != AHB_OKAY) begin
+              fail($sformatf("CORE_STATUS read around a core reset ended %s", status.name()));
+            end
+          end
         endcase
         note($sformatf("transfer %0d ended %s, reset pin %0b", transfers, status.name(), rst_core_n));
         transfers = transfers + 1;
@@ -1664,6 +1670,24 @@
       end
     end
     check_register(REG_STATUS, 32'h0000FFFF, 32'h0000807F, "STATUS after the fabric resets");
+
+    // a write presented while rst_fabric_n is low is not sampled
+    note("write presented during a fabric reset");
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    hsel = 1'b1;
+    haddr = data_address('h1E0);
+    htrans = HTRANS_NONSEQ;
+    hwrite = 1'b1;
+    hsize = SIZE_WORD;
+    repeat (3) begin
+      @(negedge clk_fabric);
+      hwdata = 32'hBAD0BAD0;
+    end
+    ahb_idle();
+    #3.1;
+    rst_fabric_n = 1'b1;
+    check_word('h1E0, 32'h0, "word addressed during a fabric reset");
 
     // the pairs stop normally
     ahb_write(REG_RUN_STOP, 32'h7F);
