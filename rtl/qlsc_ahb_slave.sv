@@ -143,17 +143,12 @@ module qlsc_ahb_slave (
       hrdata <= 32'h00000000;
       cross_req <= 1'b0;
       cross_tag <= 1'b0;
-      cross_write <= 1'b0;
-      cross_addr <= 16'h0000;
-      cross_wdata <= 32'h00000000;
-      cross_strobe <= 4'h0;
       local_write <= 1'b0;
       local_offset <= 6'd0;
     end else begin
       local_write <= 1'b0;
       case (state)
         SLAVE_DATA: begin
-          cross_wdata <= hwdata;
           state <= SLAVE_LAUNCH;
         end
         SLAVE_LAUNCH: begin
@@ -199,9 +194,6 @@ module qlsc_ahb_slave (
             local_offset <= haddr[7:2];
           end else if (accept) begin
             hreadyout <= 1'b0;
-            cross_write <= hwrite;
-            cross_addr <= haddr;
-            cross_strobe <= strobe;
             if (hwrite) begin
               state <= SLAVE_DATA;
             end else begin
@@ -210,6 +202,20 @@ module qlsc_ahb_slave (
           end
         end
       endcase
+    end
+  end
+
+  // Hold the crossing's address and data
+  // These registers have no reset. The core side can still sample them for a request that it
+  // saw rise just before a fabric reset, and it must then see that request's own values.
+  always_ff @(posedge clk) begin
+    if (state == SLAVE_DATA) begin
+      cross_wdata <= hwdata;
+    end
+    if (state == SLAVE_IDLE && accept && !transfer_error && !map_local) begin
+      cross_write <= hwrite;
+      cross_addr <= haddr;
+      cross_strobe <= strobe;
     end
   end
 
