@@ -514,12 +514,14 @@ acknowledge is never taken for another transfer. Each path of the crossing, the 
 bounded by a maximum delay of one core period (7.25 ns) with no hold check. Held data needs no
 synchronizer because it is read only after the request or acknowledge has passed its synchronizer.
 
-The held signals on the fabric side (address, write data, direction, byte lanes and tag) have no
-fabric reset. A fabric reset drops the request but leaves them as they were. A core side that has
+The held signals on the fabric side (address, write data, direction and byte lanes) have no reset.
+A fabric reset drops the request and clears the tag but leaves them as they were. A core side that has
 already seen the request rise therefore performs exactly the access that was asked. If they were
 cleared, the core side could perform an access that no master made, such as a write of zero to code
 word 0. The quiet period after a fabric reset (see `Resets`_) keeps any acknowledge with a stale tag
-from reaching the fabric side, so the tag is a second defence.
+from reaching the fabric side, so the tag is a second defence. The tag is reset with the fabric side
+so that it has a known value at power-up, which costs that defence only in the first transfer after a
+fabric reset, where the quiet period alone protects it.
 
 The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
 cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
@@ -589,7 +591,7 @@ A fabric reset alone does the following:
   transfer is sampled and ``hreadyout`` is high.
 - The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
 - A core-side access already in flight completes. Its acknowledge carries its tag, which the fabric
-  side ignores. The held address, data, direction and tag keep their values, so the access is the one
+  side ignores. The held address, data and direction keep their values, so the access is the one
   that was asked.
 - After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
   core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
