@@ -186,6 +186,13 @@ module quail_lsc_tb;
     end
   end
 
+  // Fabric reset pulses, however short, seen by the master
+  bit fabric_reset_seen;
+
+  always @(negedge rst_fabric_n) begin
+    fabric_reset_seen = 1'b1;
+  end
+
   // Other slave on the bus, for hready from elsewhere
   logic other_phase;
   logic other_ready;
@@ -253,7 +260,7 @@ module quail_lsc_tb;
       end
       error_first = hresp;
       @(negedge clk_fabric);
-      if (!rst_fabric_n) begin
+      if (!rst_fabric_n || fabric_reset_seen) begin
         ahb_idle();
         return;
       end
@@ -278,7 +285,7 @@ module quail_lsc_tb;
     waits = 0;
     while (!hready) begin
       @(negedge clk_fabric);
-      if (!rst_fabric_n) begin
+      if (!rst_fabric_n || fabric_reset_seen) begin
         ahb_idle();
         return;
       end
@@ -288,7 +295,7 @@ module quail_lsc_tb;
       end
     end
     @(negedge clk_fabric);
-    if (!rst_fabric_n) begin
+    if (!rst_fabric_n || fabric_reset_seen) begin
       ahb_idle();
       return;
     end
@@ -305,6 +312,7 @@ module quail_lsc_tb;
 
     // check the idle bus
     @(negedge clk_fabric);
+    fabric_reset_seen = 1'b0;
     if (!rst_fabric_n) begin
       ahb_idle();
       return;
@@ -339,6 +347,7 @@ module quail_lsc_tb;
     forever begin
       wait (master_busy);
       if (master_kind == MASTER_DATA) begin
+        fabric_reset_seen = 1'b0;
         master_data_phase(0);
       end else begin
         master_transfers(master_kind == MASTER_PAIR ? 2 : 1);
@@ -742,6 +751,7 @@ module quail_lsc_tb;
     core_edges = 0;
     ahb_last_waits = 0;
     ahb_trans = HTRANS_NONSEQ;
+    fabric_reset_seen = 1'b0;
     run_go = 1'b0;
     run_over = 1'b0;
     memories_unknown();

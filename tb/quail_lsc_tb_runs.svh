@@ -958,7 +958,7 @@
     check_word('h308, 32'd40, "word of the AHB writes");
     clear_irq(8'hFF);
 
-    // sub-word stores on shared words after a core reset (review finding R5, second review cases 1, 3, 5)
+    // sub-word stores on shared words after a core reset (review finding R5, review cases S1, S3, S5)
     note("byte and halfword stores of both pipelines and the AHB side on one word");
     pulse_core_reset(17.0);
     irq_allowed = 8'h00;
@@ -1574,7 +1574,7 @@
 
   // reset_fabric: a fabric reset alone in mid-traffic, at varied phases, and the first access after it
   task automatic run_reset_fabric();
-    real         widths [4];
+    real         widths [6];
     logic [31:0] value;
     logic [31:0] progress;
     logic [31:0] cycles;
@@ -1583,7 +1583,7 @@
     logic [15:0] address;
     ahb_status_e status;
     int          kind;
-    widths = '{10.5, 13.0, 19.5, 61.0};
+    widths = '{0.7, 10.5, 3.0, 13.0, 19.5, 61.0};
 
     program_clear();
     data_clear();
@@ -1596,11 +1596,12 @@
     ft_valid_percent = 50;
     ft_enable = 1'b1;
 
-    // a fault record, which a fabric reset clears
+    // a fault record, which a fabric reset clears, and a word that no transfer addresses
     fault_allowed = 1'b1;
     start_pairs(8'h80);
     wait_halted(7, "illegal instruction");
     check_fault(7, CAUSE_ILLEGAL, default_start(7), "FAULT before the fabric resets");
+    ahb_write(data_address('h000), 32'h5E771E00);
     start_pairs(8'h7F);
     ahb_write(REG_SNAPSHOT, 32'h1);
     ahb_read(REG_CNT_CYCLES, last_cycles);
@@ -1614,6 +1615,9 @@
         1: address = data_address(pair_area(round % 7));
         default: address = code_address(1, 4 * round);
       endcase
+      if (kind == 0) begin
+        ahb_write(address, 32'h01D00000 + 32'(round));
+      end
       note($sformatf("round %0d: fabric reset %0d cycles into an access to %04h", round, round, address));
       fork
         ahb_transfer(kind == 0, address, SIZE_WORD, 32'h5EED0000 + 32'(round), value, status);
@@ -1622,7 +1626,7 @@
           repeat (round) @(posedge clk_fabric);
           #(0.4 + $urandom_range(9000) / 1000.0);
           rst_fabric_n = 1'b0;
-          #(widths[round % 4]);
+          #(widths[round % 6]);
           rst_fabric_n = 1'b1;
         end
       join
@@ -1648,13 +1652,14 @@
         check_register(code_address(0, 'h200), 32'hFFFFFFFF, program_code[0]['h80], "code word read first after a fabric reset");
       end
 
-      // an interrupted write took effect or not, and the core went on
+      // an interrupted write took effect with its own address and data or not at all, and the core went on
       if (kind == 0) begin
         ahb_read(address, value);
-        if (value != 32'h0 && value != 32'h5EED0000 + 32'(round)) begin
+        if (value != 32'h01D00000 + 32'(round) && value != 32'h5EED0000 + 32'(round)) begin
           fail($sformatf("word %04h reads %08h after a write cut by a fabric reset", address, value));
         end
       end
+      check_word('h000, 32'h5E771E00, "word that no transfer addressed, after a fabric reset");
       check_register(REG_CORE_STATUS, 32'hFFFFFFFF, 32'h1, "CORE_STATUS after a fabric reset");
       ahb_write(REG_SNAPSHOT, 32'h1);
       ahb_read(REG_CNT_CYCLES, cycles);
