@@ -31,6 +31,14 @@ check-current-density-case:
 check-sram-reset:
 	scripts/check_sram_reset
 
+# Trunk rule on the routed database
+check-clock-trunk:
+	scripts/check_clock_trunk
+
+# Trunk rule on the hand-made trunk case
+check-clock-trunk-case:
+	scripts/check_clock_trunk --def tests/cases/clock_trunk/trunk.def
+
 # Bad inputs: each of these targets must fail
 
 # The harness leaves the fabric domain without its power-up reset
@@ -53,3 +61,7 @@ check-current-density-bad:
 # An SRAM address register is reset from the core reset port
 check-sram-reset-bad:
 	scripts/check_sram_reset tests/cases/sram_reset/async_address.v sram_reset_case
+
+# The east half of the trunk case is routed without the trunk rule
+check-clock-trunk-bad:
+	scripts/check_clock_trunk --def tests/cases/clock_trunk/missing_rule.def
