@@ -80,39 +80,14 @@ foreach net $trunk_nets {
   }
   set rule_name [$rule getName]
 
-  # Rule values against the layers' minimum, on every routing layer that the rule covers
-  array unset layer_width
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} continue
-    set layer_name [$layer getName]
-    set width [$layer_rule getWidth]
-    set spacing [$layer_rule getSpacing]
-    set layer_width($layer_name) $width
-    if {$width < 2 * [$layer getWidth] || $spacing < 2 * [$layer getSpacing]} {
-      fault "$name: rule $rule_name gives $layer_name width [um $width] and spacing [um $spacing] um, under twice [um [$layer getWidth]] and [um [$layer getSpacing]] um"
-    }
-  }
-
   # Drawn segments
-  # A segment narrower than the rule is allowed only where it meets a pin of the net, as the
-  # router tapers to a pin.
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     fault "$name is not routed"
     continue
   }
-  set pin_boxes {}
-  foreach iterm [$net getITerms] {
-    lappend pin_boxes [$iterm getBBox]
-  }
-  foreach port [$net getBTerms] {
-    lappend pin_boxes [$port getBBox]
-  }
+  set segments {}
   set length 0
-  set layers_used {}
-  set tapered 0
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -121,28 +96,56 @@ foreach net $trunk_nets {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} continue
-      set layer_name [[$shape getTechLayer] getName]
       set drawn [expr {min([$shape getDX], [$shape getDY])}]
       set length [expr {$length + max([$shape getDX], [$shape getDY]) - $drawn}]
-      if {$layer_name ni $layers_used} {
-        lappend layers_used $layer_name
+      lappend segments [list [[$shape getTechLayer] getName] $drawn [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  set layers_used [lsort -unique [lmap segment $segments {lindex $segment 0}]]
+
+  # Rule values against the minimum of each layer that the net is drawn on
+  array unset layer_width
+  foreach layer_name $layers_used {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      fault "$name: rule $rule_name does not cover $layer_name"
+      continue
+    }
+    set width [$layer_rule getWidth]
+    set spacing [$layer_rule getSpacing]
+    set layer_width($layer_name) $width
+    if {$width < 2 * [$layer getWidth] || $spacing < 2 * [$layer getSpacing]} {
+      fault "$name: rule $rule_name gives $layer_name width [um $width] and spacing [um $spacing] um, under twice [um [$layer getWidth]] and [um [$layer getSpacing]] um"
+    }
+  }
+
+  # Segments narrower than the rule
+  # One is allowed only where it meets a pin of the net, as the router tapers to a pin.
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set tapered 0
+  foreach segment $segments {
+    lassign $segment layer_name drawn x0 y0 x1 y1
+    if {![info exists layer_width($layer_name)] || $drawn >= $layer_width($layer_name)} continue
+    set at_pin 0
+    foreach box $pin_boxes {
+      lassign $box px0 py0 px1 py1
+      if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+        set at_pin 1
       }
-      if {![info exists layer_width($layer_name)]} {
-        fault "$name: a segment on $layer_name, which rule $rule_name does not cover"
-        continue
-      }
-      if {$drawn >= $layer_width($layer_name)} continue
-      set at_pin 0
-      foreach box $pin_boxes {
-        if {[$shape xMin] <= [$box xMax] && [$box xMin] <= [$shape xMax] && [$shape yMin] <= [$box yMax] && [$box yMin] <= [$shape yMax]} {
-          set at_pin 1
-        }
-      }
-      if {$at_pin} {
-        incr tapered
-      } else {
-        fault "$name: a $layer_name segment [um $drawn] um wide at ([um [$shape xMin]], [um [$shape yMin]]), away from any pin"
-      }
+    }
+    if {$at_pin} {
+      incr tapered
+    } else {
+      fault "$name: a $layer_name segment [um $drawn] um wide at ([um $x0], [um $y0]), away from any pin"
     }
   }
   puts "check_clock_trunk: $name: rule $rule_name, [um $length] um on [join $layers_used {, }], $tapered segments tapered at pins"
