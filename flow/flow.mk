@@ -11,12 +11,12 @@ export FLOW_SETUP
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: global_place check-floorplan FORCE
+.PHONY: global_place check-floorplan layout-image FORCE
 
 # Run an OpenROAD script into a log, showing the script's own progress lines
 define openroad_run
 	set -o pipefail; \
-	$(OPENROAD) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(floorplan|grid|stitch|timing|check[a-z_]*):|ERROR' || true; } \
+	$(OPENROAD) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(floorplan|grid|stitch|place|timing|check[a-z_]*):|ERROR' || true; } \
 	  || { echo "flow: $(1) failed, see $(2)"; tail -5 $(2); exit 1; }
 endef
 
@@ -41,7 +41,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/lib/open.tcl constraints/func.sdc
 $(eval $(call stage_inputs,synth,$(FLOW_COMMON) flow/lib/synth.tcl design.json $(RTL_FILES)))
 $(eval $(call stage_inputs,floorplan,$(OPENROAD_COMMON) flow/lib/macros.tcl flow/$(FLOW_DESIGN)/floorplan.tcl $(FLOW_DIR)/synth/$(FLOW_DESIGN).v))
 $(eval $(call stage_inputs,global_place,$(OPENROAD_COMMON) flow/lib/global_place.tcl flow/lib/stitch.tcl $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb))
-$(eval $(call stage_inputs,detail_place,$(OPENROAD_COMMON) flow/lib/detail_place.tcl $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,detail_place,$(OPENROAD_COMMON) flow/lib/detail_place.tcl flow/lib/report_place.tcl $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb))
 
 # Synthesis
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
@@ -71,6 +71,7 @@ place: $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb
 $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/detail_place/inputs.sha256
 	@echo "flow: detailed placement"
 	$(call openroad_run,flow/lib/detail_place.tcl,$(@D)/log)
+	$(call openroad_run,flow/lib/report_place.tcl,$(@D)/report.log)
 
 # Continuous integration: through global placement, then the flow's own gates
 ci-flow: $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb
@@ -89,6 +90,6 @@ check-floorplan: $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb
 
 # Picture of the placed design
 layout-image: $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
-	  openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/detail_place/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=500 \
+	  timeout 300 openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/detail_place/image.log 2>&1
 	@ls -l doc/layout.png

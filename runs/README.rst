@@ -4,9 +4,11 @@ Runs
 Each run that decided something has a record beside this file. Timing is the placed
 timing of ``make place`` at the slow corner (1.08 V, 125 C) in functional mode, with
 ideal clocks, 5% derates, 3% setup uncertainty and wire parasitics estimated from
-placement. Hold is reported but not repaired before the clock tree. Overflow is global
-placement's final density overflow. No run has been routed yet, so there is no DRC count.
-Cell area is the synthesized standard-cell area without macros.
+placement. From run 006 on it comes from a fresh session on the saved database. Runs 001
+to 004 took it from the placement session, which run 006 found up to 0.09 ns kind. Hold is
+reported but not repaired before the clock tree. Overflow is global placement's final
+density overflow. No run has been routed yet, so there is no DRC count. Cell area is the
+synthesized standard-cell area without macros.
 
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 run   what                            reached     WNS ns   TNS ns    hold ns  overflow DRC   cells, um2
@@ -16,6 +18,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 003   divider in two passes           placement   -0.930   -261.6    -0.616   0.0986   --    1,073,288
 004   setup repair at placement       placement   -0.357   -9.2      -0.616   0.0986   --    1,073,288
 005   floorplan check, damaged input  check       --       --        --       --       --    --
+006   placement repair, sizing only   placement   -0.075   -0.141    -0.553   0.0990   --    1,057,610
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Records:
@@ -25,3 +28,4 @@ Records:
 - ``003-divider-two-passes.rst``
 - ``004-placement-repair.rst``
 - ``005-floorplan-check-bad-input.rst``
+- ``006-placement-sizing-only.rst``

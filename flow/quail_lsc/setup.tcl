@@ -51,6 +51,7 @@ set scan_enable scan_en
 
 # Timing
 set timing_mode func
+set clock_ports {clk_core clk_fabric}
 set timing_corner slow
 
 # Placement
