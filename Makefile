@@ -9,8 +9,10 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include model/murphi/murphi.mk
 include tests/cases/cases.mk
+include scripts/checks.mk
 
 # run the sign-off function checks that CI gates on
 test:
