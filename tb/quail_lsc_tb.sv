@@ -216,6 +216,12 @@ module quail_lsc_tb;
     hsize = SIZE_WORD;
   endtask
 
+  // A fabric reset resets the master too, which leaves the write data bus undefined
+  task automatic ahb_abort();
+    ahb_idle();
+    hwdata = $urandom();
+  endtask
+
   // Requests to the master process
   //
   // One process drives the bus and the rest of the bench hands it requests. Verilator inlines every task
@@ -261,7 +267,7 @@ module quail_lsc_tb;
       error_first = hresp;
       @(negedge clk_fabric);
       if (!rst_fabric_n || fabric_reset_seen) begin
-        ahb_idle();
+        ahb_abort();
         return;
       end
       waits = waits + 1;
@@ -286,7 +292,7 @@ module quail_lsc_tb;
     while (!hready) begin
       @(negedge clk_fabric);
       if (!rst_fabric_n || fabric_reset_seen) begin
-        ahb_idle();
+        ahb_abort();
         return;
       end
       waits = waits + 1;
@@ -296,7 +302,7 @@ module quail_lsc_tb;
     end
     @(negedge clk_fabric);
     if (!rst_fabric_n || fabric_reset_seen) begin
-      ahb_idle();
+      ahb_abort();
       return;
     end
     taken = 1'b1;

@@ -1608,8 +1608,8 @@
     ahb_read(data_address(pair_area(0)), last_progress);
 
     // the reset lands at each fabric cycle of a core-side access (review finding R6)
-    for (int round = 0; round < 14; round++) begin
-      kind = round % 3;
+    for (int round = 0; round < 24; round++) begin
+      kind = (round < 12) ? 0 : 1 + round % 2;
       case (kind)
         0: address = data_address('h100 + 4 * round);
         1: address = data_address(pair_area(round % 7));
@@ -1618,12 +1618,12 @@
       if (kind == 0) begin
         ahb_write(address, 32'h01D00000 + 32'(round));
       end
-      note($sformatf("round %0d: fabric reset %0d cycles into an access to %04h", round, round, address));
+      note($sformatf("round %0d: fabric reset %0d cycles into an access to %04h", round, round % 12, address));
       fork
         ahb_transfer(kind == 0, address, SIZE_WORD, 32'h5EED0000 + 32'(round), value, status);
         begin
           @(negedge clk_fabric);
-          repeat (round) @(posedge clk_fabric);
+          repeat (round % 12) @(posedge clk_fabric);
           #(0.4 + $urandom_range(9000) / 1000.0);
           rst_fabric_n = 1'b0;
           #(widths[round % 6]);
@@ -1635,14 +1635,14 @@
       @(posedge clk_fabric);
       @(posedge clk_fabric);
       if (round % 2 == 0) begin
-        ahb_transfer(1'b1, data_address('h180 + 4 * round), SIZE_WORD, 32'hF1E50000 + 32'(round), value, status);
+        ahb_transfer(1'b1, data_address('h200 + 4 * round), SIZE_WORD, 32'hF1E50000 + 32'(round), value, status);
         if (status != AHB_OKAY) begin
           fail($sformatf("first write after a fabric reset ended %s", status.name()));
         end
         if (ahb_last_waits < 64) begin
           fail($sformatf("first core-side transfer after a fabric reset waited %0d cycles, not 64", ahb_last_waits));
         end
-        check_word('h180 + 4 * round, 32'hF1E50000 + 32'(round), "word written first after a fabric reset");
+        check_word('h200 + 4 * round, 32'hF1E50000 + 32'(round), "word written first after a fabric reset");
       end else begin
         ahb_transfer(1'b0, REG_FAULT, SIZE_WORD, 32'h0, value, status);
         if (status != AHB_OKAY || value != 32'h0 || ahb_last_waits > 2) begin
