@@ -16,7 +16,7 @@ include scripts/checks.mk
 
 # run the sign-off function checks that CI gates on
 test:
-	signoff run signoff/quail_lsc.toml --only lock,design,bench
+	signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants
 
 clean:
 	rm -rf $(BUILD)/*
