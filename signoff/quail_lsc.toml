@@ -34,13 +34,22 @@ odb = "build/quail_lsc/final/quail_lsc.odb"
 gds = "build/quail_lsc/final/quail_lsc.gds"
 
 # Supply taps: TopMetal1 pins at W/6, W/2 and 5W/6 on the south and north edges
-# The points sit on the floorplan's tap pins and move with the outline until RTL freeze.
+# The points move with the outline until RTL freeze: make floorplan writes them to
+# build/quail_lsc/floorplan/power_sources.toml, and make check-floorplan compares.
 [power]
 sources.VDD = [
-  ["TopMetal1", 439.24, 5.0], ["TopMetal1", 1327.72, 5.0], ["TopMetal1", 2216.2, 5.0],
-  ["TopMetal1", 439.24, 1680.88], ["TopMetal1", 1327.72, 1680.88], ["TopMetal1", 2216.2, 1680.88],
+  ["TopMetal1", 440.20, 5.00],
+  ["TopMetal1", 440.20, 1684.66],
+  ["TopMetal1", 1330.60, 5.00],
+  ["TopMetal1", 1330.60, 1684.66],
+  ["TopMetal1", 2221.00, 5.00],
+  ["TopMetal1", 2221.00, 1684.66],
 ]
 sources.VSS = [
-  ["TopMetal1", 449.24, 5.0], ["TopMetal1", 1337.72, 5.0], ["TopMetal1", 2226.2, 5.0],
-  ["TopMetal1", 449.24, 1680.88], ["TopMetal1", 1337.72, 1680.88], ["TopMetal1", 2226.2, 1680.88],
+  ["TopMetal1", 450.20, 5.00],
+  ["TopMetal1", 450.20, 1684.66],
+  ["TopMetal1", 1340.60, 5.00],
+  ["TopMetal1", 1340.60, 1684.66],
+  ["TopMetal1", 2231.00, 5.00],
+  ["TopMetal1", 2231.00, 1684.66],
 ]

@@ -277,7 +277,19 @@ foreach net_name {VDD VSS} {
     }
     puts [format "grid: %s taps at x = %.2f to %.2f um" $net_name \
       [ord::dbu_to_microns [$strap xMin]] [ord::dbu_to_microns [$strap xMax]]]
+    set middle [ord::dbu_to_microns [expr {([$strap xMin] + [$strap xMax]) / 2}]]
+    foreach y [list [expr {$tap_length / 2}] [expr {$die_height - $tap_length / 2}]] {
+      lappend sources($net_name) [format {["TopMetal1", %.2f, %.2f]} $middle $y]
+    }
   }
 }
+
+# Write the taps as sign-off's feed points
+set stream [open $::env(BUILD_DIR)/floorplan/power_sources.toml w]
+puts $stream "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $stream "sources.$net_name = \[\n  [join $sources($net_name) ",\n  "],\n\]"
+}
+close $stream
 
 save_stage floorplan
