@@ -1,0 +1,88 @@
+# Quail-LSC
+
+Quail-LSC is the lockstep cluster of an automotive safety microcontroller. It holds two barrel RV32IM
+pipelines with eight thread slots each. Slots 0 to 3 of a pipeline run leading threads and slot k+4
+runs the trailing copy of slot k four cycles later. A slip buffer holds each leading result until the
+trailing copy arrives, and a compare gates both register-file writes and every store, so thread state
+changes only when both copies agree. A mismatch replays the pair, and the third failure in a row raises
+`fault`. The block has 16 SRAM macros (register files, code and data memory, all with (39,32) SEC-DED),
+a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
+hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
+
+![Placed design](doc/layout.png)
+
+The picture is the placed design of run 006 (`make layout-image`): pipeline 0 in the west third and
+pipeline 1 in the east third with their register-file columns, code banks at the north and south
+edges, and the four data banks in the centre.
+
+The design is not signed off. The layout reaches detailed placement in every run recorded so far. Clock
+tree, routing, GDS and the whole sign-off run are the next step, and their figures are not in this
+table yet.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput, stream run | 1000 checked instructions per kcycle | 1000 | bench `stream`, b3f960a |
+| bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 17 s simulated | `signoff --only bench`, 79bc641 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | `signoff --only mutants`, 966baec |
+| coverage | 90% lines and branches | 99.86% lines, 99.40% branches | `signoff --only coverage`, 966baec |
+| planned size | estimate 32,000 cells, ceiling 96,000 | 67,670 cells (multiplier 16 by 8) | run 006, 4a388fe |
+| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.075 ns, TNS -0.141 ns | run 006, 4a388fe |
+| setup and hold, all modes, signed off | 0 ns | not run (needs routing) | |
+| floorplan utilization | 52%, 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um | run 006 |
+| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss) | pipeline assertion, bench |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | not run | |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | not run | |
+| clock trunks | twice minimum width and spacing | not run (needs the tree) | |
+| memory BIST | every macro passes on the final netlist | passes on the RTL and the synthesized netlist | bench `mbist`, gatesim |
+
+Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
+attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. The
+specification gives the figures, and the miss is listed in `signoff/pending`.
+
+## Using the repository
+
+The test command that CI runs is
+
+    make test
+
+which runs `signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants`. The whole CI sequence
+is `.ci/run`: dependencies, the test programs against their generator, the test command, the four-state
+reset check, the flow through global placement, the SRAM reset check, early sign-off and the floorplan
+check.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make cases` | assembles the test programs and regenerates their expected results with the reference model |
+| `make model` | runs the Murphi models (about 10 minutes on 4 threads; outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/quail_lsc/<stage>/` |
+| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk) |
+| `make signoff` | the whole chain to GDS and a whole sign-off run |
+
+Stages rerun only when the content of their inputs changes. OpenROAD runs use 4 threads, so results
+repeat.
+
+## Required tools
+
+- `signoff` 1.6 (the project's sign-off command), OpenROAD, Yosys with `read_slang`, Verilator,
+  Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+- Debian packages `binutils-riscv64-unknown-elf`, `rumur` and `python3-docutils`, which
+  `scripts/install_deps.sh` installs.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `quail_lsc.sv` is the top |
+| `tb/` | the self-checking testbench |
+| `tests/cases/` | test programs, their expected results and own check inputs |
+| `model/` | the Python reference model and, in `model/murphi/`, the protocol models |
+| `constraints/` | one SDC per mode: `func`, `shift`, `mbist` |
+| `flow/` | the Tcl flow: `flow/lib/` and the block's own files in `flow/quail_lsc/` |
+| `scripts/` | the project's own checks and helpers |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | the table of runs and a record of each run that decided something |
