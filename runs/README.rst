@@ -19,6 +19,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 004   setup repair at placement       placement   -0.357   -9.2      -0.616   0.0986   --    1,073,288
 005   floorplan check, damaged input  check       --       --        --       --       --    --
 006   placement repair, sizing only   placement   -0.075   -0.141    -0.553   0.0990   --    1,057,610
+007   grid strap width                placement   -0.000   -0.000    -0.527   0.0998   --    1,057,198
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Records:
@@ -29,3 +30,4 @@ Records:
 - ``004-placement-repair.rst``
 - ``005-floorplan-check-bad-input.rst``
 - ``006-placement-sizing-only.rst``
+- ``007-grid-strap-width.rst``

@@ -38,18 +38,18 @@ gds = "build/quail_lsc/final/quail_lsc.gds"
 # build/quail_lsc/floorplan/power_sources.toml, and make check-floorplan compares.
 [power]
 sources.VDD = [
-  ["TopMetal1", 440.20, 5.00],
-  ["TopMetal1", 440.20, 1684.66],
-  ["TopMetal1", 1330.60, 5.00],
-  ["TopMetal1", 1330.60, 1684.66],
-  ["TopMetal1", 2221.00, 5.00],
-  ["TopMetal1", 2221.00, 1684.66],
+  ["TopMetal1", 435.20, 5.00],
+  ["TopMetal1", 435.20, 1684.66],
+  ["TopMetal1", 1325.60, 5.00],
+  ["TopMetal1", 1325.60, 1684.66],
+  ["TopMetal1", 2216.00, 5.00],
+  ["TopMetal1", 2216.00, 1684.66],
 ]
 sources.VSS = [
-  ["TopMetal1", 450.20, 5.00],
-  ["TopMetal1", 450.20, 1684.66],
-  ["TopMetal1", 1340.60, 5.00],
-  ["TopMetal1", 1340.60, 1684.66],
-  ["TopMetal1", 2231.00, 5.00],
-  ["TopMetal1", 2231.00, 1684.66],
+  ["TopMetal1", 455.20, 5.00],
+  ["TopMetal1", 455.20, 1684.66],
+  ["TopMetal1", 1345.60, 5.00],
+  ["TopMetal1", 1345.60, 1684.66],
+  ["TopMetal1", 2236.00, 5.00],
+  ["TopMetal1", 2236.00, 1684.66],
 ]

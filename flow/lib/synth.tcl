@@ -16,7 +16,6 @@ plugin -i slang
 read_slang --top $design {*}$files
 hierarchy -check -top $design
 
-
 # Synthesize flat
 # Carries map to Sklansky prefix trees: the default ripple chain costs several nanoseconds
 # in a 32-bit adder at the slow corner.

@@ -205,11 +205,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal1 pairs stand every forty-eighth of the die width. Pairs so fall on the taps at W/6, W/2
-# and 5W/6, and every turned macro has a VDD strap over both its VDD! and its VDDARRAY! pins. Metal1
-# reaches TopMetal1 through a via stack two cuts wide, to leave Metal2 to Metal4 free for signals
-# beneath the straps. The Metal5 straps lie between two rails, because a strap over a rail would
-# block that rail's via stacks along its whole length.
-set strap_width 6.0
+# and 5W/6, and every turned macro has a VDD strap over both its VDD! and its VDDARRAY! pins. The
+# straps are 16 um wide: the six taps feed the whole die, and at 6 um the drop was a quarter larger
+# and TopMetal1 covered less than the kit's minimum density of 25%. Metal1 reaches TopMetal1
+# through a via stack two cuts wide, to leave Metal2 to Metal4 free for signals beneath the straps.
+# The Metal5 straps lie between two rails, because a strap over a rail would block that rail's via
+# stacks along its whole length.
+set strap_width 16.0
 set strap_spacing 4.0
 set strap_pitch [expr {$die_width / 48}]
 set strap_offset [expr {$strap_pitch - ($strap_width + $strap_spacing) / 2 - $margin_x}]
