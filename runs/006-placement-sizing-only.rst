@@ -71,7 +71,7 @@ Other figures of this run::
 Hold fails at the SRAM inputs by up to 0.553 ns with ideal clocks, which the clock tree's
 early macro clocks and delay cells are to cover. Twelve SRAM BIST and enable pins exceed
 their 0.6 ns slew limit by up to 0.05 ns after the last legalization. The 12,795 tie cells,
-one for each reset pin that a register without reset ties high, take 93,000 um2. 
+one for each reset pin that a register without reset ties high, take 93,000 um2.
 
 Not checked
 -----------
