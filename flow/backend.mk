@@ -22,8 +22,8 @@ define backend_run
 endef
 
 $(eval $(call stage_inputs,cts,$(BACKEND_COMMON) flow/lib/cts.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb))
-$(eval $(call stage_inputs,global_route,$(BACKEND_COMMON) flow/lib/route.tcl $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb))
-$(eval $(call stage_inputs,detail_route,$(BACKEND_COMMON) flow/lib/detail_route.tcl $(FLOW_DIR)/global_route/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,global_route,$(BACKEND_COMMON) flow/lib/route.tcl $(FLOW_DIR)/cts/$(FLOW_DESIGN).def))
+$(eval $(call stage_inputs,detail_route,$(BACKEND_COMMON) flow/lib/detail_route.tcl $(FLOW_DIR)/global_route/$(FLOW_DESIGN).def $(FLOW_DIR)/global_route/$(FLOW_DESIGN).guide))
 $(eval $(call stage_inputs,eco,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(FINAL).odb))
@@ -35,6 +35,8 @@ $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb: $(FLOW_DIR)/cts/inputs.sha256
 	@echo "flow: clock tree"
 	$(call backend_run,flow/lib/cts.tcl,$(@D)/log)
 
+$(FLOW_DIR)/cts/$(FLOW_DESIGN).def: $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb
+
 # Global routing, repair and antenna diodes; the stage stops on overflow
 global_route: $(FLOW_DIR)/global_route/$(FLOW_DESIGN).odb
 
@@ -44,6 +46,8 @@ $(FLOW_DIR)/global_route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/global_route/inputs.sha
 
 # Detailed routing
 detail_route: $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb
+
+$(FLOW_DIR)/global_route/$(FLOW_DESIGN).def $(FLOW_DIR)/global_route/$(FLOW_DESIGN).guide: $(FLOW_DIR)/global_route/$(FLOW_DESIGN).odb
 
 $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/detail_route/inputs.sha256
 	@echo "flow: detailed routing"

@@ -2,9 +2,9 @@
 
 set timing_corners {slow fast}
 
-# Read the kit's LEF and the timing views of every corner
-proc read_corner_views {} {
-  global tech_lef cell_lef kit macro_masters cell_lib macro_corner timing_corners
+# Read the timing views of every corner
+proc read_corner_liberty {} {
+  global kit macro_masters cell_lib macro_corner timing_corners
   define_corners {*}$timing_corners
   foreach corner $timing_corners {
     read_liberty -corner $corner $cell_lib($corner)
@@ -12,11 +12,22 @@ proc read_corner_views {} {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
     }
   }
+}
+
+# Read the kit's LEF
+proc read_kit_lef {} {
+  global tech_lef cell_lef kit macro_masters
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $macro_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
   }
+}
+
+# Read the kit's LEF and the timing views of every corner
+proc read_corner_views {} {
+  read_corner_liberty
+  read_kit_lef
 }
 
 # Open a stage's database with both corners

@@ -23,17 +23,21 @@ foreach corner $timing_corners {
     [corner_slack $corner max] [corner_slack $corner min]]
 }
 
-# Repair setup, then hold, at both corners
+# Repair setup at both corners
 # The hold margin covers the change from estimated to extracted parasitics.
 set setup_margin 0.05
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
-# Legalize the repairs
+# Legalize, then repair again what legalization moved, by sizing alone
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 save_stage cts
+write_def $::env(BUILD_DIR)/cts/$design.def
 
 # Report timing on the tree
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ set fanout_max 8
 # Macros take their clock this far ahead of the registers' mean arrival (slow corner), so that
 # register-driven macro inputs meet the macros' long hold time.
 set memory_lead 0.6
-set lead_tolerance 0.1
+set lead_tolerance 0.07
 
 # Place a buffer and return the net that it drives
 proc clock_buffer {name master x y input_net} {
@@ -258,18 +258,31 @@ foreach tap $memory_taps {
 }
 
 # Place the macros' clock ahead of the registers
-# The lead is measured at the slow corner. A macro that is early by more than the tolerance
-# gets delay cells ahead of its tap; one that is late is reported, since only a deeper
-# register tree can help it.
-set delay_cell sg13g2_dlygate4sd1_1
+# The lead is measured at the slow corner, as the mean over each macro's clock pins. While the
+# macros' mean lead is short, every region branch gets a buffer ahead of it; a macro whose lead
+# is long gets one ahead of its tap.
+set step_cell sg13g2_buf_4
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set register_mean [mean_arrival $register_clock_pins]
-  set changed 0
+  set leads [dict create]
+  set lead_sum 0.0
   dict for {tap_name pins} $memory_clock_pins {
-    if {$register_mean - [mean_arrival $pins] > $memory_lead + $lead_tolerance} {
-      delay_ahead $tap_name $delay_cell
-      set changed 1
+    dict set leads $tap_name [expr {$register_mean - [mean_arrival $pins]}]
+    set lead_sum [expr {$lead_sum + [dict get $leads $tap_name]}]
+  }
+  set changed 0
+  if {$lead_sum / [dict size $leads] < $memory_lead - $lead_tolerance} {
+    foreach net $region_nets {
+      delay_ahead [$net getName] $step_cell
+    }
+    set changed 1
+  } else {
+    dict for {tap_name lead} $leads {
+      if {$lead > $memory_lead + $lead_tolerance} {
+        delay_ahead $tap_name $step_cell
+        set changed 1
+      }
     }
   }
   if {!$changed} break
@@ -277,7 +290,7 @@ for {set round 0} {$round < 8} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_arrival $register_clock_pins]
-puts [format "clock: registers' mean arrival %.3f ns at the slow corner, %d delay cells on macro taps" $register_mean $delay_count]
+puts [format "clock: registers' mean arrival %.3f ns at the slow corner, %d buffers added for the lead" $register_mean $delay_count]
 foreach pin $register_clock_pins {
   lappend region_pins([nearest_branch [lindex [pin_centre [sta::sta_to_db_pin $pin]] 0]]) $pin
 }

@@ -1,0 +1,23 @@
+# Fill and final database
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+
+open_corner_stage detail_route
+set final $::env(BUILD_DIR)/final
+
+# Fill the rows
+# Plain fill cells only: the kit's decap cells break the Metal1 spacing rule beside routed wires.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the final database, and the DEF and netlist that streaming and the views read
+save_stage final
+write_def $final/$design.def
+write_verilog -remove_cells $fill_cells $final/$design.v
+tee -file $final/design.rpt -quiet {report_design_area}
+tee -file $final/design.rpt -append -quiet {report_cell_usage}
+puts "finish: final database, DEF and netlist written to $final"

@@ -1,0 +1,134 @@
+# Global routing, electrical repair and antenna diodes
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+
+set stage $::env(BUILD_DIR)/global_route
+set reports $stage
+file mkdir $stage/routing_view
+set_thread_count $flow_threads
+read_corner_liberty
+read_lef $tech_lef
+read_lef $cell_lef
+
+# Read the macros through a routing view
+# The global router also blocks the layer above a macro's own obstructions, so the kit's Metal4
+# obstructions would close Metal5 over every column, where the floorplan crosses it. The view
+# is the kit's LEF without its Metal4 obstructions, and a Metal4 obstruction over each macro's
+# outline stands in for them. Detailed routing reads the kit's LEF again, with the real shapes.
+foreach master $macro_masters {
+  set stream [open $kit/sg13g2_sram/lef/$master.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  set in_obstructions 0
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+      set skipping 0
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skipping [expr {$layer eq "Metal4"}]
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set view $stage/routing_view/$master.lef
+  set stream [open $view w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
+  read_lef $view
+}
+read_def $::env(BUILD_DIR)/cts/$design.def
+set block [ord::get_db_block]
+set stand_ins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend stand_ins [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts "route: routing view of [llength $macro_masters] macro masters, [llength $stand_ins] Metal4 stand-ins"
+
+set ::clock_tree_built 1
+read_flow_constraints
+set_wire_parasitics
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
+set_flow_dont_use
+
+# Derate the routing capacity by layer
+# Crowded Metal2 slows detailed routing most, so global routing leaves it the most room. Metal5
+# carries every route across the macros and is kept nearly whole.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Return the total overflow that a global routing log reports last
+proc route_overflow {log} {
+  set stream [open $log]
+  set total ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
+      set total $overflow
+    }
+  }
+  close $stream
+  if {$total eq ""} {
+    error "route: no congestion report in $log"
+  }
+  return $total
+}
+
+# Route
+pin_access
+tee -file $reports/global_route.log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt]
+estimate_parasitics -global_routing
+puts "route: overflow [route_overflow $reports/global_route.log] after global routing"
+foreach corner $timing_corners {
+  puts [format "timing: global route, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
+}
+
+# Repair slew and capacitance on the routed parasitics
+# Timing is judged here but not repaired: global-route parasitics read setup some 0.3 ns worse
+# than placement estimates and extraction both, and repair_timing on incremental routes stops
+# on the trunk nets' rule (GRT-0228). The ECO stage repairs on extracted parasitics instead.
+global_route -start_incremental
+repair_design
+detailed_placement
+tee -file $reports/global_route_repair.log [list global_route -end_incremental -verbose \
+  -congestion_report_file $reports/congestion_repair.rpt]
+
+# Protect long nets with diodes
+set antenna_cell sg13g2_antennanp
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/antenna.rpt
+
+# Judge the routes before detailed routing
+# A run that overflows stops here, because detailed routing would not converge on it.
+set overflow [route_overflow $reports/global_route_repair.log]
+puts "route: overflow $overflow after repair"
+if {$overflow > 0} {
+  write_db $reports/overflow.odb
+  error "route: global routing overflows by $overflow, see $reports/congestion_repair.rpt and $reports/overflow.odb"
+}
+estimate_parasitics -global_routing
+report_corner_timing $reports
+
+# Write the routes for detailed routing, without the stand-ins
+# The database keeps the routing view; the DEF and the guides go on to detailed routing.
+foreach obstruction $stand_ins {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $stage/$design.def
+write_guides $stage/$design.guide
+save_stage global_route

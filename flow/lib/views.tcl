@@ -1,0 +1,45 @@
+# Hand-off views
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+
+set views $::env(BUILD_DIR)/views
+set view $::env(VIEW)
+file mkdir $views
+set_thread_count $flow_threads
+
+# Read the final layout with one corner's views
+set corner [expr {$view in {slow fast} ? $view : "typical"}]
+read_views $corner
+read_db $::env(BUILD_DIR)/final/$design.odb
+set ::clock_tree_built 1
+
+# Extract the parasitics, and write the abstract and the netlist
+if {$view eq "extract"} {
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rules
+  write_spef $views/$design.spef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $views/$design.v
+  puts "views: SPEF, LEF abstract and netlist written to $views"
+  exit
+}
+
+# Write a mode's constraints as they apply to the final layout
+read_spef $views/$design.spef
+if {$view in {func shift mbist}} {
+  read_constraints $view
+  write_sdc -no_timestamp $views/${design}_$view.sdc
+  puts "views: constraints $views/${design}_$view.sdc"
+  exit
+}
+
+# Write the timing model of one corner
+# Each corner is written in a session of its own: with several corners loaded, every model
+# takes the slow corner's clock-to-output. The inputs get no driving cell, so that the model's
+# arcs do not count the driver of the clock port.
+read_constraints func
+set_drive 0 [all_inputs]
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+puts "views: timing model $views/${design}_$corner.lib"
