@@ -57,6 +57,14 @@ estimate on this placement::
    Net VSS   Total power : 3.88e-01 W   Worstcase IR drop: 6.19e-02 V   Percentage drop : 5.16 %
 
 Scaled to 150 mW that is 1.7% on VDD and 2.0% on VSS, so the grid still misses 1.6% by this
-estimate. The taps feed the die only from its north and south edges, and lateral
+estimate.
+
+Fifteen SRAM pins exceeded their 0.6 ns slew limit after the last legalization. A last
+``repair_design`` after the second sizing pass, run again on the same global placement,
+left one (``rs2_check_bank`` ``A_DIN[0]`` of pipeline 1, 0.61 ns) with the same timing::
+
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 3 buffers in 4 nets.
+   timing: setup WNS -0.000 ns, TNS -0.000 ns, hold WNS -0.527 ns The taps feed the die only from its north and south edges, and lateral
 spreading rests on the thin Metal5 and Metal1 layers: the next step is sign-off's own IR
 check at the real workload, then more lateral metal where the map shows it.

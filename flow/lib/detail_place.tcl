@@ -52,6 +52,8 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
+repair_design
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
