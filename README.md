@@ -11,7 +11,7 @@ hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
 ![Placed design](doc/layout.png)
 
-The picture is the placed design of run 006 (`make layout-image`): pipeline 0 in the west third and
+The picture is the placed design of run 007 (`make layout-image`): pipeline 0 in the west third and
 pipeline 1 in the east third with their register-file columns, code banks at the north and south
 edges, and the four data banks in the centre.
 
@@ -27,12 +27,12 @@ table yet.
 | bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 17 s simulated | `signoff --only bench`, 79bc641 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | `signoff --only mutants`, 966baec |
 | coverage | 90% lines and branches | 99.86% lines, 99.40% branches | `signoff --only coverage`, 966baec |
-| planned size | estimate 32,000 cells, ceiling 96,000 | 67,670 cells (multiplier 16 by 8) | run 006, 4a388fe |
-| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.075 ns, TNS -0.141 ns | run 006, 4a388fe |
+| planned size | estimate 32,000 cells, ceiling 96,000 | 67,602 cells, 1,057,198 um2 (multiplier 16 by 8) | run 007, 614dd03 |
+| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.000 ns, TNS -0.000 ns | run 007, 614dd03 |
 | setup and hold, all modes, signed off | 0 ns | not run (needs routing) | |
-| floorplan utilization | 52%, 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um | run 006 |
+| floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 007 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss) | pipeline assertion, bench |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | not run | |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | not signed off; OpenROAD's own analysis at 0.1 toggle rate (388 mW) gave 4.4% VDD and 5.2% VSS, about 1.7% and 2.0% scaled to 150 mW (estimate) | run 007 |
 | current density | 60% of the LEF DC limit at 1.25 times peak current | not run | |
 | clock trunks | twice minimum width and spacing | not run (needs the tree) | |
 | memory BIST | every macro passes on the final netlist | passes on the RTL and the synthesized netlist | bench `mbist`, gatesim |
