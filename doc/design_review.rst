@@ -15,9 +15,17 @@ fix prevents. A row is closed when its runs pass. A row is marked open while its
 on the RTL and stands in ``tb/pending``, while its case is not written, or while its run needs a stage
 of the flow that no run has reached yet, and the row gives the reason.
 
-Two changes since the review moved the architecture. Divide runs in two passes, which makes R4 a
-listed miss, and the planned size is corrected to about 68,000 cells (R12). Neither change has had a
-review of its own yet.
+Two changes since these reviews moved the architecture. Divide runs in two passes and is compared at
+t+21, which makes R4 a listed miss, and the planned size is corrected to about 68,000 cells (R12).
+Rows D1 to D9 are the review of the two-pass divide and the corrected size, made in the same way from
+the requirements and the plan as it now stands. It worked a divide's passes against replays, lost
+fetches, RUN_STOP, a core reset and error injection, and it checked the compare latency assertion, the
+throughput with divides, the cell ceiling, the outline and the power grid at the larger size. A replay
+of an older instruction between a divide's passes, a RUN_STOP or a core reset between them, INJ_CMP on
+a divide and a divide whose other copy decodes a store all end as the specification states. The power
+and IR figures of D8 and D9 are estimates from a resistive mesh of the planned grid with the kit's
+sheet and via resistances, the straps, followpins and taps as specified, and the macro currents of the
+specification's table.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +193,94 @@ review of its own yet.
      - The model alone. Murphi pipeline_uncorrectable_halts_in_decode fails as expected. A next
        PC cannot be flipped from the ports. ``ecc`` checks the halt at the compare, with its cause, for
        uncorrectable code, register and data words.
+   * - D1
+     - An AHB code read wins the leading copy's first fetch of a divide, so that copy has no word, takes
+       one turn for it and issues the next instruction at t+8 while the trailing copy runs both passes,
+       and the leading WB at t+17 overwrites the marked entry, so the compare at t+21 meets another PC
+       and counts a bank conflict as a mismatch (three in a row would halt the pair with cause 1, and a
+       multiply behaves the same).
+     - medium
+     - A copy that loses a fetch issues nothing more until the pair's replay, and its empty WBs keep the
+       marked entry, so the other copy's compare replays uncounted whatever number of passes it ran.
+       The specification (Replay) gives no rule for what a copy issues after a lost fetch and states
+       this one.
+     - Open. A ``sharing`` case with AHB code reads timed against the divide and multiply fetches of
+       both copies, with CNT_MISMATCH staying 0. The pipeline model has no code bank conflict and no
+       multiply or divide.
+   * - D2
+     - An AHB code read wins the trailing copy's first fetch of a divide, and the replay at that copy's
+       compare (t+13) finds the leading entry still holding the committed result of the previous
+       instruction, a case that the specification (Replay) says never arises and that the pipeline model
+       does not reach.
+     - low
+     - The rule of R1 keeps the outcome right, so it stays in force as a required rule and not as a
+       safeguard for early replays. The claim in the specification and the coverage of R1 are
+       corrected.
+     - Open. The ``sharing`` case of D1, with the previous instruction's result used by the instruction
+       after the divide.
+   * - D3
+     - A divide whose first operand holds a single-bit error (INJ_MEM target 2) adds one or two to
+       CNT_ECC, depending on whether its second pass reads the register file again, and neither
+       specification says which, so the testbench cannot check the count.
+     - low
+     - The interface specification (Counters) states which reads each pass of a multiply or divide
+       makes, fetch and operands, and so how often one stored error is counted.
+     - Open. ``ecc`` with a single-bit error under a divide's operand and under its code word.
+   * - D4
+     - A divide compared at t+29 instead of t+21, one turn late, passes every listed check, because the
+       compare latency assertion exempts divide and ``isa`` checks only results, so the figure of the
+       listed miss in R4 is measured nowhere, and the same holds for the multiply's t+69.
+     - low
+     - The assertion bounds a divide at 21 cycles and a multiply at 8(P-1)+13 cycles from the leading
+       issue of the first pass, and the figure of the divide miss comes from that measurement.
+     - Open.
+   * - D5
+     - In a stream of alternating divides and adds every divide takes two turns of its slot, so the
+       cluster commits 667 checked instructions per kcycle with no replay (500 for divides alone),
+       against one per cycle in the requirements and in the specification (Peak workload), and the
+       listed miss of R4 names only the compare latency.
+     - medium
+     - The divide miss is listed with both figures, a compare at t+21 and one extra turn per divide, and
+       the specification states that one checked instruction per cycle holds for single-pass
+       instructions only.
+     - Open. ``stream`` runs single-pass instructions only, and a variant with divides gives the
+       figure.
+   * - D6
+     - At the corrected 68,000 cells, a change of synthesis settings by the half that R12 gives as the
+       reason for its ceiling reaches 102,000 cells, above the 96,000 that the size check allows, and
+       the multiplier is already at its smallest, so the 28,000 cells of spare (41%) do not cover the
+       variation that the ceiling was set for.
+     - low
+     - None to the limit, which is not relaxed. The specification (Planned size) states the margin as
+       41% with no size lever left and calls the locked 64,000 cells the limit rather than a planned
+       size, and the synthesis settings of run 003 stay as they are.
+     - Open. Sign-off's size check, which has not run yet.
+   * - D7
+     - The outline derivation fits 1,199 um (137 + 250 + 137 + 675) into a pipeline third of 879 um,
+       because the 675 um from the inner column to the data banks reach 320 um into the centre third,
+       so the room for the larger EX to LA logic, the divider among it, is stated against the wrong
+       region.
+     - low
+     - The specification (Outline) gives the third as 137 + 250 + 137 + 355 um and the EX to LA region
+       as 675 um, of which 320 um lie in the centre third beside the crossbar.
+     - Text only, no run needed.
+   * - D8
+     - The peak power estimate of 150 mW, with 55 mW for logic, clock tree and feed-through, dates from
+       the plan's 32,000 to 44,000 cells and is kept at 68,000, and scaled with the cell count it
+       becomes 170 to 180 mW, which puts the outer taps at 35 to 37 mA at 1.25 times in the mesh of D9,
+       so the chip's TopVia2 needs 6 to 7 cuts per tap where the specification gives at least 5.
+     - medium
+     - The estimate is derived again at the corrected size from the synthesized netlist with the peak
+       workload's activity, and the tap currents and cut counts of the specification (Current density)
+       follow from it.
+     - Open. Sign-off power on the final netlist (R9).
+   * - D9
+     - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
+       at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst
+       over the outer register file column of pipeline 1, because all current spreads sideways from six
+       strap ends through Metal5 and the followpins.
+     - high
+     - The grid gives the taps a low-resistance path along each edge, for example a TopMetal1 bar per
+       rail that joins every strap of that rail, with the other rail crossing it on Metal5, which gives
+       7.8 to 8.5 mV in the same mesh with 10 um bars.
+     - Open. Sign-off IR at the peak phase needs the routed design, which no run has reached yet.
