@@ -65,6 +65,8 @@ left one (``rs2_check_bank`` ``A_DIN[0]`` of pipeline 1, 0.61 ns) with the same 
 
    [INFO RSZ-0034] Found 4 slew violations.
    [INFO RSZ-0038] Inserted 3 buffers in 4 nets.
-   timing: setup WNS -0.000 ns, TNS -0.000 ns, hold WNS -0.527 ns The taps feed the die only from its north and south edges, and lateral
+   timing: setup WNS -0.000 ns, TNS -0.000 ns, hold WNS -0.527 ns
+
+The taps feed the die only from its north and south edges, and lateral
 spreading rests on the thin Metal5 and Metal1 layers: the next step is sign-off's own IR
 check at the real workload, then more lateral metal where the map shows it.
