@@ -7,8 +7,13 @@ ideal clocks, 5% derates, 3% setup uncertainty and wire parasitics estimated fro
 placement. From run 006 on it comes from a fresh session on the saved database. Runs 001
 to 004 took it from the placement session, which run 006 found up to 0.09 ns kind. Hold is
 reported but not repaired before the clock tree. Overflow is global placement's final
-density overflow. No run has been routed yet, so there is no DRC count. Cell area is the
-synthesized standard-cell area without macros.
+density overflow. Cell area is the synthesized standard-cell area without macros.
+
+Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
+corner, with hold the worse of the slow and fast corners; run 102's are at global route,
+where overflow is the global router's. Detailed routing of run 102 had not ended when this
+table was last written (1,106 router violations after its eighth iteration), so no run has
+a DRC count yet.
 
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 run   what                            reached     WNS ns   TNS ns    hold ns  overflow DRC   cells, um2
@@ -20,6 +25,8 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 005   floorplan check, damaged input  check       --       --        --       --       --    --
 006   placement repair, sizing only   placement   -0.075   -0.141    -0.553   0.0990   --    1,057,610
 007   grid strap width                placement   -0.000   -0.000    -0.527   0.0998   --    1,057,198
+101   first clock tree                clock tree  -0.303   -8.7      0.049    --       --    --
+102   routing view of the macros      global rte  -0.690   -373.0    0.033    0        --    --
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Records:
@@ -31,3 +38,5 @@ Records:
 - ``005-floorplan-check-bad-input.rst``
 - ``006-placement-sizing-only.rst``
 - ``007-grid-strap-width.rst``
+- ``101-clock-tree.rst``
+- ``102-routing-view.rst``

@@ -20,6 +20,9 @@ if {$view eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rules
   write_spef $views/$design.spef
+  if {![file exists $views/$design.spef]} {
+    error "views: extraction gave no parasitics"
+  }
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $views/$design.v
   puts "views: SPEF, LEF abstract and netlist written to $views"
