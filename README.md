@@ -15,9 +15,10 @@ The picture is the placed design of run 007 (`make layout-image`): pipeline 0 in
 pipeline 1 in the east third with their register-file columns, code banks at the north and south
 edges, and the four data banks in the centre.
 
-The design is not signed off. The layout reaches detailed placement in every run recorded so far. Clock
-tree, routing, GDS and the whole sign-off run are the next step, and their figures are not in this
-table yet.
+The design is not signed off. Placement meets its setup target. The back end has built the clock tree
+(run 101) and routed globally with no overflow (run 102); detailed routing, GDS and the whole sign-off
+run are the next step, and their figures are not in this table yet. The open items are in
+`signoff/pending` and in the design review (`doc/design_review.rst`, rows D1 to D9 among them).
 
 ## Targets and results
 
@@ -29,12 +30,12 @@ table yet.
 | coverage | 90% lines and branches | 99.86% lines, 99.40% branches | `signoff --only coverage`, 966baec |
 | planned size | estimate 32,000 cells, ceiling 96,000 | 67,602 cells, 1,057,198 um2 (multiplier 16 by 8) | run 007, 614dd03 |
 | setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.000 ns, TNS -0.000 ns | run 007, 614dd03 |
-| setup and hold, all modes, signed off | 0 ns | not run (needs routing) | |
+| setup and hold, all modes, signed off | 0 ns | not signed off; at global route -0.690 ns setup (slow), +0.033 ns hold (fast), functional mode | run 102 |
 | floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 007 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss) | pipeline assertion, bench |
 | static IR drop | 1.6% at peak power (2% at 1.25 times) | not signed off; OpenROAD's own analysis at 0.1 toggle rate (388 mW) gave 4.4% VDD and 5.2% VSS, about 1.7% and 2.0% scaled to 150 mW (estimate) | run 007 |
 | current density | 60% of the LEF DC limit at 1.25 times peak current | not run | |
-| clock trunks | twice minimum width and spacing | not run (needs the tree) | |
+| clock trunks | twice minimum width and spacing | rule assigned to the four trunk nets; not checked on routed wires yet | run 101 |
 | memory BIST | every macro passes on the final netlist | passes on the RTL and the synthesized netlist | bench `mbist`, gatesim |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
