@@ -18,5 +18,9 @@ include scripts/checks.mk
 test:
 	signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants
 
+# rebuild to GDS, run the whole sign-off, then the project's own checks
+signoff: signoff-run
+	$(MAKE) checks
+
 clean:
 	rm -rf $(BUILD)/*
