@@ -1216,7 +1216,9 @@ Model checking
 
 The commit, replay and crossbar rules and the AHB crossing are model-checked in Murphi. Two models
 stand in ``model/murphi/``, and ``make model`` runs them outside CI. Rumur generates each verifier,
-which is compiled with ``-O2 -mcx16``, and each run has a limit of 300 s.
+which is compiled with ``-O2 -mcx16``, and each run has a limit of 300 s. The models were written
+alongside the first pipeline RTL rather than ahead of it. Their counterexamples were then applied to
+the RTL and to this specification, and the RTL's later commits carry those fixes.
 Every rule that a counterexample showed is kept as a switch in its model. One group of runs checks the
 models with every rule in force, and another switches off one rule per run. A run of the second group
 passes only if it stops with the error that the rule prevents, and it uses one thread, so that the
