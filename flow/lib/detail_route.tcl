@@ -11,6 +11,7 @@ read_def $::env(BUILD_DIR)/global_route/$design.def
 read_guides $::env(BUILD_DIR)/global_route/$design.guide
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set reports $::env(BUILD_DIR)/detail_route
+file mkdir $reports
 
 # Route on Metal2 to Metal5
 # Cell pins on Metal1 are reached from Metal2; TopMetal1 and TopMetal2 carry no signal.

@@ -55,6 +55,52 @@ foreach inst [$block getInsts] {
 }
 puts "route: routing view of [llength $macro_masters] macro masters, [llength $stand_ins] Metal4 stand-ins"
 
+# Keep one row in four of the supply vias over each turned macro
+# Every Metal4 supply strip of a turned macro has a via stack to each TopMetal1 strap above it,
+# and its Metal5 pads leave about half the column's height without a track that runs clear
+# across. A route cannot step around a pad there, since every layer below Metal5 is closed, so
+# detailed routing stalled near 1,100 shorts on Metal5. One row in four keeps each pin on the
+# grid with far more cuts than the macros' current needs.
+set via_rows_kept 4
+set thinned 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set rows [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        lassign [$shape getViaXY] x y
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {"Metal5" ni [lmap part [$via getBoxes] {[$part getTechLayer] getName}]} continue
+        dict lappend rows $y $shape
+      }
+    }
+    set index 0
+    foreach y [lsort -integer [dict keys $rows]] {
+      if {$index % $via_rows_kept == 0} {
+        incr kept [llength [dict get $rows $y]]
+      } else {
+        foreach shape [dict get $rows $y] {
+          odb::dbSBox_destroy $shape
+          incr thinned
+        }
+      }
+      incr index
+    }
+  }
+}
+puts "route: kept $kept supply vias over the turned macros, removed $thinned"
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_parasitics

@@ -10,6 +10,7 @@ read_flow_constraints
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 set reports $::env(BUILD_DIR)/eco
+file mkdir $reports
 set block [ord::get_db_block]
 
 # Time the routed layout on extracted parasitics
