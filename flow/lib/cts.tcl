@@ -6,7 +6,7 @@ source flow/lib/corners.tcl
 
 open_corner_stage detail_place
 read_flow_constraints
-set_wire_parasitics
+set_routed_wire_rc
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 
@@ -23,10 +23,11 @@ foreach corner $timing_corners {
     [corner_slack $corner max] [corner_slack $corner min]]
 }
 
-# Repair setup at both corners
+# Repair slew, capacitance and long wires, then setup at both corners
 # The hold margin covers the change from estimated to extracted parasitics.
 set setup_margin 0.05
 set hold_margin 0.05
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Legalize, then repair again what legalization moved, by sizing alone

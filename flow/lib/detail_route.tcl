@@ -36,4 +36,4 @@ if {[file exists $reports/drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
-puts "route: $violations router violations"
+utl::report "route: $violations router violations"

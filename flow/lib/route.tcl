@@ -103,7 +103,7 @@ foreach net_name {VDD VSS} {
 
 set ::clock_tree_built 1
 read_flow_constraints
-set_wire_parasitics
+set_routed_wire_rc
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 
@@ -135,18 +135,20 @@ proc route_overflow {log} {
 pin_access
 tee -file $reports/global_route.log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 puts "route: overflow [route_overflow $reports/global_route.log] after global routing"
 foreach corner $timing_corners {
-  puts [format "timing: global route, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+  puts [format "timing: global route, placement estimate, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
     [corner_slack $corner max] [corner_slack $corner min]]
 }
 
-# Repair slew and capacitance on the routed parasitics
-# Timing is judged here but not repaired: global-route parasitics read setup some 0.3 ns worse
-# than placement estimates and extraction both, and repair_timing on incremental routes stops
-# on the trunk nets' rule (GRT-0228). The ECO stage repairs on extracted parasitics instead.
+# Repair slew and capacitance
+# Estimates use the wire values measured on a routed layout, since the global router's layer
+# values come from the technology LEF and read 2 ns kind. Timing is judged here but not
+# repaired: repair_timing on incremental routes stops on the trunk nets' rule (GRT-0228), and
+# the ECO stage repairs on extracted parasitics instead.
 global_route -start_incremental
+estimate_parasitics -placement
 repair_design
 detailed_placement
 tee -file $reports/global_route_repair.log [list global_route -end_incremental -verbose \
@@ -167,7 +169,7 @@ if {$overflow > 0} {
   write_db $reports/overflow.odb
   error "route: global routing overflows by $overflow, see $reports/congestion_repair.rpt and $reports/overflow.odb"
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_corner_timing $reports
 
 # Write the routes for detailed routing, without the stand-ins

@@ -19,13 +19,15 @@ set memory_lead 0.6
 set lead_tolerance 0.07
 
 # Place a buffer and return the net that it drives
+# The net takes the buffer's name with a suffix, since a net and an instance of one name make
+# the parasitics file ambiguous.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -254,7 +256,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 foreach tap $memory_taps {
   lassign $tap tap_name name
-  dict set memory_clock_pins $tap_name [get_pins -of_objects [get_nets $tap_name] -filter "direction == input"]
+  dict set memory_clock_pins $tap_name [get_pins -of_objects [get_nets ${tap_name}_out] -filter "direction == input"]
 }
 
 # Place the macros' clock ahead of the registers
@@ -273,8 +275,8 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set changed 0
   if {$lead_sum / [dict size $leads] < $memory_lead - $lead_tolerance} {
-    foreach net $region_nets {
-      delay_ahead [$net getName] $step_cell
+    for {set index 0} {$index < [llength $region_nets]} {incr index} {
+      delay_ahead clock_branch_$index $step_cell
     }
     set changed 1
   } else {

@@ -7,6 +7,7 @@ source flow/lib/corners.tcl
 open_corner_stage detail_route
 set ::clock_tree_built 1
 read_flow_constraints
+set_routed_wire_rc
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 set reports $::env(BUILD_DIR)/eco
