@@ -49,15 +49,6 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_pins -hierarchical {*.bist_en$_DFF_P_/Q}]
 }
 
-# Set the wire parasitics that estimates use
-# Measured on the block's first routed and extracted layout: 976 pF and 15.2 Mohm on 6.09 m of
-# wire, or 0.16 fF and 2.5 ohm per um with the vias. The technology LEF's Metal3 alone gives
-# 0.092 fF and 0.52 ohm, with which every estimate came out 2 ns kind.
-proc set_routed_wire_rc {} {
-  set_wire_rc -signal -resistance 2.5e-3 -capacitance 1.6e-4
-  set_wire_rc -clock -layer Metal5
-}
-
 # Keep the cells that the kit reserves out of repair
 proc set_flow_dont_use {} {
   global dont_use_cells

@@ -6,7 +6,7 @@ source flow/lib/corners.tcl
 
 open_corner_stage detail_place
 read_flow_constraints
-set_routed_wire_rc
+set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 

@@ -44,9 +44,12 @@ proc read_constraints {mode} {
   }
 }
 
-# Set the wire parasitics that placement estimates
+# Set the wire parasitics that every estimate uses
+# Measured on the block's first routed and extracted layout: 976 pF and 15.2 Mohm on 6.09 m of
+# wire, or 0.16 fF and 2.5 ohm per um with the vias. The technology LEF's Metal3 alone gives
+# 0.092 fF and 0.52 ohm, with which the estimates came out 2.5 ns kind of the extracted slack.
 proc set_wire_parasitics {} {
-  set_wire_rc -signal -layer Metal3
+  set_wire_rc -signal -resistance 2.5e-3 -capacitance 1.6e-4
   set_wire_rc -clock -layer Metal5
 }
 

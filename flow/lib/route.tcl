@@ -103,7 +103,7 @@ foreach net_name {VDD VSS} {
 
 set ::clock_tree_built 1
 read_flow_constraints
-set_routed_wire_rc
+set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 
