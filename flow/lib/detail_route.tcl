@@ -37,3 +37,12 @@ if {[file exists $reports/drc.rpt]} {
   close $stream
 }
 utl::report "route: $violations router violations"
+
+# Extract the routed layout for the ECO stage
+# Extraction drops the router's patches from the wires in memory, and a later detailed_route in
+# the same session stops on them (DRT-1010), so it runs here, after the database is written.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rules
+write_spef $reports/$design.spef
+utl::report "route: parasitics written to $reports/$design.spef"
