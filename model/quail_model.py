@@ -17,6 +17,7 @@ SLOTS = 8
 CODE_WORDS = 512
 DATA_WORDS = 1024
 REGISTER_WORDS = 256
+DIVIDE_PASSES = 2
 ID_VALUE = 0x514C5343
 
 # fault causes
@@ -110,12 +111,14 @@ class Pair:
         self.passes_left = 0
 
     def issue(self, force_replay=False):
-        """Issue one turn of the leading slot; a multiply takes several turns."""
+        """Issue one turn of the leading slot; a multiply or divide takes several turns."""
         self.turns += 1
         if self.passes_left == 0:
             decoded = self.pipeline.peek(self.pc)
             if decoded is not None and decoded.kind == isa.MULTIPLY:
                 self.passes_left = self.cluster.multiply_passes
+            elif decoded is not None and decoded.kind == isa.DIVIDE:
+                self.passes_left = DIVIDE_PASSES
         if self.passes_left > 1:
             # every pass fetches and reads its operands again, in both copies
             self.passes_left -= 1

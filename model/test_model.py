@@ -37,6 +37,9 @@ EXPECTED = {
 # pair 0: addi x5, x0, 42; sw x5, 16(x0); ecall
 PROGRAM = (0x02A00293, 0x00502823, 0x00000073)
 
+# pair 0: addi x5, x0, 42; divu x6, x5, x5; ecall
+DIVIDE_PROGRAM = (0x02A00293, 0x0252D333, 0x00000073)
+
 
 def check(name, actual):
     assert actual == EXPECTED[name], f"{name}: {actual:#x}, expected {EXPECTED[name]:#x}"
@@ -154,6 +157,23 @@ def test_data_check_flip():
     assert read(single, model.CNT_ECC) == 1
     double = run_program(memory_control=(1 << 31) | 0x06)
     assert double.ahb_read(model.DATA_BASE + 16) == (0, False)
+
+
+def test_divide_passes():
+    cluster = model.Cluster()
+    control = model.CONTROL_BASE
+    for index, word in enumerate(DIVIDE_PROGRAM):
+        if index == 1:
+            assert cluster.ahb_write(control + model.INJ_MEM, (1 << 31) | (1 << 8) | 0x04)
+        assert cluster.ahb_write(model.CODE_BASE[0] + 4 * index, word)
+    assert cluster.ahb_write(control + model.RUN_START, 1)
+    cluster.run()
+    assert cluster.ahb_write(control + model.SNAPSHOT, 1)
+
+    # two passes, each fetching the corrected word in both copies
+    assert cluster.pairs[0].turns == 4
+    assert read(cluster, model.CNT_ECC) == 4
+    assert read(cluster, model.CNT_COMMIT0) == 3
 
 
 def test_ahb_errors():
