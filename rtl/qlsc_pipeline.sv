@@ -1287,16 +1287,38 @@ module qlsc_pipeline #(
   // Compare latency check
 
 `ifndef SYNTHESIS
+  localparam int KIND_SINGLE = 0;
+  localparam int KIND_MULTIPLY = 1;
+  localparam int KIND_DIVIDE = 2;
+  localparam int SINGLE_BOUND = 13;
+  localparam int MULTIPLY_BOUND = 8 * (PASSES - 1) + 13;
+  localparam int DIVIDE_BOUND = 8 * (DIVIDE_PASSES - 1) + 13;
+
   int unsigned cycle;
   int unsigned stage_issue [10];
   int unsigned pass_issue [8];
   int unsigned entry_issue [4];
+  int unsigned entry_kind [4];
   logic [3:0]  entry_exempt;
+  int unsigned latency [4];
+  int unsigned worst [3];
+  logic [3:0]  compare_now;
+
+  function automatic int unsigned kind_bound(input int unsigned kind);
+    return (kind == KIND_DIVIDE) ? DIVIDE_BOUND : (kind == KIND_MULTIPLY) ? MULTIPLY_BOUND : SINGLE_BOUND;
+  endfunction
+
+  function automatic string kind_name(input int unsigned kind);
+    return (kind == KIND_DIVIDE) ? "divide" : (kind == KIND_MULTIPLY) ? "multiply" : "single-pass instruction";
+  endfunction
 
   // Carry each instruction's first-pass issue cycle beside it.
   always @(posedge clk) begin
     if (!rst_n) begin
       cycle <= 0;
+      for (int k = 0; k < 3; k++) begin
+        worst[k] <= 0;
+      end
     end else begin
       cycle <= cycle + 1;
     end
@@ -1309,18 +1331,36 @@ module qlsc_pipeline #(
     end
     if (!wb_trailing && wb_valid && wb_control.last) begin
       entry_issue[wb_pair] <= stage_issue[9];
-      entry_exempt[wb_pair] <= wb_control.mul | wb_control.div | wb_marks[MARK_CONFLICT] | wb_marks[MARK_STALE];
+      entry_kind[wb_pair] <= wb_control.div ? KIND_DIVIDE : wb_control.mul ? KIND_MULTIPLY : KIND_SINGLE;
+      entry_exempt[wb_pair] <= |wb_marks;
     end
   end
 
-  // Every compare but a multi-pass one (multiply, two-pass divide) comes within 13 cycles of
-  // its leading issue.
+  // A lost fetch, a lost data request or a stale read is a bank conflict, which the bound leaves out.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      latency[p] = cycle - entry_issue[p];
+      compare_now[p] = wb_valid & wb_trailing & wb_control.last & (wb_pair == 2'(p));
+    end
+  end
+
+  // Bound every compare from the leading issue of the first pass: 13 cycles for a single-pass
+  // instruction, 8 more for each further pass of a multiply or divide. Report the longest of
+  // each kind when it grows.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < 4; p++) begin
         if (entry_pending[p] && !entry_exempt[p]) begin
-          assert (cycle - entry_issue[p] <= 13)
-          else $error("qlsc_pipeline %0d: pair %0d compare %0d cycles after its leading issue", PIPE, p, cycle - entry_issue[p]);
+          assert (latency[p] <= kind_bound(entry_kind[p])) begin
+            if (compare_now[p] && latency[p] > worst[entry_kind[p]]) begin
+              $info("qlsc_pipeline %0d: longest %s compare so far, %0d cycles after its leading issue (bound %0d)", PIPE, kind_name(entry_kind[p]), latency[p], kind_bound(entry_kind[p]));
+            end
+          end else begin
+            $error("qlsc_pipeline %0d: pair %0d %s compared %0d cycles after its leading issue (bound %0d)", PIPE, p, kind_name(entry_kind[p]), latency[p], kind_bound(entry_kind[p]));
+          end
+          if (compare_now[p] && latency[p] > worst[entry_kind[p]]) begin
+            worst[entry_kind[p]] <= latency[p];
+          end
         end
       end
     end
