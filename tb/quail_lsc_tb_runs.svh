@@ -430,17 +430,57 @@
     clear_irq(8'hFF);
   endtask
 
-  // stream: checked instructions per kcycle over whole rounds
+  // Snapshot whole periods after the first one
   //
-  // Every pipeline commits on fixed turns of its eight-slot round, so the window between the two
-  // snapshots must be a whole number of rounds for the count to be exact.
+  // Commits follow a fixed pattern of the given period once the pipelines are full, so the count is exact
+  // only over a whole number of periods. Each attempt waits for the rest of the period, less the time
+  // that the previous attempt took.
+  task automatic snapshot_whole_periods(input counters_t first, input int period, output counters_t last);
+    longint elapsed;
+    longint taken;
+    longint attempt_at;
+    int     attempts;
+    attempts = 0;
+    taken = 0;
+    forever begin
+      attempt_at = core_edges;
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      ahb_read(REG_CNT_CYCLES, last.cycles);
+      elapsed = longint'(last.cycles - first.cycles);
+      if (elapsed % period == 0) begin
+        break;
+      end
+      attempts = attempts + 1;
+      if (attempts > 200) begin
+        fail($sformatf("no snapshot fell a whole number of %0d-cycle periods after the first", period));
+      end
+      taken = core_edges - attempt_at;
+      wait_core(int'((2 * period - (elapsed + taken) % period + attempts % 3) % period));
+    end
+    ahb_read(REG_CNT_COMMIT0, last.commit0);
+    ahb_read(REG_CNT_COMMIT1, last.commit1);
+    ahb_read(REG_CNT_REPLAY, last.replay);
+    ahb_read(REG_CNT_MISMATCH, last.mismatch);
+    ahb_read(REG_CNT_ECC, last.ecc);
+  endtask
+
+  // stream: checked instructions per kcycle over whole rounds, then over whole loops with divides
+  //
+  // Every pipeline commits on fixed turns of its eight-slot round, so the window of the first phase is a
+  // whole number of rounds. In the second phase every divide takes one more turn, and the window is a
+  // whole number of loop iterations.
   task automatic run_stream();
     counters_t   first;
     counters_t   last;
     logic [7:0]  pairs;
     longint      commits;
     longint      cycles;
-    int          attempts;
+    int          instructions;
+    int          loads;
+    int          multiplies;
+    int          divides;
+    int          figure;
+    int          expected;
     case_begin("stream");
     pairs = case_meta[META_PAIRS][7:0];
 
@@ -448,21 +488,7 @@
     wait_core(600);
     snapshot(first);
     wait_core(4000);
-    attempts = 0;
-    do begin
-      ahb_write(REG_SNAPSHOT, 32'h1);
-      ahb_read(REG_CNT_CYCLES, last.cycles);
-      attempts = attempts + 1;
-      if (attempts > 200) begin
-        fail("no snapshot fell a whole number of rounds after the first");
-      end
-      wait_core(attempts % 3);
-    end while (((last.cycles - first.cycles) % 8) != 0);
-    ahb_read(REG_CNT_COMMIT0, last.commit0);
-    ahb_read(REG_CNT_COMMIT1, last.commit1);
-    ahb_read(REG_CNT_REPLAY, last.replay);
-    ahb_read(REG_CNT_MISMATCH, last.mismatch);
-    ahb_read(REG_CNT_ECC, last.ecc);
+    snapshot_whole_periods(first, 8, last);
     if ((irq & pairs) != 8'h00) begin
       fail($sformatf("a pair reached its end inside the window (irq %02h)", irq));
     end
@@ -470,13 +496,38 @@
     commits = longint'(last.commit0 - first.commit0) + longint'(last.commit1 - first.commit1);
     note($sformatf("window %s", counters_text(first, last)));
     $display("FIGURE checked_per_kcycle %0d", (1000 * commits) / cycles);
-
     case_end("stream", 0);
+
+    // the same measure with a divide in every other instruction
+    case_begin("stream_divide");
+    pairs = case_meta[META_PAIRS][7:0];
+    loop_mix(0, 0, instructions, loads, multiplies, divides);
+    if (loads != 0 || multiplies != 0 || divides == 0) begin
+      fail($sformatf("stream_divide loop holds %0d loads, %0d multiplies and %0d divides", loads, multiplies, divides));
+    end
+    wait_core(400);
+    snapshot(first);
+    wait_core(2400);
+    snapshot_whole_periods(first, 8 * (instructions + divides), last);
+    if ((irq & pairs) != 8'h00) begin
+      fail($sformatf("a pair reached its end inside the divide window (irq %02h)", irq));
+    end
+    cycles = longint'(last.cycles - first.cycles);
+    commits = longint'(last.commit0 - first.commit0) + longint'(last.commit1 - first.commit1);
+    note($sformatf("divide window %s", counters_text(first, last)));
+    figure = int'((1000 * commits) / cycles);
+    expected = (1000 * instructions) / (instructions + divides);
+    $display("FIGURE divide_checked_per_kcycle %0d", figure);
+    if (last.replay != first.replay || figure != expected) begin
+      fail($sformatf("%0d checked per kcycle with divides, expected %0d from %0d instructions in %0d turns with no replay",
+                     figure, expected, instructions, instructions + divides));
+    end
+    case_end("stream_divide", 0);
   endtask
 
-  // Loads and multiplies in the loop of a pair's program, found from its backward branch
+  // Loads, multiplies and divides in the loop of a pair's program, found from its backward branch
   task automatic loop_mix(input int pipe, input int start, output int instructions, output int loads,
-                          output int multiplies);
+                          output int multiplies, output int divides);
     logic [31:0] word;
     int branch;
     int target;
@@ -494,6 +545,7 @@
     instructions = 0;
     loads = 0;
     multiplies = 0;
+    divides = 0;
     for (int address = target; address <= branch; address += 4) begin
       word = program_code[pipe][address / 4];
       instructions = instructions + 1;
@@ -502,6 +554,9 @@
       end
       if (word[6:0] == 7'b0110011 && word[31:25] == 7'b0000001 && !word[14]) begin
         multiplies = multiplies + 1;
+      end
+      if (word[6:0] == 7'b0110011 && word[31:25] == 7'b0000001 && word[14]) begin
+        divides = divides + 1;
       end
     end
   endtask
@@ -523,6 +578,7 @@
     int         instructions;
     int         loads;
     int         multiplies;
+    int         divides;
     real        rate;
     real        passes;
     case_begin(name);
@@ -547,7 +603,7 @@
     $display("FIGURE %s_to_ns %0.0f", name, to_ns);
     $display("FIGURE %s_commits_per_kcycle %0d", name, (1000 * (commits[0] + commits[1])) / cycles);
     for (int pipe = 0; pipe < 2; pipe++) begin
-      loop_mix(pipe, 0, instructions, loads, multiplies);
+      loop_mix(pipe, 0, instructions, loads, multiplies, divides);
       rate = 2000.0 * real'(commits[pipe]) / (real'(cycles) * real'(instructions));
       passes = 1000.0 - rate * real'(instructions - multiplies);
       $display("FIGURE %s_port%0d_loads_per_kcycle %0d", name, pipe, $rtoi(rate * real'(loads) + 0.5));
