@@ -11,6 +11,10 @@ module quail_lsc_tb;
   localparam int READY_POLL_LIMIT = 2000;
   localparam int LONG_RUN = 1000000;
 
+  // Passes of a multiply at the 16 by 8 array, and of a divide
+  localparam int MULTIPLY_PASSES = 8;
+  localparam int DIVIDE_PASSES = 2;
+
   // Design ports
   logic         clk_core;
   logic         rst_core_n;

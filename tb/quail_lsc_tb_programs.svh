@@ -235,6 +235,28 @@
     return read_pc;
   endfunction
 
+  // A divide of a register written five instructions earlier, and a multiply of its result; returns the
+  // divide's address
+  //
+  // Only the divide reads x5, so a check-bit flip in the first write of x5 is read by the divide alone.
+  function automatic int emit_multipass_check(input int pair, input int dividend, input int divisor, input int result);
+    int divide_pc;
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    emit(addi(5, 0, dividend));
+    emit(addi(7, 0, divisor));
+    emit(NOP);
+    emit(NOP);
+    emit(NOP);
+    divide_pc = here();
+    emit(divu(6, 5, 7));
+    emit(mul(8, 6, 7));
+    emit_li(20, result);
+    emit(sw(6, 20, 0));
+    emit(sw(8, 20, 4));
+    emit(ECALL);
+    return divide_pc;
+  endfunction
+
   // Random single-pass and multiply instructions with their results computed here
   //
   // Every pair loads fifteen registers from its own region, runs a straight sequence of register and

@@ -793,6 +793,7 @@
     int          load_pc;
     int          code_pc;
     int          read_pc;
+    int          divide_pc;
     program_clear();
     data_clear();
     void'(emit_copy(0, 'h180, 'h184));
@@ -801,6 +802,7 @@
     emit_worker(6, 3, 22, 1'b0);
     read_pc = emit_register_check(7, 77, 'hE80);
     void'(emit_register_check(2, 123, 'h190));
+    divide_pc = emit_multipass_check(3, 1000, 7, 'h198);
     load_code();
     load_data();
 
@@ -905,6 +907,32 @@
     expect_ecc(start_counts, 1, "register read of a single-bit error");
     check_word('h190, 32'd123, "register read through a correction");
     clear_irq(8'h04);
+
+    // divide and multiply: each pass fetches the instruction and reads its operands again
+    note("single-bit errors under a divide's operand and code word, and under a multiply's code word");
+    ahb_write(REG_INJ_MEM, memory_flip(2, 7'h08));
+    snapshot(start_counts);
+    start_pairs(8'h08);
+    wait_irq(8'h08, 5000, "divide of a single-bit register error");
+    expect_ecc(start_counts, DIVIDE_PASSES, "divide operand with a single-bit error, read in each pass of one copy");
+    check_word('h198, 32'd142, "quotient of an operand read through a correction");
+    check_word('h19C, 32'd994, "product after that divide");
+    clear_irq(8'h08);
+    for (int word = 0; word < 2; word++) begin
+      ahb_write(REG_INJ_MEM, memory_flip(1, 7'h02));
+      ahb_write(code_address(0, divide_pc + 4 * word), program_code[0][divide_pc / 4 + word]);
+      wait_memory_flip_applied("code write");
+      snapshot(start_counts);
+      start_pairs(8'h08);
+      wait_irq(8'h08, 5000, "fetch of a single-bit error in each pass");
+      expect_ecc(start_counts, 2 * (word == 0 ? DIVIDE_PASSES : MULTIPLY_PASSES),
+                 $sformatf("%s code word with a single-bit error, fetched in each pass of both copies",
+                           word == 0 ? "divide" : "multiply"));
+      check_word('h198, 32'd142, "quotient after a corrected fetch");
+      check_word('h19C, 32'd994, "product after a corrected fetch");
+      clear_irq(8'h08);
+      ahb_write(code_address(0, divide_pc + 4 * word), program_code[0][divide_pc / 4 + word]);
+    end
 
     // the case, with single-bit flips in data and register writes at varied times
     case_begin("ecc");
