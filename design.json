@@ -66,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=isa",

@@ -257,6 +257,52 @@
     return divide_pc;
   endfunction
 
+  // Divides and multiplies in a loop, placed anywhere in the code
+  //
+  // The instruction before each divide writes x7, which the instruction after the divide reads, so a
+  // replay between the divide's passes must leave that result in both contexts. Words at result: progress
+  // count, sum, last dividend.
+  function automatic void emit_multipass_loop(input int pipe, input int start, input int iterations,
+                                              input logic [31:0] seed, input int divisor, input int result);
+    int loop;
+    emit_at(pipe, start);
+    emit_li(10, result);
+    emit_li(11, iterations);
+    emit_li(5, seed);
+    emit_li(6, divisor);
+    emit(addi(12, 0, 0));
+    emit(addi(20, 0, 0));
+    loop = here();
+    emit(addi(7, 5, 13));
+    emit(div(8, 7, 6));
+    emit(add(20, 20, 7));
+    emit(xor_register(20, 20, 8));
+    emit(mul(9, 20, 7));
+    emit(add(5, 5, 9));
+    emit(addi(12, 12, 1));
+    emit(sw(12, 10, 0));
+    emit(bne(12, 11, loop - here()));
+    emit(sw(20, 10, 4));
+    emit(sw(5, 10, 8));
+    emit(ECALL);
+  endfunction
+
+  // Sum and last dividend of the loop above
+  function automatic logic [63:0] multipass_loop_result(input int iterations, input logic [31:0] seed, input int divisor);
+    logic [31:0] dividend;
+    logic [31:0] operand;
+    logic [31:0] sum;
+    dividend = seed;
+    sum = 32'h0;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      operand = dividend + 32'd13;
+      sum = sum + operand;
+      sum = sum ^ divide_result(0, operand, 32'(divisor));
+      dividend = dividend + multiply_result(0, sum, operand);
+    end
+    return {dividend, sum};
+  endfunction
+
   // Random single-pass and multiply instructions with their results computed here
   //
   // Every pair loads fifteen registers from its own region, runs a straight sequence of register and

@@ -970,6 +970,10 @@
     end
   endtask
 
+  // Loop length and code reads of the multi-pass case
+  localparam int MULTIPASS_ITERATIONS = 170;
+  localparam int MULTIPASS_CODE_READS = 400;
+
   // sharing: conflicts, stale loads, reservations and sub-word stores, with a commit watchdog per pair
   task automatic run_sharing();
     counters_t   start_counts;
@@ -981,6 +985,10 @@
     int          pollers [6];
     logic [31:0] word;
     logic [31:0] lanes_seen;
+    logic [63:0] loop_result;
+    int          reads;
+    int          pipe;
+    int          code_word;
     pollers = '{0, 1, 3, 4, 5, 7};
     lanes_seen = 32'h0;
 
@@ -1117,6 +1125,70 @@
     check_word('h31C, 32'h11993344, "byte store into a word with a single-bit error");
     check_word(pair_area(3), 32'h11993344, "merged word loaded back");
     clear_irq(8'hFF);
+
+    // AHB code reads against the fetches of divides and multiplies in both copies (review cases D1, D2)
+    //
+    // All four pairs of each pipeline run from code bank 0, so every slot fetches from it in every cycle,
+    // and each AHB read of that bank waits its eight cycles and then takes one fetch. The random gaps move
+    // the reads over every turn of the loop, and each taken fetch replays its pair uncounted.
+    note("AHB code reads that take fetches of divides and multiplies in both copies");
+    program_clear();
+    data_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      emit_multipass_loop(pair_pipe(pair), 'h100 * (pair % 4), MULTIPASS_ITERATIONS, 32'h01234567 * 32'(pair + 1),
+                          1000 + 77 * pair, pair_area(pair));
+    end
+    load_code();
+    load_data();
+    watch_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      ahb_write(REG_START_PC + 16'(4 * pair), 32'('h100 * (pair % 4)));
+      start_pc_written[pair] = 1'b1;
+      watch_add(pair_area(pair), 0, 32'hFFFFFFFF, MULTIPASS_ITERATIONS, pair);
+    end
+    snapshot(start_counts);
+    start_pairs(8'hFF);
+    judged_at = core_edges;
+    for (reads = 0; reads < MULTIPASS_CODE_READS; reads++) begin
+      pipe = reads % 2;
+      code_word = 64 * $urandom_range(3) + $urandom_range(15);
+      wait_core($urandom_range(23));
+      ahb_read(code_address(pipe, 4 * code_word), word);
+      if (word != program_code[pipe][code_word]) begin
+        fail($sformatf("code word %0d of pipeline %0d read %08h beside divides and multiplies, expected %08h", code_word,
+                       pipe, word, program_code[pipe][code_word]));
+      end
+      if (irq != 8'h00) begin
+        fail($sformatf("pairs %02h ended before the last code read, so later reads took no fetch", irq));
+      end
+      if (reads % 40 == 39) begin
+        watch_look(core_edges - judged_at >= 3000, finished);
+        if (core_edges - judged_at >= 3000) begin
+          judged_at = core_edges;
+        end
+      end
+    end
+    watch_until_final(3000, 400, "divides and multiplies");
+    wait_irq(8'hFF, 40000, "divides and multiplies");
+    snapshot(end_counts);
+    note($sformatf("%0d code reads: %s", reads, counters_text(start_counts, end_counts)));
+    if (end_counts.mismatch != start_counts.mismatch) begin
+      fail($sformatf("%0d code reads that each took a fetch: %s, expected no mismatch (review case D1)", reads,
+                     counters_text(start_counts, end_counts)));
+    end
+    if (end_counts.replay - start_counts.replay != 32'(reads)) begin
+      fail($sformatf("%0d code reads that each took a fetch: %s, expected one replay for each", reads,
+                     counters_text(start_counts, end_counts)));
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      loop_result = multipass_loop_result(MULTIPASS_ITERATIONS, 32'h01234567 * 32'(pair + 1), 1000 + 77 * pair);
+      check_word(pair_area(pair) + 4, loop_result[31:0], $sformatf("sum of divides and multiplies, pair %0d", pair));
+      check_word(pair_area(pair) + 8, loop_result[63:32], $sformatf("last dividend, pair %0d", pair));
+    end
+    clear_irq(8'hFF);
+    for (int pair = 0; pair < 8; pair++) begin
+      start_pc_written[pair] = 1'b0;
+    end
   endtask
 
   // Write that must end with ERROR and change nothing
