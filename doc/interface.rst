@@ -772,6 +772,34 @@ the live count.
        sub-word stores, AHB reads and the reads of AHB byte and halfword writes. Each correction
        counts, and a stored error read by both copies of a load counts twice.
 
+Each pass of a multiply or divide makes the reads of a single-pass instruction again, in both copies.
+It fetches the instruction word and reads each operand that it uses from the register file. One stored
+error therefore counts once for each pass of each copy that reads it. The table gives the counts for a
+multiply of P passes (8 at the 16 by 8 array) and for a divide, which has two passes.
+
+.. list-table:: Corrections counted for one stored single-bit error
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Error
+     - Single-pass
+     - Divide
+     - Multiply
+   * - In the instruction's code word
+     - 2
+     - 4
+     - 2P
+   * - In an operand register of one context
+     - 1
+     - 2
+     - P
+
+The leading copy's first pass takes an operand from the slip buffer instead when the instruction just
+before it wrote that register, and that operand is neither read from the register file nor counted.
+Later passes and the trailing copy always read the register file. A fetch that loses its bank to the AHB
+side reads and counts nothing. A replay makes the replayed instruction's reads again, and they count
+again.
+
 INJ_CMP (0x60)
 --------------
 

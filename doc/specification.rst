@@ -6,7 +6,8 @@ Quail-LSC is the lockstep cluster of the safety microcontroller. It contains two
 pipelines with eight thread slots each. In each pipeline, slots 0 to 3 run leading threads and slot
 k+4 runs the trailing copy of slot k, four cycles behind it. A leading slot and its trailing slot form
 pair k of that pipeline. Nothing architectural changes until both copies agree, and a mismatch replays
-the pair from its unchanged state. The cluster commits one checked instruction per core cycle.
+the pair from its unchanged state. The cluster commits one checked instruction per core cycle while
+every instruction is single-pass. A multiply or divide takes one turn of its slot for each pass.
 
 The block is hardened flat as one level, ``quail_lsc``, in IHP SG13G2 at 138 MHz (7.25 ns). It holds
 16 SRAM macros: the register files, the code memory of each pipeline and a shared data memory behind a
@@ -210,10 +211,22 @@ instruction's PC. The leading copy restarts at its next turn, and the trailing c
 behind it. A replay invalidates the slip entry only if the entry is uncommitted. A committed entry keeps
 forwarding and is written to the leading context at the slot's next leading WB, whatever that WB holds.
 
-Because every replay comes in the compare cycle, the entry then holds the replayed instruction's own
-uncommitted result, and a replay never meets a committed entry. The rule for a committed entry matters
-only if a cause ever replays earlier. The pipeline model shows the loss that it prevents in that case
-(see `Model checking`_).
+The slot's next leading WB comes four cycles after a commit, and every replay comes in a compare cycle
+four cycles after that WB. That WB has written the committed entry to the leading context, whatever it
+held: an empty instruction, a killed one, or a pass of a multiply or divide that is not its last. A
+replay therefore never meets a committed entry. The entry holds the replayed instruction's own
+uncommitted result, or nothing when the leading copy was in an earlier pass, and the result of the
+instruction before it is in both contexts. The design relies on the deferred write at every leading WB,
+a first pass included, so that rule is required and not a safeguard. The pipeline model shows the loss
+that an early replay would cause without it (see `Model checking`_).
+
+A copy that loses its fetch to the AHB side passes an empty instruction with a lost mark to its WB and
+fetches the same PC again at its next turn, from the first pass of a multiply or divide. The other copy
+goes on with its own passes meanwhile. An empty leading instruction writes the marked entry, and the
+trailing WB four cycles later replays the pair uncounted, because a trailing WB compares whenever the
+leading entry is pending, at the end of any pass. No later leading WB can overwrite the marked entry
+first. An empty trailing instruction compares at its own WB, and its mark replays the pair uncounted. A
+lost fetch therefore never counts as a mismatch, whichever pass of a multiply or divide it hits.
 
 Only a mismatch counts as a failure. A marked instruction (a lost request or fetch, a stale load or
 store, a refused write) replays uncounted even if its compare also differs, because the mark can be
@@ -316,18 +329,26 @@ at the end of its LA, with the RISC-V results for a zero divisor and for signed 
 re-fetches the instruction, and a replay restarts the divide from its first pass.
 
 A divide is compared at t+21. The 13-cycle bound for divide is therefore missed, and it stands as a
-listed miss with its figure. The plan had a single-pass divider from OP to LA with eight quotient bits
-per stage, at about 0.75 ns a bit. One radix-4 digit costs about 2.15 ns at the slow corner, however,
-and three attempts at a single-pass divider left a worst stage of 11.43 ns at best, against the 7.04 ns
-that a stage has. These figures come from synthesis of the divider alone with buffering, unplaced, at
-the slow corner. The two-pass divider's worst stage in the same synthesis is 5.59 ns. It takes 11,919
-cells with 1,167 flip-flops per pipeline, about twice the plan's estimate of 6,000 cells. At placement
-(run 004 of the runs table, which still had the 16 by 16 multiplier) the divider's worst endpoint has
--0.116 ns of slack, and the worst path of the block, at -0.357 ns, ends in the multiplier's
-accumulator.
+listed miss with its figure. Each divide also takes a second turn of its slot. A stream in which every
+other instruction is a divide commits 667 checked instructions per kcycle with no replay, and a stream
+of divides alone 500. The stream run measures 692 on a loop of 18 instructions with eight divides, which
+takes 26 turns (`Verification`_), and the listed miss gives both figures.
 
-The compare latency assertion in the pipeline RTL exempts multiply and divide, and an instruction that
-lost its bank or read a stale word.
+The plan had a single-pass divider from OP to LA with eight quotient bits per stage, at about 0.75 ns a
+bit. One radix-4 digit costs about 2.15 ns at the slow corner, however, and three attempts at a
+single-pass divider left a worst stage of 11.43 ns at best, against the 7.04 ns that a stage has. These
+figures come from synthesis of the divider alone with buffering, unplaced, at the slow corner. The
+two-pass divider's worst stage in the same synthesis is 5.59 ns. It takes 11,919 cells with 1,167
+flip-flops per pipeline, about twice the plan's estimate of 6,000 cells. At placement (run 004 of the
+runs table, which still had the 16 by 16 multiplier) the divider's worst endpoint has -0.116 ns of
+slack, and the worst path of the block, at -0.357 ns, ends in the multiplier's accumulator.
+
+The compare latency assertion in the pipeline RTL bounds every compare from the leading issue of the
+instruction's first pass. The bound is 13 cycles for a single-pass instruction, 21 for a divide and
+8(P-1)+13 for a multiply of P passes, 69 at 16 by 8. Only an instruction that lost its code or data bank
+or read a stale word is exempt. The assertion reports the longest compare of each kind in each pipeline
+when it grows. In the isa run it reports 13 cycles for single-pass instructions, 21 for divides and 69
+for multiplies in both pipelines, the compares at t+13, t+21 and t+69 that the pipeline timing gives.
 
 
 Memories and ECC
@@ -363,8 +384,10 @@ Error correction
 Every word is a (39,32) Hsiao SEC-DED code word, 32 data bits and 7 check bits. A single-bit error is
 corrected on every read and counted. The stored word is not rewritten, and a later read corrects and
 counts it again. Each correction counts, which means that one stored error read by both copies of a load
-counts twice. An uncorrectable word is carried as a mark to the pair's compare (see `Halts`_). Since the
-code is linear, the all-zero word is a valid code word, which the clear and memory BIST rely on.
+counts twice. Each pass of a multiply or divide fetches again and reads its operands again, so its reads
+count once per pass (Quail-LSC interface, Counters). An uncorrectable word is carried as a mark to the
+pair's compare (see `Halts`_). Since the code is linear, the all-zero word is a valid code word, which
+the clear and memory BIST rely on.
 
 Bits 47 to 39 of the 48-bit macros and bits 15 to 7 of the check macros are written 0 and never read.
 Memory BIST tests them all the same.
@@ -1170,17 +1193,23 @@ figure. The Quail-LSC design review marks the findings that are open for this re
    * - stream
      - A sustained stream of single-pass instructions, sub-word stores among them. Prints
        ``FIGURE checked_per_kcycle``, counted from a counter snapshot over whole rounds after the
-       pipelines fill. The target is 1000.
+       pipelines fill. The target is 1000. A second phase runs a loop of 18 instructions, eight of them
+       divides that each precede a single-pass instruction, and prints
+       ``FIGURE divide_checked_per_kcycle`` over whole loop iterations. It fails unless the figure
+       equals the loop's instructions over its turns, with one extra turn per divide.
    * - peak_workload
      - The two-phase peak workload, which gives the activity for power. Prints each phase's port loads
        and multiply passes per kcycle.
    * - replay
      - Error injection, replay and the third failure.
    * - ecc
-     - Single-bit and uncorrectable errors in each memory, and halts at the compare.
+     - Single-bit and uncorrectable errors in each memory, and halts at the compare. A single-bit
+       error under a divide's operand, under its code word and under a multiply's code word, counted
+       once per pass of each copy that reads it.
    * - sharing
      - Bank conflicts, stale loads, reservations, sub-word stores and progress between pairs and
-       pipelines, with a commit watchdog per pair.
+       pipelines, with a commit watchdog per pair. AHB code reads that take fetches of every pass of
+       divides and multiplies in both copies, with no mismatch and one replay per read.
    * - ahb
      - The address map, sizes and errors.
    * - reset_core
@@ -1193,8 +1222,8 @@ figure. The Quail-LSC design review marks the findings that are open for this re
    * - feedthrough
      - Every beat delivered two cycles later, through core resets too.
 
-The pipeline RTL carries an assertion that every compare comes within 13 cycles of its leading issue.
-Multiply and divide are exempt, and so is an instruction that lost its bank or read a stale word.
+The pipeline RTL carries the compare latency assertion, which fails every run in which a compare comes
+later than its bound (see `Multiply and divide`_).
 
 Peak workload
 -------------
@@ -1208,7 +1237,9 @@ current per tap use the phase with the higher power, and the other phase's figur
 
 Because a multiply takes several passes, the peak workload commits fewer than one instruction per cycle.
 Throughput is therefore measured on the stream run. Two pipelines each commit four pairs every eight
-cycles, which is one checked instruction per cycle when nothing replays.
+cycles, which is one checked instruction per cycle when nothing replays and every instruction is
+single-pass. A multiply or divide commits once for all its passes, so one checked instruction per cycle
+holds for single-pass instructions only.
 
 
 Model checking
@@ -1408,9 +1439,9 @@ The models needed rules that the plan did not state. Each is folded into the sec
   deadlocks against the lock (`AHB sub-word writes`_).
 - A pair commits within 88 core cycles of its previous commit, at most five replays, with the other
   pair, AHB traffic and one transient at the model's size (`Reservations`_).
-- Every replay comes in the compare cycle, where the entry holds the replayed instruction's own
-  result, so a replay never meets a committed entry. The rule of review finding R1 matters only if a
-  cause replays earlier (`Replay`_).
+- Every replay comes in the compare cycle, four cycles after a leading WB that has written any
+  committed entry to the leading context, so a replay never meets a committed entry. That write at
+  every leading WB, a pass that is not the last included, is a required rule (`Replay`_).
 - For an access in flight at a core reset, ERROR means that it may have taken effect (`AHB-Lite
   slave`_).
 - The core side acts only on a request that rises after the clear has ended and after its
