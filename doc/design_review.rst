@@ -72,8 +72,8 @@ specification's table.
        attempts, the best with a worst stage of 11.43 ns against 7.04 ns. Divide now runs in two passes
        and is compared at t+21, and the 13-cycle bound for divide is a listed miss with that figure.
      - Listed miss. ``isa``, with every divide and remainder case. The compare latency assertion in the
-       pipeline RTL, which exempts multiply and divide. Runs 003 and 004 for the divider's placed
-       timing (worst endpoint -0.116 ns in run 004).
+       pipeline RTL, which bounds a divide at 21 cycles and measures the miss (D4). Runs 003 and 004 for
+       the divider's placed timing (worst endpoint -0.116 ns in run 004).
    * - R5
      - A byte store as a two-cycle read and write locked banks at fixed barrel phases, read random check
        bits of unwritten words and held the stream below 1000 checked per kcycle.
@@ -200,24 +200,28 @@ specification's table.
        and counts a bank conflict as a mismatch (three in a row would halt the pair with cause 1, and a
        multiply behaves the same).
      - medium
-     - A copy that loses a fetch issues nothing more until the pair's replay, and its empty WBs keep the
-       marked entry, so the other copy's compare replays uncounted whatever number of passes it ran.
-       The specification (Replay) gives no rule for what a copy issues after a lost fetch and states
-       this one.
-     - Open. A ``sharing`` case with AHB code reads timed against the divide and multiply fetches of
-       both copies, with CNT_MISMATCH staying 0. The pipeline model has no code bank conflict and no
-       multiply or divide.
+     - None in the RTL, where the case does not arise. A copy that loses a fetch passes an empty marked
+       instruction to its WB and fetches the same PC again from the first pass. A trailing WB compares
+       whenever the leading entry is pending, at the end of any pass, so the trailing WB four cycles
+       after the empty leading WB replays the pair uncounted before any later leading WB. The
+       specification (Replay) gave no rule for a lost fetch and now states this one.
+     - ``sharing``, in which eight pairs run a divide and an eight-pass multiply in a loop from code
+       bank 0 of both pipelines, and 400 AHB code reads each take one fetch, among them first and second
+       divide passes and first and later multiply passes of both copies. The run passes with 400
+       replays, CNT_MISMATCH unchanged and every result right (commit 0d6adac). The pipeline model has
+       no code bank conflict and no multiply or divide.
    * - D2
      - An AHB code read wins the trailing copy's first fetch of a divide, and the replay at that copy's
        compare (t+13) finds the leading entry still holding the committed result of the previous
        instruction, a case that the specification (Replay) says never arises and that the pipeline model
        does not reach.
      - low
-     - The rule of R1 keeps the outcome right, so it stays in force as a required rule and not as a
-       safeguard for early replays. The claim in the specification and the coverage of R1 are
-       corrected.
-     - Open. The ``sharing`` case of D1, with the previous instruction's result used by the instruction
-       after the divide.
+     - The leading copy's first-pass WB at t+9 has already written that committed result to the leading
+       context and emptied the entry, because the deferred write of R1 takes place at every leading WB,
+       whatever it holds. That rule is therefore required and not a safeguard for early replays. The
+       specification (Replay) now says so and corrects its claim.
+     - ``sharing``, the case of D1, in which the instruction after each divide reads the result of the
+       instruction before it, with every result right (commit 0d6adac).
    * - D3
      - A divide whose first operand holds a single-bit error (INJ_MEM target 2) adds one or two to
        CNT_ECC, depending on whether its second pass reads the register file again, and neither
@@ -225,15 +229,21 @@ specification's table.
      - low
      - The interface specification (Counters) states which reads each pass of a multiply or divide
        makes, fetch and operands, and so how often one stored error is counted.
-     - Open. ``ecc`` with a single-bit error under a divide's operand and under its code word.
+     - ``ecc``, where a single-bit error in the first operand of a divide in one context counts 2, one
+       in the divide's code word 4, and one in a multiply's code word 16 at eight passes, as the table
+       in the interface specification (Counters) gives (commit 49ea25c).
    * - D4
      - A divide compared at t+29 instead of t+21, one turn late, passes every listed check, because the
        compare latency assertion exempts divide and ``isa`` checks only results, so the figure of the
        listed miss in R4 is measured nowhere, and the same holds for the multiply's t+69.
      - low
      - The assertion bounds a divide at 21 cycles and a multiply at 8(P-1)+13 cycles from the leading
-       issue of the first pass, and the figure of the divide miss comes from that measurement.
-     - Open.
+       issue of the first pass, and the figure of the divide miss comes from that measurement. It
+       reports the longest compare of each kind in each pipeline.
+     - The compare latency assertion in every run (commit 40dac90). In ``isa`` it reports 13 cycles
+       for single-pass instructions, 21 for divides and 69 for multiplies in both pipelines. A build
+       with the divide bound at 20 fails ``ecc`` at its first divide, and one with the multiply bound at
+       68 at its first multiply.
    * - D5
      - In a stream of alternating divides and adds every divide takes two turns of its slot, so the
        cluster commits 667 checked instructions per kcycle with no replay (500 for divides alone),
@@ -243,8 +253,10 @@ specification's table.
      - The divide miss is listed with both figures, a compare at t+21 and one extra turn per divide, and
        the specification states that one checked instruction per cycle holds for single-pass
        instructions only.
-     - Open. ``stream`` runs single-pass instructions only, and a variant with divides gives the
-       figure.
+     - ``stream``, whose second phase runs a loop of 18 instructions with eight divides on all 16 slots
+       and measures 692 checked instructions per kcycle over whole iterations, 18 commits in 26 turns,
+       and fails on any other figure (commit b7e2640). The listed miss in ``signoff/pending`` gives both
+       figures.
    * - D6
      - At the corrected 68,000 cells, a change of synthesis settings by the half that R12 gives as the
        reason for its ceiling reaches 102,000 cells, above the 96,000 that the size check allows, and

@@ -25,22 +25,24 @@ run are the next step, and their figures are not in this table yet. The open ite
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput, stream run | 1000 checked instructions per kcycle | 1000 | bench `stream`, b3f960a |
-| bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 17 s simulated | `signoff --only bench`, 79bc641 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | `signoff --only mutants`, 966baec |
-| coverage | 90% lines and branches | 99.86% lines, 99.40% branches | `signoff --only coverage`, 966baec |
+| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | bench `stream`, b7e2640 |
+| bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 21 s simulated | `signoff --only bench`, 0d6adac |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants`, 0d6adac |
+| coverage | 90% lines and branches | 99.86% lines, 99.61% branches | `signoff --only coverage`, 0d6adac |
 | planned size | estimate 32,000 cells, ceiling 96,000 | 67,602 cells, 1,057,198 um2 (multiplier 16 by 8) | run 007, 614dd03 |
 | setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.000 ns, TNS -0.000 ns | run 007, 614dd03 |
 | setup and hold, all modes, signed off | 0 ns | not signed off; at global route -0.690 ns setup (slow), +0.033 ns hold (fast), functional mode | run 102 |
 | floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 007 |
-| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss) | pipeline assertion, bench |
+| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench `isa`, 40dac90 |
 | static IR drop | 1.6% at peak power (2% at 1.25 times) | not signed off; OpenROAD's own analysis at 0.1 toggle rate (388 mW) gave 4.4% VDD and 5.2% VSS, about 1.7% and 2.0% scaled to 150 mW (estimate) | run 007 |
 | current density | 60% of the LEF DC limit at 1.25 times peak current | not run | |
 | clock trunks | twice minimum width and spacing | rule assigned to the four trunk nets; not checked on routed wires yet | run 101 |
 | memory BIST | every macro passes on the final netlist | passes on the RTL and the synthesized netlist | bench `mbist`, gatesim |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
-attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. The
-specification gives the figures, and the miss is listed in `signoff/pending`.
+attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
+divide also takes a second turn of its slot, so one checked instruction per cycle holds for single-pass
+instructions only. The specification gives the figures, and the miss is listed in `signoff/pending`.
 
 ## Using the repository
 
