@@ -430,17 +430,57 @@
     clear_irq(8'hFF);
   endtask
 
-  // stream: checked instructions per kcycle over whole rounds
+  // Snapshot whole periods after the first one
   //
-  // Every pipeline commits on fixed turns of its eight-slot round, so the window between the two
-  // snapshots must be a whole number of rounds for the count to be exact.
+  // Commits follow a fixed pattern of the given period once the pipelines are full, so the count is exact
+  // only over a whole number of periods. Each attempt waits for the rest of the period, less the time
+  // that the previous attempt took.
+  task automatic snapshot_whole_periods(input counters_t first, input int period, output counters_t last);
+    longint elapsed;
+    longint taken;
+    longint attempt_at;
+    int     attempts;
+    attempts = 0;
+    taken = 0;
+    forever begin
+      attempt_at = core_edges;
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      ahb_read(REG_CNT_CYCLES, last.cycles);
+      elapsed = longint'(last.cycles - first.cycles);
+      if (elapsed % period == 0) begin
+        break;
+      end
+      attempts = attempts + 1;
+      if (attempts > 200) begin
+        fail($sformatf("no snapshot fell a whole number of %0d-cycle periods after the first", period));
+      end
+      taken = core_edges - attempt_at;
+      wait_core(int'((2 * period - (elapsed + taken) % period + attempts % 3) % period));
+    end
+    ahb_read(REG_CNT_COMMIT0, last.commit0);
+    ahb_read(REG_CNT_COMMIT1, last.commit1);
+    ahb_read(REG_CNT_REPLAY, last.replay);
+    ahb_read(REG_CNT_MISMATCH, last.mismatch);
+    ahb_read(REG_CNT_ECC, last.ecc);
+  endtask
+
+  // stream: checked instructions per kcycle over whole rounds, then over whole loops with divides
+  //
+  // Every pipeline commits on fixed turns of its eight-slot round, so the window of the first phase is a
+  // whole number of rounds. In the second phase every divide takes one more turn, and the window is a
+  // whole number of loop iterations.
   task automatic run_stream();
     counters_t   first;
     counters_t   last;
     logic [7:0]  pairs;
     longint      commits;
     longint      cycles;
-    int          attempts;
+    int          instructions;
+    int          loads;
+    int          multiplies;
+    int          divides;
+    int          figure;
+    int          expected;
     case_begin("stream");
     pairs = case_meta[META_PAIRS][7:0];
 
@@ -448,21 +488,7 @@
     wait_core(600);
     snapshot(first);
     wait_core(4000);
-    attempts = 0;
-    do begin
-      ahb_write(REG_SNAPSHOT, 32'h1);
-      ahb_read(REG_CNT_CYCLES, last.cycles);
-      attempts = attempts + 1;
-      if (attempts > 200) begin
-        fail("no snapshot fell a whole number of rounds after the first");
-      end
-      wait_core(attempts % 3);
-    end while (((last.cycles - first.cycles) % 8) != 0);
-    ahb_read(REG_CNT_COMMIT0, last.commit0);
-    ahb_read(REG_CNT_COMMIT1, last.commit1);
-    ahb_read(REG_CNT_REPLAY, last.replay);
-    ahb_read(REG_CNT_MISMATCH, last.mismatch);
-    ahb_read(REG_CNT_ECC, last.ecc);
+    snapshot_whole_periods(first, 8, last);
     if ((irq & pairs) != 8'h00) begin
       fail($sformatf("a pair reached its end inside the window (irq %02h)", irq));
     end
@@ -470,13 +496,38 @@
     commits = longint'(last.commit0 - first.commit0) + longint'(last.commit1 - first.commit1);
     note($sformatf("window %s", counters_text(first, last)));
     $display("FIGURE checked_per_kcycle %0d", (1000 * commits) / cycles);
-
     case_end("stream", 0);
+
+    // the same measure with a divide in every other instruction
+    case_begin("stream_divide");
+    pairs = case_meta[META_PAIRS][7:0];
+    loop_mix(0, 0, instructions, loads, multiplies, divides);
+    if (loads != 0 || multiplies != 0 || divides == 0) begin
+      fail($sformatf("stream_divide loop holds %0d loads, %0d multiplies and %0d divides", loads, multiplies, divides));
+    end
+    wait_core(400);
+    snapshot(first);
+    wait_core(2400);
+    snapshot_whole_periods(first, 8 * (instructions + divides), last);
+    if ((irq & pairs) != 8'h00) begin
+      fail($sformatf("a pair reached its end inside the divide window (irq %02h)", irq));
+    end
+    cycles = longint'(last.cycles - first.cycles);
+    commits = longint'(last.commit0 - first.commit0) + longint'(last.commit1 - first.commit1);
+    note($sformatf("divide window %s", counters_text(first, last)));
+    figure = int'((1000 * commits) / cycles);
+    expected = (1000 * instructions) / (instructions + divides);
+    $display("FIGURE divide_checked_per_kcycle %0d", figure);
+    if (last.replay != first.replay || figure != expected) begin
+      fail($sformatf("%0d checked per kcycle with divides, expected %0d from %0d instructions in %0d turns with no replay",
+                     figure, expected, instructions, instructions + divides));
+    end
+    case_end("stream_divide", 0);
   endtask
 
-  // Loads and multiplies in the loop of a pair's program, found from its backward branch
+  // Loads, multiplies and divides in the loop of a pair's program, found from its backward branch
   task automatic loop_mix(input int pipe, input int start, output int instructions, output int loads,
-                          output int multiplies);
+                          output int multiplies, output int divides);
     logic [31:0] word;
     int branch;
     int target;
@@ -494,6 +545,7 @@
     instructions = 0;
     loads = 0;
     multiplies = 0;
+    divides = 0;
     for (int address = target; address <= branch; address += 4) begin
       word = program_code[pipe][address / 4];
       instructions = instructions + 1;
@@ -502,6 +554,9 @@
       end
       if (word[6:0] == 7'b0110011 && word[31:25] == 7'b0000001 && !word[14]) begin
         multiplies = multiplies + 1;
+      end
+      if (word[6:0] == 7'b0110011 && word[31:25] == 7'b0000001 && word[14]) begin
+        divides = divides + 1;
       end
     end
   endtask
@@ -523,6 +578,7 @@
     int         instructions;
     int         loads;
     int         multiplies;
+    int         divides;
     real        rate;
     real        passes;
     case_begin(name);
@@ -547,7 +603,7 @@
     $display("FIGURE %s_to_ns %0.0f", name, to_ns);
     $display("FIGURE %s_commits_per_kcycle %0d", name, (1000 * (commits[0] + commits[1])) / cycles);
     for (int pipe = 0; pipe < 2; pipe++) begin
-      loop_mix(pipe, 0, instructions, loads, multiplies);
+      loop_mix(pipe, 0, instructions, loads, multiplies, divides);
       rate = 2000.0 * real'(commits[pipe]) / (real'(cycles) * real'(instructions));
       passes = 1000.0 - rate * real'(instructions - multiplies);
       $display("FIGURE %s_port%0d_loads_per_kcycle %0d", name, pipe, $rtoi(rate * real'(loads) + 0.5));
@@ -737,6 +793,7 @@
     int          load_pc;
     int          code_pc;
     int          read_pc;
+    int          divide_pc;
     program_clear();
     data_clear();
     void'(emit_copy(0, 'h180, 'h184));
@@ -745,6 +802,7 @@
     emit_worker(6, 3, 22, 1'b0);
     read_pc = emit_register_check(7, 77, 'hE80);
     void'(emit_register_check(2, 123, 'h190));
+    divide_pc = emit_multipass_check(3, 1000, 7, 'h198);
     load_code();
     load_data();
 
@@ -850,6 +908,32 @@
     check_word('h190, 32'd123, "register read through a correction");
     clear_irq(8'h04);
 
+    // divide and multiply: each pass fetches the instruction and reads its operands again
+    note("single-bit errors under a divide's operand and code word, and under a multiply's code word");
+    ahb_write(REG_INJ_MEM, memory_flip(2, 7'h08));
+    snapshot(start_counts);
+    start_pairs(8'h08);
+    wait_irq(8'h08, 5000, "divide of a single-bit register error");
+    expect_ecc(start_counts, DIVIDE_PASSES, "divide operand with a single-bit error, read in each pass of one copy");
+    check_word('h198, 32'd142, "quotient of an operand read through a correction");
+    check_word('h19C, 32'd994, "product after that divide");
+    clear_irq(8'h08);
+    for (int word = 0; word < 2; word++) begin
+      ahb_write(REG_INJ_MEM, memory_flip(1, 7'h02));
+      ahb_write(code_address(0, divide_pc + 4 * word), program_code[0][divide_pc / 4 + word]);
+      wait_memory_flip_applied("code write");
+      snapshot(start_counts);
+      start_pairs(8'h08);
+      wait_irq(8'h08, 5000, "fetch of a single-bit error in each pass");
+      expect_ecc(start_counts, 2 * (word == 0 ? DIVIDE_PASSES : MULTIPLY_PASSES),
+                 $sformatf("%s code word with a single-bit error, fetched in each pass of both copies",
+                           word == 0 ? "divide" : "multiply"));
+      check_word('h198, 32'd142, "quotient after a corrected fetch");
+      check_word('h19C, 32'd994, "product after a corrected fetch");
+      clear_irq(8'h08);
+      ahb_write(code_address(0, divide_pc + 4 * word), program_code[0][divide_pc / 4 + word]);
+    end
+
     // the case, with single-bit flips in data and register writes at varied times
     case_begin("ecc");
     snapshot(start_counts);
@@ -886,6 +970,10 @@
     end
   endtask
 
+  // Loop length and code reads of the multi-pass case
+  localparam int MULTIPASS_ITERATIONS = 170;
+  localparam int MULTIPASS_CODE_READS = 400;
+
   // sharing: conflicts, stale loads, reservations and sub-word stores, with a commit watchdog per pair
   task automatic run_sharing();
     counters_t   start_counts;
@@ -897,6 +985,10 @@
     int          pollers [6];
     logic [31:0] word;
     logic [31:0] lanes_seen;
+    logic [63:0] loop_result;
+    int          reads;
+    int          pipe;
+    int          code_word;
     pollers = '{0, 1, 3, 4, 5, 7};
     lanes_seen = 32'h0;
 
@@ -1033,6 +1125,70 @@
     check_word('h31C, 32'h11993344, "byte store into a word with a single-bit error");
     check_word(pair_area(3), 32'h11993344, "merged word loaded back");
     clear_irq(8'hFF);
+
+    // AHB code reads against the fetches of divides and multiplies in both copies (review cases D1, D2)
+    //
+    // All four pairs of each pipeline run from code bank 0, so every slot fetches from it in every cycle,
+    // and each AHB read of that bank waits its eight cycles and then takes one fetch. The random gaps move
+    // the reads over every turn of the loop, and each taken fetch replays its pair uncounted.
+    note("AHB code reads that take fetches of divides and multiplies in both copies");
+    program_clear();
+    data_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      emit_multipass_loop(pair_pipe(pair), 'h100 * (pair % 4), MULTIPASS_ITERATIONS, 32'h01234567 * 32'(pair + 1),
+                          1000 + 77 * pair, pair_area(pair));
+    end
+    load_code();
+    load_data();
+    watch_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      ahb_write(REG_START_PC + 16'(4 * pair), 32'('h100 * (pair % 4)));
+      start_pc_written[pair] = 1'b1;
+      watch_add(pair_area(pair), 0, 32'hFFFFFFFF, MULTIPASS_ITERATIONS, pair);
+    end
+    snapshot(start_counts);
+    start_pairs(8'hFF);
+    judged_at = core_edges;
+    for (reads = 0; reads < MULTIPASS_CODE_READS; reads++) begin
+      pipe = reads % 2;
+      code_word = 64 * $urandom_range(3) + $urandom_range(15);
+      wait_core($urandom_range(23));
+      ahb_read(code_address(pipe, 4 * code_word), word);
+      if (word != program_code[pipe][code_word]) begin
+        fail($sformatf("code word %0d of pipeline %0d read %08h beside divides and multiplies, expected %08h", code_word,
+                       pipe, word, program_code[pipe][code_word]));
+      end
+      if (irq != 8'h00) begin
+        fail($sformatf("pairs %02h ended before the last code read, so later reads took no fetch", irq));
+      end
+      if (reads % 40 == 39) begin
+        watch_look(core_edges - judged_at >= 3000, finished);
+        if (core_edges - judged_at >= 3000) begin
+          judged_at = core_edges;
+        end
+      end
+    end
+    watch_until_final(3000, 400, "divides and multiplies");
+    wait_irq(8'hFF, 40000, "divides and multiplies");
+    snapshot(end_counts);
+    note($sformatf("%0d code reads: %s", reads, counters_text(start_counts, end_counts)));
+    if (end_counts.mismatch != start_counts.mismatch) begin
+      fail($sformatf("%0d code reads that each took a fetch: %s, expected no mismatch (review case D1)", reads,
+                     counters_text(start_counts, end_counts)));
+    end
+    if (end_counts.replay - start_counts.replay != 32'(reads)) begin
+      fail($sformatf("%0d code reads that each took a fetch: %s, expected one replay for each", reads,
+                     counters_text(start_counts, end_counts)));
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      loop_result = multipass_loop_result(MULTIPASS_ITERATIONS, 32'h01234567 * 32'(pair + 1), 1000 + 77 * pair);
+      check_word(pair_area(pair) + 4, loop_result[31:0], $sformatf("sum of divides and multiplies, pair %0d", pair));
+      check_word(pair_area(pair) + 8, loop_result[63:32], $sformatf("last dividend, pair %0d", pair));
+    end
+    clear_irq(8'hFF);
+    for (int pair = 0; pair < 8; pair++) begin
+      start_pc_written[pair] = 1'b0;
+    end
   endtask
 
   // Write that must end with ERROR and change nothing
