@@ -97,10 +97,11 @@ specification's table.
      - medium
      - After its reset the core side acts only on a request that rises after the clear has ended and
        after it has seen the request low.
-     - Open. ``reset_core`` fails on the RTL and stands in ``tb/pending``: a write that a short core
-       reset answers with ERROR still takes effect after the reset (START_PC[1] keeps 0x12345678 after
-       a 5 ns reset 7.8 to 17.4 ns into the write). Murphi pair_messages_no_request_low fails as
-       expected, and pair_messages_crossing passes.
+     - ``reset_core`` passes on the RTL since the bridge refuses accesses during the clear (commit
+       b3f960a). Before that fix it failed: a write that a short core reset answered with ERROR still
+       took effect after the reset (START_PC[1] kept 0x12345678 after a 5 ns reset 7.8 to 17.4 ns into
+       the write). Murphi pair_messages_no_request_low fails as expected, and pair_messages_crossing
+       passes.
    * - R8
      - A core reset cleared the feed-through valid bits and dropped beats that the sender cannot see.
      - medium

@@ -1365,7 +1365,8 @@ testbench case that the counterexample became, or why it has none.
    * - pair_messages_no_request_low (``CORE_WAITS_FOR_REQUEST_LOW``)
      - A request held through a core reset is performed after it (R7).
      - 26,210
-     - ``reset_core``: a write with a 5 ns core reset at 21 phases. Open, the RTL fails it.
+     - ``reset_core``: a write with a 5 ns core reset at 21 phases. Passes since the bridge refuses
+       accesses during the clear.
    * - pair_messages_crossing_data_reset (``CROSSING_DATA_KEPT``)
      - With the held crossing signals cleared by a fabric reset, the core side writes code word 0 with
        the cleared address and data, an access that no master made.
