@@ -27,7 +27,6 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
 # Views that the flow writes
-# The routed database and GDS come from the routing stage, which the flow does not reach yet.
 [files]
 synth = "build/quail_lsc/synth/quail_lsc.v"
 odb = "build/quail_lsc/final/quail_lsc.odb"
@@ -37,6 +36,9 @@ gds = "build/quail_lsc/final/quail_lsc.gds"
 # The points move with the outline until RTL freeze: make floorplan writes them to
 # build/quail_lsc/floorplan/power_sources.toml, and make check-floorplan compares.
 [power]
+workload = "test=peak_workload"
+from_ns = "peak_load_from_ns"
+to_ns = "peak_load_to_ns"
 sources.VDD = [
   ["TopMetal1", 435.20, 5.00],
   ["TopMetal1", 435.20, 1684.66],
