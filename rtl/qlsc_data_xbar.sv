@@ -6,6 +6,7 @@ module qlsc_data_xbar (
   // pipeline requests
   input  logic [1:0]       dreq_valid,
   input  logic [1:0]       dreq_write,
+  input  logic [1:0]       dreq_write_enable,
   input  logic [1:0][9:0]  dreq_addr,
   input  logic [1:0][38:0] dreq_wdata,
   input  logic [1:0][1:0]  dreq_pair,
@@ -165,13 +166,15 @@ module qlsc_data_xbar (
   end
 
   // Drive the bank pins
+  // A granted trailing store whose compare fails still takes its bank cycle, as a read whose
+  // word nobody takes. Only the write enable waits for the compare.
   // The injected check-bit flip goes on every data write of its cycle, so it stays off the grant path.
   assign inject_flip = inject_valid ? inject_mask : 7'h00;
 
   for (genvar b = 0; b < 4; b++) begin : pins
     logic [38:0] selected;
 
-    assign data_write[b] = (grant_pipe[b][0] & dreq_write[0]) | (grant_pipe[b][1] & dreq_write[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
+    assign data_write[b] = (grant_pipe[b][0] & dreq_write_enable[0]) | (grant_pipe[b][1] & dreq_write_enable[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
     assign bank_req[b] = clear_active | (|grant_pipe[b]) | grant_ahb[b];
     assign bank_write[b] = clear_active | data_write[b];
     assign bank_addr[b] = ({8{clear_active}} & clear_index) | ({8{grant_pipe[b][0]}} & dreq_addr[0][7:0]) | ({8{grant_pipe[b][1]}} & dreq_addr[1][7:0]) | ({8{grant_ahb[b]}} & ahb_addr[7:0]);

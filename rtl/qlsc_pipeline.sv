@@ -48,6 +48,7 @@ module qlsc_pipeline #(
   // data crossbar
   output logic         dreq_valid,
   output logic         dreq_write,
+  output logic         dreq_write_enable,
   output logic [9:0]   dreq_addr,
   output logic [38:0]  dreq_wdata,
   output logic [1:0]   dreq_pair,
@@ -271,6 +272,9 @@ module qlsc_pipeline #(
   logic                 ex_trailing_store;
   logic                 ex_lead_clean;
   logic                 ex_fields_equal;
+  logic [2:0]           ex_unc_next;
+  logic                 ex_read_kind;
+  logic                 ex_store_ready;
 
   // MA
   logic                 ma_valid;
@@ -289,6 +293,8 @@ module qlsc_pipeline #(
   logic [38:0]          ma_store_code;
   logic                 ma_lead_clean;
   logic                 ma_fields_equal;
+  logic                 ma_read_kind;
+  logic                 ma_store_ready;
   logic [63:0]          ma_acc_in;
   logic [63:0]          ma_acc_out;
   logic [38:0]          ma_entry_code;
@@ -297,6 +303,7 @@ module qlsc_pipeline #(
   logic                 ma_subword;
   logic                 ma_read;
   logic                 ma_trailing_store;
+  logic                 ma_store_request;
   logic                 ma_stale;
   logic                 ma_clean;
   logic                 ma_flip_applied;
@@ -754,6 +761,11 @@ module qlsc_pipeline #(
   assign ex_lead_clean = wb_valid & wb_control.last & ~(|wb_marks) & ~(|wb_unc);
   assign ex_fields_equal = wb_valid & wb_control.last & wb_control.store & (wb_pc == ex_pc) & (wb_addr == ex_addr) & (wb_mask == ex_mask);
 
+  // bank request kind, settled a stage ahead of the grant
+  assign ex_unc_next = ex_unc | {ex_trailing_store & ~ex_control.funct3[1] & ex_old_uncorrectable, 2'b00};
+  assign ex_read_kind = ex_control.load | (~ex_slot[2] & ex_control.store & ~ex_control.funct3[1]);
+  assign ex_store_ready = ex_trailing_store & ex_lead_clean & ~(|ex_marks) & ~(|ex_unc_next);
+
   // MA: crossbar request, trailing store compare, multiply accumulate
 
   always_ff @(posedge clk) begin
@@ -772,7 +784,7 @@ module qlsc_pipeline #(
     ma_pass_next <= ex_pass_next;
     ma_control <= ex_control;
     ma_marks <= ex_marks;
-    ma_unc <= ex_unc | {ex_trailing_store & ~ex_control.funct3[1] & ex_old_uncorrectable, 2'b00};
+    ma_unc <= ex_unc_next;
     ma_result <= ex_result;
     ma_addr <= ex_addr;
     ma_offset <= ex_offset;
@@ -782,6 +794,15 @@ module qlsc_pipeline #(
     ma_acc_in <= ex_acc;
     ma_lead_clean <= ex_lead_clean;
     ma_fields_equal <= ex_fields_equal;
+    ma_read_kind <= ex_read_kind;
+    ma_store_ready <= ex_store_ready;
+  end
+
+  // The leading copy is in WB while its trailing store is in EX, so its word and next PC are
+  // taken here for the MA compare instead of being selected from the slip entry in MA.
+  always_ff @(posedge clk) begin
+    ma_entry_code <= wb_code;
+    ma_entry_next_pc <= wb_next_pc;
   end
 
   qlsc_mul_pass #(
@@ -819,14 +840,16 @@ module qlsc_pipeline #(
   // Both copies of a load read; a sub-word store's leading copy reads the old word.
   assign ma_trailing = ma_slot[2];
   assign ma_subword = ~ma_control.funct3[1];
-  assign ma_read = ma_valid & (ma_control.load | (~ma_trailing & ma_control.store & ma_subword));
+  assign ma_read = ma_valid & ma_read_kind;
   assign ma_trailing_store = ma_valid & ma_trailing & ma_control.store;
 
+  // The hold starts at the leading read whether or not it is granted. A lost read replays
+  // the pair anyway, and the grant stays off the wide enables.
   qlsc_stale_watch stale_watch (
     .clk           (clk),
     .rst_n         (rst_n),
     .slot          (ma_slot),
-    .lead_read     (ma_read & ~ma_trailing & dreq_gnt),
+    .lead_read     (ma_read & ~ma_trailing),
     .addr          (ma_addr),
     .stale         (ma_stale),
     .bank_wr_valid (bank_wr_valid),
@@ -839,10 +862,14 @@ module qlsc_pipeline #(
   assign ma_flip_applied = inject_cmp_valid & (inject_cmp_pair == ma_slot[1:0]) & ma_trailing_store & ma_clean;
   assign ma_flip = ma_flip_applied ? (39'd1 << inject_cmp_bit) : 39'd0;
   assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & (ma_next_pc == ma_entry_next_pc);
-  assign ma_write = ma_trailing_store & ma_clean & ~(ma_subword & ma_stale) & ma_fields_equal & ma_code_equal;
+  assign ma_store_request = ma_valid & ma_store_ready & ma_fields_equal;
+  assign ma_write = ma_store_request & ~(ma_subword & ma_stale) & ma_code_equal;
 
-  assign dreq_valid = ma_read | ma_write;
-  assign dreq_write = ma_write;
+  // A trailing store asks for its bank before its word compare ends. The compare and the
+  // stale check gate only the bank's write enable, so they stay off the grant.
+  assign dreq_valid = ma_read | ma_store_request;
+  assign dreq_write = ma_store_request;
+  assign dreq_write_enable = ma_write;
   assign dreq_addr = ma_addr;
   assign dreq_wdata = ma_store_code;
   assign dreq_pair = ma_slot[1:0];
@@ -986,9 +1013,6 @@ module qlsc_pipeline #(
     .op_forward       (op_forward),
     .ex_pair          (ex_slot[1:0]),
     .ex_old_word      (ex_old_word),
-    .ma_pair          (ma_slot[1:0]),
-    .ma_store_code    (ma_entry_code),
-    .ma_next_pc       (ma_entry_next_pc),
     .la_old_write     (la_valid & ~la_slot[2] & la_control.store),
     .la_pair          (la_slot[1:0]),
     .la_old_word      (drsp_rdata),

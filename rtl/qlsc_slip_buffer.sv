@@ -15,10 +15,6 @@ module qlsc_slip_buffer (
   // EX: old word of a sub-word store, as read
   input  logic [1:0]  ex_pair,
   output logic [38:0] ex_old_word,
-  // MA: leading store word and next PC for the trailing store compare
-  input  logic [1:0]  ma_pair,
-  output logic [38:0] ma_store_code,
-  output logic [31:0] ma_next_pc,
   // LA: leading store records the old word; the entry of the slot at LA is taken for WB
   input  logic        la_old_write,
   input  logic [1:0]  la_pair,
@@ -125,8 +121,6 @@ module qlsc_slip_buffer (
   assign id_hit2 = (pending[id_pair] | committed[id_pair]) & has_rd[id_pair] & (rd[id_pair] == id_rs2);
   assign op_forward = code[op_pair][31:0];
   assign ex_old_word = old_word[ex_pair];
-  assign ma_store_code = code[ma_pair];
-  assign ma_next_pc = entry_next_pc[ma_pair];
 
   // Take the entry of the slot now at LA. It does not change before that slot's WB, so WB
   // compares registers only.

@@ -81,6 +81,7 @@ module quail_lsc #(
   // data crossbar
   logic [1:0]       dreq_valid;
   logic [1:0]       dreq_write;
+  logic [1:0]       dreq_write_enable;
   logic [1:0][9:0]  dreq_addr;
   logic [1:0][38:0] dreq_wdata;
   logic [1:0][1:0]  dreq_pair;
@@ -208,6 +209,7 @@ module quail_lsc #(
       .code_corrected   (code_corrected[p]),
       .dreq_valid       (dreq_valid[p]),
       .dreq_write       (dreq_write[p]),
+      .dreq_write_enable (dreq_write_enable[p]),
       .dreq_addr        (dreq_addr[p]),
       .dreq_wdata       (dreq_wdata[p]),
       .dreq_pair        (dreq_pair[p]),
@@ -238,6 +240,7 @@ module quail_lsc #(
     .rst_n             (core_rst_n),
     .dreq_valid        (dreq_valid),
     .dreq_write        (dreq_write),
+    .dreq_write_enable (dreq_write_enable),
     .dreq_addr         (dreq_addr),
     .dreq_wdata        (dreq_wdata),
     .dreq_pair         (dreq_pair),
