@@ -584,10 +584,66 @@
     end while (value[0]);
   endtask
 
+  // A flipped trailing store of pair 0 meets pair 4's load on one bank in its MA
+  //
+  // The store asks for the bank before its compare ends, so it takes part in the tie and
+  // writes nothing. Returns the replays counted.
+  task automatic flipped_store_against_load(input int round, output int replays);
+    counters_t   start_counts;
+    counters_t   end_counts;
+    logic [31:0] loaded;
+    int          word_address;
+    int          result_address;
+    logic [31:0] original;
+    word_address = 'h340 + 4 * round;
+    result_address = 'h5E0 + 4 * round;
+    original = 32'hC0FFEE00 + 32'(round);
+
+    // place both first instructions in the same turn, the word in bank 0 and the result in bank 1
+    emit_at(0, 'h000);
+    emit(sw(0, 0, word_address));
+    emit(ECALL);
+    emit_at(1, 'h000);
+    emit(lw(6, 0, word_address));
+    emit(sw(6, 0, result_address));
+    emit(ECALL);
+    data_image[word_address / 4] = original;
+    data_image[result_address / 4] = 32'h0;
+    load_code();
+    load_data();
+
+    // run both pairs from one RUN_START
+    snapshot(start_counts);
+    ahb_write(REG_INJ_CMP, compare_flip(1, 0, 0, 3));
+    start_pairs(8'h11);
+    wait_irq(8'h11, 20000, "flipped store against a load");
+    snapshot(end_counts);
+    note($sformatf("flipped store against a load, round %0d: %s", round, counters_text(start_counts, end_counts)));
+    replays = int'(end_counts.replay - start_counts.replay);
+
+    // check the counts, the stored word and the loaded word
+    if (end_counts.mismatch - start_counts.mismatch != 1) begin
+      fail($sformatf("flipped store against a load: %s, expected one mismatch", counters_text(start_counts, end_counts)));
+    end
+    if (replays != 1 && replays != 3) begin
+      fail($sformatf("flipped store against a load: %0d replays, expected 1 or 3", replays));
+    end
+    check_word(word_address, 32'h0, "word of the flipped store");
+    ahb_read(data_address(result_address), loaded);
+    if (loaded != original && loaded != 32'h0) begin
+      fail($sformatf("load beside a flipped store returned %08h", loaded));
+    end
+    data_shadow[result_address / 4] = loaded;
+    data_image[result_address / 4] = loaded;
+    clear_irq(8'h11);
+  endtask
+
   // replay: compare flips, one replay each, and the third failure
   task automatic run_replay();
     counters_t start_counts;
     counters_t end_counts;
+    int        first_replays;
+    int        second_replays;
     program_clear();
     data_clear();
     emit_worker(0, 12, 11, 1'b1);
@@ -700,6 +756,16 @@
       wait_flip_applied("replay case");
     end
     case_end("replay", 6);
+
+    // Two ties on one bank: the pipelines take turns, so the store wins one of them. The store's
+    // winning round replays three times, its losing round once.
+    note("flipped store against a load of the other pipeline, twice on one bank");
+    flipped_store_against_load(0, first_replays);
+    flipped_store_against_load(1, second_replays);
+    if (first_replays + second_replays != 4) begin
+      fail($sformatf("flipped store against a load: %0d and %0d replays, expected 4 in all", first_replays,
+                     second_replays));
+    end
   endtask
 
   // INJ_MEM value
