@@ -26,6 +26,11 @@ const
   -- the reservation and the byte write's lock refuse each other's writes.
   AHB_BYTE_WRITE_YIELDS : true;
 
+  -- A trailing store requests its bank before its word compare ends, and
+  -- the compare gates only the write. A leading read opens the stale window
+  -- whether or not it is granted.
+  REQUEST_BEFORE_COMPARE : true;
+
   -- A claim is ignored while the AHB side has waited its limit for the bank,
   -- so that a chain of reservations cannot hold it off.
   AHB_STOPS_CLAIMS : false;
@@ -582,6 +587,21 @@ begin
   end;
 end;
 
+-- The part of the gate that is known a stage ahead: the word, the next PC
+-- and the stale mark are not.
+function store_requests(p : pair_t) : boolean;
+var
+  ready : boolean;
+begin
+  alias i : pairs[p].trail[6]; e : pairs[p].entry do
+    ready := e.valid & !e.committed & e.pc = i.pc;
+    if GATE_STORE_BY_ALL_CAUSES then
+      ready := ready & !e.mark & !i.lost;
+    endif;
+    return ready;
+  end;
+end;
+
 -- A pair makes one bank request per cycle at most: leading MA, trailing MA
 -- and the second cycle of an original byte store fall in different phases.
 function request_of(p : pair_t) : request_kind_t;
@@ -597,6 +617,9 @@ begin
       if is_byte_store(p, t.pc) & !MERGE_IN_BOTH_COPIES then
         return MERGE_READ;
       endif;
+      return TRAILING_WRITE;
+    endif;
+    if t.valid & is_store(t.pc) & REQUEST_BEFORE_COMPARE & MERGE_IN_BOTH_COPIES & store_requests(p) then
       return TRAILING_WRITE;
     endif;
     if m.valid & m.merge_read then
@@ -667,11 +690,14 @@ begin
     check_written();
     pairs[p].trail[6].result := data_word;
   case TRAILING_WRITE:
-    -- the writer's own window ends with this write
-    pairs[p].load_open := false;
-    data_word := pairs[p].trail[6].store_word;
-    pairs[p].trail[6].written := true;
-    mark_stale();
+    -- a store whose compare failed takes the bank cycle and writes nothing
+    if !pairs[p].trail[6].store_mismatch then
+      -- the writer's own window ends with this write
+      pairs[p].load_open := false;
+      data_word := pairs[p].trail[6].store_word;
+      pairs[p].trail[6].written := true;
+      mark_stale();
+    endif;
   case MERGE_READ:
     check_written();
     pairs[p].trail[6].store_word := merge(data_word, 0, pairs[p].trail[6].store_word);
@@ -692,11 +718,17 @@ begin
     pairs[p].lead[6].lost := true;
     pairs[p].lead[6].result := 0;
     pairs[p].lead[6].old_word := 0;
+    if STALE_FROM_LEADING_READ & REQUEST_BEFORE_COMPARE then
+      pairs[p].load_open := true;
+    endif;
     if REPLAY_TIMING >= 1 then
       early_replay[p] := true;
     endif;
   case TRAILING_READ, TRAILING_WRITE, MERGE_READ:
-    pairs[p].trail[6].lost := true;
+    -- a store that would not have written keeps its mismatch, unmarked
+    if !(k = TRAILING_WRITE & pairs[p].trail[6].store_mismatch) then
+      pairs[p].trail[6].lost := true;
+    endif;
     if k = TRAILING_READ then
       pairs[p].trail[6].result := 0;
     endif;
