@@ -956,7 +956,9 @@ Memory banks
 
 A pair's request is granted or lost in the cycle in which it is made, and a loss replays the pair at its
 compare without counting a failure. At that replay the pair claims the bank's reservation for its next
-attempt and takes it if it is free.
+attempt and takes it if it is free. A trailing store requests its bank when its PC, word address and
+byte mask agree with its leading copy's and neither copy is marked, before its word and next PC are
+compared.
 
 .. list-table::
    :header-rows: 1
@@ -977,6 +979,11 @@ attempt and takes it if it is free.
        the pipeline's pair replays.
    * - A write refused by a reservation or an AHB lock, and another request to the bank.
      - The refused write takes no part. The other request is granted as if it were alone.
+   * - A trailing store whose word or next PC differs from its leading copy's, or a byte or halfword
+       store found stale in its trailing MA, and another request to the bank.
+     - The store takes part as a write and writes nothing if it is granted. A request that it beats
+       loses and replays, and a tie with it changes the turn. The store's pair replays for its mismatch
+       (counted) or its stale mark (uncounted), whether the store was granted or not.
    * - The AHB side and a fetch on one code bank.
      - The same as for a data bank. A fetch that loses replays its pair. A bank that no running pair
        fetches from serves the AHB side at once.

@@ -234,6 +234,18 @@ encoded word and the byte mask in its entry at WB (t+9). The trailing copy compa
 address, encoded word and mask with the entry in MA (t+10), and that compare gates the bank write in
 the same cycle.
 
+The trailing copy requests its bank in MA on what is settled by the end of its EX: its PC, word
+address and mask agree with the leading copy's, and neither copy carries a mark or an uncorrectable
+read. The compare of the encoded word and the next PC, the stale check of a sub-word store and an
+injected flip act only on the bank's write enable, in parallel with arbitration. A store that fails
+them takes its bank cycle if it is granted and writes nothing. If it loses the bank it is not marked,
+so its pair replays for the mismatch (counted) or the stale mark (uncounted), exactly as if it had not
+requested. The grant is kept off the 39-bit compare because the data banks and their arbiters stand at
+the centre of the die, about 700 um from each pipeline's MA logic, and a grant that waits for the
+compare crosses that distance twice behind it. For the same reason the trailing copy takes the leading
+copy's encoded word and next PC from the WB stage in its own EX, while the leading copy is in WB, so
+that the compare in MA starts from registers instead of the slip entry's multiplexer.
+
 The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
 
 - a mismatch of PC, next PC, word address, encoded word or mask,
@@ -415,6 +427,11 @@ to 1 return multiplexer for each pipeline. A pipeline presents at most one reque
 and learns in the same cycle whether it was granted. The bank is accessed in MD and the word returns in
 LA, two cycles after the grant. The requesters are the two pipelines and the AHB side.
 
+A pipeline's requests are the reads of both copies of a load, the old-word read of a sub-word store's
+leading copy and the write of a trailing store. Whether an instruction requests, and whether the
+request is a write, is decided from registers of MA, most of them set in EX, so the arbiters see no
+compare. The write enable of a trailing store follows later in the cycle (see `Stores`_).
+
 Arbitration
 -----------
 
@@ -427,9 +444,10 @@ When requests meet on one bank, they are granted in this order:
 
 The pipelines take turns on each bank. When both request it and the tie is not settled by a
 reservation or by the waiting AHB side, the pipeline that lost the bank's previous such tie wins. A
-write that a reservation or an AHB lock refuses takes no part. A request that loses marks its
-instruction, and the pair replays at its compare without counting a failure. The same rules hold for an
-AHB access to a code bank against fetches, with the pipeline's fetch in the place of a bank request.
+write that a reservation or an AHB lock refuses takes no part. A trailing store takes part as a write
+even when its compare later keeps it from writing. A request that loses marks its instruction, and the
+pair replays at its compare without counting a failure. The same rules hold for an AHB access to a code
+bank against fetches, with the pipeline's fetch in the place of a bank request.
 
 The AHB side waits at most eight cycles for a bank only while no pair holds the bank's reservation.
 A holder wins even against an AHB side that has waited its eight cycles, so the AHB wait also depends on
@@ -438,12 +456,15 @@ how long reservations are held (see `Open item on the AHB wait`_).
 Stale loads
 -----------
 
-Both copies of a load read the bank. Each pair holds its load's word address from the grant of the
-leading copy's read to the grant of the trailing copy's read. A write to that word granted inside that
-window, by either pipeline or the AHB side, marks the load stale, and the pair replays without counting
-a failure. For a byte or halfword store the window runs from the leading copy's read to the trailing
-copy's write, and a stale mark gates the write (see `Stores`_). A stale load counts as a bank conflict
-for the 13-cycle bound.
+Both copies of a load read the bank. Each pair holds its load's word address from the leading copy's
+read request to the trailing copy's read. A write to that word granted inside that window, by either
+pipeline or the AHB side, marks the load stale, and the pair replays without counting a failure. For a
+byte or halfword store the window runs from the leading copy's read to the trailing copy's write, and a
+stale mark gates the write (see `Stores`_). A stale load counts as a bank conflict for the 13-cycle
+bound.
+
+The hold starts with the request whether or not it is granted. A leading read that loses its bank
+replays the pair anyway, and the held addresses are then loaded without waiting for the grant.
 
 Reservations
 ------------
@@ -972,6 +993,11 @@ applies a 5% derate, early and late, on cells and nets.
      - two radix-4 digits at about 2.15 ns each. The worst stage is 5.59 ns in synthesis of the
        divider alone, unplaced.
      - divider stages of both passes
+   * - Bank request and grant in MA
+     - request kind, pair and word address from registers, the arbiters at the centre of the die and
+       the grant back to the pipeline, with about 700 um of wire each way. The store compare reaches
+       only the bank's write enable, within the register to SRAM input budget.
+     - crossbar grants, bank pins, MD registers
    * - Compare in WB
      - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
        register to SRAM input budget
@@ -1175,7 +1201,8 @@ figure. The Quail-LSC design review marks the findings that are open for this re
      - The two-phase peak workload, which gives the activity for power. Prints each phase's port loads
        and multiply passes per kcycle.
    * - replay
-     - Error injection, replay and the third failure.
+     - Error injection, replay and the third failure, and a flipped trailing store that meets a load of
+       the other pipeline on its bank in two ties.
    * - ecc
      - Single-bit and uncorrectable errors in each memory, and halts at the compare.
    * - sharing
@@ -1225,9 +1252,9 @@ passes only if it stops with the error that the rule prevents, and it uses one t
 first error found is always the same one. Idle fields are undefined, so that states that differ only
 in them are counted once.
 
-The figures below come from one ``make model`` run on the models of commit 326fe35. Its 21 runs gave
-their expected results in 9 min 49 s on four threads. The message model's switches were renamed
-afterwards without a change of function, and the table gives the current names.
+The figures below come from one ``make model`` run on the models of commit afa4a91, which added the
+bank request ahead of the store compare to the pipeline model. Its 21 runs gave their expected results
+in 13 min 58 s on four threads of a shared machine.
 
 Pair message model
 ------------------
@@ -1243,7 +1270,7 @@ it, and that every transfer ends.
 The pairs and the crossing meet only at the data bank, where a core-side access is one bank read or
 write. Together they exceeded 100 million states without finishing in five minutes, so each run checks
 one of them and replaces the other by a requester that can act at any time. The pair half has 24,324
-states (1 s) and the crossing half 2,141,133 states (7 s).
+states (under 1 s) and the crossing half 2,141,133 states (8 s).
 
 The model has no time, and its events are untimed. Two timing facts enter as guards instead. The
 64-cycle quiet period after a fabric reset outlasts any core-side access plus both synchronizers, and
@@ -1258,7 +1285,9 @@ Pipeline model
 offset and the ten stages, for two pairs while the other slots stay idle. Pair 1 is checked in all 11
 placements, in slots 1 to 3 of pipeline 0 and at every barrel phase of pipeline 1. The model holds the
 slip entries, the deferred leading write "whatever WB holds", forwarding in OP only, the store compare
-and its gate in MA, and one data bank arbitrated against the other pipeline and the AHB side. The AHB
+and its gate in MA, and one data bank arbitrated against the other pipeline and the AHB side. As in the
+RTL, a trailing store requests the bank before its compare ends and the compare gates only its write,
+and a leading read holds its word whether or not it is granted (``REQUEST_BEFORE_COMPARE``). The AHB
 side makes word reads, word writes and byte writes with their lock. Reservations, stale windows and
 byte stores merged in both copies are modelled, as is one transient flip at any time: of the leading or
 trailing result, the leading or trailing next PC, the leading copy's corrected old word, or the
@@ -1269,7 +1298,7 @@ reference word in store order, and that the leading context with its committed e
 trailing context. It also checks that a store that has written always commits, that a mismatch is
 counted only for the flip and never twice, that no pair halts, that a pair replays at most five times
 between two commits (88 cycles, see `Reservations`_), and that an AHB data access reaches its bank
-write within 51 core cycles. A bound of four replays or of 50 cycles fails, in runs made by hand.
+write within 51 core cycles. A bound of four replays or of 50 cycles fails, in runs made by hand on the same models.
 
 The model leaves out the following. The data word has two byte lanes of one bit each, each thread has
 one register, and values run from 0 to 3. The programs are fixed loops of three instructions, ``sb``, ``lw``,
@@ -1292,25 +1321,25 @@ Runs with every rule
    * - pair_messages_pairs
      - pairs and data word, with a stand-in for the crossing
      - 24,324
-     - 1 s
+     - under 1 s
    * - pair_messages_crossing
      - AHB crossing, with a stand-in for the pairs
      - 2,141,133
-     - 7 s
+     - 8 s
    * - pipeline
      - every rule, 11 placements
-     - 21,553,464
-     - 106 s
+     - 21,519,474
+     - 134 s
    * - pipeline_early_leading_replay
      - a leading copy's lost bank replays at once in MA, the setting of review finding R1, with a
        bound of eight replays
-     - 24,026,345
-     - 110 s
+     - 23,989,434
+     - 149 s
    * - pipeline_claims_stopped_for_ahb
      - a claim is ignored while the AHB side has waited its eight cycles, with bounds of eight replays
        and 42 cycles (see `Open item on the AHB wait`_)
-     - 23,754,576
-     - 115 s
+     - 23,697,128
+     - 140 s
 
 Counterexamples
 ---------------
@@ -1347,19 +1376,19 @@ testbench case that the counterexample became, or why it has none.
      - ``reset_core``: data and register writes cut by a core reset read their reset values.
    * - pipeline_r1_committed_entry_lost (``KEEP_COMMITTED_ENTRY``, early replay)
      - A committed ``addi`` never reaches the leading context, and every retry mismatches (R1).
-     - 346,746
+     - 345,453
      - ``sharing``: every pair's counter word watched, no mismatch counted.
    * - pipeline_r2_replay_in_ma (replay in MA)
      - The trailing copy restarts ahead of its leading copy, and its compare finds no entry (R2).
-     - 58,269
+     - 53,633
      - ``replay``: a flip on a trailing store gives one replay, one mismatch and no fault.
    * - pipeline_r3_stale_window (``STALE_FROM_LEADING_READ``)
      - An AHB word write at t+9, after a byte store's leading read, is erased by the store (R3).
-     - 38,742
+     - 39,154
      - ``sharing``: word stores of both pipelines and AHB writes against loads of one word.
    * - pipeline_r3_no_reservations (``RESERVATIONS``)
      - A pair replays more than five times between commits (R3).
-     - 1,234,851
+     - 1,238,876
      - ``sharing``: commit watchdog per pair.
    * - pipeline_r5_trailing_merge_no_clear (``MERGE_IN_BOTH_COPIES``, ``CLEAR_DATA_AFTER_RESET``)
      - A byte store into a word never written reads an uncorrectable word (R5). Only the missing data
@@ -1369,16 +1398,16 @@ testbench case that the counterexample became, or why it has none.
      - ``sharing``: a byte store to a fresh word after a core reset.
    * - pipeline_store_written_then_replayed (``GATE_STORE_BY_ALL_CAUSES``)
      - With a flipped trailing next PC, a store writes its bank in MA and replays at WB (S1).
-     - 30,939
+     - 31,063
      - ``sharing``: byte stores of the other pipeline into other lanes between the two copies, and
        every lane kept.
    * - pipeline_shared_old_word_correction (``CORRECT_IN_EACH_COPY``)
      - A flip in the leading copy's corrected old word is written with valid check bits (S3).
-     - 30,898
+     - 31,092
      - None. The flip needs a force inside the design, so the model alone covers it.
    * - pipeline_ahb_byte_write_unlocked (``AHB_SUBWORD_LOCK``)
      - An AHB byte write puts back the old value of a byte that a pair stored (S5).
-     - 683,004
+     - 680,558
      - ``sharing``: AHB byte writes into a word whose other lanes pairs store, and no lane goes back.
    * - pipeline_uncorrectable_halts_in_decode (``UNCORRECTABLE_AT_COMPARE``)
      - A flipped leading next PC fetches an unwritten code word, and the pair halts in ID (S6).
@@ -1387,12 +1416,12 @@ testbench case that the counterexample became, or why it has none.
    * - pipeline_old_word_from_entry (``OLD_WORD_FROM_WB_STAGE``)
      - The trailing copy takes the old word from the slip entry before the entry is written, and
        the compare mismatches without any fault.
-     - 39,421
+     - 39,843
      - ``stream``: sub-word stores with no mismatch.
    * - pipeline_byte_lock_against_reservation (``AHB_BYTE_WRITE_YIELDS``)
      - The AHB byte-write lock and a reservation refuse each other's writes, and the AHB access never
        ends.
-     - 3,375,703
+     - 3,366,482
      - ``sharing``: AHB byte writes against pairs that store and hold reservations, with the
        watchdog.
 
