@@ -1298,7 +1298,8 @@ reference word in store order, and that the leading context with its committed e
 trailing context. It also checks that a store that has written always commits, that a mismatch is
 counted only for the flip and never twice, that no pair halts, that a pair replays at most five times
 between two commits (88 cycles, see `Reservations`_), and that an AHB data access reaches its bank
-write within 51 core cycles. A bound of four replays or of 50 cycles fails, in runs made by hand on the same models.
+write within 51 core cycles. A bound of four replays or of 50 cycles fails, in runs made by hand on the
+same models.
 
 The model leaves out the following. The data word has two byte lanes of one bit each, each thread has
 one register, and values run from 0 to 3. The programs are fixed loops of three instructions, ``sb``, ``lw``,
