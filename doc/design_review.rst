@@ -284,3 +284,5 @@ specification's table.
        rail that joins every strap of that rail, with the other rail crossing it on Metal5, which gives
        7.8 to 8.5 mV in the same mesh with 10 um bars.
      - Open. Sign-off IR at the peak phase needs the routed design, which no run has reached yet.
+       The floorplan builds the bars since run 105, where OpenROAD's analysis at an assumed 170 mW
+       gave 7.5 mV per rail with them and 12.6 mV (VDD) and 14.1 mV (VSS) without (estimate).

@@ -824,6 +824,11 @@ north-south, as the flow builds it:
 - The turned macros' Metal4 supply pins run east-west under the TopMetal1 straps, which reach them by
   via stacks. The flat code banks' Metal4 pins run north-south, so Metal5 stripes 3 um wide at a pitch
   of 30 um cross them and meet TopMetal1.
+- A TopMetal1 bar for each rail along the north and south edges, in the die margin, joins every
+  strap of that rail. At the south edge the VDD bar (10 um) runs outside the VSS bar (6 um), and at
+  the north edge VSS runs outside. The outer rail's straps cross the inner bar, and the outer bar
+  crosses the inner rail's taps, on a Metal5 bar of the outer rail 19.5 um deep. The inner rail's
+  other straps end on the inner bar (run 105).
 
 The rails enter only at six taps per rail, TopMetal1 pins 6 um wide and 10 um long at the ends of the
 straps nearest x = W/6, W/2 and 5W/6 of the die width W, on the north and south edges. VDD lies just

@@ -27,6 +27,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 007   grid strap width                placement   -0.000   -0.000    -0.527   0.0998   --    1,057,198
 101   first clock tree                clock tree  -0.303   -8.7      0.049    --       --    --
 102   routing view of the macros      global rte  -0.690   -373.0    0.033    0        --    --
+105   edge bars in the supply grid    global plc  --       --        --       0.0999   --    1,057,198
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Records:
@@ -40,3 +41,5 @@ Records:
 - ``007-grid-strap-width.rst``
 - ``101-clock-tree.rst``
 - ``102-routing-view.rst``
+- ``103-supply-vias-over-macros.rst``
+- ``105-edge-bars.rst``

@@ -286,6 +286,193 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Edge bars
+# Each rail has a TopMetal1 bar along the north and south edges that joins all its straps, so that
+# a tap feeds every strap of its edge and current no longer spreads sideways through Metal5 and the
+# followpins. The bars lie in the die margin, clear of the rows and the code banks' grid. At each
+# edge the outer bar is as deep as the taps and holds its rail's taps. The outer rail's straps
+# cross the inner bar on a Metal5 bar of the outer rail, which also carries the outer bar under the
+# inner rail's taps. The inner rail's other straps end on the inner bar. VDD is outside at the
+# south edge and VSS at the north edge, so both rails get the same grid.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set strap_layer [$tech findLayer TopMetal1]
+set jumper_layer [$tech findLayer Metal5]
+set die_top [[$block getDieArea] yMax]
+set bar_spacing 1.64
+
+# The inner bar takes what the margin leaves after the outer bar, two spacings and two rows of
+# TopVia1 on each crossing strap.
+set inner_bar_width 6.0
+set outer_bar_depth [ord::microns_to_dbu $tap_length]
+set inner_bar_low [ord::microns_to_dbu [expr {$tap_length + $bar_spacing}]]
+set inner_bar_high [ord::microns_to_dbu [expr {$tap_length + $bar_spacing + $inner_bar_width}]]
+set cut_high [ord::microns_to_dbu [expr {$tap_length + 2 * $bar_spacing + $inner_bar_width}]]
+set spacing [ord::microns_to_dbu $bar_spacing]
+
+# The Metal5 bar keeps 2 um from the edge pins on Metal4, and 0.87 um from the Metal5 pads of
+# the via stacks on the first row's rail.
+set jumper_low [ord::microns_to_dbu 2.0]
+set jumper_high [ord::microns_to_dbu [expr {$margin_y - 1.18}]]
+if {$jumper_high - $cut_high < [ord::microns_to_dbu 2.1]} {
+  error "grid: the edge bars do not fit the [format %.2f $margin_y] um margin"
+}
+
+# Return a box from x and a depth range below the edge, all in database units
+proc edge_box {edge x_low x_high depth_low depth_high} {
+  global die_top
+  if {$edge eq "south"} {
+    return [list $x_low $depth_low $x_high $depth_high]
+  }
+  return [list $x_low [expr {$die_top - $depth_high}] $x_high [expr {$die_top - $depth_low}]]
+}
+
+# Return a net's TopMetal1 straps that reach an edge, west to east
+proc edge_straps {net edge} {
+  global die_top
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] < [$box getDX]} continue
+      if {($edge eq "south" && [$box yMin] == 0) || ($edge eq "north" && [$box yMax] == $die_top)} {
+        lappend found [list [$box xMin] $box]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# Fill a box with a TopVia1 array between Metal5 and TopMetal1
+# The cuts keep the TopMetal1 enclosure from every side of the box.
+proc top_via_array {swire box} {
+  global block tech
+  lassign $box x_low y_low x_high y_high
+  set cut [ord::microns_to_dbu 0.42]
+  set enclosure [ord::microns_to_dbu 0.42]
+  set columns [expr {($x_high - $x_low - 2 * $enclosure + $cut) / (2 * $cut)}]
+  set rows [expr {($y_high - $y_low - 2 * $enclosure + $cut) / (2 * $cut)}]
+  if {$columns < 1 || $rows < 1} {
+    return 0
+  }
+  set name "edge_bar_topvia1_${columns}x${rows}"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [$tech findViaGenerateRule viaTop1Array]
+    set params [$via getViaParams]
+    $params setBottomLayer [$tech findLayer Metal5]
+    $params setCutLayer [$tech findLayer TopVia1]
+    $params setTopLayer [$tech findLayer TopMetal1]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing $cut
+    $params setYCutSpacing $cut
+    $params setXBottomEnclosure [ord::microns_to_dbu 0.1]
+    $params setYBottomEnclosure [ord::microns_to_dbu 0.1]
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] STRIPE
+  return [expr {$columns * $rows}]
+}
+
+foreach {edge outer_name inner_name} {south VDD VSS north VSS VDD} {
+  set outer [$block findNet $outer_name]
+  set inner [$block findNet $inner_name]
+  set outer_wire [lindex [$outer getSWires] 0]
+  set inner_wire [lindex [$inner getSWires] 0]
+  set outer_straps [edge_straps $outer $edge]
+  set inner_straps [edge_straps $inner $edge]
+  set outer_west [[lindex $outer_straps 0] xMin]
+  set outer_east [[lindex $outer_straps end] xMax]
+  set inner_west [[lindex $inner_straps 0] xMin]
+  set inner_east [[lindex $inner_straps end] xMax]
+
+  # Find the inner rail's taps on this edge
+  set taps {}
+  foreach pin [[$block findBTerm $inner_name] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] == 0 && $edge eq "south" || [$box yMax] == $die_top && $edge eq "north"} {
+        lappend taps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {[llength $taps] != 3} {
+    error "grid: $inner_name has [llength $taps] taps on the $edge edge"
+  }
+
+  # End the inner rail's other straps on the inner bar
+  foreach strap $inner_straps {
+    if {[list [$strap xMin] [$strap xMax]] in $taps} continue
+    set far [expr {$edge eq "south" ? [$strap yMax] : $die_top - [$strap yMin]}]
+    set x_low [$strap xMin]
+    set x_high [$strap xMax]
+    odb::dbSBox_destroy $strap
+    odb::dbSBox_create $inner_wire $strap_layer {*}[edge_box $edge $x_low $x_high $inner_bar_low $far] STRIPE
+  }
+
+  # Cut the outer rail's straps around the inner bar and bridge them on Metal5
+  set vias 0
+  set bridged 0
+  set landings {}
+  foreach strap $outer_straps {
+    set x_low [$strap xMin]
+    set x_high [$strap xMax]
+    lappend landings [list $x_low $x_high]
+    if {$x_high + $spacing <= $inner_west || $x_low - $spacing >= $inner_east} continue
+    set far [expr {$edge eq "south" ? [$strap yMax] : $die_top - [$strap yMin]}]
+    odb::dbSBox_destroy $strap
+    odb::dbSBox_create $outer_wire $strap_layer {*}[edge_box $edge $x_low $x_high $cut_high $far] STRIPE
+    incr vias [top_via_array $outer_wire [edge_box $edge $x_low $x_high $cut_high $jumper_high]]
+    incr bridged
+  }
+
+  # Lay the outer bar in pieces between the inner rail's taps
+  set gap_landing [ord::microns_to_dbu 4.0]
+  set west $outer_west
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap tap_low tap_high
+    set gap_low [expr {$tap_low - $spacing}]
+    set gap_high [expr {$tap_high + $spacing}]
+    odb::dbSBox_create $outer_wire $strap_layer {*}[edge_box $edge $west $gap_low 0 $outer_bar_depth] STRIPE
+
+    # Land the Metal5 bar on both sides of the gap, clear of the strap landings
+    set side_low [expr {$gap_low - $gap_landing}]
+    set side_high [expr {$gap_high + $gap_landing}]
+    foreach landed $landings {
+      lassign $landed x_low x_high
+      if {$x_high > $side_low && $x_low < $gap_low} {
+        set side_low [expr {max($side_low, $x_high)}]
+      }
+      if {$x_low < $side_high && $x_high > $gap_high} {
+        set side_high [expr {min($side_high, $x_low)}]
+      }
+    }
+    incr vias [top_via_array $outer_wire [edge_box $edge $side_low $gap_low $jumper_low $outer_bar_depth]]
+    incr vias [top_via_array $outer_wire [edge_box $edge $gap_high $side_high $jumper_low $outer_bar_depth]]
+    set west $gap_high
+  }
+  odb::dbSBox_create $outer_wire $strap_layer {*}[edge_box $edge $west $outer_east 0 $outer_bar_depth] STRIPE
+  foreach landed $landings {
+    incr vias [top_via_array $outer_wire [edge_box $edge {*}$landed $jumper_low $outer_bar_depth]]
+  }
+
+  # Lay the inner bar and the Metal5 bar
+  odb::dbSBox_create $inner_wire $strap_layer {*}[edge_box $edge $inner_west $inner_east $inner_bar_low $inner_bar_high] STRIPE
+  odb::dbSBox_create $outer_wire $jumper_layer \
+    {*}[edge_box $edge [expr {min($outer_west, $inner_west)}] [expr {max($outer_east, $inner_east)}] $jumper_low $jumper_high] STRIPE
+  puts [format "grid: %s edge, %s bar outside, %s inside, %d %s straps bridged, %d TopVia1 cuts" \
+    $edge $outer_name $inner_name $bridged $outer_name $vias]
+}
+
+# Check the grid's connectivity
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}
+
 # Write the taps as sign-off's feed points
 set stream [open $::env(BUILD_DIR)/floorplan/power_sources.toml w]
 puts $stream "\[power\]"

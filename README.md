@@ -33,8 +33,8 @@ run are the next step, and their figures are not in this table yet. The open ite
 | setup and hold, all modes, signed off | 0 ns | not signed off; at global route -0.690 ns setup (slow), +0.033 ns hold (fast), functional mode | run 102 |
 | floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 007 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss) | pipeline assertion, bench |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | not signed off; OpenROAD's own analysis at 0.1 toggle rate (388 mW) gave 4.4% VDD and 5.2% VSS, about 1.7% and 2.0% scaled to 150 mW (estimate) | run 007 |
-| current density | 60% of the LEF DC limit at 1.25 times peak current | not run | |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | not signed off; OpenROAD's own analysis of the placed grid at an assumed 170 mW gave 0.62% on each rail with the edge bars, against 1.05% (VDD) and 1.17% (VSS) without them (estimate) | run 105 |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | not signed off; in the same analysis the most loaded item reached 60% of the allowed density (Metal5), against 125% without the edge bars (estimate) | run 105 |
 | clock trunks | twice minimum width and spacing | rule assigned to the four trunk nets; not checked on routed wires yet | run 101 |
 | memory BIST | every macro passes on the final netlist | passes on the RTL and the synthesized netlist | bench `mbist`, gatesim |
 
