@@ -27,6 +27,11 @@ is unchanged. The floorplan now checks both rails with ``check_power_grid``::
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
+On the same database with the south Metal5 bar removed, which leaves the VDD bar east of the
+last south tap floating, the check stops the session::
+
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
 Analysis
 --------
 
