@@ -27,6 +27,33 @@ and IR figures of D8 and D9 are estimates from a resistive mesh of the planned g
 sheet and via resistances, the straps, followpins and taps as specified, and the macro currents of the
 specification's table.
 
+Rows E1 and E2 are the review of the MA request change, in which a trailing store requests its bank
+from registers set in EX and its word compare, an injected flip and the sub-word stale check drive only
+the write enable. It was made in the same way from the requirements and the plan as it now stands, on
+the RTL, the specification (Stores, Data crossbar, Arbitration, Stale loads, Timing per stage) and the
+interface specification (Memory banks). It worked a flipped or mismatching trailing store against a
+load and a word store of the other pipeline and against the AHB side on one bank, and a refused store.
+``replay`` now also runs the case against a word store of the other pipeline in two ties, which gave 3
+and 1 replays with one mismatch each and both words written.
+A store that loses is not marked, so its mismatch is counted once, and a load or store that it beats
+replays uncounted and claims the reservation. Only granted writes reach the stale watch and the
+check-bit injection, so a store that writes nothing marks no load stale. With a reservation holder
+whose store writes nothing, the AHB side loses at most the holder's own cycles, as before, and the
+eight-cycle wait is unchanged otherwise. A sub-word store found stale writes nothing whether it wins
+or loses. A leading read that loses its bank now opens the stale window, but the pair replays for the
+loss anyway, and the window closes at the trailing copy's MA, so no later instruction inherits it.
+The word and next PC registered in EX come from the leading copy's WB, which is always the same
+instruction as the trailing copy in EX because the trailing copy issues only behind its leading copy.
+A replay kills the instruction in EX, a core reset clears the MA valid bit, and RUN_STOP and a lost
+fetch stop or mark the copies before EX, so none of them can use a stale registered value. The
+13-cycle assertion, the error counters, the reservations and the progress rule between pairs see the
+same causes as before. Memory BIST cannot start while a pair runs, and the data clear keeps every
+arbiter idle. A listed weakness remains. Mutant 109 (the next-PC term of the MA store compare stuck
+at 1) survives, and no port-level test can kill it. A store's next PC is its PC plus 4 in both copies
+unless a copy is marked or uncorrectable, and such a store does not request, while INJ_CMP flips only
+bits 0 to 38 of the encoded word. Only an upset inside a copy's next-PC logic reaches the term, and
+the pipeline model's flip of a trailing next PC (S1) covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -284,3 +311,33 @@ specification's table.
        rail that joins every strap of that rail, with the other rail crossing it on Metal5, which gives
        7.8 to 8.5 mV in the same mesh with 10 um bars.
      - Open. Sign-off IR at the peak phase needs the routed design, which no run has reached yet.
+   * - E1
+     - The 39-bit store compare still ends at the bank macros, behind the INJ_CMP bit decode, and it
+       drives ``A_REN`` as well as ``A_WEN``, because ``A_REN`` is the grant with the write enable
+       removed. The placement of this change times bank 3's ``A_WEN`` at 6.239 ns from
+       ``csr.inj_cmp_bit_value[4]``, through the flip decoder, the equality and about 700 um of
+       wire, against a required 6.583 ns with ideal clocks (setup +0.449 ns, not negative as the
+       specification's budget assumes). With the macro clock 0.6 ns early, that is -0.256 ns, and
+       ``A_REN`` of bank 0 (0.380 ns ideal) comes to -0.220 ns. The specification (Timing per stage)
+       states that the compare reaches only the write enable within the register to SRAM input budget.
+     - medium
+     - Decode the flip and its gate in EX and register it beside the word, so that MA holds only the
+       XOR and the equality, and drive ``A_REN`` from the registered request kind. The specification
+       lists the pins that the compare reaches, the two macro pins and the stale watch's write
+       registers, and their budget with the setup of the kit's Liberty.
+     - Open. Slow-corner timing of ``A_WEN`` and ``A_REN`` after the clock tree, which no run has made
+       on this change. ``replay`` keeps the flipped store cases as the functional check of the fix.
+   * - E2
+     - The interface specification (Memory banks) says that a trailing store requests its bank when
+       neither copy is marked, but it defines no mark, and its own list of replay causes (Running a
+       pair) leaves out uncorrectable reads, which halt. The RTL also holds the request back when
+       either copy has read an uncorrectable word, as the specification (Halts) counts such a read as
+       a mark. A trailing store whose operand in one context is uncorrectable after an INJ_MEM double
+       flip therefore requests in the interface's reading and does not request in the RTL, so whether
+       a load of the other pipeline loses and whether the turn changes differ, while the pair halts
+       with cause 3 in both.
+     - low
+     - The interface specification states the rule in the terms of the Replay list: no lost request or
+       fetch, no stale or refused mark and no uncorrectable read in either copy.
+     - Open. Text only, no run needed once it is stated. No ``replay`` or ``ecc`` case times an
+       uncorrectable store operand against a tie.

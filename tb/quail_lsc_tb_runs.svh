@@ -638,6 +638,53 @@
     clear_irq(8'h11);
   endtask
 
+  // A flipped trailing store of pair 0 meets pair 4's word store on one bank in its MA
+  //
+  // Both stores write zero to words of their own. The flipped store takes part in the tie and writes
+  // nothing, and a store that it beats replays uncounted. Returns the replays counted.
+  task automatic flipped_store_against_store(input int round, output int replays);
+    counters_t start_counts;
+    counters_t end_counts;
+    int        flipped_address;
+    int        other_address;
+    flipped_address = 'h380 + 4 * round;
+    other_address = 'h3C0 + 4 * round;
+
+    // place both stores first in the same turn, both words in bank 0
+    emit_at(0, 'h000);
+    emit(sw(0, 0, flipped_address));
+    emit(ECALL);
+    emit_at(1, 'h000);
+    emit(sw(0, 0, other_address));
+    emit(ECALL);
+    data_image[flipped_address / 4] = 32'hA5A50000 + 32'(round);
+    data_image[other_address / 4] = 32'h5A5A0000 + 32'(round);
+    load_code();
+    load_data();
+
+    // run both pairs from one RUN_START
+    snapshot(start_counts);
+    ahb_write(REG_INJ_CMP, compare_flip(1, 0, 0, 7));
+    start_pairs(8'h11);
+    wait_irq(8'h11, 20000, "flipped store against a store");
+    snapshot(end_counts);
+    note($sformatf("flipped store against a store, round %0d: %s", round, counters_text(start_counts, end_counts)));
+    replays = int'(end_counts.replay - start_counts.replay);
+
+    // check the counts and both words
+    if (end_counts.mismatch - start_counts.mismatch != 1) begin
+      fail($sformatf("flipped store against a store: %s, expected one mismatch", counters_text(start_counts, end_counts)));
+    end
+    if (replays != 1 && replays != 3) begin
+      fail($sformatf("flipped store against a store: %0d replays, expected 1 or 3", replays));
+    end
+    check_word(flipped_address, 32'h0, "word of the flipped store");
+    check_word(other_address, 32'h0, "word of the store beside a flipped store");
+    data_image[flipped_address / 4] = 32'h0;
+    data_image[other_address / 4] = 32'h0;
+    clear_irq(8'h11);
+  endtask
+
   // replay: compare flips, one replay each, and the third failure
   task automatic run_replay();
     counters_t start_counts;
@@ -764,6 +811,15 @@
     flipped_store_against_load(1, second_replays);
     if (first_replays + second_replays != 4) begin
       fail($sformatf("flipped store against a load: %0d and %0d replays, expected 4 in all", first_replays,
+                     second_replays));
+    end
+
+    // The same two ties with a word store of the other pipeline in place of the load
+    note("flipped store against a store of the other pipeline, twice on one bank");
+    flipped_store_against_store(0, first_replays);
+    flipped_store_against_store(1, second_replays);
+    if (first_replays + second_replays != 4) begin
+      fail($sformatf("flipped store against a store: %0d and %0d replays, expected 4 in all", first_replays,
                      second_replays));
     end
   endtask
