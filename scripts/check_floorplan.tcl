@@ -3,6 +3,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/macros.tcl
+source flow/$design/outline.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "global_place"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/$stage/$design.odb"}]
@@ -26,31 +27,43 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Outline
+# Outline against the one to be frozen
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set aspect [expr {$die_width / $die_height}]
-check [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
-  [format "outline %.2f x %.2f um, %.3f:1 long side east-west (1.55 to 1.65)" $die_width $die_height $aspect]
+foreach {name box frozen} [list die $die $outline_die core $core $outline_core] {
+  set width [um [$box dx]]
+  set height [um [$box dy]]
+  lassign $frozen frozen_width frozen_height
+  check [expr {abs($width - $frozen_width) < 0.005 && abs($height - $frozen_height) < 0.005}] \
+    [format "%s %.2f x %.2f um (to be frozen: %.2f x %.2f um)" $name $width $height $frozen_width $frozen_height]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check [expr {$aspect >= 1.55 && $aspect <= 1.65}] [format "die %.3f:1, long side east-west (1.55 to 1.65)" $aspect]
 
 # Utilization at floorplan: synthesized cells and macros over the core
-set stat [open $::env(BUILD_DIR)/synth/stat.txt]
-regexp {Chip area for module '\\[^']+': ([0-9.]+)} [read $stat] -> cell_area
+# The specification gives 52% with no tolerance, so the figure must round to 52%.
+set stat_file [expr {[info exists ::env(CHECK_STAT)] ? $::env(CHECK_STAT) : "$::env(BUILD_DIR)/synth/stat.txt"}]
+set stat [open $stat_file]
+set stat_text [read $stat]
 close $stat
+if {![regexp {Chip area for module '\\[^']+': ([0-9.]+)} $stat_text -> cell_area]} {
+  error "check: no chip area in $stat_file"
+}
+set macros {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    lappend macros $inst
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-check [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] \
-  [format "utilization at floorplan %.1f%% (synthesized cells %.0f um2, macros %.0f um2, core %.0f um2; target 52%%)" \
-    $utilization $cell_area $macro_area $core_area]
+set planned_utilization [expr {round(100 * $core_utilization)}]
+check [expr {round($utilization) == $planned_utilization}] \
+  [format "utilization at floorplan %.2f%% (synthesized cells %.0f um2, macros %.0f um2, core %.0f um2; %d%% to the whole percent)" \
+    $utilization $cell_area $macro_area $core_area $planned_utilization]
 
 # Macro roles from master and hierarchy
 set data_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -69,12 +82,36 @@ foreach name [instances_of $bank_master] {
   set inst [$block findInst $name]
   if {[pipeline_of $name] >= 0} {
     lappend code_banks $inst
+    set code_bank([pipeline_of $name],[index_after $name bank]) $inst
   } else {
     set data_bank([index_after $name bank]) $inst
   }
 }
-check [expr {[array size column] == 4 && [llength $code_banks] == 4 && [array size data_bank] == 4}] \
-  "macros found: 4 register file columns, [llength $code_banks] code banks, [array size data_bank] data banks"
+check [expr {[array size column] == 4 && [array size code_bank] == 4 && [array size data_bank] == 4}] \
+  "macros found: [array size column] register file columns, [array size code_bank] code banks, [array size data_bank] data banks"
+
+# Orientations of the specification's floorplan
+array set planned_orient {
+  0,rs1 R90 0,rs2 MXR90 1,rs2 R90 1,rs1 MXR90
+  code,0,0 R0 code,0,1 MX code,1,0 MY code,1,1 R180
+  data,0 MXR90 data,1 R90 data,2 MXR90 data,3 R90
+}
+set roles {}
+foreach key [lsort [array names column]] {
+  foreach inst $column($key) {
+    lappend roles $key $inst
+  }
+}
+foreach key [lsort [array names code_bank]] {
+  lappend roles code,$key $code_bank($key)
+}
+foreach key [lsort [array names data_bank]] {
+  lappend roles data,$key $data_bank($key)
+}
+foreach {role inst} $roles {
+  set planned [expr {[info exists planned_orient($role)] ? $planned_orient($role) : "none"}]
+  check [expr {[$inst getOrient] eq $planned}] "orientation [$inst getOrient] of [$inst getName] (specification: $planned)"
+}
 
 # Return the side of the instance outline nearest to all its signal pins
 proc pin_side {inst} {
@@ -180,8 +217,7 @@ foreach inst $code_banks {
   }
 }
 set intruders {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+foreach inst $macros {
   set box [$inst getBBox]
   if {[$box yMin] < $clear_top && [$box xMax] > $south_west_bank && [$box xMin] < $south_east_bank} {
     lappend intruders [$inst getName]
@@ -194,8 +230,7 @@ set halo [ord::microns_to_dbu 10.0]
 set crossing 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+  foreach inst $macros {
     set macro [$inst getBBox]
     if {[$box xMin] < [$macro xMax] + $halo && [$macro xMin] - $halo < [$box xMax] \
       && [$box yMin] < [$macro yMax] + $halo && [$macro yMin] - $halo < [$box yMax]} {
@@ -205,39 +240,68 @@ foreach row [$block getRows] {
 }
 check [expr {$crossing == 0}] "no placement row within 10 um of a macro ($crossing found)"
 
-# Signal pins: feed-through west in and east out on Metal5 at one height, the rest on the south edge
-set wrong {}
+# Signal pins by interface, on the sides and layers of the specification
+set interfaces {
+  "feed-through in" {ft_in_*} west Metal5
+  "feed-through out" {ft_out_*} east Metal5
+  "AHB-Lite" {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*} south Metal4
+  "events" {fault irq*} south Metal4
+  "clocks and resets" {clk_core rst_core_n clk_fabric rst_fabric_n} south Metal4
+  "test" {test_mode scan_en scan_in* scan_out*} south Metal4
+}
+set strays {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  set interface ""
+  foreach {title patterns side layer} $interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set interface $title
+      }
+    }
+  }
+  if {$interface eq ""} {
+    lappend strays $name
+    continue
+  }
+  lappend members($interface) $name
   set pins [$bterm getBPins]
   if {[llength $pins] != 1} {
-    lappend wrong "$name has [llength $pins] pins"
+    lappend misplaced($interface) "$name has [llength $pins] pins"
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  if {[string match ft_in* $name]} {
-    set want [list west $pin_layer_east_west]
-  } elseif {[string match ft_out* $name]} {
-    set want [list east $pin_layer_east_west]
-  } else {
-    set want [list south $pin_layer_south]
-  }
-  set side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : \
+  set placed_layer [[$box getTechLayer] getName]
+  set placed_side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : \
     ([$box yMin] == [$die yMin] ? "south" : ([$box yMax] == [$die yMax] ? "north" : "inside")))}]
-  if {[list $side $layer] ne $want} {
-    lappend wrong "$name on $side $layer"
-  }
   set pin_y($name) [$box yMin]
+  lappend placed($interface) [list $name $placed_side $placed_layer]
 }
+foreach {title patterns side layer} $interfaces {
+  set wrong [expr {[info exists misplaced($title)] ? $misplaced($title) : {}}]
+  set count [expr {[info exists members($title)] ? [llength $members($title)] : 0}]
+  if {[info exists placed($title)]} {
+    foreach entry $placed($title) {
+      lassign $entry name placed_side placed_layer
+      if {$placed_side ne $side || $placed_layer ne $layer} {
+        lappend wrong "$name on $placed_side $placed_layer"
+      }
+    }
+  }
+  check [expr {$count > 0 && ![llength $wrong]}] "$title: $count pins on the $side edge, $layer [lrange $wrong 0 9]"
+}
+check [expr {![llength $strays]}] "every signal pin in an interface [lrange $strays 0 9]"
+
+# Feed-through bit n leaves at the height where it enters
+set uneven {}
 foreach name [array names pin_y ft_in*] {
   set out [string map {ft_in ft_out} $name]
   if {![info exists pin_y($out)] || $pin_y($out) != $pin_y($name)} {
-    lappend wrong "$out not level with $name"
+    lappend uneven $out
   }
 }
-check [expr {![llength $wrong]}] "[array size pin_y] signal pins on their sides and layers [lrange $wrong 0 9]"
+check [expr {![llength $uneven]}] "feed-through out level with feed-through in [lrange $uneven 0 9]"
 
 # Supply taps: six TopMetal1 pins per rail at W/6, W/2 and 5W/6, north and south, side by side
 foreach net {VDD VSS} {
@@ -248,7 +312,7 @@ foreach net {VDD VSS} {
     }
   }
   set tap($net) $taps
-  check [expr {[llength $taps] == 6}] "$net has [llength $taps] tap pins (6)"
+  check [expr {[llength $taps] == 6}] "supply: $net has [llength $taps] tap pins (6)"
 }
 foreach fraction {1 3 5} {
   set x [expr {[$die xMin] + [$die dx] * $fraction / 6}]
@@ -272,7 +336,7 @@ foreach fraction {1 3 5} {
       set ok [expr {[lindex $left 0] ne [lindex $right 0] && abs($middle - $x) <= [ord::microns_to_dbu 1.0] \
         && [::tcl::mathfunc::min {*}$widths] >= 6.0 && [lindex $right 1] - [lindex $left 2] <= [ord::microns_to_dbu 10.0]}]
     }
-    check $ok [format "taps at x = %d/6 W on the %s edge: %s" $fraction $edge [join [lmap {net box} [array get shown] {set box}] ", "]]
+    check $ok [format "supply: taps at x = %d/6 W on the %s edge: %s" $fraction $edge [join [lmap {net box} [array get shown] {set box}] ", "]]
     array unset shown
   }
 }
@@ -308,9 +372,20 @@ foreach net {VDD VSS} {
   }
 }
 
-# Layers: signals on Metal1 to Metal5 by the flow's settings, nothing on TopMetal2
-check [expr {$signal_layer_bottom eq "Metal1" && $signal_layer_top eq "Metal5" && $pin_layer_east_west in {Metal2 Metal3 Metal4 Metal5} && $pin_layer_south in {Metal2 Metal3 Metal4 Metal5}}] \
-  "flow settings route signals on $signal_layer_bottom to $signal_layer_top with pins on $pin_layer_east_west and $pin_layer_south"
+# Routing layers of the flow's settings: signals on Metal1 to Metal5, none above
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set above {}
+foreach setting {signal_layer_bottom route_layer_bottom signal_layer_top pin_layer_east_west pin_layer_south} {
+  set layer [$tech findLayer [set $setting]]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_level} {
+    lappend above "$setting [set $setting]"
+  }
+}
+check [expr {$signal_layer_bottom eq "Metal1" && $signal_layer_top eq "Metal5" && ![llength $above]}] \
+  "flow settings: signals on $signal_layer_bottom to $signal_layer_top, routed from $route_layer_bottom, pins on $pin_layer_east_west and $pin_layer_south, none above Metal5 $above"
+
+# Nothing on TopMetal2, which belongs to the chip
 set top_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
