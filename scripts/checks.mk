@@ -3,13 +3,18 @@
 BUILD ?= build
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_PLACED_DB := $(BUILD)/quail_lsc/detail_place/quail_lsc.odb
+CHECKS_GLOBAL_PLACE_DB := $(BUILD)/quail_lsc/global_place/quail_lsc.odb
+CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
 
 .PHONY: checks check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
-  check-sram-reset check-clock-trunk check-clock-trunk-case \
-  check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad
+  check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
+  check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad \
+  check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
+  check-floorplan-layers-bad
 
 # Checks on the current design
-checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk
+checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
+  check-floorplan-routed
 
 # Four-state reset check on the RTL
 check-reset-xcheck:
@@ -35,6 +40,12 @@ check-sram-reset:
 # Trunk rule on the routed database
 check-clock-trunk:
 	BUILD=$(BUILD) scripts/check_clock_trunk
+
+# Floorplan, pin and layer targets on the routed database
+check-floorplan-routed:
+	@test -f $(CHECKS_ROUTED_DB) || { echo "check: FAIL no routed database $(CHECKS_ROUTED_DB)"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/floorplan_routed
+	export CHECK_DB=$(CHECKS_ROUTED_DB); $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_routed/log)
 
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
@@ -66,3 +77,40 @@ check-sram-reset-bad:
 # The east half of the trunk case is routed without the trunk rule
 check-clock-trunk-bad:
 	BUILD=$(BUILD) scripts/check_clock_trunk --def tests/cases/clock_trunk/missing_rule.def
+
+# Run the floorplan check on a copy of the global placement with one damage
+define floorplan_damaged
+	mkdir -p $(CHECKS_DIR)/floorplan_$(1)
+	set -o pipefail; DAMAGE=$(1) DAMAGE_SOURCE=$(CHECKS_GLOBAL_PLACE_DB) DAMAGED_DB=$(CHECKS_DIR)/floorplan_$(1)/damaged.odb \
+	  openroad -no_splash -exit -threads 1 scripts/damage_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/floorplan_$(1)/damage.log | grep -E '^damage:|ERROR'
+	export CHECK_DB=$(CHECKS_DIR)/floorplan_$(1)/damaged.odb; $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_$(1)/log)
+endef
+
+# The die is one row taller than the outline to be frozen
+check-floorplan-outline-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	$(call floorplan_damaged,outline)
+
+# Data bank 0 is turned R270 where the floorplan has MXR90, with its pins still facing west
+check-floorplan-orientation-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	$(call floorplan_damaged,orientation)
+
+# hsel is on the north edge, ft_out_data[7] on Metal4 and one VDD tap on Metal5
+check-floorplan-pins-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	$(call floorplan_damaged,pins)
+
+# The synthesis report gives a tenth more cell area than the core was sized for
+check-floorplan-utilization-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	mkdir -p $(CHECKS_DIR)/floorplan_utilization
+	awk '/Chip area for module/ { $$NF = sprintf("%.6f", $$NF * 1.1) } { print }' $(BUILD)/quail_lsc/synth/stat.txt \
+	  > $(CHECKS_DIR)/floorplan_utilization/stat.txt
+	grep "Chip area" $(CHECKS_DIR)/floorplan_utilization/stat.txt
+	export CHECK_STAT=$(CHECKS_DIR)/floorplan_utilization/stat.txt; \
+	  $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_utilization/log)
+
+# The flow settings let signals route up to TopMetal1
+check-floorplan-layers-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	mkdir -p $(CHECKS_DIR)/floorplan_layers
+	sed 's/^set signal_layer_top .*/set signal_layer_top TopMetal1/' $(FLOW_SETUP) > $(CHECKS_DIR)/floorplan_layers/setup.tcl
+	grep "^set signal_layer_top TopMetal1" $(CHECKS_DIR)/floorplan_layers/setup.tcl
+	export FLOW_SETUP=$(CHECKS_DIR)/floorplan_layers/setup.tcl; \
+	  $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_layers/log)
