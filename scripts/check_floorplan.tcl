@@ -249,6 +249,10 @@ set interfaces {
   "clocks and resets" {clk_core rst_core_n clk_fabric rst_fabric_n} south Metal4
   "test" {test_mode scan_en scan_in* scan_out*} south Metal4
 }
+foreach {title patterns side layer} $interfaces {
+  set count($title) 0
+  set wrong($title) {}
+}
 set strays {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -258,6 +262,7 @@ foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set interface $title
+        set wanted [list $side $layer]
       }
     }
   }
@@ -265,31 +270,24 @@ foreach bterm [$block getBTerms] {
     lappend strays $name
     continue
   }
-  lappend members($interface) $name
+  incr count($interface)
   set pins [$bterm getBPins]
   if {[llength $pins] != 1} {
-    lappend misplaced($interface) "$name has [llength $pins] pins"
+    lappend wrong($interface) "$name has [llength $pins] pins"
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   set placed_layer [[$box getTechLayer] getName]
   set placed_side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : \
     ([$box yMin] == [$die yMin] ? "south" : ([$box yMax] == [$die yMax] ? "north" : "inside")))}]
+  if {[list $placed_side $placed_layer] ne $wanted} {
+    lappend wrong($interface) "$name on $placed_side $placed_layer"
+  }
   set pin_y($name) [$box yMin]
-  lappend placed($interface) [list $name $placed_side $placed_layer]
 }
 foreach {title patterns side layer} $interfaces {
-  set wrong [expr {[info exists misplaced($title)] ? $misplaced($title) : {}}]
-  set count [expr {[info exists members($title)] ? [llength $members($title)] : 0}]
-  if {[info exists placed($title)]} {
-    foreach entry $placed($title) {
-      lassign $entry name placed_side placed_layer
-      if {$placed_side ne $side || $placed_layer ne $layer} {
-        lappend wrong "$name on $placed_side $placed_layer"
-      }
-    }
-  }
-  check [expr {$count > 0 && ![llength $wrong]}] "$title: $count pins on the $side edge, $layer [lrange $wrong 0 9]"
+  check [expr {$count($title) > 0 && ![llength $wrong($title)]}] \
+    "$title: $count($title) pins on the $side edge, $layer [lrange $wrong($title) 0 9]"
 }
 check [expr {![llength $strays]}] "every signal pin in an interface [lrange $strays 0 9]"
 

@@ -94,7 +94,7 @@ check-floorplan-outline-bad: $(CHECKS_GLOBAL_PLACE_DB)
 check-floorplan-orientation-bad: $(CHECKS_GLOBAL_PLACE_DB)
 	$(call floorplan_damaged,orientation)
 
-# hsel is on the north edge, ft_out_data[7] on Metal4 and one VDD tap on Metal5
+# hsel is on the north edge, ft_out_data[7] on Metal4, one VDD tap on Metal5, and a port spare in no interface
 check-floorplan-pins-bad: $(CHECKS_GLOBAL_PLACE_DB)
 	$(call floorplan_damaged,pins)
 

@@ -48,6 +48,16 @@ if {$damage eq "outline"} {
     }
     move_pin $name $layer {*}$corners
   }
+
+  # Add a port that no interface lists
+  set net [odb::dbNet_create $block spare]
+  set bterm [odb::dbBTerm_create $net spare]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  set x [expr {[$die xMin] + [ord::microns_to_dbu 100.0]}]
+  odb::dbBox_create $bpin [$tech findLayer Metal4] $x 0 [expr {$x + [ord::microns_to_dbu 0.3]}] [ord::microns_to_dbu 1.0]
+  $bpin setPlacementStatus FIRM
+  puts "damage: port spare added on the south edge"
 } else {
   error "damage: unknown damage $damage"
 }
