@@ -409,44 +409,40 @@ foreach inst [$block getInsts] {
 }
 check [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 
-# Scan chains: scan_in[n] to scan_out[n] through SCD and Q, across buffers
+# Scan chains: scan_out[n] back to scan_in[n] through Q and SCD, across buffers and hold delay cells
+# The walk runs backward because every net has one driver, while a flop's output also feeds logic.
 source flow/lib/stitch.tcl
-proc next_on_chain {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return [list flop $inst]
-    }
-    if {[string match sg13g2_buf_* $master]} {
-      return [list buffer $inst]
-    }
-  }
-  return {}
-}
 set chained 0
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set flops {}
   set ended 0
-  while {[llength $flops] <= $scan} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+  while {$net ne "NULL" && [llength $flops] <= $scan} {
+    if {"scan_in\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
       set ended 1
       break
     }
-    lassign [next_on_chain $net] kind inst
-    if {$kind eq ""} break
-    if {$kind eq "flop"} {
-      lappend flops $inst
-      set net [[$inst findITerm Q] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] && [[$driver getMTerm] getName] eq "Q"} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
     } else {
-      set net [[$inst findITerm X] getNet]
+      break
     }
   }
   if {!$ended} {
-    check 0 "chain $chain does not reach scan_out\[$chain\] after [llength $flops] flops"
+    check 0 "chain $chain does not reach scan_in\[$chain\] from scan_out\[$chain\] after [llength $flops] flops"
     continue
   }
   set want [expr {$chain == 7 ? "clk_fabric" : "clk_core"}]

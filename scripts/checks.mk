@@ -10,7 +10,7 @@ CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
-  check-floorplan-layers-bad
+  check-floorplan-layers-bad check-floorplan-chain-bad
 
 # Checks on the current design
 checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
@@ -97,6 +97,10 @@ check-floorplan-orientation-bad: $(CHECKS_GLOBAL_PLACE_DB)
 # hsel is on the north edge, ft_out_data[7] on Metal4, one VDD tap on Metal5, and a port spare in no interface
 check-floorplan-pins-bad: $(CHECKS_GLOBAL_PLACE_DB)
 	$(call floorplan_damaged,pins)
+
+# The first flop of chain 3 has its scan input cut
+check-floorplan-chain-bad: $(CHECKS_GLOBAL_PLACE_DB)
+	$(call floorplan_damaged,chain)
 
 # The synthesis report gives a tenth more cell area than the core was sized for
 check-floorplan-utilization-bad: $(CHECKS_GLOBAL_PLACE_DB)

@@ -58,6 +58,23 @@ if {$damage eq "outline"} {
   odb::dbBox_create $bpin [$tech findLayer Metal4] $x 0 [expr {$x + [ord::microns_to_dbu 0.3]}] [ord::microns_to_dbu 1.0]
   $bpin setPlacementStatus FIRM
   puts "damage: port spare added on the south edge"
+} elseif {$damage eq "chain"} {
+  # Cut chain 3 at the scan input of its first flop
+  set net [[$block findBTerm {scan_in[3]}] getNet]
+  set load ""
+  for {set step 0} {$step < 10 && $load eq ""} {incr step} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set load $iterm
+      } else {
+        set net [[[$iterm getInst] findITerm X] getNet]
+      }
+      break
+    }
+  }
+  $load disconnect
+  puts "damage: SCD of [[$load getInst] getName] cut from chain 3"
 } else {
   error "damage: unknown damage $damage"
 }
