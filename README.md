@@ -62,7 +62,9 @@ Other targets:
 | `make cases` | assembles the test programs and regenerates their expected results with the reference model |
 | `make model` | runs the Murphi models (about 10 minutes on 4 threads; outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/quail_lsc/<stage>/` |
-| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk) |
+| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk, and the floorplan check on the routed database) |
+| `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
+| `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
 | `make signoff` | the whole chain to GDS and a whole sign-off run |
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 4 threads, so results
