@@ -25,7 +25,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 005   floorplan check, damaged input  check       --       --        --       --       --    --
 006   placement repair, sizing only   placement   -0.075   -0.141    -0.553   0.0990   --    1,057,610
 007   grid strap width                placement   -0.000   -0.000    -0.527   0.0998   --    1,057,198
-008   floorplan check, outline        check       --       --        --       --       --    --
+009   floorplan check, outline        check       --       --        --       --       --    --
 101   first clock tree                clock tree  -0.303   -8.7      0.049    --       --    --
 102   routing view of the macros      global rte  -0.690   -373.0    0.033    0        --    --
 105   edge bars in the supply grid    global plc  --       --        --       0.0999   --    1,057,198
@@ -40,7 +40,7 @@ Records:
 - ``005-floorplan-check-bad-input.rst``
 - ``006-placement-sizing-only.rst``
 - ``007-grid-strap-width.rst``
-- ``008-floorplan-check-outline.rst``
+- ``009-floorplan-check-outline.rst``
 - ``101-clock-tree.rst``
 - ``102-routing-view.rst``
 - ``103-supply-vias-over-macros.rst``
