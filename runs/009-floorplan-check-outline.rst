@@ -43,6 +43,32 @@ driver, and passes buffers and delay cells. All eight chains then reached their 
 on both databases, with the same lengths as at stitching (1,630 or 1,631 flops on
 chains 0 to 6 and 152 on chain 7).
 
+Routed database
+---------------
+
+``make check-floorplan-routed`` ran on the detailed route of the back end's run of the
+same RTL (``detail_route/quail_lsc.odb``, no router violation), read in place. Every item
+passed in 9 s, with the figures above and the same eight chains.
+
+The clock trunk check (``scripts/check_clock_trunk``) ran on the same database and
+failed::
+
+   check_clock_trunk: clk_core: rule clock_trunk, 41.440 um on Metal3, Metal4, 0 segments tapered at pins
+   check_clock_trunk: clock_root_out: rule clock_trunk, 1165.440 um on Metal2, Metal3, 1 segments tapered at pins
+   check_clock_trunk: clock_junction_east_out: rule clock_trunk, 1111.980 um on Metal2, Metal3, Metal4, Metal5, 3 segments tapered at pins
+   check_clock_trunk: clock_junction_west_out: a Metal2 segment 0.200 um wide at (1041.020, 852.080), away from any pin
+   check_clock_trunk: clock_junction_west_out: a Metal2 segment 0.200 um wide at (1041.020, 850.820), away from any pin
+   check_clock_trunk: clock_junction_west_out: rule clock_trunk, 1106.840 um on Metal2, Metal3, Metal4, Metal5, 4 segments tapered at pins
+   check_clock_trunk: FAIL 2 faults
+
+All four trunk nets carry the rule, at 0.40 um width and 0.42 um spacing on Metal2 to
+Metal5 against the kit's 0.20 and 0.21 um. The two narrow segments are the router's taper
+into the input pin of ``clock_delay_3``, the delay cell ahead of a west branch buffer. The
+wide wire ends at y = 851.12 um, and a dogleg at 0.20 um width (1.46 um up, 0.68 um east,
+0.52 um up) reaches the pin at y = 852.40 um. Only its last leg overlaps the pin, which is
+all that the check accepts as a taper. The check was not changed: whether a taper may run
+about 2.7 um from a pin is a rule that the specification does not give yet.
+
 Damaged inputs
 --------------
 
