@@ -709,12 +709,15 @@ The floorplan follows the data flow. Pipeline 0 takes the west third of the core
 east third, as mirror images. The centre third holds the data banks, the crossbar, the AHB slave,
 memory BIST, and the control and status registers.
 
-The flow builds the floorplan from the synthesized netlist (``flow/quail_lsc/floorplan.tcl``). It sizes
-the core from the cell and macro area at 52% utilization and 1.6 to 1, but never below the height that
-the columns and code banks need (1451 um, see `Outline`_). It snaps the core to whole rows of 3.78 um
-and sites of 0.48 um and leaves about 20 um between core and die (20.16 um east and west, 22.68 um north
-and south). It finds each macro by its master and its place in the hierarchy and places it as
-described below. The outline therefore follows the cell area until RTL freeze, when it is fixed.
+The flow builds the floorplan from the synthesized netlist (``flow/quail_lsc/floorplan.tcl``). The
+core was sized from the cell and macro area at 52% utilization and 1.6 to 1, but never below the height
+that the columns and code banks need (1451 um, see `Outline`_), and snapped to whole rows of 3.78 um
+and sites of 0.48 um. The flow now takes the core of run 007 from ``flow/quail_lsc/outline.tcl``,
+the outline to be frozen, so that an RTL change of a few cells no longer moves it by a row. It leaves
+about 20 um between core and die (20.16 um east and west, 22.68 um north and south). It finds each
+macro by its master and its place in the hierarchy and places it as described below. The floorplan
+check holds the die and core to that outline and the utilization at the floorplan to 52% at the whole
+percent, since no tolerance is given for it.
 
 The latest run record is run 004 of the runs table, which placed the floorplan of run 003 again. Its
 core is 2637.12 by 1648.08 um (4.346 mm2) at 51.9% utilization, and its die 2677.44 by 1693.44 um

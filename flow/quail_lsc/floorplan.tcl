@@ -3,6 +3,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/macros.tcl
+source flow/$design/outline.tcl
 
 set_thread_count $flow_threads
 read_views slow
@@ -10,7 +11,7 @@ read_verilog $::env(BUILD_DIR)/synth/$design.v
 link_design $design
 read_constraints func
 
-# Size the core from the synthesized cells and the macros
+# Sum the synthesized cells and the macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -22,20 +23,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
 
-# Keep room for a register file column between the code banks
-# Below this height the outline follows the column, not the utilization.
+# Take the core of the outline to be frozen
+# The core used to follow the cell area at 52% and 1.6 to 1, and an RTL change of a few cells
+# could move it by a row. It now stays at run 007's, where the floorplan check holds it.
+lassign $outline_core core_width core_height
 if {$core_height < $min_core_height} {
-  puts "floorplan: core height [format %.1f $core_height] um raised to $min_core_height um for the columns"
-  set core_height $min_core_height
+  error "floorplan: core height $core_height um leaves no room for the columns ($min_core_height um)"
 }
 
-# Snap the core to whole rows and sites, and its corner to the row and track grids
+# Snap the die margins to the row and track grids
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
