@@ -43,6 +43,22 @@ driver, and passes buffers and delay cells. All eight chains then reached their 
 on both databases, with the same lengths as at stitching (1,630 or 1,631 flops on
 chains 0 to 6 and 152 on chain 7).
 
+Outline after the MA request change
+-----------------------------------
+
+After a rebase onto the MA request and grant change (commit 7323d1b), synthesis gave
+1,054,394 um2, 0.3% less, and the floorplan came out one row shorter. The check failed
+as it should::
+
+   check: FAIL die 2665.44 x 1685.88 um (to be frozen: 2671.20 x 1689.66 um)
+   check: FAIL core 2625.12 x 1640.52 um (to be frozen: 2630.88 x 1644.30 um)
+   check: ok   utilization at floorplan 51.93% (synthesized cells 1054394 um2, macros 1181948 um2, core 4306562 um2; 52% to the whole percent)
+
+Run 007's cell area put the core height 0.03 um above 434 rows, so a loss of about 80 um2
+of cells was enough to drop a row. The floorplan now takes its core from
+``flow/quail_lsc/outline.tcl`` instead of the cell area. On the same RTL it then built
+run 007's outline at 51.7%, and the check passed.
+
 Routed database
 ---------------
 
@@ -93,6 +109,10 @@ target                              damage                                      
 ``check-floorplan-chain-bad``       chain 3 cut at the scan input of its first flop  chain 3, and 9933 of 11564 scan flops on
                                                                                      the chains
 =================================== ================================================ ==========================================
+
+The figures are those of the build on commit 4c94022. On the rebased RTL with the frozen
+outline each target failed again on the same lines (54.13% for the utilization, and 10004 of
+11646 scan flops for the chain).
 
 The orientation damage keeps the outline and the pin side of the bank, so only the
 comparison with the specification's table catches it. A missing database, a missing
