@@ -39,7 +39,7 @@ FLOW_COMMON := $(FLOW_DIR)/tools.txt $(FLOW_SETUP)
 OPENROAD_COMMON := $(FLOW_COMMON) flow/lib/open.tcl constraints/func.sdc
 
 $(eval $(call stage_inputs,synth,$(FLOW_COMMON) flow/lib/synth.tcl design.json $(RTL_FILES)))
-$(eval $(call stage_inputs,floorplan,$(OPENROAD_COMMON) flow/lib/macros.tcl flow/$(FLOW_DESIGN)/floorplan.tcl $(FLOW_DIR)/synth/$(FLOW_DESIGN).v))
+$(eval $(call stage_inputs,floorplan,$(OPENROAD_COMMON) flow/lib/macros.tcl flow/$(FLOW_DESIGN)/floorplan.tcl flow/$(FLOW_DESIGN)/outline.tcl $(FLOW_DIR)/synth/$(FLOW_DESIGN).v))
 $(eval $(call stage_inputs,global_place,$(OPENROAD_COMMON) flow/lib/global_place.tcl flow/lib/stitch.tcl $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,detail_place,$(OPENROAD_COMMON) flow/lib/detail_place.tcl flow/lib/report_place.tcl $(FLOW_DIR)/global_place/$(FLOW_DESIGN).odb))
 
