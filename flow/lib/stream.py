@@ -39,5 +39,8 @@ if missing:
     print(f"stream: no layout for {', '.join(sorted(missing))}")
     sys.exit(1)
 
-layout.write(gds_file)
+# Name the format, since the file is written under a temporary name first
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(gds_file, options)
 print(f"stream: wrote {gds_file}, {top.child_cells()} cells below {top.name}")
