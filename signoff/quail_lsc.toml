@@ -26,6 +26,12 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave acts on htrans[1] alone: SEQ is served as NONSEQ, and IDLE and BUSY both get a zero-wait OKAY (interface specification, AHB-Lite slave)"
+
 # Views that the flow writes
 [files]
 synth = "build/quail_lsc/synth/quail_lsc.v"
