@@ -44,6 +44,18 @@ proc read_constraints {mode} {
   }
 }
 
+# Connect every cell's supply pins
+# The rules live in the database, but a stage that reads a DEF loses them, so each stage that
+# adds cells after routing states them again.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  global_connect
+}
+
 # Set the wire parasitics that every estimate uses
 # Measured on the block's first routed and extracted layout: 976 pF and 15.2 Mohm on 6.09 m of
 # wire, or 0.16 fF and 2.5 ohm per um with the vias. The technology LEF's Metal3 alone gives

@@ -99,7 +99,7 @@ if {$setup_violating || $hold_violating} {
   set antenna_cell sg13g2_antennanp
   for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-    global_connect
+    connect_supplies
     detailed_route {*}$route_arguments
   }
   check_antennas -report_file $reports/antenna.rpt
