@@ -26,6 +26,73 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# Clock crossing handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.cross_req"]
+to = ["core_bridge.req_synchronizer.stage"]
+reason = "four-phase request from the fabric side, taken by the core bridge through a two-flop synchronizer (specification, Clock crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.ack_synchronizer.d"]
+to = ["ahb_slave.ack_synchronizer.stage"]
+reason = "the core bridge's acknowledge, taken by the AHB slave through a two-flop synchronizer (specification, Clock crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.core_ready"]
+to = ["ahb_slave.ready_synchronizer.stage"]
+reason = "CORE_STATUS.ready reaches the fabric side through its two-flop synchronizer (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.fault_req"]
+to = ["ahb_slave.fault_synchronizer.stage"]
+reason = "fault report request, fed to the fault record through its own crossing with a two-flop synchronizer (specification, Clock crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_slave.fault_ack"]
+to = ["csr.fault_ack_synchronizer.stage"]
+reason = "the fault record's acknowledge, which releases the core side's fault report, through a two-flop synchronizer (specification, Clock crossing and Resets)"
+
+# Data held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.cross_addr", "ahb_slave.cross_wdata", "ahb_slave.cross_write", "ahb_slave.cross_strobe", "ahb_slave.cross_tag"]
+reason = "address, write data, direction, byte lanes and tag are held stable while the request is high, and the core bridge reads them only once the synchronized request starts an access (specification, Clock crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.cross_rdata", "ahb_slave.cross_error", "ahb_slave.cross_ack_tag"]
+reason = "read data, error and the returned tag are held stable while the acknowledge is high, and the AHB slave reads them only after the synchronized acknowledge (specification, Clock crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_slave.fault_record_pair", "ahb_slave.fault_record_cause", "ahb_slave.fault_record_pc"]
+reason = "the core side holds its fault report until the fabric side acknowledges it, and the fault record takes it only on the synchronized fault request (specification, Clock crossing and Resets)"
+
+# Asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset.stage"]
+reason = "rst_core_n asserts asynchronously and releases through a two-flop synchronizer on clk_core (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["fabric_reset.stage"]
+reason = "rst_fabric_n asserts asynchronously and releases through a two-flop synchronizer on clk_fabric (specification, Resets)"
+
+# Scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the eight chains after synthesis, while the RTL leaves scan_en and scan_in unread and ties scan_out low (specification, Scan)"
+
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"
