@@ -984,9 +984,17 @@ Memory banks
 
 A pair's request is granted or lost in the cycle in which it is made, and a loss replays the pair at its
 compare without counting a failure. At that replay the pair claims the bank's reservation for its next
-attempt and takes it if it is free. A trailing store requests its bank when its PC, word address and
-byte mask agree with its leading copy's and neither copy is marked, before its word and next PC are
-compared.
+attempt and takes it if it is free. A trailing store requests its bank, before its word and next PC are
+compared, only when all of the following hold:
+
+- its PC, word address and byte mask agree with its leading copy's,
+- no request or fetch of either copy has lost its bank,
+- neither copy carries a stale mark or a refused write,
+- neither copy has read an uncorrectable code, register or data word (fault causes 2 to 4), the old
+  word of a byte or halfword store included.
+
+A trailing store that does not request takes no part in arbitration and writes nothing. Its cause
+decides the pair's outcome at the compare, as for any other instruction.
 
 .. list-table::
    :header-rows: 1
