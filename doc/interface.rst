@@ -834,7 +834,8 @@ INJ_CMP (0x60)
      - Bit 0 to 38 of the trailing copy's encoded compared word. Values 39 to 63 are reserved.
 
 The flip applies to the trailing copy's word at the pair's next compare, which is the encoded result at
-WB or, for a store, the encoded store word in MA. The compare then mismatches and counts as a failure.
+WB or, for a store, the encoded store word in MA. For a store, INJ_CMP is read one core cycle ahead of
+that compare, in the store's EX. The compare then mismatches and counts as a failure.
 A flipped store compare leaves the bank unwritten. With ``repeat`` set, the third consecutive compare
 halts the pair with cause 1.
 

@@ -251,13 +251,16 @@ The trailing copy requests its bank in MA on what is settled by the end of its E
 address and mask agree with the leading copy's, and neither copy carries a mark or an uncorrectable
 read. The compare of the encoded word and the next PC, the stale check of a sub-word store and an
 injected flip act only on the bank's write enable, in parallel with arbitration. A store that fails
-them takes its bank cycle if it is granted and writes nothing. If it loses the bank it is not marked,
+them takes its bank cycle if it is granted and neither reads nor writes, because the bank's read
+enable follows the registered request kind and not the compare. If it loses the bank it is not marked,
 so its pair replays for the mismatch (counted) or the stale mark (uncounted), exactly as if it had not
 requested. The grant is kept off the 39-bit compare because the data banks and their arbiters stand at
 the centre of the die, about 700 um from each pipeline's MA logic, and a grant that waits for the
 compare crosses that distance twice behind it. For the same reason the trailing copy takes the leading
 copy's encoded word and next PC from the WB stage in its own EX, while the leading copy is in WB, so
-that the compare in MA starts from registers instead of the slip entry's multiplexer.
+that the compare in MA starts from registers instead of the slip entry's multiplexer. An INJ_CMP flip
+is decoded in the store's EX as well, from the register as it stands in that cycle, and registered
+beside the word as a 39-bit mask. MA then holds only the XOR, the 39-bit equality and the gating.
 
 The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
 
@@ -1015,7 +1018,8 @@ applies a 5% derate, early and late, on cells and nets.
      - IF, RR, MD, no logic
    * - Register to SRAM input
      - the early macro clock takes 0.6 ns from the path. The macro's setup at the slow corner is
-       negative (-0.2 to -0.7 ns), and about 6.2 ns remain.
+       negative on address and data (-0.42 to -1.02 ns on the 256x48 for slews up to 0.2 ns), and
+       about 6.2 ns remain. The enables need positive setup (see below).
      - fetch address, register file and bank requests
    * - Divider stage
      - two radix-4 digits at about 2.15 ns each. The worst stage is 5.59 ns in synthesis of the
@@ -1023,9 +1027,13 @@ applies a 5% derate, early and late, on cells and nets.
      - divider stages of both passes
    * - Bank request and grant in MA
      - request kind, pair and word address from registers, the arbiters at the centre of the die and
-       the grant back to the pipeline, with about 700 um of wire each way. The store compare reaches
-       only the bank's write enable, within the register to SRAM input budget.
+       the grant back to the pipeline, with about 700 um of wire each way. ``A_MEN`` and ``A_REN``
+       follow the grant and the registered request kind.
      - crossbar grants, bank pins, MD registers
+   * - Store compare in MA
+     - XOR with the registered flip mask, 39-bit equality and gating, about 700 um of wire, the
+       arbiter's grant and the bank's write enable. See the table below.
+     - ``A_WEN`` of the data banks, stale watch and INJ_MEM registers
    * - Compare in WB
      - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
        register to SRAM input budget
@@ -1036,6 +1044,31 @@ applies a 5% derate, early and late, on cells and nets.
 
 Without the early macro clock only about 0.9 ns would remain behind the SRAM output, which is why no
 logic stands there and every SRAM output is registered at the macro pins.
+
+The enable pins of the 256x48 macro need positive setup in the kit's Liberty at the slow corner,
+unlike its address and data pins. The trailing store's compare reaches the endpoints in the table
+below and no others. Its inputs are all registers of MA, the flip mask among them, so the INJ_CMP
+register and its decoder stay off these paths. The setup values are those of the kit's Liberty at the
+slow corner for input and clock slews up to 0.2 ns. The budget is what remains of 7.03 ns after the
+early macro clock, the setup and 0.41 ns of flip-flop clock-to-output.
+
+.. list-table:: Endpoints of the store compare
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Endpoint
+     - Setup
+     - Budget for logic and wire
+   * - ``A_WEN`` of each data bank
+     - 0.14 to 0.60 ns
+     - 5.4 ns
+   * - Stale watch write registers of both pipelines, the INJ_MEM done path in the CSR block, and the
+       trailing store's MD registers
+     - about 0.3 ns (flip-flop)
+     - 6.3 ns
+
+``A_REN`` (setup -0.24 to 0.28 ns) and ``A_MEN`` (0.15 to 0.61 ns) are not reached by the compare.
+They are driven by the grant and the request kind, which MA takes from registers set in EX.
 
 Hold sets the other side of the early clock. The SRAM inputs need 0.85 to 1.06 ns of hold at the slow
 corner, and a scan flip-flop gives 0.35 to 0.41 ns of clock-to-output. The early macro clock covers 0.6
@@ -1328,6 +1361,9 @@ side makes word reads, word writes and byte writes with their lock. Reservations
 byte stores merged in both copies are modelled, as is one transient flip at any time: of the leading or
 trailing result, the leading or trailing next PC, the leading copy's corrected old word, or the
 trailing store word.
+The model flips the trailing store word itself in MA. It has no INJ_CMP register and no bank read
+enable, so it still matches the RTL after the flip mask moved to EX and the read enable to the request
+kind.
 
 It checks that every commit equals sequential execution, that every store and AHB byte write equals a
 reference word in store order, and that the leading context with its committed entry equals the

@@ -83,6 +83,7 @@ module qlsc_data_xbar (
   logic [3:0]       grant_ahb;
   logic [3:0]       bank_req;
   logic [3:0]       bank_write;
+  logic [3:0]       bank_read;
   logic [3:0][7:0]  bank_addr;
   logic [3:0][38:0] bank_wdata;
   logic [3:0][47:0] bank_rdata;
@@ -149,6 +150,7 @@ module qlsc_data_xbar (
       .clk         (clk),
       .req         (bank_req[b]),
       .write       (bank_write[b]),
+      .read        (bank_read[b]),
       .addr        (bank_addr[b]),
       .wdata       ({9'h000, bank_wdata[b]}),
       .wmask       ({48{1'b1}}),
@@ -166,8 +168,9 @@ module qlsc_data_xbar (
   end
 
   // Drive the bank pins
-  // A granted trailing store whose compare fails still takes its bank cycle, as a read whose
-  // word nobody takes. Only the write enable waits for the compare.
+  // A granted trailing store whose compare fails still takes its bank cycle but neither reads
+  // nor writes. The read enable follows the request kind, so only the write enable waits for
+  // the compare.
   // The injected check-bit flip goes on every data write of its cycle, so it stays off the grant path.
   assign inject_flip = inject_valid ? inject_mask : 7'h00;
 
@@ -177,6 +180,7 @@ module qlsc_data_xbar (
     assign data_write[b] = (grant_pipe[b][0] & dreq_write_enable[0]) | (grant_pipe[b][1] & dreq_write_enable[1]) | (grant_ahb[b] & (ahb_state == AHB_WRITE));
     assign bank_req[b] = clear_active | (|grant_pipe[b]) | grant_ahb[b];
     assign bank_write[b] = clear_active | data_write[b];
+    assign bank_read[b] = (grant_pipe[b][0] & ~dreq_write[0]) | (grant_pipe[b][1] & ~dreq_write[1]) | (grant_ahb[b] & (ahb_state == AHB_READ));
     assign bank_addr[b] = ({8{clear_active}} & clear_index) | ({8{grant_pipe[b][0]}} & dreq_addr[0][7:0]) | ({8{grant_pipe[b][1]}} & dreq_addr[1][7:0]) | ({8{grant_ahb[b]}} & ahb_addr[7:0]);
     assign selected = ({39{clear_active}} & zero_code) | ({39{grant_pipe[b][0]}} & dreq_wdata[0]) | ({39{grant_pipe[b][1]}} & dreq_wdata[1]) | ({39{grant_ahb[b]}} & ahb_code);
     assign bank_wdata[b] = {selected[38:32] ^ (clear_active ? 7'h00 : inject_flip), selected[31:0]};

@@ -116,6 +116,7 @@ module qlsc_fetch (
       .clk         (clk),
       .req         (bank_req[b]),
       .write       (bank_write[b]),
+      .read        (bank_req[b] & ~bank_write[b]),
       .addr        (bank_addr[b]),
       .wdata       ({9'd0, access_code}),
       .wmask       ({48{1'b1}}),

@@ -275,6 +275,9 @@ module qlsc_pipeline #(
   logic [2:0]           ex_unc_next;
   logic                 ex_read_kind;
   logic                 ex_store_ready;
+  logic                 ex_flip_armed;
+  logic                 ex_flip_applied;
+  logic [38:0]          ex_flip;
 
   // MA
   logic                 ma_valid;
@@ -291,7 +294,6 @@ module qlsc_pipeline #(
   logic [31:0]          ma_lanes;
   logic [3:0]           ma_mask;
   logic [38:0]          ma_store_code;
-  logic                 ma_lead_clean;
   logic                 ma_fields_equal;
   logic                 ma_read_kind;
   logic                 ma_store_ready;
@@ -302,11 +304,8 @@ module qlsc_pipeline #(
   logic                 ma_trailing;
   logic                 ma_subword;
   logic                 ma_read;
-  logic                 ma_trailing_store;
   logic                 ma_store_request;
   logic                 ma_stale;
-  logic                 ma_clean;
-  logic                 ma_flip_applied;
   logic [38:0]          ma_flip;
   logic                 ma_code_equal;
   logic                 ma_write;
@@ -766,6 +765,12 @@ module qlsc_pipeline #(
   assign ex_read_kind = ex_control.load | (~ex_slot[2] & ex_control.store & ~ex_control.funct3[1]);
   assign ex_store_ready = ex_trailing_store & ex_lead_clean & ~(|ex_marks) & ~(|ex_unc_next);
 
+  // The injected flip of a trailing store is decoded here and registered beside its word, so
+  // that the MA compare in front of the bank's write enable is only the XOR and the equality.
+  assign ex_flip_armed = inject_cmp_valid & (inject_cmp_pair == ex_slot[1:0]) & ex_store_ready;
+  assign ex_flip_applied = ex_valid & ~compare_kill & ex_flip_armed;
+  assign ex_flip = ex_flip_armed ? (39'd1 << inject_cmp_bit) : 39'd0;
+
   // MA: crossbar request, trailing store compare, multiply accumulate
 
   always_ff @(posedge clk) begin
@@ -791,8 +796,8 @@ module qlsc_pipeline #(
     ma_lanes <= ex_lanes;
     ma_mask <= ex_mask;
     ma_store_code <= ex_store_code;
+    ma_flip <= ex_flip;
     ma_acc_in <= ex_acc;
-    ma_lead_clean <= ex_lead_clean;
     ma_fields_equal <= ex_fields_equal;
     ma_read_kind <= ex_read_kind;
     ma_store_ready <= ex_store_ready;
@@ -841,7 +846,6 @@ module qlsc_pipeline #(
   assign ma_trailing = ma_slot[2];
   assign ma_subword = ~ma_control.funct3[1];
   assign ma_read = ma_valid & ma_read_kind;
-  assign ma_trailing_store = ma_valid & ma_trailing & ma_control.store;
 
   // The hold starts at the leading read whether or not it is granted. A lost read replays
   // the pair anyway, and the grant stays off the wide enables.
@@ -858,9 +862,6 @@ module qlsc_pipeline #(
 
   // The trailing store writes only if every replay cause known now is clear. A stale old
   // word found in this cycle does not hold back an armed flip.
-  assign ma_clean = ma_lead_clean & ~(|ma_marks) & ~(|ma_unc);
-  assign ma_flip_applied = inject_cmp_valid & (inject_cmp_pair == ma_slot[1:0]) & ma_trailing_store & ma_clean;
-  assign ma_flip = ma_flip_applied ? (39'd1 << inject_cmp_bit) : 39'd0;
   assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & (ma_next_pc == ma_entry_next_pc);
   assign ma_store_request = ma_valid & ma_store_ready & ma_fields_equal;
   assign ma_write = ma_store_request & ~(ma_subword & ma_stale) & ma_code_equal;
@@ -1255,7 +1256,7 @@ module qlsc_pipeline #(
       ecall_event <= {3'd0, compare_ecall} << wb_pair;
       resv_claim <= outcome_claim & run[outcome_pair] & ~release_now;
       resv_release <= release_now;
-      inject_cmp_done <= compare_inject | ma_flip_applied;
+      inject_cmp_done <= compare_inject | ex_flip_applied;
       inject_rf_done <= rf_inject_now;
       ecc_corrected <= ecc_sum;
     end
