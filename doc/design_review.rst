@@ -336,12 +336,23 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        ``A_REN`` of bank 0 (0.380 ns ideal) comes to -0.220 ns. The specification (Timing per stage)
        states that the compare reaches only the write enable within the register to SRAM input budget.
      - medium
-     - Decode the flip and its gate in EX and register it beside the word, so that MA holds only the
-       XOR and the equality, and drive ``A_REN`` from the registered request kind. The specification
-       lists the pins that the compare reaches, the two macro pins and the stale watch's write
-       registers, and their budget with the setup of the kit's Liberty.
-     - Open. Slow-corner timing of ``A_WEN`` and ``A_REN`` after the clock tree, which no run has made
-       on this change. ``replay`` keeps the flipped store cases as the functional check of the fix.
+     - The flip and its gate are decoded in EX and registered beside the word as a 39-bit mask, so
+       that MA holds only the XOR, the equality and the gating, and ``A_REN`` follows the registered
+       request kind (commit 7cbec9f). A granted store that fails its compare now takes its bank cycle
+       with neither enable. The specification (Timing per stage) lists the endpoints that the compare
+       reaches, ``A_WEN`` of the data banks and the stale watch, INJ_MEM and MD registers, with their
+       budget and the setup of the kit's Liberty.
+     - Fixed in the RTL, timing open. In the placement of commit 7cbec9f (``make place``, ideal clocks,
+       worst setup -0.517 ns in the divider) no path leads from INJ_CMP to a bank pin or from the
+       compare to ``A_REN``. With the macro clock taken 0.6 ns early, as in the failing case, the worst
+       ``A_WEN`` comes to -0.389 ns (bank 0, from the stale watch's held address through the sub-word
+       stale check), the next PC compare to -0.326 ns, the word compare to +0.139 ns and the flip mask
+       to +0.062 ns, and the worst ``A_REN`` to -0.091 ns (bank 1, from ``ma_slot`` through the
+       arbiter's grant). The placement of the change gave -0.256 ns and -0.220 ns. Placement times the
+       macro pins with ideal clocks, so its repair does not see the lead and leaves these paths with 0.2
+       to 0.5 ns of ideal slack. Slow-corner timing of ``A_WEN`` and ``A_REN`` after the clock tree is
+       still to be seen in a run. ``replay`` keeps the flipped store cases as the functional check, and
+       they pass with the same replay and mismatch counts as before.
    * - E2
      - The interface specification (Memory banks) says that a trailing store requests its bank when
        neither copy is marked, but it defines no mark, and its own list of replay causes (Running a
@@ -354,5 +365,6 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - low
      - The interface specification states the rule in the terms of the Replay list: no lost request or
        fetch, no stale or refused mark and no uncorrectable read in either copy.
-     - Open. Text only, no run needed once it is stated. No ``replay`` or ``ecc`` case times an
-       uncorrectable store operand against a tie.
+     - Fixed, text only (commit 0140b36). The list matches the request condition of the RTL, which
+       is settled in EX from both copies' marks and uncorrectable reads. No ``replay`` or ``ecc`` case
+       times an uncorrectable store operand against a tie.
