@@ -1,19 +1,21 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Timing is the placed
-timing of ``make place`` at the slow corner (1.08 V, 125 C) in functional mode, with
-ideal clocks, 5% derates, 3% setup uncertainty and wire parasitics estimated from
-placement. From run 006 on it comes from a fresh session on the saved database. Runs 001
-to 004 took it from the placement session, which run 006 found up to 0.09 ns kind. Hold is
-reported but not repaired before the clock tree. Overflow is global placement's final
-density overflow. Cell area is the synthesized standard-cell area without macros.
+Each run that decided something has a record beside this file. Runs 001 to 099 end at
+placement. Their timing is the placed timing of ``make place`` at the slow corner (1.08 V,
+125 C) in functional mode, with ideal clocks, 5% derates, 3% setup uncertainty and wire
+parasitics estimated from placement. From run 006 on it comes from a fresh session on the
+saved database, and from run 008 on the estimates use the wire values measured on a routed
+layout (0.16 fF and 2.5 ohm per um), where runs up to 007 took the technology LEF's Metal3
+values and read about 2.6 ns kind. Hold is reported but not repaired before the clock tree.
+Overflow is global placement's final density overflow. Cell area is the synthesized
+standard-cell area without macros.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
-where overflow is the global router's. Detailed routing of run 102 had not ended when this
-table was last written (1,106 router violations after its eighth iteration), so no run has
-a DRC count yet.
+where overflow is the global router's. Runs 104 and 107 give the detailed routing stage's
+own extraction, and run 106 the whole sign-off run (setup at the slow corner with maximum
+RC, hold over every mode and corner, DRC count from the router's checker at sign-off).
 
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 run   what                            reached     WNS ns   TNS ns    hold ns  overflow DRC   cells, um2
@@ -25,11 +27,23 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 005   floorplan check, damaged input  check       --       --        --       --       --    --
 006   placement repair, sizing only   placement   -0.075   -0.141    -0.553   0.0990   --    1,057,610
 007   grid strap width                placement   -0.000   -0.000    -0.527   0.0998   --    1,057,198
+008   measured wire values            placement   -2.761   -825.1    -0.632   --       --    1,057,198
 009   floorplan check, outline        check       --       --        --       --       --    --
+010   MA request change, edge bars    placement   -0.820   -106.8    -0.632   --       --    1,054,394
+011   store flip decoded in EX        placement   -0.517   -60.7     -0.620   --       --    --
 101   first clock tree                clock tree  -0.303   -8.7      0.049    --       --    --
 102   routing view of the macros      global rte  -0.690   -373.0    0.033    0        --    --
+103   supply vias over turned macros  det. route  --       --        --       0        57 *  --
+104   first detailed route            det. route  -2.944   --        0.040    0        0     --
 105   edge bars in the supply grid    global plc  --       --        --       0.0999   --    1,057,198
+106   first full pass and sign-off    sign-off    -3.054   -1185     met      0        21    1,057,198
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
+
+Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
+106's hold is met in every mode and corner, and its DRC
+count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
+the ECO stage left open (see its record). Run 011's figures come from a placement of commit
+7cbec9f in a build of its own.
 
 Records:
 
@@ -40,8 +54,11 @@ Records:
 - ``005-floorplan-check-bad-input.rst``
 - ``006-placement-sizing-only.rst``
 - ``007-grid-strap-width.rst``
+- ``008-measured-wire-values.rst``
 - ``009-floorplan-check-outline.rst``
 - ``101-clock-tree.rst``
 - ``102-routing-view.rst``
 - ``103-supply-vias-over-macros.rst``
+- ``104-first-detailed-route.rst``
 - ``105-edge-bars.rst``
+- ``106-first-full-pass.rst``

@@ -52,6 +52,9 @@ proc net_pins {} {
 # Repair on the routed layout
 # Nets whose pins changed lose their wires and are routed again through incremental global
 # routes, which need a global routing of this session first. Setup is repaired by sizing alone.
+# The trunk nets lose theirs too: detailed routing reads back their wires of the non-default
+# rule wrongly, and run 106's ECO left all four open (clk_core's Metal4 from its pin written as
+# a single point) where the detailed routing stage had them whole.
 if {$setup_violating || $hold_violating} {
   set before [net_pins]
   set masters [dict create]
@@ -85,8 +88,8 @@ if {$setup_violating || $hold_violating} {
   set after [net_pins]
   set rerouted 0
   dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && [$net getNonDefaultRule] eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
