@@ -1126,9 +1126,9 @@ Reset in the middle of an access
    * - The feed-through stream, at a core reset.
      - Every beat is delivered two cycles later, without a gap.
    * - An AHB transfer to the core side, at a fabric reset.
-     - The held address, data, direction and tag keep their values through the fabric reset. The core
-       side performs exactly that access, or nothing if its request had not reached the core side, so a
-       write may have taken effect. Its answer is ignored.
+     - The held address, data, direction and byte lanes keep their values through the fabric reset,
+       and the tag is cleared. The core side performs exactly that access, or nothing if its request
+       had not reached the core side, so a write may have taken effect. Its answer is ignored.
    * - A write to a fabric-side register, at a fabric reset.
      - The register returns to its reset value.
    * - Both resets at once.

@@ -634,9 +634,9 @@ A fabric reset alone does the following:
 - The AHB slave returns to idle and the fault record is cleared. While ``rst_fabric_n`` is low, no
   transfer is sampled and ``hreadyout`` is high.
 - The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
-- A core-side access already in flight completes. Its acknowledge carries its tag, which the fabric
-  side ignores. The held address, data and direction keep their values, so the access is the one
-  that was asked.
+- A core-side access already in flight completes, and the fabric side ignores its acknowledge. The
+  held address, data, direction and byte lanes keep their values, so the access is the one that was
+  asked. The tag is cleared.
 - After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
   core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
   raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
@@ -1293,23 +1293,25 @@ in them are counted once.
 
 The figures below come from one ``make model`` run on the models of commit afa4a91, which added the
 bank request ahead of the store compare to the pipeline model. Its 21 runs gave their expected results
-in 13 min 58 s on four threads of a shared machine.
+in 13 min 58 s on four threads of a shared machine. The pair message rows were taken again from a run
+of that model's runs alone, after a fabric reset was made to clear the tag on the request wires as the
+RTL does. The crossing half had passed with the tag kept as well.
 
 Pair message model
 ------------------
 
-``pair_messages.m`` holds the messages of one pair's slip entry: leading result, trailing result,
-store compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one
-data word. A message that a state does not expect is an error. It also holds the AHB crossing: the
-request and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset
-of each domain alone. It checks that an acknowledge is never taken for another transfer, that an OKAY
-access was performed exactly once, that a request raised before a core reset is never performed after
-it, and that every transfer ends.
+``pair_messages.m`` holds the messages of one pair's slip entry: leading result, trailing result, store
+compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one data
+word. A message that a state does not expect is an error. It also holds the AHB crossing: the request
+and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset of each
+domain alone. As in the RTL, a fabric reset drops the request and clears the tag. It checks that an
+acknowledge is never taken for another transfer, that an OKAY access was performed exactly once, that a
+request raised before a core reset is never performed after it, and that every transfer ends.
 
 The pairs and the crossing meet only at the data bank, where a core-side access is one bank read or
 write. Together they exceeded 100 million states without finishing in five minutes, so each run checks
 one of them and replaces the other by a requester that can act at any time. The pair half has 24,324
-states (under 1 s) and the crossing half 2,141,133 states (8 s).
+states (under 1 s) and the crossing half 2,353,584 states (9 s).
 
 The model has no time, and its events are untimed. Two timing facts enter as guards instead. The
 64-cycle quiet period after a fabric reset outlasts any core-side access plus both synchronizers, and
@@ -1364,8 +1366,8 @@ Runs with every rule
      - under 1 s
    * - pair_messages_crossing
      - AHB crossing, with a stand-in for the pairs
-     - 2,141,133
-     - 8 s
+     - 2,353,584
+     - 9 s
    * - pipeline
      - every rule, 11 placements
      - 21,519,474
@@ -1398,11 +1400,11 @@ testbench case that the counterexample became, or why it has none.
    * - pair_messages_no_quiet_period (``FABRIC_QUIET_PERIOD``)
      - After a short fabric reset the acknowledge of an old access arrives while the fabric side is
        idle (second review case S4).
-     - 9,092
+     - 9,528
      - ``reset_fabric``: the first core-side transfer after each reset waits at least 64 cycles.
    * - pair_messages_no_request_low (``CORE_WAITS_FOR_REQUEST_LOW``)
      - A request held through a core reset is performed after it (R7).
-     - 26,210
+     - 28,184
      - ``reset_core``: a write with a 5 ns core reset at 21 phases. Passes since the bridge refuses
        accesses during the clear.
    * - pair_messages_crossing_data_reset (``CROSSING_DATA_KEPT``)
@@ -1413,7 +1415,7 @@ testbench case that the counterexample became, or why it has none.
    * - pair_messages_error_never_performed (stricter check switched on)
      - A code write performed just before a core reset still gets ERROR, so "ERROR never took effect"
        cannot hold. The rule was decided instead (see `AHB-Lite slave`_).
-     - 3,669
+     - 3,848
      - ``reset_core``: data and register writes cut by a core reset read their reset values.
    * - pipeline_r1_committed_entry_lost (``KEEP_COMMITTED_ENTRY``, early replay)
      - A committed ``addi`` never reaches the leading context, and every retry mismatches (R1).
@@ -1485,8 +1487,8 @@ The models needed rules that the plan did not state. Each is folded into the sec
   slave`_).
 - The core side acts only on a request that rises after the clear has ended and after its
   synchronizer has shown the request low (`Resets`_).
-- A fabric reset does not reset the held crossing signals (address, data, direction, tag)
-  (`Clock crossing`_).
+- A fabric reset does not reset the held crossing signals (address, data, direction and byte lanes),
+  and it clears the tag (`Clock crossing`_).
 - The fabric side abandons a transfer, and the core side arms, on the same edge at which its
   synchronizer output changes.
 - The trailing copy starts only after its leading copy's first issue (`Pair timing`_).

@@ -642,9 +642,12 @@ begin
     undefine fabric_id;
   endif;
 
+  -- The tag on the wires is the fabric side's tag register, so it is cleared
+  -- with it.
   fabric := FABRIC_RESET;
   request := false;
   fabric_tag := false;
+  request_wires.tag := false;
   fabric_acknowledge_1 := false;
   fabric_acknowledge_2 := false;
   fabric_ready_1 := false;
@@ -655,7 +658,6 @@ begin
     request_wires.target := TARGET_CODE;
     request_wires.write := false;
     request_wires.value := 0;
-    request_wires.tag := false;
     request_wires.id := TRANSFER_LIMIT;
   endif;
 end;
