@@ -1116,6 +1116,10 @@ Reset in the middle of an access
      - ERROR, which here means that the access may have taken effect. A data write and a register write
        are undone by the reset anyway. A code write may or may not have taken effect, and you write it
        again.
+   * - An AHB transfer to the core side that the core side has answered when a core reset asserts.
+     - The transfer ends with its own answer (OKAY with its read data, or ERROR) if the acknowledge
+       reaches the fabric side, which it can do up to two fabric cycles after the reset asserts.
+       Otherwise it ends with ERROR as above. A read never ends OKAY with data other than its own.
    * - A fetch or an AHB code write, at a core reset.
      - The macro access of that cycle completes. No code word other than the one being written changes.
    * - A pair's store or an AHB byte or halfword write, at a core reset.

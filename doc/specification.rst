@@ -567,6 +567,12 @@ from reaching the fabric side, so the tag is a second defence. The tag is reset 
 so that it has a known value at power-up, which costs that defence only in the first transfer after a
 fabric reset, where the quiet period alone protects it.
 
+The held signals on the core side (read data, error and the returned tag) have no reset either. A core
+reset drops the acknowledge but leaves them as they were. An acknowledge that was high when the reset
+asserted can still pass the fabric side's synchronizer up to two fabric cycles later, and the transfer
+then ends with its own answer. If they were cleared, the fabric side could take the acknowledge with
+the cleared tag, which matches every second transfer, and end a read with OKAY and zero data.
+
 The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
 cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
 
@@ -626,7 +632,9 @@ A core reset alone does the following:
   request low. A request that reaches the core side during the clear is not performed, and its
   transfer ends with ERROR.
 - An AHB transfer to the core side that is in flight when the reset asserts ends with ERROR, which
-  here means that it may have taken effect (see `AHB-Lite slave`_).
+  here means that it may have taken effect (see `AHB-Lite slave`_). A transfer that the core side has
+  already answered ends with its answer if the acknowledge reaches the fabric side, and with ERROR
+  otherwise (see `Clock crossing`_).
 - The feed-through registers have no reset, so the stream passes through a core reset without a gap.
 
 A fabric reset alone does the following:
@@ -1249,6 +1257,7 @@ figure. The Quail-LSC design review marks the findings that are open for this re
      - The address map, sizes and errors.
    * - reset_core
      - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
+       A core reset at 40 delays into an ID read, each taken twice.
    * - reset_fabric
      - A fabric reset alone in mid-traffic, at varied phases, with an access in the first cycle after
        it.
@@ -1304,9 +1313,10 @@ Pair message model
 compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one data
 word. A message that a state does not expect is an error. It also holds the AHB crossing: the request
 and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset of each
-domain alone. As in the RTL, a fabric reset drops the request and clears the tag. It checks that an
-acknowledge is never taken for another transfer, that an OKAY access was performed exactly once, that a
-request raised before a core reset is never performed after it, and that every transfer ends.
+domain alone. As in the RTL, a fabric reset drops the request and clears the tag. A core reset drops
+the acknowledge and keeps its tag and data. It checks that an acknowledge is never taken for another
+transfer, that an OKAY access was performed exactly once, that a request raised before a core reset is
+never performed after it, and that every transfer ends.
 
 The pairs and the crossing meet only at the data bank, where a core-side access is one bank read or
 write. Together they exceeded 100 million states without finishing in five minutes, so each run checks
@@ -1412,6 +1422,12 @@ testbench case that the counterexample became, or why it has none.
        the cleared address and data, an access that no master made.
      - 884
      - ``reset_fabric``. Open, the run does not read code word 0 back yet.
+   * - pair_messages_acknowledge_reset (``CORE_ACKNOWLEDGE_KEPT``)
+     - With the acknowledge's tag and data cleared by a core reset, an acknowledge that was high when
+       the reset asserted reaches the fabric side with the cleared tag. That tag is another transfer's,
+       and in every second transfer it matches, so a read ends OKAY with cleared data.
+     - 3,833
+     - ``reset_core``: ID reads cut by a core reset end with the ID or with ERROR.
    * - pair_messages_error_never_performed (stricter check switched on)
      - A code write performed just before a core reset still gets ERROR, so "ERROR never took effect"
        cannot hold. The rule was decided instead (see `AHB-Lite slave`_).
@@ -1489,6 +1505,7 @@ The models needed rules that the plan did not state. Each is folded into the sec
   synchronizer has shown the request low (`Resets`_).
 - A fabric reset does not reset the held crossing signals (address, data, direction and byte lanes),
   and it clears the tag (`Clock crossing`_).
+- A core reset does not reset the acknowledge's tag and data (`Clock crossing`_).
 - The fabric side abandons a transfer, and the core side arms, on the same edge at which its
   synchronizer output changes.
 - The trailing copy starts only after its leading copy's first issue (`Pair timing`_).

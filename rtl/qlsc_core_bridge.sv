@@ -194,13 +194,12 @@ module qlsc_core_bridge (
   end
 
   // Acknowledge with the request's tag
+  // The tag, read data and error have no reset. The fabric side can still take an acknowledge
+  // that was high when a core reset asserted, and it must then read that transfer's own values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= BRIDGE_IDLE;
       cross_ack <= 1'b0;
-      cross_ack_tag <= 1'b0;
-      cross_rdata <= 32'h00000000;
-      cross_error <= 1'b0;
     end else begin
       case (state)
         BRIDGE_IDLE: begin

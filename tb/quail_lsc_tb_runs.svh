@@ -1834,6 +1834,41 @@
       check_word('h1F8, 32'h0, "data word after a write cut by a core reset");
     end
 
+    // a read answered just before a core reset ends with its data or with ERROR
+    // Each delay is taken twice in a row, so that the read meets the reset with either tag value.
+    transfers = 0;
+    for (int step = 0; step < 80; step++) begin
+      real delay_ns;
+      delay_ns = 30.0 + 1.13 * (step / 2);
+      fork
+        ahb_transfer(1'b0, REG_ID, SIZE_WORD, 32'h0, value, status);
+        begin
+          @(negedge clk_fabric);
+          #(delay_ns);
+          rst_core_n = 1'b0;
+          #5.0;
+          rst_core_n = 1'b1;
+          core_state_cleared();
+          irq_allowed = 8'h00;
+        end
+      join
+      if (status == AHB_OKAY && value != ID_VALUE) begin
+        fail($sformatf("ID read with a core reset %0.2f ns into it ended OKAY with %08h", delay_ns, value));
+      end
+      if (status == AHB_OKAY) begin
+        transfers = transfers + 1;
+      end
+      if (step % 4 == 0) begin
+        note($sformatf("ID read with a core reset %0.2f ns into it ended %s with %08h", delay_ns, status.name(), value));
+      end
+      wait_fabric(4);
+      wait_ready();
+    end
+    note($sformatf("%0d of 80 ID reads cut by a core reset ended OKAY", transfers));
+    if (transfers == 0) begin
+      fail("no ID read ended OKAY, so no read was answered before its core reset");
+    end
+
     // the pairs run as before
     start_pairs(8'h7F);
     wait_core(2000);

@@ -103,6 +103,8 @@ run pair_messages_crossing_data_reset pair_messages.m "core side performed an ac
   WITH_PAIRS=false WITH_CROSSING=true CROSSING_DATA_KEPT=false
 run pair_messages_error_never_performed pair_messages.m "ERROR response after the access took effect" \
   WITH_PAIRS=false WITH_CROSSING=true ERROR_NEVER_PERFORMED=true
+run pair_messages_acknowledge_reset pair_messages.m "acknowledge with the tag of another transfer" \
+  WITH_PAIRS=false WITH_CROSSING=true CORE_ACKNOWLEDGE_KEPT=false
 
 # pipeline, with every fix
 run pipeline pipeline.m pass

@@ -5,6 +5,7 @@ const
   FABRIC_QUIET_PERIOD : true;
   CORE_WAITS_FOR_REQUEST_LOW : true;
   CROSSING_DATA_KEPT : true;
+  CORE_ACKNOWLEDGE_KEPT : true;
 
   -- With true, every ERROR must leave state unchanged. A code write that is
   -- performed just before a core reset breaks this, so the rule that is checked
@@ -797,6 +798,15 @@ begin
   core_request_1 := false;
   core_request_2 := false;
   bridge_armed := false;
+
+  -- The fabric side can still take an acknowledge that was high when the reset
+  -- asserted, so its tag and data are kept.
+  if !CORE_ACKNOWLEDGE_KEPT then
+    acknowledge_wires.tag := false;
+    acknowledge_wires.value := 0;
+    acknowledge_wires.id := TRANSFER_LIMIT;
+  endif;
+
   fabric_saw_not_ready := false;
   note_fabric_ready_view();
 end;
