@@ -642,7 +642,8 @@ FAULT (0x14, fabric)
 The record keeps the first fault after the record was last cleared. Later faults show only in STATUS
 and on ``fault``. The record survives a core reset, and a fabric reset clears it. A fault that occurs
 while the fabric side is in reset is recorded once the reset has ended, because the core side holds
-its report until the fabric side acknowledges it.
+its report until the fabric side acknowledges it. A fault that halts its pair less than about two
+fabric cycles before a core reset is recorded whole or not at all.
 
 .. list-table:: Fault causes
    :header-rows: 1

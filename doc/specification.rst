@@ -574,7 +574,10 @@ then ends with its own answer. If they were cleared, the fabric side could take 
 the cleared tag, which matches every second transfer, and end a read with OKAY and zero data.
 
 The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
-cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
+cycles after the pair halts. The ``fault`` output rises in the core domain without that delay. The
+core side's report (pair, cause and PC) has no reset and changes only when its request rises. A core
+reset drops the request, and the fabric side, which can still take the report in the next two fabric
+cycles, then reads the whole report and never a cleared one.
 
 
 Clocks, resets and modes
@@ -635,6 +638,8 @@ A core reset alone does the following:
   here means that it may have taken effect (see `AHB-Lite slave`_). A transfer that the core side has
   already answered ends with its answer if the acknowledge reaches the fabric side, and with ERROR
   otherwise (see `Clock crossing`_).
+- A fault that halts a pair less than about two fabric cycles before the reset is recorded whole or
+  not at all, because the reset drops the core side's fault request.
 - The feed-through registers have no reset, so the stream passes through a core reset without a gap.
 
 A fabric reset alone does the following:
@@ -1258,6 +1263,7 @@ figure. The Quail-LSC design review marks the findings that are open for this re
    * - reset_core
      - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
        A core reset at 40 delays into an ID read, each taken twice.
+       A core reset at 24 delays after a pair's halt raises ``fault``.
    * - reset_fabric
      - A fabric reset alone in mid-traffic, at varied phases, with an access in the first cycle after
        it.
@@ -1326,8 +1332,8 @@ states (under 1 s) and the crossing half 2,353,584 states (9 s).
 The model has no time, and its events are untimed. Two timing facts enter as guards instead. The
 64-cycle quiet period after a fabric reset outlasts any core-side access plus both synchronizers, and
 the 256-cycle clear outlasts every synchronizer. It has one data word, word stores only and no
-transient faults. A run makes at most three transfers and one reset of each domain. Progress is
-checked only as "a commit can always still be reached".
+transient faults. The fault report's crossing is not modelled. A run makes at most three transfers and
+one reset of each domain. Progress is checked only as "a commit can always still be reached".
 
 Pipeline model
 --------------

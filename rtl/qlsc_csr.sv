@@ -279,11 +279,18 @@ module qlsc_csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_req <= 1'b0;
-      fault_record_pair <= 3'd0;
-      fault_record_cause <= 4'd0;
-      fault_record_pc <= 32'h00000000;
     end else if (fault_new) begin
       fault_req <= 1'b1;
+    end else if (fault_ack_sync) begin
+      fault_req <= 1'b0;
+    end
+  end
+
+  // Hold the report
+  // The report has no reset. A core reset drops fault_req, but the fabric side can still take the
+  // report on a request that its synchronizer caught, and it must then read it whole.
+  always_ff @(posedge clk) begin
+    if (rst_n && fault_new) begin
       if (fault_event[0]) begin
         fault_record_pair <= {1'b0, fault_pair[0]};
         fault_record_cause <= fault_cause[0];
@@ -293,8 +300,6 @@ module qlsc_csr (
         fault_record_cause <= fault_cause[1];
         fault_record_pc <= fault_pc[1];
       end
-    end else if (fault_ack_sync) begin
-      fault_req <= 1'b0;
     end
   end
 

@@ -1869,6 +1869,35 @@
       fail("no ID read ended OKAY, so no read was answered before its core reset");
     end
 
+    // a fault record taken just before a core reset is whole, or the fault is not recorded
+    for (int step = 0; step < 24; step++) begin
+      real delay_ns;
+      delay_ns = 0.4 + 0.83 * step;
+      clear_fault_record();
+      ahb_write(REG_START_PC + 16'(4 * 7), default_start(7));
+      fork
+        ahb_transfer(1'b1, REG_RUN_START, SIZE_WORD, 32'h80, value, status);
+        begin
+          @(posedge fault);
+          #(delay_ns);
+          rst_core_n = 1'b0;
+          #5.0;
+          rst_core_n = 1'b1;
+          core_state_cleared();
+          irq_allowed = 8'h00;
+        end
+      join
+      wait_fabric(4);
+      wait_ready();
+      ahb_read(REG_FAULT, record);
+      ahb_read(REG_FAULT_PC, value);
+      note($sformatf("halt with a core reset %0.2f ns after fault rose: FAULT %08h FAULT_PC %08h", delay_ns, record, value));
+      if (record != 32'h0 && (record != fault_record(7, CAUSE_ILLEGAL) || value != default_start(7))) begin
+        fail($sformatf("fault record taken at a core reset %0.2f ns after the halt is %08h with PC %08h, expected %08h with PC %08h",
+                       delay_ns, record, value, fault_record(7, CAUSE_ILLEGAL), default_start(7)));
+      end
+    end
+
     // the pairs run as before
     start_pairs(8'h7F);
     wait_core(2000);
