@@ -642,7 +642,8 @@ FAULT (0x14, fabric)
 The record keeps the first fault after the record was last cleared. Later faults show only in STATUS
 and on ``fault``. The record survives a core reset, and a fabric reset clears it. A fault that occurs
 while the fabric side is in reset is recorded once the reset has ended, because the core side holds
-its report until the fabric side acknowledges it.
+its report until the fabric side acknowledges it. A fault that halts its pair less than about two
+fabric cycles before a core reset is recorded whole or not at all.
 
 .. list-table:: Fault causes
    :header-rows: 1
@@ -1125,6 +1126,10 @@ Reset in the middle of an access
      - ERROR, which here means that the access may have taken effect. A data write and a register write
        are undone by the reset anyway. A code write may or may not have taken effect, and you write it
        again.
+   * - An AHB transfer to the core side that the core side has answered when a core reset asserts.
+     - The transfer ends with its own answer (OKAY with its read data, or ERROR) if the acknowledge
+       reaches the fabric side, which it can do up to two fabric cycles after the reset asserts.
+       Otherwise it ends with ERROR as above. A read never ends OKAY with data other than its own.
    * - A fetch or an AHB code write, at a core reset.
      - The macro access of that cycle completes. No code word other than the one being written changes.
    * - A pair's store or an AHB byte or halfword write, at a core reset.
@@ -1135,9 +1140,9 @@ Reset in the middle of an access
    * - The feed-through stream, at a core reset.
      - Every beat is delivered two cycles later, without a gap.
    * - An AHB transfer to the core side, at a fabric reset.
-     - The held address, data, direction and tag keep their values through the fabric reset. The core
-       side performs exactly that access, or nothing if its request had not reached the core side, so a
-       write may have taken effect. Its answer is ignored.
+     - The held address, data, direction and byte lanes keep their values through the fabric reset,
+       and the tag is cleared. The core side performs exactly that access, or nothing if its request
+       had not reached the core side, so a write may have taken effect. Its answer is ignored.
    * - A write to a fabric-side register, at a fabric reset.
      - The register returns to its reset value.
    * - Both resets at once.

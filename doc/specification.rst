@@ -570,8 +570,17 @@ from reaching the fabric side, so the tag is a second defence. The tag is reset 
 so that it has a known value at power-up, which costs that defence only in the first transfer after a
 fabric reset, where the quiet period alone protects it.
 
+The held signals on the core side (read data, error and the returned tag) have no reset either. A core
+reset drops the acknowledge but leaves them as they were. An acknowledge that was high when the reset
+asserted can still pass the fabric side's synchronizer up to two fabric cycles later, and the transfer
+then ends with its own answer. If they were cleared, the fabric side could take the acknowledge with
+the cleared tag, which matches every second transfer, and end a read with OKAY and zero data.
+
 The fault record is fed from the core side through a separate crossing and shows a fault a few fabric
-cycles after the pair halts. The ``fault`` output rises in the core domain without that delay.
+cycles after the pair halts. The ``fault`` output rises in the core domain without that delay. The
+core side's report (pair, cause and PC) has no reset and changes only when its request rises. A core
+reset drops the request, and the fabric side, which can still take the report in the next two fabric
+cycles, then reads the whole report and never a cleared one.
 
 
 Clocks, resets and modes
@@ -629,7 +638,11 @@ A core reset alone does the following:
   request low. A request that reaches the core side during the clear is not performed, and its
   transfer ends with ERROR.
 - An AHB transfer to the core side that is in flight when the reset asserts ends with ERROR, which
-  here means that it may have taken effect (see `AHB-Lite slave`_).
+  here means that it may have taken effect (see `AHB-Lite slave`_). A transfer that the core side has
+  already answered ends with its answer if the acknowledge reaches the fabric side, and with ERROR
+  otherwise (see `Clock crossing`_).
+- A fault that halts a pair less than about two fabric cycles before the reset is recorded whole or
+  not at all, because the reset drops the core side's fault request.
 - The feed-through registers have no reset, so the stream passes through a core reset without a gap.
 
 A fabric reset alone does the following:
@@ -637,9 +650,9 @@ A fabric reset alone does the following:
 - The AHB slave returns to idle and the fault record is cleared. While ``rst_fabric_n`` is low, no
   transfer is sampled and ``hreadyout`` is high.
 - The pipelines keep running, and the ``fault`` and ``irq`` outputs keep their values.
-- A core-side access already in flight completes. Its acknowledge carries its tag, which the fabric
-  side ignores. The held address, data and direction keep their values, so the access is the one
-  that was asked.
+- A core-side access already in flight completes, and the fabric side ignores its acknowledge. The
+  held address, data, direction and byte lanes keep their values, so the access is the one that was
+  asked. The tag is cleared.
 - After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
   core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
   raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
@@ -1283,6 +1296,8 @@ figure. The Quail-LSC design review marks the findings that are open for this re
      - The address map, sizes and errors.
    * - reset_core
      - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
+       A core reset at 40 delays into an ID read, each taken twice.
+       A core reset at 24 delays after a pair's halt raises ``fault``.
    * - reset_fabric
      - A fabric reset alone in mid-traffic, at varied phases, with an access in the first cycle after
        it.
@@ -1327,29 +1342,32 @@ in them are counted once.
 
 The figures below come from one ``make model`` run on the models of commit afa4a91, which added the
 bank request ahead of the store compare to the pipeline model. Its 21 runs gave their expected results
-in 13 min 58 s on four threads of a shared machine.
+in 13 min 58 s on four threads of a shared machine. The pair message rows were taken again from a run
+of that model's runs alone, after a fabric reset was made to clear the tag on the request wires as the
+RTL does. The crossing half had passed with the tag kept as well.
 
 Pair message model
 ------------------
 
-``pair_messages.m`` holds the messages of one pair's slip entry: leading result, trailing result,
-store compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one
-data word. A message that a state does not expect is an error. It also holds the AHB crossing: the
-request and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset
-of each domain alone. It checks that an acknowledge is never taken for another transfer, that an OKAY
-access was performed exactly once, that a request raised before a core reset is never performed after
-it, and that every transfer ends.
+``pair_messages.m`` holds the messages of one pair's slip entry: leading result, trailing result, store
+compare, commit and replay, with stale marks, reservations and lost banks, for two pairs on one data
+word. A message that a state does not expect is an error. It also holds the AHB crossing: the request
+and acknowledge with its tag, each through a two-stage synchronizer of any delay, and one reset of each
+domain alone. As in the RTL, a fabric reset drops the request and clears the tag. A core reset drops
+the acknowledge and keeps its tag and data. It checks that an acknowledge is never taken for another
+transfer, that an OKAY access was performed exactly once, that a request raised before a core reset is
+never performed after it, and that every transfer ends.
 
 The pairs and the crossing meet only at the data bank, where a core-side access is one bank read or
 write. Together they exceeded 100 million states without finishing in five minutes, so each run checks
 one of them and replaces the other by a requester that can act at any time. The pair half has 24,324
-states (under 1 s) and the crossing half 2,141,133 states (8 s).
+states (under 1 s) and the crossing half 2,353,584 states (9 s).
 
 The model has no time, and its events are untimed. Two timing facts enter as guards instead. The
 64-cycle quiet period after a fabric reset outlasts any core-side access plus both synchronizers, and
 the 256-cycle clear outlasts every synchronizer. It has one data word, word stores only and no
-transient faults. A run makes at most three transfers and one reset of each domain. Progress is
-checked only as "a commit can always still be reached".
+transient faults. The fault report's crossing is not modelled. A run makes at most three transfers and
+one reset of each domain. Progress is checked only as "a commit can always still be reached".
 
 Pipeline model
 --------------
@@ -1401,8 +1419,8 @@ Runs with every rule
      - under 1 s
    * - pair_messages_crossing
      - AHB crossing, with a stand-in for the pairs
-     - 2,141,133
-     - 8 s
+     - 2,353,584
+     - 9 s
    * - pipeline
      - every rule, 11 placements
      - 21,519,474
@@ -1435,11 +1453,11 @@ testbench case that the counterexample became, or why it has none.
    * - pair_messages_no_quiet_period (``FABRIC_QUIET_PERIOD``)
      - After a short fabric reset the acknowledge of an old access arrives while the fabric side is
        idle (second review case S4).
-     - 9,092
+     - 9,528
      - ``reset_fabric``: the first core-side transfer after each reset waits at least 64 cycles.
    * - pair_messages_no_request_low (``CORE_WAITS_FOR_REQUEST_LOW``)
      - A request held through a core reset is performed after it (R7).
-     - 26,210
+     - 28,184
      - ``reset_core``: a write with a 5 ns core reset at 21 phases. Passes since the bridge refuses
        accesses during the clear.
    * - pair_messages_crossing_data_reset (``CROSSING_DATA_KEPT``)
@@ -1447,10 +1465,16 @@ testbench case that the counterexample became, or why it has none.
        the cleared address and data, an access that no master made.
      - 884
      - ``reset_fabric``. Open, the run does not read code word 0 back yet.
+   * - pair_messages_acknowledge_reset (``CORE_ACKNOWLEDGE_KEPT``)
+     - With the acknowledge's tag and data cleared by a core reset, an acknowledge that was high when
+       the reset asserted reaches the fabric side with the cleared tag. That tag is another transfer's,
+       and in every second transfer it matches, so a read ends OKAY with cleared data.
+     - 3,833
+     - ``reset_core``: ID reads cut by a core reset end with the ID or with ERROR.
    * - pair_messages_error_never_performed (stricter check switched on)
      - A code write performed just before a core reset still gets ERROR, so "ERROR never took effect"
        cannot hold. The rule was decided instead (see `AHB-Lite slave`_).
-     - 3,669
+     - 3,848
      - ``reset_core``: data and register writes cut by a core reset read their reset values.
    * - pipeline_r1_committed_entry_lost (``KEEP_COMMITTED_ENTRY``, early replay)
      - A committed ``addi`` never reaches the leading context, and every retry mismatches (R1).
@@ -1522,8 +1546,9 @@ The models needed rules that the plan did not state. Each is folded into the sec
   slave`_).
 - The core side acts only on a request that rises after the clear has ended and after its
   synchronizer has shown the request low (`Resets`_).
-- A fabric reset does not reset the held crossing signals (address, data, direction, tag)
-  (`Clock crossing`_).
+- A fabric reset does not reset the held crossing signals (address, data, direction and byte lanes),
+  and it clears the tag (`Clock crossing`_).
+- A core reset does not reset the acknowledge's tag and data (`Clock crossing`_).
 - The fabric side abandons a transfer, and the core side arms, on the same edge at which its
   synchronizer output changes.
 - The trailing copy starts only after its leading copy's first issue (`Pair timing`_).
