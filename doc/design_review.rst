@@ -368,3 +368,45 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - Fixed, text only (commit 0140b36). The list matches the request condition of the RTL, which
        is settled in EX from both copies' marks and uncorrectable reads. No ``replay`` or ``ecc`` case
        times an uncorrectable store operand against a tie.
+
+Cases found while listing the clock crossings
+---------------------------------------------
+
+Rows C1 to C3 came from listing every clock crossing of the routed netlist for sign-off. They were
+worked from the RTL and the two specifications, not by a separate review, and each was then tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A core reset just after the core side answers an AHB read cleared the held answer and its tag
+       with the acknowledge, while the fabric side's synchronized acknowledge stayed high for up to two
+       more fabric cycles. An ID read with a 5 ns core reset 46.95 ns into it ended OKAY with 00000000.
+     - high
+     - The held answer (read data, error and tag) has no reset, and only the acknowledge is cleared, so
+       the transfer ends with its own answer or with ERROR.
+     - ``reset_core``: 80 ID reads with the reset at 40 delays, 45 OKAY with the ID and 35 ERROR (commit
+       ca2f8da). Murphi pair_messages_acknowledge_reset, which fails as expected with the fix off.
+   * - C2
+     - A core reset within about two fabric cycles of a fault request cleared the fault record, so the
+       fabric side could take it as zero or mixed with FAULT valid: pair 1 cause 0 and PC 0 for pair 7's
+       illegal instruction at 0x600.
+     - medium
+     - The fault record has no reset and is written only when the request rises; the request keeps its
+       reset.
+     - ``reset_core``: the reset 0.4 to 19.5 ns after ``fault`` rises, at 24 delays, records the whole
+       fault each time (commit 62da636). The fault crossing is not in the Murphi model.
+   * - C3
+     - The interface specification said that the request tag keeps its value through a fabric reset,
+       where the specification and the RTL clear it.
+     - low
+     - The RTL stays as it is. The message model passes with the tag cleared and with it kept, because
+       the 64-cycle quiet period keeps old acknowledges away. The interface text is corrected.
+     - Murphi pair_messages_crossing (commit 9d70087). No port shows the tag.
+

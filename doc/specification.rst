@@ -735,9 +735,10 @@ macro by its master and its place in the hierarchy and places it as described be
 check holds the die and core to that outline and the utilization at the floorplan to 52% at the whole
 percent, since no tolerance is given for it.
 
-The latest run record is run 004 of the runs table, which placed the floorplan of run 003 again. Its
-core is 2637.12 by 1648.08 um (4.346 mm2) at 51.9% utilization, and its die 2677.44 by 1693.44 um
-(4.534 mm2). The coordinates below are those of that run, in um from the die's south-west corner.
+The coordinates below are those of run 003, whose core was 2637.12 by 1648.08 um, in um from the
+die's south-west corner. The outline fixed at RTL freeze (see `Outline`_) is 6.24 um narrower and 3.78
+um lower, and the floorplan script places every macro from the core's edges by the same rules, so each
+place moves by a few um.
 
 Macro placement
 ---------------
@@ -971,34 +972,32 @@ Outline
    * - Macro area
      - 1,181,948 um2
      - sum
-   * - Cell area, run 003, 69,371 cells
-     - 1,073,388 um2
+   * - Cell area of the frozen RTL, 66,661 cells
+     - 1,057,070 um2
      - synthesis
    * - Core area at 52% utilization
-     - 4.337 mm2
-     - derived
-   * - Core at 1.6 to 1
-     - 2636.9 by 1646.4 um
+     - 4.318 mm2
      - derived
    * - Core height needed by the columns and code banks
      - 1451 um
      - derived
-   * - Core, snapped to rows and sites
-     - 2637.12 by 1648.08 um, 51.9%
-     - run 003
+   * - Core, fixed at RTL freeze (run 007's, snapped to rows and sites)
+     - 2630.88 by 1644.30 um, 4,325,956 um2, 51.8%
+     - outline
    * - Die, with the margins to the core
-     - 2677.44 by 1693.44 um
-     - run 003
+     - 2671.20 by 1689.66 um, 4,513,420 um2, 1.58 to 1
+     - outline
 
 Utilization counts standard cells and macros over the core area, as the floorplan and sign-off's
 placement figure count it. The plan's estimate of 32,000 cells at 18 um2 each (576,000 um2) gave a core
-of about 2330 by 1456 um. Synthesis replaced it, and the cells of run 003 take about 15.5 um2 each. At
-the corrected planned size of about 68,000 cells (estimate) the core shrinks by about 8 um in height.
-The outline is fixed at RTL freeze.
+of about 2330 by 1456 um. Synthesis replaced it, and the cells take about 15.9 um2 each. The core was
+sized at 52% and 1.6 to 1 from run 007's synthesis, and the outline was fixed at that core at RTL
+freeze. The RTL is frozen as it stands at commit 749c094, and it fills the core to 51.8%. After the
+freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 The core height has a lower bound. A column is 1142.78 um tall, each code bank is 118.78 um, and each
 of the two channels is at least 35 um, which gives 1142.78 + 2 x 118.78 + 2 x 35 = 1451 um. The core of
-run 003 is 197 um taller, which leaves channels of 133.87 um. A smaller cell area could not lower the
+the outline is 193 um taller, which leaves channels of about 132 um. A smaller cell area could not lower the
 height below 1451 um, and the utilization would then fall below 52%.
 
 Each pipeline third is 879 um wide in run 003. It holds the outer column (137 um), the band between the
