@@ -18,9 +18,13 @@ include scripts/checks.mk
 test:
 	signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants
 
-# rebuild to GDS, run the whole sign-off, then the project's own checks
-signoff: signoff-run
-	$(MAKE) checks
+# rebuild to GDS, run the whole sign-off, then every one of the project's own checks
+# A failing sign-off run still lets the checks run, and the target fails if either did.
+signoff: $(FINAL).gds views
+	status=0; \
+	signoff run signoff/$(FLOW_DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

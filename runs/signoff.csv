@@ -1,0 +1,30 @@
+name,figure,value
+quail_lsc,bench_checked_per_kcycle,1000
+quail_lsc,bench_divide_checked_per_kcycle,692
+quail_lsc,bench_peak_load_commits_per_kcycle,999
+quail_lsc,bench_peak_load_from_ns,248834
+quail_lsc,bench_peak_load_pipeline0_multiply_passes_per_kcycle,0
+quail_lsc,bench_peak_load_pipeline1_multiply_passes_per_kcycle,0
+quail_lsc,bench_peak_load_port0_loads_per_kcycle,981
+quail_lsc,bench_peak_load_port1_loads_per_kcycle,981
+quail_lsc,bench_peak_load_to_ns,271962
+quail_lsc,bench_peak_mul_commits_per_kcycle,227
+quail_lsc,bench_peak_mul_from_ns,646526
+quail_lsc,bench_peak_mul_pipeline0_multiply_passes_per_kcycle,882
+quail_lsc,bench_peak_mul_pipeline1_multiply_passes_per_kcycle,882
+quail_lsc,bench_peak_mul_port0_loads_per_kcycle,109
+quail_lsc,bench_peak_mul_port1_loads_per_kcycle,109
+quail_lsc,bench_peak_mul_to_ns,669642
+quail_lsc,cell_area_um2,1.54877e+06
+quail_lsc,core_area_um2,4.32596e+06
+quail_lsc,die_area_um2,4.51342e+06
+quail_lsc,excepted_endpoints,936
+quail_lsc,exceptions,25
+quail_lsc,hold_slack_ns,0.051194
+quail_lsc,max_delays_ns,7.25
+quail_lsc,period_ns,7.25
+quail_lsc,power_mw,191.504
+quail_lsc,setup_slack_ns,-3.05399
+quail_lsc,synth_cells,67586
+quail_lsc,timed_endpoints,75346
+quail_lsc,wire_length_um,6.24791e+06
