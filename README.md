@@ -92,11 +92,13 @@ Other targets:
 |---|---|
 | `make cases` | assembles the test programs and regenerates their expected results with the reference model |
 | `make model` | runs the Murphi models (about 10 minutes on 4 threads; outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/quail_lsc/<stage>/` |
+| `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
+| `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
 | `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk, and the floorplan check on the routed database) |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
-| `make signoff` | the whole chain to GDS and a whole sign-off run |
+| `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 4 threads, so results
 repeat.
