@@ -14,9 +14,9 @@ include model/murphi/murphi.mk
 include tests/cases/cases.mk
 include scripts/checks.mk
 
-# run the sign-off function checks that CI gates on
+# sign-off function checks that CI gates on, coverage among them since the RTL freeze
 test:
-	signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants
+	signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants,coverage
 
 # rebuild to GDS, run the whole sign-off, then every one of the project's own checks
 # A failing sign-off run still lets the checks run, and the target fails if either did.

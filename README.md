@@ -81,7 +81,7 @@ The test command that CI runs is
 
     make test
 
-which runs `signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants`. The whole CI sequence
+which runs `signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants,coverage` (coverage since the RTL freeze). The whole CI sequence
 is `.ci/run`: dependencies, the test programs against their generator, the test command, the four-state
 reset check, the flow through global placement, the SRAM reset check, early sign-off and the floorplan
 check.
