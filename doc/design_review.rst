@@ -313,7 +313,10 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - The estimate is derived again at the corrected size from the synthesized netlist with the peak
        workload's activity, and the tap currents and cut counts of the specification (Current density)
        follow from it.
-     - Open. Sign-off power on the final netlist (R9).
+     - Confirmed by sign-off power on the final netlist of run 106: 191.5 mW in the load phase (64.0
+       mW in the macros, 39.9 mW in the clock tree) and 166.1 mW in the multiply-and-load phase (run
+       107). The heaviest tap carries 42.2 mA at 1.25 times (current-density script, run 106). The
+       specification's tap currents and cut counts still give the 150 mW figures (open).
    * - D9
      - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
        at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst
@@ -323,9 +326,12 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - The grid gives the taps a low-resistance path along each edge, for example a TopMetal1 bar per
        rail that joins every strap of that rail, with the other rail crossing it on Metal5, which gives
        7.8 to 8.5 mV in the same mesh with 10 um bars.
-     - Open. Sign-off IR at the peak phase needs the routed design, which no run has reached yet.
-       The floorplan builds the bars since run 105, where OpenROAD's analysis at an assumed 170 mW
-       gave 7.5 mV per rail with them and 12.6 mV (VDD) and 14.1 mV (VSS) without (estimate).
+     - Sign-off IR of run 106, without the bars, at 191.5 mW: VDD 1.14% (13.7 mV) and VSS 1.34% (16.0
+       mV), within the 1.6% limit, worst near the centre. The mesh of the failing case overstated the
+       drop. The floorplan builds the bars since run 105, where OpenROAD's analysis at an assumed 170
+       mW gave 7.5 mV per rail with them and 12.6 mV (VDD) and 14.1 mV (VSS) without (estimate); they
+       also bring the grid's current density under its limit in that analysis, which run 106 misses
+       (``signoff/pending``). No routed run with the bars has been signed off yet.
    * - E1
      - The 39-bit store compare still ends at the bank macros, behind the INJ_CMP bit decode, and it
        drives ``A_REN`` as well as ``A_WEN``, because ``A_REN`` is the grant with the write enable

@@ -13,9 +13,10 @@ standard-cell area without macros.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
-where overflow is the global router's. Runs 104 and 107 give the detailed routing stage's
-own extraction, and run 106 the whole sign-off run (setup at the slow corner with maximum
-RC, hold over every mode and corner, DRC count from the router's checker at sign-off).
+where overflow is the global router's. Runs 104 and 108 give the detailed routing stage's
+own extraction, and runs 106 and 107 the whole sign-off run (setup at the slow corner with
+maximum RC, hold over every mode and corner, DRC count from the router's checker at
+sign-off).
 
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 run   what                            reached     WNS ns   TNS ns    hold ns  overflow DRC   cells, um2
@@ -37,6 +38,8 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 104   first detailed route            det. route  -2.944   --        0.040    0        0     --
 105   edge bars in the supply grid    global plc  --       --        --       0.0999   --    1,057,198
 106   first full pass and sign-off    sign-off    -3.054   -1185     met      0        21    1,057,198
+107   trunk nets routed again in ECO  sign-off    -3.054   -1147     met      0        0     1,057,198
+108   MA request change routed        det. route  -1.113   -302.1    -0.179   0        0     1,054,394
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -62,3 +65,5 @@ Records:
 - ``104-first-detailed-route.rst``
 - ``105-edge-bars.rst``
 - ``106-first-full-pass.rst``
+- ``107-trunk-nets-rerouted.rst``
+- ``108-ma-change-routed.rst``

@@ -106,8 +106,10 @@ odb = "build/quail_lsc/final/quail_lsc.odb"
 gds = "build/quail_lsc/final/quail_lsc.gds"
 
 # Supply taps: TopMetal1 pins at W/6, W/2 and 5W/6 on the south and north edges
-# The points move with the outline until RTL freeze: make floorplan writes them to
-# build/quail_lsc/floorplan/power_sources.toml, and make check-floorplan compares.
+# make floorplan writes the points to build/quail_lsc/floorplan/power_sources.toml, and make
+# check-floorplan compares them with these.
+# Power comes from the peak workload's load phase, the higher of its two phases: 191.5 mW against
+# 166.1 mW for the multiply-and-load phase on the layout of run 107.
 [power]
 workload = "test=peak_workload"
 from_ns = "peak_load_from_ns"

@@ -16,16 +16,17 @@ pipeline 1 in the east third with their register-file columns, code banks at the
 edges, and the four data banks in the centre.
 
 The design is not signed off. Run 106 took the RTL of commit c62663e through the clock tree, routing,
-an ECO stage, fill and GDS, and ran the whole sign-off on it (`runs/106-first-full-pass.rst`). Twenty
-checks pass, among them the bench and gate-level simulation on the synthesized and the final netlists
-(memory BIST and the peak workload among the runs), coverage, mutants, power, IR drop, hold in every
-mode and corner, clocks, constraints, placement, grid and antennas. Setup misses by 3.054 ns at the slow
-corner, slew and capacitance exceed their limits on about 60 pins, and the grid leaves a few DRC
-markers. The ECO stage left the four clock-trunk nets open (routing, LVS and extraction found them);
-equiv, rtl and crossings failed for want of configuration that was added after the run. The RTL has
-changed since, to close the MA request and grant loop that set the setup figure, and it is now frozen
-(see RTL freeze). Every open item stands in `signoff/pending` with its figure, and in the design review
-(`doc/design_review.rst`).
+an ECO stage, fill and GDS, and ran the whole sign-off on it (`runs/106-first-full-pass.rst`). Its
+ECO stage left the four clock-trunk nets open, and run 107 repeated the ECO with the trunk nets routed
+afresh and ran the whole sign-off again (`runs/107-trunk-nets-rerouted.rst`). Routing, LVS, extraction,
+equivalence with the synthesized netlist and the RTL, and the clock crossings then pass, with the bench
+and gate-level simulation on both netlists (memory BIST and the peak workload among the runs),
+coverage, mutants, power, IR drop, hold in every mode and corner, clocks, constraints, placement, grid
+and antennas. Setup misses by 3.054 ns at the slow corner, slew and capacitance exceed their limits on
+about 60 pins, the grid leaves a few DRC markers, and the grid's current density exceeds its limit. The
+RTL has changed since, to close the MA request and grant loop that set the setup figure (run 108 routes
+it to -1.113 ns), and it is now frozen (see RTL freeze). Every open item stands in `signoff/pending`
+with its figure, and in the design review (`doc/design_review.rst`).
 
 ## Targets and results
 
@@ -34,22 +35,22 @@ changed since, to close the MA request and grant loop that set the setup figure,
 | throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 106 (bench `stream`) |
 | throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 106 (bench `stream`) |
 | bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 22.5 s simulated | run 106 |
-| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | 11 of 11 pass on both, from three random starts and all ones | run 106 (gatesim) |
+| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | 11 of 11 pass on both, from three random starts and all ones | runs 106, 107 (gatesim) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 106 |
 | coverage | 90% lines and branches | 99.86% lines, 99.60% branches | run 106 |
 | planned size | estimate 32,000 cells, ceiling 96,000 | 67,586 cells (multiplier 16 by 8) | run 106 |
 | setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.517 ns, TNS -60.7 ns, with the measured wire values | run 011, 7cbec9f |
-| setup, all modes, slow corner with maximum RC | 0 ns | -3.054 ns in func and mbist (1,537 endpoints), +3.385 ns in shift | run 106 |
-| hold, all modes and corners | 0 ns | +0.051 ns (fast corner) | run 106 |
+| setup, all modes, slow corner with maximum RC | 0 ns | -3.054 ns in func and mbist (1,542 endpoints), +3.385 ns in shift; the frozen RTL's MA change routes to -1.113 ns (flow extraction) | runs 107, 108 |
+| hold, all modes and corners | 0 ns | met, +0.051 ns at the fast corner in run 106 | runs 106, 107 |
 | floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 106 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench `isa`, 40dac90 |
-| peak power, load phase | about 150 mW planned | 191.5 mW (64.0 mW in the macros, 39.9 mW in the clock tree) | run 106 (power) |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 1.14%, VSS 1.34% at 191.5 mW | run 106 (ir) |
-| current density | 60% of the LEF DC limit at 1.25 times peak current | 89 grid items over, Metal1 rails up to 126% and Metal5 straps up to 151% (listed miss) | run 106, `make check-current-density` |
-| clock trunks | twice minimum width and spacing | rule on all four trunk nets, own check passes; the nets were left open by the ECO stage | run 106, `make check-clock-trunk` |
+| peak power, both phases | about 150 mW planned | 191.5 mW in the load phase (64.0 mW macros, 39.9 mW clock tree), 166.1 mW in the multiply-and-load phase | runs 106, 107 (power) |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 1.14%, VSS 1.34% at 191.5 mW; 1.08% and 1.23% in the multiply-and-load phase | runs 106, 107 (ir) |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | 89 grid items over, Metal1 rails up to 126% and Metal5 straps up to 151%; heaviest tap 42.8 mA at 1.25 times (listed miss) | runs 106, 107, `make check-current-density` |
+| clock trunks | twice minimum width and spacing | rule on all four trunk nets, own check passes | run 106, `make check-clock-trunk` |
 | scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,630 to 1,631 flops and a fabric chain of 152 flush on the final netlist | run 106, `make check-scan-flush` |
-| slew, capacitance, fanout | Liberty and SDC limits | 50 pins over slew (worst 0.99 ns against 0.595 ns at an SRAM input), 63 over capacitance, at the slow corner | run 106 (electrical) |
-| DRC and LVS | clean | 46 DRC markers (21 minimum-area on the open trunk nets, 25 at one overlap of grid vias); LVS opens on the four trunk nets only | run 106 |
+| slew, capacitance, fanout | Liberty and SDC limits | 50 pins over slew (worst 0.99 ns against 0.595 ns at an SRAM input), 63 over capacitance, at the slow corner | runs 106, 107 (electrical) |
+| DRC and LVS | clean | LVS clean (run 107); 25 DRC markers at one overlap of grid vias beside pipeline 0's code banks, and 21 on the trunk nets that the ECO left open (run 106) | runs 106, 107 |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
