@@ -109,7 +109,7 @@ gds = "build/quail_lsc/final/quail_lsc.gds"
 # make floorplan writes the points to build/quail_lsc/floorplan/power_sources.toml, and make
 # check-floorplan compares them with these.
 # Power comes from the peak workload's load phase, the higher of its two phases: 191.5 mW against
-# 166.1 mW for the multiply-and-load phase on the layout of run 107.
+# 166.1 mW for the multiply-and-load phase (runs 106 and 107).
 [power]
 workload = "test=peak_workload"
 from_ns = "peak_load_from_ns"
