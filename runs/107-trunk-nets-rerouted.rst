@@ -32,8 +32,11 @@ parasitics                4 nets without parasitics      pass
 equiv, crossings          no configuration               pass
 ========================= ============================== ==============================
 
-Setup is unchanged at -3.054 ns (1,542 endpoints), and hold is met. The figures of the rest of the
-run are in the table of runs and in ``runs/signoff.csv``.
+The run ended ``SIGNOFF OPEN quail_lsc (not signed off): 26 passed; open: drc, slack, electrical``,
+every open check under its row in ``signoff/pending``. Setup is unchanged at -3.054 ns (1,542
+endpoints), hold is met with +0.013 ns at the worst, the load phase draws 191.7 mW, and DRC keeps the
+25 grid via markers of run 106 with none on the trunk nets. ``runs/signoff.csv`` holds this run's
+figures.
 
 Both phases of the peak workload were run through power and IR on this layout. The load phase
 gives the higher power, and sign-off's power window stays on it.

@@ -20,11 +20,11 @@ quail_lsc,core_area_um2,4.32596e+06
 quail_lsc,die_area_um2,4.51342e+06
 quail_lsc,excepted_endpoints,936
 quail_lsc,exceptions,25
-quail_lsc,hold_slack_ns,0.051194
+quail_lsc,hold_slack_ns,0.01252
 quail_lsc,max_delays_ns,7.25
 quail_lsc,period_ns,7.25
-quail_lsc,power_mw,191.504
-quail_lsc,setup_slack_ns,-3.05399
+quail_lsc,power_mw,191.71
+quail_lsc,setup_slack_ns,-3.05444
 quail_lsc,synth_cells,67586
 quail_lsc,timed_endpoints,75346
-quail_lsc,wire_length_um,6.24791e+06
+quail_lsc,wire_length_um,6.24957e+06

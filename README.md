@@ -22,7 +22,7 @@ afresh and ran the whole sign-off again (`runs/107-trunk-nets-rerouted.rst`). Ro
 equivalence with the synthesized netlist and the RTL, and the clock crossings then pass, with the bench
 and gate-level simulation on both netlists (memory BIST and the peak workload among the runs),
 coverage, mutants, power, IR drop, hold in every mode and corner, clocks, constraints, placement, grid
-and antennas. Setup misses by 3.054 ns at the slow corner, slew and capacitance exceed their limits on
+and antennas (26 checks, verdict SIGNOFF OPEN). Setup misses by 3.054 ns at the slow corner, slew and capacitance exceed their limits on
 about 60 pins, the grid leaves a few DRC markers, and the grid's current density exceeds its limit. The
 RTL has changed since, to close the MA request and grant loop that set the setup figure (run 108 routes
 it to -1.113 ns), and it is now frozen (see RTL freeze). Every open item stands in `signoff/pending`
@@ -41,16 +41,16 @@ with its figure, and in the design review (`doc/design_review.rst`).
 | planned size | estimate 32,000 cells, ceiling 96,000 | 67,586 cells (multiplier 16 by 8) | run 106 |
 | setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.517 ns, TNS -60.7 ns, with the measured wire values | run 011, 7cbec9f |
 | setup, all modes, slow corner with maximum RC | 0 ns | -3.054 ns in func and mbist (1,542 endpoints), +3.385 ns in shift; the frozen RTL's MA change routes to -1.113 ns (flow extraction) | runs 107, 108 |
-| hold, all modes and corners | 0 ns | met, +0.051 ns at the fast corner in run 106 | runs 106, 107 |
+| hold, all modes and corners | 0 ns | met, +0.013 ns at the worst (run 107; +0.051 ns in run 106) | runs 106, 107 |
 | floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 106 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench `isa`, 40dac90 |
-| peak power, both phases | about 150 mW planned | 191.5 mW in the load phase (64.0 mW macros, 39.9 mW clock tree), 166.1 mW in the multiply-and-load phase | runs 106, 107 (power) |
+| peak power, both phases | about 150 mW planned | 191.7 mW in the load phase (191.5 mW in run 106, of which 64.0 mW macros and 39.9 mW clock tree), 166.1 mW in the multiply-and-load phase | runs 106, 107 (power) |
 | static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 1.14%, VSS 1.34% at 191.5 mW; 1.08% and 1.23% in the multiply-and-load phase | runs 106, 107 (ir) |
 | current density | 60% of the LEF DC limit at 1.25 times peak current | 89 grid items over, Metal1 rails up to 126% and Metal5 straps up to 151%; heaviest tap 42.8 mA at 1.25 times (listed miss) | runs 106, 107, `make check-current-density` |
 | clock trunks | twice minimum width and spacing | rule on all four trunk nets, own check passes | run 106, `make check-clock-trunk` |
 | scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,630 to 1,631 flops and a fabric chain of 152 flush on the final netlist | run 106, `make check-scan-flush` |
 | slew, capacitance, fanout | Liberty and SDC limits | 50 pins over slew (worst 0.99 ns against 0.595 ns at an SRAM input), 63 over capacitance, at the slow corner | runs 106, 107 (electrical) |
-| DRC and LVS | clean | LVS clean (run 107); 25 DRC markers at one overlap of grid vias beside pipeline 0's code banks, and 21 on the trunk nets that the ECO left open (run 106) | runs 106, 107 |
+| DRC and LVS | clean | LVS clean; 25 DRC markers at one overlap of grid vias beside pipeline 0's code banks (run 107; run 106 had 21 more on the trunk nets that its ECO left open) | runs 106, 107 |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
