@@ -96,3 +96,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_checked_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: core 2630.88 x 1644.30 um at 52% utilization of the synthesized
+# cells and macros, near 1.6 to 1, long side east-west; die 2671.20 x 1689.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 4513420

@@ -130,8 +130,3 @@ sources.VSS = [
   ["TopMetal1", 2236.00, 5.00],
   ["TopMetal1", 2236.00, 1684.66],
 ]
-
-# Die of the outline fixed at RTL freeze: 2671.20 by 1689.66 um
-[[goal]]
-figure = "die_area_um2"
-max = 4513420
