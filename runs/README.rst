@@ -23,6 +23,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 001   first full-size placement       placement   -9.459   -8319.4   -0.553   0.0992   --    1,036,144
 002   prefix adders                   placement   -8.578   -8115.0   -0.497   < 0.10   --    1,023,218
+002a  single-pass divider, 3 tries    synthesis   -4.39    --        --       --       --    --
 003   divider in two passes           placement   -0.930   -261.6    -0.616   0.0986   --    1,073,288
 004   setup repair at placement       placement   -0.357   -9.2      -0.616   0.0986   --    1,073,288
 005   floorplan check, damaged input  check       --       --        --       --       --    --
@@ -47,11 +48,15 @@ Run 103's count is the router's after its fifth iteration, in a trial that was s
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
 the ECO stage left open (see its record). Run 011's figures come from a placement of commit
 7cbec9f in a build of its own.
+Run 002a gathers the three attempts at a single-pass divider that preceded run 003. Its figure
+is the best attempt's worst stage in synthesis of the divider alone, unplaced, less the 7.04 ns
+that a stage has at the slow corner.
 
 Records:
 
 - ``001-first-placement.rst``
 - ``002-prefix-adders.rst``
+- ``002a-single-pass-divider.rst``
 - ``003-divider-two-passes.rst``
 - ``004-placement-repair.rst``
 - ``005-floorplan-check-bad-input.rst``
