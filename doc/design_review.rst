@@ -181,8 +181,14 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - high
      - Every register that drives an SRAM address, data, mask or enable pin has a synchronous reset from
        the synchronized core reset, or none.
-     - Open. No check is written that SRAM inputs stay unchanged between clock edges when a core reset
-       asserts mid-cycle.
+     - ``make check-sram-reset``, which CI runs (``.ci/run``). It traces every input pin of the 16
+       macros except the clocks back to its start points in the synthesized netlist with OpenSTA. It
+       fails on a register whose asynchronous reset or set is not tied off, on a reset port reached
+       through logic, on an undriven pin and on any start that is not a register, tie cell, macro
+       output or port. On the netlist of the frozen RTL (749c094) it traces 3,648 pins, 1,892 of them
+       tied, back to 1,488 registers and passes. ``make check-sram-reset-bad`` gives it an SRAM
+       address register reset from ``rst_core_n``, and it fails as expected. It reads the synthesized
+       netlist, not the final one, and does not look at the macro clock pins.
    * - S3
      - Both copies of a sub-word store merged into one corrected old word, so an upset in the shared
        corrector was written with valid check bits and never detected.
@@ -313,10 +319,14 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
      - The estimate is derived again at the corrected size from the synthesized netlist with the peak
        workload's activity, and the tap currents and cut counts of the specification (Current density)
        follow from it.
-     - Confirmed by sign-off power on the final netlist of run 106: 191.5 mW in the load phase (64.0
-       mW in the macros, 39.9 mW in the clock tree) and 166.1 mW in the multiply-and-load phase (run
-       107). The heaviest tap carries 42.2 mA at 1.25 times (current-density script, run 106). The
-       specification's tap currents and cut counts still give the 150 mW figures (open).
+     - Confirmed by sign-off power on the final netlist of run 107: 191.7 mW in the load phase (64.0
+       mW in the macros, 40.2 mW in the clock tree) and 166.1 mW in the multiply-and-load phase. The
+       current-density script on run 107's IR results puts 159.8 mA on each rail, 199.7 mA at 1.25
+       times. At 1.25 times the outer taps carry 37.9 to 42.8 mA and the middle taps 18.7 to 20.3 mA,
+       where the plan gave 30 and 26 mA. Over an outer tap the chip's TopMetal2 strap then needs 7 or 8
+       TopVia2 cuts at 60% of the technology LEF's limit (6 mA a cut) and 4 or 5 at the limit itself
+       (10 mA a cut), and over a middle tap 4, or 2 or 3. The specification's tap currents and cut
+       counts still give the 150 mW figures (open).
    * - D9
      - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
        at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst
