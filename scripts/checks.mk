@@ -10,7 +10,7 @@ CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
-  check-floorplan-layers-bad check-floorplan-chain-bad
+  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad
 
 # Checks on the current design
 checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
@@ -46,6 +46,11 @@ check-floorplan-routed:
 	@test -f $(CHECKS_ROUTED_DB) || { echo "check: FAIL no routed database $(CHECKS_ROUTED_DB)"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/floorplan_routed
 	export CHECK_DB=$(CHECKS_ROUTED_DB); $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_routed/log)
+
+# Current-density and IR maps, tap currents and drops for the hand-off, labelled with RUN
+power-maps:
+	BUILD=$(BUILD) python3 scripts/power_maps.py --run "$(RUN)" --signoff $(BUILD)/signoff/quail_lsc \
+	  --odb $(CHECKS_ROUTED_DB) --doc doc --work $(CHECKS_DIR)/power_maps
 
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
@@ -118,3 +123,14 @@ check-floorplan-layers-bad: $(CHECKS_GLOBAL_PLACE_DB)
 	grep "^set signal_layer_top TopMetal1" $(CHECKS_DIR)/floorplan_layers/setup.tcl
 	export FLOW_SETUP=$(CHECKS_DIR)/floorplan_layers/setup.tcl; \
 	  $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_layers/log)
+
+# Sign-off's VSS voltages are cut off in the middle of a line
+check-power-maps-bad:
+	rm -rf $(CHECKS_DIR)/power_maps_bad
+	mkdir -p $(CHECKS_DIR)/power_maps_bad/signoff/ir
+	ln -s $(abspath $(BUILD)/signoff/quail_lsc/power) $(CHECKS_DIR)/power_maps_bad/signoff/power
+	for file in VDD.current.csv VDD.voltage.csv VDD.log VSS.current.csv VSS.log; do \
+	  ln -s $(abspath $(BUILD)/signoff/quail_lsc/ir)/$$file $(CHECKS_DIR)/power_maps_bad/signoff/ir/$$file; done
+	head -c 1000000 $(BUILD)/signoff/quail_lsc/ir/VSS.voltage.csv > $(CHECKS_DIR)/power_maps_bad/signoff/ir/VSS.voltage.csv
+	BUILD=$(BUILD) python3 scripts/power_maps.py --run bad --signoff $(CHECKS_DIR)/power_maps_bad/signoff \
+	  --odb $(CHECKS_ROUTED_DB) --doc $(CHECKS_DIR)/power_maps_bad --work $(CHECKS_DIR)/power_maps_bad
