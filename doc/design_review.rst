@@ -325,8 +325,10 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        times. At 1.25 times the outer taps carry 37.9 to 42.8 mA and the middle taps 18.7 to 20.3 mA,
        where the plan gave 30 and 26 mA. Over an outer tap the chip's TopMetal2 strap then needs 7 or 8
        TopVia2 cuts at 60% of the technology LEF's limit (6 mA a cut) and 4 or 5 at the limit itself
-       (10 mA a cut), and over a middle tap 4, or 2 or 3. The specification's tap currents and cut
-       counts still give the 150 mW figures (open).
+       (10 mA a cut), and over a middle tap 4, or 2 or 3. Closed. The specification (Power, Current
+       density) now gives these measured figures and cut counts in place of the 150 mW estimate.
+       Run 107's grid has no edge bars, so the share per tap is taken again from the first routed
+       run with them.
    * - D9
      - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
        at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst

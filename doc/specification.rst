@@ -735,10 +735,9 @@ macro by its master and its place in the hierarchy and places it as described be
 check holds the die and core to that outline and the utilization at the floorplan to 52% at the whole
 percent, since no tolerance is given for it.
 
-The coordinates below are those of run 003, whose core was 2637.12 by 1648.08 um, in um from the
-die's south-west corner. The outline fixed at RTL freeze (see `Outline`_) is 6.24 um narrower and 3.78
-um lower, and the floorplan script places every macro from the core's edges by the same rules, so each
-place moves by a few um.
+The coordinates below are read from the floorplan that the flow of commit bbf4bdd builds on the
+frozen outline (see `Outline`_), in um from the die's south-west corner. The floorplan script places
+every macro from the core's edges, so the places stay as long as the outline and the script do.
 
 Macro placement
 ---------------
@@ -762,7 +761,7 @@ Macro placement
   where their pins are.
 - No standard cell row lies within 10 um of a macro.
 
-.. list-table:: Macro places in run 003, lower-left and upper-right corners of the outline
+.. list-table:: Macro places (commit bbf4bdd), lower-left and upper-right corners of the outline
    :header-rows: 1
    :widths: 40 14 23 23
 
@@ -772,72 +771,72 @@ Macro placement
      - To (x, y)
    * - pipeline 0, rs1 check bits (256x16)
      - R90
-     - 20.16, 275.33
-     - 157.13, 695.28
+     - 20.16, 273.44
+     - 157.13, 693.39
    * - pipeline 0, rs1 data (256x32)
      - R90
-     - 20.16, 715.28
-     - 157.13, 1418.11
+     - 20.16, 713.39
+     - 157.13, 1416.22
    * - pipeline 0, rs2 check bits
      - MXR90
-     - 407.13, 275.33
-     - 544.10, 695.28
+     - 407.13, 273.44
+     - 544.10, 693.39
    * - pipeline 0, rs2 data
      - MXR90
-     - 407.13, 715.28
-     - 544.10, 1418.11
+     - 407.13, 713.39
+     - 544.10, 1416.22
    * - pipeline 1, rs2 check bits
      - R90
-     - 2133.34, 275.33
-     - 2270.31, 695.28
+     - 2127.10, 273.44
+     - 2264.07, 693.39
    * - pipeline 1, rs2 data
      - R90
-     - 2133.34, 715.28
-     - 2270.31, 1418.11
+     - 2127.10, 713.39
+     - 2264.07, 1416.22
    * - pipeline 1, rs1 check bits
      - MXR90
-     - 2520.31, 275.33
-     - 2657.28, 695.28
+     - 2514.07, 273.44
+     - 2651.04, 693.39
    * - pipeline 1, rs1 data
      - MXR90
-     - 2520.31, 715.28
-     - 2657.28, 1418.11
+     - 2514.07, 713.39
+     - 2651.04, 1416.22
    * - pipeline 0, code bank 0
      - R0
-     - 20.16, 1551.98
-     - 616.64, 1670.76
+     - 20.16, 1548.20
+     - 616.64, 1666.98
    * - pipeline 0, code bank 1
      - MX
      - 20.16, 22.68
      - 616.64, 141.46
    * - pipeline 1, code bank 0
      - MY
-     - 2060.80, 1551.98
-     - 2657.28, 1670.76
+     - 2054.56, 1548.20
+     - 2651.04, 1666.98
    * - pipeline 1, code bank 1
      - R180
-     - 2060.80, 22.68
-     - 2657.28, 141.46
+     - 2054.56, 22.68
+     - 2651.04, 141.46
    * - data bank 0
      - MXR90
-     - 1218.94, 964.25
-     - 1337.72, 1560.73
+     - 1215.82, 961.415
+     - 1334.60, 1557.895
    * - data bank 1
      - R90
-     - 1339.72, 964.25
-     - 1458.50, 1560.73
+     - 1336.60, 961.415
+     - 1455.38, 1557.895
    * - data bank 2
      - MXR90
-     - 1218.94, 217.71
-     - 1337.72, 814.19
+     - 1215.82, 216.765
+     - 1334.60, 813.245
    * - data bank 3
      - R90
-     - 1339.72, 217.71
-     - 1458.50, 814.19
+     - 1336.60, 216.765
+     - 1455.38, 813.245
 
-In run 003 the channel between a code bank and the columns is 133.87 um. The south pair of data banks
-stands 195.03 um above the south core edge, the north pair 110.03 um below the north core edge, and
-150.06 um lie between the pairs.
+The channel between a code bank and the columns is 131.98 um. The south pair of data banks stands
+194.085 um above the south core edge, the north pair 109.085 um below the north core edge, and
+148.17 um lie between the pairs.
 
 Pins
 ----
@@ -880,9 +879,9 @@ north-south, as the flow builds it:
 - Metal1 followpins, 0.44 um wide, on every row.
 - Metal5 straps 2.5 um wide, one VDD and one VSS every 20 rows (75.6 um). Each lies between two rails
   and not over one, because a strap over a rail blocks that rail's via stacks along its whole length.
-- TopMetal1 straps 6 um wide with 4 um between VDD and VSS, one pair every forty-eighth of the die
-  width (55.78 um in run 003). The pairs so fall on the taps, and every turned macro has a VDD strap
-  over both its ``VDD!`` and its ``VDDARRAY!`` pins.
+- TopMetal1 straps 16 um wide with 4 um between VDD and VSS, one pair every forty-eighth of the die
+  width (55.65 um). The pairs so fall on the taps, and every turned macro has a VDD strap over both
+  its ``VDD!`` and its ``VDDARRAY!`` pins.
 - Metal1 reaches TopMetal1 through via stacks two cuts wide, which leaves Metal2 to Metal4 free for
   signals beneath the straps.
 - The turned macros' Metal4 supply pins run east-west under the TopMetal1 straps, which reach them by
@@ -894,21 +893,21 @@ north-south, as the flow builds it:
   crosses the inner rail's taps, on a Metal5 bar of the outer rail 19.5 um deep. The inner rail's
   other straps end on the inner bar (run 105).
 
-The rails enter only at six taps per rail, TopMetal1 pins 6 um wide and 10 um long at the ends of the
-straps nearest x = W/6, W/2 and 5W/6 of the die width W, on the north and south edges. VDD lies just
-west of each point and VSS just east of it, 10 um apart from centre to centre. In run 003 the VDD taps
-are at x = 438.24, 1330.72 and 2223.20 um and the VSS taps at x = 448.24, 1340.72 and 2233.20 um
-(west edges). Sign-off feeds the IR analysis at these taps and nowhere else.
+The rails enter only at six taps per rail, TopMetal1 pins 16 um wide and 10 um deep at the ends of the
+straps nearest x = W/6, W/2 and 5W/6 of the die width W, on the north and south edges. Each point lies
+midway between a VDD tap to its west and a VSS tap to its east, 20 um apart from centre to centre. In
+the floorplan of commit bbf4bdd the VDD taps start at x = 427.20, 1317.60 and 2208.00 um and the VSS
+taps at x = 447.20, 1337.60 and 2228.00 um (west edges). Sign-off feeds the IR analysis at these taps
+and nowhere else.
 
 
 Derived sizes and margins
 =========================
 
 The figures in this section are derived from the kit's LEF and Liberty files, from the plan's
-estimates and from the runs of the runs table, each of which is named where its figure is used. No run
-has built the clock tree, routed the design or analysed power and IR drop yet, so the power, IR and
-current density figures are still estimates. Each estimate is marked as such and is replaced by the
-first run that measures it.
+estimates and from the runs of the runs table, each of which is named where its figure is used. The
+peak power and the current per supply tap are those measured in run 107. Every other estimate is
+marked as such and is replaced by the first run that measures it.
 
 Planned size
 ------------
@@ -1000,11 +999,12 @@ of the two channels is at least 35 um, which gives 1142.78 + 2 x 118.78 + 2 x 35
 the outline is 193 um taller, which leaves channels of about 132 um. A smaller cell area could not lower the
 height below 1451 um, and the utilization would then fall below 52%.
 
-Each pipeline third is 879 um wide in run 003. It holds the outer column (137 um), the band between the
-columns (250 um), the inner column (137 um) and, between the inner column and the data banks, 675 um
-for EX, MA and LA. A flat code bank of 596.48 um fits within the third. In the centre third the data
-pairs take 2 x 118.78 + 2 = 240 um of width and 2 x 596.48 = 1193 um of height. With 120 um kept at the
-south edge and 35 um at the north edge, 300 um of height remain, of which 150 um lie between the pairs.
+Each pipeline third of the core is 876.96 um wide. It holds the outer column (137 um), the band
+between the columns (250 um), the inner column (137 um) and 353 um of the EX to LA logic. That logic
+has 672 um between the inner column and the data banks, of which 319 um lie in the centre third beside
+the crossbar. A flat code bank of 596.48 um fits within the third. In the centre third the data pairs
+take 2 x 118.78 + 2 = 240 um of width and 2 x 596.48 = 1193 um of height. With 120 um kept at the
+south edge and 35 um at the north edge, 296 um of height remain, of which 148 um lie between the pairs.
 
 Over the inner column, Metal5 has 1143 / 0.42 = 2,721 tracks running east-west. The feed-through takes
 145 of them. The operand, result and control nets between the register band and the EX to LA logic are
@@ -1121,9 +1121,11 @@ at 138 MHz, 19.9 Gb/s.
 Power
 -----
 
-Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C). The plan's
-estimate of the peak power is 150 mW. It is replaced by sign-off's power analysis of the peak workload
-on the final netlist.
+Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C).
+Sign-off's power analysis of run 107's final netlist gives 191.7 mW in the load phase, 64.0 mW of it
+in the macros and 40.2 mW in the clock tree, and 166.1 mW in the multiply-and-load phase. The load
+phase therefore sets the IR drop, the current density and the tap currents. The plan had estimated
+150 mW.
 
 The kit's datasheets give the energy of one macro access at the typical corner, and these give the
 share of the macros at 138 MHz in the peak workload. Each register file macro reads and writes in every
@@ -1159,11 +1161,11 @@ cycle. Each pipeline fetches once per cycle and both crossbar ports load in ever
      - 94.5 mW
 
 A register file macro that reads and writes in each cycle draws 2 x 37.7 pJ x 138 MHz = 10.4 mW, or 8.7
-mA at 1.2 V, and a 256x48 bank accessed in each cycle draws 7.6 mW, or 6.3 mA. The macros leave about 55
-mW of the 150 mW estimate for the logic, the clock tree and the feed-through. Memory BIST accesses all
-macros in each cycle and draws about 93 mW of macro power by the same figures, with the logic mostly
-idle, and its total stays below the peak workload. Its current falls on the code and data banks more
-than the peak workload's does.
+mA at 1.2 V, and a 256x48 bank accessed in each cycle draws 7.6 mW, or 6.3 mA. In run 107 the macros
+draw 64.0 mW, about a third less than these figures, and the logic, the clock tree and the
+feed-through 127.7 mW. Memory BIST accesses all macros in each cycle and draws about 93 mW of macro
+power by the datasheet figures, with the logic mostly idle, and its total stays below the peak
+workload. Its current falls on the code and data banks more than the peak workload's does.
 
 IR drop
 -------
@@ -1215,11 +1217,13 @@ workload's current. The derating covers a 15-year mission profile at 150 C junct
      - 9.6 mA/um
      - chip
 
-At 150 mW and 1.2 V, 1.25 times the current is 156 mA per rail, or 26 mA per tap on an even share. The
-load is not even. A mesh estimate puts the outer taps (W/6 and 5W/6) about 15% above an even share,
-near 30 mA each. These figures follow the power estimate and scale with it.
+At run 107's 191.7 mW each rail carries 159.8 mA at 1.2 V, and 1.25 times that is 199.7 mA, or 33.3
+mA per tap on an even share. The load is not even. ``make check-current-density`` on run 107's IR
+results puts 37.9 to 42.8 mA on each outer tap (W/6 and 5W/6) at 1.25 times, up to 29% above an even
+share, and 18.7 to 20.3 mA on each middle tap. Run 107's grid has no edge bars, which the floorplan has
+built since run 105, so the share per tap is taken again from the first routed run with them.
 
-.. list-table:: Derived sizes at 1.25 times the estimated peak current
+.. list-table:: Derived sizes at 1.25 times the peak current of run 107
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1227,14 +1231,17 @@ near 30 mA each. These figures follow the power estimate and scale with it.
      - Current
      - Size at 60% of the limit
    * - Outer tap, TopMetal1
-     - 30 mA
-     - at least 3.4 um, planned at 6 um or more for IR margin
+     - 37.9 to 42.8 mA
+     - at least 4.8 um, 16 um in the grid
    * - Middle tap, TopMetal1
-     - 26 mA or less
-     - at least 2.9 um, planned at 6 um or more
-   * - Chip's TopVia2 onto one tap
-     - 30 mA
-     - at least 5 cuts
+     - 18.7 to 20.3 mA
+     - at least 2.3 um, 16 um in the grid
+   * - Chip's TopVia2 onto an outer tap
+     - 37.9 to 42.8 mA
+     - 7 or 8 cuts (4 or 5 at the LEF limit)
+   * - Chip's TopVia2 onto a middle tap
+     - 18.7 to 20.3 mA
+     - 4 cuts (2 or 3 at the LEF limit)
    * - 256x32 register file macro, 8.7 mA at the workload (estimate), per rail
      - 10.9 mA
      - 46 Via4 cuts and 13 TopVia1 cuts
@@ -1245,14 +1252,17 @@ near 30 mA each. These figures follow the power estimate and scale with it.
      - up to 0.264 mA
      - sets no pitch at the average cell current density
 
-Each tap's TopMetal1 is sized from its own current in the analysis. A 6 um tap holds the current
-density limit up to about 270 mW of peak power with the same 15% imbalance.
+Each tap is as wide as its 16 um strap and carries up to 144 mA at 60% of the limit, over three times
+the heaviest tap's current. The TopVia2 cuts over each tap are the chip's, and the counts above are
+what its TopMetal2 strap must provide.
 
-For the followpins, the estimated logic power of 55 mW at 1.25 times spreads over about 2.2 mm2 of
-standard cell area at about 2.6e-5 mA per um2. A followpin serves a 3.78 um row and collects about 1e-4
-mA per um of its length. It would reach its 0.264 mA limit only on a run of about 2.6 mm to the nearest
-strap crossing. The strap pitch is therefore set by IR drop. A local cluster at ten times the average
-density still allows about 500 um between TopMetal1 straps.
+For the followpins, the 127.7 mW of run 107 outside the macros, at 1.25 times, spreads over about 2.2
+mm2 of standard cell area at about 6.0e-5 mA per um2. A followpin serves a 3.78 um row and collects
+about 2.3e-4 mA per um of its length. It would reach its 0.264 mA limit only on a run of about 1.1 mm to
+the nearest strap crossing. The strap pitch is therefore set by IR drop. A local cluster at ten times
+the average density still allows about 230 um between TopMetal1 straps. Run 107's current-density
+check nevertheless finds 89 grid items over the limit, Metal1 followpins up to 126% and Metal5 straps
+up to 151%, in its grid without the edge bars, and this stands as a listed miss.
 
 
 Verification
