@@ -40,12 +40,14 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 106   first full pass and sign-off    sign-off    -3.054   -1185     met      0        21    1,057,198
 107   trunk nets routed again in ECO  sign-off    -3.054   -1147     met      0        0     1,057,198
 108   MA request change routed        det. route  -1.113   -302.1    -0.179   0        0     1,054,394
+109   grid vias beside the code banks floorplan   --       --        --       --       0     --
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
 106's hold is met in every mode and corner, and its DRC
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
-the ECO stage left open (see its record). Run 011's figures come from a placement of commit
+the ECO stage left open (see its record). Run 109's DRC count is sign-off's deck on the
+floorplan's macros and supply grid alone. Run 011's figures come from a placement of commit
 7cbec9f in a build of its own.
 
 Records:
@@ -67,3 +69,4 @@ Records:
 - ``106-first-full-pass.rst``
 - ``107-trunk-nets-rerouted.rst``
 - ``108-ma-change-routed.rst``
+- ``109-grid-via-overlap.rst``

@@ -233,6 +233,66 @@ add_pdn_connect -grid flat -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Take out the rail stacks that meet a code bank's TopVia1 arrays
+# A TopMetal1 strap that stands over a code bank's halo edge carries both the bank's Metal5
+# stripes and, past the halo, the rails' via stacks. pdngen lays the two TopVia1 arrays on
+# their own cut grids, and where they overlap or nearly touch the cuts break TV1.a, TV1.b and
+# M5.b (run 107 at x = 628 um). The rail keeps its stacks on every other strap.
+set block [ord::get_db_block]
+set flat_stripe_height [ord::microns_to_dbu 3.0]
+set array_clearance [ord::microns_to_dbu 1.0]
+set rail_stack_height [ord::microns_to_dbu 1.5]
+foreach net_name {VDD VSS} {
+  set stripe_arrays {}
+  set rail_arrays {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal1"} continue
+      if {[$box getDY] == $flat_stripe_height} {
+        lappend stripe_arrays [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getDY] < $rail_stack_height} {
+        lappend rail_arrays $box
+      }
+    }
+  }
+
+  # Find the rail arrays within the clearance of a stripe array
+  set doomed {}
+  foreach box $rail_arrays {
+    foreach stripe $stripe_arrays {
+      lassign $stripe x_low y_low x_high y_high
+      if {[$box xMax] + $array_clearance <= $x_low || [$box xMin] - $array_clearance >= $x_high} continue
+      if {[$box yMax] + $array_clearance <= $y_low || [$box yMin] - $array_clearance >= $y_high} continue
+      lappend doomed [list [$box getViaXY] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      break
+    }
+  }
+
+  # Remove each such stack with its landing pads
+  foreach stack $doomed {
+    lassign $stack centre x_low y_low x_high y_high
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set gone [expr {[$box getViaXY] eq $centre}]
+        } else {
+          set gone [expr {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high}]
+        }
+        if {$gone} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+    puts [format "grid: %s rail stack at %.2f %.2f um removed beside a code bank's TopVia1 array" $net_name \
+      {*}[lmap value $centre {ord::dbu_to_microns $value}]]
+  }
+}
+
 # Supply taps
 # Each rail enters at six TopMetal1 pins, at W/6, W/2 and 5W/6 on the north and south edges, on
 # the ends of the straps there. pdngen puts a pin on every strap end, so those go first.
