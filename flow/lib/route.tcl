@@ -142,17 +142,56 @@ foreach corner $timing_corners {
     [corner_slack $corner max] [corner_slack $corner min]]
 }
 
-# Repair slew and capacitance
-# Estimates use the wire values measured on a routed layout, since the global router's layer
-# values come from the technology LEF and read 2 ns kind. Timing is judged here but not
-# repaired: repair_timing on incremental routes stops on the trunk nets' rule (GRT-0228), and
-# the ECO stage repairs on extracted parasitics instead.
+# Return the slew, capacitance and fanout violations that the checks list
+proc electrical_violations {log} {
+  tee -file $log -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {$kind ne "" && [string match {*(VIOLATED)*} $line]} {
+      dict incr counts $kind
+    }
+  }
+  close $stream
+  return $counts
+}
+
+# Give the routing layers the measured wire values, scaled to the global routes
+# With the technology LEF's layer values the global routes' parasitics read run 107's worst
+# slack 1.5 ns kind of the extraction (-1.229 against -2.705 ns). The measured 0.16 fF and
+# 2.5 ohm per um apply to detailed routes, which ran 6.25 m there where the global routes ran
+# 8.09 m, so they are scaled by 0.77. The estimate then read -2.279 ns and a TNS of -958 ns
+# against the extraction's -1,031 ns; unscaled, -3.409 and -2,257 ns.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_layer_rc -layer $layer -resistance 1.93e-3 -capacitance 1.24e-4
+}
+
+# Repair slew, capacitance, fanout and setup on the global routes
+# The margins stand for sign-off's maximum RC and for the worst path that the estimate reads
+# kind. Buffer removal is left out: with it, run 102's repair on the incremental routes stopped
+# on the trunk nets' rule (GRT-0228).
 global_route -start_incremental
-estimate_parasitics -placement
-repair_design
+estimate_parasitics -global_routing
+foreach corner $timing_corners {
+  puts [format "timing: global route, routed estimate, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
+}
+puts [format "route: before repair, %d slew, %d capacitance and %d fanout violations" \
+  {*}[dict values [electrical_violations $reports/electrical_before.rpt]]]
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
 detailed_placement
 tee -file $reports/global_route_repair.log [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/congestion_repair.rpt]
+estimate_parasitics -global_routing
+puts [format "route: after repair, %d slew, %d capacitance and %d fanout violations" \
+  {*}[dict values [electrical_violations $reports/electrical_after.rpt]]]
+foreach corner $timing_corners {
+  puts [format "timing: global route, repaired, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
+}
 
 # Protect long nets with diodes
 set antenna_cell sg13g2_antennanp
@@ -169,7 +208,7 @@ if {$overflow > 0} {
   write_db $reports/overflow.odb
   error "route: global routing overflows by $overflow, see $reports/congestion_repair.rpt and $reports/overflow.odb"
 }
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_corner_timing $reports
 
 # Write the routes for detailed routing, without the stand-ins

@@ -14,6 +14,22 @@ set reports $::env(BUILD_DIR)/eco
 file mkdir $reports
 set block [ord::get_db_block]
 
+# Return the slew, capacitance and fanout violations that the checks list
+proc electrical_violations {log} {
+  tee -file $log -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {$kind ne "" && [string match {*(VIOLATED)*} $line]} {
+      dict incr counts $kind
+    }
+  }
+  close $stream
+  return $counts
+}
+
 # Time the routed layout on its extracted parasitics
 foreach corner $timing_corners {
   read_spef -corner $corner $::env(BUILD_DIR)/detail_route/$design.spef
@@ -22,17 +38,14 @@ foreach corner $timing_corners {
   puts [format "eco: routed, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
     [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
 }
+set electrical [dict values [electrical_violations $reports/electrical_routed.rpt]]
+puts [format "eco: routed, %d slew, %d capacitance and %d fanout violations" {*}$electrical]
 report_corner_timing $reports
 
 # Decide what to repair
-# Sizing on the routed layout gains a tenth of a nanosecond or so, so setup is repaired here
-# only when it is within 0.3 ns of closure. A larger miss goes back to placement or the RTL.
 set hold_violating [expr {min([corner_slack slow min], [corner_slack fast min]) < 0.0}]
-set setup_slack [corner_slack slow max]
-set setup_violating [expr {$setup_slack < 0.0 && $setup_slack > -0.3}]
-if {$setup_slack <= -0.3} {
-  puts [format "eco: setup %.3f ns is beyond what an ECO can repair, left as it is" $setup_slack]
-}
+set setup_violating [expr {[corner_slack slow max] < $eco_setup_target}]
+set design_violating [expr {[tcl::mathop::+ {*}$electrical] > 0}]
 
 # Return each signal net's pins, masters and places
 proc net_pins {} {
@@ -51,11 +64,11 @@ proc net_pins {} {
 
 # Repair on the routed layout
 # Nets whose pins changed lose their wires and are routed again through incremental global
-# routes, which need a global routing of this session first. Setup is repaired by sizing alone.
-# The trunk nets lose theirs too: detailed routing reads back their wires of the non-default
-# rule wrongly, and run 106's ECO left all four open (clk_core's Metal4 from its pin written as
-# a single point) where the detailed routing stage had them whole.
-if {$setup_violating || $hold_violating} {
+# routes, which need a global routing of this session first. The trunk nets lose theirs too:
+# detailed routing reads back their wires of the non-default rule wrongly, and run 106's ECO
+# left all four open (clk_core's Metal4 from its pin written as a single point) where the
+# detailed routing stage had them whole.
+if {$setup_violating || $hold_violating || $design_violating} {
   set before [net_pins]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -63,8 +76,21 @@ if {$setup_violating || $hold_violating} {
   }
   tee -file $reports/global_route.log -quiet {global_route -congestion_iterations 10 -allow_congestion}
   global_route -start_incremental
+
+  # Repair slew, capacitance and fanout with a margin
+  # Sign-off extracts at maximum RC, about a tenth above the flow's nominal extraction, and the
+  # macros' data pins allow 0.595 ns only (run 107: 0.99 ns at sign-off).
+  repair_design -slew_margin 15 -cap_margin 15
+
+  # Repair setup by sizing, then by buffering and cloning where sizing falls short
+  # Buffer removal is left out, because it broke incremental global routing (run 102).
   if {$setup_violating} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $eco_setup_target -skip_buffering -skip_pin_swap -skip_gate_cloning
+    puts [format "eco: sized, slow corner setup WNS %.3f ns" [corner_slack slow max]]
+  }
+  if {$setup_violating && [corner_slack slow max] < $eco_setup_target} {
+    repair_timing -setup -setup_margin $eco_setup_target -skip_buffer_removal
+    puts [format "eco: buffered, slow corner setup WNS %.3f ns" [corner_slack slow max]]
   }
   if {$hold_violating} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
@@ -106,7 +132,25 @@ if {$setup_violating || $hold_violating} {
     detailed_route {*}$route_arguments
   }
   check_antennas -report_file $reports/antenna.rpt
+  save_stage eco
+
+  # Time the changed layout on its own extraction
+  # Extraction drops the router's patches from the wires in memory, so it follows the write.
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rules
+  write_spef $reports/$design.spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $reports/$design.spef
+  }
+  foreach corner $timing_corners {
+    puts [format "eco: after repair, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+      [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
+  }
+  puts [format "eco: after repair, %d slew, %d capacitance and %d fanout violations" \
+    {*}[dict values [electrical_violations $reports/electrical_repaired.rpt]]]
+  report_corner_timing $reports
 } else {
   puts "eco: no violation on the routed layout, nothing changed"
+  save_stage eco
 }
-save_stage eco
