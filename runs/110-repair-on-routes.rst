@@ -18,8 +18,7 @@ Change
   with the same margin, sizes towards +0.08 ns, and then repairs with buffering, cloning and
   pin swaps where sizing falls short. Hold repair and the rerouting of the trunk nets stay as
   in run 107. The changed layout is extracted again and timed.
-- Placement repairs setup by sizing towards a 0.3 ns margin. The margins are set once, by
-  stage, in the flow's session helpers.
+- The margins are set once, by stage, in the flow's session helpers.
 
 Both back-end scripts ran on run 107's databases (the RTL before the MA request change, so
 the figures show what each step gains and not where the current RTL will end).
@@ -102,9 +101,23 @@ made, timed on estimates in its session, came out slower once routed (a BIST dat
 Fanout counts the antenna diodes, which sign-off sets aside, and the clock tree's memory
 branches (26 on ``clock_memory_west``).
 
+Placement margin
+----------------
+
+The placement stage ran on run 107's global placement with its two setup repairs aimed at a
+0.3 ns margin. The fresh session's report read worse than run 107's placement without one, so
+placement keeps no margin:
+
+=============================== ============ ============
+run 107's global placement      no margin    0.3 ns
+=============================== ============ ============
+setup WNS ns                    -2.761       -2.779
+setup TNS ns                    -825.1       -888.5
+design area um2                 2,668,484    2,671,447
+=============================== ============ ============
+
 Not checked
 -----------
 
-- The placement margin: the placement stage was not run with it to the end of this record.
 - Sign-off on either result. The figures are the flow's own, at nominal extraction.
 - The current RTL, whose worst paths are the ones that the margins are meant for.

@@ -42,17 +42,16 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 
 # Repair setup by sizing and pin swaps, with the clocks still ideal
-# The margin stands for what the clock tree and routing lose later. Buffering is left out: on
-# this design it built chains of some fifty buffers in series, which legalization then
-# stretched, and the repair ended 0.56 ns worse.
-repair_timing -setup -skip_buffering -setup_margin $place_setup_margin
+# Buffering is left out: on this design it built chains of some fifty buffers in series,
+# which legalization then stretched, and the repair ended 0.56 ns worse.
+repair_timing -setup -skip_buffering
 global_connect
 
 # Legalize, then repair again what legalization moved
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_buffering -setup_margin $place_setup_margin
+repair_timing -setup -skip_buffering
 repair_design
 global_connect
 detailed_placement

@@ -66,12 +66,10 @@ proc set_wire_parasitics {} {
 }
 
 # Setup margins by stage
-# Placement is timed on estimates with ideal clocks, and the detailed route's extraction read
-# about 0.6 ns worse (placement -0.517 ns, routed -1.113 ns, runs 011 and 108). The global
-# routes' estimate read run 107's worst path 0.43 ns kind of its extraction. Each stage repairs
-# towards part of what the later ones lose, and the ECO stage aims at a small positive slack on
-# its own extraction, since sign-off extracts again at maximum RC.
-set place_setup_margin 0.3
+# The global routes' estimate read run 107's worst path 0.43 ns kind of its extraction. The ECO
+# stage aims at a small positive slack on its own extraction, since sign-off extracts again at
+# maximum RC. Placement repairs without a margin: with 0.3 ns its sizing ended 18 ps and 63 ns
+# of TNS worse on run 107's placement (run 110).
 set route_setup_margin 0.3
 set eco_setup_target 0.08
 
