@@ -14,8 +14,8 @@ Change
   (6.25 m against 8.09 m). It then repairs slew and capacitance with a 15% margin and setup
   towards a 0.3 ns margin, legalizes and routes the changed nets incrementally. Buffer removal
   stays off, since with it run 102's repair stopped on the trunk nets' rule (GRT-0228).
-- The ECO stage reads the detailed routing stage's extraction, repairs slew and capacitance
-  with the same margin, sizes towards +0.08 ns, and then repairs with buffering, cloning and
+- The ECO stage reads the detailed routing stage's extraction, buffers every macro input
+  slower than 0.45 ns at its pin, repairs slew and capacitance with the same margin, sizes towards +0.08 ns, and then repairs with buffering, cloning and
   pin swaps where sizing falls short. Hold repair and the rerouting of the trunk nets stay as
   in run 107. The changed layout is extracted again and timed.
 - The margins are set once, by stage, in the flow's session helpers.
@@ -100,6 +100,37 @@ made, timed on estimates in its session, came out slower once routed (a BIST dat
 1.01 ns on four pins of data bank 2, A_DIN[16] of pipeline 0's register files at 0.78 ns).
 Fanout counts the antenna diodes, which sign-off sets aside, and the clock tree's memory
 branches (26 on ``clock_memory_west``).
+
+Macro inputs buffered at their pins
+-----------------------------------
+
+A second ECO on the same databases first gave each macro input slower than 0.45 ns on the
+extraction a buffer (``sg13g2_buf_4``) placed at the pin::
+
+   eco: 109 macro inputs buffered at their pins
+   [INFO RSZ-0038] Inserted 86 buffers in 117 nets.
+   eco: buffered, slow corner setup WNS -2.379 ns
+   eco: 985 cells added or resized
+   eco: 3434 nets changed, routing them again
+   eco: after repair, slow corner setup WNS -2.608 ns, TNS -1021.373 ns, hold WNS 0.148 ns, TNS 0.000 ns
+   eco: after repair, fast corner setup WNS 2.460 ns, TNS 0.000 ns, hold WNS -0.088 ns, TNS -3.032 ns
+   eco: after repair, 1 slew, 7 capacitance and 3 fanout violations
+
+=============================== ============ ============ ============
+own extraction                  before ECO   ECO          ECO, pins
+=============================== ============ ============ ============
+slow setup WNS ns               -2.705       -2.358       -2.608
+slow setup TNS ns               -1,031.5     -1,004.6     -1,021.4
+fast hold WNS ns                -0.130       -0.076       -0.088
+slew, capacitance, fanout       20, 34, 19   20, 7, 3     1, 7, 3
+stage time                      21 min       36 min       33 min
+=============================== ============ ============ ============
+
+The one slew miss left is a BIST data pin of data bank 1 at 0.61 ns against 0.60 ns. Both ECOs
+read -2.379 ns in their sessions before routing, and the worst path after routing
+(``pipe[0].pipeline.ma_slot[1]`` to ``stale_watch.held_addr[3][4]``) passes no pin buffer. The
+0.25 ns between the two results is therefore taken as the spread that rerouting over 3,000
+nets brings, not as the buffers' cost, but this was not proven. The flow keeps the buffers.
 
 Placement margin
 ----------------

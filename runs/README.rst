@@ -41,7 +41,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 107   trunk nets routed again in ECO  sign-off    -3.054   -1147     met      0        0     1,057,198
 108   MA request change routed        det. route  -1.113   -302.1    -0.179   0        0     1,054,394
 109   grid vias beside the code banks floorplan   --       --        --       --       0     --
-110   repair on routes and in the ECO ECO         -2.358   -1004.6   -0.076   0        0     --
+110   repair on routes and in the ECO ECO         -2.608   -1021.4   -0.088   0        0     --
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -49,8 +49,8 @@ Run 103's count is the router's after its fifth iteration, in a trial that was s
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
 the ECO stage left open (see its record). Run 109's DRC count is sign-off's deck on the
 floorplan's macros and supply grid alone. Run 110 repeats the back end of run 107's layout with
-the new repair steps, and its figures are the ECO stage's own extraction. Run 011's figures
-come from a placement of commit 7cbec9f in a build of its own.
+the new repair steps, and its figures are the final ECO stage's own extraction. Run 011's
+figures come from a placement of commit 7cbec9f in a build of its own.
 
 Records:
 

@@ -77,9 +77,26 @@ if {$setup_violating || $hold_violating || $design_violating} {
   tee -file $reports/global_route.log -quiet {global_route -congestion_iterations 10 -allow_congestion}
   global_route -start_incremental
 
+  # Buffer the macros' slow inputs at their pins
+  # A macro input allows 0.6 ns, and drivers that stand far off gave run 107's A_DIN 0.99 ns
+  # at sign-off. repair_design alone left 20 such pins: it times the nets that it makes on
+  # estimates until they are routed. A buffer at the pin leaves only a stub to the macro.
+  set macro_input_slew 0.45
+  set pin_buffers 0
+  foreach pin [get_pins -filter "direction == input" *.macro/*] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $macro_input_slew} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    set box [$db_pin getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+      -buffer_name macro_input_$pin_buffers -net_name macro_input_$pin_buffers
+    incr pin_buffers
+  }
+  puts "eco: $pin_buffers macro inputs buffered at their pins"
+
   # Repair slew, capacitance and fanout with a margin
-  # Sign-off extracts at maximum RC, about a tenth above the flow's nominal extraction, and the
-  # macros' data pins allow 0.595 ns only (run 107: 0.99 ns at sign-off).
+  # Sign-off extracts at maximum RC, about a tenth above the flow's nominal extraction.
   repair_design -slew_margin 15 -cap_margin 15
 
   # Repair setup by sizing, then by buffering and cloning where sizing falls short
