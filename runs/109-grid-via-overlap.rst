@@ -69,6 +69,22 @@ macros and points ``files.odb`` and ``files.gds`` at the two files::
 
 The deck ran its 862 rules, the main and the extra ones, with no marker (``drc_violations`` 0).
 
+The same steps on run 107's floorplan database, with a configuration that differs only in its
+two file paths, give exactly run 107's markers::
+
+   FAIL  drc          3 of 6 items passed, 241 s
+           fail rule/M5.b: 1 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (628.52, 91.11) in quail_lsc
+           fail rule/TV1.a: 6 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (628.27, 1618.02) ...
+           fail rule/TV1.b: 18 of '5.21. TV1.b : Min. TopVia1 space: 0.42 µm' at (628.69, 1587.90) ...
+
+========================================== ============ ============
+sign-off drc, floorplan grid and macros    run 107      this commit
+========================================== ============ ============
+TV1.a                                      6            0
+TV1.b                                      18           0
+M5.b                                       1            0
+========================================== ============ ============
+
 Not checked
 -----------
 

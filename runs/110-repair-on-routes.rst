@@ -13,7 +13,7 @@ Change
   measured wire values scaled by 0.77, the ratio of detailed to global wire length in run 107
   (6.25 m against 8.09 m). It then repairs slew and capacitance with a 15% margin and setup
   towards a 0.3 ns margin, legalizes and routes the changed nets incrementally. Buffer removal
-  stays off, since with it run 102's repair stopped on the trunk nets' rule (GRT-0228).
+  stays off: run 102's repair, which had it, stopped with GRT-0228 for a cause not found.
 - The ECO stage reads the detailed routing stage's extraction, buffers every macro input
   slower than 0.45 ns at its pin, repairs slew and capacitance with the same margin, sizes towards +0.08 ns, and then repairs with buffering, cloning and
   pin swaps where sizing falls short. Hold repair and the rerouting of the trunk nets stay as

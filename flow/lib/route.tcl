@@ -170,8 +170,8 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 
 # Repair slew, capacitance, fanout and setup on the global routes
 # The margins stand for sign-off's maximum RC and for the worst path that the estimate reads
-# kind. Buffer removal is left out: with it, run 102's repair on the incremental routes stopped
-# on the trunk nets' rule (GRT-0228).
+# kind. Buffer removal is left out: run 102's repair on the incremental routes, which had it,
+# stopped with GRT-0228, and the cause was not found. Without it the repair ran through (run 110).
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $timing_corners {

@@ -100,7 +100,8 @@ if {$setup_violating || $hold_violating || $design_violating} {
   repair_design -slew_margin 15 -cap_margin 15
 
   # Repair setup by sizing, then by buffering and cloning where sizing falls short
-  # Buffer removal is left out, because it broke incremental global routing (run 102).
+  # Buffer removal is left out: run 102's repair on incremental routes, which had it, stopped
+  # with GRT-0228, and the cause was not found. Without it the repair ran through (run 110).
   if {$setup_violating} {
     repair_timing -setup -setup_margin $eco_setup_target -skip_buffering -skip_pin_swap -skip_gate_cloning
     puts [format "eco: sized, slow corner setup WNS %.3f ns" [corner_slack slow max]]
