@@ -41,13 +41,17 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 106   first full pass and sign-off    sign-off    -3.054   -1185     met      0        21    1,057,198
 107   trunk nets routed again in ECO  sign-off    -3.054   -1147     met      0        0     1,057,198
 108   MA request change routed        det. route  -1.113   -302.1    -0.179   0        0     1,054,394
+109   grid vias beside the code banks floorplan   --       --        --       --       0     --
+110   repair on routes and in the ECO ECO         -2.608   -1021.4   -0.088   0        0     --
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
 106's hold is met in every mode and corner, and its DRC
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
-the ECO stage left open (see its record). Run 011's figures come from a placement of commit
-7cbec9f in a build of its own.
+the ECO stage left open (see its record). Run 109's DRC count is sign-off's deck on the
+floorplan's macros and supply grid alone. Run 110 repeats the back end of run 107's layout with
+the new repair steps, and its figures are the final ECO stage's own extraction. Run 011's
+figures come from a placement of commit 7cbec9f in a build of its own.
 Run 002a gathers the three attempts at a single-pass divider that preceded run 003. Its figure
 is the best attempt's worst stage in synthesis of the divider alone, unplaced, less the 7.04 ns
 that a stage has at the slow corner.
@@ -72,3 +76,5 @@ Records:
 - ``106-first-full-pass.rst``
 - ``107-trunk-nets-rerouted.rst``
 - ``108-ma-change-routed.rst``
+- ``109-grid-via-overlap.rst``
+- ``110-repair-on-routes.rst``

@@ -65,6 +65,14 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer Metal5
 }
 
+# Setup margins by stage
+# The global routes' estimate read run 107's worst path 0.43 ns kind of its extraction. The ECO
+# stage aims at a small positive slack on its own extraction, since sign-off extracts again at
+# maximum RC. Placement repairs without a margin: with 0.3 ns its sizing ended 18 ps and 63 ns
+# of TNS worse on run 107's placement (run 110).
+set route_setup_margin 0.3
+set eco_setup_target 0.08
+
 # Write the placed timing reports of a stage
 proc report_placed_timing {reports} {
   file delete $reports/timing.rpt
