@@ -2,7 +2,6 @@
 
 module qlsc_divider (
   input  logic        clk,
-  input  logic        in_valid,
   input  logic [1:0]  in_op,
   input  logic        in_pass,
   // A second pass enters EX exactly eight cycles after its first pass, so it takes its state from
@@ -293,9 +292,9 @@ module qlsc_divider (
   logic [31:0] quotient_corrected;
   logic [31:0] result;
 
-  // gate the operands outside a divide
-  assign a = in_a & {32{in_valid}};
-  assign b = in_b & {32{in_valid}};
+  // The operands arrive as zero outside a divide.
+  assign a = in_a;
+  assign b = in_b;
   assign dividend_signed = ~in_op[0] & a[31];
   assign divisor_signed = ~in_op[0] & b[31];
   assign divisor_zero = ~|b;

@@ -978,15 +978,24 @@ module qlsc_pipeline #(
     wb_store_match <= la_store_match;
   end
 
+  logic [31:0] ex_dividend;
+  logic [31:0] ex_divisor;
+
+  // Gate the divider's operands a stage early. Gating them in EX put ex_valid and its fanout
+  // in front of the divider's normalizing shift and first digits.
+  always_ff @(posedge clk) begin
+    ex_dividend <= op_rs1_value & {32{op_valid & op_control.div}};
+    ex_divisor <= op_rs2_value & {32{op_valid & op_control.div}};
+  end
+
   // Divide takes two passes; the divider carries the first pass's state to the second.
   qlsc_divider divider (
     .clk        (clk),
-    .in_valid   (ex_valid & ex_control.div),
     .in_op      (ex_control.funct3[1:0]),
     .in_pass    (ex_pass[0]),
     .in_slot    (ex_slot),
-    .in_a       (ex_rs1_value),
-    .in_b       (ex_rs2_value),
+    .in_a       (ex_dividend),
+    .in_b       (ex_divisor),
     .out_result (divide_result)
   );
 
