@@ -1046,8 +1046,9 @@ applies a 5% derate, early and late, on cells and nets.
        follow the grant and the registered request kind.
      - crossbar grants, bank pins, MD registers
    * - Store compare in MA
-     - XOR with the registered flip mask, 39-bit equality and gating, about 700 um of wire, the
-       arbiter's grant and the bank's write enable. See the table below.
+     - XOR with the registered flip mask, 39-bit equality and gating with the next PC equality,
+       which EX forms and registers, about 700 um of wire, the arbiter's grant and the bank's write
+       enable. See the table below.
      - ``A_WEN`` of the data banks, stale watch and INJ_MEM registers
    * - Compare in WB
      - encode, 39-bit equality and gating, ending at the register file's write enable pins within the

@@ -14,9 +14,11 @@ module qlsc_alu (
   input  logic        jal,
   input  logic        jalr,
   input  logic        hold_pc,
+  input  logic [31:0] expect_pc,
   output logic [31:0] result,
   output logic [11:0] address,
-  output logic [31:0] next_pc
+  output logic [31:0] next_pc,
+  output logic        next_pc_equal
 );
 
   logic        subtract;
@@ -36,6 +38,7 @@ module qlsc_alu (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] pc_plus4;
   logic [31:0] logic_result;
+  logic        target_high_equal;
 
   // add, subtract and compare share one adder
   assign subtract = alu_alt | (alu_funct == 3'b010) | (alu_funct == 3'b011);
@@ -120,6 +123,22 @@ module qlsc_alu (
       next_pc = {target[31:1], 1'b0};
     end else begin
       next_pc = pc_plus4;
+    end
+  end
+
+  // Compare each candidate with the expected next PC before the branch outcome selects one, so
+  // that the outcome drives a single select rather than a 32-bit compare.
+  assign target_high_equal = target[31:1] == expect_pc[31:1];
+
+  always_comb begin
+    if (hold_pc) begin
+      next_pc_equal = pc == expect_pc;
+    end else if (jal | (branch & taken)) begin
+      next_pc_equal = target_high_equal & (target[0] == expect_pc[0]);
+    end else if (jalr) begin
+      next_pc_equal = target_high_equal & ~expect_pc[0];
+    end else begin
+      next_pc_equal = pc_plus4 == expect_pc;
     end
   end
 

@@ -256,6 +256,7 @@ module qlsc_pipeline #(
   logic [31:0]          ex_result;
   logic [11:0]          ex_address;
   logic [31:0]          ex_next_pc;
+  logic                 ex_next_pc_equal;
   logic [PASS_BITS-1:0] ex_pass_next;
   logic [9:0]           ex_addr;
   logic [1:0]           ex_offset;
@@ -300,7 +301,7 @@ module qlsc_pipeline #(
   logic [63:0]          ma_acc_in;
   logic [63:0]          ma_acc_out;
   logic [38:0]          ma_entry_code;
-  logic [31:0]          ma_entry_next_pc;
+  logic                 ma_next_pc_equal;
   logic                 ma_trailing;
   logic                 ma_subword;
   logic                 ma_read;
@@ -707,9 +708,11 @@ module qlsc_pipeline #(
     .jal          (ex_jal),
     .jalr         (ex_jalr),
     .hold_pc      (ex_hold_pc),
+    .expect_pc    (wb_next_pc),
     .result       (ex_result),
     .address      (ex_address),
-    .next_pc      (ex_next_pc)
+    .next_pc      (ex_next_pc),
+    .next_pc_equal (ex_next_pc_equal)
   );
 
   assign ex_pass_next = ~ex_control.last ? ex_pass + PASS_BITS'(1) : '0;
@@ -803,11 +806,12 @@ module qlsc_pipeline #(
     ma_store_ready <= ex_store_ready;
   end
 
-  // The leading copy is in WB while its trailing store is in EX, so its word and next PC are
-  // taken here for the MA compare instead of being selected from the slip entry in MA.
+  // The leading copy is in WB while its trailing store is in EX, so its word is taken here for
+  // the MA compare instead of being selected from the slip entry in MA. Its next PC is compared
+  // here already, which keeps that compare off the bank's write enable.
   always_ff @(posedge clk) begin
     ma_entry_code <= wb_code;
-    ma_entry_next_pc <= wb_next_pc;
+    ma_next_pc_equal <= ex_next_pc_equal;
   end
 
   qlsc_mul_pass #(
@@ -862,7 +866,7 @@ module qlsc_pipeline #(
 
   // The trailing store writes only if every replay cause known now is clear. A stale old
   // word found in this cycle does not hold back an armed flip.
-  assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & (ma_next_pc == ma_entry_next_pc);
+  assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & ma_next_pc_equal;
   assign ma_store_request = ma_valid & ma_store_ready & ma_fields_equal;
   assign ma_write = ma_store_request & ~(ma_subword & ma_stale) & ma_code_equal;
 
