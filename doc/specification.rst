@@ -1063,10 +1063,11 @@ logic stands there and every SRAM output is registered at the macro pins.
 
 The enable pins of the 256x48 macro need positive setup in the kit's Liberty at the slow corner,
 unlike its address and data pins. The trailing store's compare reaches the endpoints in the table
-below and no others. It starts from registers only, the flip mask and the stale watch's held
-addresses among them, so the INJ_CMP register and its decoder stay off these paths. The sub-word
-stale check, from the held address through the write index compare, ends at the same gate. The setup values are those of the kit's Liberty at the
-slow corner for input and clock slews up to 0.2 ns. The budget is what remains of 7.03 ns after the
+below and no others. It starts from registers only, the flip mask among them, so the INJ_CMP
+register and its decoder stay off these paths. The sub-word stale check ends at the same gate. It
+starts from the stale watch's hit registers, which compare each held address with the bank writes a
+cycle ahead. The setup values are those of the kit's Liberty at the slow corner for input and clock
+slews up to 0.2 ns. The budget is what remains of 7.03 ns after the
 early macro clock, the setup and 0.41 ns of flip-flop clock-to-output.
 
 .. list-table:: Endpoints of the store compare
@@ -1079,7 +1080,7 @@ early macro clock, the setup and 0.41 ns of flip-flop clock-to-output.
    * - ``A_WEN`` of each data bank
      - 0.14 to 0.60 ns
      - 5.4 ns
-   * - Stale watch write registers of both pipelines, the INJ_MEM done path in the CSR block, and the
+   * - Stale watch hit registers of both pipelines, the INJ_MEM done path in the CSR block, and the
        trailing store's MD registers
      - about 0.3 ns (flip-flop)
      - 6.3 ns

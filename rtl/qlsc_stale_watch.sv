@@ -13,31 +13,37 @@ module qlsc_stale_watch (
   input  logic [31:0] bank_wr_index
 );
 
-  logic [3:0]  write_valid;
-  logic [31:0] write_index;
   logic [3:0]  held;
   logic [9:0]  held_addr [4];
   logic [3:0]  held_stale;
   logic [3:0]  hit;
+  logic [3:0]  held_next;
+  logic [9:0]  held_addr_next [4];
 
-  // Register the broadcast to keep it off the request path; a write in the MA cycle itself
-  // shares the bank with this slot's own access, so it is never granted together with it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 4'd0;
-    end else begin
-      write_valid <= bank_wr_valid;
+  // next held words, as the registers below take them
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (slot == 3'(p) && lead_read) begin
+        held_next[p] = 1'b1;
+        held_addr_next[p] = addr;
+      end else begin
+        held_next[p] = held[p] & (slot != 3'(p + 4));
+        held_addr_next[p] = held_addr[p];
+      end
     end
   end
 
+  // Compare each next held word with this cycle's writes and register the hit. Comparing in the
+  // next cycle put the compare in front of the sub-word store's bank write enable. A write in the
+  // MA cycle itself shares the bank with this slot's own access, so it is never granted together
+  // with it.
   always_ff @(posedge clk) begin
-    write_index <= bank_wr_index;
-  end
-
-  // compare each held word with the last cycle's writes
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      hit[p] = held[p] & write_valid[held_addr[p][9:8]] & (write_index[8 * held_addr[p][9:8] +: 8] == held_addr[p][7:0]);
+    if (!rst_n) begin
+      hit <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        hit[p] <= held_next[p] & bank_wr_valid[held_addr_next[p][9:8]] & (bank_wr_index[8 * held_addr_next[p][9:8] +: 8] == held_addr_next[p][7:0]);
+      end
     end
   end
 
