@@ -257,10 +257,12 @@ so its pair replays for the mismatch (counted) or the stale mark (uncounted), ex
 requested. The grant is kept off the 39-bit compare because the data banks and their arbiters stand at
 the centre of the die, about 700 um from each pipeline's MA logic, and a grant that waits for the
 compare crosses that distance twice behind it. For the same reason the trailing copy takes the leading
-copy's encoded word and next PC from the WB stage in its own EX, while the leading copy is in WB, so
-that the compare in MA starts from registers instead of the slip entry's multiplexer. An INJ_CMP flip
-is decoded in the store's EX as well, from the register as it stands in that cycle, and registered
-beside the word as a 39-bit mask. MA then holds only the XOR, the 39-bit equality and the gating.
+copy's encoded word from the WB stage in its own EX, while the leading copy is in WB, so that the
+compare in MA starts from registers instead of the slip entry's multiplexer. The next PC is compared
+in that EX already, each candidate against the leading copy's before the branch outcome selects one,
+and only the result is registered. An INJ_CMP flip is decoded in the store's EX as well, from the
+register as it stands in that cycle, and registered beside the word as a 39-bit mask. MA then holds
+only the XOR, the 39-bit equality and the gating.
 
 The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
 
