@@ -257,10 +257,12 @@ so its pair replays for the mismatch (counted) or the stale mark (uncounted), ex
 requested. The grant is kept off the 39-bit compare because the data banks and their arbiters stand at
 the centre of the die, about 700 um from each pipeline's MA logic, and a grant that waits for the
 compare crosses that distance twice behind it. For the same reason the trailing copy takes the leading
-copy's encoded word and next PC from the WB stage in its own EX, while the leading copy is in WB, so
-that the compare in MA starts from registers instead of the slip entry's multiplexer. An INJ_CMP flip
-is decoded in the store's EX as well, from the register as it stands in that cycle, and registered
-beside the word as a 39-bit mask. MA then holds only the XOR, the 39-bit equality and the gating.
+copy's encoded word from the WB stage in its own EX, while the leading copy is in WB, so that the
+compare in MA starts from registers instead of the slip entry's multiplexer. The next PC is compared
+in that EX already, each candidate against the leading copy's before the branch outcome selects one,
+and only the result is registered. An INJ_CMP flip is decoded in the store's EX as well, from the
+register as it stands in that cycle, and registered beside the word as a 39-bit mask. MA then holds
+only the XOR, the 39-bit equality and the gating.
 
 The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
 
@@ -1046,8 +1048,9 @@ applies a 5% derate, early and late, on cells and nets.
        follow the grant and the registered request kind.
      - crossbar grants, bank pins, MD registers
    * - Store compare in MA
-     - XOR with the registered flip mask, 39-bit equality and gating, about 700 um of wire, the
-       arbiter's grant and the bank's write enable. See the table below.
+     - XOR with the registered flip mask, 39-bit equality and gating with the next PC equality,
+       which EX forms and registers, about 700 um of wire, the arbiter's grant and the bank's write
+       enable. See the table below.
      - ``A_WEN`` of the data banks, stale watch and INJ_MEM registers
    * - Compare in WB
      - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
@@ -1062,10 +1065,11 @@ logic stands there and every SRAM output is registered at the macro pins.
 
 The enable pins of the 256x48 macro need positive setup in the kit's Liberty at the slow corner,
 unlike its address and data pins. The trailing store's compare reaches the endpoints in the table
-below and no others. It starts from registers only, the flip mask and the stale watch's held
-addresses among them, so the INJ_CMP register and its decoder stay off these paths. The sub-word
-stale check, from the held address through the write index compare, ends at the same gate. The setup values are those of the kit's Liberty at the
-slow corner for input and clock slews up to 0.2 ns. The budget is what remains of 7.03 ns after the
+below and no others. It starts from registers only, the flip mask among them, so the INJ_CMP
+register and its decoder stay off these paths. The sub-word stale check ends at the same gate. It
+starts from the stale watch's hit registers, which compare each held address with the bank writes a
+cycle ahead. The setup values are those of the kit's Liberty at the slow corner for input and clock
+slews up to 0.2 ns. The budget is what remains of 7.03 ns after the
 early macro clock, the setup and 0.41 ns of flip-flop clock-to-output.
 
 .. list-table:: Endpoints of the store compare
@@ -1078,7 +1082,7 @@ early macro clock, the setup and 0.41 ns of flip-flop clock-to-output.
    * - ``A_WEN`` of each data bank
      - 0.14 to 0.60 ns
      - 5.4 ns
-   * - Stale watch write registers of both pipelines, the INJ_MEM done path in the CSR block, and the
+   * - Stale watch hit registers of both pipelines, the INJ_MEM done path in the CSR block, and the
        trailing store's MD registers
      - about 0.3 ns (flip-flop)
      - 6.3 ns

@@ -256,6 +256,7 @@ module qlsc_pipeline #(
   logic [31:0]          ex_result;
   logic [11:0]          ex_address;
   logic [31:0]          ex_next_pc;
+  logic                 ex_next_pc_equal;
   logic [PASS_BITS-1:0] ex_pass_next;
   logic [9:0]           ex_addr;
   logic [1:0]           ex_offset;
@@ -300,7 +301,7 @@ module qlsc_pipeline #(
   logic [63:0]          ma_acc_in;
   logic [63:0]          ma_acc_out;
   logic [38:0]          ma_entry_code;
-  logic [31:0]          ma_entry_next_pc;
+  logic                 ma_next_pc_equal;
   logic                 ma_trailing;
   logic                 ma_subword;
   logic                 ma_read;
@@ -707,9 +708,11 @@ module qlsc_pipeline #(
     .jal          (ex_jal),
     .jalr         (ex_jalr),
     .hold_pc      (ex_hold_pc),
+    .expect_pc    (wb_next_pc),
     .result       (ex_result),
     .address      (ex_address),
-    .next_pc      (ex_next_pc)
+    .next_pc      (ex_next_pc),
+    .next_pc_equal (ex_next_pc_equal)
   );
 
   assign ex_pass_next = ~ex_control.last ? ex_pass + PASS_BITS'(1) : '0;
@@ -803,11 +806,12 @@ module qlsc_pipeline #(
     ma_store_ready <= ex_store_ready;
   end
 
-  // The leading copy is in WB while its trailing store is in EX, so its word and next PC are
-  // taken here for the MA compare instead of being selected from the slip entry in MA.
+  // The leading copy is in WB while its trailing store is in EX, so its word is taken here for
+  // the MA compare instead of being selected from the slip entry in MA. Its next PC is compared
+  // here already, which keeps that compare off the bank's write enable.
   always_ff @(posedge clk) begin
     ma_entry_code <= wb_code;
-    ma_entry_next_pc <= wb_next_pc;
+    ma_next_pc_equal <= ex_next_pc_equal;
   end
 
   qlsc_mul_pass #(
@@ -862,7 +866,7 @@ module qlsc_pipeline #(
 
   // The trailing store writes only if every replay cause known now is clear. A stale old
   // word found in this cycle does not hold back an armed flip.
-  assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & (ma_next_pc == ma_entry_next_pc);
+  assign ma_code_equal = ((ma_store_code ^ ma_flip) == ma_entry_code) & ma_next_pc_equal;
   assign ma_store_request = ma_valid & ma_store_ready & ma_fields_equal;
   assign ma_write = ma_store_request & ~(ma_subword & ma_stale) & ma_code_equal;
 
@@ -978,15 +982,24 @@ module qlsc_pipeline #(
     wb_store_match <= la_store_match;
   end
 
+  logic [31:0] ex_dividend;
+  logic [31:0] ex_divisor;
+
+  // Gate the divider's operands a stage early. Gating them in EX put ex_valid and its fanout
+  // in front of the divider's normalizing shift and first digits.
+  always_ff @(posedge clk) begin
+    ex_dividend <= op_rs1_value & {32{op_valid & op_control.div}};
+    ex_divisor <= op_rs2_value & {32{op_valid & op_control.div}};
+  end
+
   // Divide takes two passes; the divider carries the first pass's state to the second.
   qlsc_divider divider (
     .clk        (clk),
-    .in_valid   (ex_valid & ex_control.div),
     .in_op      (ex_control.funct3[1:0]),
     .in_pass    (ex_pass[0]),
     .in_slot    (ex_slot),
-    .in_a       (ex_rs1_value),
-    .in_b       (ex_rs2_value),
+    .in_a       (ex_dividend),
+    .in_b       (ex_divisor),
     .out_result (divide_result)
   );
 
