@@ -3,6 +3,7 @@
 module qlsc_csr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   // access from the core bridge
   input  logic             csr_req,
   input  logic             csr_write,
@@ -82,6 +83,7 @@ module qlsc_csr (
   logic [7:0]       start_mask;
   logic [5:0][31:0] counter;
   logic [5:0][31:0] snapshot;
+  logic             snapshot_clk;
   logic [1:0]       replay_sum;
   logic [1:0]       mismatch_sum;
   logic [3:0]       ecc_sum;
@@ -119,11 +121,25 @@ module qlsc_csr (
   end
 
   // Start PCs
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_pc <= '0;
-    end else if (write_strobe && csr_addr[6:5] == 2'b01) begin
-      start_pc[csr_addr[4:2]] <= csr_wdata;
+  for (genvar i = 0; i < 8; i++) begin : start_pc_gate
+    logic write;
+    logic start_pc_clk;
+
+    assign write = write_strobe & (csr_addr == {2'b01, 3'(i)});
+
+    qlsc_clock_gate gate (
+      .clk       (clk),
+      .enable    (~rst_n | write),
+      .test_mode (test_mode),
+      .gated_clk (start_pc_clk)
+    );
+
+    always_ff @(posedge start_pc_clk) begin
+      if (!rst_n) begin
+        start_pc[i] <= 32'h00000000;
+      end else if (write) begin
+        start_pc[i] <= csr_wdata;
+      end
     end
   end
 
@@ -166,7 +182,15 @@ module qlsc_csr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the snapshot
+  qlsc_clock_gate snapshot_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (write_strobe & (csr_addr == ADDR_SNAPSHOT))),
+    .test_mode (test_mode),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       snapshot <= '0;
     end else if (write_strobe && csr_addr == ADDR_SNAPSHOT) begin

@@ -7,9 +7,7 @@ module qlsc_pipeline #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   // thread control
   input  logic [3:0]   run_start,
   input  logic [3:0]   run_stop,
@@ -826,10 +824,28 @@ module qlsc_pipeline #(
   );
 
 
-  always_ff @(posedge clk) begin
-    if (ma_valid & ma_control.mul) begin
-      slot_acc[ma_slot] <= ma_acc_out;
+  // Gate each slot's accumulator
+  for (genvar s = 0; s < 8; s++) begin : acc_gate
+    logic        load;
+    logic        acc_clk;
+    logic [63:0] acc;
+
+    assign load = ma_valid & ma_control.mul & (ma_slot == 3'(s));
+
+    qlsc_clock_gate gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      if (load) begin
+        acc <= ma_acc_out;
+      end
     end
+
+    assign slot_acc[s] = acc;
   end
 
   always_comb begin
@@ -1005,6 +1021,7 @@ module qlsc_pipeline #(
   qlsc_slip_buffer slip_buffer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .id_pair          (id_slot[1:0]),
     .id_rs1           (id_instr[19:15]),
     .id_rs2           (id_instr[24:20]),
@@ -1182,14 +1199,29 @@ module qlsc_pipeline #(
 
   assign pair_halted = halted;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+  // Gate each pair's commit PC
+  // The gate opens on any start request, ahead of the busy checks that make it a start, so
+  // its enable stays a few gates from the registers.
+  for (genvar p = 0; p < 4; p++) begin : commit_pc_gate
+    logic        pc_clk;
+    logic [31:0] pc;
+
+    qlsc_clock_gate gate (
+      .clk       (clk),
+      .enable    (run_start[p] | (outcome_valid & outcome_commit & (outcome_pair == 2'(p)))),
+      .test_mode (test_mode),
+      .gated_clk (pc_clk)
+    );
+
+    always_ff @(posedge pc_clk) begin
       if (pair_start[p]) begin
-        commit_pc[p] <= start_pc[32 * p +: 32];
+        pc <= start_pc[32 * p +: 32];
       end else if (outcome_valid && outcome_pair == 2'(p) && outcome_commit) begin
-        commit_pc[p] <= outcome_next_pc;
+        pc <= outcome_next_pc;
       end
     end
+
+    assign commit_pc[p] = pc;
   end
 
   // Slot PCs and pass numbers circulate: position j holds slot (slot_count - j), so TS reads

@@ -3,6 +3,7 @@
 module qlsc_slip_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // ID: forwarding hit check
   input  logic [1:0]  id_pair,
   input  logic [4:0]  id_rs1,
@@ -211,25 +212,71 @@ module qlsc_slip_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lead & wb_valid & wb_final) begin
-      code[pair] <= wb_code;
-      rd[pair] <= wb_rd;
-      has_rd[pair] <= wb_has_rd;
-      pc[pair] <= wb_pc;
-      entry_next_pc[pair] <= wb_next_pc;
-      addr[pair] <= wb_addr;
-      kind[pair] <= wb_kind;
-      marks[pair] <= wb_marks;
-      unc[pair] <= wb_unc;
-    end
-  end
-
+  // Gate each pair's entry and old word
   // The old word is recorded at LA, so that the trailing copy can correct it in its EX.
-  always_ff @(posedge clk) begin
-    if (la_old_write) begin
-      old_word[la_pair] <= la_old_word;
+  for (genvar p = 0; p < 4; p++) begin : entry_gate
+    logic        entry_load;
+    logic        old_word_load;
+    logic        entry_clk;
+    logic        old_word_clk;
+    logic [38:0] entry_code;
+    logic [4:0]  entry_rd;
+    logic        entry_has_rd;
+    logic [31:0] entry_pc;
+    logic [31:0] entry_next;
+    logic [9:0]  entry_addr;
+    logic [4:0]  entry_kind;
+    logic [2:0]  entry_marks;
+    logic [2:0]  entry_unc;
+    logic [38:0] entry_old_word;
+
+    assign entry_load = lead & wb_valid & wb_final & (pair == 2'(p));
+    assign old_word_load = la_old_write & (la_pair == 2'(p));
+
+    qlsc_clock_gate gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    qlsc_clock_gate old_word_gate (
+      .clk       (clk),
+      .enable    (old_word_load),
+      .test_mode (test_mode),
+      .gated_clk (old_word_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        entry_code <= wb_code;
+        entry_rd <= wb_rd;
+        entry_has_rd <= wb_has_rd;
+        entry_pc <= wb_pc;
+        entry_next <= wb_next_pc;
+        entry_addr <= wb_addr;
+        entry_kind <= wb_kind;
+        entry_marks <= wb_marks;
+        entry_unc <= wb_unc;
+      end
     end
+
+    always_ff @(posedge old_word_clk) begin
+      if (old_word_load) begin
+        entry_old_word <= la_old_word;
+      end
+    end
+
+    assign code[p] = entry_code;
+    assign rd[p] = entry_rd;
+    assign has_rd[p] = entry_has_rd;
+    assign pc[p] = entry_pc;
+    assign entry_next_pc[p] = entry_next;
+    assign addr[p] = entry_addr;
+    assign kind[p] = entry_kind;
+    assign marks[p] = entry_marks;
+    assign unc[p] = entry_unc;
+    assign old_word[p] = entry_old_word;
   end
 
   // consecutive counted mismatches

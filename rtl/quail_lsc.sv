@@ -282,6 +282,7 @@ module quail_lsc #(
   qlsc_csr csr (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .csr_req            (csr_req),
     .csr_write          (csr_write),
     .csr_addr           (csr_addr),
