@@ -217,7 +217,21 @@ detailed_placement
 # Build the region trees and the fabric clock tree
 set tree_nets [lmap net $region_nets {$net getName}]
 lappend tree_nets [[[$block findBTerm clk_fabric] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets \
+
+# Add the nets behind the clock gates
+# With a list of nets, the tree builder leaves a gated net without a tree unless it is listed.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  incr gate_count
+}
+puts "clock: $gate_count clock gates, each with a tree of its own"
+
+# Pass the names as plain words
+# A gated net's name holds escaped brackets, which a Tcl list would brace, and the tree builder
+# splits its argument at spaces only (CTS-0056).
+clock_tree_synthesis -clk_nets [join $tree_nets] \
   -root_buf $tap_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $fanout_max -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -balance_levels -apply_ndr none
