@@ -693,7 +693,7 @@ Scan
 
 Scan has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the fabric domain and
 chains 0 to 6 the core domain, balanced within 10% and stitched by placement. No chain ends on the first
-stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, opened in test mode.
+stage of a synchronizer. The clock gates are open in test mode (see `Clock gates`_).
 In the RTL the scan ports stand unconnected and ``scan_out`` is tied low, and the flow stitches the
 chains. Memory contents are undefined after scan shift.
 
@@ -870,6 +870,114 @@ first branch buffers use a rule of twice the minimum width and spacing. The macr
 tapped from the tree about 0.6 ns ahead of the registers around them (see `Timing per stage`_).
 ``clk_fabric`` serves only the fabric domain, which lies with the AHB slave at the south centre, and its
 tree stays local there.
+
+Clock gates
+-----------
+
+Registers that a slot or a pair loads at most one cycle in eight take their clock through a clock
+gate. Each gate is an ``sg13g2_slgcp_1`` cell behind the wrapper ``qlsc_clock_gate``. Its latch takes
+the enable while the clock is low and passes the next rising edge only if the enable was high.
+``test_mode`` drives the cell's test enable, so every gate is open in shift mode and scan reaches every
+flop. In func and mbist modes ``test_mode`` is held at 0 and the enables alone decide.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 26 16 14 10 34
+
+   * - Group
+     - Module
+     - Registers
+     - Gates
+     - Enable
+   * - multiply accumulator of each slot
+     - qlsc_pipeline
+     - 2 x 8 x 64
+     - 16
+     - a valid multiply pass of that slot in MA
+   * - slip buffer entry of each pair
+     - qlsc_slip_buffer
+     - 2 x 4 x 130
+     - 8
+     - the leading copy's last pass of that pair in WB
+   * - old word of each pair
+     - qlsc_slip_buffer
+     - 2 x 4 x 39
+     - 8
+     - the leading copy of a store of that pair in LA
+   * - commit PC of each pair
+     - qlsc_pipeline
+     - 2 x 4 x 32
+     - 8
+     - a RUN_START bit or a commit of that pair
+   * - start PCs
+     - qlsc_csr
+     - 8 x 32
+     - 8
+     - core reset, or a write to that start PC
+   * - counter snapshot
+     - qlsc_csr
+     - 192
+     - 1
+     - core reset, or a write to SNAPSHOT
+
+The 49 gates clock 3,080 of the block's 11,722 registers. Each enable is exactly the group's load
+condition, taken from registers through a few gates, except that of a commit PC. That one opens on
+any RUN_START bit of its pair, ahead of the busy checks that turn the bit into a start. Every gated
+register keeps its own hold multiplexer, so the gates save clock power and change no logic. Without
+the multiplexers the cell area would fall by about 45,800 um2 (4.3%), and the utilization at the
+floorplan to 50.7%, below the 52% of the fixed outline (trial synthesis of the gates without
+the multiplexers).
+
+The following registers take the free clock:
+
+- Slot PCs and pass numbers circulate through all eight positions in every cycle.
+- The stage registers of the pipelines, the multiplier and the divider load in every cycle.
+- The event counters count every cycle or every commit, which under load is every other cycle.
+- A fault report loads on the compare's halt outcome, which is the deepest logic in WB and leaves no
+  time for a gate's enable.
+- The held load addresses of the stale watch are 10 bits a pair, too few to pay for a gate.
+- The memory BIST sequencer steps in every cycle while it runs, and each collar registers the
+  broadcast bus in every cycle.
+
+A gate stands at the leaves of the register tree and drives a tree of its own, so its enable has
+nearly the whole period, while the gated registers take their clock one gate and a few buffers later
+than their neighbours.
+
+.. list-table:: Load window of the peak workload on the synthesized netlist, typical corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power in mW
+     - Without gates (16dcbf5)
+     - With gates (7b4bbb7)
+     - Change
+   * - registers
+     - 92.7
+     - 70.7
+     - -22.0
+   * - clock gates
+     - 0
+     - 0.2
+     - +0.2
+   * - logic
+     - 4.3
+     - 4.3
+     - 0
+   * - macros
+     - 63.8
+     - 63.8
+     - 0
+   * - total
+     - 160.8
+     - 139.0
+     - -21.8 (-13.6%)
+
+Both netlists ran the bench's peak workload in Verilator, with cell models written from the kit's
+Liberty functions, and OpenSTA took every pin's activity from the load window (3,095 core cycles).
+The netlists carry no wire, clock tree or scan load, so the figures compare the two designs and are
+not the block's power. The clock tree below the gates idles with them, which should add to the
+saving on a layout, but no layout with the gates has been analysed yet. Sign-off's power check on the
+routed layout gives the figure that counts (run 107: 191.5 mW, of which 39.9 mW in the clock tree).
 
 Power grid
 ----------
