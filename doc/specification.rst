@@ -939,9 +939,11 @@ The following registers take the free clock:
 - The memory BIST sequencer steps in every cycle while it runs, and each collar registers the
   broadcast bus in every cycle.
 
-A gate stands at the leaves of the register tree and drives a tree of its own, so its enable has
-nearly the whole period, while the gated registers take their clock one gate and a few buffers later
-than their neighbours.
+Each gate drives a tree of its own, which the tree builder hangs from the region tree so that the
+gated registers see about the same latency as their neighbours. The gate's clock pin is then reached
+early, and its enable loses that lead from the period. In the clock tree stage of commit 717daed
+(slow corner, wires estimated from placement), the gates' clock pins are reached at 0.62 to 0.74 ns
+against a mean of 1.46 ns at the registers, and the worst enable meets setup with 3.93 ns to spare.
 
 .. list-table:: Load window of the peak workload on the synthesized netlist, typical corner
    :header-rows: 1
