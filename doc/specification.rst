@@ -734,8 +734,8 @@ and sites of 0.48 um. The flow now takes the core of run 007 from ``flow/quail_l
 the outline to be frozen, so that an RTL change of a few cells no longer moves it by a row. It leaves
 about 20 um between core and die (20.16 um east and west, 22.68 um north and south). It finds each
 macro by its master and its place in the hierarchy and places it as described below. The floorplan
-check holds the die and core to that outline and the utilization at the floorplan to 52% at the whole
-percent, since no tolerance is given for it.
+check holds the die and core to that outline and the utilization at the floorplan to at most 52% at
+the whole percent, since the outline is fixed and later RTL can only lower the figure.
 
 The coordinates below are read from the floorplan that the flow of commit bbf4bdd builds on the
 frozen outline (see `Outline`_), in um from the die's south-west corner. The floorplan script places
@@ -922,12 +922,12 @@ flop. In func and mbist modes ``test_mode`` is held at 0 and the enables alone d
      - core reset, or a write to SNAPSHOT
 
 The 49 gates clock 3,080 of the block's 11,722 registers. Each enable is exactly the group's load
-condition, taken from registers through a few gates, except that of a commit PC. That one opens on
-any RUN_START bit of its pair, ahead of the busy checks that turn the bit into a start. Every gated
-register keeps its own hold multiplexer, so the gates save clock power and change no logic. Without
-the multiplexers the cell area would fall by about 45,800 um2 (4.3%), and the utilization at the
-floorplan to 50.7%, below the 52% of the fixed outline (trial synthesis of the gates without
-the multiplexers).
+condition, taken from registers through a few gates, so the gate alone holds the register and it
+has no hold multiplexer. The commit PC is the exception. Its gate opens on any RUN_START bit of its
+pair, ahead of the busy checks that turn the bit into a start, so those registers keep their hold
+multiplexer. Leaving out the other multiplexers takes about 45,800 um2 (4.3%) of cells away, and the
+utilization at the floorplan falls from the 52% at which the outline was fixed to about 50.7%
+(trial synthesis of the gates without the multiplexers). The outline stays as fixed at RTL freeze.
 
 The following registers take the free clock:
 

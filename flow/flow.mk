@@ -3,7 +3,7 @@
 FLOW_DESIGN := quail_lsc
 FLOW_DIR := $(BUILD)/$(FLOW_DESIGN)
 FLOW_SETUP := flow/$(FLOW_DESIGN)/setup.tcl
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 export BUILD_DIR := $(FLOW_DIR)
 export FLOW_SETUP

@@ -137,7 +137,7 @@ module qlsc_csr (
     always_ff @(posedge start_pc_clk) begin
       if (!rst_n) begin
         start_pc[i] <= 32'h00000000;
-      end else if (write) begin
+      end else begin
         start_pc[i] <= csr_wdata;
       end
     end
@@ -193,7 +193,7 @@ module qlsc_csr (
   always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       snapshot <= '0;
-    end else if (write_strobe && csr_addr == ADDR_SNAPSHOT) begin
+    end else begin
       snapshot <= counter;
     end
   end

@@ -844,9 +844,7 @@ module qlsc_pipeline #(
     );
 
     always_ff @(posedge acc_clk) begin
-      if (load) begin
-        acc <= ma_acc_out;
-      end
+      acc <= ma_acc_out;
     end
 
     assign slot_acc[s] = acc;

@@ -248,23 +248,19 @@ module qlsc_slip_buffer (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_load) begin
-        entry_code <= wb_code;
-        entry_rd <= wb_rd;
-        entry_has_rd <= wb_has_rd;
-        entry_pc <= wb_pc;
-        entry_next <= wb_next_pc;
-        entry_addr <= wb_addr;
-        entry_kind <= wb_kind;
-        entry_marks <= wb_marks;
-        entry_unc <= wb_unc;
-      end
+      entry_code <= wb_code;
+      entry_rd <= wb_rd;
+      entry_has_rd <= wb_has_rd;
+      entry_pc <= wb_pc;
+      entry_next <= wb_next_pc;
+      entry_addr <= wb_addr;
+      entry_kind <= wb_kind;
+      entry_marks <= wb_marks;
+      entry_unc <= wb_unc;
     end
 
     always_ff @(posedge old_word_clk) begin
-      if (old_word_load) begin
-        entry_old_word <= la_old_word;
-      end
+      entry_old_word <= la_old_word;
     end
 
     assign code[p] = entry_code;

@@ -65,6 +65,13 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer Metal5
 }
 
+# Time the macros' clock pins with the clock tree's lead
+# Placement times ideal clocks, and without the lead its repair left the bank inputs 0.5 ns
+# short of what the routed clock gives them.
+proc set_memory_lead {} {
+  set_clock_latency [expr {-$::memory_lead}] [get_pins -quiet {*/A_CLK */B_CLK}]
+}
+
 # Setup margins by stage
 # The global routes' estimate read run 107's worst path 0.43 ns kind of its extraction. The ECO
 # stage aims at a small positive slack on its own extraction, since sign-off extracts again at

@@ -8,6 +8,7 @@ source flow/lib/open.tcl
 # cells that detailed placement moved kept their earlier wire estimates.
 open_stage detail_place
 read_constraints $timing_mode
+set_memory_lead
 set_wire_parasitics
 estimate_parasitics -placement
 report_placed_timing $::env(BUILD_DIR)/detail_place

@@ -13,9 +13,6 @@ set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set region_width_max 350.0
 set fanout_max 8
 
-# Macros take their clock this far ahead of the registers' mean arrival (slow corner), so that
-# register-driven macro inputs meet the macros' long hold time.
-set memory_lead 0.6
 set lead_tolerance 0.07
 
 # Place a buffer and return the net that it drives

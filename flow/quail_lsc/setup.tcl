@@ -1,7 +1,7 @@
 # Quail-LSC flow settings
 
 set design quail_lsc
-set flow_threads 4
+set flow_threads 8
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,6 +53,10 @@ set scan_enable scan_en
 set timing_mode func
 set clock_ports {clk_core clk_fabric}
 set timing_corner slow
+
+# Macros take their clock this far ahead of the registers' mean arrival (slow corner), so that
+# register-driven macro inputs meet the macros' long hold time.
+set memory_lead 0.6
 
 # Placement
 # Target density of the standard cells in the space the macros leave.
