@@ -1083,8 +1083,11 @@ Outline
    * - Macro area
      - 1,181,948 um2
      - sum
-   * - Cell area of the frozen RTL, 66,661 cells
+   * - Cell area at the first freeze (749c094), 66,661 cells
      - 1,057,070 um2
+     - synthesis
+   * - Cell area of the frozen RTL (d6263b0), 62,042 cells
+     - 1,021,346 um2
      - synthesis
    * - Core area at 52% utilization
      - 4.318 mm2
@@ -1103,8 +1106,10 @@ Utilization counts standard cells and macros over the core area, as the floorpla
 placement figure count it. The plan's estimate of 32,000 cells at 18 um2 each (576,000 um2) gave a core
 of about 2330 by 1456 um. Synthesis replaced it, and the cells take about 15.9 um2 each. The core was
 sized at 52% and 1.6 to 1 from run 007's synthesis, and the outline was fixed at that core at RTL
-freeze. The RTL is frozen as it stands at commit 749c094, and it fills the core to 51.8%. After the
-freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+freeze (commit 749c094), which filled the core to 51.8%. The RTL is now frozen as it stands at commit
+d6263b0 (62,042 cells, 1,021,346 um2), which fills the same core to 50.9%, since the clock gates took
+the hold multiplexers of the gated registers away. After the freeze an RTL change needs a reason from
+a report, a review or a failing test, given in its commit.
 
 The core height has a lower bound. A column is 1142.78 um tall, each code bank is 118.78 um, and each
 of the two channels is at least 35 um, which gives 1142.78 + 2 x 118.78 + 2 x 35 = 1451 um. The core of

@@ -59,22 +59,27 @@ instructions only. The specification gives the figures, and the miss is listed i
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 749c094, the last commit that changed `rtl/`. From here on an
-RTL change needs a reason from a report, a review or a failing test, written in its commit message. The last changes before the
-freeze came from these runs: the MA request and grant loop that set run 106's setup figure (runs 008
-and 010), the store flip decoded in EX (design review E1 and E2, run 011), and the held crossing
-answer and fault record kept through a core reset (design review C1 to C3). The outline is fixed with
-the RTL:
+The RTL is frozen as it stands at commit d6263b0, the last commit that changed `rtl/`. From here on an
+RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The outline was fixed at the first freeze (commit 749c094), after the MA request and grant loop that
+set run 106's setup figure (runs 008 and 010), the store flip decoded in EX (design review E1 and E2,
+run 011), and the held crossing answer and fault record kept through a core reset (design review C1
+to C3). One batch of changes came after it, each with its report in its commit: the divider's
+operands registered in OP, the trailing store's next-PC compare in EX and the stale watch's hit
+registered a cycle ahead (run 108 and design review E1), and 49 clock gates on the per-slot, per-pair
+and configuration registers (run 107's clock power). The outline stays as fixed:
 
 | item | value |
 |---|---|
-| synthesized cells, frozen RTL | 66,661 cells, 1,057,070 um2 |
+| synthesized cells, first freeze (749c094) | 66,661 cells, 1,057,070 um2 |
+| synthesized cells, frozen RTL (d6263b0) | 62,042 cells, 1,021,346 um2 |
 | macros | 16, 1,181,948 um2 |
-| core | 2630.88 x 1644.30 um, 4,325,956 um2, 51.8% utilization |
+| core | 2630.88 x 1644.30 um, 4,325,956 um2, 51.8% utilization at the first freeze, 50.9% now |
 | die | 2671.20 x 1689.66 um, 4,513,420 um2, 1.58 to 1 |
 
 `flow/quail_lsc/outline.tcl` holds the core and die, the floorplan builds them, and the floorplan check
-holds the layout to them. The die area stands as a goal on `die_area_um2` in `signoff/quail_lsc.toml`.
+holds the layout to them. The die area stands as a goal on `die_area_um2` in the specification's
+limits (`signoff/quail_lsc.limits.toml`).
 
 ## Using the repository
 
