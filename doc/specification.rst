@@ -1453,6 +1453,59 @@ cycles, which is one checked instruction per cycle when nothing replays and ever
 single-pass. A multiply or divide commits once for all its passes, so one checked instruction per cycle
 holds for single-pass instructions only.
 
+Mutants that the runs leave
+---------------------------
+
+Sign-off's mutant check on the frozen RTL (commit d6263b0) left five survivors, three of the 30
+drawn over all modules and two of the 20 in control logic. Two cases of ``sharing`` were added for
+them, and with these the check catches 28 of 30 and 19 of 20 (sign-off's function checks run on the
+commit that added the cases). The other three survivors change no output in any mode that this
+specification defines, so no port-level test can tell them from the design, and they stand as known
+weaknesses of the testbench.
+
+.. list-table:: Survivors of the mutant check on commit d6263b0
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 10
+     - bit 1 of the AHB lock's word address inverted (``qlsc_data_xbar``)
+     - Caught by ``sharing``. Three pairs each store a byte into one word and load it back at once, while
+       the AHB side writes bytes into the fourth lane. With the lock on another word, a store granted
+       between the AHB read and its merged write is undone by that write, and the load back differs.
+       The older case with byte storers missed it, because the next store rewrote the lost byte before
+       anything read it.
+   * - 99
+     - ``release_now`` inverted in the reservation claim (``qlsc_pipeline``)
+     - Caught by ``sharing``. A pair loads a word in a loop while a pair of the other pipeline stores
+       to it in 30 consecutive turns, and each of these writes falls inside the load's stale window.
+       Only the reservation that the replayed load claims refuses the next write and lets a load
+       through during the burst. With no claim sent, every load sees the word before or after the
+       burst, never a value from inside it.
+   * - 19
+     - the hold term of the stale watch's next held bit stuck at 1 (``qlsc_stale_watch``)
+     - Not testable, the mutant is equivalent. The term feeds only the registered hit. The mutant raises
+       a hit only for a word that is not held in the next cycle, and ``stale`` is gated by the held bit.
+       The stale bit that such a hit can set is cleared by the leading read that holds the word again,
+       in the same cycle. ``stale`` therefore never changes, and neither does any output.
+   * - 21
+     - clock inverted at the clock gate of pipeline 1's slot 2 accumulator (``qlsc_clock_gate``)
+     - Not testable. The gate's enable and the accumulator's data come from registers of the rising edge,
+       so in func and mbist modes the accumulator loads the same value at the falling edge, half a cycle
+       early. Only EX reads it, and only for the same slot, seven cycles later, because EX holds the next
+       slot whenever MA holds this one. With ``test_mode`` high every gate is open, but that is shift
+       mode, in which the pipeline has no defined function to check.
+   * - 90
+     - ``port_q`` stuck at 0 in the port A BIST enable of a register file's two-port macro
+       (``qlsc_mbist_collar``)
+     - Not testable. Whenever memory BIST works on port B, port A makes the same access at the same
+       address. A write is the same write, and the kit's model stores the same word. A read updates only
+       port A's read data, which is compared only while port A is under test, after port A's own read
+       has replaced it. A silicon macro may not accept the same address on both ports in one cycle, and
+       only a test of the macro itself would show that.
+
 
 Model checking
 ==============

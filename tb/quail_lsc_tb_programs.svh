@@ -203,6 +203,59 @@
     emit(ECALL);
   endfunction
 
+  // Stores 1 to count into one byte and loads each back at once
+  //
+  // Words at result: progress count, failure flag.
+  function automatic void emit_byte_keeper(input int pair, input int address, input int count, input int result);
+    int failure;
+    int loop;
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    emit(jal(0, 16));
+    failure = here();
+    emit(addi(14, 0, -1));
+    emit(sw(14, 20, 4));
+    emit(ECALL);
+    emit_li(10, address);
+    emit_li(20, result);
+    emit_li(11, count);
+    emit(addi(12, 0, 0));
+    loop = here();
+    emit(addi(12, 12, 1));
+    emit(sb(12, 10, 0));
+    emit(lbu(13, 10, 0));
+    emit(bne(13, 12, failure - here()));
+    emit(bne(12, 11, loop - here()));
+    emit(sw(12, 20, 0));
+    emit(ECALL);
+  endfunction
+
+  // Stores 1 to count into one word in consecutive turns, from registers set beforehand
+  function automatic void emit_store_burst(input int pair, input int address, input int count);
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    for (int index = 1; index <= count; index++) begin
+      emit(addi(index, 0, index));
+    end
+    for (int index = 1; index <= count; index++) begin
+      emit(sw(index, 0, address));
+    end
+    emit(ECALL);
+  endfunction
+
+  // Loads one word count times and stores each value seen into a log
+  function automatic void emit_load_log(input int pair, input int address, input int count, input int log);
+    int loop;
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    emit_li(20, log);
+    emit_li(11, count);
+    loop = here();
+    emit(lw(6, 0, address));
+    emit(sw(6, 20, 0));
+    emit(addi(20, 20, 4));
+    emit(addi(11, 11, -1));
+    emit(bne(11, 0, loop - here()));
+    emit(ECALL);
+  endfunction
+
   // A load from one word and a store of it to another; returns the load's address in code
   function automatic int emit_copy(input int pair, input int from, input int to);
     int load_pc;

@@ -1096,6 +1096,12 @@
   localparam int MULTIPASS_ITERATIONS = 170;
   localparam int MULTIPASS_CODE_READS = 400;
 
+  // Lengths of the lock and reservation cases
+  localparam int KEEPER_STORES = 60;
+  localparam int KEEPER_AHB_WRITES = 40;
+  localparam int BURST_LOADS = 24;
+  localparam int BURST_STORES = 30;
+
   // sharing: conflicts, stale loads, reservations and sub-word stores, with a commit watchdog per pair
   task automatic run_sharing();
     counters_t   start_counts;
@@ -1105,6 +1111,10 @@
     ahb_status_e status;
     int          stored;
     int          pollers [6];
+    int          keepers [3];
+    logic [7:0]  ended;
+    int          midway;
+    logic [31:0] previous;
     logic [31:0] word;
     logic [31:0] lanes_seen;
     logic [63:0] loop_result;
@@ -1112,6 +1122,7 @@
     int          pipe;
     int          code_word;
     pollers = '{0, 1, 3, 4, 5, 7};
+    keepers = '{0, 4, 1};
     lanes_seen = 32'h0;
 
     // the case, with each pair's counter word watched (review finding R1 among its loads)
@@ -1247,6 +1258,71 @@
     check_word('h31C, 32'h11993344, "byte store into a word with a single-bit error");
     check_word(pair_area(3), 32'h11993344, "merged word loaded back");
     clear_irq(8'hFF);
+
+    // byte stores loaded back at once beside AHB byte writes into the same word
+    //
+    // A store granted between the AHB side's read and merged write would be undone by that write, and the
+    // next load shows it. The lock must cover exactly the AHB side's word.
+    note("byte stores loaded back beside AHB byte writes into their word");
+    program_clear();
+    data_clear();
+    emit_byte_keeper(0, 'h320, KEEPER_STORES, pair_area(0));
+    emit_byte_keeper(4, 'h321, KEEPER_STORES, pair_area(4));
+    emit_byte_keeper(1, 'h322, KEEPER_STORES, pair_area(1));
+    load_code();
+    load_data();
+    start_pairs(8'h13);
+    for (stored = 1; stored <= KEEPER_AHB_WRITES; stored++) begin
+      ahb_write_sized(data_address('h323), SIZE_BYTE, 32'(stored), status);
+      if (status != AHB_OKAY) begin
+        fail($sformatf("AHB byte write %0d beside byte keepers ended %s", stored, status.name()));
+      end
+    end
+    ended = irq & 8'h13;
+    note($sformatf("%0d AHB byte writes done, byte keepers ended: %02h", KEEPER_AHB_WRITES, ended));
+    wait_irq(8'h13, 40000, "byte keepers");
+    foreach (keepers[index]) begin
+      check_word(pair_area(keepers[index]) + 4, 32'h0, $sformatf("pair %0d loaded back another byte than it stored",
+                                                               keepers[index]));
+      check_word(pair_area(keepers[index]), 32'(KEEPER_STORES), $sformatf("pair %0d byte keeper progress", keepers[index]));
+    end
+    if (ended != 8'h00) begin
+      fail($sformatf("byte keepers %02h ended before the last AHB byte write", ended));
+    end
+    check_word('h320, {8'(KEEPER_AHB_WRITES), {3{8'(KEEPER_STORES)}}}, "word of three byte keepers and the AHB side");
+    clear_irq(8'h13);
+
+    // loads against a store of the other pipeline in every turn
+    //
+    // The burst's write lands inside each load's stale window, so the load replays, and only the
+    // reservation that it then claims refuses the burst's next write and lets a load through mid-burst.
+    note("loads against a burst of word stores of the other pipeline");
+    program_clear();
+    data_clear();
+    emit_load_log(1, 'h700, BURST_LOADS, 'h340);
+    emit_store_burst(4, 'h700, BURST_STORES);
+    load_code();
+    load_data();
+    start_pairs(8'h02);
+    start_pairs(8'h10);
+    wait_irq(8'h12, 20000, "loads against a store burst");
+    midway = 0;
+    for (int entry = 0; entry < BURST_LOADS; entry++) begin
+      ahb_read(data_address('h340 + 4 * entry), word);
+      if (entry > 0 && word < previous) begin
+        fail($sformatf("load %0d against a store burst went back from %0d to %0d", entry, previous, word));
+      end
+      if (word > 0 && word < BURST_STORES) begin
+        midway = midway + 1;
+      end
+      previous = word;
+    end
+    note($sformatf("%0d of %0d loads saw the store burst in progress", midway, BURST_LOADS));
+    if (midway == 0) begin
+      fail("no load went through during a burst of stores to its word, so no reservation was held");
+    end
+    check_word('h700, 32'(BURST_STORES), "word after the store burst");
+    clear_irq(8'h12);
 
     // AHB code reads against the fetches of divides and multiplies in both copies (review cases D1, D2)
     //
