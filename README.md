@@ -105,9 +105,10 @@ Other targets:
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
 | `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
+| `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 
-Stages rerun only when the content of their inputs changes. OpenROAD runs use 4 threads, so results
-repeat.
+Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
+111), since results repeat only at one thread count.
 
 ## Required tools
 
@@ -128,5 +129,5 @@ repeat.
 | `flow/` | the Tcl flow: `flow/lib/` and the block's own files in `flow/quail_lsc/` |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
