@@ -43,6 +43,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 108   MA request change routed        det. route  -1.113   -302.1    -0.179   0        0     1,054,394
 109   grid vias beside the code banks floorplan   --       --        --       --       0     --
 110   repair on routes and in the ECO ECO         -2.608   -1021.4   -0.088   0        0     --
+111   frozen RTL with the edge bars   sign-off    -1.426   -434.9    met      0        25    1,057,070
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -78,3 +79,4 @@ Records:
 - ``108-ma-change-routed.rst``
 - ``109-grid-via-overlap.rst``
 - ``110-repair-on-routes.rst``
+- ``111-frozen-rtl-edge-bars.rst``
