@@ -80,7 +80,9 @@ if {$setup_violating || $hold_violating || $design_violating} {
   # Buffer the macros' slow inputs at their pins
   # A macro input allows 0.6 ns, and drivers that stand far off gave run 107's A_DIN 0.99 ns
   # at sign-off. repair_design alone left 20 such pins: it times the nets that it makes on
-  # estimates until they are routed. A buffer at the pin leaves only a stub to the macro.
+  # estimates until they are routed. A buffer at the pin leaves only a stub to the macro. The
+  # stub takes the buffer's name with a suffix, since Yosys refuses a netlist in which a net and
+  # an instance share a name.
   set macro_input_slew 0.45
   set pin_buffers 0
   foreach pin [get_pins -filter "direction == input" *.macro/*] {
@@ -90,7 +92,7 @@ if {$setup_violating || $hold_violating || $design_violating} {
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
-      -buffer_name macro_input_$pin_buffers -net_name macro_input_$pin_buffers
+      -buffer_name macro_input_$pin_buffers -net_name macro_input_${pin_buffers}_out
     incr pin_buffers
   }
   puts "eco: $pin_buffers macro inputs buffered at their pins"
