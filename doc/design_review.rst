@@ -327,8 +327,9 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        TopVia2 cuts at 60% of the technology LEF's limit (6 mA a cut) and 4 or 5 at the limit itself
        (10 mA a cut), and over a middle tap 4, or 2 or 3. Closed. The specification (Power, Current
        density) now gives these measured figures and cut counts in place of the 150 mW estimate.
-       Run 107's grid has no edge bars, so the share per tap is taken again from the first routed
-       run with them.
+       Run 107's grid has no edge bars. Run 112, with the bars and the clock gates, draws 168.7 mW,
+       and its taps carry 21.5 to 38.5 mA at 1.25 times, which needs at most 7 cuts at 6 mA a cut
+       (``doc/power_tables.rst``). The specification's tap figures are still run 107's.
    * - D9
      - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
        at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst
@@ -360,7 +361,14 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        with neither enable. The specification (Timing per stage) lists the endpoints that the compare
        reaches, ``A_WEN`` of the data banks and the stale watch, INJ_MEM and MD registers, with their
        budget and the setup of the kit's Liberty.
-     - Fixed in the RTL, timing open. In the placement of commit 7cbec9f (``make place``, ideal clocks,
+     - Closed with the routed clock. Run 112 (RTL d6263b0, in which the next-PC compare moved to EX
+       and the stale watch registers its hit a cycle ahead) was timed on its final layout with the
+       flow's own extraction at the slow corner and the clock propagated (OpenSTA on the views'
+       SPEF, not sign-off's maximum-RC extraction): the worst ``A_WEN`` is +0.238 ns (bank 0) and
+       the worst ``A_REN`` +0.459 ns (bank 1), against -0.582 ns and -0.303 ns on run 111's layout
+       of the first freeze in the same analysis. Hold at both pins is +0.6 ns or more. The same
+       analysis leaves the register files' write port open (``A_DIN`` -0.333 ns, ``A_MEN``
+       -0.235 ns), which sign-off's slack rows carry. Earlier history: in the placement of commit 7cbec9f (``make place``, ideal clocks,
        worst setup -0.517 ns in the divider) no path leads from INJ_CMP to a bank pin or from the
        compare to ``A_REN``. With the macro clock taken 0.6 ns early, as in the failing case, the worst
        ``A_WEN`` comes to -0.389 ns (bank 0, from the stale watch's held address through the sub-word
@@ -368,8 +376,7 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        to +0.062 ns, and the worst ``A_REN`` to -0.091 ns (bank 1, from ``ma_slot`` through the
        arbiter's grant). The placement of the change gave -0.256 ns and -0.220 ns. Placement times the
        macro pins with ideal clocks, so its repair does not see the lead and leaves these paths with 0.2
-       to 0.5 ns of ideal slack. Slow-corner timing of ``A_WEN`` and ``A_REN`` after the clock tree is
-       still to be seen in a run. ``replay`` keeps the flipped store cases as the functional check, and
+       to 0.5 ns of ideal slack; placement now times them with the lead. ``replay`` keeps the flipped store cases as the functional check, and
        they pass with the same replay and mismatch counts as before.
    * - E2
      - The interface specification (Memory banks) says that a trailing store requests its bank when

@@ -152,7 +152,13 @@ whole of the block's share, and the drop on the chip's TopMetal2 comes on top of
 13.7 mV (1.14%) on VDD and 16.1 mV (1.34%) on VSS, 17.1 and 20.1 mV at 1.25 times against 24.0 mV.
 The multiply-and-load phase of the workload draws 166.1 mW and drops 1.08% and 1.23%.
 
-The maps below show run 107 per rail (``make power-maps RUN=107``). The current-density maps give the
+Run 112, the closure run with the clock gates and the edge bars, draws 168.7 mW in the load phase and
+drops 6.7 mV (0.56%) on VDD and 7.4 mV (0.62%) on VSS, 8.4 and 9.3 mV at 1.25 times. Its heaviest tap
+carries 38.5 mA at 1.25 times and needs 7 TopVia2 cuts at 6 mA a cut, and no grid item exceeds 60% of
+the LEF's limit. ``doc/power_tables.rst`` holds its tables of drop, current per tap and cuts, and worst
+grid item per layer. The tap table above and the text before this paragraph still give run 107.
+
+The maps below show run 112 per rail (``make power-maps RUN=112``). The current-density maps give the
 worst grid item in each 5 um square at 1.25 times the current as a share of 60% of the LEF's limit.
 The drop maps give the worst cell supply pin in each square at 1.25 times the drop as a share of 2%.
 Black squares are the taps. The colour bar under each map runs from 0 to 150%, with a black tick at
@@ -161,19 +167,19 @@ three pixels wide. The blank areas of the drop maps are the macros.
 
 .. figure:: power_density_VDD.png
 
-   VDD current density at 1.25 times (run 107)
+   VDD current density at 1.25 times (run 112)
 
 .. figure:: power_density_VSS.png
 
-   VSS current density at 1.25 times (run 107)
+   VSS current density at 1.25 times (run 112)
 
 .. figure:: power_ir_VDD.png
 
-   VDD static drop at 1.25 times against 2% (run 107)
+   VDD static drop at 1.25 times against 2% (run 112)
 
 .. figure:: power_ir_VSS.png
 
-   VSS static drop at 1.25 times against 2% (run 107)
+   VSS static drop at 1.25 times against 2% (run 112)
 
 
 Pins

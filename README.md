@@ -9,48 +9,47 @@ changes only when both copies agree. A mismatch replays the pair, and the third 
 a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
 hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
-![Placed design](doc/layout.png)
+![Routed layout, run 112](doc/layout_routed.png)
 
-The picture is the placed design of run 007 (`make layout-image`): pipeline 0 in the west third and
-pipeline 1 in the east third with their register-file columns, code banks at the north and south
-edges, and the four data banks in the centre.
+The picture is the routed layout of run 112 as OpenROAD's GUI draws it with its heat maps on (`make
+layout-routed-image`): pipeline 0 in the west third and pipeline 1 in the east third with their
+register-file columns, code banks at the north and south corners, and the four data banks in the
+centre column.
 
-The design is not signed off. Run 106 took the RTL of commit c62663e through the clock tree, routing,
-an ECO stage, fill and GDS, and ran the whole sign-off on it (`runs/106-first-full-pass.rst`). Its
-ECO stage left the four clock-trunk nets open, and run 107 repeated the ECO with the trunk nets routed
-afresh and ran the whole sign-off again (`runs/107-trunk-nets-rerouted.rst`). Routing, LVS, extraction,
-equivalence with the synthesized netlist and the RTL, and the clock crossings then pass, with the bench
-and gate-level simulation on both netlists (memory BIST and the peak workload among the runs),
-coverage, mutants, power, IR drop, hold in every mode and corner, clocks, constraints, placement, grid
-and antennas (26 checks, verdict SIGNOFF OPEN). Setup misses by 3.054 ns at the slow corner, slew and capacitance exceed their limits on
-about 60 pins, the grid leaves a few DRC markers, and the grid's current density exceeds its limit. The
-RTL has changed since, to close the MA request and grant loop that set the setup figure (run 108 routes
-it to -1.113 ns), and it is now frozen (see RTL freeze). Every open item stands in `signoff/pending`
-with its figure, and in the design review (`doc/design_review.rst`).
+The design is not signed off. Run 112 took the RTL frozen at commit d6263b0 (the setup-cause fixes
+and 49 clock gates) through the whole flow with `make signoff`, at commit 3bbe6c7
+(`runs/112-closure-run.rst`). Its sign-off run ended SIGNOFF FAIL with 26 checks passing: DRC found
+no marker and failed only on two grid rows of `signoff/pending` that nothing fell under any more,
+which were removed after the run. Setup misses by 0.495 ns at the slow corner on 273 endpoints, and
+18 slew, 24 capacitance and 14 fanout limits are exceeded. LVS, routing, antennas, equivalence with
+the synthesized netlist and the RTL, crossings, clocks, hold in every mode and corner, power, IR drop
+and every function check pass, and so do the project's own checks but the clock trunk rule, which
+finds one narrow segment on a trunk net. Every open item stands in
+`signoff/pending` with its figure and cause, and in the design review (`doc/design_review.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 106 (bench `stream`) |
-| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 106 (bench `stream`) |
-| bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass, 22.5 s simulated | run 106 |
-| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | 11 of 11 pass on both, from three random starts and all ones | runs 106, 107 (gatesim) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 106 |
-| coverage | 90% lines and branches | 99.86% lines, 99.60% branches | run 106 |
-| planned size | estimate 32,000 cells, ceiling 96,000 | 67,586 cells (multiplier 16 by 8) | run 106 |
-| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.517 ns, TNS -60.7 ns, with the measured wire values | run 011, 7cbec9f |
-| setup, all modes, slow corner with maximum RC | 0 ns | -3.054 ns in func and mbist (1,542 endpoints), +3.385 ns in shift; the frozen RTL's MA change routes to -1.113 ns (flow extraction) | runs 107, 108 |
-| hold, all modes and corners | 0 ns | met, +0.013 ns at the worst (run 107; +0.051 ns in run 106) | runs 106, 107 |
-| floorplan utilization and outline | 52%, near 1.6 to 1 | 51.8%, core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 106 |
+| throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 112 (bench `stream`), 3bbe6c7 |
+| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 112 (bench `stream`), 3bbe6c7 |
+| bench runs on the RTL | all pass, under 40 s together | all 11 pass, 25.4 s simulated | run 112, 3bbe6c7 |
+| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | all 11 pass on both, from three random starts and all ones | run 112 (gatesim), 3bbe6c7 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed in the specification) | run 112, 3bbe6c7 |
+| coverage | 90% lines and branches | 99.86% lines, 99.60% branches | run 112, 3bbe6c7 |
+| planned size | estimate 32,000 cells, ceiling 96,000 | 62,024 cells (multiplier 16 by 8) | run 112, 3bbe6c7 |
+| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.635 ns, TNS -41.9 ns, with the measured wire values and the macros' 0.6 ns clock lead | run 112, 3bbe6c7 |
+| setup, all modes, slow corner with maximum RC | 0 ns | -0.495 ns in func and mbist (273 endpoints, 29.27 ns in all), +2.811 ns in shift (listed miss) | run 112, 3bbe6c7 |
+| hold, all modes and corners | 0 ns | met, +0.009 ns at the worst | run 112, 3bbe6c7 |
+| floorplan utilization and outline | 52% at the outline's freeze, near 1.6 to 1 | 50.9% of the fixed core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 112, 3bbe6c7 |
 | compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench `isa`, 40dac90 |
-| peak power, both phases | about 150 mW planned | 191.7 mW in the load phase (191.5 mW in run 106, of which 64.0 mW macros and 39.9 mW clock tree), 166.1 mW in the multiply-and-load phase | runs 106, 107 (power) |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 1.14%, VSS 1.34% at 191.5 mW; 1.08% and 1.23% in the multiply-and-load phase | runs 106, 107 (ir) |
-| current density | 60% of the LEF DC limit at 1.25 times peak current | 89 grid items over, Metal1 rails up to 126% and Metal5 straps up to 151%; heaviest tap 42.8 mA at 1.25 times (listed miss) | runs 106, 107, `make check-current-density` |
-| clock trunks | twice minimum width and spacing | rule on all four trunk nets, own check passes | run 106, `make check-clock-trunk` |
-| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,630 to 1,631 flops and a fabric chain of 152 flush on the final netlist | run 106, `make check-scan-flush` |
-| slew, capacitance, fanout | Liberty and SDC limits | 50 pins over slew (worst 0.99 ns against 0.595 ns at an SRAM input), 63 over capacitance, at the slow corner | runs 106, 107 (electrical) |
-| DRC and LVS | clean | LVS clean; 25 DRC markers at one overlap of grid vias beside pipeline 0's code banks (run 107; run 106 had 21 more on the trunk nets that its ECO left open) | runs 106, 107 |
+| peak power, both phases | about 150 mW planned | 168.7 mW in the load phase (64.0 mW macros, 32.1 mW clock tree); run 107 without the clock gates 191.7 mW, and 166.1 mW in its multiply-and-load phase | run 112 (power), 3bbe6c7; run 107 |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.56%, VSS 0.62% at 168.7 mW | run 112 (ir), 3bbe6c7 |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | met on every grid wire and via, worst Metal5 at 59% of the held limit; heaviest tap 38.5 mA at 1.25 times | run 112, `make check-current-density`, 3bbe6c7 |
+| clock trunks | twice minimum width and spacing | rule on all four trunk nets, but the own check finds one Metal2 segment of 0.2 um on `clock_junction_west_out` away from any pin, where detailed routing narrows the wire near a pin (listed miss) | run 112, `make check-clock-trunk`, 3bbe6c7 |
+| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,667 to 1,668 flops and a fabric chain of 152 flush on the final netlist | run 112, `make check-scan-flush`, 3bbe6c7 |
+| slew, capacitance, fanout | Liberty and SDC limits | 18 pins over slew (worst 0.634 ns against 0.595 ns at an SRAM BIST input), 24 over capacitance (SRAM outputs up to 84.6 fF against 64 fF), 14 over fanout (clock tree root buffers, up to 32 against 8), at the slow corner (listed miss) | run 112 (electrical), 3bbe6c7 |
+| DRC and LVS | clean | clean | run 112, 3bbe6c7 |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
