@@ -5,7 +5,7 @@ The RTL frozen again at commit d6263b0 (the setup-cause fixes and the 49 clock g
 ``make signoff`` from a fresh clone with an empty build folder, on 8 threads, with the flow fixes
 of runs 109 and 110 and the clock tree's macro lead modelled at placement.
 
-The first pass ran from commit e9aae16 through every stage to the views. Sign-off's Yosys then
+The first pass ran from commit d6263b0 through every stage to the views. Sign-off's Yosys then
 refused the final netlist::
 
    final.v:275647: ERROR: Failed to detect width for identifier \macro_input_23!
