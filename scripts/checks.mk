@@ -6,15 +6,20 @@ CHECKS_PLACED_DB := $(BUILD)/quail_lsc/detail_place/quail_lsc.odb
 CHECKS_GLOBAL_PLACE_DB := $(BUILD)/quail_lsc/global_place/quail_lsc.odb
 CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
 
+# Views to read back: VIEWS_BUILD may name another build folder, read only, while the
+# reports go under this BUILD's checks folder
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
+
 .PHONY: checks check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
-  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad
+  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad check-views check-views-bad
 
 # Checks on the current design
 checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
-  check-floorplan-routed
+  check-floorplan-routed check-views
 
 # Four-state reset check on the RTL
 check-reset-xcheck:
@@ -46,6 +51,21 @@ check-floorplan-routed:
 	@test -f $(CHECKS_ROUTED_DB) || { echo "check: FAIL no routed database $(CHECKS_ROUTED_DB)"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/floorplan_routed
 	export CHECK_DB=$(CHECKS_ROUTED_DB); $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_routed/log)
+
+# Read the hand-off views back against the final database and GDS, into a folder
+# The views are compared with the layout, not rebuilt. Fill cells are left out of the cell count,
+# since the netlist view is written without them.
+define views_check
+	mkdir -p $(1)
+	set -o pipefail; export VIEWS_DIR=$(VIEWS_SOURCE)/views VIEWS_DB=$(VIEWS_SOURCE)/final/quail_lsc.odb \
+	  VIEWS_GDS=$(VIEWS_SOURCE)/final/quail_lsc.gds CHECK_OUT=$(1) $(2); \
+	  openroad -no_splash -exit -threads 4 scripts/check_views.tcl 2>&1 | tee $(1)/log | \
+	  { grep --line-buffered -E '^check:|ERROR' || true; }
+endef
+
+# Abstract, netlist, parasitics, constraints, timing models and GDS against the final layout
+check-views:
+	$(call views_check,$(CHECKS_DIR)/views)
 
 # Current-density and IR maps, tap currents and drops for the hand-off, labelled with RUN
 power-maps:
@@ -123,6 +143,14 @@ check-floorplan-layers-bad: $(CHECKS_GLOBAL_PLACE_DB)
 	grep "^set signal_layer_top TopMetal1" $(CHECKS_DIR)/floorplan_layers/setup.tcl
 	export FLOW_SETUP=$(CHECKS_DIR)/floorplan_layers/setup.tcl; \
 	  $(call openroad_run,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_layers/log)
+
+# The abstract's fault pin is moved from the south edge to the west edge
+check-views-bad:
+	mkdir -p $(CHECKS_DIR)/views_bad
+	sed '/^  PIN fault$$/,/^  END fault$$/s/RECT .*/RECT  0 845.13 1 845.43 ;/' $(VIEWS_SOURCE)/views/quail_lsc.lef \
+	  > $(CHECKS_DIR)/views_bad/quail_lsc.lef
+	grep -A6 '^  PIN fault$$' $(CHECKS_DIR)/views_bad/quail_lsc.lef | grep RECT
+	$(call views_check,$(CHECKS_DIR)/views_bad,VIEWS_LEF=$(CHECKS_DIR)/views_bad/quail_lsc.lef)
 
 # Sign-off's VSS voltages are cut off in the middle of a line
 check-power-maps-bad:
