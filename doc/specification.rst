@@ -865,12 +865,31 @@ through vias, and Metal5 over the columns stays mostly free for signals.
 Clock tree
 ----------
 
-No run has built the clock tree yet. The clock root is at the south centre. A trunk runs north in the
-centre third and branches east and west on Metal5 to each band. The trunk nets from the root to the
-first branch buffers use a rule of twice the minimum width and spacing. The macros' clock pins are
-tapped from the tree about 0.6 ns ahead of the registers around them (see `Timing per stage`_).
-``clk_fabric`` serves only the fabric domain, which lies with the AHB slave at the south centre, and its
-tree stays local there.
+The clock root is a buffer at the ``clk_core`` pin on the south edge, at the centre of the die. Its
+trunk runs north past the south data bank pair to two junction buffers in the channel between the data
+bank pairs, one for each half of the die. Each junction feeds the branch buffers of its half, one per
+band between the macro columns and at most 350 um of band width each (seven branches), and a memory
+buffer. Each register takes its clock from the branch nearest in x, and the tree builder builds a
+region tree below each branch, below ``clk_fabric`` and below each clock gate, with clusters of at most
+eight sinks. ``clk_fabric`` serves only the fabric domain, which lies with the AHB slave at the south
+centre, so its tree stays local.
+
+The trunk nets, from the clock pin to the branch and memory buffers (six nets), use a rule of twice the
+minimum width and spacing on Metal1 to Metal5. The router tapers a trunk wire to minimum width over its
+last few microns to a buffer's input and marks that path as a taper. ``make check-clock-trunk`` allows a
+narrow segment only where it meets a pin of the net, or in a taper path within 3 um of such a pin
+(run 112's taper into ``clock_branch_1`` turns a corner 0.46 um short of the pin).
+
+Each macro has a tap buffer at its clock pins, fed by the memory buffer of its half. The macros see
+fewer buffer stages than the registers, so their clock pins lead the registers' mean arrival by about
+0.6 ns at the slow corner (0.572 to 0.606 ns in run 112), and delay buffers are added ahead of the
+branches or of a tap where the lead is off by more than 0.07 ns. See `Timing per stage`_ for why the
+lead is needed.
+
+The tree builder adds no buffer level on a tree shorter than its buffer distance (300 um), so the root
+buffers of the fabric clock and of the accumulator gates' trees drove 16 to 32 sinks in run 112,
+against the cells' fanout limit of 8. The ECO stage gives each such buffer copies on the same input,
+each driving a group of at most eight nearest sinks, so the depth of the tree is unchanged.
 
 Clock gates
 -----------

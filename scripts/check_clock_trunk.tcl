@@ -37,6 +37,9 @@ proc loads {net} {
   return $found
 }
 
+# Longest reach of a router taper from a pin, in um
+set taper_reach 3.0
+
 # Trunk nets of each clock
 # The trunk runs from the clock pin through single buffers and splits once into east and west
 # halves, so it continues through every net with at most two loads, all of them buffers. The
@@ -93,12 +96,13 @@ foreach net $trunk_nets {
   set path_shape [odb::dbWirePathShape]
   $paths begin $wire
   while {[$paths getNextPath $path]} {
+    set taper [expr {[$path cget -rule] eq "NULL"}]
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} continue
       set drawn [expr {min([$shape getDX], [$shape getDY])}]
       set length [expr {$length + max([$shape getDX], [$shape getDY]) - $drawn}]
-      lappend segments [list [[$shape getTechLayer] getName] $drawn [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lappend segments [list [[$shape getTechLayer] getName] $drawn [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $taper]
     }
   }
   set layers_used [lsort -unique [lmap segment $segments {lindex $segment 0}]]
@@ -121,7 +125,10 @@ foreach net $trunk_nets {
   }
 
   # Segments narrower than the rule
-  # One is allowed only where it meets a pin of the net, as the router tapers to a pin.
+  # One is allowed where it meets a pin of the net, or where the router marked its path as a
+  # taper and it lies within taper_reach of a pin. Run 112's taper into clock_branch_1 turned a
+  # corner 0.46 um short of the pin, so its second leg touched no pin.
+  set reach [ord::microns_to_dbu $taper_reach]
   set pin_boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -133,7 +140,7 @@ foreach net $trunk_nets {
   }
   set tapered 0
   foreach segment $segments {
-    lassign $segment layer_name drawn x0 y0 x1 y1
+    lassign $segment layer_name drawn x0 y0 x1 y1 taper
     if {![info exists layer_width($layer_name)] || $drawn >= $layer_width($layer_name)} continue
     set at_pin 0
     foreach box $pin_boxes {
@@ -141,11 +148,14 @@ foreach net $trunk_nets {
       if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
         set at_pin 1
       }
+      if {$taper && $x0 >= $px0 - $reach && $x1 <= $px1 + $reach && $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
+        set at_pin 1
+      }
     }
     if {$at_pin} {
       incr tapered
     } else {
-      fault "$name: a $layer_name segment [um $drawn] um wide at ([um $x0], [um $y0]), away from any pin"
+      fault "$name: a $layer_name segment [um $drawn] um wide at ([um $x0], [um $y0]), [expr {$taper ? "a taper" : "not a taper"}] away from any pin"
     }
   }
   puts "check_clock_trunk: $name: rule $rule_name, [um $length] um on [join $layers_used {, }], $tapered segments tapered at pins"

@@ -13,7 +13,7 @@ VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
 
 .PHONY: checks check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
-  check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad \
+  check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
   check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad check-views check-views-bad
 
@@ -102,6 +102,10 @@ check-sram-reset-bad:
 # The east half of the trunk case is routed without the trunk rule
 check-clock-trunk-bad:
 	BUILD=$(BUILD) scripts/check_clock_trunk --def tests/cases/clock_trunk/missing_rule.def
+
+# The trunk case's Metal4 runs 10 um at minimum width as a taper, 15 um from any pin
+check-clock-trunk-taper-bad:
+	BUILD=$(BUILD) scripts/check_clock_trunk --def tests/cases/clock_trunk/middle_taper.def
 
 # Run the floorplan check on a copy of the global placement with one damage
 define floorplan_damaged

@@ -45,4 +45,25 @@ if {$view in {func shift mbist}} {
 read_constraints func
 set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# Declare the supplies as supply pins
+# The model writer lists VDD and VSS as signal inputs, which a chip's timer would then expect to
+# be driven and constrained.
+set stream [open $views/${design}_$corner.lib]
+set model [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage]} {
+  error "views: no nominal voltage in the timing model"
+}
+set supplies [list VDD primary_power VSS primary_ground]
+foreach {supply type} $supplies {
+  set pin_pattern "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}"
+  if {[regsub $pin_pattern $model "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" model] != 1} {
+    error "views: no supply pin $supply in the timing model"
+  }
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;)} $model "\\1\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);" model
+set stream [open $views/${design}_$corner.lib w]
+puts -nonewline $stream $model
+close $stream
 puts "views: timing model $views/${design}_$corner.lib"

@@ -233,6 +233,52 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -sink_clustering_enable -sink_clustering_size $fanout_max -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Split points {item x y} into count groups of near points by halving along the longer side
+proc split_groups {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set low_count [expr {$count / 2}]
+  set cut [expr {([llength $points] * $low_count + $count - 1) / $count}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+# Split the tree buffers that drive more than eight sinks
+# The tree builder adds no buffer level on a tree shorter than its buffer distance, so run 112's
+# fabric clock root drove 32 registers and each accumulator gate's root 16. A copy of the buffer
+# on the same input takes each further group of nearest sinks, which keeps the depth of the tree.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  if {[llength $sinks] <= $fanout_max} continue
+  set groups [split_groups $sinks [expr {([llength $sinks] + $fanout_max - 1) / $fanout_max}]]
+  foreach group [lrange $groups 1 end] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set net [clock_buffer clock_split_$split_count [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    incr split_count
+  }
+}
+puts "clock: $split_count tree buffers split off for fanout"
 detailed_placement
 
 # Return the mean latest clock arrival over a set of pins in ns

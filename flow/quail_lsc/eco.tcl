@@ -62,6 +62,13 @@ proc net_pins {} {
   return $found
 }
 
+# Return the middle of a pin's shape in um
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 # Repair on the routed layout
 # Nets whose pins changed lose their wires and are routed again through incremental global
 # routes, which need a global routing of this session first. The trunk nets lose theirs too:
@@ -77,21 +84,53 @@ if {$setup_violating || $hold_violating || $design_violating} {
   tee -file $reports/global_route.log -quiet {global_route -congestion_iterations 10 -allow_congestion}
   global_route -start_incremental
 
+  # Buffer the macro outputs that drive long wires at their pins
+  # Repair buffers long nets near their loads, which left run 112's register-file outputs
+  # driving up to 85 fF of wire against the macro's 64 fF at sign-off.
+  set macro_output_cap 0.045
+  set output_buffers 0
+  foreach pin [get_pins -filter "direction == output" *.macro/*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    tee -variable net_report -quiet [list report_net -digits 4 [get_full_name $net]]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $net_report -> capacitance]} {
+      error "eco: no capacitance in the report of [get_full_name $net]"
+    }
+    if {$capacitance <= $macro_output_cap} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [pin_centre [sta::sta_to_db_pin $pin]] \
+      -buffer_name macro_output_$output_buffers -net_name macro_output_${output_buffers}_stub
+    incr output_buffers
+  }
+  puts "eco: $output_buffers macro outputs buffered at their pins"
+
   # Buffer the macros' slow inputs at their pins
   # A macro input allows 0.6 ns, and drivers that stand far off gave run 107's A_DIN 0.99 ns
   # at sign-off. repair_design alone left 20 such pins: it times the nets that it makes on
-  # estimates until they are routed. A buffer at the pin leaves only a stub to the macro. The
-  # stub takes the buffer's name with a suffix, since Yosys refuses a netlist in which a net and
-  # an instance share a name.
-  set macro_input_slew 0.45
-  set pin_buffers 0
+  # estimates until they are routed. A buffer at the pin leaves only a stub to the macro. Every
+  # macro input of a net with one slow pin is buffered, since the buffers' load slows the pins
+  # left on the net (one BIST data pin left beside seven buffers reached 0.65 ns in a trial on
+  # run 112's routes). The stub takes the buffer's name with a suffix, since Yosys refuses a
+  # netlist in which a net and an instance share a name.
+  set macro_input_slew 0.35
+  set slow_nets [dict create]
   foreach pin [get_pins -filter "direction == input" *.macro/*] {
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $macro_input_slew} continue
-    set db_pin [sta::sta_to_db_pin $pin]
-    set box [$db_pin getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $macro_input_slew} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+  set macro_pins {}
+  foreach net [dict values $slow_nets] {
+    foreach pin [get_pins -filter "direction == input" -of_objects $net] {
+      if {[string match *.macro/* [get_full_name $pin]]} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+  set pin_buffers 0
+  foreach pin $macro_pins {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [pin_centre [sta::sta_to_db_pin $pin]] \
       -buffer_name macro_input_$pin_buffers -net_name macro_input_${pin_buffers}_out
     incr pin_buffers
   }
