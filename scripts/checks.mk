@@ -15,7 +15,7 @@ VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
-  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad check-views check-views-bad
+  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad power-multiply check-views check-views-bad
 
 # Checks on the current design
 checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
@@ -71,6 +71,18 @@ check-views:
 power-maps:
 	BUILD=$(BUILD) python3 scripts/power_maps.py --run "$(RUN)" --signoff $(BUILD)/signoff/quail_lsc \
 	  --odb $(CHECKS_ROUTED_DB) --doc doc --work $(CHECKS_DIR)/power_maps
+
+# Power and IR drop of the peak workload's multiply-and-load phase
+# Sign-off's power window is the load phase, the higher of the two. This run takes the other
+# window from the same bench figures, on a copy of the configuration.
+MULTIPLY_CONFIG := $(BUILD)/quail_lsc_multiply.toml
+power-multiply:
+	sed -e 's/^from_ns = "peak_load_from_ns"$$/from_ns = "peak_mul_from_ns"/' \
+	  -e 's/^to_ns = "peak_load_to_ns"$$/to_ns = "peak_mul_to_ns"/' -e '1a name = "quail_lsc"' \
+	  signoff/quail_lsc.toml > $(MULTIPLY_CONFIG)
+	test "$$(grep -c -E '^(from|to)_ns = "peak_mul_(from|to)_ns"$$' $(MULTIPLY_CONFIG))" = 2 || \
+	  { echo "power-multiply: FAIL the power window of signoff/quail_lsc.toml was not found"; exit 1; }
+	signoff run $(MULTIPLY_CONFIG) --only power,ir --out $(BUILD)/signoff/multiply
 
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
