@@ -72,11 +72,42 @@ power-maps:
 	BUILD=$(BUILD) python3 scripts/power_maps.py --run "$(RUN)" --signoff $(BUILD)/signoff/quail_lsc \
 	  --odb $(CHECKS_ROUTED_DB) --doc doc --work $(CHECKS_DIR)/power_maps
 
+# Port timing of a run, from the final database and sign-off's parasitics
+PORT_TIMING_DB ?= $(CHECKS_ROUTED_DB)
+PORT_TIMING_PARASITICS ?= $(BUILD)/signoff/quail_lsc/parasitics
+PORT_TIMING_WORK ?= $(CHECKS_DIR)/port_timing
+PORT_TIMING_DOC ?= doc/port_timing.rst
+
+# Time one corner in a session of its own: work folder, corner, parasitics folder
+# With several corners loaded, the generated latencies of the port budgets mix corners.
+define port_timing_corner
+	mkdir -p $(1)/$(2)
+	set -o pipefail; export BUILD_DIR=$(1)/$(2) PORT_TIMING_WORK=$(1) PORT_TIMING_CORNER=$(2) \
+	  PORT_TIMING_DB=$(PORT_TIMING_DB) PORT_TIMING_PARASITICS=$(3); \
+	  openroad -no_splash -exit -threads 4 scripts/port_timing.tcl 2>&1 | tee $(1)/$(2).log | \
+	  { grep --line-buffered -E '^port-timing:|ERROR|Error' || true; }
+endef
+
+# Clock arrival at the port registers and slack per interface at each corner, labelled with RUN
+port-timing:
+	@test -n "$(RUN)" || { echo "port-timing: FAIL no RUN given"; exit 1; }
+	$(call port_timing_corner,$(PORT_TIMING_WORK),slow,$(PORT_TIMING_PARASITICS))
+	$(call port_timing_corner,$(PORT_TIMING_WORK),typical,$(PORT_TIMING_PARASITICS))
+	$(call port_timing_corner,$(PORT_TIMING_WORK),fast,$(PORT_TIMING_PARASITICS))
+	PORT_TIMING_STEP=doc PORT_TIMING_RUN=$(RUN) PORT_TIMING_WORK=$(PORT_TIMING_WORK) PORT_TIMING_DOC=$(PORT_TIMING_DOC) \
+	  tclsh scripts/port_timing.tcl
+
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
 	BUILD=$(BUILD) scripts/check_clock_trunk --def tests/cases/clock_trunk/trunk.def
 
 # Bad inputs: each of these targets must fail
+
+# The slow corner's parasitics end halfway through the file
+check-port-timing-bad:
+	mkdir -p $(CHECKS_DIR)/port_timing_bad/parasitics
+	head -c 45000000 $(PORT_TIMING_PARASITICS)/slow_1p08V_125C.spef > $(CHECKS_DIR)/port_timing_bad/parasitics/slow_1p08V_125C.spef
+	$(call port_timing_corner,$(CHECKS_DIR)/port_timing_bad,slow,$(CHECKS_DIR)/port_timing_bad/parasitics)
 
 # The harness leaves the fabric domain without its power-up reset
 check-reset-xcheck-bad:
