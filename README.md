@@ -100,11 +100,14 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
-| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk, and the floorplan check on the routed database) |
+| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, and the views read back against the final layout) |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
 | `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
+| `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
+| `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty |
+| `make check-views` | the hand-off views read back once and compared with the final database and GDS (also in `make checks`) |
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
 111), since results repeat only at one thread count.
