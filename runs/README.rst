@@ -45,6 +45,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 110   repair on routes and in the ECO ECO         -2.608   -1021.4   -0.088   0        0     --
 111   frozen RTL with the edge bars   sign-off    -1.426   -434.9    met      0        25    1,057,070
 112   closure run, RTL d6263b0        sign-off    -0.495   -29.27    met      0        0     1,021,346
+113   closure run in one piece        sign-off    -0.735   -27.38    -0.0015  0        0     1,021,433
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -82,3 +83,4 @@ Records:
 - ``110-repair-on-routes.rst``
 - ``111-frozen-rtl-edge-bars.rst``
 - ``112-closure-run.rst``
+- ``113-one-piece-closure.rst``

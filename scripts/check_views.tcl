@@ -433,7 +433,7 @@ foreach corner {slow typical fast} {
       }
     }
     check $supply_ok "liberty $corner" "supply pins" \
-      [expr {[llength $model_supplies] ? "[join $supply_text {, }], no pg_pin" : "none"}] \
+      [expr {[llength $model_supplies] ? [join $supply_text {, }] : "none"}] \
       "LEF [join [lmap name $lef_supplies {format "%s inout %s" $name [string tolower $lef_supply_type($name)]}] {, }]"
 
     set area [get_property [get_lib_cells ${design}_$corner/$design] area]
