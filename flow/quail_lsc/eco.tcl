@@ -151,9 +151,20 @@ if {$setup_violating || $hold_violating || $design_violating} {
     repair_timing -setup -setup_margin $eco_setup_target -skip_buffer_removal
     puts [format "eco: buffered, slow corner setup WNS %.3f ns" [corner_slack slow max]]
   }
+  # Repair hold with room for the change that routing brings
+  # With 30 ps, run 113's own extraction after routing read -0.021 ns and sign-off -0.0015 ns.
+  set eco_hold_margin 0.06
   if {$hold_violating} {
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   }
+
+  # Repair the design rules once more on estimates
+  # A net that this session makes has no parasitics until it is routed. In run 113 the first
+  # repair put an sg13g2_buf_1 in front of a BIST address net of about 1 mm, for the fanout of
+  # its antenna diodes, which sign-off does not count, and it drove 503 fF at sign-off. Every
+  # net is estimated from placement here, so that new nets are seen with their wire.
+  estimate_parasitics -placement
+  repair_design -slew_margin 15 -cap_margin 15
 
   # Legalize the new and resized cells alone
   set locked {}
