@@ -329,7 +329,9 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        density) now gives these measured figures and cut counts in place of the 150 mW estimate.
        Run 107's grid has no edge bars. Run 112, with the bars and the clock gates, draws 168.7 mW,
        and its taps carry 21.5 to 38.5 mA at 1.25 times, which needs at most 7 cuts at 6 mA a cut
-       (``doc/power_tables.rst``). The specification's tap figures are still run 107's.
+       (``doc/power_tables.rst`` then). Run 113 draws 168.9 mW, and its taps carry 21.5 to 38.6 mA at
+       1.25 times, 5 to 7 cuts at 6 mA a cut over an outer tap and 4 or 5 over a middle one. The
+       specification (Current density) now gives run 113's figures.
    * - D9
      - The mesh of the planned grid gives 18.5 mV of static drop per rail at 150 mW and 20.2 to 21.0 mV
        at the 170 to 180 mW of D8 (estimate), against 19.2 mV in the specification (IR drop), worst
@@ -344,7 +346,9 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        drop. The floorplan builds the bars since run 105, where OpenROAD's analysis at an assumed 170
        mW gave 7.5 mV per rail with them and 12.6 mV (VDD) and 14.1 mV (VSS) without (estimate); they
        also bring the grid's current density under its limit in that analysis, which run 106 misses
-       (``signoff/pending``). No routed run with the bars has been signed off yet.
+       (``signoff/pending``). Sign-off IR of the routed runs with the bars: run 112 0.56% (VDD) and
+       0.62% (VSS) at 168.7 mW, run 113 0.55% and 0.53% at 168.9 mW, with no grid item over the
+       current-density limit in either.
    * - E1
      - The 39-bit store compare still ends at the bank macros, behind the INJ_CMP bit decode, and it
        drives ``A_REN`` as well as ``A_WEN``, because ``A_REN`` is the grant with the write enable

@@ -6,9 +6,9 @@ Quail-LSC is delivered as one flat hard block, ``quail_lsc``, in IHP SG13G2. It 
 RV32IM pipelines, 16 SRAM macros, a 32-bit AHB-Lite slave on the fabric clock and a 144-bit
 feed-through stream on the core clock.
 
-The block is not signed off. The figures below come from run 107, the last whole sign-off run, and
-each names it. They will be replaced by those of the closure run. What run 107 still misses is listed
-at the end.
+The block is not signed off. Every figure below comes from run 113, a ``make signoff`` from a clean
+checkout at commit e3b0aa8 (release 1.0), unless another run is named. Its sign-off ended SIGNOFF
+FAIL with 27 checks passing, and the misses that stand are listed at the end with their figures.
 
 
 Placing the block
@@ -24,8 +24,10 @@ event, clock, reset and test pins on the south edge. A mirror about the vertical
 layer direction and swaps the feed-through edges. A quarter turn would put the block's TopMetal1
 straps and Metal5 pins across their preferred directions, and no run has checked it.
 
-The LEF abstract blocks Metal1 to TopMetal1 over the whole die. Do not route over the block below
-TopMetal2. TopMetal2 holds no shape of the block and belongs to the chip.
+The block uses Metal1 to Metal5 for signals and its grid, and TopMetal1 for its supply straps, edge
+bars and taps. The LEF abstract obstructs Metal1 to TopMetal1 over the whole die, the pins included,
+as OpenROAD writes it. Do not route over the block below TopMetal2. TopMetal2 holds no shape of the
+block and belongs to the chip.
 
 
 Supply
@@ -37,15 +39,16 @@ a TopMetal1 pin 16 um wide and 10 um deep at the end of a block strap. Sign-off 
 at these twelve pins and nowhere else, so the chip must bring both rails to every one of them.
 
 Inside the block, TopMetal1 straps 16 um wide run north-south over the whole height in VDD and VSS
-pairs, 4 um apart, one pair every 55.65 um (W/48). Metal5 straps run east-west and Metal1 followpins
-run on every row.
+pairs, 4 um apart, one pair every 55.65 um (W/48). A TopMetal1 bar per rail along the north and south
+edges joins the straps to the taps. Metal5 straps run east-west and Metal1 followpins run on every row.
 
-The table gives the current per tap in run 107, at the peak workload's load phase (191.7 mW at the
-typical corner, 159.8 mA per rail), and the TopVia2 cuts that the chip's TopMetal2 strap needs over
-each tap at 1.25 times that current. The technology LEF allows 10 mA a TopVia2 cut, and the
-specification holds every via to 60% of that, 6 mA a cut.
+The table gives the current per tap at the peak workload's load phase (168.9 mW at the typical
+corner), and the TopVia2 cuts that the chip's TopMetal2 strap needs over each tap at 1.25 times that
+current. The technology LEF allows 10 mA a TopVia2 cut, and the specification holds every via to 60%
+of that, 6 mA a cut. ``scripts/power_maps.py`` (``make power-maps RUN=113``) computes them from
+sign-off's IR results, and ``doc/power_tables.rst`` holds its full tables.
 
-.. list-table:: Taps and TopVia2 cuts (run 107)
+.. list-table:: Taps and TopVia2 cuts (run 113)
    :header-rows: 1
    :widths: 8 10 22 14 14 16 16
 
@@ -59,127 +62,141 @@ specification holds every via to 60% of that, 6 mA a cut.
    * - VDD
      - south
      - 427.20 to 443.20
-     - 30.5 mA
-     - 38.2 mA
-     - 4
-     - 7
+     - 21.0 mA
+     - 26.2 mA
+     - 3
+     - 5
    * - VDD
      - north
      - 427.20 to 443.20
-     - 30.3 mA
-     - 37.9 mA
+     - 28.2 mA
+     - 35.3 mA
      - 4
-     - 7
+     - 6
    * - VDD
      - south
      - 1317.60 to 1333.60
-     - 14.9 mA
-     - 18.7 mA
-     - 2
+     - 19.0 mA
+     - 23.8 mA
+     - 3
      - 4
    * - VDD
      - north
      - 1317.60 to 1333.60
-     - 15.5 mA
-     - 19.4 mA
-     - 2
+     - 17.2 mA
+     - 21.5 mA
+     - 3
      - 4
    * - VDD
      - south
      - 2208.00 to 2224.00
-     - 34.2 mA
-     - 42.8 mA
-     - 5
-     - 8
+     - 24.4 mA
+     - 30.5 mA
+     - 4
+     - 6
    * - VDD
      - north
      - 2208.00 to 2224.00
-     - 34.2 mA
-     - 42.8 mA
-     - 5
-     - 8
-   * - VSS
-     - south
-     - 447.20 to 463.20
-     - 32.1 mA
-     - 40.2 mA
-     - 5
-     - 7
-   * - VSS
-     - north
-     - 447.20 to 463.20
-     - 30.3 mA
-     - 37.9 mA
+     - 30.9 mA
+     - 38.6 mA
      - 4
      - 7
    * - VSS
      - south
-     - 1337.60 to 1353.60
-     - 15.9 mA
-     - 19.8 mA
-     - 2
+     - 447.20 to 463.20
+     - 27.0 mA
+     - 33.7 mA
      - 4
+     - 6
    * - VSS
      - north
+     - 447.20 to 463.20
+     - 24.1 mA
+     - 30.1 mA
+     - 4
+     - 6
+   * - VSS
+     - south
      - 1337.60 to 1353.60
-     - 16.3 mA
-     - 20.3 mA
+     - 17.6 mA
+     - 22.0 mA
      - 3
      - 4
    * - VSS
+     - north
+     - 1337.60 to 1353.60
+     - 19.5 mA
+     - 24.4 mA
+     - 3
+     - 5
+   * - VSS
      - south
      - 2228.00 to 2244.00
-     - 33.8 mA
-     - 42.3 mA
-     - 5
-     - 8
+     - 28.5 mA
+     - 35.7 mA
+     - 4
+     - 6
    * - VSS
      - north
      - 2228.00 to 2244.00
-     - 31.3 mA
-     - 39.2 mA
+     - 24.1 mA
+     - 30.1 mA
      - 4
-     - 7
+     - 6
 
 South pins span y = 0 to 10 um and north pins y = 1679.66 to 1689.66 um. With the technology LEF's
 TopVia2 width (0.9 um), spacing (1.06 um) and enclosure (0.5 um), a pin takes up to 8 by 5 cuts, so you
-can place the 8 cuts of the heaviest tap within it. TopMetal2 runs east-west, and at 60% of its limit
-(9.6 mA/um) a strap that carries one tap's 42.8 mA must be at least 4.5 um wide. A strap that carries
-a whole edge of one rail, 97 to 102 mA at 1.25 times in run 107, must be at least 10.7 um wide.
+can place the cuts of the heaviest tap within it. TopMetal2 runs east-west, and at 60% of its limit
+(9.6 mA/um) a strap that carries one tap's 38.6 mA must be at least 4.1 um wide. A strap
+that carries a whole edge of one rail, 95.4 mA at 1.25 times, must be at least 10 um wide.
 
 The static drop may be 1.6% per rail at the workload's power, which is 2% at 1.25 times. This is the
-whole of the block's share, and the drop on the chip's TopMetal2 comes on top of it. Run 107 drops
-13.7 mV (1.14%) on VDD and 16.1 mV (1.34%) on VSS, 17.1 and 20.1 mV at 1.25 times against 24.0 mV.
-The multiply-and-load phase of the workload draws 166.1 mW and drops 1.08% and 1.23%.
+whole of the block's share, and the drop on the chip's TopMetal2 comes on top of it.
 
-Run 112, the closure run with the clock gates and the edge bars, draws 168.7 mW in the load phase and
-drops 6.7 mV (0.56%) on VDD and 7.4 mV (0.62%) on VSS, 8.4 and 9.3 mV at 1.25 times. Its heaviest tap
-carries 38.5 mA at 1.25 times and needs 7 TopVia2 cuts at 6 mA a cut, and no grid item exceeds 60% of
-the LEF's limit. ``doc/power_tables.rst`` holds its tables of drop, current per tap and cuts, and worst
-grid item per layer. The tap table above and the text before this paragraph still give run 107.
+.. list-table:: Static drop per rail and phase (run 113)
+   :header-rows: 1
 
-The maps below show run 112 per rail (``make power-maps RUN=112``). The current-density maps give the
-worst grid item in each 5 um square at 1.25 times the current as a share of 60% of the LEF's limit.
-The drop maps give the worst cell supply pin in each square at 1.25 times the drop as a share of 2%.
-Black squares are the taps. The colour bar under each map runs from 0 to 150%, with a black tick at
-100%. Pale blue to green to yellow lies under the limit and red over it. Items over the limit are drawn
-three pixels wide. The blank areas of the drop maps are the macros.
+   * - Phase
+     - Power
+     - VDD drop
+     - VSS drop
+     - At 1.25 times, worst rail
+   * - load (sign-off's window)
+     - 168.9 mW
+     - 6.64 mV, 0.55%
+     - 6.38 mV, 0.53%
+     - 8.3 mV, 0.69%
+   * - multiply and load
+     - 145.6 mW
+     - 6.15 mV, 0.51%
+     - 5.96 mV, 0.50%
+     - 7.7 mV, 0.64%
+
+Sign-off's own window is the load phase, the higher of the two. The multiply-and-load phase was run
+through sign-off's power and IR checks with the same layout (``make power-multiply``).
+
+The maps below show the load phase per rail. The current-density maps give the worst grid item in each
+5 um square at 1.25 times the current as a share of 60% of the LEF's limit. The drop maps give the
+worst cell supply pin in each square at 1.25 times the drop as a share of 2%. Black squares are the
+taps. The colour bar under each map runs from 0 to 150%, with a black tick at 100%. Pale blue to
+green to yellow lies under the limit and red over it. Items over the limit are drawn three pixels
+wide. The blank areas of the drop maps are the macros.
 
 .. figure:: power_density_VDD.png
 
-   VDD current density at 1.25 times (run 112)
+   VDD current density at 1.25 times (run 113)
 
 .. figure:: power_density_VSS.png
 
-   VSS current density at 1.25 times (run 112)
+   VSS current density at 1.25 times (run 113)
 
 .. figure:: power_ir_VDD.png
 
-   VDD static drop at 1.25 times against 2% (run 112)
+   VDD static drop at 1.25 times against 2% (run 113)
 
 .. figure:: power_ir_VSS.png
 
-   VSS static drop at 1.25 times against 2% (run 112)
+   VSS static drop at 1.25 times against 2% (run 113)
 
 
 Pins
@@ -188,9 +205,9 @@ Pins
 Every signal pin is 0.3 um wide and reaches 1.0 um into the die from its edge. The budgets are
 outside delays for setup, counted from the mean clock arrival at the block's port registers, and hold
 is checked with 0 ns outside. Sign-off drives every input with an ``sg13g2_buf_2`` and loads the
-outputs as the table gives. The Quail-LSC interface
-specification lists each port with its protocol. The positions are those of run 106's LEF abstract,
-which run 107 shares.
+outputs as the table gives. The Quail-LSC interface specification lists each port with its protocol.
+The positions are those of run 113's LEF abstract, which ``make check-views`` compared pin by pin with
+the final layout.
 
 .. list-table:: Pins by interface
    :header-rows: 1
@@ -247,17 +264,81 @@ which run 107 shares.
      - 2.9 ns, ``scan_out`` 20 fF, ``test_mode`` and ``scan_en`` held at 0
      - 16 ns
 
-The AHB outputs, ``fault`` and ``irq`` come straight from registers. In run 107 at the slow corner in
-func mode, the worst path of the fabric clock runs from ``haddr[13]`` to ``hrdata`` with 0.224 ns of
-slack, and the worst output has 1.383 ns. Sign-off's report lists the worst paths of each clock only,
-so the feed-through inputs have no figure of their own there. The mean clock arrival at the port
-registers, which the budgets start from, is given under Clocks.
+The AHB outputs, ``fault`` and ``irq`` come straight from registers. ``doc/port_timing.rst``
+(``make port-timing RUN=113``) gives the worst setup and hold slack of each interface at each corner,
+and the clock arrival at the port registers that the budgets start from.
+
+.. list-table:: Worst slack per interface in func mode (ns, run 113)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Interface
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - Feed-through in
+     - 1.828
+     - 2.749
+     - 3.264
+     - 0.300
+     - 0.164
+     - 0.080
+   * - Feed-through out
+     - 1.113
+     - 2.365
+     - 3.075
+     - 0.371
+     - 0.207
+     - 0.119
+   * - AHB-Lite in
+     - 1.091
+     - 2.731
+     - 3.679
+     - 0.362
+     - 0.209
+     - 0.120
+   * - AHB-Lite out
+     - 4.366
+     - 4.696
+     - 4.881
+     - 0.533
+     - 0.307
+     - 0.180
+   * - Events
+     - 1.623
+     - 2.205
+     - 2.513
+     - 0.506
+     - 0.288
+     - 0.175
+   * - Test in
+     - 2.738
+     - 3.305
+     - 3.599
+     - 0.344
+     - 0.184
+     - 0.086
+   * - Test out
+     - 2.464
+     - 3.121
+     - 3.498
+     - 0.873
+     - 0.493
+     - 0.294
+
+Every interface has positive setup and hold slack at every corner. The budgets count from the mean
+clock arrival over every register of the clock, which the clock table under Clocks and resets gives.
+The port registers of ``clk_core`` spread over 0.402 ns at the slow corner, from the feed-through
+output registers (earliest) to the ``irq`` registers (latest).
 
 
 Clocks and resets
 =================
 
-.. list-table:: Clocks (arrival at the port registers from run 107)
+.. list-table:: Clocks
    :header-rows: 1
    :widths: 14 18 14 18 36
 
@@ -265,20 +346,19 @@ Clocks and resets
      - func, mbist
      - shift
      - Uncertainty
-     - Mean arrival, slow / typical / fast
+     - Mean arrival at the port registers, slow / typical / fast
    * - clk_core
      - 7.25 ns
      - 40 ns
      - 0.2175 ns setup, 50 ps hold
-     - 1.711 / 1.108 / 0.760 ns
+     - 1.551 / 1.007 / 0.694 ns (every register 1.668 / 1.076 / 0.735 ns)
    * - clk_fabric
      - 10 ns
      - 40 ns
      - 0.3 ns setup, 50 ps hold
-     - 0.672 / 0.415 / 0.262 ns
+     - 0.654 / 0.403 / 0.256 ns (every register 0.655 / 0.404 / 0.257 ns)
 
 The two clocks are asynchronous in every mode, and the block holds its own crossing between them.
-The skew between port registers of one clock stays under 0.073 ns (run 107).
 
 Both resets are active low. Each asserts asynchronously and releases through a two-flop synchronizer
 on its own clock, so the logic behind it leaves reset at the second rising clock edge after the pin
@@ -319,24 +399,53 @@ Modes and test
 
 For scan, the tester holds ``test_mode`` high and both resets released, drives both clocks at 25 MHz
 and shifts with ``scan_en`` high. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
-hold the core domain and chain 7 the fabric domain. In run 106's final netlist the core chains hold
-1,630 or 1,631 flip-flops and chain 7 holds 152, and all eight flush in simulation. In test mode the
-reset synchronizers are bypassed and the clock gates are open. Memory contents are undefined after
-scan. Sign-off times the shift mode only, so capture cycles with ``scan_en`` low are not timed as a
-mode of their own.
+hold the core domain and chain 7 the fabric domain. In test mode the reset synchronizers are bypassed
+and the clock gates are open. Memory contents are undefined after scan. Sign-off times the shift mode
+only, so capture cycles with ``scan_en`` low are not timed as a mode of their own.
 
 Memory BIST runs over the AHB-Lite slave in func clocks. While no pair runs, write 1 to MBIST_CTRL
 (0x2070), poll it until its done bit (bit 1) reads 1, and read its pass bit (bit 2) and the pass bit
 per macro in MBIST_PASS (0x2074, bits 15:0). A run takes about 5,120 core cycles (37 us) and tests
 every port of all 16 macros with March C-. It leaves every word zero, so you load the code again
-afterwards. In run 107 memory BIST passes in simulation of the final netlist.
+afterwards.
+
+The simulations below ran on run 113's final netlist. Sign-off's ``gatesim`` runs every bench case
+on it from three random starts and from all ones, without cell delays, so timing rests on the static
+timing analysis. The scan flush simulates the netlist in Icarus, with the outputs of the flop and
+latch models delayed by 0.1 ns.
+
+.. list-table:: Simulations of the final netlist (run 113)
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Simulation
+     - What it runs
+     - Result
+   * - Peak workload, load phase
+     - 3,095 cycles from 248.8 to 272.0 us: 999 commits per kcycle, both crossbar ports loading 981
+       times per kcycle, no multiply pass, the feed-through toggling every cycle with random data
+     - passes, 0 mismatches and 0 replays in the window; 117,216 feed-through beats checked over the
+       run (sign-off ``gatesim``, final netlist)
+   * - Peak workload, multiply-and-load phase
+     - 3,095 cycles from 646.5 to 669.6 us: 227 commits per kcycle, 882 multiply passes and 109 loads
+       per kcycle on each pipeline and port, the feed-through toggling every cycle
+     - passes, 0 mismatches and 0 replays in the window (same run)
+   * - Memory BIST
+     - the ``mbist`` bench run: March C- over every port of all 16 macros through MBIST_CTRL, at the
+       7.25 ns core clock
+     - every macro passes (sign-off ``gatesim``, final netlist)
+   * - Scan flush
+     - 1,924 shift cycles at 40 ns in shift mode through all eight chains (1,667 or 1,668 flops in the
+       core chains, 152 in the fabric chain)
+     - every chain returns the bits shifted in (``make check-scan-flush``, final netlist)
 
 
 Views
 =====
 
 ``make views`` writes the hand-off views to ``build/quail_lsc/views/`` from the final database, and
-``make gds`` streams the GDS to ``build/quail_lsc/final/quail_lsc.gds``.
+``make gds`` streams the GDS to ``build/quail_lsc/final/quail_lsc.gds``. Run 113 made all of them from
+one final database, the one that its sign-off checked.
 
 .. list-table:: Views
    :header-rows: 1
@@ -347,19 +456,58 @@ Views
    * - ``quail_lsc.gds``
      - layout, with fill, streamed by KLayout
    * - ``quail_lsc.lef``
-     - abstract: pins and the obstructions of Metal1 to TopMetal1
+     - abstract: pins, the twelve TopMetal1 supply taps as VDD and VSS pins, and obstructions of
+       Metal1 to TopMetal1 over the whole die
    * - ``quail_lsc_slow.lib``, ``quail_lsc_typical.lib``, ``quail_lsc_fast.lib``
-     - timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
+     - timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, each written in a session
+       with only its own corner loaded, with VDD and VSS as supply pins
    * - ``quail_lsc.v``
      - final netlist, fill cells left out
    * - ``quail_lsc.spef``
-     - parasitics extracted by OpenROAD
+     - parasitics extracted by OpenROAD at the nominal corner
    * - ``quail_lsc_func.sdc``, ``quail_lsc_shift.sdc``, ``quail_lsc_mbist.sdc``
      - constraints per mode
 
-The GDS that sign-off checked is run 107's. The views that exist now were made from a final database
-of run 106, before its trunk nets were routed again in run 107, so they do not match that GDS. The
-closure run makes all of them again from one database.
+Sign-off extracts its own parasitics at each corner (slow with maximum RC, typical, fast with minimum
+RC), and those are the ones that its timing figures use. The view's SPEF is the flow's nominal
+extraction. The timing models are written with the kit's cell Liberty (revision 0.1.4), while
+sign-off times the block with the flow platform's copy (revision 0.1.3), which reads faster: on run
+112's layout the kit's views gave -0.668 ns of setup slack where sign-off gave -0.495 ns. Time the
+block at the top with the kit's views.
+
+``make check-views`` reads every view back once and compares it with the final database and GDS.
+
+.. list-table:: Views read back (run 113, ``make check-views``)
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Compared with the final database or GDS
+     - Result
+   * - LEF abstract
+     - size and class; 411 signal pins by name, direction, layer, side and rectangle within 5 nm;
+       the six VDD and six VSS taps; obstructions per layer
+     - equal: 2671.20 by 1689.66 um, 145 pins west and 145 east on Metal5, 121 south on Metal4,
+       taps at the x ranges above; Metal1 to TopMetal1 obstructed over the whole die, nothing above
+   * - netlist
+     - cells without fill, ports, linked with the kit's and the SRAMs' Liberty
+     - 95,741 cells and 411 ports, equal
+   * - SPEF
+     - read on the netlist
+     - 95,524 nets annotated; the 657 drivers left out drive no load
+   * - SDC per mode
+     - read on the netlist and the SPEF with the kit's slow views
+     - every object found; clocks of 7.25 and 10 ns (func, mbist) and 40 ns (shift)
+   * - timing models
+     - cell, signal pins against the LEF, supply pins, clock-to-output tables
+     - 411 signal pins equal, VDD and VSS as supply pins; fast below slow in all 2,744 entries
+   * - GDS
+     - top cell, bounding box, macros and cells
+     - ``quail_lsc``, the die, 16 macros, 278,093 kit cells as in the database with fill
+
+It does not compare the netlist net by net, the SPEF's values, the SDC against ``constraints/``, hold
+slack, the timing models' checks, capacitances and power, or the abstract's antenna data, and it makes
+none of sign-off's layout checks.
 
 
 Listed misses
@@ -367,7 +515,7 @@ Listed misses
 
 The design is not signed off. Each miss below stands in the sign-off's open items with its figure.
 
-.. list-table:: Misses (run 107 unless named)
+.. list-table:: Misses (run 113)
    :header-rows: 1
    :widths: 22 40 38
 
@@ -380,22 +528,19 @@ The design is not signed off. Each miss below stands in the sign-off's open item
      - a single-pass divider's worst stage was 11.43 ns against 7.04 ns (run 002a), so divide
        runs in two passes
    * - Setup in func and mbist
-     - -3.054 ns at the slow corner with maximum RC, 1,542 of 24,844 endpoints, 1,147 ns in all
-     - the MA request and grant loop of the routed RTL. The frozen RTL restructures it and routes
-       to -1.113 ns on the flow's own extraction (run 108)
+     - -0.735 ns at the slow corner with maximum RC, 243 of 25,413 endpoints, 27.38 ns in all
+       (run 112: -0.495 ns)
+     - the divider's MA registers from the EX function decode, the register file's write port
+       behind the macros' 0.6 ns clock lead, the divider's fourth to fifth cycle, the multiplier
+       from ``ex_valid`` and the data banks' late return into WB
+   * - Hold at the fast corner
+     - -0.0015 ns on one path, the BIST address register to a register file's ``A_BIST_ADDR[3]``
+     - the ECO stage repairs hold with 30 ps of margin before it routes its changes
    * - Slew and capacitance
-     - 50 pins over their slew limit (worst an SRAM ``A_DIN`` at 0.99 ns against 0.595 ns) and 63
-       over their capacitance limit (377 fF against 300 fF) at the slow corner
-     - the flow repairs slew and capacitance before detailed routing and not yet on the extracted
-       layout
-   * - DRC
-     - 6 TV1.a, 18 TV1.b and one M5.b marker at x = 628 um beside pipeline 0's code banks
-     - two TopVia1 arrays of the grid overlap off their common grid
-   * - Current density
-     - 89 grid items over 60% of the LEF limit at 1.25 times (Metal1 rails up to 126%, Metal5
-       straps up to 151%)
-     - the grid of run 107 has no edge bars. The floorplan adds them since run 105, and no routed
-       run has them yet
+     - 10 pins over slew (3.17 ns against 2.51 ns) and one driver over capacitance (503 fF against
+       300 fF), on one net of the BIST sequencer's broadcast address
+     - a buffer that the ECO stage sized before the net had parasitics
 
-Hold is met in every mode and corner (+0.013 ns at the worst), and LVS, the static drop and the
-bench on the final netlist pass in run 107.
+No other check misses. LVS, DRC, antennas, the static drop, current density, every clock check and
+every function check, the bench on the final netlist among them, pass in run 113. The setup and hold
+misses lie inside the block. Every port has positive slack against its budget at every corner.

@@ -998,8 +998,9 @@ Both netlists ran the bench's peak workload in Verilator, with cell models writt
 Liberty functions, and OpenSTA took every pin's activity from the load window (3,095 core cycles).
 The netlists carry no wire, clock tree or scan load, so the figures compare the two designs and are
 not the block's power. The clock tree below the gates idles with them, which should add to the
-saving on a layout, but no layout with the gates has been analysed yet. Sign-off's power check on the
-routed layout gives the figure that counts (run 107: 191.5 mW, of which 39.9 mW in the clock tree).
+saving on a layout. Sign-off's power check on the routed layout gives the figure that counts: 191.5
+mW with 39.9 mW in the clock tree before the gates (run 107), and 168.9 mW with 32.1 mW in the clock
+tree with them (run 113).
 
 Power grid
 ----------
@@ -1037,7 +1038,7 @@ Derived sizes and margins
 
 The figures in this section are derived from the kit's LEF and Liberty files, from the plan's
 estimates and from the runs of the runs table, each of which is named where its figure is used. The
-peak power and the current per supply tap are those measured in run 107. Every other estimate is
+peak power and the current per supply tap are those measured in run 113. Every other estimate is
 marked as such and is replaced by the first run that measures it.
 
 Planned size
@@ -1260,10 +1261,11 @@ Power
 -----
 
 Power, IR drop and current density use the peak workload at the typical corner (1.2 V, 25 C).
-Sign-off's power analysis of run 107's final netlist gives 191.7 mW in the load phase, 64.0 mW of it
-in the macros and 40.2 mW in the clock tree, and 166.1 mW in the multiply-and-load phase. The load
-phase therefore sets the IR drop, the current density and the tap currents. The plan had estimated
-150 mW.
+Sign-off's power analysis of run 113's final netlist gives 168.9 mW in the load phase, 63.9 mW of it
+in the macros and 32.1 mW in the clock tree, and 145.6 mW in the multiply-and-load phase (``make
+power-multiply``). The load phase therefore sets the IR drop, the current density and the tap
+currents. Run 107, before the clock gates, drew 191.7 mW with 40.2 mW in the clock tree. The plan had
+estimated 150 mW.
 
 The kit's datasheets give the energy of one macro access at the typical corner, and these give the
 share of the macros at 138 MHz in the peak workload. Each register file macro reads and writes in every
@@ -1355,13 +1357,12 @@ workload's current. The derating covers a 15-year mission profile at 150 C junct
      - 9.6 mA/um
      - chip
 
-At run 107's 191.7 mW each rail carries 159.8 mA at 1.2 V, and 1.25 times that is 199.7 mA, or 33.3
-mA per tap on an even share. The load is not even. ``make check-current-density`` on run 107's IR
-results puts 37.9 to 42.8 mA on each outer tap (W/6 and 5W/6) at 1.25 times, up to 29% above an even
-share, and 18.7 to 20.3 mA on each middle tap. Run 107's grid has no edge bars, which the floorplan has
-built since run 105, so the share per tap is taken again from the first routed run with them.
+At run 113's 168.9 mW each rail carries 140.8 mA at 1.2 V, and 1.25 times that is 176 mA, or 29.3 mA
+per tap on an even share. The load is not even. ``make check-current-density`` on run 113's IR results
+puts 26.2 to 38.6 mA on each outer tap (W/6 and 5W/6) at 1.25 times, up to 32% above an even share, and
+21.5 to 24.4 mA on each middle tap.
 
-.. list-table:: Derived sizes at 1.25 times the peak current of run 107
+.. list-table:: Derived sizes at 1.25 times the peak current of run 113
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1369,17 +1370,17 @@ built since run 105, so the share per tap is taken again from the first routed r
      - Current
      - Size at 60% of the limit
    * - Outer tap, TopMetal1
-     - 37.9 to 42.8 mA
-     - at least 4.8 um, 16 um in the grid
+     - 26.2 to 38.6 mA
+     - at least 4.3 um, 16 um in the grid
    * - Middle tap, TopMetal1
-     - 18.7 to 20.3 mA
-     - at least 2.3 um, 16 um in the grid
+     - 21.5 to 24.4 mA
+     - at least 2.7 um, 16 um in the grid
    * - Chip's TopVia2 onto an outer tap
-     - 37.9 to 42.8 mA
-     - 7 or 8 cuts (4 or 5 at the LEF limit)
+     - 26.2 to 38.6 mA
+     - 5 to 7 cuts (3 or 4 at the LEF limit)
    * - Chip's TopVia2 onto a middle tap
-     - 18.7 to 20.3 mA
-     - 4 cuts (2 or 3 at the LEF limit)
+     - 21.5 to 24.4 mA
+     - 4 or 5 cuts (3 at the LEF limit)
    * - 256x32 register file macro, 8.7 mA at the workload (estimate), per rail
      - 10.9 mA
      - 46 Via4 cuts and 13 TopVia1 cuts
@@ -1398,9 +1399,8 @@ For the followpins, the 127.7 mW of run 107 outside the macros, at 1.25 times, s
 mm2 of standard cell area at about 6.0e-5 mA per um2. A followpin serves a 3.78 um row and collects
 about 2.3e-4 mA per um of its length. It would reach its 0.264 mA limit only on a run of about 1.1 mm to
 the nearest strap crossing. The strap pitch is therefore set by IR drop. A local cluster at ten times
-the average density still allows about 230 um between TopMetal1 straps. Run 107's current-density
-check nevertheless finds 89 grid items over the limit, Metal1 followpins up to 126% and Metal5 straps
-up to 151%, in its grid without the edge bars, and this stands as a listed miss.
+the average density still allows about 230 um between TopMetal1 straps. In run 113, with the edge
+bars, no grid item exceeds the limit. The worst are Metal5 straps at 59% and Metal1 followpins at 37%.
 
 
 Verification

@@ -115,8 +115,10 @@ kit's (revision 0.1.4). With the kit's views and sign-off's slow parasitics, run
 to sign-off's Liberty). The flow's own slack is therefore pessimistic, and the timing models written
 by ``make views`` use the kit's revision.
 
-Not checked
------------
+Afterwards
+----------
 
-The ECO's fixes for the two new misses (design rules repaired again on placement estimates, and a
-hold margin of 60 ps) were tried only on this run's routed database, not through a whole run.
+The ECO at commit c77f582 repairs the design rules once more on placement estimates after the
+timing repairs and repairs hold with 60 ps of margin. Run 114 tried it on this run's routed database
+with sign-off's slack and electrical checks only: no electrical miss, hold +0.076 ns, setup
+unchanged.

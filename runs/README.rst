@@ -46,6 +46,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 111   frozen RTL with the edge bars   sign-off    -1.426   -434.9    met      0        25    1,057,070
 112   closure run, RTL d6263b0        sign-off    -0.495   -29.27    met      0        0     1,021,346
 113   closure run in one piece        sign-off    -0.735   -27.38    -0.0015  0        0     1,021,433
+114   ECO trial on run 113's routes   slack only  -0.735   -26.63    +0.076   0        --    --
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -84,3 +85,4 @@ Records:
 - ``111-frozen-rtl-edge-bars.rst``
 - ``112-closure-run.rst``
 - ``113-one-piece-closure.rst``
+- ``114-eco-estimates-trial.rst``
