@@ -882,14 +882,15 @@ narrow segment only where it meets a pin of the net, or in a taper path within 3
 
 Each macro has a tap buffer at its clock pins, fed by the memory buffer of its half. The macros see
 fewer buffer stages than the registers, so their clock pins lead the registers' mean arrival by about
-0.6 ns at the slow corner (0.572 to 0.606 ns in run 112), and delay buffers are added ahead of the
+0.6 ns at the slow corner (0.576 to 0.610 ns in run 113), and delay buffers are added ahead of the
 branches or of a tap where the lead is off by more than 0.07 ns. See `Timing per stage`_ for why the
 lead is needed.
 
 The tree builder adds no buffer level on a tree shorter than its buffer distance (300 um), so the root
 buffers of the fabric clock and of the accumulator gates' trees drove 16 to 32 sinks in run 112,
-against the cells' fanout limit of 8. The ECO stage gives each such buffer copies on the same input,
-each driving a group of at most eight nearest sinks, so the depth of the tree is unchanged.
+against the cells' fanout limit of 8. Right after the tree is built, and before any repair, each
+such buffer gets copies on the same input, each driving a group of at most eight nearest sinks, so the
+depth of the tree is unchanged (16 copies in run 113, which has no fanout miss).
 
 Clock gates
 -----------
