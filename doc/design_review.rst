@@ -372,7 +372,12 @@ the pipeline model's flip of a trailing next PC (S1) covers it.
        the worst ``A_REN`` +0.459 ns (bank 1), against -0.582 ns and -0.303 ns on run 111's layout
        of the first freeze in the same analysis. Hold at both pins is +0.6 ns or more. The same
        analysis leaves the register files' write port open (``A_DIN`` -0.333 ns, ``A_MEN``
-       -0.235 ns), which sign-off's slack rows carry. Earlier history: in the placement of commit 7cbec9f (``make place``, ideal clocks,
+       -0.235 ns), which sign-off's slack rows carry. In run 115 (sign-off, RTL d6263b0) that group
+       is at -0.459 ns (``wb_control`` through the WB encoder and the commit compare to
+       ``rs1_check_bank``). On the unmerged branch ``setup-rtl-attempt`` the compare takes the
+       leading entry's syndrome beside the data compare and the check flip no longer waits on the
+       write request, and in its whole run (run 117) the group left the failing list; the branch was
+       not merged because the divider's stages came out worse in that run. Earlier history: in the placement of commit 7cbec9f (``make place``, ideal clocks,
        worst setup -0.517 ns in the divider) no path leads from INJ_CMP to a bank pin or from the
        compare to ``A_REN``. With the macro clock taken 0.6 ns early, as in the failing case, the worst
        ``A_WEN`` comes to -0.389 ns (bank 0, from the stale watch's held address through the sub-word

@@ -47,9 +47,16 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 112   closure run, RTL d6263b0        sign-off    -0.495   -29.27    met      0        0     1,021,346
 113   closure run in one piece        sign-off    -0.735   -27.38    -0.0015  0        0     1,021,433
 114   ECO trial on run 113's routes   slack only  -0.735   -26.63    +0.076   0        --    --
+115   closure run with the ECO fix    sign-off    -0.735   -26.63    +0.076   0        0     1,021,346
+116   setup causes in the RTL         clock tree  -0.880   --        -0.230   --       --    1,024,567
+117   RTL setup attempt, whole run    sign-off    -0.779   -64.09    +0.014 * 0        --    1,033,388
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
+116 was stopped after the clock tree, and its figures are that stage's own at the slow corner.
+Runs 116 and 117 ran the RTL of the branch ``setup-rtl-attempt``, which was not merged. Run
+117's sign-off was stopped after its slack and electrical checks, so its hold figure (*) is the
+ECO stage's own at the fast corner and it has no DRC count. Run
 106's hold is met in every mode and corner, and its DRC
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
 the ECO stage left open (see its record). Run 109's DRC count is sign-off's deck on the
@@ -86,3 +93,6 @@ Records:
 - ``112-closure-run.rst``
 - ``113-one-piece-closure.rst``
 - ``114-eco-estimates-trial.rst``
+- ``115-closure-run-eco-fix.rst``
+- ``116-setup-causes-placement.rst``
+- ``117-rtl-setup-attempt.rst``

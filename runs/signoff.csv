@@ -15,16 +15,16 @@ quail_lsc,bench_peak_mul_pipeline1_multiply_passes_per_kcycle,882
 quail_lsc,bench_peak_mul_port0_loads_per_kcycle,109
 quail_lsc,bench_peak_mul_port1_loads_per_kcycle,109
 quail_lsc,bench_peak_mul_to_ns,669642
-quail_lsc,cell_area_um2,1.53262e+06
+quail_lsc,cell_area_um2,1.53657e+06
 quail_lsc,core_area_um2,4.32596e+06
 quail_lsc,die_area_um2,4.51342e+06
 quail_lsc,excepted_endpoints,894
 quail_lsc,exceptions,25
-quail_lsc,hold_slack_ns,-0.001453
+quail_lsc,hold_slack_ns,0.075627
 quail_lsc,max_delays_ns,7.25
 quail_lsc,period_ns,7.25
-quail_lsc,power_mw,168.936
-quail_lsc,setup_slack_ns,-0.735095
+quail_lsc,power_mw,169.04
+quail_lsc,setup_slack_ns,-0.734973
 quail_lsc,synth_cells,62026
 quail_lsc,timed_endpoints,77053
-quail_lsc,wire_length_um,6.08721e+06
+quail_lsc,wire_length_um,6.09281e+06
