@@ -1258,6 +1258,54 @@ clock shrinks with the tree. The delay cells are therefore sized by the hold rep
 The AHB outputs and the event outputs come straight from registers. The feed-through carries 144 bits
 at 138 MHz, 19.9 Gb/s.
 
+Synthesis and repair targets
+----------------------------
+
+Synthesis maps the logic toward a delay target of 5.5 ns at the slow corner. It is what remains of
+a register-to-register path once everything that synthesis cannot see is taken off the 7.03 ns
+after the setup uncertainty.
+
+.. list-table:: Synthesis delay target at the slow corner
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Time
+     - Left
+   * - Period less the 3% setup uncertainty
+     - 7.03 ns
+     - 7.03 ns
+   * - Flip-flop clock-to-output and setup
+     - 0.71 ns
+     - 6.32 ns
+   * - 5% late derate on about 6 ns of cells and wires
+     - 0.30 ns
+     - 6.02 ns
+   * - Wire and buffering allowance (estimate)
+     - 0.50 ns
+     - 5.52 ns
+
+The wire allowance is an estimate. The routed run of each freeze measures the share of wires in its
+worst paths, and the target follows it. ABC takes the target in its mapping and sizing commands.
+The generic ABC pass of Yosys's script is left out, because it mapped for area without a target and
+folded prefix trees into chains before the final mapping saw them. With that pass in, targets of 5.0,
+5.5 and 6.5 ns gave the same netlist. Without it, 5.5 and 9.0 ns gave 67,647 and 66,415 cells, and
+1,061,236 and 1,052,524 um2, on the RTL of commit d6263b0.
+
+The kit's extraction rules are nominal. The flow times the slow corner at maximum RC and the fast
+corner at minimum RC, with the nominal wire capacitance scaled by 1.12 and 0.88, which is how
+sign-off reads the two corners. The scaling applies to the wire estimates of placement and global
+routing, to the extracted parasitics of the routed layout, and to the slow and fast timing models
+of the hand-off views. Before this the flow extracted at nominal RC, and run 115's ECO read -0.577
+ns on the layout on which sign-off read -0.735 ns.
+
+Repair holds every data net to a slew of 0.75 ns at the slow corner, 30% of the cells' 2.5 ns limit.
+An input edge slows the receiving cell as well as its own net. For an ``sg13g2_nand2_1`` driving
+23 fF at the slow corner, the fall delay is 0.28 ns at an input slew of 0.17 ns, 0.47 ns at 0.64 ns
+and 0.63 ns at 1.26 ns. At 0.75 ns a net therefore costs its load at most about 0.2 ns. The target
+is set in the flow's sessions and stays out of the SDC, so sign-off holds the design to the Liberty
+limit alone.
+
 Power
 -----
 

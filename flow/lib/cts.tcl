@@ -6,6 +6,7 @@ source flow/lib/corners.tcl
 
 open_corner_stage detail_place
 read_flow_constraints
+set_data_slew_target
 set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
@@ -17,6 +18,7 @@ source flow/$design/clock.tcl
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_flow_constraints
+set_data_slew_target
 estimate_parasitics -placement
 foreach corner $timing_corners {
   puts [format "timing: after the tree, %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \

@@ -6,6 +6,7 @@ source flow/lib/open.tcl
 open_stage global_place
 read_constraints $timing_mode
 set_memory_lead
+set_data_slew_target
 set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 foreach cell $dont_use_cells {

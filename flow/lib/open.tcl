@@ -60,9 +60,60 @@ proc connect_supplies {} {
 # Measured on the block's first routed and extracted layout: 976 pF and 15.2 Mohm on 6.09 m of
 # wire, or 0.16 fF and 2.5 ohm per um with the vias. The technology LEF's Metal3 alone gives
 # 0.092 fF and 0.52 ohm, with which the estimates came out 2.5 ns kind of the extracted slack.
+# A session with both corners gives each its own RC, and a session of the slow corner alone takes
+# maximum RC.
 proc set_wire_parasitics {} {
-  set_wire_rc -signal -resistance 2.5e-3 -capacitance 1.6e-4
+  global rc_scale
+  if {[info exists ::timing_corners] && [sta::find_scene fast] ne "NULL"} {
+    foreach corner $::timing_corners {
+      set_wire_rc -signal -corner $corner -resistance 2.5e-3 -capacitance [expr {1.6e-4 * $rc_scale($corner)}]
+    }
+  } else {
+    set_wire_rc -signal -resistance 2.5e-3 -capacitance [expr {1.6e-4 * $rc_scale(slow)}]
+  }
   set_wire_rc -clock -layer Metal5
+}
+
+# Hold every data net to the flow's slew target
+# The cells' own limit allows 2.5 ns at the slow corner, where a weak driver on a long net costs
+# over a nanosecond in a single stage. The target applies to repair only and stays out of the SDC.
+proc set_data_slew_target {} {
+  set_max_transition $::data_slew_target [current_design]
+}
+
+# Write a copy of a nominal SPEF at a corner's RC
+# The kit's extraction rules are nominal only. A corner's copy scales the capacitance unit, which
+# is how sign-off times maximum and minimum RC.
+proc write_corner_spef {nominal copy scale} {
+  set source [open $nominal]
+  set target [open $copy w]
+  set found 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF\s*$} $line]} {
+      puts $target "*C_UNIT $scale PF"
+      set found 1
+      break
+    }
+    puts $target $line
+  }
+  if {!$found} {
+    close $source
+    close $target
+    error "no *C_UNIT 1 PF line in the header of $nominal"
+  }
+  fcopy $source $target
+  close $source
+  close $target
+}
+
+# Read a nominal SPEF into every corner at that corner's RC
+proc read_corner_spef {nominal} {
+  global rc_scale
+  foreach corner $::timing_corners {
+    set copy [file rootname $nominal]_$corner.spef
+    write_corner_spef $nominal $copy $rc_scale($corner)
+    read_spef -corner $corner $copy
+  }
 }
 
 # Time the macros' clock pins with the clock tree's lead
@@ -74,8 +125,8 @@ proc set_memory_lead {} {
 
 # Setup margins by stage
 # The global routes' estimate read run 107's worst path 0.43 ns kind of its extraction. The ECO
-# stage aims at a small positive slack on its own extraction, since sign-off extracts again at
-# maximum RC. Placement repairs without a margin: with 0.3 ns its sizing ended 18 ps and 63 ns
+# stage aims at a small positive slack on its own extraction, which takes maximum RC as sign-off
+# does. Placement repairs without a margin: with 0.3 ns its sizing ended 18 ps and 63 ns
 # of TNS worse on run 107's placement (run 110).
 set route_setup_margin 0.3
 set eco_setup_target 0.08

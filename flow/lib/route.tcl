@@ -103,6 +103,7 @@ foreach net_name {VDD VSS} {
 
 set ::clock_tree_built 1
 read_flow_constraints
+set_data_slew_target
 set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
@@ -163,15 +164,18 @@ proc electrical_violations {log} {
 # slack 1.5 ns kind of the extraction (-1.229 against -2.705 ns). The measured 0.16 fF and
 # 2.5 ohm per um apply to detailed routes, which ran 6.25 m there where the global routes ran
 # 8.09 m, so they are scaled by 0.77. The estimate then read -2.279 ns and a TNS of -958 ns
-# against the extraction's -1,031 ns; unscaled, -3.409 and -2,257 ns.
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_layer_rc -layer $layer -resistance 1.93e-3 -capacitance 1.24e-4
+# against the extraction's -1,031 ns; unscaled, -3.409 and -2,257 ns. Each corner then takes its
+# own RC.
+foreach corner $timing_corners {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_layer_rc -corner $corner -layer $layer -resistance 1.93e-3 -capacitance [expr {1.24e-4 * $rc_scale($corner)}]
+  }
 }
 
 # Repair slew, capacitance, fanout and setup on the global routes
-# The margins stand for sign-off's maximum RC and for the worst path that the estimate reads
-# kind. Buffer removal is left out: run 102's repair on the incremental routes, which had it,
-# stopped with GRT-0228, and the cause was not found. Without it the repair ran through (run 110).
+# The margins stand for the worst path that the estimate reads kind. Buffer removal is left out:
+# run 102's repair on the incremental routes, which had it, stopped with GRT-0228, and the cause
+# was not found. Without it the repair ran through (run 110).
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $timing_corners {

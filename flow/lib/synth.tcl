@@ -21,15 +21,22 @@ hierarchy -check -top $design
 # in a 32-bit adder at the slow corner.
 synth -top $design -flatten -run :fine
 opt -purge
-synth -top $design -run fine:check -extra-map +/choices/sklansky.v
+
+# Leave the generic ABC pass out
+# It maps for area without a delay target, folds prefix trees into chains, and leaves the final
+# mapping nothing to aim at: with it, delay targets of 5.0, 5.5 and 6.5 ns gave the same netlist.
+synth -top $design -run fine:check -noabc -extra-map +/choices/sklansky.v
 
 # Keep register names for equivalence
 splitnets
 yosys rename -wire t:*DFF*
 
 # Map registers and logic for delay
-# ABC gets the area script's mapping command with the core period as its delay target, without its
-# buffering step: placement repairs wires that synthesis cannot see.
+# ABC maps and sizes toward the combinational delay target that the specification derives from
+# the period. The target is written into the script itself, because Yosys fills {D} only in its
+# own scripts, and the buffering step is left out: placement repairs wires that synthesis cannot see.
+# Sizing sees pin loads alone: with the Liberty's default wire load (100k) the unbuffered reset
+# and test nets read microseconds and took the sizing's critical path.
 set dont_use {}
 foreach cell $dont_use_cells {
   lappend dont_use -dont_use $cell
@@ -38,13 +45,13 @@ dfflibmap -liberty $cell_lib(slow) {*}$dont_use
 opt
 
 set script [open $out/abc.script w]
-puts $script "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nupsize -c\ndnsize -c"
+puts $script "strash\ndch\nmap -D $synth_delay_ps -B 0.9\ntopo\nstime -p\nupsize -D $synth_delay_ps\ndnsize -D $synth_delay_ps\nstime -p"
 close $script
 set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell $synth_driver\nset_load $synth_load_ff"
 close $constr
 setundef -zero
-abc -script $out/abc.script -liberty $cell_lib(slow) {*}$dont_use -constr $out/abc.constr -D $synth_period_ps
+abc -script $out/abc.script -liberty $cell_lib(slow) {*}$dont_use -constr $out/abc.constr -D $synth_delay_ps
 
 # Tie constants and tidy
 splitnets

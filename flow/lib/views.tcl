@@ -30,15 +30,19 @@ if {$view eq "extract"} {
 }
 
 # Write a mode's constraints as they apply to the final layout
-read_spef $views/$design.spef
 if {$view in {func shift mbist}} {
+  read_spef $views/$design.spef
   read_constraints $view
   write_sdc -no_timestamp $views/${design}_$view.sdc
   puts "views: constraints $views/${design}_$view.sdc"
   exit
 }
 
-# Write the timing model of one corner
+# Write the timing model of one corner on that corner's RC
+# The slow model takes maximum RC and the fast one minimum RC, as copies of the nominal SPEF
+# that go with the views.
+write_corner_spef $views/$design.spef $views/${design}_$corner.spef $rc_scale($corner)
+read_spef $views/${design}_$corner.spef
 # Each corner is written in a session of its own: with several corners loaded, every model
 # takes the slow corner's clock-to-output. The inputs get no driving cell, so that the model's
 # arcs do not count the driver of the clock port.

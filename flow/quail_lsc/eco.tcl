@@ -7,6 +7,7 @@ source flow/lib/corners.tcl
 open_corner_stage detail_route
 set ::clock_tree_built 1
 read_flow_constraints
+set_data_slew_target
 set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
@@ -31,9 +32,7 @@ proc electrical_violations {log} {
 }
 
 # Time the routed layout on its extracted parasitics
-foreach corner $timing_corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/detail_route/$design.spef
-}
+read_corner_spef $::env(BUILD_DIR)/detail_route/$design.spef
 foreach corner $timing_corners {
   puts [format "eco: routed, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
     [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
@@ -137,7 +136,7 @@ if {$setup_violating || $hold_violating || $design_violating} {
   puts "eco: $pin_buffers macro inputs buffered at their pins"
 
   # Repair slew, capacitance and fanout with a margin
-  # Sign-off extracts at maximum RC, about a tenth above the flow's nominal extraction.
+  # The margin covers the nets that this session rebuilds and times on estimates until they are routed.
   repair_design -slew_margin 15 -cap_margin 15
 
   # Repair setup by sizing, then by buffering and cloning where sizing falls short
@@ -210,9 +209,7 @@ if {$setup_violating || $hold_violating || $design_violating} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rules
   write_spef $reports/$design.spef
-  foreach corner $timing_corners {
-    read_spef -corner $corner $reports/$design.spef
-  }
+  read_corner_spef $reports/$design.spef
   foreach corner $timing_corners {
     puts [format "eco: after repair, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
       [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]

@@ -24,7 +24,8 @@ set macro_corner(fast) fast_1p32V_m55C
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Synthesis
-set synth_period_ps 7250
+# Combinational delay that mapping aims at, derived from the period in the specification
+set synth_delay_ps 5500
 set synth_driver sg13g2_buf_4
 set synth_load_ff 6.0
 set tie_high {sg13g2_tiehi L_HI}
@@ -53,6 +54,15 @@ set scan_enable scan_en
 set timing_mode func
 set clock_ports {clk_core clk_fabric}
 set timing_corner slow
+
+# Wire capacitance of each corner against the nominal extraction: maximum RC at the slow corner
+# and minimum RC at the fast one
+set rc_scale(slow) 1.12
+set rc_scale(typical) 1.0
+set rc_scale(fast) 0.88
+
+# Repair holds data nets to this slew at the slow corner, well inside the cells' 2.5 ns limit.
+set data_slew_target 0.75
 
 # Macros take their clock this far ahead of the registers' mean arrival (slow corner), so that
 # register-driven macro inputs meet the macros' long hold time.
