@@ -2,7 +2,11 @@
 
 module qlsc_divider (
   input  logic        clk,
+  // The operation and both sign decisions come from OP, so that no decode of EX sits in front of
+  // the divisor's negation and the normalizing shift.
   input  logic [1:0]  in_op,
+  input  logic        in_dividend_negative,
+  input  logic        in_divisor_negative,
   input  logic        in_pass,
   // A second pass enters EX exactly eight cycles after its first pass, so it takes its state from
   // the end of a fixed chain of registers and needs no slot number.
@@ -292,11 +296,11 @@ module qlsc_divider (
   logic [31:0] quotient_corrected;
   logic [31:0] result;
 
-  // The operands arrive as zero outside a divide.
+  // The operands and the operation arrive as zero outside a divide.
   assign a = in_a;
   assign b = in_b;
-  assign dividend_signed = ~in_op[0] & a[31];
-  assign divisor_signed = ~in_op[0] & b[31];
+  assign dividend_signed = in_dividend_negative;
+  assign divisor_signed = in_divisor_negative;
   assign divisor_zero = ~|b;
 
   // Negate the divisor by flipping the bits above its lowest one. Each level of the OR tree is kept,

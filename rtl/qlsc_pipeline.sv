@@ -996,25 +996,38 @@ module qlsc_pipeline #(
     wb_store_match <= la_store_match;
   end
 
+  logic        op_divide;
   logic [31:0] ex_dividend;
   logic [31:0] ex_divisor;
+  logic [1:0]  ex_divide_op;
+  logic        ex_dividend_negative;
+  logic        ex_divisor_negative;
 
   // Gate the divider's operands a stage early. Gating them in EX put ex_valid and its fanout
-  // in front of the divider's normalizing shift and first digits.
+  // in front of the divider's normalizing shift and first digits. The operation and the signs
+  // are decided here too, in registers of the divider's own, because the EX decode of funct3
+  // sat in front of the negation. A sign is bit 31 of the operand exactly as registered.
+  assign op_divide = op_valid & op_control.div;
+
   always_ff @(posedge clk) begin
-    ex_dividend <= op_rs1_value & {32{op_valid & op_control.div}};
-    ex_divisor <= op_rs2_value & {32{op_valid & op_control.div}};
+    ex_dividend <= op_rs1_value & {32{op_divide}};
+    ex_divisor <= op_rs2_value & {32{op_divide}};
+    ex_divide_op <= op_control.funct3[1:0] & {2{op_divide}};
+    ex_dividend_negative <= op_divide & ~op_control.funct3[0] & op_rs1_value[31];
+    ex_divisor_negative <= op_divide & ~op_control.funct3[0] & op_rs2_value[31];
   end
 
   // Divide takes two passes; the divider carries the first pass's state to the second.
   qlsc_divider divider (
-    .clk        (clk),
-    .in_op      (ex_control.funct3[1:0]),
-    .in_pass    (ex_pass[0]),
-    .in_slot    (ex_slot),
-    .in_a       (ex_dividend),
-    .in_b       (ex_divisor),
-    .out_result (divide_result)
+    .clk                  (clk),
+    .in_op                (ex_divide_op),
+    .in_dividend_negative (ex_dividend_negative),
+    .in_divisor_negative  (ex_divisor_negative),
+    .in_pass              (ex_pass[0]),
+    .in_slot              (ex_slot),
+    .in_a                 (ex_dividend),
+    .in_b                 (ex_divisor),
+    .out_result           (divide_result)
   );
 
   assign wb_data = wb_control.div ? divide_result : wb_result;
