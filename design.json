@@ -11,6 +11,7 @@
     "rtl/qlsc_data_xbar.sv",
     "rtl/qlsc_decode.sv",
     "rtl/qlsc_divider.sv",
+    "rtl/qlsc_divider_stage.sv",
     "rtl/qlsc_feedthrough.sv",
     "rtl/qlsc_fetch.sv",
     "rtl/qlsc_mbist_collar.sv",

@@ -47,57 +47,6 @@ module qlsc_divider (
     logic        divisor_zero;
   } control_t;
 
-  // Selection limits for the residual estimate in sixteenths, by the divisor's three bits after its
-  // leading one. A digit is the number of limits reached, minus two. Some limits leave no margin,
-  // so the estimate must be the sum of the truncated sum and carry, exactly as formed here.
-  // Each table is one packed constant, entry 0 first, because Icarus takes no array parameter.
-  localparam logic [63:0] LIMIT_MINUS_ONE = {8'(-13), 8'(-15), 8'(-16), 8'(-18), 8'(-20), 8'(-21), 8'(-23), 8'(-25)};
-  localparam logic [63:0] LIMIT_ZERO = {8'(-5), 8'(-6), 8'(-6), 8'(-7), 8'(-8), 8'(-8), 8'(-9), 8'(-10)};
-  localparam logic [63:0] LIMIT_ONE = {8'(3), 8'(4), 8'(4), 8'(4), 8'(5), 8'(5), 8'(5), 8'(6)};
-  localparam logic [63:0] LIMIT_TWO = {8'(12), 8'(14), 8'(15), 8'(16), 8'(18), 8'(19), 8'(20), 8'(22)};
-
-  // read one entry of a limit table
-  function automatic logic [7:0] limit(input logic [63:0] limits, input logic [2:0] index);
-    return limits[8 * (7 - index) +: 8];
-  endfunction
-
-  // test whether sum + carry + offset is not negative, in 8 bits
-  function automatic logic at_least(input logic [7:0] sum, input logic [7:0] carry, input logic [7:0] offset);
-    logic [7:0] half_sum;
-    logic [7:0] half_carry;
-    logic [6:0] carry_generate;
-    logic [6:0] carry_propagate;
-    half_sum = (sum ^ carry) ^ offset;
-    half_carry = {(sum[6:0] & carry[6:0]) | ((sum[6:0] ^ carry[6:0]) & offset[6:0]), 1'b0};
-    carry_generate = half_sum[6:0] & half_carry[6:0];
-    carry_propagate = half_sum[6:0] ^ half_carry[6:0];
-    for (int level = 0; level < 3; level++) begin
-      for (int i = 6; i >= (1 << level); i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
-      end
-    end
-    return ~(half_sum[7] ^ half_carry[7] ^ carry_generate[6]);
-  endfunction
-
-  // select a digit from the residual's top bits before its shift
-  function automatic digit_t select_digit(input logic [7:0] sum, input logic [7:0] carry, input logic [2:0] index);
-    digit_t digit;
-    logic   reach_minus_one;
-    logic   reach_zero;
-    logic   reach_one;
-    logic   reach_two;
-    reach_minus_one = at_least(sum, carry, -limit(LIMIT_MINUS_ONE, index));
-    reach_zero = at_least(sum, carry, -limit(LIMIT_ZERO, index));
-    reach_one = at_least(sum, carry, -limit(LIMIT_ONE, index));
-    reach_two = at_least(sum, carry, -limit(LIMIT_TWO, index));
-    digit.plus_two = reach_two;
-    digit.plus_one = reach_one & ~reach_two;
-    digit.minus_one = reach_minus_one & ~reach_zero;
-    digit.minus_two = ~reach_minus_one;
-    return digit;
-  endfunction
-
   // append a digit to the quotient, negated for a negative divisor
   function automatic logic [63:0] append_digit(input logic [31:0] quotient, input logic [31:0] quotient_minus, input digit_t digit, input logic negate);
     logic        digit_positive;
@@ -128,25 +77,6 @@ module qlsc_divider (
     return (((digit_negative & digit_two) ? quotient_minus : quotient) << 2) | {30'd0, digit_positive | digit_two, ~digit_one};
   endfunction
 
-  // shift in two dividend bits and subtract the digit's multiple
-  function automatic logic [73:0] subtract_multiple(input logic [36:0] sum, input logic [36:0] carry, input logic [1:0] dividend_bits, input digit_t digit, input logic [31:0] divisor);
-    logic [36:0] shifted_sum;
-    logic [36:0] shifted_carry;
-    logic [36:0] single;
-    logic [36:0] double;
-    logic [36:0] multiple;
-    logic [36:0] next_sum;
-    logic [36:0] next_carry;
-    single = {4'b0000, divisor, 1'b0};
-    double = {3'b000, divisor, 2'b00};
-    shifted_sum = (sum << 2) | {35'd0, dividend_bits};
-    shifted_carry = (carry << 2) | {36'd0, digit.plus_one | digit.plus_two};
-    multiple = ({37{digit.plus_one}} & ~single) | ({37{digit.plus_two}} & ~double) | ({37{digit.minus_one}} & single) | ({37{digit.minus_two}} & double);
-    next_sum = shifted_sum ^ shifted_carry ^ multiple;
-    next_carry = ((shifted_sum & shifted_carry) | (shifted_sum & multiple) | (shifted_carry & multiple)) << 1;
-    return {next_sum, next_carry};
-  endfunction
-
   // append the two digits of the previous stage
   function automatic residual_t settle(input residual_t state, input logic negate);
     residual_t   next;
@@ -155,22 +85,6 @@ module qlsc_divider (
     between = append_digit(state.quotient, state.quotient_minus, state.digits[1], negate);
     {next.quotient, next.quotient_minus} = append_digit(between[63:32], between[31:0], state.digits[0], negate);
     next.digits = '0;
-    return next;
-  endfunction
-
-  // retire two digits
-  function automatic residual_t two_digits(input residual_t state, input logic [3:0] dividend_bits, input logic [31:0] divisor);
-    residual_t   next;
-    digit_t      first;
-    digit_t      second;
-    logic [36:0] between_sum;
-    logic [36:0] between_carry;
-    next = state;
-    first = select_digit(state.sum[34:27], state.carry[34:27], divisor[30:28]);
-    {between_sum, between_carry} = subtract_multiple(state.sum, state.carry, dividend_bits[3:2], first, divisor);
-    second = select_digit(between_sum[34:27], between_carry[34:27], divisor[30:28]);
-    {next.sum, next.carry} = subtract_multiple(between_sum, between_carry, dividend_bits[1:0], second, divisor);
-    next.digits = {first, second};
     return next;
   endfunction
 
@@ -230,9 +144,13 @@ module qlsc_divider (
   logic [36:0] divisor_negated_shifted;
   control_t    control_ex;
   residual_t   start_first;
-  residual_t   start_second;
+  logic [36:0] second_start_sum;
   logic [31:0] divisor_second;
   residual_t   second_ex;
+  logic [36:0] second_ex_sum;
+  logic [36:0] second_ex_carry;
+  logic [3:0]  second_ex_first;
+  logic [3:0]  second_ex_second;
 
   // MA, MD, LA
   control_t    control_ma;
@@ -246,8 +164,27 @@ module qlsc_divider (
   logic [11:0] dividend_la;
   residual_t   residual_ma_done;
   residual_t   residual_md_done;
-  residual_t   settled_la;
   residual_t   first_la_done;
+  logic [36:0] ma_sum;
+  logic [36:0] ma_carry;
+  logic [3:0]  ma_first;
+  logic [3:0]  ma_second;
+  logic [36:0] md_sum;
+  logic [36:0] md_carry;
+  logic [3:0]  md_first;
+  logic [3:0]  md_second;
+  logic [36:0] la_sum;
+  logic [36:0] la_carry;
+  logic [3:0]  la_first;
+  logic [3:0]  la_second;
+  // A stage takes only the settled quotients; its sum and carry come from before the settling.
+  /* verilator lint_off UNUSEDSIGNAL */
+  residual_t   settled_ma;
+  residual_t   settled_md;
+  residual_t   settled_la;
+  residual_t   settled_cycle4;
+  residual_t   settled_cycle5;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // First pass after LA, in registers named by the cycle after EX in which they hold it
   residual_t   first_cycle4;
@@ -255,11 +192,19 @@ module qlsc_divider (
   logic [31:0] divisor_cycle4;
   logic        negate_cycle4;
   residual_t   first_cycle4_done;
+  logic [36:0] cycle4_sum;
+  logic [36:0] cycle4_carry;
+  logic [3:0]  cycle4_first;
+  logic [3:0]  cycle4_second;
   residual_t   first_cycle5;
   logic [3:0]  dividend_cycle5;
   logic [31:0] divisor_cycle5;
   logic        negate_cycle5;
   residual_t   first_cycle5_done;
+  logic [36:0] cycle5_sum;
+  logic [36:0] cycle5_carry;
+  logic [3:0]  cycle5_first;
+  logic [3:0]  cycle5_second;
   residual_t   first_cycle6;
   logic        negate_cycle6;
   logic [30:0] divisor_cycle6;
@@ -348,14 +293,21 @@ module qlsc_divider (
   assign start_first.digits = '0;
 
   // resume the second pass with two digits
-  assign start_second.sum = {{3{remainder_cycle8[33]}}, remainder_cycle8};
-  assign start_second.carry = 37'd0;
-  assign start_second.quotient = {12'd0, quotient_cycle8};
-  assign start_second.quotient_minus = {12'd0, quotient_cycle8 - 20'd1};
-  assign start_second.digits = '0;
+  assign second_start_sum = {{3{remainder_cycle8[33]}}, remainder_cycle8};
   assign divisor_second = {~divisor_zero, divisor_cycle8};
 
-  assign second_ex = two_digits(start_second, dividend_shifted[10:7], divisor_second);
+  qlsc_divider_stage second_ex_stage (
+    .in_sum      (second_start_sum),
+    .in_carry    (37'd0),
+    .in_dividend (dividend_shifted[10:7]),
+    .in_divisor  (divisor_second),
+    .out_sum     (second_ex_sum),
+    .out_carry   (second_ex_carry),
+    .out_first   (second_ex_first),
+    .out_second  (second_ex_second)
+  );
+
+  assign second_ex = {second_ex_sum, second_ex_carry, {12'd0, quotient_cycle8}, {12'd0, quotient_cycle8 - 20'd1}, second_ex_first, second_ex_second};
 
   always_ff @(posedge clk) begin
     control_ma <= control_ex;
@@ -364,7 +316,20 @@ module qlsc_divider (
   end
 
   // retire two digits in MA
-  assign residual_ma_done = two_digits(settle(residual_ma, control_ma.divisor_negative), dividend_ma[19:16], control_ma.divisor);
+  assign settled_ma = settle(residual_ma, control_ma.divisor_negative);
+
+  qlsc_divider_stage ma_stage (
+    .in_sum      (residual_ma.sum),
+    .in_carry    (residual_ma.carry),
+    .in_dividend (dividend_ma[19:16]),
+    .in_divisor  (control_ma.divisor),
+    .out_sum     (ma_sum),
+    .out_carry   (ma_carry),
+    .out_first   (ma_first),
+    .out_second  (ma_second)
+  );
+
+  assign residual_ma_done = {ma_sum, ma_carry, settled_ma.quotient, settled_ma.quotient_minus, ma_first, ma_second};
 
   always_ff @(posedge clk) begin
     control_md <= control_ma;
@@ -373,7 +338,20 @@ module qlsc_divider (
   end
 
   // retire two digits in MD
-  assign residual_md_done = two_digits(settle(residual_md, control_md.divisor_negative), dividend_md[15:12], control_md.divisor);
+  assign settled_md = settle(residual_md, control_md.divisor_negative);
+
+  qlsc_divider_stage md_stage (
+    .in_sum      (residual_md.sum),
+    .in_carry    (residual_md.carry),
+    .in_dividend (dividend_md[15:12]),
+    .in_divisor  (control_md.divisor),
+    .out_sum     (md_sum),
+    .out_carry   (md_carry),
+    .out_first   (md_first),
+    .out_second  (md_second)
+  );
+
+  assign residual_md_done = {md_sum, md_carry, settled_md.quotient, settled_md.quotient_minus, md_first, md_second};
 
   always_ff @(posedge clk) begin
     control_la <= control_md;
@@ -383,7 +361,19 @@ module qlsc_divider (
 
   // retire two digits in LA on the first pass
   assign settled_la = settle(residual_la, control_la.divisor_negative);
-  assign first_la_done = two_digits(settled_la, dividend_la[11:8], control_la.divisor);
+
+  qlsc_divider_stage la_stage (
+    .in_sum      (residual_la.sum),
+    .in_carry    (residual_la.carry),
+    .in_dividend (dividend_la[11:8]),
+    .in_divisor  (control_la.divisor),
+    .out_sum     (la_sum),
+    .out_carry   (la_carry),
+    .out_first   (la_first),
+    .out_second  (la_second)
+  );
+
+  assign first_la_done = {la_sum, la_carry, settled_la.quotient, settled_la.quotient_minus, la_first, la_second};
 
   always_ff @(posedge clk) begin
     first_cycle4 <= first_la_done;
@@ -393,7 +383,20 @@ module qlsc_divider (
   end
 
   // retire two digits in cycle 4
-  assign first_cycle4_done = two_digits(settle(first_cycle4, negate_cycle4), dividend_cycle4[7:4], divisor_cycle4);
+  assign settled_cycle4 = settle(first_cycle4, negate_cycle4);
+
+  qlsc_divider_stage cycle4_stage (
+    .in_sum      (first_cycle4.sum),
+    .in_carry    (first_cycle4.carry),
+    .in_dividend (dividend_cycle4[7:4]),
+    .in_divisor  (divisor_cycle4),
+    .out_sum     (cycle4_sum),
+    .out_carry   (cycle4_carry),
+    .out_first   (cycle4_first),
+    .out_second  (cycle4_second)
+  );
+
+  assign first_cycle4_done = {cycle4_sum, cycle4_carry, settled_cycle4.quotient, settled_cycle4.quotient_minus, cycle4_first, cycle4_second};
 
   always_ff @(posedge clk) begin
     first_cycle5 <= first_cycle4_done;
@@ -403,7 +406,20 @@ module qlsc_divider (
   end
 
   // retire two digits in cycle 5
-  assign first_cycle5_done = two_digits(settle(first_cycle5, negate_cycle5), dividend_cycle5, divisor_cycle5);
+  assign settled_cycle5 = settle(first_cycle5, negate_cycle5);
+
+  qlsc_divider_stage cycle5_stage (
+    .in_sum      (first_cycle5.sum),
+    .in_carry    (first_cycle5.carry),
+    .in_dividend (dividend_cycle5),
+    .in_divisor  (divisor_cycle5),
+    .out_sum     (cycle5_sum),
+    .out_carry   (cycle5_carry),
+    .out_first   (cycle5_first),
+    .out_second  (cycle5_second)
+  );
+
+  assign first_cycle5_done = {cycle5_sum, cycle5_carry, settled_cycle5.quotient, settled_cycle5.quotient_minus, cycle5_first, cycle5_second};
 
   always_ff @(posedge clk) begin
     first_cycle6 <= first_cycle5_done;
