@@ -11,15 +11,19 @@ CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
 
-.PHONY: checks check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
+.PHONY: checks check-divider-stage check-divider-stage-bad check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
   check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad power-multiply check-views check-views-bad
 
 # Checks on the current design
-checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
+checks: check-divider-stage check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
   check-floorplan-routed check-views
+
+# Divider stage against the sequential selection, proved in Yosys
+check-divider-stage:
+	BUILD=$(BUILD) scripts/divider_stage_equiv
 
 # Four-state reset check on the RTL
 check-reset-xcheck:
@@ -125,6 +129,13 @@ check-port-timing-bad:
 # The harness leaves the fabric domain without its power-up reset
 check-reset-xcheck-bad:
 	BUILD=$(BUILD) scripts/reset_xcheck -DSKIP_FABRIC_RESET
+
+# The stage's copy has the last +2 limit one lower, so the proof finds an input that differs
+check-divider-stage-bad:
+	mkdir -p $(CHECKS_DIR)/divider_stage_bad
+	sed "s/8'(20), 8'(22)};/8'(20), 8'(21)};/" rtl/qlsc_divider_stage.sv > $(CHECKS_DIR)/divider_stage_bad/qlsc_divider_stage.sv
+	! cmp -s rtl/qlsc_divider_stage.sv $(CHECKS_DIR)/divider_stage_bad/qlsc_divider_stage.sv
+	BUILD=$(BUILD) DIVIDER_STAGE=$(CHECKS_DIR)/divider_stage_bad/qlsc_divider_stage.sv scripts/divider_stage_equiv
 
 # The first scan flop of the placed netlist is held in reset, so its chain shifts zeros
 check-scan-flush-bad:
