@@ -345,6 +345,35 @@ the end of that chain. The second pass forms the last six digits, and quotient o
 at the end of its LA, with the RISC-V results for a zero divisor and for signed overflow. Each pass
 re-fetches the instruction, and a replay restarts the divide from its first pass.
 
+OP decides the divide's operation and signs and registers them for the divider beside its operands,
+so that no decode of EX lies in front of the divisor's negation and the normalizing shift. Each of
+these registers is zero unless OP holds a valid divide.
+
+.. list-table:: Divider inputs registered in OP
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Value
+   * - ``ex_dividend``, ``ex_divisor``
+     - rs1 and rs2 after correction and forwarding
+   * - ``ex_divide_op``
+     - funct3 bits 1 (remainder) and 0 (unsigned)
+   * - ``ex_dividend_negative``, ``ex_divisor_negative``
+     - bit 31 of rs1 and of rs2, for DIV and REM only
+
+Every divider stage (``qlsc_divider_stage``) retires two digits. It selects the first digit from the
+top 8 bits of the residual's sum and carry. Beside that selection it subtracts the multiple of each
+of the five possible first digits (-2 to +2) from those top bits alone, selects a second digit for
+each, and lets the first digit choose among the five. One selection, a five-way choice and two
+carry-save subtractions remain on the path. The selection limits leave no margin, so each candidate's
+estimate is formed from exactly the bits that the second selection would see after that digit's
+subtraction. ``make check-divider-stage`` proves in Yosys that the stage equals the sequential
+selection for every input whose first digit is a single digit. Only an estimate that wraps in its
+8 bits selects more than one. No residual that a result depends on gives such an estimate. The two
+stages after LA also run on the residual that a second pass leaves in LA, which no result uses, and
+its estimate can wrap there.
+
 A divide is compared at t+21. The 13-cycle bound for divide is therefore missed, and it stands as a
 listed miss with its figure. Each divide also takes a second turn of its slot. A stream in which every
 other instruction is a divide commits 667 checked instructions per kcycle with no replay, and a stream
@@ -359,6 +388,13 @@ two-pass divider's worst stage in the same synthesis is 5.59 ns. It takes 11,919
 flip-flops per pipeline, about twice the plan's estimate of 6,000 cells. At placement (run 004 of the
 runs table, which still had the 16 by 16 multiplier) the divider's worst endpoint has -0.116 ns of
 slack, and the worst path of the block, at -0.357 ns, ends in the multiplier's accumulator.
+
+With the second digit selected beside the first, the two-digit stages of the divider alone take
+3.84 to 5.43 ns where they took 5.38 to 6.47 ns. The worst stage is now the residual's addition in
+cycle 6, at 6.44 ns, and the dividend's normalizing shift in EX, at 6.07 ns. These figures are data
+arrival at the slow corner with ideal clocks and no wires, after Yosys with ABC at a delay target of
+6.5 ns, with the divider's inputs registered. In that synthesis the divider grew from 10,028 to
+13,034 cells and from 146,599 to 174,604 um2.
 
 The compare latency assertion in the pipeline RTL bounds every compare from the leading issue of the
 instruction's first pass. The bound is 13 cycles for a single-pass instruction, 21 for a divide and
