@@ -553,6 +553,14 @@ The fabric side holds the AHB protocol, the fault record and the registers that 
 is in reset. Every other access crosses to the core side, which performs it on a code bank, a data bank
 or a core-side register and answers with its data.
 
+A core-side register access takes three core cycles from the cycle in which the core bridge starts it.
+The bridge registers the address in the first. The register block decodes it into a registered select
+in the second, which is also the cycle in which a write takes effect, and registers the selected word in
+the third. The bridge registers the acknowledge in the fourth, so it rises four cycles after the start. The decode and the multiplexer stand in
+separate cycles because together, behind the bridge's address register, they missed setup at the slow
+corner by 0.34 ns (run 115). The handshake has no fixed length, so the extra cycle only lengthens the
+AHB transfer's wait states.
+
 Clock crossing
 --------------
 

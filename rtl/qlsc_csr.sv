@@ -99,7 +99,12 @@ module qlsc_csr (
   logic             mbist_error;
   logic             fault_ack_sync;
   logic             fault_new;
+  logic             read_pending;
+  logic [20:0]      read_select;
+  logic [20:0]      read_decode;
+  logic [20:0][31:0] read_source;
   logic [31:0]      read_value;
+  logic             error_pending;
 
   assign write_strobe = csr_req & csr_write;
   assign running = {pair_running[1], pair_running[0]};
@@ -254,35 +259,78 @@ module qlsc_csr (
     end
   end
 
-  // Read and respond
-  always_comb begin
-    case (csr_addr)
-      ADDR_ID: read_value = 32'h514C5343;
-      ADDR_STATUS: read_value = {8'h00, irq, halted, running};
-      ADDR_IRQ: read_value = {24'h000000, irq};
-      ADDR_CNT_CYCLES: read_value = snapshot[0];
-      ADDR_CNT_COMMIT0: read_value = snapshot[1];
-      ADDR_CNT_COMMIT1: read_value = snapshot[2];
-      ADDR_CNT_REPLAY: read_value = snapshot[3];
-      ADDR_CNT_MISMATCH: read_value = snapshot[4];
-      ADDR_CNT_ECC: read_value = snapshot[5];
-      ADDR_INJ_CMP: read_value = {21'd0, inj_cmp_bit_value, inj_cmp_target, inj_cmp_repeat, inj_cmp_once};
-      ADDR_INJ_MEM: read_value = {inj_mem_armed, 21'd0, inj_mem_target, 1'b0, inj_mem_mask};
-      ADDR_MBIST_CTRL: read_value = {29'd0, mbist_done & (&mbist_pass), mbist_done, mbist_running};
-      ADDR_MBIST_PASS: read_value = {16'h0000, mbist_pass};
-      default: read_value = (csr_addr[6:5] == 2'b01) ? start_pc[csr_addr[4:2]] : 32'h00000000;
-    endcase
+  // Decode the read address
+  // The read takes two cycles. The address is decoded into a registered select in the first and
+  // the select picks the word in the second, because the decode and the full multiplexer behind
+  // the bridge's address register missed setup at the slow corner.
+  assign read_decode[0] = csr_addr == ADDR_ID;
+  assign read_decode[1] = csr_addr == ADDR_STATUS;
+  assign read_decode[2] = csr_addr == ADDR_IRQ;
+  assign read_decode[3] = csr_addr == ADDR_CNT_CYCLES;
+  assign read_decode[4] = csr_addr == ADDR_CNT_COMMIT0;
+  assign read_decode[5] = csr_addr == ADDR_CNT_COMMIT1;
+  assign read_decode[6] = csr_addr == ADDR_CNT_REPLAY;
+  assign read_decode[7] = csr_addr == ADDR_CNT_MISMATCH;
+  assign read_decode[8] = csr_addr == ADDR_CNT_ECC;
+  assign read_decode[9] = csr_addr == ADDR_INJ_CMP;
+  assign read_decode[10] = csr_addr == ADDR_INJ_MEM;
+  assign read_decode[11] = csr_addr == ADDR_MBIST_CTRL;
+  assign read_decode[12] = csr_addr == ADDR_MBIST_PASS;
+
+  for (genvar i = 0; i < 8; i++) begin : start_pc_decode
+    assign read_decode[13 + i] = csr_addr == {2'b01, 3'(i)};
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_select <= '0;
+      error_pending <= 1'b0;
+    end else begin
+      read_pending <= csr_req;
+      error_pending <= mbist_error;
+      if (csr_req) begin
+        read_select <= read_decode;
+      end
+    end
+  end
+
+  // Select the read word
+  assign read_source[0] = 32'h514C5343;
+  assign read_source[1] = {8'h00, irq, halted, running};
+  assign read_source[2] = {24'h000000, irq};
+  assign read_source[3] = snapshot[0];
+  assign read_source[4] = snapshot[1];
+  assign read_source[5] = snapshot[2];
+  assign read_source[6] = snapshot[3];
+  assign read_source[7] = snapshot[4];
+  assign read_source[8] = snapshot[5];
+  assign read_source[9] = {21'd0, inj_cmp_bit_value, inj_cmp_target, inj_cmp_repeat, inj_cmp_once};
+  assign read_source[10] = {inj_mem_armed, 21'd0, inj_mem_target, 1'b0, inj_mem_mask};
+  assign read_source[11] = {29'd0, mbist_done & (&mbist_pass), mbist_done, mbist_running};
+  assign read_source[12] = {16'h0000, mbist_pass};
+
+  for (genvar i = 0; i < 8; i++) begin : start_pc_source
+    assign read_source[13 + i] = start_pc[i];
+  end
+
+  always_comb begin
+    read_value = 32'h00000000;
+    for (int i = 0; i < 21; i++) begin
+      read_value = read_value | ({32{read_select[i]}} & read_source[i]);
+    end
+  end
+
+  // Respond one cycle after the decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_done <= 1'b0;
       csr_error <= 1'b0;
       csr_rdata <= 32'h00000000;
     end else begin
-      csr_done <= csr_req;
-      csr_error <= mbist_error;
-      if (csr_req) begin
+      csr_done <= read_pending;
+      csr_error <= error_pending;
+      if (read_pending) begin
         csr_rdata <= read_value;
       end
     end
