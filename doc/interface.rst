@@ -295,8 +295,9 @@ Every transfer may have wait states, with ``hreadyout`` low. Their number is not
 the code memory, the data memory or a core-side register crosses to the core clock and back, and the
 slave holds ``hreadyout`` low until the core side has answered. A data memory access waits for its bank
 at most eight core cycles while no pair holds the bank's reservation. A reservation holder wins even
-then, and no bound on the wait with eight pairs on one bank is specified yet (Quail-LSC specification,
-Open item on the AHB wait).
+then, but no new reservation is taken on the bank until the access is granted. A data transfer
+therefore ends within 399 ns of its address phase with any number of pairs on the bank, and within
+631 ns if the holder fails its compare twice (Quail-LSC specification, AHB wait).
 
 A write is not posted. OKAY means that the write has taken effect, and ERROR means that it has not,
 except where `Requests that meet`_ states otherwise. An ERROR response takes two cycles, the first with
@@ -1011,7 +1012,7 @@ decides the pair's outcome at the compare, as for any other instruction.
        settles does not change the turn.
    * - A pair that holds the bank's reservation, and any other requester.
      - The holder wins. The other requester loses, or waits if it is the AHB side, even after eight
-       cycles.
+       cycles. A claim on a bank for which the AHB side has waited eight cycles is ignored.
    * - The AHB side and a pipeline on one data bank, no reservation held by that pipeline's pair.
      - The pipeline wins until the AHB side has waited eight core cycles. Then the AHB side wins and
        the pipeline's pair replays.

@@ -477,9 +477,9 @@ even when its compare later keeps it from writing. A request that loses marks it
 pair replays at its compare without counting a failure. The same rules hold for an AHB access to a code
 bank against fetches, with the pipeline's fetch in the place of a bank request.
 
-The AHB side waits at most eight cycles for a bank only while no pair holds the bank's reservation.
-A holder wins even against an AHB side that has waited its eight cycles, so the AHB wait also depends on
-how long reservations are held (see `Open item on the AHB wait`_).
+Once the AHB side has waited its eight cycles for a bank, a claim on that bank is ignored until the AHB
+side is granted. A pair that already holds the reservation still wins, so the AHB side can then wait
+for that holder's remaining attempt, but for no other pair (see `AHB wait`_).
 
 Stale loads
 -----------
@@ -499,30 +499,95 @@ Reservations
 
 A pair that replays for a conflict, a stale load or a refused write claims a reservation on that bank
 for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word. A claim
-on a free bank takes it, and a claim on a held bank is ignored. While a pair holds the reservation, its
+on a free bank takes it. A claim on a held bank is ignored, and so is a claim on a bank for which the AHB
+side has waited its eight cycles. When claims from both pipelines arrive in one cycle, pipeline 0's is
+taken. A release takes effect one cycle before a new claim can. While a pair holds the reservation, its
 requests to that bank win all arbitration, and any other write to the reserved word is refused. A pair
 whose write is refused replays uncounted and claims the reservation in turn. An AHB write to the
 reserved word waits. The reservation is released when the holder's reserved instruction commits, when
 the pair stops or halts, or by a core reset.
 
-With these rules every pair makes progress while others store and conflict. In the pipeline model
-(see `Model checking`_), with two pairs on one bank, AHB traffic and one transient fault, a pair
-replays at most five times between two commits. The next compare comes 8 cycles after a commit, and
-each replay adds 16 cycles, so a pair commits within 8 + 16 x 5 = 88 core cycles of its previous
-commit. A bound of four replays fails. In the same model an AHB data access reaches its bank write
-within 51 core cycles of its start.
+With these rules pairs make progress while others store and conflict. The next compare comes 8 cycles
+after a commit, and each replay adds 16 cycles. In the pipeline model (see `Model checking`_), with two
+pairs on one bank, AHB traffic and one transient fault, the RTL's setting (run
+``pipeline_claims_stopped_for_ahb``) lets a pair replay at most eight times between two commits, so it
+commits within 8 + 16 x 8 = 136 core cycles of its previous commit. In the same model an AHB data access
+reaches its bank write within 42 core cycles of its start. With claims not stopped for the AHB side the
+model gives five replays (88 cycles) and 51 cycles. These figures hold at the model's size, and the
+pair's figure does not carry over to eight pairs on one bank (see `Open item on the pair bound at full
+size`_).
 
-Open item on the AHB wait
--------------------------
+AHB wait
+--------
 
-The two bounds above hold at the model's size. At full size eight pairs can use one bank, and a chain
-of reservation holders, each of which beats the AHB side, can be longer than the two-pair case. Nothing
-bounds the AHB wait then, and the quiet period after a fabric reset (64 fabric cycles, about 88 core
-cycles), which must outlast any core-side access, may not cover it. A second setting ignores a claim
-while the AHB side has waited its eight cycles. With it the pipeline model gives 42 cycles for the AHB
-side and eight replays, or 136 cycles, for a pair. Both settings are checked by ``make model``, and the
-RTL implements the first. The item stays open until a bound at full size is shown or the setting is
-changed.
+The AHB wait is counted in core cycles from the cycle in which the crossbar takes an AHB data access to
+the grant of the access's last bank cycle. A read and a word write have one bank cycle. A byte or
+halfword write has two, its read and its merged write. The bounds below hold for any number of pairs on
+the bank, because only the pair that holds the reservation when the AHB side has waited its eight
+cycles can delay it further.
+
+The AHB side requests the bank from the cycle after the take and loses to the pipelines for at most
+eight cycles. From then on every claim on the bank is ignored, and the AHB side is granted in any cycle
+in which no holder requests and its access is not held back by the reservation. A holder's two copies
+request four cycles apart, so a read, and the merged write of a sub-word write, which its lock keeps
+from being refused, loses at most one more cycle. A word write and the read of a sub-word write to the
+reserved word wait for the release instead. That reservation was claimed at the latest in the last
+cycle before the AHB side had waited eight cycles. Its holder's next attempt commits, because the
+holder's requests win and every other write to its word is refused or held back. The reservation is
+held for 16 cycles, from the third cycle after the failed compare to the second after the commit, and
+the AHB side is granted in the cycle after the release, because no claim can take the bank in that cycle.
+
+.. list-table:: AHB wait on a data bank, in core cycles
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Access
+     - Bound
+     - Bound
+     - Measured
+   * - read
+     - 1 + 8 + 1
+     - 10
+     - 7
+   * - word write
+     - 1 + 8 + 16
+     - 25
+     - 24
+   * - byte or halfword write
+     - 25 for the read, 3 to correct, merge and encode, 1 + 8 + 1 for the write
+     - 38
+     - 25
+
+Each failed compare of the holder keeps the reservation for another 16 cycles, and the third halts the
+pair and releases it. A fault can therefore add up to 32 cycles to the two writes. An AHB access to a
+code bank meets no reservation, so it waits only its eight cycles for the fetches.
+
+The crossbar RTL checks the three bounds with an assertion and reports the longest wait of each kind.
+The last case of the ``ahb`` run measured the figures in the table. It keeps all eight pairs of both
+pipelines storing into one word of one bank and loading it back, so that they conflict, are refused and
+hold the reservation in turn, while the AHB side reads, writes and byte-writes that word.
+
+The core bridge starts an access in the cycle in which its synchronizer shows the request, the crossbar
+takes it one cycle later, and the acknowledge rises two cycles after the last grant. A core-side access
+therefore ends within 1 + 38 + 2 = 41 core cycles of its start, and within 44 of the request's rise with
+the synchronizer's three cycles. The acknowledge's synchronizer adds three fabric cycles. The longest
+core-side access with both synchronizers is thus 44 x 7.25 + 3 x 10 = 349 ns, against the 640 ns of the
+quiet period after a fabric reset (see `Resets`_), and 581 ns with two failed compares of the holder.
+On the AHB port the fabric side adds three cycles before the request rises and one to respond, so a
+data transfer ends within 44 core cycles and 8 fabric cycles (399 ns) of its address phase. The
+``ahb`` run checks that bound on every transfer of its last case and measured 290 ns at most.
+
+Open item on the pair bound at full size
+----------------------------------------
+
+No bound is shown for a pair's delay between two commits with eight pairs on one bank. Pairs whose
+compares fall in one cycle claim together, and pipeline 0's claim is taken. A pair whose compare
+shares the cycle of the holder's commit claims in the release cycle, when the bank is still held. Such
+a pair can wait for several other holders in turn. The pipeline RTL reports the longest gap between two
+commits of a pair whose replays were all for conflicts, stale loads or refused writes. In the last case
+of the ``ahb`` run it is 280 core cycles (17 replays), for pair 1 of pipeline 1, against 136 at the
+model's size. A run made by hand with claims not stopped for the AHB side gave 248 cycles. The item
+stays open until a bound at full size is shown or a claim rule gives every pair its turn.
 
 AHB sub-word writes
 -------------------
@@ -663,8 +728,8 @@ A fabric reset alone does the following:
 - A core-side access already in flight completes, and the fabric side ignores its acknowledge. The
   held address, data, direction and byte lanes keep their values, so the access is the one that was
   asked. The tag is cleared.
-- After the release the fabric side keeps the request low for 64 fabric cycles, longer than any
-  core-side access plus both synchronizers, and then waits for the acknowledge to be low before it
+- After the release the fabric side keeps the request low for 64 fabric cycles (640 ns), longer than
+  any core-side access plus both synchronizers (349 ns, see `AHB wait`_), and then waits for the acknowledge to be low before it
   raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
   Transfers to the fabric-side registers are answered at once.
 - A fault that occurs while the fabric side is in reset is recorded once the reset has ended, because
@@ -1449,7 +1514,8 @@ figure. The Quail-LSC design review marks the findings that are open for this re
        pipelines, with a commit watchdog per pair. AHB code reads that take fetches of every pass of
        divides and multiplies in both copies, with no mismatch and one replay per read.
    * - ahb
-     - The address map, sizes and errors.
+     - The address map, sizes and errors. The AHB wait with all eight pairs storing into one word of
+       one bank, with the bound of every transfer checked (see `AHB wait`_).
    * - reset_core
      - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
        A core reset at 40 delays into an ID read, each taken twice.
@@ -1641,7 +1707,7 @@ Runs with every rule
      - 149 s
    * - pipeline_claims_stopped_for_ahb
      - a claim is ignored while the AHB side has waited its eight cycles, with bounds of eight replays
-       and 42 cycles (see `Open item on the AHB wait`_)
+       and 42 cycles, the setting that the RTL implements (see `Reservations`_)
      - 23,697,128
      - 140 s
 
@@ -1746,8 +1812,9 @@ The models needed rules that the plan did not state. Each is folded into the sec
 - The read of an AHB byte or halfword write waits while its word is reserved, and once its word is
   locked its write is never refused. The plan's rule that refuses every write to a reserved word
   deadlocks against the lock (`AHB sub-word writes`_).
-- A pair commits within 88 core cycles of its previous commit, at most five replays, with the other
-  pair, AHB traffic and one transient at the model's size (`Reservations`_).
+- A pair commits within 136 core cycles of its previous commit, at most eight replays, with the other
+  pair, AHB traffic and one transient at the model's size, when claims are ignored while the AHB side
+  has waited its eight cycles (`Reservations`_).
 - Every replay comes in the compare cycle, four cycles after a leading WB that has written any
   committed entry to the leading context, so a replay never meets a committed entry. That write at
   every leading WB, a pass that is not the last included, is a required rule (`Replay`_).
@@ -1765,4 +1832,6 @@ The models needed rules that the plan did not state. Each is folded into the sec
 - With the quiet period no acknowledge with the wrong tag arrives, so the tag is a second defence
   (`Clock crossing`_).
 
-The bound of the AHB wait with eight pairs on one bank is still open (see `Open item on the AHB wait`_).
+The AHB wait is bounded at full size, because only one holder can delay the AHB side once it has waited
+its eight cycles (see `AHB wait`_). The bound of a pair's
+delay with eight pairs on one bank is still open (see `Open item on the pair bound at full size`_).

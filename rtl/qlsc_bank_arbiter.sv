@@ -39,6 +39,13 @@ module qlsc_bank_arbiter #(
   logic       ahb_eligible;
   logic       ahb_wins;
   logic       contest;
+  logic       ahb_waited;
+
+  // Stop claims while the AHB side waits
+  // Once the AHB side has waited its eight cycles for this bank, no new reservation is taken
+  // on it. Only a holder that already has the bank can then delay the AHB side, for its one
+  // remaining attempt, and no chain of holders can form however many pairs use the bank.
+  assign ahb_waited = ahb_valid & ahb_urgent;
 
   // Classify the pipeline requests
   // A write to a reserved word is turned away unless it comes from the holder, and every
@@ -48,7 +55,7 @@ module qlsc_bank_arbiter #(
     assign holder[p] = resv_valid & (resv_pipe == (p == 1)) & (resv_holder_pair == dreq_pair[p]);
     assign refused[p] = dreq_write[p] & ((resv_valid & ~holder[p] & (resv_index == dreq_addr[p][7:0])) | (lock_valid & (lock_addr == dreq_addr[p])));
     assign eligible[p] = request[p] & ~refused[p];
-    assign claim[p] = resv_claim[p] & (resv_addr[p][9:8] == BANK);
+    assign claim[p] = resv_claim[p] & (resv_addr[p][9:8] == BANK) & ~ahb_waited;
     assign release_hit[p] = resv_release[p] & (resv_pipe == (p == 1)) & (resv_holder_pair == resv_pair[p]);
   end
 

@@ -329,4 +329,62 @@ module qlsc_data_xbar (
 
   assign ahb_done = ahb_state == AHB_DONE;
 
+  // AHB wait check
+
+`ifndef SYNTHESIS
+  localparam int KIND_READ = 0;
+  localparam int KIND_WORD_WRITE = 1;
+  localparam int KIND_SUBWORD_WRITE = 2;
+  localparam int AHB_READ_BOUND = 10;
+  localparam int AHB_WORD_WRITE_BOUND = 25;
+  localparam int AHB_SUBWORD_WRITE_BOUND = 38;
+
+  int unsigned cycle;
+  int unsigned taken_at;
+  int unsigned access_kind;
+  int unsigned waited;
+  int unsigned worst [3];
+
+  function automatic int unsigned kind_bound(input int unsigned kind);
+    return (kind == KIND_READ) ? AHB_READ_BOUND : (kind == KIND_WORD_WRITE) ? AHB_WORD_WRITE_BOUND : AHB_SUBWORD_WRITE_BOUND;
+  endfunction
+
+  function automatic string kind_name(input int unsigned kind);
+    return (kind == KIND_READ) ? "read" : (kind == KIND_WORD_WRITE) ? "word write" : "sub-word write";
+  endfunction
+
+  // Note the cycle in which the crossbar takes each AHB access.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= 0;
+      for (int k = 0; k < 3; k++) begin
+        worst[k] <= 0;
+      end
+    end else begin
+      cycle <= cycle + 1;
+    end
+    if (ahb_state == AHB_IDLE && ahb_req) begin
+      taken_at <= cycle;
+      access_kind <= !ahb_write ? KIND_READ : ahb_subword ? KIND_SUBWORD_WRITE : KIND_WORD_WRITE;
+    end
+  end
+
+  // Bound the cycles from the take to the grant of the access's last bank cycle, by kind, while
+  // the access waits and at its grant. Report the longest of each kind when it grows.
+  assign waited = cycle - taken_at;
+
+  always @(posedge clk) begin
+    if (rst_n && (ahb_state == AHB_WRITE || (ahb_state == AHB_READ && !ahb_write))) begin
+      assert (waited <= kind_bound(access_kind)) begin
+        if (ahb_granted && waited > worst[access_kind]) begin
+          $info("qlsc_data_xbar: longest AHB %s wait so far, %0d cycles from its take to its last grant (bound %0d)", kind_name(access_kind), waited, kind_bound(access_kind));
+          worst[access_kind] <= waited;
+        end
+      end else begin
+        $error("qlsc_data_xbar: AHB %s waited %0d cycles for its last grant (bound %0d)", kind_name(access_kind), waited, kind_bound(access_kind));
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -1433,6 +1433,36 @@ module qlsc_pipeline #(
       end
     end
   end
+
+  // Commit gap report
+  int unsigned last_commit [4];
+  logic [3:0]  gap_counted;
+  int unsigned longest_gap;
+
+  // Report the longest gap between two commits of a pair when the second is a single-pass
+  // instruction and every replay between them was for a bank conflict, a stale load or a refused
+  // write. A start, a mismatch or a lost fetch leaves the next gap out.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gap_counted <= 4'd0;
+      longest_gap <= 0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (pair_start[p]) begin
+          gap_counted[p] <= 1'b0;
+        end else if (compare_now[p] && compare_commit) begin
+          if (gap_counted[p] && entry_kind[p] == KIND_SINGLE && cycle - last_commit[p] > longest_gap) begin
+            $info("qlsc_pipeline %0d: longest commit gap so far, pair %0d, %0d cycles", PIPE, p, cycle - last_commit[p]);
+            longest_gap <= cycle - last_commit[p];
+          end
+          last_commit[p] <= cycle;
+          gap_counted[p] <= 1'b1;
+        end else if (compare_now[p] && compare_replay && !compare_claim) begin
+          gap_counted[p] <= 1'b0;
+        end
+      end
+    end
+  end
 `endif
 
 endmodule

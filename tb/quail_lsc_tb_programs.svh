@@ -241,6 +241,23 @@
     emit(ECALL);
   endfunction
 
+  // Stores a count into a word that every pair shares, loads it back, then stores it into its own word
+  function automatic void emit_bank_contender(input int pair, input int shared, input int own, input int count);
+    int loop;
+    emit_at(pair_pipe(pair), 'h200 * (pair % 4));
+    emit_li(10, shared);
+    emit_li(11, own);
+    emit_li(13, count);
+    emit(addi(12, 0, 0));
+    loop = here();
+    emit(addi(12, 12, 1));
+    emit(sw(12, 10, 0));
+    emit(lw(14, 10, 0));
+    emit(sw(12, 11, 0));
+    emit(bne(12, 13, loop - here()));
+    emit(ECALL);
+  endfunction
+
   // Loads one word count times and stores each value seen into a log
   function automatic void emit_load_log(input int pair, input int address, input int count, input int log);
     int loop;

@@ -1725,6 +1725,105 @@
                      counters_text(start_counts, end_counts)));
     end
     clear_irq(8'hFF);
+
+    // the AHB wait with eight pairs on one bank
+    contended_bank();
+  endtask
+
+  // Eight contending pairs and the AHB side on one data bank
+  localparam int CONTENDER_STORES = 60;
+  localparam int CONTENDED_SHARED = 'hC00;
+  localparam int CONTENDED_OWN = 'hC10;
+  localparam int CONTENDED_SPARE = 'hC40;
+
+  // Longest AHB data transfer on a contended bank, from the address phase to the response: 44 core
+  // cycles and 8 fabric cycles
+  localparam real AHB_TRANSFER_BOUND_NS = 399.0;
+
+  task automatic timed_data_transfer(input int kind, input int round, inout real longest [3]);
+    realtime     started;
+    real         taken_ns;
+    logic [31:0] word;
+    ahb_status_e status;
+    started = $realtime;
+    case (kind)
+      0: ahb_read(data_address(CONTENDED_SHARED), word);
+      1: ahb_write(data_address(CONTENDED_SHARED), 32'h5A000000 | 32'(round));
+      default: begin
+        ahb_write_sized(data_address(CONTENDED_SHARED + 3), SIZE_BYTE, 32'h80 | 32'(round % 128), status);
+        if (status != AHB_OKAY) begin
+          fail($sformatf("AHB byte write %0d into the contended word ended %s", round, status.name()));
+        end
+      end
+    endcase
+    taken_ns = $realtime - started;
+    if (taken_ns > longest[kind]) begin
+      longest[kind] = taken_ns;
+    end
+    if (taken_ns > AHB_TRANSFER_BOUND_NS) begin
+      fail($sformatf("AHB transfer %0d of kind %0d on a contended bank took %0.1f ns (bound %0.1f ns)", round, kind, taken_ns,
+                     AHB_TRANSFER_BOUND_NS));
+    end
+  endtask
+
+  task automatic contended_bank();
+    real         longest [3];
+    real         worst;
+    int          rounds;
+    logic [31:0] word;
+    counters_t   start_counts;
+    counters_t   end_counts;
+    longest = '{0.0, 0.0, 0.0};
+
+    // the pairs, each storing into the shared word and its own
+    note("eight pairs holding reservations on one data bank against AHB reads and writes of it");
+    program_clear();
+    data_clear();
+    for (int pair = 0; pair < 8; pair++) begin
+      emit_bank_contender(pair, CONTENDED_SHARED, CONTENDED_OWN + 4 * pair, CONTENDER_STORES);
+    end
+    load_code();
+    load_data();
+    snapshot(start_counts);
+    start_pairs(8'hFF);
+
+    // the AHB side, on the same bank until every pair has ended
+    rounds = 0;
+    while (irq != 8'hFF) begin
+      timed_data_transfer(rounds % 3, rounds, longest);
+      ahb_write(data_address(CONTENDED_SPARE), 32'(rounds));
+      ahb_read(data_address(CONTENDED_SPARE), word);
+      if (word != 32'(rounds)) begin
+        fail($sformatf("spare word of the contended bank read %08h after a write of %08h", word, rounds));
+      end
+      rounds = rounds + 1;
+      if (rounds > 2000) begin
+        fail($sformatf("contending pairs not ended after %0d AHB rounds, irq %02h", rounds, irq));
+      end
+    end
+    snapshot(end_counts);
+    note($sformatf("%0d AHB rounds: %s", rounds, counters_text(start_counts, end_counts)));
+    worst = longest[0];
+    for (int kind = 1; kind < 3; kind++) begin
+      if (longest[kind] > worst) begin
+        worst = longest[kind];
+      end
+    end
+    note($sformatf("longest AHB transfer on the contended bank: read %0.1f ns, word write %0.1f ns, byte write %0.1f ns (bound %0.1f ns)",
+                   longest[0], longest[1], longest[2], AHB_TRANSFER_BOUND_NS));
+    $display("FIGURE ahb_contended_transfer_ns %0.0f", worst);
+
+    // every pair done, no mismatch, conflicts replayed
+    if (end_counts.mismatch != start_counts.mismatch) begin
+      fail($sformatf("contending pairs: %s, expected no mismatch", counters_text(start_counts, end_counts)));
+    end
+    if (end_counts.replay == start_counts.replay) begin
+      fail("contending pairs replayed none of their stores, so no reservation was claimed");
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      check_word(CONTENDED_OWN + 4 * pair, 32'(CONTENDER_STORES), $sformatf("own word of contending pair %0d", pair));
+    end
+    clear_irq(8'hFF);
   endtask
 
   // Checks after a core reset, from the first transfer once CORE_STATUS.ready is 1
