@@ -514,8 +514,8 @@ pairs on one bank, AHB traffic and one transient fault, the RTL's setting (run
 commits within 8 + 16 x 8 = 136 core cycles of its previous commit. In the same model an AHB data access
 reaches its bank write within 42 core cycles of its start. With claims not stopped for the AHB side the
 model gives five replays (88 cycles) and 51 cycles. These figures hold at the model's size, and the
-pair's figure does not carry over to eight pairs on one bank (see `Open item on the pair bound at full
-size`_).
+pair's figure does not carry over to eight pairs on one bank
+(see `Open item on the pair bound at full size`_).
 
 AHB wait
 --------
@@ -542,7 +542,7 @@ the AHB side is granted in the cycle after the release, because no claim can tak
    :widths: 22 48 15 15
 
    * - Access
-     - Bound
+     - Cycles
      - Bound
      - Measured
    * - read
@@ -729,9 +729,9 @@ A fabric reset alone does the following:
   held address, data, direction and byte lanes keep their values, so the access is the one that was
   asked. The tag is cleared.
 - After the release the fabric side keeps the request low for 64 fabric cycles (640 ns), longer than
-  any core-side access plus both synchronizers (349 ns, see `AHB wait`_), and then waits for the acknowledge to be low before it
-  raises the first request. AHB transfers to the core side wait with ``hreadyout`` low meanwhile.
-  Transfers to the fabric-side registers are answered at once.
+  any core-side access plus both synchronizers (349 ns, see `AHB wait`_), and then waits for the
+  acknowledge to be low before it raises the first request. AHB transfers to the core side wait with
+  ``hreadyout`` low meanwhile. Transfers to the fabric-side registers are answered at once.
 - A fault that occurs while the fabric side is in reset is recorded once the reset has ended, because
   the core side holds its report until the fabric side acknowledges it. The STATUS register and the
   ``fault`` output show it throughout.
@@ -1833,5 +1833,5 @@ The models needed rules that the plan did not state. Each is folded into the sec
   (`Clock crossing`_).
 
 The AHB wait is bounded at full size, because only one holder can delay the AHB side once it has waited
-its eight cycles (see `AHB wait`_). The bound of a pair's
-delay with eight pairs on one bank is still open (see `Open item on the pair bound at full size`_).
+its eight cycles (see `AHB wait`_). The bound of a pair's delay with eight pairs on one bank is still
+open (see `Open item on the pair bound at full size`_).
