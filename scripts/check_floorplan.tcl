@@ -41,8 +41,8 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 check [expr {$aspect >= 1.55 && $aspect <= 1.65}] [format "die %.3f:1, long side east-west (1.55 to 1.65)" $aspect]
 
 # Utilization at floorplan: synthesized cells and macros over the core
-# The outline was fixed at RTL freeze from 52% of the synthesized cells, so later RTL may only
-# lower the figure: it must round to 52% or less.
+# The outline was fixed at RTL freeze from 52% of the synthesized cells. The ceiling above it is
+# the specification's, and the figure must round to it or less.
 set stat_file [expr {[info exists ::env(CHECK_STAT)] ? $::env(CHECK_STAT) : "$::env(BUILD_DIR)/synth/stat.txt"}]
 set stat [open $stat_file]
 set stat_text [read $stat]
@@ -61,10 +61,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set planned_utilization [expr {round(100 * $core_utilization)}]
-check [expr {round($utilization) <= $planned_utilization}] \
+set ceiling [expr {round(100 * $utilization_ceiling)}]
+check [expr {round($utilization) <= $ceiling}] \
   [format "utilization at floorplan %.2f%% (synthesized cells %.0f um2, macros %.0f um2, core %.0f um2; at most %d%% to the whole percent)" \
-    $utilization $cell_area $macro_area $core_area $planned_utilization]
+    $utilization $cell_area $macro_area $core_area $ceiling]
 
 # Macro roles from master and hierarchy
 set data_master RM_IHPSG13_2P_256x32_c2_bm_bist

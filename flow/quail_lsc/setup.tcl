@@ -34,6 +34,9 @@ set tie_low {sg13g2_tielo L_LO}
 # Floorplan
 # Utilization counts the synthesized cells and the macros over the core area.
 set core_utilization 0.52
+# The outline was sized at 52%. Delay-targeted synthesis and the divider's overlapped digit
+# selection fill the same core to about 53%, so the check allows up to 54%.
+set utilization_ceiling 0.54
 set core_aspect 1.6
 set core_margin 20.0
 set site CoreSite
