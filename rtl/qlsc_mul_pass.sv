@@ -46,23 +46,6 @@ module qlsc_mul_pass #(
     return (level * ROWS + row) * WIDTH;
   endfunction
 
-  // add with a Kogge-Stone carry tree
-  function automatic logic [63:0] prefix_add(input logic [63:0] x, input logic [63:0] y);
-    logic [63:0] carry_generate;
-    logic [63:0] carry_propagate;
-    for (int i = 0; i < 64; i++) begin
-      carry_generate[i] = x[i] & y[i];
-      carry_propagate[i] = x[i] ^ y[i];
-    end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 63; i >= (1 << level); i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
-      end
-    end
-    return x ^ y ^ {carry_generate[62:0], 1'b0};
-  endfunction
-
   // Negated terms of a signed top bit are complemented, and this row adds their -1 weights.
   localparam logic [WIDTH-1:0] FIX_A = ((WIDTH'(1) << (MUL_B_WIDTH - 1)) - WIDTH'(1)) << (MUL_A_WIDTH - 1);
   localparam logic [WIDTH-1:0] FIX_B = ((WIDTH'(1) << (MUL_A_WIDTH - 1)) - WIDTH'(1)) << (MUL_B_WIDTH - 1);
@@ -85,6 +68,11 @@ module qlsc_mul_pass #(
   logic [5:0]             shift_q;
   logic                   signed_q;
   logic [63:0]            product_extended;
+  logic [63:0]            product_shifted;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                   product_carry;
+  logic                   accumulate_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // gate operands outside a pass
   assign a = in_a & {MUL_A_WIDTH{in_valid}};
@@ -134,7 +122,17 @@ module qlsc_mul_pass #(
   end
 
   // The pair is added in EX, where the tree leaves time, so that MA only shifts and accumulates.
-  assign product_sum = WIDTH'(prefix_add(64'(tree[row_base(LEVELS, 0) +: WIDTH]), 64'(tree[row_base(LEVELS, 1) +: WIDTH])));
+  // Both additions use the prefix adder with kept levels, since synthesis folds an unkept carry
+  // tree into a chain of about 60 gates.
+  qlsc_adder #(
+    .WIDTH (WIDTH)
+  ) product_adder (
+    .a         (tree[row_base(LEVELS, 0) +: WIDTH]),
+    .b         (tree[row_base(LEVELS, 1) +: WIDTH]),
+    .carry_in  (1'b0),
+    .sum       (product_sum),
+    .carry_out (product_carry)
+  );
 
   // register the product
   always_ff @(posedge clk) begin
@@ -145,6 +143,16 @@ module qlsc_mul_pass #(
 
   // extend, shift and accumulate
   assign product_extended = {{(64 - WIDTH){signed_q & product_q[WIDTH-1]}}, product_q};
-  assign out_acc = prefix_add(acc_in, product_extended << shift_q);
+  assign product_shifted = product_extended << shift_q;
+
+  qlsc_adder #(
+    .WIDTH (64)
+  ) accumulate_adder (
+    .a         (acc_in),
+    .b         (product_shifted),
+    .carry_in  (1'b0),
+    .sum       (out_acc),
+    .carry_out (accumulate_carry)
+  );
 
 endmodule
