@@ -6,6 +6,7 @@
     "rtl/qlsc_alu.sv",
     "rtl/qlsc_bank_arbiter.sv",
     "rtl/qlsc_clock_gate.sv",
+    "rtl/qlsc_code_compare.sv",
     "rtl/qlsc_core_bridge.sv",
     "rtl/qlsc_csr.sv",
     "rtl/qlsc_data_xbar.sv",

@@ -401,6 +401,7 @@ module qlsc_pipeline #(
   logic [7:0]           rf_wr_addr;
   logic [38:0]          rf_wr_code;
   logic                 rf_inject_used;
+  logic                 rf_inject_armed;
   logic                 rf_inject_now;
   logic [2:0]           ecc_sum;
 
@@ -1054,6 +1055,7 @@ module qlsc_pipeline #(
     .wb_slot          (wb_slot),
     .wb_valid         (wb_valid),
     .wb_final         (wb_control.last),
+    .wb_data          (wb_data),
     .wb_code          (wb_code),
     .wb_rd            (wb_control.rd),
     .wb_has_rd        (wb_control.has_rd),
@@ -1088,8 +1090,11 @@ module qlsc_pipeline #(
 
   assign compare_kill = compare_replay | compare_halt | compare_ecall;
 
-  // register file, with a check-bit flip on the next write when armed
-  assign rf_inject_now = inject_rf_valid & ~rf_inject_used & rf_wr_req & ~clear_busy;
+  // Register file, with a check-bit flip on the next write when armed
+  // The flip reaches the check bits whether or not a write is requested, since it changes nothing
+  // without one. That keeps the commit compare out of the check bits' input path.
+  assign rf_inject_armed = inject_rf_valid & ~rf_inject_used & ~clear_busy;
+  assign rf_inject_now = rf_inject_armed & rf_wr_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1113,7 +1118,7 @@ module qlsc_pipeline #(
     .wr_req        (rf_wr_req),
     .wr_addr       (rf_wr_addr),
     .wr_code       (rf_wr_code),
-    .wr_check_flip (rf_inject_now ? inject_rf_mask : 7'd0),
+    .wr_check_flip (rf_inject_armed ? inject_rf_mask : 7'd0),
     .mbist_en      (mbist_en),
     .mbist_clear   (mbist_clear),
     .mbist_valid   (mbist_valid),

@@ -30,6 +30,7 @@ module qlsc_slip_buffer (
   input  logic [2:0]  wb_slot,
   input  logic        wb_valid,
   input  logic        wb_final,
+  input  logic [31:0] wb_data,
   input  logic [38:0] wb_code,
   input  logic [4:0]  wb_rd,
   input  logic        wb_has_rd,
@@ -108,7 +109,6 @@ module qlsc_slip_buffer (
   logic        unc_halt;
   logic        illegal_halt;
   logic        stop;
-  logic [38:0] flip;
   logic        code_equal;
   logic        fields_equal;
   logic        checked;
@@ -158,10 +158,16 @@ module qlsc_slip_buffer (
 
   // A store's word was compared in MA, so the flip applies there instead.
   assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_store & ~marked & ~stop & ~wb_store_written;
-  assign flip = inject_applied ? (39'd1 << inject_bit) : 39'd0;
 
-  // compare with the leading entry
-  assign code_equal = (wb_code ^ flip) == taken_code;
+  // Compare with the leading entry. The compare takes the result ahead of its encoder, to keep
+  // the encoder out of the path to the register file's write enables.
+  qlsc_code_compare code_compare (
+    .data       (wb_data),
+    .entry      (taken_code),
+    .flip_valid (inject_applied),
+    .flip_bit   (inject_bit),
+    .equal      (code_equal)
+  );
   assign checked = wb_store ? wb_store_match : code_equal;
   assign fields_equal = trail_present & lead_present & taken_equal & checked;
 
