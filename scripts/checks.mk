@@ -11,15 +11,19 @@ CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
 
-.PHONY: checks check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
+.PHONY: checks check-compare-miter check-compare-miter-bad check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
   check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad power-multiply check-views check-views-bad
 
 # Checks on the current design
-checks: check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
+checks: check-compare-miter check-reset-xcheck check-scan-flush check-current-density check-sram-reset check-clock-trunk \
   check-floorplan-routed check-views
+
+# Commit compare against its encoded form, proved by SAT
+check-compare-miter:
+	BUILD=$(BUILD) scripts/check_compare_miter
 
 # Four-state reset check on the RTL
 check-reset-xcheck:
@@ -121,6 +125,10 @@ check-port-timing-bad:
 	mkdir -p $(CHECKS_DIR)/port_timing_bad/parasitics
 	head -c 45000000 $(PORT_TIMING_PARASITICS)/slow_1p08V_125C.spef > $(CHECKS_DIR)/port_timing_bad/parasitics/slow_1p08V_125C.spef
 	$(call port_timing_corner,$(CHECKS_DIR)/port_timing_bad,slow,$(CHECKS_DIR)/port_timing_bad/parasitics)
+
+# The commit compare leaves the flip's own check bits out of the flip's syndrome
+check-compare-miter-bad:
+	BUILD=$(BUILD) scripts/check_compare_miter tests/cases/compare_miter/no_flip_check_bits.sv
 
 # The harness leaves the fabric domain without its power-up reset
 check-reset-xcheck-bad:
