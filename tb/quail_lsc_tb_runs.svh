@@ -741,6 +741,109 @@
     clear_irq(8'h11);
   endtask
 
+  // A pair loops on an addi whose immediate the bench rewrites over AHB while it runs
+  //
+  // A rewrite that lands between the leading and the trailing fetch gives the copies two valid code
+  // words that differ in data alone. The immediates are 1 and 2, which differ below the word address
+  // that the compare also takes from every instruction, so only the data half of the commit compare
+  // sees them. The sum less the iterations counts the iterations that committed 2. Rewrites are at
+  // least 40 core cycles apart, which keeps any two attempts of one instruction from both failing.
+  task automatic rewritten_immediate(input int pair, input int iterations);
+    counters_t   start_counts;
+    counters_t   end_counts;
+    int          pipe;
+    int          area;
+    int          start;
+    int          word_address;
+    int          loop;
+    int          commits;
+    int          rewrites;
+    int          mismatches;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [31:0] written;
+    logic [31:0] sum;
+    logic [31:0] commit_before;
+    logic [31:0] commit_after;
+    pipe = pair_pipe(pair);
+    area = pair_area(pair);
+    start = 'h200 * (pair % 4);
+    first_word = addi(5, 0, 1);
+    second_word = addi(5, 0, 2);
+
+    // count the iterations and add x5, the rewritten immediate, in each
+    program_clear();
+    emit_at(pipe, start);
+    emit_li(10, area);
+    emit_li(11, iterations);
+    emit(addi(12, 0, 0));
+    emit(addi(15, 0, 0));
+    loop = here();
+    word_address = here();
+    emit(first_word);
+    emit(add(15, 15, 5));
+    emit(addi(12, 12, 1));
+    emit(bne(12, 11, loop - here()));
+    emit(sw(15, 10, 8));
+    emit(sw(12, 10, 0));
+    emit(ECALL);
+    commits = (here() - start) / 4 + 4 * (iterations - 1);
+    data_image[area / 4] = 32'h0;
+    data_image[(area + 8) / 4] = 32'h0;
+    load_code();
+    load_data();
+
+    // rewrite the word until the pair stops
+    note($sformatf("immediate rewritten under pair %0d, %0d iterations", pair, iterations));
+    snapshot(start_counts);
+    start_pairs(8'(1 << pair));
+    rewrites = 0;
+    written = first_word;
+    while (!irq[pair]) begin
+      written = (written == first_word) ? second_word : first_word;
+      ahb_write(code_address(pipe, word_address), written);
+      rewrites = rewrites + 1;
+      if (rewrites > 4 * iterations) begin
+        fail($sformatf("pair %0d still runs after %0d rewrites", pair, rewrites));
+      end
+      wait_core($urandom_range(70, 40));
+    end
+    code_shadow[pipe][word_address / 4] = written;
+    code_shadow_valid[pipe][word_address / 4] = 1'b1;
+    wait_stopped(8'(1 << pair), "rewritten immediate");
+    snapshot(end_counts);
+    note($sformatf("immediate rewritten under pair %0d: %0d rewrites, %s", pair, rewrites,
+                   counters_text(start_counts, end_counts)));
+
+    // check the counts
+    mismatches = int'(end_counts.mismatch - start_counts.mismatch);
+    if (mismatches < 1 || mismatches > rewrites) begin
+      fail($sformatf("pair %0d: %0d mismatches in %0d rewrites, expected at least one", pair, mismatches, rewrites));
+    end
+    if (end_counts.replay - start_counts.replay < 32'(mismatches)) begin
+      fail($sformatf("pair %0d: %0d replays for %0d mismatches", pair, end_counts.replay - start_counts.replay,
+                     mismatches));
+    end
+    commit_before = (pipe == 0) ? start_counts.commit0 : start_counts.commit1;
+    commit_after = (pipe == 0) ? end_counts.commit0 : end_counts.commit1;
+    if (commit_after - commit_before != 32'(commits)) begin
+      fail($sformatf("pair %0d: %0d commits, expected %0d", pair, commit_after - commit_before, commits));
+    end
+
+    // check that every iteration committed one of the two immediates
+    check_word(area, 32'(iterations), $sformatf("pair %0d iterations", pair));
+    ahb_read(data_address(area + 8), sum);
+    data_shadow[(area + 8) / 4] = sum;
+    data_image[(area + 8) / 4] = sum;
+    data_image[area / 4] = 32'(iterations);
+    if (sum <= 32'(iterations) || sum >= 32'(2 * iterations)) begin
+      fail($sformatf("pair %0d: sum %0d of %0d immediates of 1 and 2, expected both", pair, sum, iterations));
+    end
+    note($sformatf("pair %0d committed immediate 1 in %0d and 2 in %0d iterations", pair, 2 * iterations - int'(sum),
+                   int'(sum) - iterations));
+    clear_irq(8'(1 << pair));
+  endtask
+
   // replay: compare flips, one replay each, and the third failure
   task automatic run_replay();
     counters_t start_counts;
@@ -878,6 +981,10 @@
       fail($sformatf("flipped store against a store: %0d and %0d replays, expected 4 in all", first_replays,
                      second_replays));
     end
+
+    // A code word rewritten between the copies' fetches, in each pipeline
+    rewritten_immediate(0, 500);
+    rewritten_immediate(4, 500);
   endtask
 
   // INJ_MEM value
