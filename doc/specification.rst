@@ -191,9 +191,20 @@ result is written to its own context through port A of both register file sets, 
 committed, and both slots' committed PCs advance. On a mismatch every write enable stays low in that
 cycle and the pair replays.
 
-The compare gates the write enables in the same cycle. That cycle holds the encoder, a 39-bit equality
-and the gating of the register file write enables, which makes it one of the two critical paths of the
-design (see `Timing per stage`_).
+The compare gates the write enables in the same cycle, so it does not wait for the result's encoder. It
+compares the trailing result's 32 data bits, with an injected flip applied, with the entry's data, and
+beside that it compares the entry's syndrome with the flip's. The flip's syndrome is its column of the
+code, or zero when no flip applies. Because the code is linear, this is exactly the compare of the
+encoded result, flipped, with the whole 39-bit entry: with the data equal, the check bits are equal
+when the two syndromes are. The entry's syndrome is formed from registers, so the path from the WB
+result multiplexer to the register file's write enables holds the 32-bit equality and the gating only,
+and the encoder stands only in the path of the written word. It remains one of the two critical paths
+of the design (see `Timing per stage`_).
+
+``make check-compare-miter`` proves the two forms equal for every input with a SAT miter in yosys, and
+``make check-compare-miter-bad`` fails on a compare that leaves the flip's own check bits out of its
+syndrome. The testbench's replay run covers both halves, the syndrome half with INJ_CMP flips and the
+data half with a code word that is rewritten between the two copies' fetches (see `Verification`_).
 
 Replay
 ------
@@ -331,6 +342,29 @@ first pass.
      - 2
      - t+21
 
+Each pass forms the partial products in EX, reduces them to two rows with a carry-save tree and adds
+the two rows. MA shifts that product and adds it to the slot's accumulator. Both additions use the
+Sklansky adder with kept levels that the ALU uses (``qlsc_adder``). Written as a function, the carry
+tree was folded by synthesis into a chain of about 60 gates. Synthesis of the multiplier alone at 16
+by 8, at the slow corner and without wires, gives these figures.
+
+.. list-table:: Multiplier adders at the slow corner, unplaced
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path or figure
+     - Carry tree as a function
+     - Kept prefix adder
+   * - Shift register to accumulator output
+     - 5.88 ns, 54 cells
+     - 4.45 ns, 24 cells
+   * - Operands to the registered product
+     - 5.07 ns
+     - 3.47 ns
+   * - Area of the multiplier
+     - 17,969 um2
+     - 22,745 um2
+
 A multiply of P passes is compared at t+8(P-1)+13. The 13-cycle bound does not apply to multiplies.
 The array size is the size lever of the design. After the first synthesis it was set to 16 by 8, the
 smallest size in the range, to come nearest the planned cell count (see `Planned size`_). A multiply
@@ -421,6 +455,12 @@ slots. Register x0 is never written and reads as zero.
 
 After a core reset each pipeline writes zero, with its check bits, to all 256 words of both sets before
 any thread can start. No context therefore holds an uncorrectable word after the clear.
+
+An INJ_MEM flip for the register file is XORed into the check bits that port A drives to the rs1 set
+whenever the flip is armed and the clear has ended, with or without a write in that cycle. The macro
+ignores its data pins without a write, so the flip still lands in the next write and in no other, and
+it is marked applied in that cycle. This keeps the write request, which follows the commit compare,
+out of the check bits' input path.
 
 Code memory
 -----------
@@ -1189,9 +1229,10 @@ applies a 5% derate, early and late, on cells and nets.
        enable. See the table below.
      - ``A_WEN`` of the data banks, stale watch and INJ_MEM registers
    * - Compare in WB
-     - encode, 39-bit equality and gating, ending at the register file's write enable pins within the
-       register to SRAM input budget
-     - register file write enables
+     - 32-bit data equality beside the entry's syndrome compare, and gating, ending at the register
+       file's write enable pins within the register to SRAM input budget. The encoder drives only the
+       written check bits.
+     - register file write enables and data
    * - Correction and forwarding in OP
      - syndrome, correction and the slip-buffer multiplexer within one stage
      - both operands
@@ -1431,7 +1472,11 @@ figure. The Quail-LSC design review marks the findings that are open for this re
        and multiply passes per kcycle.
    * - replay
      - Error injection, replay and the third failure, and a flipped trailing store that meets a load of
-       the other pipeline on its bank in two ties.
+       the other pipeline on its bank in two ties. In each pipeline a pair loops 500 times on an
+       ``addi`` whose immediate the bench rewrites between 1 and 2 over AHB. A rewrite between the
+       two copies' fetches gives results that differ only in bits 1:0, below the word address that the
+       compare also takes, so only the data equality sees it. The run requires at least one mismatch, a
+       replay for each, the exact commit count and a sum in which both immediates were committed.
    * - ecc
      - Single-bit and uncorrectable errors in each memory, and halts at the compare. A single-bit
        error under a divide's operand, under its code word and under a multiply's code word, counted
