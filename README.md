@@ -140,6 +140,7 @@ Other targets:
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
 | `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty |
 | `make check-views` | the hand-off views read back once and compared with the final database and GDS (also in `make checks`) |
+| `make check-compare-miter` | a SAT proof in Yosys that the commit compare equals the encoded compare for every input, in seconds (also in `make checks`); `make check-compare-miter-bad` must fail on a compare without the flip's check bits |
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
 111), since results repeat only at one thread count.
