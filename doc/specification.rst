@@ -1526,7 +1526,9 @@ drawn over all modules and two of the 20 in control logic. Two cases of ``sharin
 them, and with these the check catches 28 of 30 and 19 of 20 (sign-off's function checks run on the
 commit that added the cases). The other three survivors change no output in any mode that this
 specification defines, so no port-level test can tell them from the design, and they stand as known
-weaknesses of the testbench.
+weaknesses of the testbench. On commit 2cf622e, with the syndrome compare and the multiplier's prefix
+adders, the check again catches 28 of 30 and 19 of 20, and the same three survive, drawn there as 20,
+22 and 90.
 
 .. list-table:: Survivors of the mutant check on commit d6263b0
    :header-rows: 1
