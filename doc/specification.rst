@@ -191,15 +191,21 @@ result is written to its own context through port A of both register file sets, 
 committed, and both slots' committed PCs advance. On a mismatch every write enable stays low in that
 cycle and the pair replays.
 
-The compare gates the write enables in the same cycle, so it does not wait for the result's encoder. It
-compares the trailing result's 32 data bits, with an injected flip applied, with the entry's data, and
-beside that it compares the entry's syndrome with the flip's. The flip's syndrome is its column of the
-code, or zero when no flip applies. Because the code is linear, this is exactly the compare of the
-encoded result, flipped, with the whole 39-bit entry: with the data equal, the check bits are equal
-when the two syndromes are. The entry's syndrome is formed from registers, so the path from the WB
-result multiplexer to the register file's write enables holds the 32-bit equality and the gating only,
-and the encoder stands only in the path of the written word. It remains one of the two critical paths
-of the design (see `Timing per stage`_).
+The compare gates the write enables in the same cycle, so it waits neither for the WB result
+multiplexer nor for the encoder. It compares the 32 data bits of both WB results, the divider's and
+the other instructions', with the entry's data, and the instruction's kind selects one equality
+afterwards. Beside that it compares the entry's syndrome with the flip's. An injected flip is applied
+to the entry's side, and the flip's syndrome is its column of the code, or zero when no flip applies.
+Because the code is linear, this is exactly the compare of the encoded result, flipped, with the whole
+39-bit entry: with the data equal, the check bits are equal when the two syndromes are. The entry's
+side comes from registers, so the path from the WB registers to the register file's write enables
+holds a 32-bit equality, one select and the gating, and the encoder stands only in the path of the
+written word. It remains one of the two critical paths of the design (see `Timing per stage`_).
+
+The flip enters the compare when INJ_CMP is armed for the pair at WB. The other conditions of an
+applied flip (a trailing compare with both copies present, not a store, no mark, no halt) are late,
+and wherever one of them fails the outcome does not depend on the code compare. They therefore only
+decide whether INJ_CMP counts the flip as applied.
 
 ``make check-compare-miter`` proves the two forms equal for every input with a SAT miter in yosys, and
 ``make check-compare-miter-bad`` fails on a compare that leaves the flip's own check bits out of its
@@ -1229,9 +1235,9 @@ applies a 5% derate, early and late, on cells and nets.
        enable. See the table below.
      - ``A_WEN`` of the data banks, stale watch and INJ_MEM registers
    * - Compare in WB
-     - 32-bit data equality beside the entry's syndrome compare, and gating, ending at the register
-       file's write enable pins within the register to SRAM input budget. The encoder drives only the
-       written check bits.
+     - 32-bit data equality of each WB result, the select between them, beside the entry's syndrome
+       compare, and gating, ending at the register file's write enable pins within the register to
+       SRAM input budget. The encoder drives only the written check bits.
      - register file write enables and data
    * - Correction and forwarding in OP
      - syndrome, correction and the slip-buffer multiplexer within one stage

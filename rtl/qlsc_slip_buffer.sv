@@ -30,7 +30,9 @@ module qlsc_slip_buffer (
   input  logic [2:0]  wb_slot,
   input  logic        wb_valid,
   input  logic        wb_final,
-  input  logic [31:0] wb_data,
+  input  logic [31:0] wb_result,
+  input  logic [31:0] wb_divide_result,
+  input  logic        wb_divide,
   input  logic [38:0] wb_code,
   input  logic [4:0]  wb_rd,
   input  logic        wb_has_rd,
@@ -109,6 +111,7 @@ module qlsc_slip_buffer (
   logic        unc_halt;
   logic        illegal_halt;
   logic        stop;
+  logic        compare_flip;
   logic        code_equal;
   logic        fields_equal;
   logic        checked;
@@ -159,14 +162,20 @@ module qlsc_slip_buffer (
   // A store's word was compared in MA, so the flip applies there instead.
   assign inject_applied = inject_valid & (inject_pair == pair) & active & trail_present & lead_present & ~wb_store & ~marked & ~stop & ~wb_store_written;
 
-  // Compare with the leading entry. The compare takes the result ahead of its encoder, to keep
-  // the encoder out of the path to the register file's write enables.
+  // Compare with the leading entry. The compare takes the result ahead of its multiplexer and
+  // encoder, to keep both out of the path to the register file's write enables.
+  // The flip enters the compare on the pair alone. The other terms of inject_applied are late,
+  // and wherever they are low the outcome below does not depend on code_equal.
+  assign compare_flip = inject_valid & (inject_pair == pair);
+
   qlsc_code_compare code_compare (
-    .data       (wb_data),
-    .entry      (taken_code),
-    .flip_valid (inject_applied),
-    .flip_bit   (inject_bit),
-    .equal      (code_equal)
+    .result        (wb_result),
+    .divide_result (wb_divide_result),
+    .divide        (wb_divide),
+    .entry         (taken_code),
+    .flip_valid    (compare_flip),
+    .flip_bit      (inject_bit),
+    .equal         (code_equal)
   );
   assign checked = wb_store ? wb_store_match : code_equal;
   assign fields_equal = trail_present & lead_present & taken_equal & checked;

@@ -1,7 +1,9 @@
 // Commit code compare, encoded form
 
 module code_compare_reference (
-  input  logic [31:0] data,
+  input  logic [31:0] result,
+  input  logic [31:0] divide_result,
+  input  logic        divide,
   input  logic [38:0] entry,
   input  logic        flip_valid,
   input  logic [5:0]  flip_bit,
@@ -11,9 +13,9 @@ module code_compare_reference (
   logic [38:0] code;
   logic [38:0] flip;
 
-  // encode the trailing result, flip one bit and compare the whole word
+  // select the WB result, encode it, flip one bit and compare the whole word
   qlsc_secded_enc encoder (
-    .data (data),
+    .data (divide ? divide_result : result),
     .code (code)
   );
 

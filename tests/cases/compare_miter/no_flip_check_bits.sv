@@ -1,7 +1,9 @@
 // Commit code compare without the flip's check bits
 
 module qlsc_code_compare (
-  input  logic [31:0] data,
+  input  logic [31:0] result,
+  input  logic [31:0] divide_result,
+  input  logic        divide,
   input  logic [38:0] entry,
   input  logic        flip_valid,
   input  logic [5:0]  flip_bit,
@@ -10,12 +12,15 @@ module qlsc_code_compare (
 
   logic [38:0] flip_pattern;
   logic [31:0] flip_data;
+  logic [31:0] expected;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [38:0] entry_recoded;
   logic [38:0] flip_recoded;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  entry_syndrome;
   logic [6:0]  flip_syndrome;
+  logic        result_equal;
+  logic        divide_equal;
   logic        data_equal;
   logic        syndrome_equal;
 
@@ -25,7 +30,12 @@ module qlsc_code_compare (
 
   // The trailing word is compared as data only, without its encoder. The code is linear, so with
   // the data equal, its check bits match exactly when the entry's syndrome equals the flip's.
-  assign data_equal = (data ^ flip_data) == entry[31:0];
+  // The flip is applied to the entry, which comes from registers, and each WB result is compared
+  // before the multiplexer, so that the late data meet only the equality and one select.
+  assign expected = entry[31:0] ^ flip_data;
+  assign result_equal = result == expected;
+  assign divide_equal = divide_result == expected;
+  assign data_equal = divide ? divide_equal : result_equal;
 
   // form both syndromes
   qlsc_secded_enc entry_encoder (
