@@ -1478,11 +1478,12 @@ figure. The Quail-LSC design review marks the findings that are open for this re
        and multiply passes per kcycle.
    * - replay
      - Error injection, replay and the third failure, and a flipped trailing store that meets a load of
-       the other pipeline on its bank in two ties. In each pipeline a pair loops 500 times on an
-       ``addi`` whose immediate the bench rewrites between 1 and 2 over AHB. A rewrite between the
-       two copies' fetches gives results that differ only in bits 1:0, below the word address that the
-       compare also takes, so only the data equality sees it. The run requires at least one mismatch, a
-       replay for each, the exact commit count and a sum in which both immediates were committed.
+       the other pipeline on its bank in two ties. In each pipeline a pair loops on an instruction
+       whose code word the bench rewrites over AHB: 500 times on ``addi`` of 1 or 2, and 300 times on
+       ``divu`` or ``remu`` of 7 by 2 for the divider's result. A rewrite between the two copies'
+       fetches gives results that differ only in bits 1:0, below the word address that the compare
+       also takes, so only the data equality sees it. Each case requires at least one mismatch, a
+       replay for each, the exact commit count and a sum in which both words were committed.
    * - ecc
      - Single-bit and uncorrectable errors in each memory, and halts at the compare. A single-bit
        error under a divide's operand, under its code word and under a multiply's code word, counted

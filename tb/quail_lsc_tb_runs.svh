@@ -741,14 +741,16 @@
     clear_irq(8'h11);
   endtask
 
-  // A pair loops on an addi whose immediate the bench rewrites over AHB while it runs
+  // A pair loops on an instruction whose code word the bench rewrites over AHB while it runs
   //
   // A rewrite that lands between the leading and the trailing fetch gives the copies two valid code
-  // words that differ in data alone. The immediates are 1 and 2, which differ below the word address
-  // that the compare also takes from every instruction, so only the data half of the commit compare
-  // sees them. The sum less the iterations counts the iterations that committed 2. Rewrites are at
-  // least 40 core cycles apart, which keeps any two attempts of one instruction from both failing.
-  task automatic rewritten_immediate(input int pair, input int iterations);
+  // words that differ in data alone. The two words write x5 with values that differ only below the
+  // word address that the compare also takes from every instruction, so only the data half of the
+  // commit compare sees them: addi x5 of 1 or 2, or the quotient 3 and remainder 1 of 7 by 2 for the
+  // divider's own result path. The sum of x5 then counts the iterations that committed each word.
+  // Rewrites are at least 40 core cycles apart, which keeps any two attempts of one instruction from
+  // both failing.
+  task automatic rewritten_code_word(input int pair, input int iterations, input bit divide);
     counters_t   start_counts;
     counters_t   end_counts;
     int          pipe;
@@ -759,6 +761,10 @@
     int          commits;
     int          rewrites;
     int          mismatches;
+    int          low;
+    int          high;
+    int          high_count;
+    string       what;
     logic [31:0] first_word;
     logic [31:0] second_word;
     logic [31:0] written;
@@ -768,14 +774,27 @@
     pipe = pair_pipe(pair);
     area = pair_area(pair);
     start = 'h200 * (pair % 4);
-    first_word = addi(5, 0, 1);
-    second_word = addi(5, 0, 2);
+    if (divide) begin
+      first_word = divu(5, 7, 8);
+      second_word = remu(5, 7, 8);
+      low = 1;
+      high = 3;
+      what = "divu and remu";
+    end else begin
+      first_word = addi(5, 0, 1);
+      second_word = addi(5, 0, 2);
+      low = 1;
+      high = 2;
+      what = "addi";
+    end
 
-    // count the iterations and add x5, the rewritten immediate, in each
+    // count the iterations and add x5, the rewritten word's result, in each
     program_clear();
     emit_at(pipe, start);
     emit_li(10, area);
     emit_li(11, iterations);
+    emit(addi(7, 0, 7));
+    emit(addi(8, 0, 2));
     emit(addi(12, 0, 0));
     emit(addi(15, 0, 0));
     loop = here();
@@ -794,7 +813,7 @@
     load_data();
 
     // rewrite the word until the pair stops
-    note($sformatf("immediate rewritten under pair %0d, %0d iterations", pair, iterations));
+    note($sformatf("%s rewritten under pair %0d, %0d iterations", what, pair, iterations));
     snapshot(start_counts);
     start_pairs(8'(1 << pair));
     rewrites = 0;
@@ -810,9 +829,9 @@
     end
     code_shadow[pipe][word_address / 4] = written;
     code_shadow_valid[pipe][word_address / 4] = 1'b1;
-    wait_stopped(8'(1 << pair), "rewritten immediate");
+    wait_stopped(8'(1 << pair), "rewritten code word");
     snapshot(end_counts);
-    note($sformatf("immediate rewritten under pair %0d: %0d rewrites, %s", pair, rewrites,
+    note($sformatf("%s rewritten under pair %0d: %0d rewrites, %s", what, pair, rewrites,
                    counters_text(start_counts, end_counts)));
 
     // check the counts
@@ -830,17 +849,19 @@
       fail($sformatf("pair %0d: %0d commits, expected %0d", pair, commit_after - commit_before, commits));
     end
 
-    // check that every iteration committed one of the two immediates
+    // check that every iteration committed one of the two words, and both were committed
     check_word(area, 32'(iterations), $sformatf("pair %0d iterations", pair));
     ahb_read(data_address(area + 8), sum);
     data_shadow[(area + 8) / 4] = sum;
     data_image[(area + 8) / 4] = sum;
     data_image[area / 4] = 32'(iterations);
-    if (sum <= 32'(iterations) || sum >= 32'(2 * iterations)) begin
-      fail($sformatf("pair %0d: sum %0d of %0d immediates of 1 and 2, expected both", pair, sum, iterations));
+    high_count = (int'(sum) - low * iterations) / (high - low);
+    if (int'(sum) != low * iterations + (high - low) * high_count || high_count < 1 || high_count >= iterations) begin
+      fail($sformatf("pair %0d: sum %0d of %0d results of %0d or %0d, expected both", pair, sum, iterations, low,
+                     high));
     end
-    note($sformatf("pair %0d committed immediate 1 in %0d and 2 in %0d iterations", pair, 2 * iterations - int'(sum),
-                   int'(sum) - iterations));
+    note($sformatf("pair %0d committed %0d in %0d and %0d in %0d iterations", pair, low, iterations - high_count,
+                   high, high_count));
     clear_irq(8'(1 << pair));
   endtask
 
@@ -982,9 +1003,11 @@
                      second_replays));
     end
 
-    // A code word rewritten between the copies' fetches, in each pipeline
-    rewritten_immediate(0, 500);
-    rewritten_immediate(4, 500);
+    // A code word rewritten between the copies' fetches, on each result path in each pipeline
+    rewritten_code_word(0, 500, 1'b0);
+    rewritten_code_word(4, 500, 1'b0);
+    rewritten_code_word(0, 300, 1'b1);
+    rewritten_code_word(4, 300, 1'b1);
   endtask
 
   // INJ_MEM value
