@@ -1214,8 +1214,8 @@ is about 68,000 cells (an estimate from run 003 less the smaller array).
      - Cells
      - Source
    * - Divider, two passes, per pipeline
-     - 11,919
-     - synthesis of the divider alone
+     - 13,034
+     - synthesis of the divider alone (release 1.1, 11,919 before)
    * - Multiplier at 16 by 8, per pipeline
      - about 2,000
      - estimate
@@ -1229,13 +1229,14 @@ is about 68,000 cells (an estimate from run 003 less the smaller array).
      - about 68,000
      - estimate
 
-The planned size is about twice the plan's estimate. The plan's 32,000 cells did not include the
+Release 1.1's RTL synthesizes to 72,031 cells toward the delay target, against 62,042 for release
+1.0's. The planned size is about twice the plan's estimate. The plan's 32,000 cells did not include the
 dividers, and the two dividers take about 24,000 cells where the plan assumed about 12,000. The divider
 in two passes carries 85 bits of state per slot from one pass to the next in a chain of registers, and
 it has 1,167 flip-flops per pipeline. The remaining 12,000 cells beyond the plan's estimate are spread
 over the pipelines and the uncore, for which the plan gave no breakdown. The locked limit keeps its
 planned size of 64,000 cells, and sign-off's size check allows 1.5 times that, 96,000 cells. The ceiling
-therefore holds with about 28,000 cells to spare.
+therefore holds with about 24,000 cells to spare.
 
 Outline
 -------
@@ -1265,6 +1266,9 @@ Outline
    * - Cell area of the frozen RTL (d6263b0), 62,042 cells
      - 1,021,346 um2
      - synthesis
+   * - Cell area of release 1.1's frozen RTL (cd016b5), 72,031 cells
+     - 1,107,365 um2
+     - synthesis
    * - Core area at 52% utilization
      - 4.318 mm2
      - derived
@@ -1282,10 +1286,17 @@ Utilization counts standard cells and macros over the core area, as the floorpla
 placement figure count it. The plan's estimate of 32,000 cells at 18 um2 each (576,000 um2) gave a core
 of about 2330 by 1456 um. Synthesis replaced it, and the cells take about 15.9 um2 each. The core was
 sized at 52% and 1.6 to 1 from run 007's synthesis, and the outline was fixed at that core at RTL
-freeze (commit 749c094), which filled the core to 51.8%. The RTL is now frozen as it stands at commit
-d6263b0 (62,042 cells, 1,021,346 um2), which fills the same core to 50.9%, since the clock gates took
-the hold multiplexers of the gated registers away. After the freeze an RTL change needs a reason from
-a report, a review or a failing test, given in its commit.
+freeze (commit 749c094), which filled the core to 51.8%. Release 1.0 froze the RTL at commit d6263b0
+(62,042 cells, 1,021,346 um2), which filled the same core to 50.9%, since the clock gates took the
+hold multiplexers of the gated registers away. After a freeze an RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
+
+Release 1.1 freezes the RTL at commit cd016b5 (72,031 cells, 1,107,365 um2), which fills the core to
+52.9%. Two of its setup fixes cost area. Synthesis toward the delay target took d6263b0's netlist
+from 1,021,346 to 1,061,236 um2 (run 012), and the divider's overlapped digit selection adds about
+28,000 um2 in each pipeline. The outline stays as it was fixed, so the floorplan check's utilization
+ceiling is 54% from this release on. A netlist at that figure must still legalize in placement and
+route with no overflow in global routing, and the release run shows both (run 118).
 
 The core height has a lower bound. A column is 1142.78 um tall, each code bank is 118.78 um, and each
 of the two channels is at least 35 um, which gives 1142.78 + 2 x 118.78 + 2 x 35 = 1451 um. The core of
@@ -1330,7 +1341,8 @@ applies a 5% derate, early and late, on cells and nets.
        about 6.2 ns remain. The enables need positive setup (see below).
      - fetch address, register file and bank requests
    * - Divider stage
-     - two radix-4 digits at about 2.15 ns each. The worst stage is 5.59 ns in synthesis of the
+     - two radix-4 digits, the second selected beside the first. The two-digit stages take 3.84 to
+       5.43 ns and the worst stage, the residual's addition in cycle 6, 6.44 ns in synthesis of the
        divider alone, unplaced.
      - divider stages of both passes
    * - Bank request and grant in MA

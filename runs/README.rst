@@ -33,6 +33,8 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 009   floorplan check, outline        check       --       --        --       --       --    --
 010   MA request change, edge bars    placement   -0.820   -106.8    -0.632   --       --    1,054,394
 011   store flip decoded in EX        placement   -0.517   -60.7     -0.620   --       --    --
+012   delay target, corner RC, slew   placement   -0.318   -16.0     -0.459   --       --    1,061,236
+013   overlapped digit selection      placement   -0.315   -0.904    -0.448   --       --    1,104,771
 101   first clock tree                clock tree  -0.303   -8.7      0.049    --       --    --
 102   routing view of the macros      global rte  -0.690   -373.0    0.033    0        --    --
 103   supply vias over turned macros  det. route  --       --        --       0        57 *  --
@@ -54,7 +56,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
 116 was stopped after the clock tree, and its figures are that stage's own at the slow corner.
-Runs 116 and 117 ran the RTL of the branch ``setup-rtl-attempt``, which was not merged. Run
+Runs 116 and 117 ran an RTL change that was not merged as it stood (commit 4195d04). Run
 117's sign-off was stopped after its slack and electrical checks, so its hold figure (*) is the
 ECO stage's own at the fast corner and it has no DRC count. Run
 106's hold is met in every mode and corner, and its DRC
@@ -79,6 +81,8 @@ Records:
 - ``007-grid-strap-width.rst``
 - ``008-measured-wire-values.rst``
 - ``009-floorplan-check-outline.rst``
+- ``012-delay-target-corner-rc.rst``
+- ``013-overlapped-digit-selection.rst``
 - ``101-clock-tree.rst``
 - ``102-routing-view.rst``
 - ``103-supply-vias-over-macros.rst``

@@ -115,6 +115,7 @@ port-timing:
 	$(call port_timing_corner,$(PORT_TIMING_WORK),slow,$(PORT_TIMING_PARASITICS))
 	$(call port_timing_corner,$(PORT_TIMING_WORK),typical,$(PORT_TIMING_PARASITICS))
 	$(call port_timing_corner,$(PORT_TIMING_WORK),fast,$(PORT_TIMING_PARASITICS))
+	$(call port_timing_corner,$(PORT_TIMING_WORK),slow_kit,$(PORT_TIMING_PARASITICS))
 	PORT_TIMING_STEP=doc PORT_TIMING_RUN=$(RUN) PORT_TIMING_WORK=$(PORT_TIMING_WORK) PORT_TIMING_DOC=$(PORT_TIMING_DOC) \
 	  tclsh scripts/port_timing.tcl
 

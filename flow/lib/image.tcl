@@ -1,4 +1,4 @@
-# Picture of a placed database
+# Picture of a placed or routed database
 
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
@@ -6,14 +6,24 @@ source flow/lib/open.tcl
 read_views slow
 read_db $::env(IMAGE_DB)
 
-# Show cells, macros, pins and the two grid layers above them
+# Show cells, macros and pins, and the layers that the picture asks for
+# A placed picture keeps the two grid layers above the cells. A routed one shows every signal
+# route and the supply straps as well.
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Tracks/*" visible false
-foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 TopVia1 TopVia2 TopMetal2} {
+set hidden {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 TopVia1 TopVia2 TopMetal2}
+if {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)} {
+  set hidden {}
+}
+foreach layer $hidden {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# Take the whole die, or the window in um that the caller gives
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 exit
