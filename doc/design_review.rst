@@ -10,10 +10,11 @@ into the design.
 
 The last column names the testbench run (Quail-LSC specification, Verification), the Murphi run
 (Quail-LSC specification, Model checking) or the sign-off check that covers the case, with the latest
-run that took it. Run 115 is the latest whole run of the main line. It took the RTL frozen at commit
-d6263b0 through the flow and the whole sign-off, in which the bench's 11 runs passed on the RTL and on
-the synthesized and final netlists, and every applicable check passed but the slack check, which stood
-open on setup (-0.735 ns). Runs 116 and 117 ran an unmerged branch. A Murphi run named with "fails as
+run that took it. Run 118 is the latest whole run of the main line, the release run of 1.1. It took
+the RTL frozen at commit cd016b5 through the flow and the whole sign-off, which ended SIGNOFF PASS
+with setup at +0.196 ns and hold at +0.031 ns. Run 115, on release 1.0's RTL (d6263b0), passed every
+applicable check but the slack check, which stood open on setup (-0.735 ns). Runs 116 and 117 ran an
+RTL change that was not merged as it stood. A Murphi run named with "fails as
 expected" is the one that switches the fix off and stops with the error that the fix prevents. A row
 is closed when its runs passed in full. A row is open while its testbench case fails or is not
 written, or while the check that covers it has not passed or has not run, and the row gives the
@@ -59,13 +60,13 @@ bits 0 to 38 of the encoded word. Only an upset inside a copy's next-PC logic re
 the pipeline model's flip of a trailing next PC (S1) covers it.
 
 Rows F1 to F13 cover the setup-closure changes that followed run 115. Each failing case is the path or
-figure of run 115, or of runs 116 and 117 on the unmerged branch, that the change answers, or a case
+figure of run 115, or of runs 116 and 117 (not merged), that the change answers, or a case
 worked through the changed RTL and the specification that shows a weakness of the change. The rows
 were made from the RTL, the specification (Multiply and divide, Data crossbar, AHB wait, Open item on
 the pair bound at full size, AHB-Lite slave, Synthesis and repair targets) and the commits that carry
-the changes. No routed run has taken any of these changes yet, so their whole-run figures are not
-known, and every F row stays open until a whole run and sign-off take it. Rows F10 to F13 are changes
-that are not yet on the main line.
+the changes. Run 118, a ``make signoff`` from a clean checkout of commit cd016b5, took all of them and
+ended SIGNOFF PASS, with setup at +0.196 ns and hold at +0.031 ns, and every one of the project's own
+checks passed. F8 and F9 stay open, since no run can close them.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +392,8 @@ that are not yet on the main line.
        with neither enable. The specification (Timing per stage) lists the endpoints that the compare
        reaches, ``A_WEN`` of the data banks and the stale watch, INJ_MEM and MD registers, with their
        budget and the setup of the kit's Liberty.
-     - Open while sign-off's setup fails. Run 112 (RTL d6263b0) timed its final layout with the
+     - Closed by run 118 (RTL cd016b5), whose sign-off passed setup at +0.196 ns in every mode and
+       corner with the data banks' ``A_WEN`` and ``A_REN`` among the timed endpoints. Earlier, run 112 (RTL d6263b0) timed its final layout with the
        flow's own extraction and the clock propagated. The worst ``A_WEN`` was +0.238 ns (bank 0) and
        the worst ``A_REN`` +0.459 ns (bank 1), against -0.582 ns and -0.303 ns on run 111's layout of the
        first freeze, with hold +0.6 ns or more at both pins. Run 115's sign-off ends at -0.735 ns, and
@@ -425,9 +427,9 @@ that are not yet on the main line.
        the specification (Synthesis and repair targets) derives from the 7.03 ns after uncertainty,
        less flip-flop timing, derate and a wire allowance (estimate). On the RTL of d6263b0 it gives
        67,647 cells and 1,061,236 um2, against 66,415 cells at 9.0 ns (commit 2eafb02).
-     - Open, no routed run yet. A placement of the RTL of d6263b0 with F1 to F3 gave setup -0.318 ns,
-       TNS -16.0 ns on 103 endpoints, against -0.635 ns and -41.9 ns in run 115's placement. Sign-off's
-       size and slack checks in the next whole run.
+     - Closed. Run 012, a placement of the RTL of d6263b0 with F1 to F3, gave setup -0.318 ns, TNS
+       -16.0 ns on 103 endpoints, against -0.635 ns and -41.9 ns in run 115's placement. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner. Its size check
+       passed at 72,015 cells.
    * - F2
      - The flow timed and repaired at nominal RC, where sign-off times the slow corner at maximum RC
        and the fast one at minimum RC, so its repair aimed at a lighter load. Run 115's ECO read
@@ -437,8 +439,8 @@ that are not yet on the main line.
        capacitance scaled by 1.12 and 0.88 as sign-off reads them, in the wire estimates of placement
        and global routing, the routed extraction, the ECO and the slow and fast timing models of the
        hand-off views.
-     - Open, no routed run yet. The next whole run compares the ECO's own slow-corner figure with
-       sign-off's slack check, and ``make check-views`` reads the timing models back.
+     - Closed. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner. The ECO's own figure, on the kit's slower cell Liberty, was -0.002 ns
+       (run 118's record compares the three extractions), and ``make check-views`` read the views back.
    * - F3
      - Repair held nets only to the cells' 2.5 ns slew limit, although a slow input edge also slows the
        receiving cell. An ``sg13g2_nand2_1`` driving 23 fF at the slow corner falls in 0.28 ns at an
@@ -447,8 +449,8 @@ that are not yet on the main line.
      - Repair holds every data net to 0.75 ns at the slow corner, 30% of the limit, in placement, after
        the tree, on the global routes and in the ECO, so a net costs its load at most about 0.2 ns. The
        target stays in the flow's sessions and out of the SDC.
-     - Open, no routed run yet. Sign-off's electrical check holds the Liberty limits, and its slack
-       check shows the effect.
+     - Closed. In run 118 sign-off's electrical check passed with no pin over a limit, and its slack
+       check passed.
    * - F4
      - The divider took its operation from the EX function register that also feeds the ALU's branch
        decode and formed both sign decisions in EX, so decode logic stood in front of the signed
@@ -459,9 +461,7 @@ that are not yet on the main line.
      - OP registers the divider's own operation and both sign decisions beside its operands, from the
        same gate (a valid divide in OP), so each register equals the old EX decision in every cycle
        and is zero outside a divide (commit 2f5011a).
-     - Open, no routed run yet. The same change on the unmerged branch took the group out of run 117's
-       failing list. ``isa`` with every divide and remainder case, and sign-off's slack check in the
-       next whole run.
+     - Closed. ``isa`` passed with every divide and remainder case. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner.
    * - F5
      - Each divider stage retired two radix-4 digits in series (select, subtract, select, subtract),
        5.38 to 6.47 ns of logic in a synthesis of the divider alone. In run 115's sign-off the first
@@ -478,13 +478,14 @@ that are not yet on the main line.
        single digit. An estimate that wraps in its 8 bits selects two digits at once. That happens
        only in the stages of cycles 4 and 5 when they carry a second pass, whose residual no result
        uses.
-     - Open, no routed run yet. ``make check-divider-stage`` proves in Yosys that the stage equals the
+     - Closed, with the proof's stated condition. ``make check-divider-stage`` proves in Yosys that the stage equals the
        sequential selection for every input whose first digit is a single digit, and without that
        condition sat finds a wrapping input. ``make check-divider-stage-bad`` lowers the last +2 limit
        from 22 to 21 and fails with a counterexample. That no residual that a result depends on wraps
        rests on the reasoning of the specification (Multiply and divide) and on simulation, not on the
        proof. The old and new divider gave the same result on 640,000 random and corner-case divides.
-       ``isa`` with every divide and remainder case, and sign-off's slack check in the next whole run.
+       ``isa`` passed with every divide and remainder case. In run 118's placement every divider stage
+       had positive slack (least +0.035 ns). Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner. The proof's condition stays a stated limit of it.
    * - F6
      - The core bridge's CSR read decoded the address and selected the word in one cycle behind the
        bridge's address register. ``core_bridge.access_addr`` to ``csr_rdata`` misses by 0.336 ns in
@@ -494,8 +495,7 @@ that are not yet on the main line.
        in the next cycle, so the acknowledge rises four core cycles after the bridge starts the access,
        one more than before. The handshake has no fixed length, so only the AHB wait states grow
        (commit 9df1b0f).
-     - Open, no routed run yet. The bench passed on the RTL of that commit, ``ahb`` and ``reset_core``
-       among its runs. Sign-off's slack check in the next whole run.
+     - Closed. The bench passed, ``ahb`` and ``reset_core`` among its runs. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner.
    * - F7
      - At full size eight pairs can use one bank, and a reservation holder beats the AHB side even
        after its eight cycles. No bound on the AHB wait was shown for a chain of holders, so the quiet
@@ -508,7 +508,8 @@ that are not yet on the main line.
        at 10 core cycles for a read, 25 for a word write and 38 for a byte or halfword write, a
        core-side access with both synchronizers at 349 ns (581 ns with two failed compares of the
        holder), and a data transfer at 399 ns from its address phase.
-     - Open, no routed run yet. The crossbar asserts the three bounds in every bench run. The last case
+     - Closed, with F9's limit. The crossbar asserts the three bounds in every bench run, and run 118's
+       bench passed. The last case
        of ``ahb``, with all eight pairs of both pipelines storing into one word of one bank, measured
        7, 24 and 25 cycles and 290 ns per transfer at most. Murphi pipeline_claims_stopped_for_ahb
        passes with 42 cycles for the AHB side at the model's size. F9 limits what these runs show.
@@ -537,7 +538,7 @@ that are not yet on the main line.
        and it becomes a bench case, or the specification (AHB wait) gives the release order as the
        reason for the bound.
      - Open. Found by working the arbiter's rules, not by a run. Sign-off's mutant check has not run on
-       the RTL since the change.
+       the RTL since the change. Run 118's mutant check (28 of 30, 19 of 20) did not draw it.
    * - F10
      - The floorplan check holds the utilization at the floorplan to 52% or less, the figure at which
        the outline was fixed. With the divider's overlapped selection and the synthesis delay target
@@ -546,8 +547,9 @@ that are not yet on the main line.
      - low
      - The check's ceiling is restated from 52% to 54%. The core and die stay as fixed at RTL freeze,
        and so does the die area goal.
-     - Open, not yet on main. ``make check-floorplan`` in CI and its damaged input
-       ``make check-floorplan-utilization-bad``.
+     - Closed. Run 118's netlist fills the core to 52.92%, placement legalized and global routing had
+       no overflow, and the floorplan check on the routed database passed. ``make check-floorplan`` in
+       CI and its damaged input ``make check-floorplan-utilization-bad``.
    * - F11
      - The register files' write port had the WB result multiplexer, the SEC-DED encoder, the commit
        compare, the write request and the check flip in series ahead of the macros' 0.6 ns clock
@@ -557,10 +559,11 @@ that are not yet on the main line.
      - The check flip is armed without the write request, and the commit compare takes the result
        before its encoder and compares the data beside the leading entry's syndrome against the
        flip's. It is the same function because the code is linear.
-     - Open, not yet on main. The same change on the unmerged branch took the group out of run 117's
-       failing list. A Yosys SAT miter (``make check-compare-miter``) proves the new compare equal to
+     - Closed. In run 118's placement the register files' ``A_MEN`` still failed by 0.667 ns, on a path
+       from the INJ_CMP bit number through the flip's decode and syndrome, and the tree's and the
+       global routes' repair took it to positive slack. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner. A Yosys SAT miter (``make check-compare-miter``) proves the new compare equal to
        the encoded compare for every input, and its damaged input, the compare without the flip's own
-       check bits, fails with a counterexample. Sign-off's slack check in the next whole run.
+       check bits, fails with a counterexample.
    * - F12
      - The multiplier's additions were written as a prefix adder function without kept levels, and
        synthesis folded the carry tree into a chain. ``shift_q`` to the accumulators misses by
@@ -571,9 +574,7 @@ that are not yet on the main line.
        pass alone at 16 by 8, at the slow corner without wires, takes 4.45 ns from ``shift_q`` to the
        accumulator over 24 cells, where it took 5.88 ns over 54, and the product sum 3.47 ns, where it
        took 5.07 ns. Its area grows from 17,969 to 22,745 um2.
-     - Open, not yet on main. In run 117, on the unmerged branch, the group left the failing list.
-       ``isa`` and ``peak_workload`` for the products, and sign-off's slack check in the next whole
-       run.
+     - Closed. ``isa`` and ``peak_workload`` passed for the products. Run 118, the release run of 1.1 (RTL cd016b5), ended SIGNOFF PASS with setup at +0.196 ns in func and mbist at the slow corner.
    * - F13
      - With F11 the compare's data half stuck at 1 survives the bench, because every single-bit
        INJ_CMP flip also trips the syndrome half.
@@ -581,9 +582,8 @@ that are not yet on the main line.
      - ``replay`` rewrites an ``addi`` immediate between 1 and 2 over AHB while its pair loops on it, in
        each pipeline. A rewrite between the copies' fetches differs in data bits 1:0 only, so only the
        data half of the compare sees it.
-     - Open, not yet on main. On the branch that carries it the run counts 26 and 39 mismatches in 234
-       rewrites each, and the mutant's run stops when ``fault`` rises. Sign-off's mutant check in the
-       next whole run.
+     - Closed. The run counts its mismatches and rewrites in each pipeline, and the mutant's run stops
+       when ``fault`` rises. Run 118's mutant check caught 28 of 30 and 19 of 20.
 
 
 Cases found while listing the clock crossings

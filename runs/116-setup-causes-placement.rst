@@ -1,7 +1,7 @@
 Setup causes in the RTL, stopped after the clock tree
 =====================================================
 
-Commit 95b3492, on the branch ``setup-rtl-attempt`` (not merged; see run 117), took run 113's two
+Commit 95b3492, which was not merged and is not in the repository (see run 117), took run 113's two
 worst setup groups out at their cause in the RTL:
 
 - ``alu.branch_funct[0]`` to ``divider.residual_ma``, -0.735 ns at sign-off: the EX function decode
@@ -75,12 +75,12 @@ area as 7,250.
 Fix
 ---
 
-Commit 4195d04 on the same branch: both additions of the multiplier use ``qlsc_adder``, the
+Commit 4195d04, after it and also not merged: both additions of the multiplier use ``qlsc_adder``, the
 Sklansky adder with kept levels that the ALU already uses. The whole design then synthesizes to
 63,491 cells and 1,033,388 um2 (62,106 and 1,024,567 um2 at 95b3492). Run 117 takes it through the
 whole flow.
 
-The branch also adds a bench case for the mutant that 95b3492 left (the data half of the new
+Commit 4195d04 also adds a bench case for the mutant that 95b3492 left (the data half of the new
 compare stuck at 1, which every single-bit flip of INJ_CMP also trips through the syndrome half):
 the ``replay`` run rewrites a code word between two ``addi`` immediates while its pair loops on it,
 in each pipeline. The design counted 75 and 84 mismatches in 745 and 750 rewrites, and the mutant's

@@ -1,7 +1,7 @@
 RTL setup attempt, whole run
 ============================
 
-The RTL of commit 4195d04 on the branch ``setup-rtl-attempt`` (runs 116's two changes and the
+The RTL of commit 4195d04, which was not merged and is not in the repository (runs 116's two changes and the
 multiplier on the kept prefix adder) taken by ``make signoff SIGNOFF_ARGS="-j 6 --record"`` from a
 fresh clone with an empty build folder, on 8 threads, beside run 115. The flow is run 115's. The
 sign-off was stopped once its slack and electrical checks had reported, since the run could not be

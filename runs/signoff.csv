@@ -1,30 +1,31 @@
 name,figure,value
+quail_lsc,bench_ahb_contended_transfer_ns,290
 quail_lsc,bench_checked_per_kcycle,1000
 quail_lsc,bench_divide_checked_per_kcycle,692
-quail_lsc,bench_peak_load_commits_per_kcycle,999
-quail_lsc,bench_peak_load_from_ns,248834
+quail_lsc,bench_peak_load_commits_per_kcycle,1000
+quail_lsc,bench_peak_load_from_ns,249001
 quail_lsc,bench_peak_load_pipeline0_multiply_passes_per_kcycle,0
 quail_lsc,bench_peak_load_pipeline1_multiply_passes_per_kcycle,0
-quail_lsc,bench_peak_load_port0_loads_per_kcycle,981
-quail_lsc,bench_peak_load_port1_loads_per_kcycle,981
-quail_lsc,bench_peak_load_to_ns,271962
-quail_lsc,bench_peak_mul_commits_per_kcycle,227
-quail_lsc,bench_peak_mul_from_ns,646526
+quail_lsc,bench_peak_load_port0_loads_per_kcycle,982
+quail_lsc,bench_peak_load_port1_loads_per_kcycle,982
+quail_lsc,bench_peak_load_to_ns,272312
+quail_lsc,bench_peak_mul_commits_per_kcycle,226
+quail_lsc,bench_peak_mul_from_ns,646903
 quail_lsc,bench_peak_mul_pipeline0_multiply_passes_per_kcycle,882
 quail_lsc,bench_peak_mul_pipeline1_multiply_passes_per_kcycle,882
 quail_lsc,bench_peak_mul_port0_loads_per_kcycle,109
 quail_lsc,bench_peak_mul_port1_loads_per_kcycle,109
-quail_lsc,bench_peak_mul_to_ns,669642
-quail_lsc,cell_area_um2,1.53657e+06
+quail_lsc,bench_peak_mul_to_ns,670232
+quail_lsc,cell_area_um2,1.63362e+06
 quail_lsc,core_area_um2,4.32596e+06
 quail_lsc,die_area_um2,4.51342e+06
 quail_lsc,excepted_endpoints,894
 quail_lsc,exceptions,25
-quail_lsc,hold_slack_ns,0.075627
+quail_lsc,hold_slack_ns,0.030963
 quail_lsc,max_delays_ns,7.25
 quail_lsc,period_ns,7.25
-quail_lsc,power_mw,169.04
-quail_lsc,setup_slack_ns,-0.734973
-quail_lsc,synth_cells,62026
-quail_lsc,timed_endpoints,77053
-quail_lsc,wire_length_um,6.09281e+06
+quail_lsc,power_mw,172.384
+quail_lsc,setup_slack_ns,0.195508
+quail_lsc,synth_cells,72015
+quail_lsc,timed_endpoints,77311
+quail_lsc,wire_length_um,6.548e+06

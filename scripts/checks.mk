@@ -11,7 +11,7 @@ CHECKS_ROUTED_DB ?= $(BUILD)/quail_lsc/final/quail_lsc.odb
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_SOURCE = $(VIEWS_BUILD)/quail_lsc
 
-.PHONY: checks check-divider-stage check-divider-stage-bad check-compare-miter check-compare-miter-bad check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
+.PHONY: checks compare-parasitics check-divider-stage check-divider-stage-bad check-compare-miter check-compare-miter-bad check-reset-xcheck check-scan-flush check-current-density check-current-density-case \
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
@@ -118,6 +118,22 @@ port-timing:
 	$(call port_timing_corner,$(PORT_TIMING_WORK),slow_kit,$(PORT_TIMING_PARASITICS))
 	PORT_TIMING_STEP=doc PORT_TIMING_RUN=$(RUN) PORT_TIMING_WORK=$(PORT_TIMING_WORK) PORT_TIMING_DOC=$(PORT_TIMING_DOC) \
 	  tclsh scripts/port_timing.tcl
+
+# Slow-corner setup with sign-off's Liberty on sign-off's parasitics, the ECO's and the hand-off's
+# The three sessions differ in their parasitics alone, so that the flow's extraction can be held
+# to sign-off's.
+COMPARE_SIGNOFF ?= $(BUILD)/signoff/quail_lsc
+compare-parasitics:
+	mkdir -p $(CHECKS_DIR)/parasitics
+	set -o pipefail; for spef in $(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(BUILD)/quail_lsc/eco/quail_lsc_slow.spef \
+	  $(BUILD)/quail_lsc/views/quail_lsc_slow.spef; do \
+	  name=$$(basename $$(dirname $$spef)); \
+	  COMPARE_DB=$(CHECKS_ROUTED_DB) COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) COMPARE_SPEF=$$spef \
+	    COMPARE_REPORT=$(CHECKS_DIR)/parasitics/$$name.rpt BUILD_DIR=$(CHECKS_DIR)/parasitics \
+	    openroad -no_splash -exit -threads 4 scripts/compare_parasitics.tcl 2>&1 | tee $(CHECKS_DIR)/parasitics/$$name.log | \
+	    { grep --line-buffered -E '^compare-parasitics:|ERROR' || true; } || exit 1; \
+	  grep -q "compare-parasitics: .* setup WNS" $(CHECKS_DIR)/parasitics/$$name.log || exit 1; \
+	done
 
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
