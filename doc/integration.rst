@@ -6,9 +6,14 @@ Quail-LSC is delivered as one flat hard block, ``quail_lsc``, in IHP SG13G2. It 
 RV32IM pipelines, 16 SRAM macros, a 32-bit AHB-Lite slave on the fabric clock and a 144-bit
 feed-through stream on the core clock.
 
-The block is not signed off. Every figure below comes from run 113, a ``make signoff`` from a clean
-checkout at commit e3b0aa8 (release 1.0), unless another run is named. Its sign-off ended SIGNOFF
-FAIL with 27 checks passing, and the misses that stand are listed at the end with their figures.
+Every figure below comes from run 118, a ``make signoff`` from a clean checkout at commit cd016b5
+(release 1.1), unless another run is named. Its sign-off ended::
+
+   SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check of the project's own that ``make signoff`` runs after sign-off passed as well. One
+target of the specification is still missed, the divide compare bound, which stands listed at the
+end with its figure.
 
 
 Placing the block
@@ -42,13 +47,16 @@ Inside the block, TopMetal1 straps 16 um wide run north-south over the whole hei
 pairs, 4 um apart, one pair every 55.65 um (W/48). A TopMetal1 bar per rail along the north and south
 edges joins the straps to the taps. Metal5 straps run east-west and Metal1 followpins run on every row.
 
-The table gives the current per tap at the peak workload's load phase (168.9 mW at the typical
+The table gives the current per tap at the peak workload's load phase (172.4 mW at the typical
 corner), and the TopVia2 cuts that the chip's TopMetal2 strap needs over each tap at 1.25 times that
 current. The technology LEF allows 10 mA a TopVia2 cut, and the specification holds every via to 60%
-of that, 6 mA a cut. ``scripts/power_maps.py`` (``make power-maps RUN=113``) computes them from
-sign-off's IR results, and ``doc/power_tables.rst`` holds its full tables.
+of that, 6 mA a cut. ``scripts/power_maps.py`` (``make power-maps RUN=118``) computes them from
+sign-off's power and IR results, and ``doc/power_tables.rst`` holds its full tables. Sign-off's power
+analysis reads the flow platform's cell Liberty (revision 0.1.3) at the typical corner, 1.2 V and
+25 C, with its own extraction of the final layout at nominal RC. The tap currents, the drops and the
+maps below all rest on that analysis.
 
-.. list-table:: Taps and TopVia2 cuts (run 113)
+.. list-table:: Taps and TopVia2 cuts (run 118)
    :header-rows: 1
    :widths: 8 10 22 14 14 16 16
 
@@ -62,24 +70,24 @@ sign-off's IR results, and ``doc/power_tables.rst`` holds its full tables.
    * - VDD
      - south
      - 427.20 to 443.20
-     - 21.0 mA
-     - 26.2 mA
+     - 21.8 mA
+     - 27.3 mA
      - 3
      - 5
    * - VDD
      - north
      - 427.20 to 443.20
-     - 28.2 mA
-     - 35.3 mA
+     - 28.5 mA
+     - 35.7 mA
      - 4
      - 6
    * - VDD
      - south
      - 1317.60 to 1333.60
-     - 19.0 mA
-     - 23.8 mA
+     - 19.6 mA
+     - 24.5 mA
      - 3
-     - 4
+     - 5
    * - VDD
      - north
      - 1317.60 to 1333.60
@@ -90,70 +98,70 @@ sign-off's IR results, and ``doc/power_tables.rst`` holds its full tables.
    * - VDD
      - south
      - 2208.00 to 2224.00
-     - 24.4 mA
-     - 30.5 mA
+     - 25.2 mA
+     - 31.4 mA
      - 4
      - 6
    * - VDD
      - north
      - 2208.00 to 2224.00
-     - 30.9 mA
-     - 38.6 mA
+     - 31.4 mA
+     - 39.2 mA
      - 4
      - 7
    * - VSS
      - south
      - 447.20 to 463.20
-     - 27.0 mA
-     - 33.7 mA
+     - 27.9 mA
+     - 34.9 mA
      - 4
      - 6
    * - VSS
      - north
      - 447.20 to 463.20
-     - 24.1 mA
-     - 30.1 mA
+     - 24.5 mA
+     - 30.6 mA
      - 4
      - 6
    * - VSS
      - south
      - 1337.60 to 1353.60
-     - 17.6 mA
-     - 22.0 mA
+     - 18.0 mA
+     - 22.5 mA
      - 3
      - 4
    * - VSS
      - north
      - 1337.60 to 1353.60
-     - 19.5 mA
-     - 24.4 mA
+     - 19.4 mA
+     - 24.3 mA
      - 3
      - 5
    * - VSS
      - south
      - 2228.00 to 2244.00
-     - 28.5 mA
-     - 35.7 mA
+     - 29.4 mA
+     - 36.7 mA
      - 4
-     - 6
+     - 7
    * - VSS
      - north
      - 2228.00 to 2244.00
-     - 24.1 mA
-     - 30.1 mA
+     - 24.5 mA
+     - 30.6 mA
      - 4
      - 6
 
 South pins span y = 0 to 10 um and north pins y = 1679.66 to 1689.66 um. With the technology LEF's
 TopVia2 width (0.9 um), spacing (1.06 um) and enclosure (0.5 um), a pin takes up to 8 by 5 cuts, so you
 can place the cuts of the heaviest tap within it. TopMetal2 runs east-west, and at 60% of its limit
-(9.6 mA/um) a strap that carries one tap's 38.6 mA must be at least 4.1 um wide. A strap
-that carries a whole edge of one rail, 95.4 mA at 1.25 times, must be at least 10 um wide.
+(9.6 mA/um) a strap that carries one tap's 39.2 mA must be at least 4.1 um wide. A strap that carries
+a whole edge of one rail, 96.4 mA at 1.25 times (VDD, north edge), must be at least 10.1 um wide.
 
 The static drop may be 1.6% per rail at the workload's power, which is 2% at 1.25 times. This is the
 whole of the block's share, and the drop on the chip's TopMetal2 comes on top of it.
 
-.. list-table:: Static drop per rail and phase (run 113)
+.. list-table:: Static drop per rail and phase (run 118)
    :header-rows: 1
 
    * - Phase
@@ -162,18 +170,20 @@ whole of the block's share, and the drop on the chip's TopMetal2 comes on top of
      - VSS drop
      - At 1.25 times, worst rail
    * - load (sign-off's window)
-     - 168.9 mW
-     - 6.64 mV, 0.55%
-     - 6.38 mV, 0.53%
-     - 8.3 mV, 0.69%
+     - 172.4 mW
+     - 7.09 mV, 0.59%
+     - 6.41 mV, 0.53%
+     - 8.9 mV, 0.74%
    * - multiply and load
-     - 145.6 mW
-     - 6.15 mV, 0.51%
-     - 5.96 mV, 0.50%
-     - 7.7 mV, 0.64%
+     - 149.1 mW
+     - 6.78 mV, 0.56%
+     - 6.04 mV, 0.50%
+     - 8.5 mV, 0.71%
 
-Sign-off's own window is the load phase, the higher of the two. The multiply-and-load phase was run
-through sign-off's power and IR checks with the same layout (``make power-multiply``).
+Sign-off's own window is the load phase, the higher of the two, from 249.0 to 272.3 us of the peak
+workload's run. The multiply-and-load phase, from 646.9 to 670.2 us of the same run, was taken
+through sign-off's power and IR checks with the same layout, Liberty and parasitics (``make
+power-multiply``).
 
 The maps below show the load phase per rail. The current-density maps give the worst grid item in each
 5 um square at 1.25 times the current as a share of 60% of the LEF's limit. The drop maps give the
@@ -184,19 +194,19 @@ wide. The blank areas of the drop maps are the macros.
 
 .. figure:: power_density_VDD.png
 
-   VDD current density at 1.25 times (run 113)
+   VDD current density at 1.25 times (run 118)
 
 .. figure:: power_density_VSS.png
 
-   VSS current density at 1.25 times (run 113)
+   VSS current density at 1.25 times (run 118)
 
 .. figure:: power_ir_VDD.png
 
-   VDD static drop at 1.25 times against 2% (run 113)
+   VDD static drop at 1.25 times against 2% (run 118)
 
 .. figure:: power_ir_VSS.png
 
-   VSS static drop at 1.25 times against 2% (run 113)
+   VSS static drop at 1.25 times against 2% (run 118)
 
 
 Pins
@@ -206,7 +216,7 @@ Every signal pin is 0.3 um wide and reaches 1.0 um into the die from its edge. T
 outside delays for setup, counted from the mean clock arrival at the block's port registers, and hold
 is checked with 0 ns outside. Sign-off drives every input with an ``sg13g2_buf_2`` and loads the
 outputs as the table gives. The Quail-LSC interface specification lists each port with its protocol.
-The positions are those of run 113's LEF abstract, which ``make check-views`` compared pin by pin with
+The positions are those of run 118's LEF abstract, which ``make check-views`` compared pin by pin with
 the final layout.
 
 .. list-table:: Pins by interface
@@ -265,10 +275,14 @@ the final layout.
      - 16 ns
 
 The AHB outputs, ``fault`` and ``irq`` come straight from registers. ``doc/port_timing.rst``
-(``make port-timing RUN=113``) gives the worst setup and hold slack of each interface at each corner,
-and the clock arrival at the port registers that the budgets start from.
+(``make port-timing RUN=118``) gives the worst setup and hold slack of each interface at each corner,
+and the clock arrival at the port registers that the budgets start from. It times the final database
+with sign-off's own parasitics (the slow corner at maximum RC, typical at nominal RC and the fast
+corner at minimum RC) and with the Liberty files that sign-off read, the flow platform's cell Liberty
+(revision 0.1.3) among them. It then times the slow corner once more with the kit's cell and SRAM
+Liberty, revision 0.1.4 for the cells.
 
-.. list-table:: Worst slack per interface in func mode (ns, run 113)
+.. list-table:: Worst slack per interface in func mode (ns, run 118)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -280,59 +294,61 @@ and the clock arrival at the port registers that the budgets start from.
      - Hold, typical
      - Hold, fast
    * - Feed-through in
-     - 1.828
-     - 2.749
-     - 3.264
-     - 0.300
-     - 0.164
-     - 0.080
+     - 1.871
+     - 2.779
+     - 3.281
+     - 0.386
+     - 0.210
+     - 0.106
    * - Feed-through out
-     - 1.113
-     - 2.365
-     - 3.075
-     - 0.371
-     - 0.207
-     - 0.119
+     - 2.040
+     - 2.882
+     - 3.344
+     - 0.262
+     - 0.136
+     - 0.071
    * - AHB-Lite in
-     - 1.091
-     - 2.731
-     - 3.679
-     - 0.362
-     - 0.209
-     - 0.120
+     - 0.890
+     - 2.562
+     - 3.547
+     - 0.388
+     - 0.224
+     - 0.128
    * - AHB-Lite out
-     - 4.366
-     - 4.696
-     - 4.881
-     - 0.533
-     - 0.307
-     - 0.180
+     - 4.494
+     - 4.764
+     - 4.920
+     - 0.467
+     - 0.271
+     - 0.162
    * - Events
-     - 1.623
-     - 2.205
-     - 2.513
-     - 0.506
-     - 0.288
-     - 0.175
+     - 1.237
+     - 1.970
+     - 2.382
+     - 0.388
+     - 0.216
+     - 0.130
    * - Test in
-     - 2.738
-     - 3.305
-     - 3.599
-     - 0.344
-     - 0.184
-     - 0.086
+     - 2.560
+     - 3.197
+     - 3.536
+     - 0.336
+     - 0.170
+     - 0.080
    * - Test out
-     - 2.464
-     - 3.121
-     - 3.498
-     - 0.873
-     - 0.493
-     - 0.294
+     - 2.627
+     - 3.202
+     - 3.521
+     - 0.885
+     - 0.503
+     - 0.300
 
-Every interface has positive setup and hold slack at every corner. The budgets count from the mean
-clock arrival over every register of the clock, which the clock table under Clocks and resets gives.
-The port registers of ``clk_core`` spread over 0.402 ns at the slow corner, from the feed-through
-output registers (earliest) to the ``irq`` registers (latest).
+Every interface has positive setup and hold slack at every corner. On the kit's cell Liberty the slow
+corner's worst interface slack is 0.695 ns of setup (AHB-Lite in) and 0.259 ns of hold (feed-through
+out), from the second slow session of ``make port-timing``. The budgets count from the mean clock
+arrival over every register of the clock, which the clock table under Clocks and resets gives. The
+port registers of ``clk_core`` spread over 0.301 ns at the slow corner, from the last flop of scan
+chain 3 (earliest) to the first flops of the core scan chains (latest).
 
 
 Clocks and resets
@@ -351,12 +367,12 @@ Clocks and resets
      - 7.25 ns
      - 40 ns
      - 0.2175 ns setup, 50 ps hold
-     - 1.551 / 1.007 / 0.694 ns (every register 1.668 / 1.076 / 0.735 ns)
+     - 1.562 / 1.014 / 0.700 ns (every register 1.750 / 1.128 / 0.771 ns)
    * - clk_fabric
      - 10 ns
      - 40 ns
      - 0.3 ns setup, 50 ps hold
-     - 0.654 / 0.403 / 0.256 ns (every register 0.655 / 0.404 / 0.257 ns)
+     - 0.638 / 0.392 / 0.248 ns (every register 0.638 / 0.393 / 0.248 ns)
 
 The two clocks are asynchronous in every mode, and the block holds its own crossing between them.
 
@@ -409,12 +425,12 @@ per macro in MBIST_PASS (0x2074, bits 15:0). A run takes about 5,120 core cycles
 every port of all 16 macros with March C-. It leaves every word zero, so you load the code again
 afterwards.
 
-The simulations below ran on run 113's final netlist. Sign-off's ``gatesim`` runs every bench case
+The simulations below ran on run 118's final netlist. Sign-off's ``gatesim`` runs every bench case
 on it from three random starts and from all ones, without cell delays, so timing rests on the static
-timing analysis. The scan flush simulates the netlist in Icarus, with the outputs of the flop and
-latch models delayed by 0.1 ns.
+timing analysis and no Liberty enters the results. The scan flush simulates the netlist in Icarus,
+with the outputs of the flop and latch models delayed by 0.1 ns.
 
-.. list-table:: Simulations of the final netlist (run 113)
+.. list-table:: Simulations of the final netlist (run 118)
    :header-rows: 1
    :widths: 26 44 30
 
@@ -422,62 +438,96 @@ latch models delayed by 0.1 ns.
      - What it runs
      - Result
    * - Peak workload, load phase
-     - 3,095 cycles from 248.8 to 272.0 us: 999 commits per kcycle, both crossbar ports loading 981
-       times per kcycle, no multiply pass, the feed-through toggling every cycle with random data
-     - passes, 0 mismatches and 0 replays in the window; 117,216 feed-through beats checked over the
-       run (sign-off ``gatesim``, final netlist)
+     - the window from 249.0 to 272.3 us, 3,106 core cycles between its counter snapshots: 1000
+       commits per kcycle, both crossbar ports loading 982 times per kcycle, no multiply pass, the
+       feed-through toggling every cycle with random data
+     - passes from every start, 0 mismatches and 0 replays in the window; 117,283 feed-through beats
+       checked over the run (sign-off ``gatesim``)
    * - Peak workload, multiply-and-load phase
-     - 3,095 cycles from 646.5 to 669.6 us: 227 commits per kcycle, 882 multiply passes and 109 loads
-       per kcycle on each pipeline and port, the feed-through toggling every cycle
-     - passes, 0 mismatches and 0 replays in the window (same run)
+     - the window from 646.9 to 670.2 us, 3,109 core cycles: 226 commits per kcycle, 882 multiply
+       passes and 109 loads per kcycle on each pipeline and port, the feed-through toggling every
+       cycle
+     - passes from every start, 0 mismatches and 0 replays in the window (same run)
    * - Memory BIST
      - the ``mbist`` bench run: March C- over every port of all 16 macros through MBIST_CTRL, at the
-       7.25 ns core clock
-     - every macro passes (sign-off ``gatesim``, final netlist)
+       7.25 ns core clock, about 37.6 us
+     - every macro passes, from every start (sign-off ``gatesim``)
    * - Scan flush
-     - 1,924 shift cycles at 40 ns in shift mode through all eight chains (1,667 or 1,668 flops in the
+     - 1,930 shift cycles at 40 ns in shift mode through all eight chains (1,673 or 1,674 flops in the
        core chains, 152 in the fabric chain)
-     - every chain returns the bits shifted in (``make check-scan-flush``, final netlist)
+     - every chain returns the 256 bits shifted in (``make check-scan-flush``)
 
 
 Views
 =====
 
 ``make views`` writes the hand-off views to ``build/quail_lsc/views/`` from the final database, and
-``make gds`` streams the GDS to ``build/quail_lsc/final/quail_lsc.gds``. Run 113 made all of them from
-one final database, the one that its sign-off checked.
+``make gds`` streams the GDS to ``build/quail_lsc/final/quail_lsc.gds``. Run 118 made all of them from
+one final database, the one that its sign-off checked. The table gives the cell Liberty and the
+parasitics that each view was written with.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 32 68
+   :widths: 26 40 34
 
    * - File
      - Contents
+     - Cell Liberty and parasitics
    * - ``quail_lsc.gds``
      - layout, with fill, streamed by KLayout
+     - none
    * - ``quail_lsc.lef``
      - abstract: pins, the twelve TopMetal1 supply taps as VDD and VSS pins, and obstructions of
        Metal1 to TopMetal1 over the whole die
-   * - ``quail_lsc_slow.lib``, ``quail_lsc_typical.lib``, ``quail_lsc_fast.lib``
-     - timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, each written in a session
-       with only its own corner loaded, with VDD and VSS as supply pins
+     - none
    * - ``quail_lsc.v``
      - final netlist, fill cells left out
+     - none
    * - ``quail_lsc.spef``
-     - parasitics extracted by OpenROAD at the nominal corner
+     - parasitics of the final layout, extracted by OpenROAD with the kit's extraction rules
+     - nominal RC, the only corner that the kit's rules give
+   * - ``quail_lsc_slow.spef``, ``quail_lsc_typical.spef``, ``quail_lsc_fast.spef``
+     - copies of ``quail_lsc.spef`` with every capacitance scaled by 1.12, 1.0 and 0.88, and the
+       resistance as extracted
+     - maximum RC, nominal RC and minimum RC
+   * - ``quail_lsc_slow.lib``
+     - timing model at 1.08 V and 125 C
+     - the kit's cell Liberty, revision 0.1.4, on ``quail_lsc_slow.spef`` (maximum RC)
+   * - ``quail_lsc_typical.lib``
+     - timing model at 1.2 V and 25 C
+     - the kit's cell Liberty, revision 0.1.4, on ``quail_lsc_typical.spef`` (nominal RC)
+   * - ``quail_lsc_fast.lib``
+     - timing model at 1.32 V and -40 C, with the SRAM models at their fast corner of 1.32 V and
+       -55 C
+     - the kit's cell Liberty, revision 0.1.4, on ``quail_lsc_fast.spef`` (minimum RC)
    * - ``quail_lsc_func.sdc``, ``quail_lsc_shift.sdc``, ``quail_lsc_mbist.sdc``
      - constraints per mode
+     - written on the nominal SPEF with the kit's typical cell Liberty (revision 0.1.4), which the
+       constraints do not depend on
 
-Sign-off extracts its own parasitics at each corner (slow with maximum RC, typical, fast with minimum
-RC), and those are the ones that its timing figures use. The view's SPEF is the flow's nominal
-extraction. The timing models are written with the kit's cell Liberty (revision 0.1.4), while
-sign-off times the block with the flow platform's copy (revision 0.1.3), which reads faster: on run
-112's layout the kit's views gave -0.668 ns of setup slack where sign-off gave -0.495 ns. Time the
-block at the top with the kit's views.
+Each timing model is written in a session that loads only its own corner, the kit's SRAM Liberty at
+that corner included, and declares VDD and VSS as supply pins. The models are written with no driving
+cell on the inputs, so the drivers that your own timing sets apply.
+
+Sign-off extracts its own parasitics from the final layout with the same nominal rules and reads
+them at the same scalings, the slow corner at maximum RC, typical at nominal RC and the fast corner
+at minimum RC. Its timing figures use those, with the flow platform's copy of the cell Liberty
+(revision 0.1.3) and its own copy of the 256x48 macro's Liberty. The flow, and with it the timing
+models, reads the kit's cell Liberty (revision 0.1.4), which reads slower. On run 118's layout and
+sign-off's slow parasitics, the block's worst setup slack in func mode is 0.196 ns with revision
+0.1.3 and -0.002 ns on one endpoint with revision 0.1.4 (``doc/port_timing.rst``). Time the block at
+the top with the kit's views.
+
+The ECO stage's own timing of the final routes, on the kit's cell Liberty and its own extraction at
+maximum RC, ended at -0.002 ns of setup slack at the slow corner, where sign-off read +0.196 ns on
+the same layout. The extractions agree. Timed with sign-off's cell Liberty, sign-off's parasitics,
+the ECO's maximum-RC copy and this view's ``quail_lsc_slow.spef`` all give +0.1955 ns
+(``make compare-parasitics``, run 118), so the 0.198 ns between the two figures comes from the cell
+Liberty revisions alone.
 
 ``make check-views`` reads every view back once and compares it with the final database and GDS.
 
-.. list-table:: Views read back (run 113, ``make check-views``)
+.. list-table:: Views read back (run 118, ``make check-views``)
    :header-rows: 1
    :widths: 18 52 30
 
@@ -490,32 +540,37 @@ block at the top with the kit's views.
      - equal: 2671.20 by 1689.66 um, 145 pins west and 145 east on Metal5, 121 south on Metal4,
        taps at the x ranges above; Metal1 to TopMetal1 obstructed over the whole die, nothing above
    * - netlist
-     - cells without fill, ports, linked with the kit's and the SRAMs' Liberty
-     - 95,741 cells and 411 ports, equal
+     - cells without fill, ports, linked with the kit's slow cell Liberty (revision 0.1.4) and the
+       SRAMs' Liberty
+     - 106,287 cells and 411 ports, equal
    * - SPEF
-     - read on the netlist
-     - 95,524 nets annotated; the 657 drivers left out drive no load
+     - ``quail_lsc.spef`` read on the netlist
+     - 105,804 nets in the SPEF; the 1,045 drivers left out drive no load
    * - SDC per mode
-     - read on the netlist and the SPEF with the kit's slow views
-     - every object found; clocks of 7.25 and 10 ns (func, mbist) and 40 ns (shift)
+     - read on the netlist and ``quail_lsc.spef`` (nominal RC) with the kit's slow views, cell
+       Liberty revision 0.1.4
+     - every object found; clocks of 7.25 and 10 ns (func, mbist) and 40 ns (shift); worst setup
+       slack 0.243 ns in func and mbist, 3.220 ns in shift
    * - timing models
      - cell, signal pins against the LEF, supply pins, clock-to-output tables
      - 411 signal pins equal, VDD and VSS as supply pins; fast below slow in all 2,744 entries
    * - GDS
      - top cell, bounding box, macros and cells
-     - ``quail_lsc``, the die, 16 macros, 278,093 kit cells as in the database with fill
+     - ``quail_lsc``, the die, 16 macros, 291,514 kit cells as in the database with fill
 
-It does not compare the netlist net by net, the SPEF's values, the SDC against ``constraints/``, hold
-slack, the timing models' checks, capacitances and power, or the abstract's antenna data, and it makes
-none of sign-off's layout checks.
+It does not read the corner copies of the SPEF, and it does not compare the netlist net by net, the
+SPEF's values, the SDC against ``constraints/``, hold slack, the timing models' checks, capacitances
+and power, or the abstract's antenna data. It makes none of sign-off's layout checks.
 
 
 Listed misses
 =============
 
-The design is not signed off. Each miss below stands in the sign-off's open items with its figure.
+Sign-off's report of run 118 holds no failed and no open check. One target of the specification
+is still missed. It stands in ``signoff/pending`` as an item of the project's own, which sign-off
+does not judge, with its figure and cause.
 
-.. list-table:: Misses (run 113)
+.. list-table:: Listed misses (run 118)
    :header-rows: 1
    :widths: 22 40 38
 
@@ -527,20 +582,10 @@ The design is not signed off. Each miss below stands in the sign-off's open item
        eight divides in 18 instructions commits 692 checked instructions per kcycle, not 1000
      - a single-pass divider's worst stage was 11.43 ns against 7.04 ns (run 002a), so divide
        runs in two passes
-   * - Setup in func and mbist
-     - -0.735 ns at the slow corner with maximum RC, 243 of 25,413 endpoints, 27.38 ns in all
-       (run 112: -0.495 ns)
-     - the divider's MA registers from the EX function decode, the register file's write port
-       behind the macros' 0.6 ns clock lead, the divider's fourth to fifth cycle, the multiplier
-       from ``ex_valid`` and the data banks' late return into WB
-   * - Hold at the fast corner
-     - -0.0015 ns on one path, the BIST address register to a register file's ``A_BIST_ADDR[3]``
-     - the ECO stage repairs hold with 30 ps of margin before it routes its changes
-   * - Slew and capacitance
-     - 10 pins over slew (3.17 ns against 2.51 ns) and one driver over capacitance (503 fF against
-       300 fF), on one net of the BIST sequencer's broadcast address
-     - a buffer that the ECO stage sized before the net had parasitics
 
-No other check misses. LVS, DRC, antennas, the static drop, current density, every clock check and
-every function check, the bench on the final netlist among them, pass in run 113. The setup and hold
-misses lie inside the block. Every port has positive slack against its budget at every corner.
+No other check misses. LVS, DRC, antennas, routing, setup and hold in every mode and corner, slew,
+capacitance and fanout, power and the static drop, every clock check and every function check, the
+bench on the final netlist among them, pass in run 118. Setup has 0.196 ns of slack at the slow
+corner and hold 0.031 ns at the fast corner. Current density, the scan flush, the clock trunk rule,
+the routed floorplan check and the views read-back, among the project's own checks, pass too. Every
+port has positive slack against its budget at every corner.

@@ -1453,8 +1453,8 @@ after the setup uncertainty.
      - 0.50 ns
      - 5.52 ns
 
-The wire allowance is an estimate. The routed run of each freeze measures the share of wires in its
-worst paths, and the target follows it. ABC takes the target in its mapping and sizing commands.
+The wire allowance is an estimate, and no run has measured the wires' share of the worst paths. With
+it, run 118 met setup at sign-off with +0.196 ns to spare. ABC takes the target in its mapping and sizing commands.
 The generic ABC pass of Yosys's script is left out, because it mapped for area without a target and
 folded prefix trees into chains before the final mapping saw them. With that pass in, targets of 5.0,
 5.5 and 6.5 ns gave the same netlist. Without it, 5.5 and 9.0 ns gave 67,647 and 66,415 cells, and
@@ -1465,7 +1465,11 @@ corner at minimum RC, with the nominal wire capacitance scaled by 1.12 and 0.88,
 sign-off reads the two corners. The scaling applies to the wire estimates of placement and global
 routing, to the extracted parasitics of the routed layout, and to the slow and fast timing models
 of the hand-off views. Before this the flow extracted at nominal RC, and run 115's ECO read -0.577
-ns on the layout on which sign-off read -0.735 ns.
+ns on the layout on which sign-off read -0.735 ns. In run 118 the ECO's and the hand-off view's
+maximum-RC parasitics gave sign-off's slack to the tenth of a picosecond when timed with sign-off's
+cell Liberty (``make compare-parasitics``). The ECO's own figure is 0.198 ns lower, because the flow
+reads the kit's cell Liberty (revision 0.1.4), which is slower than the flow platform's copy (0.1.3)
+that sign-off reads.
 
 Repair holds every data net to a slew of 0.75 ns at the slow corner, 30% of the cells' 2.5 ns limit.
 An input edge slows the receiving cell as well as its own net. For an ``sg13g2_nand2_1`` driving

@@ -96,12 +96,13 @@ $(VIEWS)_%.lib: $(VIEWS).spef
 signoff-run: $(FINAL).gds views
 	signoff run signoff/$(FLOW_DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# Pictures of the routed design: the whole die, and a window of 400 by 250 um at the centre's
-# south edge, where the crossbar, the AHB pins and a data bank meet
-LAYOUT_DETAIL_AREA ?= 1120 0 1520 250
+# Pictures of the routed design: the whole die, and a window of 100 by 62 um in pipeline 0's
+# logic band with the supply straps and Metal1 hidden, where single routes can be told apart
+LAYOUT_DETAIL_AREA ?= 700 950 800 1012
 layout-routed-image: $(FINAL).odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout_routed.png IMAGE_WIDTH=2400 IMAGE_ROUTES=1 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout_routed.png IMAGE_WIDTH=1800 IMAGE_ROUTES=1 \
 	  timeout 600 openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/final/image.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/layout_routed_detail.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
-	  IMAGE_AREA="$(LAYOUT_DETAIL_AREA)" timeout 600 openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/final/image_detail.log 2>&1
+	  IMAGE_HIDE="Metal1 Via1 TopMetal1 TopVia1" IMAGE_AREA="$(LAYOUT_DETAIL_AREA)" \
+	  timeout 600 openroad -no_splash -gui flow/lib/image.tcl > $(FLOW_DIR)/final/image_detail.log 2>&1
 	@ls -l doc/layout_routed.png doc/layout_routed_detail.png

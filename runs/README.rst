@@ -52,13 +52,16 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 115   closure run with the ECO fix    sign-off    -0.735   -26.63    +0.076   0        0     1,021,346
 116   setup causes in the RTL         clock tree  -0.880   --        -0.230   --       --    1,024,567
 117   RTL setup attempt, whole run    sign-off    -0.779   -64.09    +0.014 * 0        --    1,033,388
+118   release run of 1.1              sign-off    +0.196   0.000     +0.031   0        0     1,107,365
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
 116 was stopped after the clock tree, and its figures are that stage's own at the slow corner.
 Runs 116 and 117 ran an RTL change that was not merged as it stood (commit 4195d04). Run
 117's sign-off was stopped after its slack and electrical checks, so its hold figure (*) is the
-ECO stage's own at the fast corner and it has no DRC count. Run
+ECO stage's own at the fast corner and it has no DRC count. Run 118's figures are its sign-off's, setup at the slow
+corner with maximum RC and hold the worst over every mode and corner, and its cell area is
+synthesis's. Run
 106's hold is met in every mode and corner, and its DRC
 count is the Min_Area markers that sign-off's own router check found on the trunk nets, which
 the ECO stage left open (see its record). Run 109's DRC count is sign-off's deck on the
@@ -100,3 +103,4 @@ Records:
 - ``115-closure-run-eco-fix.rst``
 - ``116-setup-causes-placement.rst``
 - ``117-rtl-setup-attempt.rst``
+- ``118-release-run.rst``

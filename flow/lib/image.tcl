@@ -11,9 +11,15 @@ read_db $::env(IMAGE_DB)
 # route and the supply straps as well.
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Heat Maps/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 set hidden {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 TopVia1 TopVia2 TopMetal2}
 if {[info exists ::env(IMAGE_ROUTES)] && $::env(IMAGE_ROUTES)} {
-  set hidden {}
+  set hidden {TopMetal2}
+}
+if {[info exists ::env(IMAGE_HIDE)]} {
+  lappend hidden {*}$::env(IMAGE_HIDE)
 }
 foreach layer $hidden {
   gui::set_display_controls "Layers/$layer" visible false

@@ -9,79 +9,79 @@ changes only when both copies agree. A mismatch replays the pair, and the third 
 a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
 hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
-![Routed layout, run 115](doc/layout_routed.png)
+![Routed layout, run 118](doc/layout_routed.png)
 
-The picture is the routed layout of run 115 as OpenROAD's GUI draws it with its heat maps on (`make
-layout-routed-image`): pipeline 0 in the west third and pipeline 1 in the east third with their
-register-file columns, code banks at the north and south corners, and the four data banks in the
-centre column.
+The picture is the routed layout of run 118 (`make layout-routed-image`): standard cells, the 16
+macros, the TopMetal1 supply straps and the signal routes on Metal2 to Metal5. Pipeline 0 fills the
+west third and pipeline 1 the east third with their register-file columns, the code banks stand at
+the north and south corners, and the four data banks in the centre column.
+`doc/layout_routed_detail.png` shows a 100 by 62 um window in pipeline 0's logic band, with Metal1
+and the TopMetal1 straps hidden, at a scale where single cells and routes can be told apart. The
+supply maps are in `doc/power_*.png`.
 
-The design is not signed off. Run 115 took the RTL frozen at commit d6263b0 through the whole flow
-and sign-off with `make signoff`, in one piece, from a fresh clone of commit d0ef021 with an empty
-build folder (`runs/115-closure-run-eco-fix.rst`). Its sign-off ended
+## Release 1.1
 
-    SIGNOFF OPEN quail_lsc (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+Release 1.1 is commit cd016b5. A `make signoff SIGNOFF_ARGS="-j 8 --record"` from a clean checkout of
+that commit, with an empty build folder and in one piece (run 118, `runs/118-release-run.rst`),
+built the block to GDS and the hand-off views and ended
 
-Setup misses by 0.735 ns at the slow corner in func and mbist mode, on 239 of 25,413 endpoints
-(26.63 ns in all), and that miss stands listed in `signoff/pending` with its cause, as does the
-divide compare bound. Hold is met in every mode and corner (+0.076 ns at the fast corner), no pin is
-over a slew, capacitance or fanout limit, and DRC, LVS, antennas, routing, equivalence with the
-synthesized netlist and the RTL, crossings, clocks, power, IR drop and every function check pass,
-and so does every one of the project's own checks. The design review (`doc/design_review.rst`)
-carries the divide bound (R4) and the register file's write port among the setup paths (E1).
+    SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The next attempt at setup, runs 116 and 117, fixed run 113's three worst path groups at their cause
-in the RTL (the divider's sign decisions, the commit compare in front of the register file's write
-port, and the multiplier's additions, which synthesis had folded into chains). Those groups left
-the list, but the divider's first-pass stages came out worse in that placement, and run 117 ended
-at -0.779 ns on 262 endpoints with two buffers 14 fF over the capacitance limit. The change
-therefore stands on the branch `setup-rtl-attempt` and is not merged
-(`runs/116-setup-causes-placement.rst`, `runs/117-rtl-setup-attempt.rst`). With the other causes
-gone, nine of run 117's ten worst path groups are the divider's two-digit stages, which is where
-the next attempt belongs.
+and every one of the project's own checks passed after it. Setup is met in every mode at the slow
+corner with maximum RC (+0.196 ns in func and mbist), hold in every mode and corner (+0.031 ns at
+the fast corner), and DRC, LVS, antennas, electrical limits, power, IR drop, clocks, crossings,
+equivalence and every function check pass. `signoff run signoff/quail_lsc.toml --release` on the same
+build ended
 
-## Release 1.0
+    SIGNOFF PASS quail_lsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Release 1.0 is commit e3b0aa8, the commit at which a clean checkout's `make signoff` (run 113) gave
-the figures of its record (`runs/113-one-piece-closure.rst`); the targets below come from run 115. The later commits change documents, add own scripts for the hand-off (port
-timing, the multiply-and-load phase's power) and record the runs, and none of them changes the RTL,
-the constraints or the sign-off configuration, apart from `signoff/pending`. One changes the flow:
-commit c77f582 makes the ECO stage repair the design rules once more on placement estimates and
-repair hold with 60 ps of margin, against the two misses that run 113's ECO made. Run 114 tried it
-on run 113's routed database with sign-off's slack and electrical checks alone, which found no pin
-over a limit, hold at +0.076 ns and setup unchanged (`runs/114-eco-estimates-trial.rst`), and run
-115, a whole `make signoff` at commit d0ef021, gave the same figures.
-The release is not signed off. `signoff run signoff/quail_lsc.toml --release` on run 113's build
-ended `SIGNOFF FAIL quail_lsc (not signed off): 28 passed; failed: slack, electrical`, since a
-release allows nothing open. The hand-off views, the integration notes (`doc/integration.rst`) and
-the power-integrity maps and tables (`doc/power_tables.rst`) come from run 113. Run 115 differs
-from it in the ECO stage alone (169.0 against 168.9 mW, tap currents within 0.1 mA of its own), and those
-documents were not generated again from it.
+The divide compare bound stays listed in `signoff/pending` as a row of the project's own (a divide
+compares 21 cycles after its leading issue, not 13), as it was in release 1.0.
+
+The figures of the targets table, `runs/signoff.csv`, the hand-off views, the integration notes
+(`doc/integration.rst`), the power-integrity maps and tables (`doc/power_*.png`,
+`doc/power_tables.rst`), the port timing (`doc/port_timing.rst`) and the layout pictures come from run
+118. The commits after cd016b5 change documents, the generators of the port timing table and the
+layout pictures, and `make compare-parasitics`, and record the run. None of them changes the RTL, the
+constraints, the flow's stages or the sign-off configuration.
+
+Sign-off times the cells with the flow platform's copy of the cell Liberty (revision 0.1.3). The
+flow and the hand-off timing models use the kit's revision 0.1.4, which is slower, and on it the
+release reads -0.002 ns at one endpoint of the slow corner (`data_xbar` return to the slip buffer's
+compare), where sign-off reads +0.196 ns (`doc/port_timing.rst`). The flow's extraction gives
+sign-off's slack to the tenth of a picosecond when timed with sign-off's Liberty, so the difference
+is the cells' alone (run 118's record).
+
+Two items of the specification stay open and are not sign-off checks. No bound on a pair's delay
+between commits is shown at full size (280 cycles measured with eight pairs on one bank, against
+136 cycles at the model's size), and the bounded AHB wait rests on a rule that no bench case tells
+apart from the earlier one (design review F8 and F9).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 115 (bench `stream`), d0ef021 |
-| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 115 (bench `stream`), d0ef021 |
-| bench runs on the RTL | all pass, under 40 s together | all 11 pass, 18.5 s of simulation run time | run 115, d0ef021 |
-| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | all 11 pass on both, from three random starts and all ones | run 115 (gatesim), d0ef021 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed in the specification) | run 115, d0ef021 |
-| coverage | 90% lines and branches | 99.86% lines, 99.60% branches | run 115, d0ef021 |
-| planned size | estimate 32,000 cells, ceiling 96,000 | 62,024 cells (multiplier 16 by 8) | run 115, d0ef021 |
-| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.635 ns, TNS -41.9 ns, with the measured wire values and the macros' 0.6 ns clock lead | run 115, d0ef021 |
-| setup, all modes, slow corner with maximum RC | 0 ns | -0.735 ns in func and mbist (239 endpoints, 26.63 ns in all), +2.843 ns in shift (listed miss) | run 115, d0ef021 |
-| hold, all modes and corners | 0 ns | +0.076 ns (fast corner) | run 115, d0ef021 |
-| floorplan utilization and outline | 52% at the outline's freeze, near 1.6 to 1 | 50.9% of the fixed core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 115, d0ef021 |
-| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench `isa`, 40dac90 |
-| peak power, both phases | about 150 mW planned | 169.0 mW in the load phase (63.9 mW macros, 32.1 mW clock tree); 145.6 mW in the multiply-and-load phase (run 113); run 107 without the clock gates 191.7 mW | run 115 (power), d0ef021; run 113 (`make power-multiply`), e3b0aa8 |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.56%, VSS 0.53% at 169.0 mW | run 115 (ir), d0ef021 |
-| current density | 60% of the LEF DC limit at 1.25 times peak current | met on every grid wire and via, worst Metal5 at 59% of the held limit; heaviest tap 38.6 mA at 1.25 times | run 115, `make check-current-density`, d0ef021 |
-| clock trunks | twice minimum width and spacing | rule on all four trunk nets, narrow only in the router's tapers at pins | run 115, `make check-clock-trunk`, d0ef021 |
-| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,667 to 1,668 flops and a fabric chain of 152 flush on the final netlist | run 115, `make check-scan-flush`, d0ef021 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit (run 113: 10 slew and 1 capacitance pins on one net that its ECO buffered) | run 115 (electrical), d0ef021 |
-| DRC and LVS | clean | clean | run 115, d0ef021 |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS | all read back and compared with the layout: die, 411 pins by side and layer, 12 supply taps, cell count, annotation, clocks, models per corner | run 115, `make check-views`, d0ef021 |
+| throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 118 (bench `stream`), cd016b5 |
+| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 118 (bench `stream`), cd016b5 |
+| bench runs on the RTL | all pass, under 40 s together | all 11 pass, 33.2 s of simulation run time | run 118, cd016b5 |
+| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | all 11 pass on both (gatesim, 22 of 22 items) | run 118 (gatesim), cd016b5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed in the specification) | run 118, cd016b5 |
+| coverage | 90% lines and branches | 99.86% lines, 99.61% branches | run 118, cd016b5 |
+| planned size | estimate 32,000 cells, ceiling 96,000 | 72,015 cells in sign-off's count (multiplier 16 by 8) | run 118, cd016b5 |
+| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.667 ns, TNS -2.12 ns on 7 endpoints (the register files' `A_MEN`), with the measured wire values at maximum RC and the macros' 0.6 ns clock lead | run 118, cd016b5 |
+| setup, all modes, slow corner with maximum RC | 0 ns | +0.196 ns in func and mbist, +3.160 ns in shift | run 118, cd016b5 |
+| hold, all modes and corners | 0 ns | +0.031 ns (fast corner) | run 118, cd016b5 |
+| floorplan utilization and outline | 52% at the outline's freeze, near 1.6 to 1; ceiling 54% since release 1.1 | 52.9% of the fixed core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 118, cd016b5 |
+| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench runs, run 118, cd016b5 |
+| AHB wait at full size, eight pairs with reservations on one bank | bounded (specification, Arbitration) | 7, 24 and 25 core cycles for a read, a word write and a sub-word write against bounds of 10, 25 and 38; 290 ns a transfer against 399 ns | bench `ahb`, run 118, cd016b5 |
+| peak power, both phases | about 150 mW planned | 172.4 mW in the load phase (63.9 mW macros, 33.4 mW clock tree); 149.1 mW in the multiply-and-load phase | run 118 (power; `make power-multiply` for the second phase), cd016b5 |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.59%, VSS 0.53% at 172.4 mW (0.74% and 0.67% at 1.25 times) | run 118 (ir), cd016b5 |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | met on every grid wire and via, worst Metal5 of VDD at 61% of the held limit; heaviest tap 39.2 mA at 1.25 times | run 118, `make check-current-density`, cd016b5 |
+| clock trunks | twice minimum width and spacing | rule on all four trunk nets, narrow only in the router's tapers at pins | run 118, `make check-clock-trunk`, cd016b5 |
+| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,673 to 1,674 flops and a fabric chain of 152 flush on the final netlist | run 118, `make check-scan-flush`, cd016b5 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | run 118 (electrical), cd016b5 |
+| DRC and LVS | clean | clean (0 DRC violations) | run 118, cd016b5 |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS | all read back and compared with the layout: die, 411 pins by side and layer, 12 supply taps, cell count, annotation, clocks, models per corner | run 118, `make check-views`, cd016b5 |
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
@@ -90,22 +90,25 @@ instructions only. The specification gives the figures, and the miss is listed i
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit d6263b0, the last commit that changed `rtl/`. From here on an
+The RTL is frozen as it stands at commit cd016b5, the last commit that changed `rtl/`. From here on an
 RTL change needs a reason from a report, a review or a failing test, written in its commit message.
-The outline was fixed at the first freeze (commit 749c094), after the MA request and grant loop that
-set run 106's setup figure (runs 008 and 010), the store flip decoded in EX (design review E1 and E2,
-run 011), and the held crossing answer and fault record kept through a core reset (design review C1
-to C3). One batch of changes came after it, each with its report in its commit: the divider's
-operands registered in OP, the trailing store's next-PC compare in EX and the stale watch's hit
-registered a cycle ahead (run 108 and design review E1), and 49 clock gates on the per-slot, per-pair
-and configuration registers (run 107's clock power). The outline stays as fixed:
+The outline was fixed at the first freeze (commit 749c094) and has not changed since. Release 1.0
+froze the RTL at d6263b0. Release 1.1 reopened it for setup, and each change gives its report in its
+commit: the divider's operation and signs registered in OP and its second digit selected beside the
+first (runs 013 and 117), the commit compare beside the leading entry's syndrome with the register
+file's check flip armed without the write request (run 115's `wb_control` to `A_MEN`), the
+multiplier's additions on the kept prefix adder (run 116), the CSR read in two cycles (run 115's
+`access_addr` to `csr_rdata`), and the AHB wait bounded at full size (specification, Arbitration).
+Synthesis toward the delay target and the overlapped digit selection fill the fixed core to 52.9%,
+so the floorplan check's ceiling is 54% (specification, Outline):
 
 | item | value |
 |---|---|
 | synthesized cells, first freeze (749c094) | 66,661 cells, 1,057,070 um2 |
-| synthesized cells, frozen RTL (d6263b0) | 62,042 cells, 1,021,346 um2 |
+| synthesized cells, release 1.0 (d6263b0) | 62,042 cells, 1,021,346 um2 |
+| synthesized cells, release 1.1 (cd016b5) | 72,031 cells, 1,107,365 um2 |
 | macros | 16, 1,181,948 um2 |
-| core | 2630.88 x 1644.30 um, 4,325,956 um2, 51.8% utilization at the first freeze, 50.9% now |
+| core | 2630.88 x 1644.30 um, 4,325,956 um2, 51.8% utilization at the first freeze, 52.9% now |
 | die | 2671.20 x 1689.66 um, 4,513,420 um2, 1.58 to 1 |
 
 `flow/quail_lsc/outline.tcl` holds the core and die, the floorplan builds them, and the floorplan check
@@ -138,9 +141,11 @@ Other targets:
 | `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
-| `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty |
+| `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty, and the block's worst slack at the slow corner on both cell Liberty revisions |
 | `make check-views` | the hand-off views read back once and compared with the final database and GDS (also in `make checks`) |
 | `make check-compare-miter` | a SAT proof in Yosys that the commit compare equals the encoded compare for every input, in seconds (also in `make checks`); `make check-compare-miter-bad` must fail on a compare without the flip's check bits |
+| `make check-divider-stage` | a Yosys proof that the divider's stage with the overlapped digit selection equals the sequential selection for every input whose first digit is a single digit (also in `make checks`); `make check-divider-stage-bad` must fail on a stage with one selection limit changed |
+| `make compare-parasitics` | slow-corner setup with sign-off's Liberty on sign-off's parasitics, the ECO's and the hand-off SPEF, to hold the flow's extraction to sign-off's |
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
 111), since results repeat only at one thread count.
