@@ -559,9 +559,9 @@ even when its compare later keeps it from writing. A request that loses marks it
 pair replays at its compare without counting a failure. The same rules hold for an AHB access to a code
 bank against fetches, with the pipeline's fetch in the place of a bank request.
 
-Once the AHB side has waited its eight cycles for a bank, a claim on that bank is ignored until the AHB
-side is granted. A pair that already holds the reservation still wins, so the AHB side can then wait
-for that holder's remaining attempt, but for no other pair (see `AHB wait`_).
+Once the AHB side has waited its eight cycles for a bank, no reservation becomes active on that bank
+until the AHB side is granted. A pair that already holds the active reservation still wins, so the
+AHB side can then wait for that holder's remaining attempt, but for no other pair (see `AHB wait`_).
 
 Stale loads
 -----------
@@ -580,24 +580,40 @@ Reservations
 ------------
 
 A pair that replays for a conflict, a stale load or a refused write claims a reservation on that bank
-for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word. A claim
-on a free bank takes it. A claim on a held bank is ignored, and so is a claim on a bank for which the AHB
-side has waited its eight cycles. When claims from both pipelines arrive in one cycle, pipeline 0's is
-taken. A release takes effect one cycle before a new claim can. While a pair holds the reservation, its
-requests to that bank win all arbitration, and any other write to the reserved word is refused. A pair
-whose write is refused replays uncounted and claims the reservation in turn. An AHB write to the
-reserved word waits. The reservation is released when the holder's reserved instruction commits, when
-the pair stops or halts, or by a core reset.
+for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word, and a
+waiting list of the pairs that have claimed and not yet held it, each with its word. While a pair
+holds the active reservation, its requests to that bank win all arbitration, and any other write to
+the reserved word is refused. A pair whose write is refused replays uncounted and claims in turn. An
+AHB write to the reserved word waits.
 
-With these rules pairs make progress while others store and conflict. The next compare comes 8 cycles
-after a commit, and each replay adds 16 cycles. In the pipeline model (see `Model checking`_), with two
-pairs on one bank, AHB traffic and one transient fault, the RTL's setting (run
-``pipeline_claims_stopped_for_ahb``) lets a pair replay at most eight times between two commits, so it
-commits within 8 + 16 x 8 = 136 core cycles of its previous commit. In the same model an AHB data access
-reaches its bank write within 42 core cycles of its start. With claims not stopped for the AHB side the
-model gives five replays (88 cycles) and 51 cycles. These figures hold at the model's size, and the
-pair's figure does not carry over to eight pairs on one bank
-(see `Open item on the pair bound at full size`_).
+The eight pairs of both pipelines take the reservation in a fixed rotating order. A pair's place is
+its pipeline and pair number, 0 to 3 for pipeline 0 and 4 to 7 for pipeline 1, and the order starts
+after the pair that held the bank last.
+
+- A claim from a pair that does not hold the bank puts the pair on the waiting list with its word.
+  Claims from both pipelines in one cycle are both taken. A claim from the holder changes nothing.
+- In a cycle in which the bank has no holder, the first pair in rotating order among the waiting list
+  and that cycle's claims becomes the holder, and leaves the list. A pair chosen from its own claim in
+  that cycle holds the active reservation from the next cycle, as a claim on a free bank always did.
+  A pair chosen from the list is designated. Its reservation becomes active at its next claim, which
+  comes with its next replay, and until then it wins nothing and refuses nothing.
+- Once the AHB side has waited its eight cycles for the bank, no reservation becomes active there
+  until the AHB side is granted. A claim that would take a free bank, or the designated pair's claim,
+  then leaves the reservation as it is, and the pair replays once more. Claims still join the list.
+- A release takes effect at the end of its cycle, and the next holder is chosen in the cycle after.
+  The reservation is released when the holder's reserved instruction commits, when the pair stops or
+  halts, or by a core reset. The same events take a pair off the waiting list, and a pair that leaves
+  the list in a cycle is not chosen in it.
+
+A designated pair waits for its next claim instead of taking the active reservation at once, because
+its attempt in flight can be part-way through its requests. An active reservation that starts with
+the holder's own claim lasts 16 cycles, from the third cycle after the failed compare to the second
+after the commit, and the AHB bounds rest on that figure (see `AHB wait`_). An active reservation
+handed over in the middle of an attempt could last 25 cycles and would break them.
+
+Release 1.1 took a claim on a free bank at once, ignored a claim on a held bank, and took pipeline
+0's claim when both came in one cycle. Its netlist is the start of the ``claim_order`` change, which
+brings in the rotating order (see `Pair bound at full size`_).
 
 AHB wait
 --------
@@ -605,19 +621,21 @@ AHB wait
 The AHB wait is counted in core cycles from the cycle in which the crossbar takes an AHB data access to
 the grant of the access's last bank cycle. A read and a word write have one bank cycle. A byte or
 halfword write has two, its read and its merged write. The bounds below hold for any number of pairs on
-the bank, because only the pair that holds the reservation when the AHB side has waited its eight
-cycles can delay it further.
+the bank, because only the pair that holds the active reservation when the AHB side has waited its
+eight cycles can delay it further. A designated pair blocks nothing.
 
 The AHB side requests the bank from the cycle after the take and loses to the pipelines for at most
-eight cycles. From then on every claim on the bank is ignored, and the AHB side is granted in any cycle
-in which no holder requests and its access is not held back by the reservation. A holder's two copies
-request four cycles apart, so a read, and the merged write of a sub-word write, which its lock keeps
-from being refused, loses at most one more cycle. A word write and the read of a sub-word write to the
-reserved word wait for the release instead. That reservation was claimed at the latest in the last
-cycle before the AHB side had waited eight cycles. Its holder's next attempt commits, because the
-holder's requests win and every other write to its word is refused or held back. The reservation is
-held for 16 cycles, from the third cycle after the failed compare to the second after the commit, and
-the AHB side is granted in the cycle after the release, because no claim can take the bank in that cycle.
+eight cycles. From then on no reservation becomes active on the bank, and the AHB side is granted in
+any cycle in which no holder requests and its access is not held back by the active reservation. A
+holder's two copies request four cycles apart, so a read, and the merged write of a sub-word write,
+which its lock keeps from being refused, loses at most one more cycle. A word write and the read of a
+sub-word write to the reserved word wait for the release instead. That reservation became active at
+the latest in the last cycle before the AHB side had waited eight cycles, and always with its
+holder's own claim. Its holder's next attempt commits, because the holder's requests win and every
+other write to its word is refused or held back. The reservation is held for 16 cycles, from the
+third cycle after the failed compare to the second after the commit, and the AHB side is granted in
+the cycle after the release, because a holder chosen in that cycle cannot become active before the
+AHB side is granted.
 
 .. list-table:: AHB wait on a data bank, in core cycles
    :header-rows: 1
@@ -659,17 +677,50 @@ On the AHB port the fabric side adds three cycles before the request rises and o
 data transfer ends within 44 core cycles and 8 fabric cycles (399 ns) of its address phase. The
 ``ahb`` run checks that bound on every transfer of its last case and measured 290 ns at most.
 
-Open item on the pair bound at full size
-----------------------------------------
+Pair bound at full size
+-----------------------
 
-No bound is shown for a pair's delay between two commits with eight pairs on one bank. Pairs whose
-compares fall in one cycle claim together, and pipeline 0's claim is taken. A pair whose compare
-shares the cycle of the holder's commit claims in the release cycle, when the bank is still held. Such
-a pair can wait for several other holders in turn. The pipeline RTL reports the longest gap between two
-commits of a pair whose replays were all for conflicts, stale loads or refused writes. In the last case
-of the ``ahb`` run it is 280 core cycles (17 replays), for pair 1 of pipeline 1, against 136 at the
-model's size. A run made by hand with claims not stopped for the AHB side gave 248 cycles. The item
-stays open until a bound at full size is shown or a claim rule gives every pair its turn.
+With the rotating order a pair waits for at most seven other holders after its claim, since each of
+the other seven pairs can hold the bank at most once before the pair's own turn comes round. The
+bound below counts a pair's delay between two commits with all eight pairs of both pipelines on one
+data bank, with AHB traffic on that bank and with failed compares of the holders.
+
+A holder's tenure runs from the cycle after it is chosen to the next cycle in which the bank is free.
+A designated holder keeps replaying every 16 cycles, so its next claim comes within 16 cycles. Its
+reservation is then active for 16 cycles, until the second cycle after its commit, and the bank is free
+in the cycle after that. A tenure therefore lasts at most 16 + 16 + 1 = 33 cycles. Three things add to
+it, 16 cycles each.
+
+- The AHB side can hold off the activation once, when it has waited its eight cycles at the
+  designated pair's claim. The pair activates at its next claim.
+- A byte or halfword write that the AHB side read just before the activation can refuse the holder's
+  write or make its load stale once. The lock ends within 13 cycles of the read, so the holder's
+  next attempt commits.
+- Each failed compare of the holder adds one attempt. The third halts the pair and releases the bank,
+  so a holder adds at most two.
+
+Only one of the two AHB cases can fall in one tenure. The two bank cycles of one AHB access end at
+most 13 cycles apart, and the handshake through both synchronizers keeps two accesses at least 20
+core cycles apart, while a designated pair's claims come 16 cycles apart and a lock that refuses the
+holder must have begun within two cycles before its activation. A tenure thus lasts at most
+33 + 16 = 49 cycles without faults, and 81 cycles with two failed compares of the holder.
+
+A pair commits at cycle c and its next instruction compares at c + 8. If that attempt replays for a
+conflict, the claim reaches the bank at c + 10. In the worst case the bank chose another holder at
+c + 9, and that holder and six more each take a full tenure before the pair is chosen, at
+c + 9 + 7 x 49 = c + 352 at the latest. The pair's own claim then comes within 16 cycles, the AHB
+side can hold it off for 16 more, and its retry commits 14 cycles after the claim. A pair therefore
+commits again within B = 9 + 7 x 49 + 16 + 16 + 14 + 16f = 398 + 16f core cycles of its previous
+commit, where f is the number of failed compares of the eight holders in
+that time, two at most for each, so f is at most 16 and B at most 654 cycles. Without AHB traffic the
+bound is 270 + 16 f cycles. A fetch that the AHB side takes from a code bank costs the pair that loses
+it one attempt, and such attempts come on top of B. The pipeline RTL asserts B with f = 16, and the
+last case of the ``ahb`` run reports the longest gap of each pair against 398 cycles, since that case
+has no failed compares.
+
+Under release 1.1's rule no bound was shown at this size. A pair whose compare shared the cycle of
+another pipeline's claim, or of the holder's commit, could wait for several holders in turn, and the
+last case of the ``ahb`` run reported a gap of 280 core cycles (17 replays) for pair 1 of pipeline 1.
 
 AHB sub-word writes
 -------------------
@@ -1988,4 +2039,4 @@ The models needed rules that the plan did not state. Each is folded into the sec
 
 The AHB wait is bounded at full size, because only one holder can delay the AHB side once it has waited
 its eight cycles (see `AHB wait`_). The bound of a pair's delay with eight pairs on one bank is still
-open (see `Open item on the pair bound at full size`_).
+open (see `Pair bound at full size`_).
