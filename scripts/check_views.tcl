@@ -437,7 +437,8 @@ foreach corner {slow typical fast} {
       "LEF [join [lmap name $lef_supplies {format "%s inout %s" $name [string tolower $lef_supply_type($name)]}] {, }]"
 
     set area [get_property [get_lib_cells ${design}_$corner/$design] area]
-    note "liberty $corner" "area" [format "%.0f um2 (die %.0f um2)" $area [expr {$die_width * $die_height}]]
+    set die_area [expr {$die_width * $die_height}]
+    check [expr {abs($area - $die_area) < 1.0}] "liberty $corner" "area" [format "%.0f um2" $area] [format "die %.0f um2" $die_area]
 
     # Take the clock-to-output range of the outputs
     set arcs($corner) [output_arcs $model]

@@ -67,6 +67,15 @@ foreach {supply type} $supplies {
   }
 }
 regsub {(nom_voltage\s*:\s*[0-9.]+;)} $model "\\1\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);" model
+
+# Declare the die's area
+# The model writer gives the sum of the cell areas, while a chip's floorplan reserves the die. It
+# also leaves the statement without its semicolon.
+set die [[ord::get_db_block] getDieArea]
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+if {[regsub -all {(\n\s*area\s*:\s*)[0-9.]+ *;?} $model [format {\1%.3f;} $die_area] model] != 1} {
+  error "views: no single cell area in the timing model"
+}
 set stream [open $views/${design}_$corner.lib w]
 puts -nonewline $stream $model
 close $stream
