@@ -581,29 +581,42 @@ Reservations
 
 A pair that replays for a conflict, a stale load or a refused write claims a reservation on that bank
 for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word, and a
-waiting list of the pairs that have claimed and not yet held it, each with its word. While a pair
-holds the active reservation, its requests to that bank win all arbitration, and any other write to
-the reserved word is refused. A pair whose write is refused replays uncounted and claims in turn. An
-AHB write to the reserved word waits.
+waiting list of the pairs that have claimed and not yet held it, each with its word. The reservation
+is either designated or active. While a pair holds the active reservation, its requests to that bank
+win all arbitration, any other write to the reserved word is refused, and an AHB word write, or the
+read of an AHB byte or halfword write, to that word waits. A designated reservation does none of
+this. An AHB merged write never waits for a reservation and is never refused by one (see `AHB
+sub-word writes`_). A pair whose write is refused replays uncounted and claims in turn.
+
+A claim, a commit, a halt and a stop reach the bank two cycles after the pair's compare, at most one
+of them per pipeline and cycle, since a pair that commits, halts or stops makes no claim at that
+compare and a stopped pair makes none later. A retry compares 16 cycles after the failed compare, and
+its leading copy requests its bank nine cycles after it. The design has no trap. An uncorrectable
+word and an illegal instruction halt the pair, and ECALL stops it.
 
 The eight pairs of both pipelines take the reservation in a fixed rotating order. A pair's place is
 its pipeline and pair number, 0 to 3 for pipeline 0 and 4 to 7 for pipeline 1, and the order starts
-after the pair that held the bank last.
+after the pair that held the bank last, designated or active. After a core reset it starts at place 0.
 
-- A claim from a pair that does not hold the bank puts the pair on the waiting list with its word.
-  Claims from both pipelines in one cycle are both taken. A claim from the holder changes nothing.
+- A claim on the bank from a pair that does not hold it puts the pair on the waiting list with its
+  word. Claims from both pipelines in one cycle are both taken. A claim from the active holder changes
+  nothing.
 - In a cycle in which the bank has no holder, the first pair in rotating order among the waiting list
-  and that cycle's claims becomes the holder, and leaves the list. A pair chosen from its own claim in
-  that cycle holds the active reservation from the next cycle, as a claim on a free bank always did.
-  A pair chosen from the list is designated. Its reservation becomes active at its next claim, which
-  comes with its next replay, and until then it wins nothing and refuses nothing.
+  and that cycle's claims becomes the holder, and leaves the list. A pair that claims in that cycle is
+  chosen from its claim, listed or not, and holds the active reservation from the next cycle, as a
+  claim on a free bank always did. A pair chosen from the list is designated, and its claim on the bank
+  makes the reservation active from the next cycle.
 - Once the AHB side has waited its eight cycles for the bank, no reservation becomes active there
-  until the AHB side is granted. A claim that would take a free bank, or the designated pair's claim,
-  then leaves the reservation as it is, and the pair replays once more. Claims still join the list.
+  until the cycle after the AHB side is granted. A claim that would take a free bank, or the
+  designated pair's claim, then leaves the reservation as it is, and the pair replays once more.
+  Claims still join the list.
 - A release takes effect at the end of its cycle, and the next holder is chosen in the cycle after.
   The reservation is released when the holder's reserved instruction commits, when the pair stops or
   halts, or by a core reset. The same events take a pair off the waiting list, and a pair that leaves
   the list in a cycle is not chosen in it.
+- A claim on another bank takes the pair off this bank's list, and releases this bank if the pair holds
+  it designated. A pair is therefore on one list at most, even when an upset sent its two copies to
+  different banks.
 
 A designated pair waits for its next claim instead of taking the active reservation at once, because
 its attempt in flight can be part-way through its requests. An active reservation that starts with
@@ -630,12 +643,20 @@ any cycle in which no holder requests and its access is not held back by the act
 holder's two copies request four cycles apart, so a read, and the merged write of a sub-word write,
 which its lock keeps from being refused, loses at most one more cycle. A word write and the read of a
 sub-word write to the reserved word wait for the release instead. That reservation became active at
-the latest in the last cycle before the AHB side had waited eight cycles, and always with its
-holder's own claim. Its holder's next attempt commits, because the holder's requests win and every
-other write to its word is refused or held back. The reservation is held for 16 cycles, from the
-third cycle after the failed compare to the second after the commit, and the AHB side is granted in
-the cycle after the release, because a holder chosen in that cycle cannot become active before the
-AHB side is granted.
+the latest in the last cycle before the AHB side had waited eight cycles, and always in the cycle
+after its holder's own claim. It is held for 16 cycles, from the third cycle after the failed compare
+to the second after the commit, because its holder's requests win and every other write to its word
+is refused or held back. Only the merged write of an earlier AHB byte write, whose read came before
+the activation, can still fail that attempt. The reservation then lasts 32 cycles, but that earlier
+access ended a whole handshake before the waiting access was taken, at least 16 cycles after the
+activation, so the waiting access still waits less than 25 cycles. The AHB side is granted in the
+cycle after the release, because a holder chosen in that cycle cannot become active before it.
+
+The stop on activations is kept from release 1.1, and the bounds do not rest on it. A reservation
+becomes active only in the cycle after a claim, and in a cycle without an active holder an AHB side
+that has waited its eight cycles is granted ahead of the pipelines. It therefore never waits for a
+reservation that became active after it had waited. The stop costs the pairs time instead, which the
+pair bound counts (see `Pair bound at full size`_).
 
 .. list-table:: AHB wait on a data bank, in core cycles
    :header-rows: 1
@@ -683,40 +704,44 @@ Pair bound at full size
 With the rotating order a pair waits for at most seven other holders after its claim, since each of
 the other seven pairs can hold the bank at most once before the pair's own turn comes round. The
 bound below counts a pair's delay between two commits with all eight pairs of both pipelines on one
-data bank, with AHB traffic on that bank and with failed compares of the holders.
+data bank, with AHB traffic on that bank and with failed compares.
 
 A holder's tenure runs from the cycle after it is chosen to the next cycle in which the bank is free.
 A designated holder keeps replaying every 16 cycles, so its next claim comes within 16 cycles. Its
 reservation is then active for 16 cycles, until the second cycle after its commit, and the bank is free
-in the cycle after that. A tenure therefore lasts at most 16 + 16 + 1 = 33 cycles. Three things add to
-it, 16 cycles each.
+in the cycle after that. A tenure therefore lasts 16 + 16 + 1 = 33 cycles without faults or AHB
+traffic. Each of the following adds 16 cycles to it.
 
-- The AHB side can hold off the activation once, when it has waited its eight cycles at the
-  designated pair's claim. The pair activates at its next claim.
-- A byte or halfword write that the AHB side read just before the activation can refuse the holder's
-  write or make its load stale once. The lock ends within 13 cycles of the read, so the holder's
-  next attempt commits.
+- The AHB side holds off the activation when it has waited its eight cycles at the designated pair's
+  claim, up to its grant cycle. The pair activates at its next claim.
+- A byte or halfword write that the AHB side read just before the activation refuses the holder's
+  write or makes its load stale. Its lock ends within 13 cycles of the read, so this happens once.
 - Each failed compare of the holder adds one attempt. The third halts the pair and releases the bank,
   so a holder adds at most two.
+- Each fetch that the AHB side takes from the holder's code bank costs the holder one attempt, and
+  its replay makes no claim.
 
-Only one of the two AHB cases can fall in one tenure. The two bank cycles of one AHB access end at
-most 13 cycles apart, and the handshake through both synchronizers keeps two accesses at least 20
-core cycles apart, while a designated pair's claims come 16 cycles apart and a lock that refuses the
-holder must have begun within two cycles before its activation. A tenure thus lasts at most
-33 + 16 = 49 cycles without faults, and 81 cycles with two failed compares of the holder.
+The first two can fall in one tenure, from two AHB accesses about 16 cycles apart, so a tenure lasts
+at most 33 + 16 + 16 = 65 cycles with AHB data traffic and no faults.
 
 A pair commits at cycle c and its next instruction compares at c + 8. If that attempt replays for a
-conflict, the claim reaches the bank at c + 10. In the worst case the bank chose another holder at
-c + 9, and that holder and six more each take a full tenure before the pair is chosen, at
-c + 9 + 7 x 49 = c + 352 at the latest. The pair's own claim then comes within 16 cycles, the AHB
-side can hold it off for 16 more, and its retry commits 14 cycles after the claim. A pair therefore
-commits again within B = 9 + 7 x 49 + 16 + 16 + 14 + 16f = 398 + 16f core cycles of its previous
-commit, where f is the number of failed compares of the eight holders in
-that time, two at most for each, so f is at most 16 and B at most 654 cycles. Without AHB traffic the
-bound is 270 + 16 f cycles. A fetch that the AHB side takes from a code bank costs the pair that loses
-it one attempt, and such attempts come on top of B. The pipeline RTL asserts B with f = 16, and the
-last case of the ``ahb`` run reports the longest gap of each pair against 398 cycles, since that case
-has no failed compares.
+conflict, the claim reaches the bank at c + 10. In the worst case the AHB side holds off that claim and
+another pair's claim in the same cycle, and the other pair is chosen from the list at c + 11. That
+holder and six more each take a full tenure before the pair is chosen, at c + 11 + 7 x 65 = c + 466 at
+the latest. The pair's own claim then comes within 16 cycles, the AHB side can hold it off for 16
+more, an AHB byte write can fail its first active attempt, and its retry commits 14 cycles after its
+claim. A pair therefore commits again within
+
+B = 11 + 7 x 65 + 16 + 16 + 16 + 14 + 16f + 16a = 528 + 16f + 16a
+
+core cycles of its previous commit. f counts the failed compares of the pair itself and of every
+holder in that time, two at most for each of the eight pairs, so f is at most 16. a counts the fetches
+that the AHB side takes from the pair or from a holder in that time. A pair's failure count is cleared
+only by its commit. With no AHB traffic the worst start is another holder chosen at c + 9, and the
+bound is 9 + 7 x 33 + 16 + 14 + 16f = 270 + 16f. The
+pipeline RTL asserts B with f = 16 and a counted from the code banks' AHB grants. The last case of the
+``ahb`` run has no failed compares and no AHB access to a code bank, and reports the longest gap of
+each pair against 528 cycles.
 
 Under release 1.1's rule no bound was shown at this size. A pair whose compare shared the cycle of
 another pipeline's claim, or of the holder's commit, could wait for several holders in turn, and the
