@@ -581,8 +581,8 @@ Reservations
 
 A pair that replays for a conflict, a stale load or a refused write claims a reservation on that bank
 for its next attempt. Each bank holds one reservation, with the pipeline, the pair and the word, and a
-waiting list of the pairs that have claimed and not yet held it, each with its word. The reservation
-is either designated or active. While a pair holds the active reservation, its requests to that bank
+waiting list of the pairs that have claimed and not yet held it. The reservation is either designated
+or active, and it takes its word from the claim that makes it active. While a pair holds the active reservation, its requests to that bank
 win all arbitration, any other write to the reserved word is refused, and an AHB word write, or the
 read of an AHB byte or halfword write, to that word waits. A designated reservation does none of
 this. An AHB merged write never waits for a reservation and is never refused by one (see `AHB
@@ -598,8 +598,7 @@ The eight pairs of both pipelines take the reservation in a fixed rotating order
 its pipeline and pair number, 0 to 3 for pipeline 0 and 4 to 7 for pipeline 1, and the order starts
 after the pair that held the bank last, designated or active. After a core reset it starts at place 0.
 
-- A claim on the bank from a pair that does not hold it puts the pair on the waiting list with its
-  word. Claims from both pipelines in one cycle are both taken. A claim from the active holder changes
+- A claim on the bank from a pair that does not hold it puts the pair on the waiting list. Claims from both pipelines in one cycle are both taken. A claim from the active holder changes
   nothing.
 - In a cycle in which the bank has no holder, the first pair in rotating order among the waiting list
   and that cycle's claims becomes the holder, and leaves the list. A pair that claims in that cycle is
