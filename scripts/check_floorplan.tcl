@@ -44,6 +44,7 @@ check [expr {$aspect >= 1.55 && $aspect <= 1.65}] [format "die %.3f:1, long side
 # The outline was fixed at RTL freeze from 52% of the synthesized cells. The ceiling above it is
 # the specification's, and the figure must round to it or less.
 set stat_file [expr {[info exists ::env(CHECK_STAT)] ? $::env(CHECK_STAT) : "$::env(BUILD_DIR)/synth/stat.txt"}]
+puts "check: reading $stat_file"
 set stat [open $stat_file]
 set stat_text [read $stat]
 close $stat
@@ -342,7 +343,8 @@ foreach fraction {1 3 5} {
 
 # Sign-off feed points on the taps
 # The outline follows synthesis until RTL freeze, so a stale point is reported, not failed.
-set config [open signoff/$design.toml]
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "signoff/$design.toml"}]
+set config [open $config_file]
 set text [read $config]
 close $config
 foreach net {VDD VSS} {
@@ -365,9 +367,9 @@ foreach net {VDD VSS} {
     }
   }
   if {[llength $points] == 18 && ![llength $off]} {
-    puts "check: ok   sign-off feeds $net at its six taps"
+    puts "check: ok   sign-off feeds $net at its six taps in $config_file"
   } else {
-    puts "check: note sign-off sources for $net in signoff/$design.toml miss the taps: [expr {[llength $points] / 3}] points, off the taps: $off"
+    puts "check: note sign-off sources for $net in $config_file miss the taps: [expr {[llength $points] / 3}] points, off the taps: $off"
   }
 }
 

@@ -196,13 +196,14 @@ def read_segments(path):
 def main():
     kit = os.environ.get("PDK_ROOT", "")
     build = os.environ.get("BUILD", "build")
+    checks = os.environ.get("CHECKS_DIR", f"{build}/checks")
     parser = argparse.ArgumentParser(description="Hold supply wires and vias to the technology LEF's DC current limit")
     parser.add_argument("--config", default="signoff/quail_lsc.toml", help="sign-off configuration with the [power] sources")
     parser.add_argument("--ir", default=f"{build}/signoff/quail_lsc/ir", help="folder with NET.current.csv")
     parser.add_argument("--odb", help="routed database (default: the configuration's [files] odb)")
     parser.add_argument("--def", dest="def_file", help="a DEF to read in place of a database")
     parser.add_argument("--lef", default=f"{kit}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
-    parser.add_argument("--work", default=f"{build}/checks/current_density")
+    parser.add_argument("--work", default=f"{checks}/current_density")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     options = parser.parse_args()
 

@@ -235,6 +235,7 @@ def cuts(milliamperes, limit):
 def main():
     kit = os.environ.get("PDK_ROOT", "")
     build = os.environ.get("BUILD", "build")
+    checks = os.environ.get("CHECKS_DIR", f"{build}/checks")
     parser = argparse.ArgumentParser(description="Current-density and IR-drop maps, tap currents and drops per rail")
     parser.add_argument("--run", default="", help="run that made the sign-off results, for the labels")
     parser.add_argument("--config", default="signoff/quail_lsc.toml")
@@ -242,7 +243,7 @@ def main():
     parser.add_argument("--odb", default=f"{build}/quail_lsc/final/quail_lsc.odb")
     parser.add_argument("--lef", default=f"{kit}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
     parser.add_argument("--doc", default="doc", help="folder for the pictures")
-    parser.add_argument("--work", default=f"{build}/checks/power_maps", help="folder for the tables")
+    parser.add_argument("--work", default=f"{checks}/power_maps", help="folder for the tables")
     options = parser.parse_args()
     if not options.run:
         fail("no run named for the labels (--run, or RUN= for make)")
