@@ -126,7 +126,7 @@ power-multiply:
 	test -f $(LEVEL_CONFIG) || { echo "power-multiply: FAIL missing $(LEVEL_CONFIG)"; exit 1; }
 	sed -e 's/^from_ns = "peak_load_from_ns"$$/from_ns = "peak_mul_from_ns"/' \
 	  -e 's/^to_ns = "peak_load_to_ns"$$/to_ns = "peak_mul_to_ns"/' \
-	  $(if $(shell grep -s '^name *=' $(LEVEL_CONFIG)),,-e '1a name = "$(LEVEL_NAME)"') \
+	  $(if $(shell awk '/^\[/ { exit } /^name *=/ { print }' $(LEVEL_CONFIG) 2>/dev/null),,-e '1a name = "$(LEVEL_NAME)"') \
 	  $(LEVEL_CONFIG) > $(MULTIPLY_CONFIG)
 	test "$$(grep -c -E '^(from|to)_ns = "peak_mul_(from|to)_ns"$$' $(MULTIPLY_CONFIG))" = 2 || \
 	  { echo "power-multiply: FAIL the power window of $(LEVEL_CONFIG) was not found"; exit 1; }
