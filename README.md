@@ -135,7 +135,8 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
-| `make checks` | the project's own checks (reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, and the views read back against the final layout) |
+| `make checks` | the project's own checks (divider stage and commit compare proofs, reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, and the views read back against the final layout) on release 1.1, into `build/checks/` |
+| `make checks LEVEL=claim_order` | the same checks on the claim_order ECO level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
 | `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
@@ -146,6 +147,15 @@ Other targets:
 | `make check-compare-miter` | a SAT proof in Yosys that the commit compare equals the encoded compare for every input, in seconds (also in `make checks`); `make check-compare-miter-bad` must fail on a compare without the flip's check bits |
 | `make check-divider-stage` | a Yosys proof that the divider's stage with the overlapped digit selection equals the sequential selection for every input whose first digit is a single digit (also in `make checks`); `make check-divider-stage-bad` must fail on a stage with one selection limit changed |
 | `make compare-parasitics` | slow-corner setup with sign-off's Liberty on sign-off's parasitics, the ECO's and the hand-off SPEF, to hold the flow's extraction to sign-off's |
+
+`LEVEL=claim_order` takes every check, its failing variant, `power-maps`, `power-multiply`,
+`port-timing` and `compare-parasitics` to the ECO level. They then read the patched RTL copy through
+`eco/claim_order/design.json`, the layout and views under `build/claim_order/`, the configuration
+`signoff/quail_lsc_claim_order.toml` and its sign-off output in `build/signoff/quail_lsc_claim_order/`.
+The level has no placement of its own, so its damaged floorplans and its scan flush with a flop held
+in reset start from its routed database and final netlist. The level's documents go to
+`doc/claim_order/` and its multiply-and-load run to `build/signoff/multiply_claim_order/`. Without
+`LEVEL` the targets check release 1.1.
 
 Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
 111), since results repeat only at one thread count.
