@@ -586,6 +586,138 @@ checks passed. F8 and F9 stay open, since no run can close them.
        when ``fault`` rises. Run 118's mutant check caught 28 of 30 and 19 of 20.
 
 
+Review of the claim order
+-------------------------
+
+Rows G1 to G16 are the review of the claim order, the rule that gives every pair its turn at a held
+bank and answers F8. It was made before the RTL patch, from the requirements and the specification's
+changed sections alone (Data crossbar, Arbitration, Stale loads, Reservations, AHB wait, Pair bound at
+full size, AHB sub-word writes), by working concrete cases through the rule cycle by cycle. It worked
+two pipelines claiming in one cycle, a claim in the release cycle, a waiting pair that commits
+without the reservation, a designated pair whose attempt in flight commits, mismatches, halts or is
+stopped, the AHB side waiting its eight cycles as a designated pair claims, an AHB byte write read just
+before an activation, a holder that fails two compares, the rotation when the last holder claims
+again, a pair listed at one bank that claims at another, and eight pairs on one word with AHB reads,
+word writes and byte writes. The specification was corrected for each fault and gap before the
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Read literally, an AHB merged write waits for a reservation that became active after its read.
+       A designated pair that activates between an AHB byte write's read and its write then has its
+       store refused by the lock while the merged write waits for it, and neither ends.
+     - high
+     - An AHB merged write never waits for a reservation and is never refused by one. Only a word
+       write and the read of a byte or halfword write wait for the active reservation (Reservations).
+     - G1_COVER
+   * - G2
+     - The text did not say whether a designated reservation reserves its word. If it does, an AHB word
+       write to that word waits for the designated pair, whose activation waits for the AHB side.
+     - high
+     - Only the active reservation reserves its word. A designated reservation wins nothing, refuses
+       nothing and holds back nothing.
+     - G2_COVER
+   * - G3
+     - "A claim from the holder changes nothing" contradicted the activation of a designated holder at
+       its next claim, which would leave the bank designated for good.
+     - high
+     - A claim from the active holder changes nothing, and a claim from the designated holder makes the
+       reservation active.
+     - G3_COVER
+   * - G4
+     - The derivation allowed one AHB case per tenure. An AHB read granted at the designated pair's claim
+       and a byte write read just before its next claim, about 16 cycles apart, fall in one tenure, which
+       then lasts 65 cycles, not 49.
+     - medium
+     - The bound counts both cases in every tenure: 65 cycles a tenure, B = 528 + 16f + 16a.
+     - G4_COVER
+   * - G5
+     - The 20-cycle spacing of AHB accesses did not follow from the handshake's latencies, which give
+       about 13 to 17 core cycles from one access's last grant to the next take.
+     - medium
+     - The derivation no longer uses a spacing. Both AHB cases are counted in each tenure.
+     - Specification (Pair bound at full size). Reasoning only.
+   * - G6
+     - The stop on activations protects no AHB bound, since an activation always comes the cycle after
+       a claim and an AHB side that has waited its eight cycles is granted ahead of the pipelines in any
+       cycle without an active holder. It only costs the pairs replays.
+     - low
+     - The stop is kept from release 1.1, and the specification (AHB wait) gives the reason the AHB
+       bounds hold without it. Its cost is in the pair bound. This also settles F9.
+     - G6_COVER
+   * - G7
+     - With the stop, the chain of holders can start at c + 11, not c + 9: the AHB side holds off both
+       the pair's claim and another pair's claim at c + 10.
+     - medium
+     - The bound starts the chain at c + 11.
+     - G4_COVER
+   * - G8
+     - A fetch that the AHB side takes from a designated holder's code bank makes it replay without a
+       claim, so every pair behind it waits 16 more cycles, and nothing bounds how many such fetches
+       fall in one wait.
+     - medium
+     - The bound counts them as a, 16 cycles each, and the pipeline's assertion counts the code banks'
+       AHB grants.
+     - G8_COVER
+   * - G9
+     - It was unclear whether f counts the pair's own failed compares before its claim.
+     - low
+     - f counts the failed compares of the pair and of every holder in the gap, and a pair's failure
+       count is cleared only by its commit.
+     - G8_COVER
+   * - G10
+     - No release was defined for a reserved instruction that ends in a trap.
+     - low
+     - None needed. The design has no trap: an uncorrectable word and an illegal instruction halt the
+       pair and ECALL stops it, and each releases. The specification says so.
+     - Specification (Reservations). ``isa`` and ``faults`` halt pairs that hold or wait.
+   * - G11
+     - A stop in the same cycle as a claim, or a halt with a lost request, could put a pair back on the
+       list after its release.
+     - low
+     - None needed. The pipeline sends at most one of claim, commit, halt and stop per compare, a pair
+       that commits, halts or stops makes no claim, and a stopped pair makes none later.
+     - G11_COVER
+   * - G12
+     - An upset that sends a pair's two copies to different banks can put the pair on two lists, and the
+       other bank can designate it while it never claims there again.
+     - low
+     - A claim on another bank takes the pair off this bank's list and releases this bank if the pair
+       holds it designated.
+     - G12_COVER
+   * - G13
+     - The reason given for "the holder's next attempt commits" was wrong: the merged write of an
+       earlier AHB byte write can still fail it.
+     - low
+     - The specification (AHB wait) gives the real reason: that earlier access ended a whole handshake
+       before the waiting access was taken.
+     - Specification (AHB wait). The crossbar's AHB bound assertion in every bench run.
+   * - G14
+     - A designated pair's replay after a mismatch or a lost fetch carries no claim.
+     - low
+     - None. The pair activates at its next claim, and the bound counts such replays in f and a.
+     - G8_COVER
+   * - G15
+     - The text did not say how a listed pair that also claims in the choice cycle is taken.
+     - low
+     - It is chosen from its claim and is active from the next cycle.
+     - G3_COVER
+   * - G16
+     - Timing facts that the derivations use were not stated: the two cycles from compare to bank, the
+       16-cycle retry, the retry's first request, leaving the list on any commit, and the order after
+       a core reset.
+     - low
+     - The specification (Reservations) states each of them.
+     - Specification (Reservations). Reasoning only.
+
 Cases found while listing the clock crossings
 ---------------------------------------------
 
