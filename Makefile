@@ -13,6 +13,7 @@ include flow/backend.mk
 include model/murphi/murphi.mk
 include tests/cases/cases.mk
 include scripts/checks.mk
+include eco/claim_order/claim_order.mk
 
 # sign-off function checks that CI gates on, coverage among them since the RTL freeze
 test:
