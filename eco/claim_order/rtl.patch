@@ -163,7 +163,7 @@
 -      end
 -    end else if (|release_hit) begin
 -      resv_valid <= 1'b0;
-+      resv_index <= resv_addr[word_pipe][7:0];
++      resv_index <= word_pipe ? resv_addr[1][7:0] : resv_addr[0][7:0];
      end
    end
  
