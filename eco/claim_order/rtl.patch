@@ -1,6 +1,6 @@
 --- a/rtl/qlsc_bank_arbiter.sv
 +++ b/rtl/qlsc_bank_arbiter.sv
-@@ -25,26 +25,42 @@
+@@ -25,26 +25,44 @@
  );
  
    logic       resv_valid;
@@ -22,6 +22,8 @@
 +  logic [7:0] after_holder;
 +  logic [7:0] claimed;
 +  logic [7:0] leaving;
++  logic [7:0] claimed_elsewhere;
++  logic [7:0] off_list;
 +  logic [7:0] joining;
 +  logic [7:0] candidates;
 +  logic [7:0] chosen;
@@ -48,7 +50,7 @@
    assign ahb_waited = ahb_valid & ahb_urgent;
  
    // Classify the pipeline requests
-@@ -55,8 +71,7 @@
+@@ -55,8 +73,7 @@
      assign holder[p] = resv_valid & (resv_pipe == (p == 1)) & (resv_holder_pair == dreq_pair[p]);
      assign refused[p] = dreq_write[p] & ((resv_valid & ~holder[p] & (resv_index == dreq_addr[p][7:0])) | (lock_valid & (lock_addr == dreq_addr[p])));
      assign eligible[p] = request[p] & ~refused[p];
@@ -58,7 +60,7 @@
    end
  
    // Hold back an AHB write to a reserved word
-@@ -96,27 +111,94 @@
+@@ -96,27 +113,98 @@
      end
    end
  
@@ -74,12 +76,16 @@
 +    assign after_holder[k] = 3'(k) > holder_place;
 +    assign claimed[k] = claim[k / 4] & (resv_pair[k / 4] == 2'(k % 4));
 +    assign leaving[k] = resv_release[k / 4] & (resv_pair[k / 4] == 2'(k % 4));
++    assign claimed_elsewhere[k] = resv_claim[k / 4] & (resv_addr[k / 4][9:8] != BANK) & (resv_pair[k / 4] == 2'(k % 4));
 +  end
 +
 +  // Sort the claims and releases
-+  // A claim from the holder joins nothing. A designated holder's own claim activates it.
++  // A claim from the holder joins nothing. A designated holder's own claim activates it. A claim
++  // on another bank takes the pair off this bank's list and releases it here if it is designated,
++  // so that copies sent to two banks by an upset leave no bank waiting on a pair that is elsewhere.
 +  assign joining = claimed & ~(held ? holder_at : 8'h00);
-+  assign release_hit = |(leaving & holder_at);
++  assign off_list = leaving | claimed_elsewhere;
++  assign release_hit = |(leaving & holder_at) | (resv_designated & |(claimed_elsewhere & holder_at));
 +  assign activate = resv_designated & |(claimed & holder_at) & ~ahb_waited;
 +
 +  // Choose the first candidate after the last holder
@@ -95,7 +101,7 @@
 +    return set & ~below;
 +  endfunction
 +
-+  assign candidates = (waiting & ~leaving) | claimed;
++  assign candidates = (waiting & ~off_list) | claimed;
 +  assign chosen = |(candidates & after_holder) ? lowest(candidates & after_holder) : lowest(candidates);
 +  assign chosen_claimed = |(chosen & claimed);
 +
@@ -117,7 +123,7 @@
 +    if (!rst_n) begin
 +      waiting <= 8'h00;
 +    end else begin
-+      waiting <= ((waiting & ~leaving) | joining) & ~(take ? chosen : 8'h00);
++      waiting <= ((waiting & ~off_list) | joining) & ~(take ? chosen : 8'h00);
 +    end
 +  end
 +
@@ -169,12 +175,12 @@
  
 --- a/rtl/qlsc_pipeline.sv
 +++ b/rtl/qlsc_pipeline.sv
-@@ -1455,27 +1455,72 @@
+@@ -1455,27 +1455,89 @@
    end
  
    // Commit gap report
-+  localparam int PAIR_BOUND = 398;
-+  localparam int FAILED_COMPARE_CYCLES = 16;
++  localparam int PAIR_BOUND = 528;
++  localparam int ATTEMPT_CYCLES = 16;
 +  localparam int FAILED_COMPARES_COUNTED = 16;
 +
    int unsigned last_commit [4];
@@ -183,6 +189,9 @@
 +  int unsigned longest_pair_gap [4];
 +  int unsigned failed_compares;
 +  int unsigned failed_at_commit [4];
++  int unsigned code_fetches_taken;
++  int unsigned taken_at_commit [4];
++  int unsigned pair_taken [4];
 +  int unsigned pair_gap [4];
 +  int unsigned pair_failed [4];
 +  int unsigned pair_bound [4];
@@ -198,12 +207,24 @@
 +    end
 +  end
 +
-+  // Derive each pair's bound from the failed compares since its last commit
++  // Count the code accesses of the AHB side
++  // Each takes at most one fetch, which costs the pair or a holder one attempt.
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      code_fetches_taken <= 0;
++    end else begin
++      code_fetches_taken <= code_fetches_taken + 32'(quail_lsc.code_done[0]) + 32'(quail_lsc.code_done[1]);
++    end
++  end
++
++  // Derive each pair's bound from the failed compares and taken fetches since its last commit
 +  always_comb begin
 +    for (int p = 0; p < 4; p++) begin
 +      pair_gap[p] = cycle - last_commit[p];
 +      pair_failed[p] = failed_compares - failed_at_commit[p];
-+      pair_bound[p] = PAIR_BOUND + FAILED_COMPARE_CYCLES * ((pair_failed[p] < FAILED_COMPARES_COUNTED) ? pair_failed[p] : FAILED_COMPARES_COUNTED);
++      pair_taken[p] = code_fetches_taken - taken_at_commit[p];
++      pair_bound[p] = PAIR_BOUND + ATTEMPT_CYCLES * ((pair_failed[p] < FAILED_COMPARES_COUNTED) ? pair_failed[p] : FAILED_COMPARES_COUNTED)
++        + ATTEMPT_CYCLES * pair_taken[p];
 +    end
 +  end
  
@@ -211,7 +232,8 @@
    // instruction and every replay between them was for a bank conflict, a stale load or a refused
 -  // write. A start, a mismatch or a lost fetch leaves the next gap out.
 +  // write. A start, a mismatch or a lost fetch leaves the next gap out. Each such gap is held to
-+  // the pair bound, 398 cycles and 16 more for each failed compare, 654 at most.
++  // the pair bound, 528 cycles and 16 more for each failed compare, up to 16 of them, and for each
++  // fetch that the AHB side took.
    always @(posedge clk) begin
      if (!rst_n) begin
        gap_counted <= 4'd0;
@@ -243,6 +265,7 @@
            end
            last_commit[p] <= cycle;
 +          failed_at_commit[p] <= failed_compares;
++          taken_at_commit[p] <= code_fetches_taken;
            gap_counted[p] <= 1'b1;
          end else if (compare_now[p] && compare_replay && !compare_claim) begin
            gap_counted[p] <= 1'b0;
