@@ -596,7 +596,8 @@ word and an illegal instruction halt the pair, and ECALL stops it.
 
 The eight pairs of both pipelines take the reservation in a fixed rotating order. A pair's place is
 its pipeline and pair number, 0 to 3 for pipeline 0 and 4 to 7 for pipeline 1, and the order starts
-after the pair that held the bank last, designated or active. After a core reset it starts at place 0.
+after the pair that held the bank last, designated or active. After a core reset it starts at place 1,
+since the last holder's place resets to 0.
 
 - A claim on the bank from a pair that does not hold it puts the pair on the waiting list. Claims from both pipelines in one cycle are both taken. A claim from the active holder changes
   nothing.
@@ -668,24 +669,27 @@ pair bound counts (see `Pair bound at full size`_).
    * - read
      - 1 + 8 + 1
      - 10
-     - 7
+     - 9
    * - word write
      - 1 + 8 + 16
      - 25
-     - 24
+     - 25
    * - byte or halfword write
      - 25 for the read, 3 to correct, merge and encode, 1 + 8 + 1 for the write
      - 38
-     - 25
+     - 27
 
 Each failed compare of the holder keeps the reservation for another 16 cycles, and the third halts the
 pair and releases it. A fault can therefore add up to 32 cycles to the two writes. An AHB access to a
 code bank meets no reservation, so it waits only its eight cycles for the fetches.
 
 The crossbar RTL checks the three bounds with an assertion and reports the longest wait of each kind.
-The last case of the ``ahb`` run measured the figures in the table. It keeps all eight pairs of both
-pipelines storing into one word of one bank and loading it back, so that they conflict, are refused and
-hold the reservation in turn, while the AHB side reads, writes and byte-writes that word.
+The last case of the ``ahb`` run measured the figures in the table with the claim order. It keeps all
+eight pairs of both pipelines storing into one word of one bank and loading it back for 600 stores
+each, so that they conflict, are refused and hold the reservation in turn, while the AHB side reads,
+writes and byte-writes that word, each timed transfer moved by 0 to 16 core cycles. The word write
+reached its bound. Under release 1.1's rule the same case, then 60 stores long, measured 7, 24 and
+25 cycles.
 
 The core bridge starts an access in the cycle in which its synchronizer shows the request, the crossbar
 takes it one cycle later, and the acknowledge rises two cycles after the last grant. A core-side access
@@ -695,7 +699,8 @@ core-side access with both synchronizers is thus 44 x 7.25 + 3 x 10 = 349 ns, ag
 quiet period after a fabric reset (see `Resets`_), and 581 ns with two failed compares of the holder.
 On the AHB port the fabric side adds three cycles before the request rises and one to respond, so a
 data transfer ends within 44 core cycles and 8 fabric cycles (399 ns) of its address phase. The
-``ahb`` run checks that bound on every transfer of its last case and measured 290 ns at most.
+``ahb`` run checks that bound on every transfer of its last case and measured 302 ns at most (290 ns
+under release 1.1's rule).
 
 Pair bound at full size
 -----------------------
@@ -738,9 +743,10 @@ holder in that time, two at most for each of the eight pairs, so f is at most 16
 that the AHB side takes from the pair or from a holder in that time. A pair's failure count is cleared
 only by its commit. With no AHB traffic the worst start is another holder chosen at c + 9, and the
 bound is 9 + 7 x 33 + 16 + 14 + 16f = 270 + 16f. The
-pipeline RTL asserts B with f = 16 and a counted from the code banks' AHB grants. The last case of the
-``ahb`` run has no failed compares and no AHB access to a code bank, and reports the longest gap of
-each pair against 528 cycles.
+pipeline RTL asserts B on every gap whose replays were all for conflicts, stale loads or refused
+writes, with f counted from both pipelines' failed compares since the pair's commit, up to 16, and a
+from the code banks' AHB accesses. The last case of the ``ahb`` run has no failed compares and no AHB
+access to a code bank. Its longest gaps are 104 to 136 core cycles for every pair, against 528.
 
 Under release 1.1's rule no bound was shown at this size. A pair whose compare shared the cycle of
 another pipeline's claim, or of the holder's commit, could wait for several holders in turn, and the
