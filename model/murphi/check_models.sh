@@ -143,6 +143,34 @@ run pipeline_byte_lock_against_reservation pipeline.m "AHB access did not finish
 run pipeline_claims_stopped_for_ahb pipeline.m pass \
   AHB_STOPS_CLAIMS=true REPLAY_BOUND=8 AHB_ACCESS_BOUND=42
 
+# pipeline with the rotating order of claims: three pairs in every placement
+# without AHB traffic, three pairs with one AHB access in the placement that
+# reaches both bounds, and two pairs with any AHB traffic
+run pipeline_claim_order pipeline.m pass \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true PAIRS=3 LAST_PLACEMENT=50 AHB_ACCESSES=0
+run pipeline_claim_order_ahb_access pipeline.m pass \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true PAIRS=3 FIRST_PLACEMENT=19 LAST_PLACEMENT=19 \
+  AHB_ACCESSES=1 REPLAY_BOUND=6 AHB_ACCESS_BOUND=36
+run pipeline_claim_order_two_pairs pipeline.m pass \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true FIRST_PLACEMENT=10 LAST_PLACEMENT=10 \
+  REPLAY_BOUND=4 AHB_ACCESS_BOUND=42 CHECK_PROGRESS=true
+
+# rotating order without each of its parts
+run pipeline_claim_order_active_at_once pipeline.m "AHB access did not finish within the bound" \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true PAIRS=3 FIRST_PLACEMENT=19 LAST_PLACEMENT=19 \
+  AHB_ACCESSES=1 REPLAY_BOUND=6 AHB_ACCESS_BOUND=36 DESIGNATE_FROM_LIST=false
+run pipeline_claim_order_leaving_pair_chosen pipeline.m \
+  'invariant "reservation held by a pair that has committed its instruction" failed' \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true PAIRS=3 LAST_PLACEMENT=50 AHB_ACCESSES=0 \
+  SKIP_LEAVING_PAIRS=false
+# one placement, with pair 2 in pipeline 1 in pair 0's slot, keeps this run short
+run pipeline_claim_order_one_claim_per_cycle pipeline.m "pair did not commit within the bound" \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=true PAIRS=3 FIRST_PLACEMENT=2 LAST_PLACEMENT=2 AHB_ACCESSES=0 \
+  CLAIMS_FROM_BOTH_PIPELINES=false
+run pipeline_claim_order_no_ahb_stop pipeline.m "AHB access did not finish within the bound" \
+  ROTATING_ORDER=true AHB_STOPS_CLAIMS=false FIRST_PLACEMENT=10 LAST_PLACEMENT=10 \
+  REPLAY_BOUND=4 AHB_ACCESS_BOUND=42 CHECK_PROGRESS=true
+
 if [ $failures != 0 ]; then
   echo "model: $failures run(s) failed"
   exit 1

@@ -31,9 +31,28 @@ const
   -- whether or not it is granted.
   REQUEST_BEFORE_COMPARE : true;
 
-  -- A claim is ignored while the AHB side has waited its limit for the bank,
-  -- so that a chain of reservations cannot hold it off.
+  -- No reservation becomes active while the AHB side has waited its limit
+  -- for the bank, so that a chain of reservations cannot hold it off.
   AHB_STOPS_CLAIMS : false;
+
+  -- Claim rule. Release 1.1's rule, the default, lets a claim take a free
+  -- bank at once and ignores a claim on a held bank. The rotating order puts
+  -- claims on a waiting list and hands the bank, after each release, to the
+  -- first waiting pair after its last holder.
+  ROTATING_ORDER : false;
+
+  -- A pair chosen from the list is only designated, and its reservation
+  -- becomes active at its next claim. Handed over at once, it would be
+  -- active part-way through an attempt and hold the bank longer.
+  DESIGNATE_FROM_LIST : true;
+
+  -- A pair that leaves the list in a cycle is not chosen in that cycle.
+  -- Otherwise a pair that has just committed can be designated.
+  SKIP_LEAVING_PAIRS : true;
+
+  -- Claims from both pipelines in one cycle are both taken. Release 1.1
+  -- took pipeline 0's alone.
+  CLAIMS_FROM_BOTH_PIPELINES : true;
 
   -- Replays of a pair between two commits. Every attempt takes one turn of
   -- 16 cycles, so a pair commits within 8 + 16 * REPLAY_BOUND cycles.
@@ -45,16 +64,27 @@ const
   -- AHB side waits at most this many cycles for a bank
   AHB_WAIT_LIMIT : 8;
 
-  -- placements of pair 1 checked: 0 to 2 pipeline 0 slot 1 to 3, 3 to 10
-  -- pipeline 1 with its leading copy at barrel phase 0 to 7
+  -- placements checked. With two pairs, pair 1 is at 0 to 2 in pipeline 0
+  -- slot 1 to 3, or at 3 to 10 in pipeline 1 with its leading copy at barrel
+  -- phase 0 to 7. With three pairs, 0 to 50 number the ways to put pairs 1
+  -- and 2 at two of these places without sharing a slot.
+  PAIRS : 2;
   FIRST_PLACEMENT : 0;
   LAST_PLACEMENT : 10;
+
+  -- AHB data accesses in a run
+  ANY_NUMBER : 255;
+  AHB_ACCESSES : ANY_NUMBER;
+
+  -- check that every pair can still commit from every state
+  CHECK_PROGRESS : false;
 
   UNWRITTEN : 4;
   BAD_PC : 3;
 
 type
-  pair_t : 0..1;
+  pair_t : 0..PAIRS - 1;
+  place_t : 0..7;
   stage_t : 0..9;
   phase_t : 0..7;
   pc_t : 0..BAD_PC;
@@ -104,6 +134,7 @@ type
     trailing_started : boolean;
     pipe : 0..1;
     slot : phase_t;
+    place : place_t;
     lead : array [stage_t] of instruction_t;
     trail : array [stage_t] of instruction_t;
     lead_fetch : pc_t;
@@ -118,9 +149,19 @@ type
     replays : count_t;
   end;
 
+  -- A held reservation is active, or designated until its holder's next
+  -- claim. The held instruction's PC is kept for the ownership check.
   reservation_t : record
     valid : boolean;
+    active : boolean;
     holder : pair_t;
+    pc : pc_t;
+  end;
+
+  waiting_t : record
+    valid : boolean;
+    pc : pc_t;
+    overtaken : array [pair_t] of boolean;
   end;
 
   ahb_t : record
@@ -143,10 +184,15 @@ var
   data_word : data_t;
   reference_word : data_t;
   reservation : reservation_t;
+  waiting : array [pair_t] of waiting_t;
+  rotation_start : place_t;
+  claims : array [pair_t] of boolean;
+  leaving : array [pair_t] of boolean;
   last_pipe_winner : 0..1;
   ahb : ahb_t;
   flip_used : boolean;
   mismatches : 0..1;
+  ahb_started : 0..AHB_ACCESSES;
 
 
 -- programs
@@ -275,24 +321,158 @@ end;
 
 function holds_reservation(p : pair_t) : boolean;
 begin
-  return reservation.valid & reservation.holder = p;
+  return reservation.valid & reservation.active & reservation.holder = p;
 end;
 
+function claims_stopped() : boolean;
+begin
+  return AHB_STOPS_CLAIMS & (ahb.state = AHB_READ | ahb.state = AHB_WRITE) & ahb.wait = AHB_WAIT_LIMIT;
+end;
+
+procedure take_reservation(p : pair_t; active : boolean; pc : pc_t);
+begin
+  reservation.valid := true;
+  reservation.active := active;
+  reservation.holder := p;
+  reservation.pc := pc;
+end;
+
+procedure free_reservation();
+begin
+  undefine reservation;
+  reservation.valid := false;
+end;
+
+-- release 1.1: a claim takes a free bank at once, a release frees it at once
 procedure claim_reservation(p : pair_t);
 begin
-  if RESERVATIONS & !reservation.valid
-     & !(AHB_STOPS_CLAIMS & (ahb.state = AHB_READ | ahb.state = AHB_WRITE) & ahb.wait = AHB_WAIT_LIMIT) then
-    reservation.valid := true;
-    reservation.holder := p;
+  if RESERVATIONS & !reservation.valid & !claims_stopped() then
+    take_reservation(p, true, pairs[p].committed_pc);
   endif;
 end;
 
 procedure release_reservation(p : pair_t);
 begin
-  if holds_reservation(p) then
-    undefine reservation;
-    reservation.valid := false;
+  if reservation.valid & reservation.holder = p then
+    free_reservation();
   endif;
+end;
+
+
+-- rotating order
+
+function place(p : pair_t) : place_t;
+begin
+  return pairs[p].place;
+end;
+
+procedure leave_list(p : pair_t);
+begin
+  undefine waiting[p];
+  waiting[p].valid := false;
+end;
+
+procedure join_list(p : pair_t);
+begin
+  if !waiting[p].valid then
+    waiting[p].valid := true;
+    waiting[p].pc := pairs[p].committed_pc;
+    for q : pair_t do
+      waiting[p].overtaken[q] := false;
+    endfor;
+  endif;
+end;
+
+-- The claims and departures of a cycle take effect at its end. A bank
+-- released in a cycle is free in the next, and a holder is chosen only in a
+-- cycle that starts with the bank free.
+procedure settle_claims();
+var
+  stopped : boolean;
+  found : boolean;
+  chosen : pair_t;
+  chosen_pc : pc_t;
+  nearest : 0..8;
+begin
+  stopped := claims_stopped();
+  found := false;
+
+  if !CLAIMS_FROM_BOTH_PIPELINES then
+    for p : pair_t do
+      for q : pair_t do
+        if claims[p] & claims[q] & pairs[p].pipe = 0 & pairs[q].pipe = 1 then
+          claims[q] := false;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
+  if reservation.valid then
+    -- activate a designated holder at its own claim
+    alias h : reservation.holder do
+      if claims[h] then
+        if !reservation.active & !stopped then
+          reservation.active := true;
+        endif;
+        claims[h] := false;
+      endif;
+      if leaving[h] then
+        free_reservation();
+      endif;
+    end;
+  else
+    -- first candidate after the last holder
+    nearest := 8;
+    for p : pair_t do
+      if (claims[p] | (waiting[p].valid & !(leaving[p] & SKIP_LEAVING_PAIRS)))
+         & (place(p) + 8 - rotation_start) % 8 < nearest then
+        nearest := (place(p) + 8 - rotation_start) % 8;
+        chosen := p;
+        found := true;
+      endif;
+    endfor;
+
+    -- A claim that would take the free bank joins the list instead while
+    -- the AHB side is stopped.
+    if found then
+      if claims[chosen] then
+        chosen_pc := pairs[chosen].committed_pc;
+        found := !stopped;
+      else
+        chosen_pc := waiting[chosen].pc;
+      endif;
+    endif;
+  endif;
+
+  -- update the list
+  for p : pair_t do
+    if leaving[p] then
+      leave_list(p);
+    endif;
+    if claims[p] & !(found & chosen = p) then
+      join_list(p);
+    endif;
+  endfor;
+
+  -- hand over, every waiting pair overtaken by the new holder
+  if found then
+    take_reservation(chosen, claims[chosen] | (!DESIGNATE_FROM_LIST & !stopped), chosen_pc);
+    rotation_start := (place(chosen) + 1) % 8;
+    leave_list(chosen);
+    for q : pair_t do
+      if waiting[q].valid then
+        if waiting[q].overtaken[chosen] then
+          error "pair overtaken twice by the same pair while it waits";
+        endif;
+        waiting[q].overtaken[chosen] := true;
+      endif;
+    endfor;
+  endif;
+
+  for p : pair_t do
+    claims[p] := false;
+    leaving[p] := false;
+  endfor;
 end;
 
 
@@ -333,7 +513,11 @@ begin
   endif;
 
   if !counted then
-    claim_reservation(p);
+    if ROTATING_ORDER & RESERVATIONS then
+      claims[p] := true;
+    else
+      claim_reservation(p);
+    endif;
   endif;
 
   if pairs[p].replays = REPLAY_BOUND then
@@ -387,7 +571,11 @@ begin
   pairs[p].committed_pc := i.next_pc;
   pairs[p].failures := 0;
   pairs[p].replays := 0;
-  release_reservation(p);
+  if ROTATING_ORDER then
+    leaving[p] := true;
+  else
+    release_reservation(p);
+  endif;
 end;
 
 
@@ -638,7 +826,7 @@ end;
 -- every write but the AHB side's own while its byte write holds the word.
 function refused(p : pair_t; k : request_kind_t) : boolean;
 begin
-  return is_write(k) & ((reservation.valid & reservation.holder != p) | ahb.lock);
+  return is_write(k) & ((reservation.valid & reservation.active & reservation.holder != p) | ahb.lock);
 end;
 
 function ahb_requests() : boolean;
@@ -649,11 +837,11 @@ end;
 function ahb_refused() : boolean;
 begin
   if AHB_BYTE_WRITE_YIELDS then
-    return reservation.valid
+    return reservation.valid & reservation.active
          & ((ahb.state = AHB_WRITE & !ahb.lock)
             | (ahb.state = AHB_READ & ahb.kind = AHB_BYTE_WRITE));
   endif;
-  return ahb.state = AHB_WRITE & reservation.valid;
+  return ahb.state = AHB_WRITE & reservation.valid & reservation.active;
 end;
 
 procedure mark_stale();
@@ -752,7 +940,13 @@ var
   pair_wins : array [pair_t] of boolean;
   ahb_wins : boolean;
   granted : boolean;
+  contending : array [0..1] of boolean;
+  contender : array [0..1] of pair_t;
+  winner : 0..1;
 begin
+  contending[0] := false;
+  contending[1] := false;
+
   for p : pair_t do
     kinds[p] := request_of(p);
     eligible[p] := kinds[p] != NO_REQUEST & !refused(p, kinds[p]);
@@ -778,15 +972,17 @@ begin
     ahb_wins := true;
     granted := true;
   endif;
-  if !granted & eligible[0] & eligible[1] then
-    assert pairs[0].pipe != pairs[1].pipe "two MA requests from one pipeline";
-    if last_pipe_winner = pairs[0].pipe then
-      pair_wins[1] := true;
-      last_pipe_winner := pairs[1].pipe;
-    else
-      pair_wins[0] := true;
-      last_pipe_winner := pairs[0].pipe;
+  for p : pair_t do
+    if !granted & eligible[p] then
+      assert !contending[pairs[p].pipe] "two MA requests from one pipeline";
+      contending[pairs[p].pipe] := true;
+      contender[pairs[p].pipe] := p;
     endif;
+  endfor;
+  if !granted & contending[0] & contending[1] then
+    winner := 1 - last_pipe_winner;
+    pair_wins[contender[winner]] := true;
+    last_pipe_winner := winner;
     granted := true;
   endif;
   for p : pair_t do
@@ -968,6 +1164,10 @@ begin
     endif;
   endfor;
 
+  if ROTATING_ORDER then
+    settle_claims();
+  endif;
+
   ahb_advance();
 
   -- advance the barrel
@@ -993,8 +1193,50 @@ begin
 end;
 
 
--- start: pair 0 in pipeline 0 slot 0; pair 1 in pipeline 0 slot 1 to 3,
--- or in pipeline 1 at any barrel phase
+-- start: pair 0 in pipeline 0 slot 0, the others at a placement
+
+procedure put_pair(p : pair_t; n : 0..10);
+begin
+  if n < 3 then
+    pairs[p].pipe := 0;
+    pairs[p].slot := n + 1;
+    pairs[p].place := n + 1;
+  else
+    pairs[p].pipe := 1;
+    pairs[p].slot := n - 3;
+    pairs[p].place := 4;
+  endif;
+end;
+
+-- Two pairs of pipeline 1 take their order in the rotation from the four
+-- leading slots that hold both.
+procedure put_pairs(placement : 0..50);
+var
+  count : 0..51;
+begin
+  if PAIRS = 2 then
+    put_pair(1, placement);
+    return;
+  endif;
+
+  count := 0;
+  for m := 0 to 10 do
+    for n := 0 to 10 do
+      if m < n & !(m >= 3 & n - m = 4) then
+        if count = placement then
+          put_pair(1, m);
+          put_pair(PAIRS - 1, n);
+          if m >= 3 & n - m < 4 then
+            pairs[PAIRS - 1].place := 4 + n - m;
+          elsif m >= 3 then
+            pairs[1].place := 12 + m - n;
+          endif;
+        endif;
+        count := count + 1;
+      endif;
+    endfor;
+  endfor;
+end;
 
 ruleset placement : FIRST_PLACEMENT..LAST_PLACEMENT do
   startstate
@@ -1021,23 +1263,24 @@ ruleset placement : FIRST_PLACEMENT..LAST_PLACEMENT do
 
     pairs[0].pipe := 0;
     pairs[0].slot := 0;
+    pairs[0].place := 0;
     pairs[0].running := true;
-    if placement < 3 then
-      pairs[1].pipe := 0;
-      pairs[1].slot := placement + 1;
-    else
-      pairs[1].pipe := 1;
-      pairs[1].slot := placement - 3;
-    endif;
+    put_pairs(placement);
 
     data_word := CLEAR_DATA_AFTER_RESET ? 0 : UNWRITTEN;
     reference_word := data_word;
-    undefine reservation;
-    reservation.valid := false;
+    free_reservation();
+    for p : pair_t do
+      leave_list(p);
+      claims[p] := false;
+      leaving[p] := false;
+    endfor;
+    rotation_start := 0;
     last_pipe_winner := 0;
     clear_ahb();
     flip_used := false;
     mismatches := 0;
+    ahb_started := 0;
   end;
 end;
 
@@ -1053,20 +1296,25 @@ ruleset f : flip_t do
   end;
 end;
 
-rule "start pair 1"
-  !pairs[1].running
-==>
-begin
-  pairs[1].running := true;
+ruleset p : pair_t do
+  rule "start a pair"
+    !pairs[p].running
+  ==>
+  begin
+    pairs[p].running := true;
+  end;
 end;
 
 -- A byte write goes to lane 1, which no pair writes alone, so that it can
 -- erase a pair's store in lane 0.
 ruleset kind : ahb_kind_t do
   rule "AHB side starts an access"
-    ahb.state = AHB_IDLE
+    ahb.state = AHB_IDLE & (AHB_ACCESSES = ANY_NUMBER | ahb_started < AHB_ACCESSES)
   ==>
   begin
+    if AHB_ACCESSES != ANY_NUMBER then
+      ahb_started := ahb_started + 1;
+    endif;
     ahb.kind := kind;
     ahb.lane := 1;
     ahb.value := kind = AHB_WORD_WRITE ? 2 : 1;
@@ -1091,3 +1339,25 @@ invariant "leading context with its committed entry equals the trailing context"
        : pairs[p].lead_context)
     = pairs[p].trail_context
   endforall;
+
+invariant "reservation held by a pair that has committed its instruction"
+  reservation.valid
+  -> pairs[reservation.holder].running & pairs[reservation.holder].committed_pc = reservation.pc;
+
+invariant "reservation holder on the waiting list"
+  reservation.valid -> !waiting[reservation.holder].valid;
+
+invariant "waiting pair that has committed its instruction"
+  forall p : pair_t do
+    waiting[p].valid -> pairs[p].committed_pc = waiting[p].pc
+  endforall;
+
+
+-- progress
+
+-- An entry stays committed only until the pair's next leading result, so a
+-- pair that replays for ever never shows one again.
+ruleset p : pair_t do
+  liveness "a commit can always still be reached"
+    !CHECK_PROGRESS | !pairs[p].running | (pairs[p].entry.valid & pairs[p].entry.committed);
+end;
