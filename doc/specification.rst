@@ -1824,7 +1824,11 @@ The figures below come from one ``make model`` run on the models of commit afa4a
 bank request ahead of the store compare to the pipeline model. Its 21 runs gave their expected results
 in 13 min 58 s on four threads of a shared machine. The pair message rows were taken again from a run
 of that model's runs alone, after a fabric reset was made to clear the tag on the request wires as the
-RTL does. The crossing half had passed with the tag kept as well.
+RTL does. The crossing half had passed with the tag kept as well. The seven claim-order runs come
+from the model of commit 862a6e4, which added the rotating order of `Reservations`_ to the pipeline
+model. On that commit the seven runs alone took 211 s on four threads, and a whole ``make model`` run
+gave the expected result in all 28 runs in 14 min 16 s, with the earlier runs' state counts unchanged.
+The claim-order rows below come from that whole run.
 
 Pair message model
 ------------------
@@ -1853,7 +1857,8 @@ Pipeline model
 --------------
 
 ``pipeline.m`` follows one pipeline cycle by cycle: the barrel of eight phases with the four-slot
-offset and the ten stages, for two pairs while the other slots stay idle. Pair 1 is checked in all 11
+offset and the ten stages, for two pairs while the other slots stay idle (three pairs in some runs
+of the claim order, see `Claim order`_). Pair 1 is checked in all 11
 placements, in slots 1 to 3 of pipeline 0 and at every barrel phase of pipeline 1. The model holds the
 slip entries, the deferred leading write "whatever WB holds", forwarding in OP only, the store compare
 and its gate in MA, and one data bank arbitrated against the other pipeline and the AHB side. As in the
@@ -1881,6 +1886,98 @@ one register, and values run from 0 to 3. The programs are fixed loops of three 
 code bank conflict and no run stop. There is no core or fabric reset, since a core reset returns the
 model to its start state. Flips hit pair 0 only, the AHB side makes one access at a time and writes
 bytes to lane 1 only, and the run without reservations checks placement 0 only.
+
+Claim order
+-----------
+
+The claim rule of `Reservations`_ is the switch ``ROTATING_ORDER`` of ``pipeline.m``. Release 1.1's
+rule stays the default, so the runs above keep their meaning and their state counts. With the switch
+on, the bank keeps a waiting list of pairs with the instruction each claimed for, one holder that is
+designated or active, and the place after its last holder. The claims and commits of a cycle are
+settled at its end. A bank that is released in a cycle is therefore free in the next, and a holder is
+chosen only in a cycle that starts with the bank free. Pipeline 1's pairs take places 4 to 7 in the
+order of their leading slots. Three more switches each turn one part of the rule off: the designation
+(``DESIGNATE_FROM_LIST``), the skip of a pair that leaves the list in the cycle of the choice
+(``SKIP_LEAVING_PAIRS``) and the claims of both pipelines in one cycle
+(``CLAIMS_FROM_BOTH_PIPELINES``). The AHB stop is ``AHB_STOPS_CLAIMS``, as under release 1.1's rule.
+
+Two pairs cannot exercise the rotation. After a release the other pair is always the first in order,
+so the rotation reduces to taking turns, and no pair can be passed by a pair placed between the last
+holder and itself. Three requesters are the smallest size at which a pair can wait while two others
+hold the bank in turn, so the claim-order runs add a third pair. It runs pair 1's program with an
+``addi`` of 3. An abstract requester that claims at any time was considered and not used. To keep the
+AHB and pair bounds it would need a holder's timing, two requests four cycles apart and a commit 16
+cycles after its claim, and with that timing it is a pair. With three pairs, placements 0 to 50 number
+every way to put pairs 1 and 2 at two of pair 1's eleven places without sharing a slot. In 21 of them
+(0 to 5, 10 to 14, 19 to 22, 27 to 29, 33, 34 and 38) pipeline 1 is in step with pipeline 0, as in
+the RTL.
+
+The AHB side sets the size that can be checked in five minutes. Three pairs in all 51 placements have
+4,096,667 states without AHB traffic, while one placement with any number of AHB accesses passed 43
+million states in 300 s without finishing. The three-pair runs therefore make one AHB access or none,
+and a two-pair run keeps any number of accesses. Its rotation reduces to taking turns, but the list,
+the designation and the AHB stop all act in it. The run with one access uses placement 19, which
+reached the highest figures of both bounds among the 21 placements that the RTL has, in runs of each
+of them made by hand. The two-pair run uses placement 10, the only one of the eleven that reaches 42
+AHB cycles. The others reach 36 at most.
+
+Besides the data checks of every run, the claim-order runs check the following.
+
+- Ownership. The holder is never on the waiting list, and neither a designated or active holder nor a
+  pair on the list has committed the instruction it claimed for. A reservation becomes active only at
+  its holder's own claim. The model is built that way rather than checking it, and
+  ``pipeline_claim_order_active_at_once`` shows what goes wrong without it.
+- Order. A pair on the list records every pair that becomes the holder while it waits, and a pair that
+  becomes the holder twice in one wait is an error.
+- Deadlock. No pair replays more than the bound between two commits, and a held bank's holder still
+  owes its instruction, so its commit frees the bank. The two-pair run also checks that every pair can
+  still reach a commit from every state (``CHECK_PROGRESS``). That check more than triples a run's
+  time, and it passed by hand on the three-pair run without AHB traffic too (105 s).
+- Bounds. A pair's replays between two commits, and the cycles from the start of an AHB data access to
+  its bank write, as in the other pipeline runs.
+
+The table gives the lowest bounds that pass, under both rules and with the AHB stop in each. A bound
+lower by one fails, in runs made by hand on the same model: four or five replays in the first two
+settings, 35 AHB cycles in the second, and three replays or 41 AHB cycles in the third. Release 1.1's
+figures come from runs made by hand with the same settings.
+
+.. list-table:: Bounds at the model's size
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - Rotating order
+     - Release 1.1's rule
+   * - three pairs in 51 placements, no AHB traffic
+     - 5 replays (88 cycles)
+     - 5 replays (88 cycles)
+   * - three pairs in placement 19, one AHB access
+     - 6 replays (104 cycles), 36 AHB cycles
+     - 8 replays (136 cycles), 36 AHB cycles
+   * - two pairs in placement 10, any AHB traffic
+     - 4 replays (72 cycles), 42 AHB cycles
+     - 7 replays (120 cycles), 42 AHB cycles
+
+A pair therefore commits within 104 core cycles of its previous commit at the model's size, against 136
+under release 1.1's rule, and the AHB figures do not change. Runs made by hand of each of the eleven
+two-pair placements with any AHB traffic reach 4 replays and 42 AHB cycles under the rotating order,
+where release 1.1's rule needs 8 replays (``pipeline_claims_stopped_for_ahb``). The derivation of
+`Pair bound at full size`_ gives 9 + 2 x 49 + 16 + 16 + 14 + 16 = 169 cycles for three pairs with one
+failed compare, above the 104 that the model reaches.
+
+Without the AHB stop, the AHB figures are the same as with it in the two-pair placements that the RTL
+has and in placement 19 of three pairs, in runs made by hand. The stop acts when a pair takes the bank
+in the cycle after its release, after the AHB side has waited its eight cycles, and then fails a
+compare.
+With flips on pair 0 that needs the pair in the slot before pair 0, which the two-pair placements have
+only with pipeline 1 at barrel phase 7 (placement 10), so ``pipeline_claim_order_no_ahb_stop`` runs
+there. In the RTL any pair can fail a compare, and pairs 0 and 1 of one pipeline have the same timing.
+
+The claim-order runs leave out the following besides what the pipeline model leaves out. The model has
+one data word, so a pair's word and bank are the same at each of its claims. A commit is the only way
+off the list, since the model has no halt, run stop or core reset. Claims, commits and releases reach
+the bank in the cycle of the compare instead of two cycles later, the same for all of them. The
+three-pair runs make at most one AHB access, and the runs with AHB traffic check one placement each.
 
 Runs with every rule
 --------------------
@@ -1915,6 +2012,20 @@ Runs with every rule
        and 42 cycles, the setting that the RTL implements (see `Reservations`_)
      - 23,697,128
      - 140 s
+   * - pipeline_claim_order
+     - rotating order, three pairs in 51 placements, no AHB traffic, bound of five replays
+     - 4,096,667
+     - 30 s
+   * - pipeline_claim_order_ahb_access
+     - rotating order, three pairs in placement 19, one AHB access, bounds of six replays and 36
+       cycles
+     - 3,667,504
+     - 27 s
+   * - pipeline_claim_order_two_pairs
+     - rotating order, two pairs in placement 10, any AHB traffic, bounds of four replays and 42
+       cycles, and every pair can still commit
+     - 2,367,375
+     - 47 s
 
 Counterexamples
 ---------------
@@ -2006,6 +2117,33 @@ testbench case that the counterexample became, or why it has none.
      - 3,366,482
      - ``sharing``: AHB byte writes against pairs that store and hold reservations, with the
        watchdog.
+   * - pipeline_claim_order_active_at_once (``DESIGNATE_FROM_LIST``)
+     - A pair chosen from the list is active at once, five cycles after the AHB side took a byte write
+       and before it has waited eight cycles. That holder then fails a compare and keeps the bank, so
+       the byte write's read waits 36 cycles.
+     - 718,846
+     - Open, ``ahb``: pairs 0, 3 and 4 on one word with an AHB byte write started at each cycle
+       around pair 3's commit and one INJ_CMP flip of pair 0. The byte write ends within its bound
+       and 16 cycles for the flip.
+   * - pipeline_claim_order_leaving_pair_chosen (``SKIP_LEAVING_PAIRS``)
+     - Pair 2 commits its retried load in the cycle after pair 1 releases the bank and is designated
+       in that cycle, for the load that it has just committed.
+     - 180,754
+     - Open, ``sharing``: pairs 0, 1 and 2 of pipeline 0 on one word, then a load polled against a
+       store burst, which passes only if the next claim gets the bank.
+   * - pipeline_claim_order_one_claim_per_cycle (``CLAIMS_FROM_BOTH_PIPELINES``)
+     - Pair 0 and pipeline 1's pair in its slot replay in the same cycles. With pipeline 0's claim
+       alone taken, the designated pair of pipeline 1 never becomes active, and neither pair commits
+       again.
+     - 82,620
+     - Open, ``sharing``: pairs 0 and 4 on one word, with the commit watchdog.
+   * - pipeline_claim_order_no_ahb_stop (``AHB_STOPS_CLAIMS``)
+     - A pair takes the bank in the cycle after its release, once the AHB side has waited eight
+       cycles, and then fails a compare. The byte write's read waits for that whole tenure with the
+       fault and is granted after 41 cycles, so the access passes 42 cycles before its write.
+     - 399,958
+     - Open, ``ahb``: pairs 0 and 1 of pipeline 0 on one word, pair 1 refused in the cycle after
+       pair 0's commit and flipped in its next attempt, while an AHB byte write waits for pair 0.
 
 What had to be decided
 ----------------------
@@ -2020,6 +2158,16 @@ The models needed rules that the plan did not state. Each is folded into the sec
 - A pair commits within 136 core cycles of its previous commit, at most eight replays, with the other
   pair, AHB traffic and one transient at the model's size, when claims are ignored while the AHB side
   has waited its eight cycles (`Reservations`_).
+- Under the rotating order, "a claim from the holder changes nothing" is read as the active holder's
+  claim. A designated holder's claim activates its reservation (`Reservations`_).
+- A pair on the list that claims again in a cycle that starts with the bank free counts as chosen
+  from its own claim, and its reservation is active from the next cycle (`Reservations`_).
+- While the AHB side is stopped, a claim that would take the free bank joins the list, the bank stays
+  free in that cycle, and the pair is designated from the list in a later cycle (`Reservations`_).
+- The designated holder's claim counts among the claims of its cycle. If only one claim per cycle
+  were taken, a designated pair that shares its slot with a pair of the other pipeline could never
+  become active (`Reservations`_).
+- After a reset the rotating order starts at pair 0 of pipeline 0.
 - Every replay comes in the compare cycle, four cycles after a leading WB that has written any
   committed entry to the leading context, so a replay never meets a committed entry. That write at
   every leading WB, a pass that is not the last included, is a required rule (`Replay`_).
@@ -2038,5 +2186,5 @@ The models needed rules that the plan did not state. Each is folded into the sec
   (`Clock crossing`_).
 
 The AHB wait is bounded at full size, because only one holder can delay the AHB side once it has waited
-its eight cycles (see `AHB wait`_). The bound of a pair's delay with eight pairs on one bank is still
-open (see `Pair bound at full size`_).
+its eight cycles (see `AHB wait`_). The rotating order is checked at three pairs, and the bound of a
+pair's delay with eight pairs on one bank rests on its derivation (see `Pair bound at full size`_).
