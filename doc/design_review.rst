@@ -521,11 +521,17 @@ checks passed. F8 and F9 stay open, since no run can close them.
        between two commits of pair 1 of pipeline 1, against 136 at the model's size, and a run made by
        hand with claims not stopped for the AHB side gave 248 cycles.
      - medium
-     - None yet. The specification lists the bound as an open item (Open item on the pair bound at
-       full size) until a bound at full size is shown or a claim rule gives every pair its turn.
-     - Open. The pipeline's report of the longest commit gap in ``ahb``, and the commit watchdog per
-       pair in ``sharing``. At the model's size F7's rule raises a pair's bound from five replays
-       (88 cycles) to eight (136 cycles).
+     - The claim order (rows G1 to G16): a waiting list per bank and a rotating order over the eight
+       pairs, with a designated holder that becomes active at its own next claim. Each other pair can
+       hold the bank at most once before a waiting pair's turn, and the specification (Pair bound at
+       full size) derives B = 528 + 16f + 16a core cycles between two commits of a pair. It is a
+       functional ECO on release 1.1's routed database, with its RTL and bench changes as patches
+       (``eco/claim_order``).
+     - Closed on the patched copy, the layout pending. The pipeline asserts B in every bench run,
+       and the last case of ``ahb``, now 600 stores long, reports gaps of 104 to 136 cycles for every
+       pair. Murphi pipeline_claim_order, pipeline_claim_order_ahb_access and
+       pipeline_claim_order_two_pairs pass at three and two pairs, and the runs with a part of the
+       rule switched off fail as expected. The ECO level's sign-off has not run yet.
    * - F9
      - The arbiter before F7 already gave the same AHB bound. A release clears the reservation one
        cycle before a new claim can take it, and an AHB side that has waited its eight cycles is
@@ -534,11 +540,15 @@ checks passed. F8 and F9 stay open, since no run can close them.
        holds under both, and a mutant that drops the claim-stop term from the arbiter's claim would
        probably survive.
      - low
-     - None yet. Either a case is found in which the old rule lets a later claim delay the AHB side,
-       and it becomes a bench case, or the specification (AHB wait) gives the release order as the
-       reason for the bound.
-     - Open. Found by working the arbiter's rules, not by a run. Sign-off's mutant check has not run on
-       the RTL since the change. Run 118's mutant check (28 of 30, 19 of 20) did not draw it.
+     - The specification (AHB wait) gives the reason the AHB bounds hold without the stop: a reservation
+       becomes active only in the cycle after a claim, and in a cycle without an active holder an AHB
+       side that has waited its eight cycles is granted ahead of the pipelines. The stop is kept, and
+       its cost to the pairs is in the pair bound (G6).
+     - Closed by reasoning. With the stop removed from the claim order's arbiter every bench run
+       passed, and the last case of ``ahb`` measured 9, 24 and 28 cycles and 307 ns (run made by
+       hand). Murphi pipeline_claim_order_no_ahb_stop fails as expected, but only at a placement of the
+       pairs that the RTL does not have and with claims that act in their own cycle, which the RTL's
+       do not. A mutant that drops the stop would survive, and it stays a listed weakness.
    * - F10
      - The floorplan check holds the utilization at the floorplan to 52% or less, the figure at which
        the outline was fixed. With the divider's overlapped selection and the synthesis delay target
