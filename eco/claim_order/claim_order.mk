@@ -7,7 +7,7 @@ CLAIM_ORDER_BENCH := $(sort $(wildcard tb/*.sv tb/*.svh))
 CLAIM_ORDER_PATCHES := $(CLAIM_ORDER_ECO)/rtl.patch $(CLAIM_ORDER_ECO)/bench.patch
 CLAIM_ORDER_INPUTS := $(CLAIM_ORDER_RTL) $(CLAIM_ORDER_BENCH) tests/reset_xcheck_tb.sv $(CLAIM_ORDER_PATCHES) $(CLAIM_ORDER_ECO)/design.json
 
-.PHONY: claim-order-rtl claim-order-patches claim-order-reset-xcheck
+.PHONY: claim-order-rtl claim-order-patches claim-order-reset-xcheck claim-order-frozen-except
 
 claim-order-rtl: $(CLAIM_ORDER_DIR)/applied
 
@@ -54,3 +54,10 @@ claim-order-patches:
 # Four-state reset check on the patched RTL
 claim-order-reset-xcheck: $(CLAIM_ORDER_DIR)/applied
 	cd $(CLAIM_ORDER_DIR) && BUILD=. $(CURDIR)/scripts/reset_xcheck
+
+# Write the configuration's frozen exceptions from the ECO's cone and displaced-fill lists
+# Run after the ECO stage whenever its cone or its placement of new cells changes, and commit the
+# configuration with it.
+claim-order-frozen-except: $(CLAIM_ORDER_DIR)/eco/displaced_fill.txt
+	python3 $(CLAIM_ORDER_ECO)/frozen_except.py --cone $(CLAIM_ORDER_DIR)/plan/cone.rpt \
+	  --fill $(CLAIM_ORDER_DIR)/eco/displaced_fill.txt --config signoff/quail_lsc_claim_order.toml
