@@ -1992,8 +1992,8 @@ A pair therefore commits within 104 core cycles of its previous commit at the mo
 under release 1.1's rule, and the AHB figures do not change. Runs made by hand of each of the eleven
 two-pair placements with any AHB traffic reach 4 replays and 42 AHB cycles under the rotating order,
 where release 1.1's rule needs 8 replays (``pipeline_claims_stopped_for_ahb``). The derivation of
-`Pair bound at full size`_ gives 9 + 2 x 49 + 16 + 16 + 14 + 16 = 169 cycles for three pairs with one
-failed compare, above the 104 that the model reaches.
+`Pair bound at full size`_ gives 11 + 2 x 65 + 16 + 16 + 16 + 14 + 16 = 219 cycles for three pairs with
+one failed compare, above the 104 that the model reaches.
 
 Without the AHB stop, the AHB figures are the same as with it in the two-pair placements that the RTL
 has and in placement 19 of three pairs, in runs made by hand. The stop acts when a pair takes the bank
