@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import CONSTANTS, MASK, CellLibrary, Netlist, Simulator, match_registers  # noqa: E402
+from netlist import CONSTANTS, MASK, CellLibrary, Netlist, Simulator, match_registers, register_signal  # noqa: E402
 
 BANKS = 4
 FUNCTIONAL = {"scan_en": 0, "test_mode": 0}
@@ -266,14 +266,6 @@ class Patch:
         self.new_flops = []
         self.reconnected = []
         self.kept_registers = []
-        self.constant_pins = []
-        self.inverters = 0
-        self.buffers = 0
-
-
-def register_signal(name):
-    """A register's signal: its cell's name without the kind that Yosys appends."""
-    return name.split("$")[0]
 
 
 def tie_value(netlist, cells, net):
@@ -363,6 +355,42 @@ def main():
         make_patch(arguments)
 
 
+def old_cone(released, start_nets, boundary_nets):
+    """Cells in the fan-in of some nets, back to the boundary, registers and macros."""
+    found = set()
+    pending = list(start_nets)
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net in boundary_nets or net in CONSTANTS:
+            continue
+        seen.add(net)
+        driver = released.driver.get(net)
+        if driver is None or released.is_register(driver[0]) or released.is_macro(driver[0]):
+            continue
+        found.add(driver[0])
+        cell, pins = released.instances[driver[0]]
+        pending += [source for pin, source in pins.items() if not released.is_output(cell, pin)]
+    return found
+
+
+def fan_out(released, nets):
+    """Nets that the given nets reach through gates, themselves included."""
+    reached = set(nets)
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        for name, _ in released.loads.get(net, ()):
+            if released.is_register(name) or released.is_macro(name):
+                continue
+            cell, pins = released.instances[name]
+            for pin, output in pins.items():
+                if released.is_output(cell, pin) and output not in reached:
+                    reached.add(output)
+                    pending.append(output)
+    return reached
+
+
 def make_patch(arguments):
     library = CellLibrary(arguments.liberty)
     released = Netlist(arguments.released, library)
@@ -376,125 +404,185 @@ def make_patch(arguments):
     # Pair the released registers with the patched synthesis's
     # Registers without a partner must be the arbiters', those that the patch removes or adds.
     _, removed_registers, added_registers = match_registers(released, synthesized, FUNCTIONAL)
-    for name in removed_registers:
+    for name in removed_registers + added_registers:
         if not any(name.startswith(bank_prefix(bank)) for bank in range(BANKS)):
-            fail(f"released register {name} has no partner in the patched synthesis but is no arbiter register")
-    for name in added_registers:
-        if not any(name.startswith(bank_prefix(bank)) for bank in range(BANKS)):
-            fail(f"register {name} of the patched synthesis has no partner in the released netlist but is no arbiter register")
+            fail(f"register {name} has no partner in the other netlist but is no arbiter register")
     log(f"the patched synthesis adds {len(added_registers)} registers and drops {len(removed_registers)}")
-
-    # Keep a released register in place wherever the new arbiter has one of its name
-    # Yosys names a register's cell after its signal and its kind, so a register whose enable
-    # or reset changed has the same signal name under another suffix.
     released_by_signal = {register_signal(name): name for name in released.instances if released.is_register(name)}
 
-    def kept_register(bank, name):
-        return released_by_signal.get(register_signal(bank_prefix(bank) + name[len(WRAPPER_INSTANCE) + 1:]))
+    # Simulate the released netlist, and index its nets by value
+    released_simulator = Simulator(released, FUNCTIONAL)
+    index = signature_index(released, released_simulator)
 
-    kept = {kept_register(bank, name) for bank in range(BANKS) for name in arbiters[bank].instances
-            if arbiters[bank].is_register(name)} - {None}
-    removed_registers = [name for name in removed_registers if name not in kept]
-
-    # Drive the output nets anew: their old drivers let go
-    for found in ports["outputs"].values():
-        for net, _ in found:
-            name, pin = released.driver[net]
-            patch.disconnected.append((name, pin, net))
-
-    # Bring in each bank's new arbiter
-    inverted_inputs = {}
+    # Simulate each new arbiter on the released netlist's values
+    # A new arbiter's inputs take the values of the nets that carry them, and its registers those
+    # of the released registers of the same signal, so that its nets compare with the released ones.
+    simulators = []
+    register_names = []
     for bank in range(BANKS):
         arbiter = arbiters[bank]
+        names = {}
+        for name in arbiter.instances:
+            if arbiter.is_register(name):
+                if not name.startswith(WRAPPER_INSTANCE + "."):
+                    fail(f"register {name} of bank {bank}'s arbiter is outside its instance")
+                full = bank_prefix(bank) + name[len(WRAPPER_INSTANCE) + 1:]
+                names[name] = released_by_signal.get(register_signal(full), full)
+        values = {}
+        for port, direction in arbiter.ports.items():
+            if direction == "input" and port != "clk":
+                source, positive = ports["inputs"][f"{bank}/{port}"]
+                value = CONSTANTS[source] if source in CONSTANTS else released_simulator.value(source)
+                values[port] = value if positive else MASK ^ value
+        simulators.append(Simulator(arbiter, {}, names, values))
+        register_names.append(names)
+
+    # Find what the new arbiters change: registers with another next state, new registers and outputs
+    # An output that keeps its function keeps its released logic, and so do the registers that
+    # keep theirs.
+    changed_registers = []
+    changed_outputs = []
+    for bank in range(BANKS):
+        arbiter, simulator, names = arbiters[bank], simulators[bank], register_names[bank]
+        for name in sorted(names):
+            kept = names[name] if names[name] in released.instances else None
+            pins = arbiter.instances[name][1]
+            if kept is None or simulator.next_state(name) != released_simulator.next_state(kept) or \
+                    simulator.value(pins["RESET_B"]) != released_simulator.value(cells[kept][1]["RESET_B"]):
+                changed_registers.append((bank, name))
+        for port, direction in sorted(arbiter.ports.items()):
+            if direction != "output":
+                continue
+            net, positive = ports["outputs"][f"{bank}/{port}"][0]
+            value = released_simulator.value(net)
+            if simulator.value(arbiter.port_net[port]) != (value if positive else MASK ^ value):
+                changed_outputs.append((bank, port))
+    log(f"{len(changed_registers)} arbiter registers and {len(changed_outputs)} arbiter outputs change")
+
+    # Limit reuse to the old arbiters' logic, and keep it off what the changed outputs reach
+    # Nets that the released arbiters drove are reused where a new arbiter has the same function,
+    # so that the patch stays beside the arbiters' old places.
+    boundary_nets = {net for net, _ in ports["inputs"].values()}
+    start_nets = [net for found in ports["outputs"].values() for net, _ in found]
+    for bank in range(BANKS):
+        for name, full in register_names[bank].items():
+            if full in released.instances:
+                start_nets += [net for pin, net in cells[full][1].items() if pin in ("D", "RESET_B")]
+    reusable_cells = old_cone(released, start_nets, boundary_nets)
+    redriven = [net for bank, port in changed_outputs for net, _ in ports["outputs"][f"{bank}/{port}"]]
+    excluded = fan_out(released, redriven)
+    reusable = {}
+    for value, nets in index.items():
+        for net in nets:
+            driver = released.driver.get(net)
+            if net in excluded or driver is None:
+                continue
+            if driver[0] in reusable_cells or released.is_register(driver[0]) or net in boundary_nets:
+                reusable.setdefault(value, []).append(net)
+    log(f"{len(reusable_cells)} cells of the released arbiters' logic, {len(excluded)} nets beyond the changed outputs")
+
+    # Build each changed net from its new arbiter, reusing released nets of the same value
+    inverters = {}
+
+    def inverted(source, prefix):
+        if source not in inverters:
+            name = f"{prefix}input_inverter_{len(inverters)}"
+            inverters[source] = name + "_out"
+            patch.new_nets.append(inverters[source])
+            patch.new_cells.append((name, "sg13g2_inv_1", {"A": source, "Y": inverters[source]}))
+        return inverters[source]
+
+    for bank in range(BANKS):
+        arbiter, simulator, names = arbiters[bank], simulators[bank], register_names[bank]
         prefix = bank_prefix(bank)
-        mapping = {}
+        built = {}
         constants = {}
         for name, (cell, pins) in arbiter.instances.items():
             if cell in TIE_CELLS:
                 for net in pins.values():
                     constants[net] = TIE_CELLS[cell]
-            elif arbiter.is_register(name) and not name.startswith(WRAPPER_INSTANCE + "."):
-                fail(f"register {name} of bank {bank}'s arbiter is outside its instance")
-
-        # Map the ports: inputs to the nets that carry them, outputs to the output nets
-        for port, direction in arbiter.ports.items():
-            net = arbiter.port_net[port]
-            if port == "clk":
-                continue
-            if direction == "input":
-                source, positive = ports["inputs"][f"{bank}/{port}"]
-                if not positive:
-                    if source not in inverted_inputs:
-                        inverter = f"{prefix}input_inverter_{len(inverted_inputs)}"
-                        inverted_inputs[source] = inverter + "_out"
-                        patch.new_nets.append(inverted_inputs[source])
-                        patch.new_cells.append((inverter, "sg13g2_inv_1", {"A": source, "Y": inverted_inputs[source]}))
-                        patch.inverters += 1
-                    source = inverted_inputs[source]
-                mapping[net] = source
-                continue
-            found = ports["outputs"][f"{bank}/{port}"]
-            stem = prefix + port
-            if found[0][1]:
-                mapping[net] = found[0][0]
-                extra = found[1:]
-            else:
-                mapping[net] = stem
-                patch.new_nets.append(stem)
-                extra = found
-            for number, (target, positive) in enumerate(extra):
-                master = "sg13g2_buf_2" if positive else "sg13g2_inv_2"
-                output_pin = "X" if positive else "Y"
-                patch.new_cells.append((f"{stem}_copy_{number}", master, {"A": mapping[net], output_pin: target}))
-                if positive:
-                    patch.buffers += 1
-                else:
-                    patch.inverters += 1
-
-        # Map the outputs of kept registers to their released nets
+        input_nets = {arbiter.port_net[port]: port for port, direction in arbiter.ports.items()
+                      if direction == "input" and port != "clk"}
+        outputs_of = {}
         for name, (cell, pins) in arbiter.instances.items():
-            full = arbiter.is_register(name) and kept_register(bank, name)
-            if full:
-                for pin in ("Q", "Q_N"):
-                    if pin in pins:
-                        if pin not in cells[full][1]:
-                            fail(f"released register {full} has no {pin}")
-                        mapping[pins[pin]] = cells[full][1][pin]
+            for pin, net in pins.items():
+                if arbiter.is_output(cell, pin):
+                    outputs_of[net] = (name, pin)
 
-        # Map every other net to a new net under the arbiter's path
-        def mapped(net):
-            if net in constants:
-                return constants[net]
-            if net in CONSTANTS:
-                return net
-            if net not in mapping:
-                local = net[len(WRAPPER_INSTANCE) + 1:] if net.startswith(WRAPPER_INSTANCE + ".") else net
-                mapping[net] = prefix + local
-                patch.new_nets.append(mapping[net])
-            return mapping[net]
+        def local(net):
+            return prefix + (net[len(WRAPPER_INSTANCE) + 1:] if net.startswith(WRAPPER_INSTANCE + ".") else net)
 
-        # Add the cells, and reconnect the registers that stay in place
-        for name, (cell, pins) in sorted(arbiter.instances.items()):
-            if cell in TIE_CELLS:
+        def build(net):
+            if net in built:
+                return built[net]
+            if net in constants or net in CONSTANTS:
+                result = constants.get(net, net)
+            elif net in input_nets:
+                source, positive = ports["inputs"][f"{bank}/{input_nets[net]}"]
+                result = source if positive or source in CONSTANTS else inverted(source, prefix)
+            else:
+                driver = outputs_of.get(net)
+                value = simulator.value(net)
+                if driver and arbiter.is_register(driver[0]):
+                    full = names[driver[0]]
+                    result = cells[full][1][driver[1]] if full in released.instances else local(net)
+                elif value in (0, MASK):
+                    result = "1'b1" if value else "1'b0"
+                elif value in reusable:
+                    result = sorted(reusable[value], key=lambda item: (driver_kind(released, item), item))[0]
+                elif MASK ^ value in reusable:
+                    source = sorted(reusable[MASK ^ value], key=lambda item: (driver_kind(released, item), item))[0]
+                    result = inverted(source, prefix)
+                else:
+                    name, pin = driver
+                    cell, pins = arbiter.instances[name]
+                    result = local(net)
+                    built[net] = result
+                    patch.new_nets.append(result)
+                    connections = {other: build(source) for other, source in pins.items() if other != pin}
+                    connections[pin] = result
+                    patch.new_cells.append((prefix + name, cell, connections))
+                    return result
+            built[net] = result
+            return result
+
+        # Rebuild the changed registers: new ones added, kept ones reconnected in place
+        for name in sorted(names):
+            if (bank, name) not in changed_registers:
                 continue
-            connections = {pin: mapped(net) for pin, net in pins.items() if pin != "CLK"}
-            if not arbiter.is_register(name):
-                patch.new_cells.append((prefix + name, cell, connections))
-                continue
-            full = kept_register(bank, name)
-            if full:
+            cell, pins = arbiter.instances[name]
+            full = names[name]
+            connections = {pin: build(net) for pin, net in pins.items() if pin not in ("CLK", "Q", "Q_N")}
+            if full in released.instances:
                 for pin, net in connections.items():
                     current = cells[full][1].get(pin)
-                    if pin in ("Q", "Q_N") or current == net or net in CONSTANTS and tie_value(released, cells, current) == net:
+                    if current == net or net in CONSTANTS and tie_value(released, cells, current) == net:
                         continue
                     patch.reconnected.append((full, pin, net))
                 patch.kept_registers.append(full)
             else:
                 if cell not in SCAN_TWIN:
                     fail(f"register {name} of bank {bank} is a {cell}, which has no scan twin here")
-                full = prefix + name[len(WRAPPER_INSTANCE) + 1:]
+                connections["Q"] = local(pins["Q"])
+                if connections["Q"] not in patch.new_nets:
+                    patch.new_nets.append(connections["Q"])
+                built[pins["Q"]] = connections["Q"]
                 patch.new_cells.append((full, SCAN_TWIN[cell], connections))
                 patch.new_flops.append(full)
+
+        # Drive the changed outputs' nets anew
+        for port, direction in sorted(arbiter.ports.items()):
+            if (bank, port) not in changed_outputs:
+                continue
+            found = ports["outputs"][f"{bank}/{port}"]
+            for net, _ in found:
+                name, pin = released.driver[net]
+                patch.disconnected.append((name, pin, net))
+            source = build(arbiter.port_net[port])
+            for number, (target, positive) in enumerate(found):
+                master = "sg13g2_buf_2" if positive else "sg13g2_inv_2"
+                output_pin = "X" if positive else "Y"
+                patch.new_cells.append((f"{prefix}{port}_driver_{number}", master, {"A": source, output_pin: target}))
 
     # Take the removed registers out of their scan chains
     for name in removed_registers:
@@ -524,7 +612,7 @@ def make_patch(arguments):
         fail(f"{len(undriven)} nets lose their driver but keep loads, such as {undriven[:4]}")
     log(f"{len(patch.removed)} released cells removed ({len(removed_registers)} registers, {len(antennas)} antenna cells), "
         f"{len(patch.new_cells)} cells added ({len(patch.new_flops)} flip-flops), "
-        f"{len(patch.reconnected)} pins reconnected, {len(patch.kept_registers)} registers kept in place")
+        f"{len(patch.reconnected)} pins reconnected on {len(set(patch.kept_registers))} registers kept in place")
 
     # Check the patched netlist against the patched synthesis at every register, macro and output
     # A pin that differs gets its cone from the patched synthesis, and the cells that it leaves
@@ -553,12 +641,18 @@ def make_patch(arguments):
 
     write_plan(arguments.plan, released, patch)
     with open(arguments.report, "w") as stream:
+        stream.write(f"registers changed {len(changed_registers)}, outputs changed {len(changed_outputs)}\n")
+        for bank, port in changed_outputs:
+            stream.write(f"  output {bank}/{port}\n")
         stream.write(f"removed {len(patch.removed)}\n")
         for name in patch.removed:
             stream.write(f"  {name} {cells[name][0]}\n")
         stream.write(f"added {len(patch.new_cells)}\n")
         for name, cell, _ in patch.new_cells:
             stream.write(f"  {name} {cell}\n")
+        stream.write(f"reconnected {len(patch.reconnected)}\n")
+        for name, pin, net in patch.reconnected:
+            stream.write(f"  {name}/{pin} {net}\n")
     log(f"plan {arguments.plan}, report {arguments.report}")
 
 

@@ -404,7 +404,7 @@ class Netlist:
 class Simulator:
     """Net values of one netlist from random values at its registers, macro outputs and inputs."""
 
-    def __init__(self, netlist, fixed_ports=None, register_keys=None):
+    def __init__(self, netlist, fixed_ports=None, register_keys=None, port_values=None):
         self.netlist = netlist
         self.values = dict(CONSTANTS)
         self.fixed_ports = fixed_ports or {}
@@ -412,7 +412,9 @@ class Simulator:
         for port, direction in netlist.ports.items():
             if direction == "input":
                 net = netlist.port_net[port]
-                if port in self.fixed_ports:
+                if port_values and port in port_values:
+                    self.values[net] = port_values[port]
+                elif port in self.fixed_ports:
                     self.values[net] = MASK if self.fixed_ports[port] else 0
                 else:
                     self.values[net] = random_word(f"port:{port}")
@@ -494,8 +496,13 @@ def generic_next_state(cell, words, state):
     raise ValueError(f"no next state for {cell}")
 
 
+def register_signal(name):
+    """A register's signal: its cell's name without the kind of flip-flop that Yosys appends."""
+    return name.split("$")[0]
+
+
 def match_registers(left, right, fixed_ports, rounds=30):
-    """Pair the registers of two netlists: by name, then the rest by their next-state functions.
+    """Pair the registers of two netlists: by name, by signal, then by their next-state functions.
 
     Unpaired registers start in one class on both sides and share its random value. Each round
     splits the classes by the next-state values, until no class splits. A class left with one
@@ -504,13 +511,21 @@ def match_registers(left, right, fixed_ports, rounds=30):
     left_registers = {name for name in left.instances if left.is_register(name)}
     right_registers = {name for name in right.instances if right.is_register(name)}
     pairs = {name: name for name in left_registers & right_registers}
-    classes = {("left", name): 0 for name in left_registers - right_registers}
-    classes.update({("right", name): 0 for name in right_registers - left_registers})
+    right_by_signal = {register_signal(name): name for name in right_registers - left_registers}
+    for name in left_registers - right_registers:
+        if register_signal(name) in right_by_signal:
+            pairs[name] = right_by_signal.pop(register_signal(name))
+    paired_right = set(pairs.values())
+    unpaired_left = {name for name in left_registers if name not in pairs}
+    unpaired_right = {name for name in right_registers if name not in paired_right}
+    classes = {("left", name): 0 for name in unpaired_left}
+    classes.update({("right", name): 0 for name in unpaired_right})
     for _ in range(rounds):
         if not classes:
             break
         left_keys = {name: f"class:{classes[('left', name)]}" for side, name in classes if side == "left"}
-        right_keys = {name: f"class:{classes[('right', name)]}" for side, name in classes if side == "right"}
+        right_keys = {right_name: left_name for left_name, right_name in pairs.items()}
+        right_keys.update({name: f"class:{classes[('right', name)]}" for side, name in classes if side == "right"})
         left_simulator = Simulator(left, fixed_ports, left_keys)
         right_simulator = Simulator(right, fixed_ports, right_keys)
         signatures = {}
