@@ -13,6 +13,8 @@ include flow/backend.mk
 include model/murphi/murphi.mk
 include tests/cases/cases.mk
 include scripts/checks.mk
+include eco/claim_order/claim_order.mk
+include eco/claim_order/layout.mk
 
 # sign-off function checks that CI gates on, coverage among them since the RTL freeze
 test:
