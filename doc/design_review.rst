@@ -66,7 +66,8 @@ were made from the RTL, the specification (Multiply and divide, Data crossbar, A
 the pair bound at full size, AHB-Lite slave, Synthesis and repair targets) and the commits that carry
 the changes. Run 118, a ``make signoff`` from a clean checkout of commit cd016b5, took all of them and
 ended SIGNOFF PASS, with setup at +0.196 ns and hold at +0.031 ns, and every one of the project's own
-checks passed. F8 and F9 stay open, since no run can close them.
+checks passed. F8 and F9 stayed open after it. The claim order (rows G1 to G16) closes F8 on the
+patched copy of the RTL, and the specification gives the reason that closes F9.
 
 .. list-table::
    :header-rows: 1
@@ -627,28 +628,28 @@ patch was written.
      - high
      - An AHB merged write never waits for a reservation and is never refused by one. Only a word
        write and the read of a byte or halfword write wait for the active reservation (Reservations).
-     - G1_COVER
+     - Murphi pipeline_claim_order_ahb_access and pipeline_claim_order_two_pairs, with AHB byte writes against holders. The crossbar's AHB bound assertion in every bench run of the patched copy; the last case of ``ahb`` measured 27 cycles for a byte write against 38.
    * - G2
      - The text did not say whether a designated reservation reserves its word. If it does, an AHB word
        write to that word waits for the designated pair, whose activation waits for the AHB side.
      - high
      - Only the active reservation reserves its word. A designated reservation wins nothing, refuses
        nothing and holds back nothing.
-     - G2_COVER
+     - The patched arbiter holds back AHB writes only with ``resv_valid``, the active state. Murphi pipeline_claim_order_two_pairs and the crossbar's assertion in the last case of ``ahb`` (word write 25 cycles against 25).
    * - G3
      - "A claim from the holder changes nothing" contradicted the activation of a designated holder at
        its next claim, which would leave the bank designated for good.
      - high
      - A claim from the active holder changes nothing, and a claim from the designated holder makes the
        reservation active.
-     - G3_COVER
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off.
    * - G4
      - The derivation allowed one AHB case per tenure. An AHB read granted at the designated pair's claim
        and a byte write read just before its next claim, about 16 cycles apart, fall in one tenure, which
        then lasts 65 cycles, not 49.
      - medium
      - The bound counts both cases in every tenure: 65 cycles a tenure, B = 528 + 16f + 16a.
-     - G4_COVER
+     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the last case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
    * - G5
      - The 20-cycle spacing of AHB accesses did not follow from the handshake's latencies, which give
        about 13 to 17 core cycles from one access's last grant to the next take.
@@ -662,13 +663,13 @@ patch was written.
      - low
      - The stop is kept from release 1.1, and the specification (AHB wait) gives the reason the AHB
        bounds hold without it. Its cost is in the pair bound. This also settles F9.
-     - G6_COVER
+     - A run made by hand with the stop removed from the patched arbiter passed every bench run (9, 24 and 28 cycles). See F9.
    * - G7
      - With the stop, the chain of holders can start at c + 11, not c + 9: the AHB side holds off both
        the pair's claim and another pair's claim at c + 10.
      - medium
      - The bound starts the chain at c + 11.
-     - G4_COVER
+     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the last case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
    * - G8
      - A fetch that the AHB side takes from a designated holder's code bank makes it replay without a
        claim, so every pair behind it waits 16 more cycles, and nothing bounds how many such fetches
@@ -676,13 +677,13 @@ patch was written.
      - medium
      - The bound counts them as a, 16 cycles each, and the pipeline's assertion counts the code banks'
        AHB grants.
-     - G8_COVER
+     - The pipeline's assertion counts failed compares of both pipelines and the code banks' AHB accesses in each gap. ``faults`` and ``ahb`` pass on the patched copy with it.
    * - G9
      - It was unclear whether f counts the pair's own failed compares before its claim.
      - low
      - f counts the failed compares of the pair and of every holder in the gap, and a pair's failure
        count is cleared only by its commit.
-     - G8_COVER
+     - The pipeline's assertion counts failed compares of both pipelines and the code banks' AHB accesses in each gap. ``faults`` and ``ahb`` pass on the patched copy with it.
    * - G10
      - No release was defined for a reserved instruction that ends in a trap.
      - low
@@ -695,14 +696,14 @@ patch was written.
      - low
      - None needed. The pipeline sends at most one of claim, commit, halt and stop per compare, a pair
        that commits, halts or stops makes no claim, and a stopped pair makes none later.
-     - G11_COVER
+     - The pipeline RTL sends ``resv_claim`` only with ``run`` set and no release in that outcome (``qlsc_pipeline``, events). ``control`` stops pairs that wait or hold.
    * - G12
      - An upset that sends a pair's two copies to different banks can put the pair on two lists, and the
        other bank can designate it while it never claims there again.
      - low
      - A claim on another bank takes the pair off this bank's list and releases this bank if the pair
        holds it designated.
-     - G12_COVER
+     - The patched arbiter's ``claimed_elsewhere`` term. No bench case sends a pair's copies to two banks, since only an upset inside a copy can, and a mutant that inverts the term survived sign-off's draw on the patched copy (listed).
    * - G13
      - The reason given for "the holder's next attempt commits" was wrong: the merged write of an
        earlier AHB byte write can still fail it.
@@ -714,12 +715,12 @@ patch was written.
      - A designated pair's replay after a mismatch or a lost fetch carries no claim.
      - low
      - None. The pair activates at its next claim, and the bound counts such replays in f and a.
-     - G8_COVER
+     - The pipeline's assertion counts failed compares of both pipelines and the code banks' AHB accesses in each gap. ``faults`` and ``ahb`` pass on the patched copy with it.
    * - G15
      - The text did not say how a listed pair that also claims in the choice cycle is taken.
      - low
      - It is chosen from its claim and is active from the next cycle.
-     - G3_COVER
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off.
    * - G16
      - Timing facts that the derivations use were not stated: the two cycles from compare to bank, the
        16-cycle retry, the retry's first request, leaving the list on any commit, and the order after

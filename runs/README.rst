@@ -11,6 +11,11 @@ values and read about 2.6 ns kind. Hold is reported but not repaired before the 
 Overflow is global placement's final density overflow. Cell area is the synthesized
 standard-cell area without macros.
 
+Runs 201 and up are the ``claim_order`` ECO on a copy of run 118's final database. Their WNS and
+hold are the stage's own figures on placement estimates after repair (run 201's on the routed
+changed paths), and their DRC count is the detailed router's at the point the run reached (run 201
+finished routing, runs 202 and 203 did not). The cell area is the patched copy's synthesis.
+
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
 where overflow is the global router's. Runs 104 and 108 give the detailed routing stage's
@@ -53,6 +58,9 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 116   setup causes in the RTL         clock tree  -0.880   --        -0.230   --       --    1,024,567
 117   RTL setup attempt, whole run    sign-off    -0.779   -64.09    +0.014 * 0        --    1,033,388
 118   release run of 1.1              sign-off    +0.196   0.000     +0.031   0        0     1,107,365
+201   claim order ECO, first run      det. route  -6.8     --        --       --       0     --
+202   claim order ECO, bins at 65%    det. route  -0.175   -0.554    +0.167   --       1787  --
+203   claim order ECO, final patch    det. route  -0.284   -1.075    +0.168   --       3143  1,115,544
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -104,3 +112,6 @@ Records:
 - ``116-setup-causes-placement.rst``
 - ``117-rtl-setup-attempt.rst``
 - ``118-release-run.rst``
+- ``201-claim-order-eco-first.rst``
+- ``202-claim-order-eco-bins.rst``
+- ``203-claim-order-eco-final-patch.rst``
