@@ -52,10 +52,31 @@ compare), where sign-off reads +0.196 ns (`doc/port_timing.rst`). The flow's ext
 sign-off's slack to the tenth of a picosecond when timed with sign-off's Liberty, so the difference
 is the cells' alone (run 118's record).
 
-Two items of the specification stay open and are not sign-off checks. No bound on a pair's delay
-between commits is shown at full size (280 cycles measured with eight pairs on one bank, against
-136 cycles at the model's size), and the bounded AHB wait rests on a rule that no bench case tells
-apart from the earlier one (design review F8 and F9).
+## Claim order change, toward release 1.2
+
+With eight pairs on one data bank, release 1.1's claim rule let a pair wait for several reservation
+holders in turn, and no bound on a pair's delay between two commits was shown at full size (280
+cycles measured, design review F8). The `claim_order` change gives every pair its turn. Each bank keeps
+a waiting list of the pairs that claimed, and hands the reservation over in a fixed rotating order
+after its last holder. A pair taken from the list is designated, and its reservation becomes active at
+its own next claim, so the AHB bounds (10, 25 and 38 core cycles) hold as before. A pair then commits
+within 528 + 16f + 16a core cycles of its previous commit, with f failed compares and a fetches taken
+by the AHB side in that time (specification, Reservations and Pair bound at full size). The rule was
+reviewed before the patch (design review G1 to G16) and model-checked at three pairs (specification,
+Model checking).
+
+Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and the lock holds
+`rtl/`. The change is a functional ECO on release 1.1's routed database.
+
+| item | where | state at this commit |
+|---|---|---|
+| RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants (survivors listed in the design review) and coverage pass on the copy (`make test-claim-order`); the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528 |
+| sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
+| ECO stage | `eco/claim_order/eco.tcl` and `layout.mk`: synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets rerouted, then fill, GDS and views (`make claim-order-final claim-order-views`) | open: runs 201 to 203 placed and stitched the patch, but the arbiters stand in the crowded crossbar column, the new cells spread up to 130 um from their pull, and the router had not converged after an hour (`runs/201` to `203`) |
+| both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
+
+The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
+them to it, so release 1.1's views of run 118 fail that item until they are rebuilt.
 
 ## Targets and results
 
@@ -123,8 +144,8 @@ The test command that CI runs is
 
 which runs `signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants,coverage` (coverage since the RTL freeze). The whole CI sequence
 is `.ci/run`: dependencies, the test programs against their generator, the test command, the four-state
-reset check, the flow through global placement, the SRAM reset check, early sign-off and the floorplan
-check.
+reset check, the claim_order level's function checks and reset check, the flow through global
+placement, the SRAM reset check, early sign-off and the floorplan check.
 
 Other targets:
 
@@ -139,7 +160,11 @@ Other targets:
 | `make checks LEVEL=claim_order` | the same checks on the claim_order ECO level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
-| `make signoff` | the whole chain to GDS and the views, a whole sign-off run, then every own check; it fails if any of them fails |
+| `make signoff` | release 1.1's chain to GDS and the views, the claim_order ECO on it, both levels' sign-off runs side by side (logs in `build/signoff/`), then every own check at both levels; it fails if any of them fails |
+| `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
+| `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
+| `make claim-order-final`, `make claim-order-views` | the claim_order ECO on release 1.1's final database, then fill, GDS and the hand-off views under `build/claim_order/` |
+| `make claim-order-frozen-except` | writes the claim_order configuration's frozen exceptions from the ECO's cone and displaced-fill lists |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
 | `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty, and the block's worst slack at the slow corner on both cell Liberty revisions |
@@ -178,6 +203,7 @@ Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 
 | `constraints/` | one SDC per mode: `func`, `shift`, `mbist` |
 | `flow/` | the Tcl flow: `flow/lib/` and the block's own files in `flow/quail_lsc/` |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of both levels, the specification's limits and the open items |
+| `eco/claim_order/` | the claim_order change: RTL and bench patches, its design description, make rules and the ECO stage |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
