@@ -152,7 +152,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make cases` | assembles the test programs and regenerates their expected results with the reference model |
-| `make model` | runs the Murphi models (about 10 minutes on 4 threads; outside CI) |
+| `make model` | runs the Murphi models (28 runs, about 15 minutes on 4 threads; outside CI) |
 | `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
