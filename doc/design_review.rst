@@ -703,7 +703,7 @@ patch was written.
      - low
      - A claim on another bank takes the pair off this bank's list and releases this bank if the pair
        holds it designated.
-     - The patched arbiter's ``claimed_elsewhere`` term. No bench case sends a pair's copies to two banks, since only an upset inside a copy can, and a mutant that inverts the term survived sign-off's draw on the patched copy (listed).
+     - The patched arbiter's ``claimed_elsewhere`` term. No bench case sends a pair's copies to two banks, since only an upset inside a copy can. The mutant that inverts the term in the release (it then frees every designated reservation at once) is caught by the last case of ``sharing``, two loads that only their own reservation lets through against a store stream, and so are a pair left out of the candidates and a fixed order in place of the rotating one.
    * - G13
      - The reason given for "the holder's next attempt commits" was wrong: the merged write of an
        earlier AHB byte write can still fail it.
