@@ -642,7 +642,7 @@ patch was written.
      - high
      - A claim from the active holder changes nothing, and a claim from the designated holder makes the
        reservation active.
-     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off.
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the last case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
    * - G4
      - The derivation allowed one AHB case per tenure. An AHB read granted at the designated pair's claim
        and a byte write read just before its next claim, about 16 cycles apart, fall in one tenure, which
@@ -720,7 +720,7 @@ patch was written.
      - The text did not say how a listed pair that also claims in the choice cycle is taken.
      - low
      - It is chosen from its claim and is active from the next cycle.
-     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off.
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the last case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
    * - G16
      - Timing facts that the derivations use were not stated: the two cycles from compare to bank, the
        16-cycle retry, the retry's first request, leaving the list on any commit, and the order after

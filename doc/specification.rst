@@ -673,7 +673,7 @@ pair bound counts (see `Pair bound at full size`_).
    * - word write
      - 1 + 8 + 16
      - 25
-     - 25
+     - 23
    * - byte or halfword write
      - 25 for the read, 3 to correct, merge and encode, 1 + 8 + 1 for the write
      - 38
@@ -687,9 +687,11 @@ The crossbar RTL checks the three bounds with an assertion and reports the longe
 The last case of the ``ahb`` run measured the figures in the table with the claim order. It keeps all
 eight pairs of both pipelines storing into one word of one bank and loading it back for 600 stores
 each, so that they conflict, are refused and hold the reservation in turn, while the AHB side reads,
-writes and byte-writes that word, each timed transfer moved by 0 to 16 core cycles. The word write
-reached its bound. Under release 1.1's rule the same case, then 60 stores long, measured 7, 24 and
-25 cycles.
+writes and byte-writes that word, each timed transfer moved by 0 to 16 core cycles. Its word write
+reached 25 cycles, its bound, when the case ran first in ``ahb``, and 23 once the claim order's own
+cases ran ahead of it and moved its clock phase. Under release 1.1's rule the same case, then 60
+stores long, measured 7, 24 and 25 cycles. The crossbar's assertion holds the fault-free bounds, so
+a case with failed compares of a holder would need the 16 cycles that each adds.
 
 The core bridge starts an access in the cycle in which its synchronizer shows the request, the crossbar
 takes it one cycle later, and the acknowledge rises two cycles after the last grant. A core-side access
@@ -699,7 +701,7 @@ core-side access with both synchronizers is thus 44 x 7.25 + 3 x 10 = 349 ns, ag
 quiet period after a fabric reset (see `Resets`_), and 581 ns with two failed compares of the holder.
 On the AHB port the fabric side adds three cycles before the request rises and one to respond, so a
 data transfer ends within 44 core cycles and 8 fabric cycles (399 ns) of its address phase. The
-``ahb`` run checks that bound on every transfer of its last case and measured 302 ns at most (290 ns
+``ahb`` run checks that bound on every transfer of its last case and measured 309 ns at most (290 ns
 under release 1.1's rule).
 
 Pair bound at full size

@@ -70,7 +70,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 
 | item | where | state at this commit |
 |---|---|---|
-| RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528 |
+| RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
 | ECO stage | `eco/claim_order/eco.tcl` and `layout.mk`: synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets rerouted, then fill, GDS and views (`make claim-order-final claim-order-views`) | open: runs 201 to 203 placed and stitched the patch, but the arbiters stand in the crowded crossbar column, the new cells spread up to 130 um from their pull, and the router had not converged after an hour (`runs/201` to `203`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
