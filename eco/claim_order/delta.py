@@ -63,7 +63,7 @@ def main():
     final_cells, final_nets = read_layout(arguments.final)
 
     # Sort the cells
-    kinds = {"added": [], "removed": [], "resized": [], "moved": [], "fill added": [], "fill removed": []}
+    kinds = {"added": [], "removed": [], "resized": [], "moved": [], "fill added": [], "fill removed": [], "fill replaced": []}
     for name, (master, place) in final_cells.items():
         if name not in start_cells:
             kinds["fill added" if FILL.match(master) else "added"].append(f"{name} {master}")
@@ -73,7 +73,7 @@ def main():
             continue
         final_master, final_place = final_cells[name]
         if final_master != master:
-            kinds["resized"].append(f"{name} {master} {final_master}")
+            kinds["fill replaced" if FILL.match(master) else "resized"].append(f"{name} {master} {final_master}")
         if final_place != place:
             kinds["moved"].append(f"{name} {' '.join(place or ())} to {' '.join(final_place or ())}")
 
@@ -100,6 +100,7 @@ def main():
         f"cells moved {len(kinds['moved'])}",
         f"fill added {len(kinds['fill added'])}",
         f"fill removed {len(kinds['fill removed'])}",
+        f"fill replaced by another fill cell of its name {len(kinds['fill replaced'])}",
         f"nets routed anew {routed}: {len(nets['new'])} new, {len(nets['pins changed'])} with changed pins, "
         f"{len(nets['rerouted'])} with the same pins",
         f"nets removed {len(nets['gone'])}",
@@ -108,7 +109,7 @@ def main():
         lines += ["", f"{kind}:"] + [f"  {item}" for item in sorted(items)]
     with open(arguments.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    for line in lines[3:11]:
+    for line in lines[3:12]:
         log(line)
     if kinds["moved"]:
         log(f"{len(kinds['moved'])} start cells moved, such as {sorted(kinds['moved'])[0]}")

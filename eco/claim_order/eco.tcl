@@ -422,9 +422,10 @@ proc density_bin {x y} {
 
 # Return whether a cell of an area may go into a bin
 # With every gap beside the crossbar taken, its bins filled to 90%, and the first routing of the
-# ECO detoured the new nets to five times their length, 6.8 ns short of the period. A bin takes
-# new cells only up to 65% of its rows; at 70% the bins still ended at up to 77%.
-set density_limit 0.65
+# ECO detoured the new nets to five times their length, 6.8 ns short of the period. With bins
+# held to 65%, the new cells spread so far that detailed routing still had 1,500 shorts after
+# eight passes. A bin takes new cells up to 75% of its rows.
+set density_limit 0.75
 proc room_in {bin area} {
   global density_bins density_limit
   if {![dict exists $density_bins $bin]} {
@@ -436,7 +437,9 @@ proc room_in {bin area} {
 
 # Place cells on the runs of fill nearest to where they stand
 # Each cell takes the run nearest to its place that is wide enough in a bin with room, at the
-# site there nearest to it, and the fill under it goes. The fill is remembered by name, master, place and orientation,
+# site there nearest to it, and the fill under it goes. A new cell keeps a free site on each
+# side from the cells of the start, as global placement padded every cell, so that the router
+# reaches the pins of both. The fill is remembered by name, master, place and orientation,
 # so that the legalization can put back what no cell covers.
 set taken_fill {}
 proc place_on_runs {insts} {
@@ -455,8 +458,8 @@ proc place_on_runs {insts} {
           if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $run_bins [list $i $j]]} continue
           foreach number [dict get $run_bins [list $i $j]] {
             lassign $run($number) run_y low high
-            if {$high - $low < $width} continue
-            set left [expr {min(max($x - $width / 2, $low), $high - $width)}]
+            if {$high - $low < $width + 2 * $site} continue
+            set left [expr {min(max($x - $width / 2, $low + $site), $high - $width - $site)}]
             set left [expr {$low + ($left - $low) / $site * $site}]
             if {![room_in [density_bin [expr {$left + $width / 2}] $run_y] $cell_area]} continue
             set distance [expr {abs($left + $width / 2 - $x) + abs($run_y + [ord::microns_to_dbu 1.89] - $y)}]
