@@ -952,6 +952,16 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_
 check_antennas -report_file $reports/antenna.rpt
 save_stage eco
 
+# Stop on what the router left
+# The database is written first, so that the violations can be looked at in it.
+set stream [open $reports/drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations, see $reports/drc.rpt"
+}
+step "routing violations 0"
+
 # List the fill that the new cells displaced
 set stream [open $reports/displaced_fill.txt w]
 dict for {name master} $displaced_fill {
