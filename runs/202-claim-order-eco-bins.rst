@@ -18,8 +18,9 @@ commit.
 
 The spread cells cost 6.2 ns on estimates before repair, and repair with buffers and sizing brought
 the slow corner to -0.175 ns on estimates, which read pessimistic against the routed extraction in
-every earlier run. Detailed routing then started from 11,524 violations and stood at 1,787 after its
-eighth optimization pass, 80 minutes in, when this record was written. The run had not finished.
+every earlier run. Detailed routing then started from 11,524 violations and still had about 1,500
+shorts after its eighth optimization pass, 80 minutes in. It was not converging and was stopped
+there; setup was never measured on a routed layout.
 
 The two ECO slacks at the start, -0.002 ns at the slow corner on the kit's cell Liberty 0.1.4
 (``pipe[0].pipeline.slip_buffer.code_compare.result[17]``), were met by resizing two cells on that

@@ -115,3 +115,4 @@ Records:
 - ``201-claim-order-eco-first.rst``
 - ``202-claim-order-eco-bins.rst``
 - ``203-claim-order-eco-final-patch.rst``
+- ``204-claim-order-eco-free-site.rst``

@@ -188,7 +188,13 @@ report_slack "start"
 tee -file $reports/start_setup.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
 
 # Global routes of the start, which incremental routing builds on
-tee -file $reports/global_route.log -quiet {global_route -congestion_iterations 10 -allow_congestion}
+if {[info exists ::env(ECO_ADJUST)] && $::env(ECO_ADJUST)} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion_start.rpt
 global_route -start_incremental
 step "global routes of the start"
 
@@ -934,14 +940,58 @@ dict for {name pins} $end_pins {
   }
   lappend rerouted $name
 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 step "[llength $rerouted] nets changed, routing them again"
+estimate_parasitics -global_routing
+report_slack "global routes"
+tee -file $reports/setup_global_route.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+if {[info exists ::env(ECO_STOP_AT_GR)]} {
+  write_guides $reports/eco.guide
+  write_db $reports/gr.odb
+  exit
+}
+
+# Return the nets that the router's report names in its violations
+proc violation_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      lappend nets [string range $source 4 end]
+    }
+  }
+  close $stream
+  return [lsort -unique $nets]
+}
+
+# Route in a bounded number of passes, then route the nets of what is left again
+# In run 204 the router took the changed nets from 7,888 violations to 40 in 16 passes, and then
+# spent an hour of passes on the last 3 to 8 shorts on Metal2. The stage stops the router after
+# its passes, takes the wires off every net that a violation names, start nets included, and
+# routes those again along their global routes, for up to three rounds.
+set route_passes 20
+set route_arguments [list -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_passes]
+detailed_route {*}$route_arguments
+step "detailed routing"
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violation_nets $reports/drc.rpt]
+  if {![llength $nets]} break
+  foreach name $nets {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  detailed_route {*}$route_arguments
+  step "[llength $nets] nets of the violations routed again, round $round"
+}
 set stream [open $reports/rerouted_nets.txt w]
 puts $stream [join $rerouted \n]
 close $stream
-set route_arguments [list -output_drc $reports/drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-step "detailed routing"
 set antenna_cell sg13g2_antennanp
 for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
