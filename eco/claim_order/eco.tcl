@@ -940,6 +940,25 @@ dict for {name pins} $end_pins {
   }
   lappend rerouted $name
 }
+
+# Route the start nets whose Metal1 or Metal2 crosses a new or resized cell again as well
+# Their wires ran over fill where the new cells' pins now stand, and the router spent its passes on
+# Metal2 shorts between them and the pins (run 205).
+write_db $reports/placed.odb
+exec openroad -python -no_init -no_splash [file dirname [info script]]/over_cells.py --start $::env(CLAIM_ORDER_START) \
+  --placed $reports/placed.odb --out $reports/over_cells.txt >@ stdout 2>@ stderr
+file delete $reports/placed.odb
+set stream [open $reports/over_cells.txt]
+set crossing [split [string trim [read $stream]] \n]
+close $stream
+foreach name $crossing {
+  set net [find_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+step "[llength $crossing] start nets that cross new cells on Metal1 or Metal2 lose their wires"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 step "[llength $rerouted] nets changed, routing them again"
 estimate_parasitics -global_routing

@@ -33,7 +33,7 @@ $(eval $(call claim_order_inputs,arbiter,$(FLOW_COMMON) flow/lib/synth.tcl $(CLA
   $(CLAIM_ORDER_DIR)/ports/qlsc_bank_arbiter_banks.sv))
 $(eval $(call claim_order_inputs,plan,$(CLAIM_ORDER_PYTHON) $(FINAL).v $(CLAIM_ORDER_DIR)/ports/ports.json $(CLAIM_ORDER_DIR)/synth/$(FLOW_DESIGN).v \
   $(foreach bank,$(CLAIM_ORDER_BANKS),$(CLAIM_ORDER_DIR)/arbiter/qlsc_bank_arbiter_$(bank).v)))
-$(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_DIR)/plan/plan.tcl \
+$(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
   $(CLAIM_ORDER_START) $(CLAIM_ORDER_START_SPEF)))
 $(eval $(call claim_order_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb))
 $(eval $(call claim_order_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc \
