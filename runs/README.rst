@@ -116,3 +116,5 @@ Records:
 - ``202-claim-order-eco-bins.rst``
 - ``203-claim-order-eco-final-patch.rst``
 - ``204-claim-order-eco-free-site.rst``
+- ``205-claim-order-eco-bounded-passes.rst``
+- ``206-claim-order-eco-over-cells.rst``

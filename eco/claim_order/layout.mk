@@ -4,6 +4,7 @@ CLAIM_ORDER_LAYOUT_FILES := $(shell python3 -c 'import json; print(" ".join(json
 CLAIM_ORDER_ARBITER := $(CLAIM_ORDER_DIR)/rtl/qlsc_bank_arbiter.sv
 CLAIM_ORDER_START := $(FINAL).odb
 CLAIM_ORDER_START_SPEF := $(FLOW_DIR)/eco/$(FLOW_DESIGN).spef
+CLAIM_ORDER_PATCHED := $(CLAIM_ORDER_DIR)/patch/eco/$(FLOW_DESIGN)
 CLAIM_ORDER_FINAL := $(CLAIM_ORDER_DIR)/final/$(FLOW_DESIGN)
 CLAIM_ORDER_VIEWS := $(CLAIM_ORDER_DIR)/views/$(FLOW_DESIGN)
 CLAIM_ORDER_BANKS := 0 1 2 3
@@ -11,7 +12,7 @@ CLAIM_ORDER_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
   $(foreach macro,$(FLOW_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 CLAIM_ORDER_PYTHON := $(CLAIM_ORDER_ECO)/cone.py $(CLAIM_ORDER_ECO)/netlist.py
 
-.PHONY: claim-order-synth claim-order-plan claim-order-eco claim-order-final claim-order-gds claim-order-views
+.PHONY: claim-order-synth claim-order-plan claim-order-patch claim-order-eco claim-order-final claim-order-gds claim-order-views
 
 # Stage inputs by content, as the flow's stages
 define claim_order_inputs
@@ -33,8 +34,10 @@ $(eval $(call claim_order_inputs,arbiter,$(FLOW_COMMON) flow/lib/synth.tcl $(CLA
   $(CLAIM_ORDER_DIR)/ports/qlsc_bank_arbiter_banks.sv))
 $(eval $(call claim_order_inputs,plan,$(CLAIM_ORDER_PYTHON) $(FINAL).v $(CLAIM_ORDER_DIR)/ports/ports.json $(CLAIM_ORDER_DIR)/synth/$(FLOW_DESIGN).v \
   $(foreach bank,$(CLAIM_ORDER_BANKS),$(CLAIM_ORDER_DIR)/arbiter/qlsc_bank_arbiter_$(bank).v)))
-$(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
+$(eval $(call claim_order_inputs,patch/eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
   $(CLAIM_ORDER_START) $(CLAIM_ORDER_START_SPEF)))
+$(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) $(CLAIM_ORDER_ECO)/repair.tcl $(CLAIM_ORDER_ECO)/common.tcl \
+  $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_PATCHED).odb))
 $(eval $(call claim_order_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb))
 $(eval $(call claim_order_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc \
   constraints/mbist.sdc $(CLAIM_ORDER_FINAL).odb))
@@ -89,12 +92,20 @@ $(CLAIM_ORDER_DIR)/plan/plan.tcl: $(CLAIM_ORDER_DIR)/plan/inputs.sha256
 	mv $@.new $@
 
 # The ECO on release 1.1's final database: patch, place, scan, clock, repair and route
+claim-order-patch: $(CLAIM_ORDER_PATCHED).odb
+
+$(CLAIM_ORDER_PATCHED).odb: $(CLAIM_ORDER_DIR)/patch/eco/inputs.sha256
+	@echo "claim_order: ECO on $(CLAIM_ORDER_START)"
+	$(call backend_run,$(CLAIM_ORDER_ECO)/eco.tcl,$(@D)/log,BUILD_DIR=$(CLAIM_ORDER_DIR)/patch CLAIM_ORDER_PLAN=$(CLAIM_ORDER_DIR)/plan/plan.tcl \
+	  CLAIM_ORDER_START=$(CLAIM_ORDER_START) CLAIM_ORDER_START_SPEF=$(CLAIM_ORDER_START_SPEF))
+
+# The repair round on the ECO's routed layout, which passes it through where nothing fails
 claim-order-eco: $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb
 
 $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb: $(CLAIM_ORDER_DIR)/eco/inputs.sha256
-	@echo "claim_order: ECO on $(CLAIM_ORDER_START)"
-	$(call backend_run,$(CLAIM_ORDER_ECO)/eco.tcl,$(@D)/log,BUILD_DIR=$(CLAIM_ORDER_DIR) CLAIM_ORDER_PLAN=$(CLAIM_ORDER_DIR)/plan/plan.tcl \
-	  CLAIM_ORDER_START=$(CLAIM_ORDER_START) CLAIM_ORDER_START_SPEF=$(CLAIM_ORDER_START_SPEF))
+	@echo "claim_order: repair round on $(CLAIM_ORDER_PATCHED).odb"
+	$(call backend_run,$(CLAIM_ORDER_ECO)/repair.tcl,$(@D)/log,BUILD_DIR=$(CLAIM_ORDER_DIR) \
+	  CLAIM_ORDER_ROUTED=$(CLAIM_ORDER_DIR)/patch/eco CLAIM_ORDER_START=$(CLAIM_ORDER_START))
 
 # Fill, final database, GDS and the delta against release 1.1, by the flow's own scripts
 claim-order-final: $(CLAIM_ORDER_FINAL).odb $(CLAIM_ORDER_FINAL).gds $(CLAIM_ORDER_DIR)/eco/delta.rpt

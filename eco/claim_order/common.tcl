@@ -1,0 +1,146 @@
+# Procedures of the claim order ECO's repair round
+# Sourced after flow/lib/open.tcl and flow/lib/corners.tcl, with ::block and ::started set.
+
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Report a step with the minutes since the start
+proc step {text} {
+  puts [format "eco: %s (%.1f min)" $text [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# Return the slew, capacitance and fanout violations that the checks list
+proc electrical_violations {log} {
+  tee -file $log -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {$kind ne "" && [string match {*(VIOLATED)*} $line]} {
+      dict incr counts $kind
+    }
+  }
+  close $stream
+  return $counts
+}
+
+# Print both corners' slack
+proc report_slack {label} {
+  foreach corner $::timing_corners {
+    step [format "%s, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
+      [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
+  }
+}
+
+# Return whether a cell is fill
+proc is_fill {inst} {
+  return [expr {[[$inst getMaster] getName] in $::fill_masters}]
+}
+
+# Return a net or an instance by name, or stop
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# Return each signal net's pins, masters and places
+proc net_pins {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Return the nets that the router's report names in its violations
+proc violation_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      lappend nets [string range $source 4 end]
+    }
+  }
+  close $stream
+  return [lsort -unique $nets]
+}
+
+# Route the nets without wires in a bounded number of passes, then the nets of what is left again
+# The router stops after 20 passes; every net that a violation names then loses its wires and is
+# routed again along its global route, for up to three rounds, and two rounds of antenna repair
+# follow. The nets taken up are added to the list named by rerouted_name.
+proc route_changed {reports rerouted_name} {
+  upvar $rerouted_name rerouted
+  set arguments [list -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter 20]
+  detailed_route {*}$arguments
+  step "detailed routing"
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [violation_nets $reports/drc.rpt]
+    if {![llength $nets]} break
+    foreach name $nets {
+      set net [find_net $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
+    detailed_route {*}$arguments
+    step "[llength $nets] nets of the violations routed again, round $round"
+  }
+  for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    connect_supplies
+    detailed_route {*}$arguments
+    step "antenna round $round"
+  }
+  check_antennas -report_file $reports/antenna.rpt
+}
+
+# Stop on what the router left
+# The stage's database is written first, so that the violations can be looked at in it.
+proc stop_on_violations {report} {
+  set stream [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$violations > 0} {
+    error "eco: detailed routing left $violations violations, see $report"
+  }
+  step "routing violations 0"
+}
+
+# Extract, write the SPEF and time the layout on it
+# Extraction drops the router's patches from the wires in memory, so it follows the write.
+proc extract_and_report {reports label} {
+  global design
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $reports/$design.spef
+  read_corner_spef $reports/$design.spef
+  report_slack $label
+  step [format "%s, %d slew, %d capacitance and %d fanout violations" $label \
+    {*}[dict values [electrical_violations $reports/electrical.rpt]]]
+  report_corner_timing $reports
+  tee -file $reports/setup_worst.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+}

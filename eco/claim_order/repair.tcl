@@ -1,0 +1,233 @@
+# Claim order ECO: repair round on the routed layout
+#
+# Times the routed layout of the patch stage (eco.tcl) on its own extraction. Where setup, hold or
+# the electrical limits fail, it repairs the changed paths by sizing and buffering alone, places
+# what changed among the locked start, routes the changed nets again, and times the result on a
+# new extraction. Only the cells that the ECO added or resized, and the cells on their nets, may
+# change: every other cell and net is held, so that the start keeps its places and wires. Where
+# nothing fails, the routed layout passes through unchanged. Writes the stage's database, from which
+# fill, GDS and views follow.
+
+source $::env(FLOW_SETUP)
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+source [file dirname [info script]]/common.tcl
+
+set routed $::env(CLAIM_ORDER_ROUTED)
+set reports $::env(BUILD_DIR)/eco
+file mkdir $reports
+set_thread_count $flow_threads
+read_corner_views
+read_db $routed/$design.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_data_slew_target
+set_wire_parasitics
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
+set_flow_dont_use
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# The patch stage's lists, which this stage extends
+foreach name {rerouted_nets displaced_fill} {
+  file copy -force $routed/$name.txt $reports/$name.txt
+}
+
+# Time the routed layout on the patch stage's extraction
+file copy -force $routed/$design.spef $reports/routed.spef
+read_corner_spef $reports/routed.spef
+report_slack "repair, routed"
+set failing [dict values [electrical_violations $reports/electrical_routed.rpt]]
+set setup_slack [corner_slack slow max]
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $timing_corners {corner_slack $corner min}]]
+if {$setup_slack >= 0 && $hold_slack >= 0 && [tcl::mathfunc::max {*}$failing] == 0} {
+  step "repair, nothing fails: the routed layout passes unchanged"
+  save_stage eco
+  file copy -force $routed/$design.spef $reports/$design.spef
+  report_corner_timing $reports
+  exit
+}
+
+# The cells that may change: those that the ECO added or resized, and every cell on their nets
+# Only cells that the ECO added may move; a start cell keeps its place.
+# Clock and supply nets stay held, and so does every cell that no such net reaches.
+exec openroad -python -no_init -no_splash [file dirname [info script]]/new_cells.py --start $::env(CLAIM_ORDER_START) \
+  --db $routed/$design.odb --out $reports/new_cells.txt >@ stdout 2>@ stderr
+set stream [open $reports/new_cells.txt]
+set new_names {}
+set is_new [dict create]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign [split $line " "] name kind
+  lappend new_names $name
+  if {$kind eq "added"} {
+    dict set is_new $name 1
+  }
+}
+close $stream
+set free_cells [dict create]
+set free_nets [dict create]
+foreach name $new_names {
+  set inst [find_inst $name]
+  dict set free_cells $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    dict set free_nets [$net getName] 1
+    foreach other [$net getITerms] {
+      dict set free_cells [[$other getInst] getName] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free_cells [$inst getName]] && ![is_fill $inst]} {
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]]} {
+    lappend held $net
+  }
+}
+step "repair, [dict size $free_cells] cells on [dict size $free_nets] nets free, [llength $held] cells and nets held"
+
+# Global routes of the routed layout, which incremental routing builds on
+global_route -congestion_iterations 10 -allow_congestion
+global_route -start_incremental
+set start_pins [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extraction, by sizing and buffering alone
+# Pin swaps, clones and split loads would connect pins to held nets, which the database refuses.
+foreach object $held {
+  $object setDoNotTouch 1
+}
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $eco_setup_target -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_slack "repair, repaired on the extraction and estimates"
+
+# Place what repair added or resized among the locked start
+# A cell of the start keeps its place: resized, it keeps its new size only if the fill beside it
+# makes room, else it goes back to its old size. Added cells, and resized cells that the ECO
+# added, are legalized after every fill cell is taken out; fill that no cell then covers goes back
+# under its own name, place and orientation.
+set moving {}
+set resized_start {}
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_fill $inst]} continue
+  if {![dict exists $masters $name]} {
+    lappend moving $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $is_new $name]} {
+      lappend moving $inst
+    } else {
+      lappend resized_start $inst
+    }
+  }
+}
+set fill {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+foreach inst $resized_start {
+  set box [$inst getBBox]
+  foreach span [dict get $spans [$box yMin]] {
+    lassign $span low high other
+    if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+      incr reverted
+      break
+    }
+  }
+}
+set is_moving [dict create]
+foreach inst $moving {
+  dict set is_moving [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $moving]} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set covered [dict create]
+foreach inst [concat $moving $resized_start] {
+  set box [$inst getBBox]
+  dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set stream [open $reports/displaced_fill.txt a]
+set displaced 0
+foreach item $fill {
+  lassign $item name master x y orient
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set clear 1
+  if {[dict exists $covered $y]} {
+    foreach span [dict get $covered $y] {
+      lassign $span low high
+      if {$x + $width > $low && $x < $high} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {$clear} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  } else {
+    puts $stream "$name $master"
+    incr displaced
+  }
+}
+close $stream
+connect_supplies
+check_placement -verbose
+step "repair, [llength $moving] cells placed, [llength $resized_start] start cells resized in place of which $reverted went back, $displaced fill cells displaced"
+
+# Route the nets whose pins changed or moved again
+set rerouted {}
+dict for {name pins} [net_pins] {
+  set net [$block findNet $name]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental
+step "repair, [llength $rerouted] nets changed, routing them again"
+route_changed $reports rerouted
+set stream [open $reports/rerouted_nets.txt a]
+puts $stream [join $rerouted \n]
+close $stream
+save_stage eco
+stop_on_violations $reports/drc.rpt
+
+# Time the repaired layout on its own extraction
+extract_and_report $reports "repair, routed again"
