@@ -87,8 +87,9 @@ proc violation_nets {report} {
 
 # Route the nets without wires in a bounded number of passes, then the nets of what is left again
 # The router stops after 20 passes; every net that a violation names then loses its wires and is
-# routed again along its global route, for up to three rounds, and two rounds of antenna repair
-# follow. The nets taken up are added to the list named by rerouted_name.
+# routed again along its global route, for up to three rounds. The nets taken up are added to the
+# list named by rerouted_name. The routed database is written to the reports folder before the
+# antenna rounds.
 proc route_changed {reports rerouted_name} {
   upvar $rerouted_name rerouted
   set arguments [list -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter 20]
@@ -109,13 +110,73 @@ proc route_changed {reports rerouted_name} {
     detailed_route {*}$arguments
     step "[llength $nets] nets of the violations routed again, round $round"
   }
+  write_db $reports/routed.odb
+  repair_antenna_rounds $reports $arguments
+}
+
+# Repair antennas on the routed layout, for up to two rounds
+# Every start gap holds fill, and the diodes need free sites (DPL-0036 in run 206): each round takes
+# the fill out, lets repair_antennas place its diodes, and puts back under its own name, place and
+# orientation the fill that no diode covers. The fill that diodes displace is added to
+# ::antenna_displaced as name and master.
+set antenna_displaced {}
+proc repair_antenna_rounds {reports arguments} {
   for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    set fill {}
+    set before [dict create]
+    foreach inst [$::block getInsts] {
+      if {[is_fill $inst]} {
+        lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+      } else {
+        dict set before [$inst getName] 1
+      }
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    set covered [dict create]
+    foreach inst [$::block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        set box [$inst getBBox]
+        dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+    set displaced [restore_fill $fill $covered]
+    lappend ::antenna_displaced {*}$displaced
     connect_supplies
     detailed_route {*}$arguments
-    step "antenna round $round"
+    step "antenna round $round, [dict size $covered] rows with diodes, [llength $displaced] fill cells displaced"
   }
   check_antennas -report_file $reports/antenna.rpt
+}
+
+# Put fill back under its own name, place and orientation where no covered span overlaps it
+# fill holds name, master, x, y and orientation; covered maps a row's bottom to its spans. Returns
+# the fill left out as name and master.
+proc restore_fill {fill covered} {
+  set displaced {}
+  foreach item $fill {
+    lassign $item name master x y orient
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set clear 1
+    if {[dict exists $covered $y]} {
+      foreach span [dict get $covered $y] {
+        lassign $span low high
+        if {$x + $width > $low && $x < $high} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    } else {
+      lappend displaced [list $name $master]
+    }
+  }
+  return $displaced
 }
 
 # Stop on what the router left

@@ -3,6 +3,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
+source [file dirname [info script]]/common.tcl
 source $::env(CLAIM_ORDER_PLAN)
 
 set reports $::env(BUILD_DIR)/eco
@@ -17,65 +18,12 @@ set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 set block [ord::get_db_block]
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set started [clock seconds]
-
-# Report a step with the minutes since the start
-proc step {text} {
-  puts [format "eco: %s (%.1f min)" $text [expr {([clock seconds] - $::started) / 60.0}]]
-}
-
-# Return the slew, capacitance and fanout violations that the checks list
-proc electrical_violations {log} {
-  tee -file $log -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set counts [dict create slew 0 capacitance 0 fanout 0]
-  set kind ""
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
-    if {$kind ne "" && [string match {*(VIOLATED)*} $line]} {
-      dict incr counts $kind
-    }
-  }
-  close $stream
-  return $counts
-}
-
-# Print both corners' slack
-proc report_slack {label} {
-  foreach corner $::timing_corners {
-    step [format "%s, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
-      [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
-  }
-}
 
 # Return the middle of an instance in database units
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Return whether a master is a fill cell
-proc is_fill {inst} {
-  return [expr {[[$inst getMaster] getName] in $::fill_masters}]
-}
-
-# Return a net by name, or stop
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: no net $name"
-  }
-  return $net
-}
-
-# Return an instance by name, or stop
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
 }
 
 # Connect a pin to a net, or to a tie cell of its own for a constant
@@ -162,23 +110,6 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Return each signal net's pins, masters and places
-proc net_pins {} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
 set start_pins [net_pins]
 
 # Time the start on the release's own extraction
@@ -970,66 +901,19 @@ if {[info exists ::env(ECO_STOP_AT_GR)]} {
   exit
 }
 
-# Return the nets that the router's report names in its violations
-proc violation_nets {report} {
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      lappend nets [string range $source 4 end]
-    }
-  }
-  close $stream
-  return [lsort -unique $nets]
-}
-
 # Route in a bounded number of passes, then route the nets of what is left again
 # In run 204 the router took the changed nets from 7,888 violations to 40 in 16 passes, and then
-# spent an hour of passes on the last 3 to 8 shorts on Metal2. The stage stops the router after
-# its passes, takes the wires off every net that a violation names, start nets included, and
-# routes those again along their global routes, for up to three rounds.
-set route_passes 20
-set route_arguments [list -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $route_passes]
-detailed_route {*}$route_arguments
-step "detailed routing"
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [violation_nets $reports/drc.rpt]
-  if {![llength $nets]} break
-  foreach name $nets {
-    set net [find_net $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {$name ni $rerouted} {
-      lappend rerouted $name
-    }
-  }
-  detailed_route {*}$route_arguments
-  step "[llength $nets] nets of the violations routed again, round $round"
-}
+# spent an hour of passes on the last 3 to 8 shorts on Metal2; common.tcl's route_changed stops it
+# after 20 passes and routes the nets of what is left again, then repairs antennas.
+route_changed $reports rerouted
 set stream [open $reports/rerouted_nets.txt w]
 puts $stream [join $rerouted \n]
 close $stream
-set antenna_cell sg13g2_antennanp
-for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-  connect_supplies
-  detailed_route {*}$route_arguments
-  step "antenna round $round"
+foreach item $::antenna_displaced {
+  dict set displaced_fill {*}$item
 }
-check_antennas -report_file $reports/antenna.rpt
 save_stage eco
-
-# Stop on what the router left
-# The database is written first, so that the violations can be looked at in it.
-set stream [open $reports/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations > 0} {
-  error "eco: detailed routing left $violations violations, see $reports/drc.rpt"
-}
-step "routing violations 0"
+stop_on_violations $reports/drc.rpt
 
 # List the fill that the new cells displaced
 set stream [open $reports/displaced_fill.txt w]
@@ -1039,14 +923,4 @@ dict for {name master} $displaced_fill {
 close $stream
 
 # Time the changed layout on its own extraction
-# Extraction drops the router's patches from the wires in memory, so it follows the write.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rules
-write_spef $reports/$design.spef
-read_corner_spef $reports/$design.spef
-report_slack "routed"
-step [format "routed, %d slew, %d capacitance and %d fanout violations" \
-  {*}[dict values [electrical_violations $reports/electrical.rpt]]]
-report_corner_timing $reports
-tee -file $reports/setup_worst.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+extract_and_report $reports "routed"

@@ -180,35 +180,15 @@ foreach inst [concat $moving $resized_start] {
   set box [$inst getBBox]
   dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set displaced [restore_fill $fill $covered]
 set stream [open $reports/displaced_fill.txt a]
-set displaced 0
-foreach item $fill {
-  lassign $item name master x y orient
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set clear 1
-  if {[dict exists $covered $y]} {
-    foreach span [dict get $covered $y] {
-      lassign $span low high
-      if {$x + $width > $low && $x < $high} {
-        set clear 0
-        break
-      }
-    }
-  }
-  if {$clear} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $cell setOrient $orient
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-  } else {
-    puts $stream "$name $master"
-    incr displaced
-  }
+foreach item $displaced {
+  puts $stream [join $item " "]
 }
 close $stream
 connect_supplies
 check_placement -verbose
-step "repair, [llength $moving] cells placed, [llength $resized_start] start cells resized in place of which $reverted went back, $displaced fill cells displaced"
+step "repair, [llength $moving] cells placed, [llength $resized_start] start cells resized in place of which $reverted went back, [llength $displaced] fill cells displaced"
 
 # Route the nets whose pins changed or moved again
 set rerouted {}
@@ -225,6 +205,11 @@ step "repair, [llength $rerouted] nets changed, routing them again"
 route_changed $reports rerouted
 set stream [open $reports/rerouted_nets.txt a]
 puts $stream [join $rerouted \n]
+close $stream
+set stream [open $reports/displaced_fill.txt a]
+foreach item $::antenna_displaced {
+  puts $stream [join $item " "]
+}
 close $stream
 save_stage eco
 stop_on_violations $reports/drc.rpt
