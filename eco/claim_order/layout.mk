@@ -34,7 +34,7 @@ $(eval $(call claim_order_inputs,arbiter,$(FLOW_COMMON) flow/lib/synth.tcl $(CLA
   $(CLAIM_ORDER_DIR)/ports/qlsc_bank_arbiter_banks.sv))
 $(eval $(call claim_order_inputs,plan,$(CLAIM_ORDER_PYTHON) $(FINAL).v $(CLAIM_ORDER_DIR)/ports/ports.json $(CLAIM_ORDER_DIR)/synth/$(FLOW_DESIGN).v \
   $(foreach bank,$(CLAIM_ORDER_BANKS),$(CLAIM_ORDER_DIR)/arbiter/qlsc_bank_arbiter_$(bank).v)))
-$(eval $(call claim_order_inputs,patch/eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
+$(eval $(call claim_order_inputs,patch/eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/common.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
   $(CLAIM_ORDER_START) $(CLAIM_ORDER_START_SPEF)))
 $(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) $(CLAIM_ORDER_ECO)/repair.tcl $(CLAIM_ORDER_ECO)/common.tcl \
   $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_PATCHED).odb))
