@@ -118,3 +118,4 @@ Records:
 - ``204-claim-order-eco-free-site.rst``
 - ``205-claim-order-eco-bounded-passes.rst``
 - ``206-claim-order-eco-over-cells.rst``
+- ``207-claim-order-eco-routed-timing.rst``

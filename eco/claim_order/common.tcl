@@ -1,6 +1,7 @@
-# Procedures of the claim order ECO's repair round
+# Procedures of the claim order ECO's patch stage and repair round
 # Sourced after flow/lib/open.tcl and flow/lib/corners.tcl, with ::block and ::started set.
 
+set claim_order_scripts [file dirname [info script]]
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Report a step with the minutes since the start
@@ -69,6 +70,31 @@ proc net_pins {} {
     dict set found [$net getName] [lsort $pins]
   }
   return $found
+}
+
+# Take the wires off the routed nets whose Metal1 or Metal2 crosses a new or resized cell
+# reference is the routed database that the wires come from; the placement in memory is written for
+# over_cells.py to compare. The nets are added to the list named by rerouted_name, and their count
+# is returned.
+proc unroute_over_cells {reports reference rerouted_name} {
+  upvar $rerouted_name rerouted
+  write_db $reports/placed.odb
+  exec openroad -python -no_init -no_splash [file join $::claim_order_scripts over_cells.py] --start $reference \
+    --placed $reports/placed.odb --out $reports/over_cells.txt >@ stdout 2>@ stderr
+  file delete $reports/placed.odb
+  set stream [open $reports/over_cells.txt]
+  set crossing [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $crossing {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  return [llength $crossing]
 }
 
 # Return the nets that the router's report names in its violations

@@ -119,6 +119,9 @@ report_slack "start"
 tee -file $reports/start_setup.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
 
 # Global routes of the start, which incremental routing builds on
+# ECO_ADJUST=1 is a judging aid, off in the make targets: it applies the flow's layer adjustments,
+# with which the incremental maze routing ran over 12 minutes without ending in a probe (run 205's
+# record).
 if {[info exists ::env(ECO_ADJUST)] && $::env(ECO_ADJUST)} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
@@ -875,26 +878,16 @@ dict for {name pins} $end_pins {
 # Route the start nets whose Metal1 or Metal2 crosses a new or resized cell again as well
 # Their wires ran over fill where the new cells' pins now stand, and the router spent its passes on
 # Metal2 shorts between them and the pins (run 205).
-write_db $reports/placed.odb
-exec openroad -python -no_init -no_splash [file dirname [info script]]/over_cells.py --start $::env(CLAIM_ORDER_START) \
-  --placed $reports/placed.odb --out $reports/over_cells.txt >@ stdout 2>@ stderr
-file delete $reports/placed.odb
-set stream [open $reports/over_cells.txt]
-set crossing [split [string trim [read $stream]] \n]
-close $stream
-foreach name $crossing {
-  set net [find_net $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend rerouted $name
-}
-step "[llength $crossing] start nets that cross new cells on Metal1 or Metal2 lose their wires"
+set crossing [unroute_over_cells $reports $::env(CLAIM_ORDER_START) rerouted]
+step "$crossing start nets that cross new cells on Metal1 or Metal2 lose their wires"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 step "[llength $rerouted] nets changed, routing them again"
 estimate_parasitics -global_routing
 report_slack "global routes"
 tee -file $reports/setup_global_route.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+# ECO_STOP_AT_GR is a judging aid, unset in the make targets: the stage ends after the global
+# routes, with their guides and database written, so that a placement can be judged before detailed
+# routing.
 if {[info exists ::env(ECO_STOP_AT_GR)]} {
   write_guides $reports/eco.guide
   write_db $reports/gr.odb

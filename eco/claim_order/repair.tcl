@@ -200,8 +200,12 @@ dict for {name pins} [net_pins] {
   }
   lappend rerouted $name
 }
+
+# The routed nets whose Metal1 or Metal2 crosses a cell that this round added or resized lose their
+# wires too, as in the patch stage
+unroute_over_cells $reports $routed/$design.odb rerouted
 global_route -end_incremental
-step "repair, [llength $rerouted] nets changed, routing them again"
+step "repair, [llength $rerouted] nets changed or crossing changed cells, routing them again"
 route_changed $reports rerouted
 set stream [open $reports/rerouted_nets.txt a]
 puts $stream [join $rerouted \n]

@@ -72,7 +72,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 |---|---|---|
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` and `layout.mk`: synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets rerouted, then fill, GDS and views (`make claim-order-final claim-order-views`) | open: runs 201 to 203 placed and stitched the patch, but the arbiters stand in the crowded crossbar column, the new cells spread up to 130 um from their pull, and the router had not converged after an hour (`runs/201` to `203`) |
+| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout; then fill, GDS and views (`make claim-order-final claim-order-views`) | open: run 207 routed the change with no violation in 66 minutes, but missed setup by 10.2 ns inside bank 2's arbiter: a bank's new cells spread over about 250 um of gaps between locked start cells and the router detours the changed nets 3 to 4 times round the crossbar column; the repair round has not run on that layout (`runs/201` to `207`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
