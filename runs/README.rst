@@ -14,7 +14,12 @@ standard-cell area without macros.
 Runs 201 and up are the ``claim_order`` ECO on a copy of run 118's final database. Their WNS and
 hold are the stage's own figures on placement estimates after repair (run 201's on the routed
 changed paths), and their DRC count is the detailed router's at the point the run reached (run 201
-finished routing, runs 202 and 203 did not). The cell area is the patched copy's synthesis.
+finished routing, runs 202 and 203 did not). The cell area is the patched copy's synthesis. From
+run 205 on the figures are the global routes' where no routed layout was extracted (runs 205, 206
+and 210), and the ECO's own extraction of the routed layout in runs 207, 208 and 211 (those of runs 208
+and 211 taken by hand, with the stage's own procedure, from the database that the stage wrote before
+it stopped on its last shorts). Hold is the worse of the two corners. Run 209 ended in a crash of
+the global router.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
@@ -61,6 +66,14 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 201   claim order ECO, first run      det. route  -6.8     --        --       --       0     --
 202   claim order ECO, bins at 65%    det. route  -0.175   -0.554    +0.167   --       1787  --
 203   claim order ECO, final patch    det. route  -0.284   -1.075    +0.168   --       3143  1,115,544
+204   claim order ECO, free site      det. route  -0.175   -0.465    --       --       3     --
+205   claim order ECO, bounded passes det. route  +0.245   0.000     -0.171   --       3965  1,115,544
+206   claim order ECO, crossing nets  det. route  -0.992   -1.347    -0.171   --       0     1,115,544
+207   claim order ECO, routed timing  ECO routed  -10.246  -370.716  -0.011   --       0     1,115,544
+208   claim order ECO, rebuilt start  ECO routed  -9.354   -385.037  -0.028   --       10    1,115,544
+209   ECO with layer adjustments      global rte  --       --        --       --       --    1,115,544
+210   ECO repair on global routes     det. route  +0.065   0.000     -0.171   --       94    1,115,544
+211   repair round on run 208         ECO routed  -5.037   -283.837  -0.025   --       2     1,115,544
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -119,3 +132,7 @@ Records:
 - ``205-claim-order-eco-bounded-passes.rst``
 - ``206-claim-order-eco-over-cells.rst``
 - ``207-claim-order-eco-routed-timing.rst``
+- ``208-claim-order-eco-rebuilt-start.rst``
+- ``209-claim-order-eco-layer-adjustments.rst``
+- ``210-claim-order-eco-repair-on-global-routes.rst``
+- ``211-claim-order-eco-repair-round.rst``

@@ -72,7 +72,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 |---|---|---|
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout; then fill, GDS and views (`make claim-order-final claim-order-views`) | open: run 207 routed the change with no violation in 66 minutes, but missed setup by 10.2 ns inside bank 2's arbiter: a bank's new cells spread over about 250 um of gaps between locked start cells and the router detours the changed nets 3 to 4 times round the crossbar column; the repair round has not run on that layout (`runs/201` to `207`) |
+| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout; then fill, GDS and views (`make claim-order-final claim-order-views`) | open: no ECO layout has met timing. Run 207 routed the change clean but missed setup by 10.2 ns inside bank 2's arbiter; run 208, on release 1.1 rebuilt in an empty build folder (its flow ECO stage printed run 118's lines), left 10 Metal5 shorts and read -9.354 ns on its extraction; the repair round on that layout routed it again down to 2 Metal5 shorts and read -5.037 ns on its extraction, the best routed figure so far (run 211); a second repair on the global routes met setup there (+0.065 ns) but its detailed routing was stopped unfinished (run 210, not taken); the flow's layer adjustments crash the incremental global router (run 209). The causes: a bank's new cells spread over 250 to 320 um of small gaps between locked start cells, and the router lays the changed nets 2.3 to 2.8 times their half-perimeter round the crossbar column (`runs/201` to `211`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
