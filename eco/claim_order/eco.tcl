@@ -779,86 +779,94 @@ step "scan and clock"
 # Repair the touched cone alone
 # Every net whose pins did not change, and every start cell on none of the changed nets, is
 # held by dont_touch, so that repair sizes and buffers only the new cells and the changed nets
-# with their drivers and loads.
-set is_new [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $start_masters [$inst getName]]} {
-    dict set is_new [$inst getName] 1
-  }
-}
-set touched_nets [dict create]
-set free_cells [dict create]
-set held {}
-dict for {name pins} [net_pins] {
-  set net [$block findNet $name]
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-    dict set touched_nets $name 1
-    foreach iterm [$net getITerms] {
-      dict set free_cells [[$iterm getInst] getName] 1
-    }
-  } else {
-    lappend held $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $free_cells [$inst getName]] && ![is_fill $inst]} {
-    lappend held $inst
-  }
-}
-foreach object $held {
-  $object setDoNotTouch 1
-}
-step "[dict size $touched_nets] changed nets and [dict size $free_cells] cells on them free for repair, [llength $held] cells and nets held"
-
-estimate_parasitics -placement
-report_slack "placed, on estimates"
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-tee -file $reports/setup_placed.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
-
-# Repair by sizing and buffering alone
-# Pin swaps, clones and split loads would connect pins to held nets, which the database refuses.
-repair_design -slew_margin 15 -cap_margin 15
-report_slack "electrical repair, on estimates"
-repair_timing -setup -setup_margin $eco_setup_target -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# with their drivers and loads. The round runs on the placement's estimates, and again on the
+# global routes: in run 208 the estimates read -0.175 ns after repair and the global routes
+# -0.846 ns, with a nor4_1 and a nand4_1 of bank 2's arbiter each driving about 0.07 to 0.08 pF
+# of wire to one load. Returns the cells that the round added or resized.
 set eco_hold_margin 0.06
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-report_slack "repaired, on estimates"
+proc repair_touched {label} {
+  global block start_masters start_pins reports eco_setup_target eco_hold_margin is_new
+  set is_new [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_masters [$inst getName]]} {
+      dict set is_new [$inst getName] 1
+    }
+  }
+  set touched_nets [dict create]
+  set free_cells [dict create]
+  set held {}
+  dict for {name pins} [net_pins] {
+    set net [$block findNet $name]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+      dict set touched_nets $name 1
+      foreach iterm [$net getITerms] {
+        dict set free_cells [[$iterm getInst] getName] 1
+      }
+    } else {
+      lappend held $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $free_cells [$inst getName]] && ![is_fill $inst]} {
+      lappend held $inst
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  step "[dict size $touched_nets] changed nets and [dict size $free_cells] cells on them free for repair, [llength $held] cells and nets held"
 
-# Place the cells that repair added or resized
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_fill $inst]} continue
-  if {![dict exists $masters $name]} {
-    lappend added $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+  report_slack "$label"
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set tag [string map {" " _ "," ""} $label]
+  tee -file $reports/setup_$tag.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
+
+  # Repair by sizing and buffering alone
+  # Pin swaps, clones and split loads would connect pins to held nets, which the database refuses.
+  repair_design -slew_margin 15 -cap_margin 15
+  report_slack "electrical repair, $label"
+  repair_timing -setup -setup_margin $eco_setup_target -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+  report_slack "repaired, $label"
+
+  # Place the cells that repair added or resized
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst]} continue
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set reverted 0
+  set moving $added
+  foreach inst [fit_in_place $resized] {
+    if {[dict exists $is_new [$inst getName]]} {
+      lappend moving $inst
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+      incr reverted
+    }
+  }
+  if {[llength $moving]} {
+    index_runs
+    place_on_runs $moving
+    connect_supplies
+    legalize $moving
+  }
+  step "repair, $label, added [llength $added] cells and resized [llength $resized], of which $reverted start cells went back to their size"
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
-set reverted 0
-set moving $added
-foreach inst [fit_in_place $resized] {
-  if {[dict exists $is_new [$inst getName]]} {
-    lappend moving $inst
-  } else {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-    incr reverted
-  }
-}
-if {[llength $moving]} {
-  index_runs
-  place_on_runs $moving
-  connect_supplies
-  legalize $moving
-}
-step "repair added [llength $added] cells and resized [llength $resized], of which $reverted start cells went back to their size"
-foreach object $held {
-  $object setDoNotTouch 0
-}
+estimate_parasitics -placement
+repair_touched "on estimates"
 
 # Route the changed nets again
 # Nets whose pins changed or moved lose their wires and are routed again through the incremental
@@ -883,7 +891,28 @@ step "$crossing start nets that cross new cells on Metal1 or Metal2 lose their w
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 step "[llength $rerouted] nets changed, routing them again"
 estimate_parasitics -global_routing
-report_slack "global routes"
+
+# Repair again on the global routes, and route what that round changed
+# The changed nets lose their wires, as do the start nets that cross the cells that this round
+# added or resized.
+global_route -start_incremental
+repair_touched "on global routes"
+dict for {name pins} [net_pins] {
+  set net [$block findNet $name]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins && [$net getNonDefaultRule] eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
+set crossing [unroute_over_cells $reports $::env(CLAIM_ORDER_START) rerouted]
+step "$crossing start nets that cross new cells on Metal1 or Metal2 lose their wires"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_repair.rpt
+step "[llength $rerouted] nets changed, routing them again"
+estimate_parasitics -global_routing
+report_slack "global routes, repaired"
 tee -file $reports/setup_global_route.rpt -quiet {report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
 # ECO_STOP_AT_GR is a judging aid, unset in the make targets: the stage ends after the global
 # routes, with their guides and database written, so that a placement can be judged before detailed
