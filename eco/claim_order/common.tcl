@@ -38,6 +38,41 @@ proc is_fill {inst} {
   return [expr {[[$inst getMaster] getName] in $::fill_masters}]
 }
 
+# Report the half-perimeters of the signal nets that reach a set of cells
+# Nets of more than 40 pins, such as resets and enables, are left out: their spread is the start's.
+proc report_new_nets {label insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set lengths {}
+  dict for {name net} $nets {
+    if {[llength [$net getITerms]] > 40} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    lappend lengths [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  }
+  set lengths [lsort -real $lengths]
+  set count [llength $lengths]
+  if {!$count} {
+    error "eco: no net reaches the cells of $label"
+  }
+  step [format "%s, %d nets, half-perimeter sum %.0f um, median %.1f um, 90th percentile %.1f um, largest %.1f um" \
+    $label $count [tcl::mathop::+ {*}$lengths] [lindex $lengths [expr {$count / 2}]] \
+    [lindex $lengths [expr {$count * 9 / 10}]] [lindex $lengths end]]
+}
+
 # Return a net or an instance by name, or stop
 proc find_net {name} {
   set net [$::block findNet $name]
@@ -207,10 +242,14 @@ proc restore_fill {fill covered} {
 
 # Stop on what the router left
 # The stage's database is written first, so that the violations can be looked at in it.
-proc stop_on_violations {report} {
+proc violation_count {report} {
   set stream [open $report]
   set violations [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
+  return $violations
+}
+proc stop_on_violations {report} {
+  set violations [violation_count $report]
   if {$violations > 0} {
     error "eco: detailed routing left $violations violations, see $report"
   }

@@ -501,33 +501,86 @@ proc legalize {insts} {
   puts "eco: [llength $insts] cells legalized, $displaced fill cells displaced"
 }
 
-# Place the new flops first, on the runs of fill nearest to their pull
-# A scan flop is 16.8 um wide, and the fill beside the crossbar holds few runs that long, so the
-# flops spread further than the logic. The banks take turns, so that none takes all near runs.
+# Place the new cells by global placement, fenced, among the locked start
+# All fill comes out, the start is locked, and only the new cells and their tie cells move, inside
+# one region about the mean of their pulled places: a square grown until its free sites hold
+# fence_room times the new cells' area. Placing each cell on the run of fill nearest to its pull
+# (runs 201 to 208) spread every bank's arbiter over the whole crossbar column, 500 um tall, so that
+# nets inside one arbiter ran 250 to 324 um; the placer keeps each net's cells together. Unfenced,
+# it pushed them into the die's emptiest corners instead (median net 1,788 um in a trial). Each new
+# cell keeps a free site on each side, so that the router reaches its pins and those of the start.
+# The fill that no new cell covers goes back under its own name, place and orientation.
 set flops [lmap name $patch_new_flops {find_inst $name}]
-puts "eco: [index_runs] runs of fill"
-set queues [dict create]
-foreach inst $flops {
-  dict lappend queues [regsub {\.[^.]*$} [$inst getName] {}] $inst
-}
-set order {}
-for {set index 0} {[llength $order] < [llength $flops]} {incr index} {
-  foreach group [dict keys $queues] {
-    set queue [dict get $queues $group]
-    if {$index < [llength $queue]} {
-      lappend order [lindex $queue $index]
-    }
+set taken_fill {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend taken_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
   }
 }
-puts [format "eco: %d flops placed %.1f um from their pull on average" [llength $flops] \
-  [ord::dbu_to_microns [place_on_runs $order]]]
-
-# Pull the logic again between the placed flops, and place it on the runs nearest to that
-set logic [lmap inst $moving {expr {$inst in $flops ? [continue] : $inst}}]
-relax $logic 40
-puts [format "eco: %d other cells placed %.1f um from their pull on average" [llength $logic] \
-  [ord::dbu_to_microns [place_on_runs $logic]]]
+set new_area 0.0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $moving {
+  set master [$inst getMaster]
+  set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight]}]
+  lassign [centre $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set mid_x [expr {$sum_x / [llength $moving]}]
+set mid_y [expr {$sum_y / [llength $moving]}]
+set fence_room 2.5
+set core [$block getCoreArea]
+for {set half [ord::microns_to_dbu 50]} {1} {incr half [ord::microns_to_dbu 5]} {
+  set x0 [expr {max([$core xMin], int($mid_x - $half))}]
+  set y0 [expr {max([$core yMin], int($mid_y - $half))}]
+  set x1 [expr {min([$core xMax], int($mid_x + $half))}]
+  set y1 [expr {min([$core yMax], int($mid_y + $half))}]
+  set free 0.0
+  foreach item $taken_fill {
+    lassign $item name master x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set fill_master [[ord::get_db] findMaster $master]
+      set free [expr {$free + double([$fill_master getWidth]) * [$fill_master getHeight]}]
+    }
+  }
+  if {$free >= $fence_room * $new_area} break
+}
+step [format "fence %.1f %.1f %.1f %.1f um, %.0f um2 free for %.0f um2 of new cells" \
+  [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+  [expr {$free / 1e6}] [expr {$new_area / 1e6}]]
+set region [odb::dbRegion_create $block claim_order_fence]
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region claim_order_fence]
+foreach inst $moving {
+  $group addInst $inst
+}
+set is_moving [dict create]
+foreach inst $moving {
+  dict set is_moving [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -density 0.8 -skip_io -overflow 0.1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set padded [lmap inst $moving {sta::find_instance [$inst getName]}]
+set_placement_padding -instances $padded -left 1 -right 1
 legalize $moving
+set_placement_padding -instances $padded -left 0 -right 0
+foreach inst $moving {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+report_new_nets "new cells placed" $moving
 step "new cells placed"
 
 # Trace the scan chains from their inputs
@@ -906,7 +959,6 @@ foreach item $::antenna_displaced {
   dict set displaced_fill {*}$item
 }
 save_stage eco
-stop_on_violations $reports/drc.rpt
 
 # List the fill that the new cells displaced
 set stream [open $reports/displaced_fill.txt w]
@@ -917,3 +969,7 @@ close $stream
 
 # Time the changed layout on its own extraction
 extract_and_report $reports "routed"
+
+# Routing violations that are left go to the repair round, which routes their nets again and stops
+# on any that it leaves (runs 208 and 211: 10 Metal5 shorts here, 2 after the round)
+step "routing violations [violation_count $reports/drc.rpt], left to the repair round"

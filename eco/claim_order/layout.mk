@@ -144,3 +144,14 @@ $(CLAIM_ORDER_VIEWS)_%.sdc: $(CLAIM_ORDER_VIEWS).spef
 
 $(CLAIM_ORDER_VIEWS)_%.lib: $(CLAIM_ORDER_VIEWS).spef
 	$(call backend_run,flow/lib/views.tcl,$(@D)/lib_$*.log,BUILD_DIR=$(CLAIM_ORDER_DIR) VIEW=$*)
+
+# Picture of the patch stage's routed layout around the arbiters, with the arbiters' cells
+# highlighted (the start's and the new): written to doc/claim_order_patch.png
+CLAIM_ORDER_IMAGE_AREA ?= 1150 150 1850 700
+.PHONY: claim-order-image
+claim-order-image: $(CLAIM_ORDER_PATCHED).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=doc/claim_order_patch.png IMAGE_WIDTH=1600 IMAGE_ROUTES=1 \
+	  IMAGE_HIDE="Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1" \
+	  IMAGE_AREA="$(CLAIM_ORDER_IMAGE_AREA)" IMAGE_HIGHLIGHT='data_xbar.bank*arbiter*' \
+	  timeout 600 openroad -no_splash -gui flow/lib/image.tcl > $(CLAIM_ORDER_DIR)/patch/image.log 2>&1
+	@ls -l doc/claim_order_patch.png

@@ -1,12 +1,12 @@
 # Claim order ECO: repair round on the routed layout
 #
 # Times the routed layout of the patch stage (eco.tcl) on its own extraction. Where setup, hold or
-# the electrical limits fail, it repairs the changed paths by sizing and buffering alone, places
-# what changed among the locked start, routes the changed nets again, and times the result on a
-# new extraction. Only the cells that the ECO added or resized, and the cells on their nets, may
-# change: every other cell and net is held, so that the start keeps its places and wires. Where
-# nothing fails, the routed layout passes through unchanged. Writes the stage's database, from which
-# fill, GDS and views follow.
+# the electrical limits fail, or the patch stage left routing violations, it repairs the changed
+# paths by sizing and buffering alone, places what changed among the locked start, routes the
+# changed nets and the violations' nets again, and times the result on a new extraction. Only the
+# cells that the ECO added or resized, and the cells on their nets, may change: every other cell and
+# net is held, so that the start keeps its places and wires. Where nothing fails, the routed layout
+# passes through unchanged. Writes the stage's database, from which fill, GDS and views follow.
 
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
@@ -40,7 +40,9 @@ report_slack "repair, routed"
 set failing [dict values [electrical_violations $reports/electrical_routed.rpt]]
 set setup_slack [corner_slack slow max]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $timing_corners {corner_slack $corner min}]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && [tcl::mathfunc::max {*}$failing] == 0} {
+set left_nets [violation_nets $routed/drc.rpt]
+step "repair, [violation_count $routed/drc.rpt] routing violations of the patch stage on [llength $left_nets] nets"
+if {$setup_slack >= 0 && $hold_slack >= 0 && [tcl::mathfunc::max {*}$failing] == 0 && ![llength $left_nets]} {
   step "repair, nothing fails: the routed layout passes unchanged"
   save_stage eco
   file copy -force $routed/$design.spef $reports/$design.spef
@@ -195,6 +197,16 @@ set rerouted {}
 dict for {name pins} [net_pins] {
   set net [$block findNet $name]
   if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+
+# The nets of the patch stage's routing violations lose their wires too
+foreach name $left_nets {
+  if {$name in $rerouted} continue
+  set net [find_net $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

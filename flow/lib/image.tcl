@@ -25,6 +25,11 @@ foreach layer $hidden {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# Highlight the instances whose names match the caller's pattern
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+}
+
 # Take the whole die, or the window in um that the caller gives
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
