@@ -17,7 +17,7 @@ three ways:
 - The patch stage no longer stops on the routing violations that it leaves: it writes its list of
   displaced fill and its extraction, reports the count, and leaves the violations to the repair
   round, which routes their nets again with its own and stops on any that it leaves.
-- Both stages report the half-perimeters of the nets that reach the new cells.
+- The patch stage reports the half-perimeters of the nets that reach the new cells.
 
 A trial of the same placement without the fence (judged after placement, not routed) pushed the new
 cells into the die's emptiest corners: the nets' median half-perimeter came to 1,788 um.
@@ -63,3 +63,54 @@ density of 0.9, run by hand at 7 threads with the group removed before legalizat
 kept, the detailed placer crashed with signal 11 in its group legalization under padding), gave
 nearly the same nets (half-perimeter sum 107,385 um), routed clean in 12 passes and read -8.316 ns
 (TNS -609.4 ns). A tighter fence does not shorten the nets.
+
+Repair round
+------------
+
+The repair round (``repair.tcl``, unchanged but for taking up the patch stage's violations, of which
+there were none) ran on the patch stage's layout in the same make run::
+
+   eco: repair, routed, slow corner setup WNS -8.906 ns, TNS -517.050 ns, hold WNS 0.127 ns, TNS 0.000 ns (0.7 min)
+   eco: repair, 1755 cells on 1462 nets free, 211744 cells and nets held (0.8 min)
+   eco: repair, repaired on the extraction and estimates, slow corner setup WNS -2.995 ns, TNS -116.834 ns, hold WNS 0.127 ns, TNS 0.000 ns (2.0 min)
+   eco: repair, 323 cells placed, 49 start cells resized in place of which 19 went back, 161 fill cells displaced (2.2 min)
+   eco: repair, 1395 nets changed or crossing changed cells, routing them again (5.4 min)
+
+Setup repair resized 269 cells and inserted no buffer: the resizer printed its
+``makeBufferedNet failed`` warning (RSZ-0075) for drivers in the arbiters up to its message limit
+of 1,000, and stopped at -2.995 ns on its estimates; the electrical repair before it had inserted 34
+buffers. Detailed routing of the round went from 11,326 violations after its first pass to 5,605,
+5,468, 4,011, 2,857, 1,849, 1,264, 1,227, 1,153, 1,136, 638, 421, 351, 351, 349, 340, 337, 1,766, 638
+and 340 in its 20 passes (173 minutes; 629 of the 1,136 after the tenth pass were Metal2 shorts),
+against 9 passes and 19 minutes for the patch stage's 2,131 nets. Its first round on the
+violations' nets went from 184 to 1,623, 1,036, 1,134, 1,005, 798, 603 and 584, and the run was
+stopped there, 3 hours and 20 minutes into the round's routing, without a database or an extraction
+of the round. The round is therefore not judged on routed timing. In run 211, whose round was
+routed to 2 shorts, the round's estimate (-4.770 ns) was 0.27 ns better than its routed figure.
+
+Trials beside the run
+---------------------
+
+All by hand on the same start and plan, in their own build folders, none taken:
+
+- Padding the repair round's new cells by a site each side (6 threads): the first pass of detailed
+  routing left 13,826 violations against 11,326 without padding, so the round's violations are not
+  from cells abutting the start. Stopped after that pass.
+- The fenced placement with the placer's timing-driven mode (6 threads): the same placement to the
+  unit (half-perimeter sum 106,230 um); the mode reweights nothing here. Stopped at the global
+  routes.
+- The patch stage's repair on estimates with the wire's resistance and capacitance per um doubled,
+  after the doubled capacitance that the routed extraction gave the arbiters' nets against the
+  global routes (6 threads): repair added 515 cells and resized 296 (against 115 and 51), the global
+  routes read -4.162 ns, detailed routing of its 2,957 nets went from 10,209 violations to 14 in 20
+  passes (51 minutes), and its rounds on the violations' nets were at 17 when it was stopped,
+  without an extraction.
+
+Conclusion
+----------
+
+The fenced placement makes the patch stage route clean and fast, and it stays in the stage. It does
+not make the arbiters' longer nets short enough: the routed slack of the patch stage is -8.906 ns,
+and the repair round, whose buffering fails and whose new cells crowd Metal2 in the crossbar column,
+has not been routed to a judged figure. The repair round's buffering (RSZ-0075 on the arbiters'
+drivers) is the next thing to find the cause of.

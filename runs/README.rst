@@ -16,10 +16,11 @@ hold are the stage's own figures on placement estimates after repair (run 201's 
 changed paths), and their DRC count is the detailed router's at the point the run reached (run 201
 finished routing, runs 202 and 203 did not). The cell area is the patched copy's synthesis. From
 run 205 on the figures are the global routes' where no routed layout was extracted (runs 205, 206
-and 210), and the ECO's own extraction of the routed layout in runs 207, 208 and 211 (those of runs 208
+and 210), and the ECO's own extraction of the routed layout in runs 207, 208, 211 and 212 (those of runs 208
 and 211 taken by hand, with the stage's own procedure, from the database that the stage wrote before
-it stopped on its last shorts). Hold is the worse of the two corners. Run 209 ended in a crash of
-the global router.
+it stopped on its last shorts; run 212's is its patch stage's, since its repair round was stopped in
+detailed routing). Hold is the worse of the two corners. Run 209 ended in a crash of the global
+router.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
@@ -74,6 +75,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 209   ECO with layer adjustments      global rte  --       --        --       --       --    1,115,544
 210   ECO repair on global routes     det. route  +0.065   0.000     -0.171   --       94    1,115,544
 211   repair round on run 208         ECO routed  -5.037   -283.837  -0.025   --       2     1,115,544
+212   claim order ECO, fenced place   ECO routed  -8.906   -517.050  -0.009   --       0     1,115,544
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -136,3 +138,4 @@ Records:
 - ``209-claim-order-eco-layer-adjustments.rst``
 - ``210-claim-order-eco-repair-on-global-routes.rst``
 - ``211-claim-order-eco-repair-round.rst``
+- ``212-claim-order-eco-fenced-placement.rst``

@@ -72,7 +72,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 |---|---|---|
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed on fill beside its pull, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout; then fill, GDS and views (`make claim-order-final claim-order-views`) | open: no ECO layout has met timing. Run 207 routed the change clean but missed setup by 10.2 ns inside bank 2's arbiter; run 208, on release 1.1 rebuilt in an empty build folder (its flow ECO stage printed run 118's lines), left 10 Metal5 shorts and read -9.354 ns on its extraction; the repair round on that layout routed it again down to 2 Metal5 shorts and read -5.037 ns on its extraction, the best routed figure so far (run 211); a second repair on the global routes met setup there (+0.065 ns) but its detailed routing was stopped unfinished (run 210, not taken); the flow's layer adjustments crash the incremental global router (run 209). The causes: a bank's new cells spread over 250 to 320 um of small gaps between locked start cells, and the router lays the changed nets 2.3 to 2.8 times their half-perimeter round the crossbar column (`runs/201` to `211`) |
+| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair round; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout that also routes those violations' nets again; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. With the fenced placement (run 212) the patch stage routed the change clean in 33 minutes and read -8.906 ns on its extraction; its repair round reached -2.995 ns on its estimates, but its detailed routing had not converged (340 violations after 20 passes, 173 minutes) when it was stopped. The best routed figure is still run 211's -5.037 ns with 2 Metal5 shorts; run 207 routed clean at -10.246 ns; the flow's layer adjustments crash the incremental global router (run 209). The causes: an arbiter's nets reach start logic spread over about 250 by 150 um, and the router lays its longer nets 2.5 to 4 times their half-perimeter, so the size-1 cells that synthesis gave them drive 0.1 to 0.2 pF; the repair round's buffering fails (RSZ-0075) and its new cells crowd Metal2 (`runs/201` to `212`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
@@ -164,6 +164,7 @@ Other targets:
 | `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
 | `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
 | `make claim-order-final`, `make claim-order-views` | the claim_order ECO on release 1.1's final database, then fill, GDS and the hand-off views under `build/claim_order/` |
+| `make claim-order-image` | a picture of the patch stage's routed layout around the arbiters, with their cells highlighted, into `doc/claim_order_patch.png` (run 212's is committed) |
 | `make claim-order-frozen-except` | writes the claim_order configuration's frozen exceptions from the ECO's cone and displaced-fill lists |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
