@@ -106,11 +106,25 @@ All by hand on the same start and plan, in their own build folders, none taken:
   passes (51 minutes), and its rounds on the violations' nets were at 17 when it was stopped,
   without an extraction.
 
+Probe of the repair round's buffering
+-------------------------------------
+
+After the run was stopped, the repair round's setup repair was run by hand (8 threads) on the patch
+stage's layout and extraction, in two copies of ``repair.tcl`` that end after the repair and leave
+out its electrical repair. With every net free for repair (only cells held), the resizer still
+printed RSZ-0075 for the arbiters' drivers, so the held nets are not the cause. With
+``estimate_parasitics -global_routing`` after the incremental global routes, so that the global
+routes' estimates replaced the extraction, it printed no RSZ-0075, inserted 4 buffers, resized 16
+cells and ended at +0.063 ns on those estimates, with hold at -0.297 ns (slow) and -0.156 ns (fast)
+on them. The buffering therefore fails when the only parasitics are the read SPEF's; on the global
+routes' estimates it works, but those estimates read the patch stage -1.783 ns where its extraction
+read -8.906 ns. Neither copy was placed or routed.
+
 Conclusion
 ----------
 
 The fenced placement makes the patch stage route clean and fast, and it stays in the stage. It does
 not make the arbiters' longer nets short enough: the routed slack of the patch stage is -8.906 ns,
 and the repair round, whose buffering fails and whose new cells crowd Metal2 in the crossbar column,
-has not been routed to a judged figure. The repair round's buffering (RSZ-0075 on the arbiters'
-drivers) is the next thing to find the cause of.
+has not been routed to a judged figure. The repair round's buffering needs an estimate of the nets
+that it makes, beside the extraction of the nets that it keeps; giving it both is the next step.
