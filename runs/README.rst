@@ -19,8 +19,9 @@ run 205 on the figures are the global routes' where no routed layout was extract
 and 210), and the ECO's own extraction of the routed layout in runs 207, 208, 211 and 212 (those of runs 208
 and 211 taken by hand, with the stage's own procedure, from the database that the stage wrote before
 it stopped on its last shorts; run 212's is its patch stage's, since its repair round was stopped in
-detailed routing). Hold is the worse of the two corners. Run 209 ended in a crash of the global
-router.
+detailed routing). Run 213's are its repair round's on the extraction and estimates, with the
+detailed router's count when it was stopped; run 214's are those of its last repair round's own
+extraction. Hold is the worse of the two corners. Run 209 ended in a crash of the global router.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
@@ -76,6 +77,8 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 210   ECO repair on global routes     det. route  +0.065   0.000     -0.171   --       94    1,115,544
 211   repair round on run 208         ECO routed  -5.037   -283.837  -0.025   --       2     1,115,544
 212   claim order ECO, fenced place   ECO routed  -8.906   -517.050  -0.009   --       0     1,115,544
+213   repair round estimates          det. route  -0.032   -0.043    +0.005   --       8612  1,115,544
+214   start counted in the fence      ECO routed  -0.909   -15.551   -0.050   --       0     1,115,544
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -139,3 +142,5 @@ Records:
 - ``210-claim-order-eco-repair-on-global-routes.rst``
 - ``211-claim-order-eco-repair-round.rst``
 - ``212-claim-order-eco-fenced-placement.rst``
+- ``213-claim-order-repair-estimates.rst``
+- ``214-claim-order-counted-fence.rst``

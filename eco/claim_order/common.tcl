@@ -180,7 +180,11 @@ proc route_changed {reports rerouted_name} {
 # the fill out, lets repair_antennas place its diodes, and puts back under its own name, place and
 # orientation the fill that no diode covers. The fill that diodes displace is added to
 # ::antenna_displaced as name and master.
+# With ::antenna_global_route set, the whole layout is routed globally again after the diodes go in:
+# where the full global routing had left congestion, detailed routing refused the guides that
+# repair_antennas left (DRT-0352 "Input route guides are congested", run 214's second round).
 set antenna_displaced {}
+set antenna_global_route 0
 proc repair_antenna_rounds {reports arguments} {
   for {set round 1} {$round <= 2 && [check_antennas -report_file $reports/antenna_$round.rpt]} {incr round} {
     set fill {}
@@ -204,6 +208,9 @@ proc repair_antenna_rounds {reports arguments} {
     set displaced [restore_fill $fill $covered]
     lappend ::antenna_displaced {*}$displaced
     connect_supplies
+    if {$::antenna_global_route} {
+      global_route -congestion_iterations 10 -allow_congestion
+    }
     detailed_route {*}$arguments
     step "antenna round $round, [dict size $covered] rows with diodes, [llength $displaced] fill cells displaced"
   }

@@ -503,13 +503,18 @@ proc legalize {insts} {
 
 # Place the new cells by global placement, fenced, among the locked start
 # All fill comes out, the start is locked, and only the new cells and their tie cells move, inside
-# one region about the mean of their pulled places: a square grown until its free sites hold
-# fence_room times the new cells' area. Placing each cell on the run of fill nearest to its pull
-# (runs 201 to 208) spread every bank's arbiter over the whole crossbar column, 500 um tall, so that
-# nets inside one arbiter ran 250 to 324 um; the placer keeps each net's cells together. Unfenced,
-# it pushed them into the die's emptiest corners instead (median net 1,788 um in a trial). Each new
-# cell keeps a free site on each side, so that the router reaches its pins and those of the start.
-# The fill that no new cell covers goes back under its own name, place and orientation.
+# one region about the mean of their pulled places. Placing each cell on the run of fill nearest to
+# its pull (runs 201 to 208) spread every bank's arbiter over the whole crossbar column, 500 um tall,
+# so that nets inside one arbiter ran 250 to 324 um; the placer keeps each net's cells together.
+# Unfenced, it pushed them into the die's emptiest corners instead (median net 1,788 um in a trial).
+# The region is a square grown until, in bins of 10 um, the room that the placement target leaves
+# beside the start's cells holds 1.2 times the new cells' area with a free site on each side. The
+# start's cells inside the square join the region's group while the placer runs: without them the
+# placer counted the region as empty (no fixed area, 13% utilization in run 212's placement). Counted,
+# the new nets' half-perimeter sum fell from 106,230 um (run 212) to 68,610 um and the patch stage's
+# routed slack from -8.906 to -3.127 ns (run 214). Each new cell keeps a free site on each side, in
+# the placer and the legalizer, so that the router reaches its pins and those of the start. The fill that no new cell covers goes back under its own name, place and
+# orientation.
 set flops [lmap name $patch_new_flops {find_inst $name}]
 set taken_fill {}
 foreach inst [$block getInsts] {
@@ -518,56 +523,88 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+set is_moving [dict create]
+foreach inst $moving {
+  dict set is_moving [$inst getName] 1
+}
+set place_target 0.7
+set site_width [ord::microns_to_dbu 0.48]
 set new_area 0.0
+set padded_area 0.0
 set sum_x 0.0
 set sum_y 0.0
 foreach inst $moving {
   set master [$inst getMaster]
   set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight]}]
+  set padded_area [expr {$padded_area + double([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
   lassign [centre $inst] x y
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
 }
 set mid_x [expr {$sum_x / [llength $moving]}]
 set mid_y [expr {$sum_y / [llength $moving]}]
-set fence_room 2.5
+set room_bin [ord::microns_to_dbu 10]
+set bin_used [dict create]
+set bin_total [dict create]
+foreach item $taken_fill {
+  lassign $item name master x y
+  set fill_master [[ord::get_db] findMaster $master]
+  dict incr bin_total [list [expr {$x / $room_bin}] [expr {$y / $room_bin}]] [expr {[$fill_master getWidth] * [$fill_master getHeight]}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $is_moving [$inst getName]]} continue
+  set box [$inst getBBox]
+  set key [list [expr {[$box xMin] / $room_bin}] [expr {[$box yMin] / $room_bin}]]
+  set area [expr {[$box getDX] * [$box getDY]}]
+  dict incr bin_total $key $area
+  dict incr bin_used $key $area
+}
 set core [$block getCoreArea]
 for {set half [ord::microns_to_dbu 50]} {1} {incr half [ord::microns_to_dbu 5]} {
   set x0 [expr {max([$core xMin], int($mid_x - $half))}]
   set y0 [expr {max([$core yMin], int($mid_y - $half))}]
   set x1 [expr {min([$core xMax], int($mid_x + $half))}]
   set y1 [expr {min([$core yMax], int($mid_y + $half))}]
+  set room 0.0
   set free 0.0
-  foreach item $taken_fill {
-    lassign $item name master x y
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set fill_master [[ord::get_db] findMaster $master]
-      set free [expr {$free + double([$fill_master getWidth]) * [$fill_master getHeight]}]
+  for {set i [expr {$x0 / $room_bin}]} {$i < $x1 / $room_bin} {incr i} {
+    for {set j [expr {$y0 / $room_bin}]} {$j < $y1 / $room_bin} {incr j} {
+      set total [expr {[dict exists $bin_total [list $i $j]] ? [dict get $bin_total [list $i $j]] : 0}]
+      set used [expr {[dict exists $bin_used [list $i $j]] ? [dict get $bin_used [list $i $j]] : 0}]
+      set room [expr {$room + max(0.0, $place_target * $total - $used)}]
+      set free [expr {$free + $total - $used}]
     }
   }
-  if {$free >= $fence_room * $new_area} break
+  if {$room >= 1.2 * $padded_area} break
 }
-step [format "fence %.1f %.1f %.1f %.1f um, %.0f um2 free for %.0f um2 of new cells" \
+step [format "fence %.1f %.1f %.1f %.1f um, %.0f um2 free and %.0f um2 of room under %.2f for %.0f um2 of new cells (%.0f um2 padded)" \
   [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
-  [expr {$free / 1e6}] [expr {$new_area / 1e6}]]
+  [expr {$free / 1e6}] [expr {$room / 1e6}] $place_target [expr {$new_area / 1e6}] [expr {$padded_area / 1e6}]]
 set region [odb::dbRegion_create $block claim_order_fence]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region claim_order_fence]
 foreach inst $moving {
   $group addInst $inst
 }
-set is_moving [dict create]
-foreach inst $moving {
-  dict set is_moving [$inst getName] 1
-}
 set locked {}
+set fence_start {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_moving [$inst getName]]} {
+  if {[dict exists $is_moving [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    $group addInst $inst
+    lappend fence_start $inst
+  }
 }
-global_placement -density 0.8 -skip_io -overflow 0.1
+step "[llength $fence_start] start cells inside the fence join its group for the placer"
+global_placement -density $place_target -skip_io -overflow 0.1 -pad_left 1 -pad_right 1
+foreach inst $fence_start {
+  $group removeInst $inst
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

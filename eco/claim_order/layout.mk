@@ -36,8 +36,6 @@ $(eval $(call claim_order_inputs,plan,$(CLAIM_ORDER_PYTHON) $(FINAL).v $(CLAIM_O
   $(foreach bank,$(CLAIM_ORDER_BANKS),$(CLAIM_ORDER_DIR)/arbiter/qlsc_bank_arbiter_$(bank).v)))
 $(eval $(call claim_order_inputs,patch/eco,$(BACKEND_COMMON) flow/lib/stitch.tcl $(CLAIM_ORDER_ECO)/eco.tcl $(CLAIM_ORDER_ECO)/common.tcl $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_DIR)/plan/plan.tcl \
   $(CLAIM_ORDER_START) $(CLAIM_ORDER_START_SPEF)))
-$(eval $(call claim_order_inputs,eco,$(BACKEND_COMMON) $(CLAIM_ORDER_ECO)/repair.tcl $(CLAIM_ORDER_ECO)/common.tcl \
-  $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_PATCHED).odb))
 $(eval $(call claim_order_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb))
 $(eval $(call claim_order_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc \
   constraints/mbist.sdc $(CLAIM_ORDER_FINAL).odb))
@@ -99,13 +97,27 @@ $(CLAIM_ORDER_PATCHED).odb: $(CLAIM_ORDER_DIR)/patch/eco/inputs.sha256
 	$(call backend_run,$(CLAIM_ORDER_ECO)/eco.tcl,$(@D)/log,BUILD_DIR=$(CLAIM_ORDER_DIR)/patch CLAIM_ORDER_PLAN=$(CLAIM_ORDER_DIR)/plan/plan.tcl \
 	  CLAIM_ORDER_START=$(CLAIM_ORDER_START) CLAIM_ORDER_START_SPEF=$(CLAIM_ORDER_START_SPEF))
 
-# The repair round on the ECO's routed layout, which passes it through where nothing fails
-claim-order-eco: $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb
+# Repair rounds on the ECO's routed layout, each on the one before, each passing its layout through
+# where nothing fails. Round k writes round<k>/eco, and the last writes eco/, from which fill, GDS and
+# views follow. One round is run: in run 214 a second round on the first's layout (by hand, 8
+# threads) repaired to +0.017 ns on its estimates again but read -1.393 ns on its extraction, worse
+# than the first round's -0.909 ns, because the nets that it routed again came out longer.
+CLAIM_ORDER_ROUNDS := 1
+claim_order_round_stage = $(if $(filter $(1),$(CLAIM_ORDER_ROUNDS)),eco,round$(1)/eco)
+claim_order_round_from = $(if $(filter 1,$(1)),patch/eco,$(call claim_order_round_stage,$(shell expr $(1) - 1)))
 
-$(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb: $(CLAIM_ORDER_DIR)/eco/inputs.sha256
-	@echo "claim_order: repair round on $(CLAIM_ORDER_PATCHED).odb"
-	$(call backend_run,$(CLAIM_ORDER_ECO)/repair.tcl,$(@D)/log,BUILD_DIR=$(CLAIM_ORDER_DIR) \
-	  CLAIM_ORDER_ROUTED=$(CLAIM_ORDER_DIR)/patch/eco CLAIM_ORDER_START=$(CLAIM_ORDER_START))
+define claim_order_round
+$(call claim_order_inputs,$(call claim_order_round_stage,$(1)),$(BACKEND_COMMON) $(CLAIM_ORDER_ECO)/repair.tcl $(CLAIM_ORDER_ECO)/common.tcl \
+  $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1))/$(FLOW_DESIGN).odb)
+
+$(CLAIM_ORDER_DIR)/$(call claim_order_round_stage,$(1))/$(FLOW_DESIGN).odb: $(CLAIM_ORDER_DIR)/$(call claim_order_round_stage,$(1))/inputs.sha256
+	@echo "claim_order: repair round $(1) on $(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1))/$(FLOW_DESIGN).odb"
+	$$(call backend_run,$(CLAIM_ORDER_ECO)/repair.tcl,$$(@D)/log,BUILD_DIR=$$(patsubst %/eco,%,$$(@D)) \
+	  CLAIM_ORDER_ROUTED=$(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1)) CLAIM_ORDER_START=$(CLAIM_ORDER_START))
+endef
+$(foreach round,$(shell seq 1 $(CLAIM_ORDER_ROUNDS)),$(eval $(call claim_order_round,$(round))))
+
+claim-order-eco: $(CLAIM_ORDER_DIR)/eco/$(FLOW_DESIGN).odb
 
 # Fill, final database, GDS and the delta against release 1.1, by the flow's own scripts
 claim-order-final: $(CLAIM_ORDER_FINAL).odb $(CLAIM_ORDER_FINAL).gds $(CLAIM_ORDER_DIR)/eco/delta.rpt

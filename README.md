@@ -72,7 +72,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 |---|---|---|
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair round; `repair.tcl` (`make claim-order-eco`): a repair round on the routed layout that also routes those violations' nets again; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. With the fenced placement (run 212) the patch stage routed the change clean in 33 minutes and read -8.906 ns on its extraction; its repair round reached -2.995 ns on its estimates, but its detailed routing had not converged (340 violations after 20 passes, 173 minutes) when it was stopped. The best routed figure is still run 211's -5.037 ns with 2 Metal5 shorts; run 207 routed clean at -10.246 ns; the flow's layer adjustments crash the incremental global router (run 209). The causes: an arbiter's nets reach start logic spread over about 250 by 150 um, and the router lays its longer nets 2.5 to 4 times their half-perimeter, so the size-1 cells that synthesis gave them drive 0.1 to 0.2 pF; the repair round's buffering fails (RSZ-0075) and its new cells crowd Metal2 (`runs/201` to `212`) |
+| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start with the start's cells inside the fence counted, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair rounds; `repair.tcl` (`make claim-order-eco`): repair rounds (one in make), each on the routed layout and extraction of the one before, with wire estimates beneath the extraction for the nets that repair makes; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. With the start's cells counted in the fence (run 214) the patch stage routed clean in 20 minutes and read -3.127 ns on its extraction (run 212: -8.906 ns), and its first repair round routed clean and read -0.909 ns setup (TNS -15.551 ns) at the slow corner and -0.050 ns hold at the fast corner, the best routed figures so far. A second round on that layout (by hand) read -1.393 ns, worse, since the nets that it routed again came out longer, so make runs one round. The rounds' own estimates read +0.017 ns where their extraction then reads about 0.9 ns worse, and each round routes the clock trunks again, which moves the macros' clock and opens hold misses at their BIST pins (`runs/213` and `214`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
@@ -164,7 +164,7 @@ Other targets:
 | `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
 | `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
 | `make claim-order-final`, `make claim-order-views` | the claim_order ECO on release 1.1's final database, then fill, GDS and the hand-off views under `build/claim_order/` |
-| `make claim-order-image` | a picture of the patch stage's routed layout around the arbiters, with their cells highlighted, into `doc/claim_order_patch.png` (run 212's is committed) |
+| `make claim-order-image` | a picture of the patch stage's routed layout around the arbiters, with their cells highlighted, into `doc/claim_order_patch.png` (run 214's is committed) |
 | `make claim-order-frozen-except` | writes the claim_order configuration's frozen exceptions from the ECO's cone and displaced-fill lists |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
