@@ -113,6 +113,18 @@ round's lengths. The rounds do not converge: each one's repair is estimated on p
 that it routes again among the kept wires, in a region whose global routing is now congested, change
 length by 50% and more. make is set to one round.
 
+Trial: the patch stage's repair on scaled estimates
+---------------------------------------------------
+
+By hand (6 threads, its own folder), the patch stage with the wire's resistance and capacitance per
+um scaled by 1.5 for its repair before routing, after the routed length of the arbiters' 50 to 200
+um nets against their half-perimeter (1.3 to 1.6 in run 212): repair added 134 cells and resized 75
+(against 103 and 16), the global routes read +0.739 ns, routing was clean in 14.2 minutes, and the
+extraction read -3.382 ns (TNS -246.169 ns), no better than the unscaled stage (-3.127 ns at 8
+threads, -2.848 ns in the 6-thread trial). The scale applied to every net, so the start's held paths
+read -1.6 ns on those estimates and the repair stopped there (TNS -1,064 ns); a scale on the change's
+nets alone was not tried. Not taken.
+
 What runs where
 ---------------
 
@@ -133,4 +145,5 @@ this run. Two causes are measured: the change's nets, routed among the start's k
 crossbar, come out much longer than the estimates that repair works on; and routing the clock trunks
 again in each round moves the macros' clock. The next step from the evidence is to keep the trunks'
 wires in the rounds (held as special wires while the changed nets are routed) and to repair before
-the patch stage's routing on estimates scaled to what the router lays in this region.
+the patch stage's routing on estimates scaled, for the change's nets alone, to what the router lays
+in this region.
