@@ -30,6 +30,9 @@ the estimates serve only the nets that repair makes or splits.
 Changes to the round, in the order tried
 ----------------------------------------
 
+In all three, every net that the patch stage had routed lost its wires as well as the nets that the
+round changed, so that the router would lay the change again from the start as the patch stage did.
+
 1. Estimates on the global routes beneath the extraction, and every cell on the nets that the
    patch stage routed again made free for repair (2,080 nets and 3,271 cells against 1,462 and
    1,755). The electrical repair stopped with ``RSZ-0074 Failed to build tree from global routes``
@@ -39,19 +42,19 @@ Changes to the round, in the order tried
    estimates. Hold at the fast corner stayed at -0.009 ns on a scan link in bank 2's collar
    (``rdata_a[7]`` to ``rdata_a[37]``), whose nets were held; the path's launch and capture leaves
    sit on the west and east branches. The incremental global routing after the repair
-   (``global_route -end_incremental``) then ran its maze routing for over 20 minutes on one thread
-   without ending, and the run was stopped there.
+   (``global_route -end_incremental``), with those 2,400 nets unrouted, then ran its maze routing
+   for over 20 minutes on one thread without ending (run 212's round, with 1,395 nets, took about
+   3 minutes), and the run was stopped there.
 3. The data paths that miss hold at any corner made free as well, and the full global routing
    (bounded by its 10 congestion iterations, 0.5 minutes) in place of the incremental one: hold
-   went to +0.005 ns on the estimates, setup stayed at -0.032 ns. Every net that the patch stage
-   had routed lost its wires too, with the nets that the round changed (2,432 nets). Detailed
+   went to +0.005 ns on the estimates, setup stayed at -0.032 ns. With 2,432 nets to route, detailed
    routing went from 11,099 violations after its first pass to 8,430 and 8,612, at 10 to 20
    minutes a pass; run 212's round, routing the changed nets alone, went 11,326, 5,605 and 5,468.
    The run was stopped in the fourth pass.
 
 Taken into the round: the placement's estimates beneath the extraction, the patch stage's
-rerouted nets and the hold-failing paths free, and the full global routing. Not taken: routing
-every net of the patch stage again.
+rerouted nets and the hold-failing paths free, and the full global routing (whose bound holds
+whatever the number of nets). Not taken: routing every net of the patch stage again.
 
 Why the round does not route
 ----------------------------
