@@ -83,8 +83,8 @@ the ECO's target (0.08 ns)::
    eco: repair, routed again, fast corner setup WNS 2.346 ns, TNS 0.000 ns, hold WNS -0.050 ns, TNS -1.034 ns (18.7 min)
    eco: repair, routed again, 51 slew, 0 capacitance and 3 fanout violations (18.8 min)
 
-**-0.909 ns** (TNS -15.551 ns) at the slow corner, clean routing, is the best routed figure of the
-ECO so far (run 211: -5.037 ns with 2 shorts). The worst paths run from pipeline 0's
+-0.909 ns (TNS -15.551 ns) at the slow corner, clean routing, was the best routed figure of the ECO
+until the rerun below (run 211: -5.037 ns with 2 shorts). The worst paths run from pipeline 0's
 ``resv_release`` register, in the west third, through the start's fanout buffers to bank 0's
 arbiter. The hold misses (80 endpoints at the round's 0.03 ns margin, worst -0.050 ns) are at the
 macros' BIST pins, far from the change: the round routes the clock trunks again (as the patch stage
@@ -131,11 +131,31 @@ What runs where
 - The patch stage is make's (8 threads) with the committed ``eco.tcl``.
 - The first round's figure (-0.909 ns) is make's with ``repair.tcl`` as it stood before the two
   fixes of the second round (every cell on a hold-failing path's nets free; the antenna rounds'
-  global routing). The committed script, with both, has not been run through make: on the first
-  round they change which cells the hold repair may use and add a global routing before its antenna
-  rounds' detailed routing, so make's next run of the round will not give this figure exactly.
+  global routing). The committed script, with both, ran through make afterwards (below).
 - The second round ran by hand, with the committed ``repair.tcl`` and ``common.tcl``. Its layout is
   not taken.
+
+Rerun with the committed scripts
+--------------------------------
+
+After the commits above, ``make THREADS=8 build/claim_order/eco/quail_lsc.odb`` ran the patch stage
+(its comments and ``common.tcl`` had changed) and the one repair round with the committed scripts::
+
+   eco: new cells placed, 1313 nets, half-perimeter sum 68610 um, median 32.6 um, 90th percentile 109.3 um, largest 721.5 um (1.5 min)
+   eco: global routes, slow corner setup WNS 0.745 ns, TNS 0.000 ns, hold WNS -0.171 ns, TNS -4.374 ns (3.2 min)
+   eco: routed, slow corner setup WNS -3.032 ns, TNS -249.549 ns, hold WNS 0.128 ns, TNS 0.000 ns (18.9 min)
+   eco: repair, 153 cells placed, 92 start cells resized in place of which 27 went back, 140 fill cells displaced (2.5 min)
+   eco: routing violations 0 (17.5 min)
+   eco: repair, routed again, slow corner setup WNS -0.785 ns, TNS -16.783 ns, hold WNS 0.110 ns, TNS 0.000 ns (18.7 min)
+   eco: repair, routed again, fast corner setup WNS 2.352 ns, TNS 0.000 ns, hold WNS -0.049 ns, TNS -1.023 ns (18.7 min)
+   eco: repair, routed again, 79 slew, 0 capacitance and 3 fanout violations (18.8 min)
+
+The placement is the same to the unit, but the global routes (+0.745 against +0.797 ns) and the
+routed patch stage (-3.032 against -3.127 ns) differ from the first run at the same 8 threads, so the
+stage does not repeat exactly from the routing on. The round routed clean and reads -0.785 ns setup
+(TNS -16.783 ns) and -0.049 ns hold: the layout in ``build/claim_order/eco`` that make now gives,
+and the ECO's best routed figure. It was not taken on to fill, views or sign-off, since it fails
+timing.
 
 Open
 ----
