@@ -132,6 +132,53 @@ proc unroute_over_cells {reports reference rerouted_name} {
   return [llength $crossing]
 }
 
+# Keep the guides of the nets that keep their wires, and of the clock trunks
+# The full global routing gives every net new guides. Detailed routing, where it mends a violation
+# next to a kept wire, rips that wire up and routes it again inside the net's guides, so a kept net
+# keeps the guides that its wires were routed in. The clock trunks lose their wires in each round
+# (detailed routing cuts their kept wires of the non-default rule to pieces: clk_core from 41.8 to
+# 10.9 um in run 215's first trial, with its guides kept), and are routed again inside the guides of
+# the round's input: under the round's own global routes they came out longer (clock_junction_west_out
+# from 1,081 to 1,348 um in run 214), which moved the macros' clock and opened hold misses at their
+# BIST pins far from the change. save_guides records the guides of the named nets, with their pin
+# counts; restore_guides puts them back after each global routing on every such net whose pins are
+# unchanged, kept nets only while they still have their wires, and returns how many it restored.
+proc save_guides {names trunks} {
+  set ::kept_guides [dict create]
+  foreach name [concat $names $trunks] {
+    set net [$::block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set ::kept_guides $name [list [llength [$net getITerms]] $guides [expr {$name in $trunks}]]
+  }
+}
+proc restore_guides {} {
+  set restored 0
+  dict for {name item} $::kept_guides {
+    lassign $item pins guides trunk
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != $pins || ![llength $guides]} continue
+    if {!$trunk && [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set box [odb::new_Rect $x0 $y0 $x1 $y1]
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      odb::delete_Rect $box
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  return $restored
+}
+
 # Return the nets that the router's report names in its violations
 proc violation_nets {report} {
   set nets {}
@@ -210,6 +257,9 @@ proc repair_antenna_rounds {reports arguments} {
     connect_supplies
     if {$::antenna_global_route} {
       global_route -congestion_iterations 10 -allow_congestion
+      if {[info exists ::kept_guides]} {
+        step "antenna round $round, guides of [restore_guides] kept nets restored"
+      }
     }
     detailed_route {*}$arguments
     step "antenna round $round, [dict size $covered] rows with diodes, [llength $displaced] fill cells displaced"

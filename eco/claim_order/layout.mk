@@ -98,22 +98,24 @@ $(CLAIM_ORDER_PATCHED).odb: $(CLAIM_ORDER_DIR)/patch/eco/inputs.sha256
 	  CLAIM_ORDER_START=$(CLAIM_ORDER_START) CLAIM_ORDER_START_SPEF=$(CLAIM_ORDER_START_SPEF))
 
 # Repair rounds on the ECO's routed layout, each on the one before, each passing its layout through
-# where nothing fails. Round k writes round<k>/eco, and the last writes eco/, from which fill, GDS and
-# views follow. One round is run: in run 214 a second round on the first's layout (by hand, 8
-# threads) repaired to +0.017 ns on its estimates again but read -1.393 ns on its extraction, worse
-# than the first round's -0.909 ns, because the nets that it routed again came out longer.
+# where setup, hold and routing pass. Round k writes round<k>/eco, and the last writes eco/, from
+# which fill, GDS and views follow. One round is run. In run 215 (by hand, 8 threads) the first round
+# took the patch stage's -3.032 ns to -0.205 ns with hold met; a second full round on its layout read
+# -0.970 ns (resized new cells legalized again, two nets detoured to 3.5 and 4 times their
+# half-perimeter), and a second round that sized in place only (repair.tcl, CLAIM_ORDER_ROUND above
+# 1) read -0.258 ns with -0.004 ns of hold.
 CLAIM_ORDER_ROUNDS := 1
 claim_order_round_stage = $(if $(filter $(1),$(CLAIM_ORDER_ROUNDS)),eco,round$(1)/eco)
 claim_order_round_from = $(if $(filter 1,$(1)),patch/eco,$(call claim_order_round_stage,$(shell expr $(1) - 1)))
 
 define claim_order_round
 $(call claim_order_inputs,$(call claim_order_round_stage,$(1)),$(BACKEND_COMMON) $(CLAIM_ORDER_ECO)/repair.tcl $(CLAIM_ORDER_ECO)/common.tcl \
-  $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1))/$(FLOW_DESIGN).odb)
+  $(CLAIM_ORDER_ECO)/new_cells.py $(CLAIM_ORDER_ECO)/over_cells.py $(CLAIM_ORDER_ECO)/trunk_wires.py $(CLAIM_ORDER_START) $(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1))/$(FLOW_DESIGN).odb)
 
 $(CLAIM_ORDER_DIR)/$(call claim_order_round_stage,$(1))/$(FLOW_DESIGN).odb: $(CLAIM_ORDER_DIR)/$(call claim_order_round_stage,$(1))/inputs.sha256
 	@echo "claim_order: repair round $(1) on $(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1))/$(FLOW_DESIGN).odb"
 	$$(call backend_run,$(CLAIM_ORDER_ECO)/repair.tcl,$$(@D)/log,BUILD_DIR=$$(patsubst %/eco,%,$$(@D)) \
-	  CLAIM_ORDER_ROUTED=$(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1)) CLAIM_ORDER_START=$(CLAIM_ORDER_START))
+	  CLAIM_ORDER_ROUTED=$(CLAIM_ORDER_DIR)/$(call claim_order_round_from,$(1)) CLAIM_ORDER_START=$(CLAIM_ORDER_START) CLAIM_ORDER_ROUND=$(1))
 endef
 $(foreach round,$(shell seq 1 $(CLAIM_ORDER_ROUNDS)),$(eval $(call claim_order_round,$(round))))
 

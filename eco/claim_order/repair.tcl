@@ -1,12 +1,13 @@
 # Claim order ECO: repair round on the routed layout
 #
-# Times the routed layout of the patch stage (eco.tcl) on its own extraction. Where setup, hold or
-# the electrical limits fail, or the patch stage left routing violations, it repairs the changed
+# Times the routed layout of the stage before (the patch stage, eco.tcl, or the round before) on its
+# own extraction. Where setup or hold fails, or routing violations are left, it repairs the changed
 # paths by sizing and buffering alone, places what changed among the locked start, routes the
 # changed nets and the violations' nets again, and times the result on a new extraction. Only the
 # cells that the ECO added or resized, and the cells on their nets, may change: every other cell and
-# net is held, so that the start keeps its places and wires. Where nothing fails, the routed layout
-# passes through unchanged. Writes the stage's database, from which fill, GDS and views follow.
+# net is held, so that the start keeps its places and wires. Where setup, hold and routing pass, the
+# routed layout passes through unchanged. Writes the stage's database, from which the next round or
+# fill, GDS and views follow.
 
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
@@ -42,8 +43,12 @@ set setup_slack [corner_slack slow max]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $timing_corners {corner_slack $corner min}]]
 set left_nets [violation_nets $routed/drc.rpt]
 step "repair, [violation_count $routed/drc.rpt] routing violations of the routed layout on [llength $left_nets] nets"
-if {$setup_slack >= 0 && $hold_slack >= 0 && [tcl::mathfunc::max {*}$failing] == 0 && ![llength $left_nets]} {
-  step "repair, nothing fails: the routed layout passes unchanged"
+# The slew, capacitance and fanout counts are against the flow's repair target (0.75 ns of slew on
+# data nets), not sign-off's limits, and release 1.1 itself ends with 17 slew and 2 fanout misses on
+# it (the memory trunks' drivers among them), so they are reported and do not hold a layout back.
+step [format "repair, routed, %d slew, %d capacitance and %d fanout violations at the flow's targets" {*}$failing]
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $left_nets]} {
+  step "repair, setup, hold and routing pass: the routed layout passes unchanged"
   save_stage eco
   file copy -force $routed/$design.spef $reports/$design.spef
   file copy -force $routed/drc.rpt $reports/drc.rpt
@@ -135,6 +140,19 @@ set start_pins [net_pins]
 # 212); with both it buffered and ended at -0.354 ns on them (run 213's probe). The global routes'
 # estimates did as well in the probe, but with the patch stage's rerouted nets free the electrical
 # repair stopped on one of them whose global route did not reach all its pins (RSZ-0074, run 213).
+#
+# The estimates are scaled to what the router lays beside the crossbar: on the patch stage's routed
+# layout, the extraction gave the change's 872 estimated signal nets 1.36 times the wire capacitance
+# that the placement's estimates gave them (17.806 against 13.113 pF; the arbiters' nets 1.40, a
+# net's median 1.30, its 90th percentile 1.57; run 215's calibration, at the slow corner). A round
+# that repaired on the unscaled estimates read +0.017 ns on them and -0.785 ns on its extraction
+# (run 214). The scale applies only to the nets that repair makes or changes: the extraction read
+# over the estimates times every other net. Resistance takes the same scale, for the length.
+set round_rc_scale 1.4
+foreach corner $timing_corners {
+  set_wire_rc -signal -corner $corner -resistance [expr {2.5e-3 * $round_rc_scale}] \
+    -capacitance [expr {1.6e-4 * $rc_scale($corner) * $round_rc_scale}]
+}
 estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner [file rootname $reports/routed.spef]_$corner.spef
@@ -150,78 +168,119 @@ foreach inst [$block getInsts] {
 # nets that repair makes are estimated on their places, and run 214's first round, repaired to
 # +0.017 ns on the extraction and estimates, read -0.931 ns on its own extraction.
 set round_setup_margin $route_setup_margin
-# Pin swaps, clones and split loads would connect pins to held nets, which the database refuses.
-foreach object $held {
-  $object setDoNotTouch 1
-}
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $round_setup_margin -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-foreach object $held {
-  $object setDoNotTouch 0
-}
-report_slack "repair, repaired on the extraction and estimates"
-
-# Place what repair added or resized among the locked start
-# A cell of the start keeps its place: resized, it keeps its new size only if the fill beside it
-# makes room, else it goes back to its old size. Added cells, and resized cells that the ECO
-# added, are legalized after every fill cell is taken out; fill that no cell then covers goes back
-# under its own name, place and orientation.
-set moving {}
-set resized_start {}
-set reverted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_fill $inst]} continue
-  if {![dict exists $masters $name]} {
-    lappend moving $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    if {[dict exists $is_new $name]} {
-      lappend moving $inst
-    } else {
-      lappend resized_start $inst
-    }
-  }
-}
-set fill {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} {
-    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    odb::dbInst_destroy $inst
-  }
-}
-set spans [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-# A resized start cell must also stay inside its row: one that grew past a row's end failed the
-# placement check (run 214).
+# Rounds after the first size cells in place and add none
+# In run 215 a second full round on the first's layout (-0.205 ns) read -0.970 ns: the new cells
+# that it resized were legalized again among the dense rows, moved up to 53 um, and two of their
+# nets came out of detailed routing at 3.5 and 4 times their half-perimeter. A later round
+# (CLAIM_ORDER_ROUND above 1) therefore only sizes: every resized cell, new or of the start, keeps
+# its place and its new size only where the fill beside it makes room, no cell is added, and the
+# nets that it routes again keep their pins' places. On run 215's first round it read -0.258 ns and
+# -0.004 ns of hold, no better, so make runs one round (layout.mk).
+set in_place [expr {[info exists ::env(CLAIM_ORDER_ROUND)] && $::env(CLAIM_ORDER_ROUND) > 1}]
+step [expr {$in_place ? "repair, round $::env(CLAIM_ORDER_ROUND): sizing in place" : "repair, first round: sizing and buffering"}]
+# A start cell keeps its place: resized, it keeps its new size only if the fill beside it makes room
+# and it stays inside its row (one that grew past a row's end failed the placement check, run 214),
+# else it goes back to its old size. The cells that go back are held, and repair runs again around
+# them, for up to three passes: in run 215's round 37 of 119 resized start cells went back after
+# the one repair, on paths that repair had counted as mended.
 set segments [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
 }
-foreach inst $resized_start {
-  set box [$inst getBBox]
-  set clash 1
-  foreach segment [expr {[dict exists $segments [$box yMin]] ? [dict get $segments [$box yMin]] : {}}] {
-    lassign $segment low high
-    if {[$box xMin] >= $low && [$box xMax] <= $high} {
-      set clash 0
+proc start_clashes {resized_start segments} {
+  set spans [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_fill $inst]} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set clashes {}
+  foreach inst $resized_start {
+    set box [$inst getBBox]
+    set clash 1
+    foreach segment [expr {[dict exists $segments [$box yMin]] ? [dict get $segments [$box yMin]] : {}}] {
+      lassign $segment low high
+      if {[$box xMin] >= $low && [$box xMax] <= $high} {
+        set clash 0
+      }
+    }
+    foreach span [dict get $spans [$box yMin]] {
+      lassign $span low high other
+      if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      lappend clashes $inst
     }
   }
-  foreach span [dict get $spans [$box yMin]] {
-    lassign $span low high other
-    if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]} {
-      set clash 1
-      break
+  return $clashes
+}
+set reverted 0
+for {set pass 1} {1} {incr pass} {
+  # Pin swaps, clones and split loads would connect pins to held nets, which the database refuses.
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  if {$in_place} {
+    # Sizing alone calls the global router's callback for each resized cell's nets, which stopped
+    # the round (signal 11 in GlobalRouter::addDirtyNet, run 215) while the router held no routes
+    # in this session: the layout is routed globally first.
+    if {$pass == 1} {
+      global_route -congestion_iterations 10 -allow_congestion
+    }
+    repair_timing -setup -setup_margin $round_setup_margin -sequence "sizeup" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  } else {
+    if {$pass == 1} {
+      repair_design -slew_margin 15 -cap_margin 15
+    }
+    repair_timing -setup -setup_margin $round_setup_margin -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  report_slack "repair, pass $pass, repaired on the extraction and estimates"
+
+  # Cells that repair added, and in the first round cells that the ECO added and repair resized,
+  # are placed below; the cells resized in place are checked here.
+  set moving {}
+  set resized_start {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst]} continue
+    if {![dict exists $masters $name]} {
+      lappend moving $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {[dict exists $is_new $name] && !$in_place} {
+        lappend moving $inst
+      } else {
+        lappend resized_start $inst
+      }
     }
   }
-  if {$clash} {
+  set clashes [start_clashes $resized_start $segments]
+  foreach inst $clashes {
     $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-    incr reverted
+    lappend held $inst
+  }
+  incr reverted [llength $clashes]
+  set resized_start [lmap inst $resized_start {expr {$inst in $clashes ? [continue] : $inst}}]
+  step "repair, pass $pass, [llength $resized_start] cells resized in place, [llength $clashes] went back to their size"
+  if {![llength $clashes] || $pass == 3} break
+}
+report_slack "repair, repaired on the extraction and estimates"
+
+# Place what repair added or resized among the locked start
+# Added cells, and resized cells that the ECO added, are legalized after every fill cell is taken
+# out; fill that no cell then covers goes back under its own name, place and orientation.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
   }
 }
 set is_moving [dict create]
@@ -254,15 +313,20 @@ foreach item $displaced {
 close $stream
 connect_supplies
 check_placement -verbose
-step "repair, [llength $moving] cells placed, [llength $resized_start] start cells resized in place of which $reverted went back, [llength $displaced] fill cells displaced"
+step "repair, [llength $moving] cells placed, [llength $resized_start] cells resized in place and $reverted back to their size, [llength $displaced] fill cells displaced"
 
 # Route the nets whose pins changed or moved again
-# The trunk nets lose their wires too, as in the patch stage: detailed routing reads back their wires
-# of the non-default rule wrongly, and kept, clk_core's came out of this round's routing in pieces
-# that reached neither of its pins (its extraction had no connection, run 214).
+# The trunk nets lose their wires too, as in the patch stage: detailed routing cuts their kept wires
+# of the non-default rule to pieces (clk_core's extraction had no connection in run 214; with their
+# guides kept, clk_core went from 41.8 to 10.9 um and every trunk lost a part in run 215's first
+# trial). They are routed again inside their guides of the round's input (see below).
 set rerouted {}
+set trunks {}
 dict for {name pins} [net_pins] {
   set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunks $name
+  }
   if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins && [$net getNonDefaultRule] eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -291,7 +355,19 @@ unroute_over_cells $reports $routed/$design.odb rerouted
 # The incremental global router's maze routing ran over 20 minutes on one thread without ending in a
 # trial of run 213, as with the flow's layer adjustments in run 209; the full global routing is
 # bounded by its congestion iterations. Only the nets without wires are routed in detail.
+# Every net that keeps its wires keeps its guides too, and the trunks take their guides of the
+# round's input (common.tcl's save_guides), so that detailed routing routes them where they ran.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend kept [$net getName]
+}
+save_guides $kept $trunks
+set stream [open $reports/trunks.txt w]
+puts $stream [join $trunks \n]
+close $stream
 global_route -congestion_iterations 10 -allow_congestion
+step "repair, guides of [restore_guides] kept nets and clock trunks restored"
 set antenna_global_route 1
 step "repair, [llength $rerouted] nets changed or crossing changed cells, routing them again"
 route_changed $reports rerouted
@@ -305,6 +381,10 @@ foreach item $::antenna_displaced {
 close $stream
 save_stage eco
 stop_on_violations $reports/drc.rpt
+
+# Compare the clock trunks' routed lengths with the round's input, and stop on a trunk in pieces
+exec openroad -python -no_init -no_splash [file dirname [info script]]/trunk_wires.py --before $routed/$design.odb \
+  --after $::env(BUILD_DIR)/eco/$design.odb --nets $reports/trunks.txt --report $reports/trunks.rpt >@ stdout 2>@ stderr
 
 # Time the repaired layout on its own extraction
 extract_and_report $reports "repair, routed again"
