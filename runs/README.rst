@@ -21,7 +21,7 @@ and 211 taken by hand, with the stage's own procedure, from the database that th
 it stopped on its last shorts; run 212's is its patch stage's, since its repair round was stopped in
 detailed routing). Run 213's are its repair round's on the extraction and estimates, with the
 detailed router's count when it was stopped; run 214's are those of its rerun with the committed scripts, on its repair round's own
-extraction. Hold is the worse of the two corners. Run 209 ended in a crash of the global router.
+extraction. Run 215's are its first repair round's (by hand, on run 214's patch stage), on its own extraction. Hold is the worse of the two corners. Run 209 ended in a crash of the global router.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
@@ -79,6 +79,7 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 212   claim order ECO, fenced place   ECO routed  -8.906   -517.050  -0.009   --       0     1,115,544
 213   repair round estimates          det. route  -0.032   -0.043    +0.005   --       8612  1,115,544
 214   start counted in the fence      ECO routed  -0.785   -16.783   -0.049   --       0     1,115,544
+215   round: scaled estimates, guides ECO routed  -0.205   -0.921    +0.004   --       0     1,115,544
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -144,3 +145,4 @@ Records:
 - ``212-claim-order-eco-fenced-placement.rst``
 - ``213-claim-order-repair-estimates.rst``
 - ``214-claim-order-counted-fence.rst``
+- ``215-claim-order-round-estimates.rst``

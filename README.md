@@ -72,7 +72,7 @@ Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and
 |---|---|---|
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
 | sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start with the start's cells inside the fence counted, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair rounds; `repair.tcl` (`make claim-order-eco`): repair rounds (one in make), each on the routed layout and extraction of the one before, with wire estimates beneath the extraction for the nets that repair makes; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. With the start's cells counted in the fence (run 214) the patch stage routed clean in 20 minutes and read -3.127 ns on its extraction (run 212: -8.906 ns), and its repair round routed clean and read -0.909 ns setup (TNS -15.551 ns) at the slow corner and -0.050 ns hold at the fast corner; make's rerun with the committed scripts gives -0.785 ns (TNS -16.783 ns) and -0.049 ns hold, the best routed figures so far. A second round on the first layout (by hand) read -1.393 ns, worse, since the nets that it routed again came out longer, so make runs one round. The rounds' own estimates read +0.017 ns where their extraction then reads about 0.9 ns worse, and each round routes the clock trunks again, which moves the macros' clock and opens hold misses at their BIST pins (`runs/213` and `214`) |
+| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start with the start's cells inside the fence counted, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair rounds; `repair.tcl` (`make claim-order-eco`): repair rounds (one in make), each on the routed layout and extraction of the one before, with wire estimates beneath the extraction for the nets that repair makes; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. The repair round now estimates the nets that it changes at 1.4 times the placement's wire values (the extraction's measured ratio on them), holds the start cells that find no room to grow and repairs around them, and routes the clock trunks again inside their guides of the round's input, which keeps them at their lengths (`trunk_wires.py` checks it). By hand on run 214's patch stage (-3.032 ns) the round read -0.205 ns setup (TNS -0.921 ns) with hold met, the best routed figure; make's run with the committed scripts read -2.818 ns after the patch stage and -0.524 ns (TNS -8.213 ns) and -0.004 ns hold after the round, since the routing does not repeat exactly at 8 threads. Second rounds read worse (-0.970 ns full, -0.258 ns sizing in place), so make runs one. The last misses are inside bank 0's arbiter, whose cells find no room to grow beside the crossbar (`runs/215`) |
 | both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
