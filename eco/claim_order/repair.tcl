@@ -227,7 +227,7 @@ for {set pass 1} {1} {incr pass} {
   if {$in_place} {
     # Sizing alone calls the global router's callback for each resized cell's nets, which stopped
     # the round (signal 11 in GlobalRouter::addDirtyNet, run 215) while the router held no routes
-    # in this session: the layout is routed globally first.
+    # in the same OpenROAD run: the layout is routed globally first.
     if {$pass == 1} {
       global_route -congestion_iterations 10 -allow_congestion
     }
