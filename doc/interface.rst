@@ -295,7 +295,7 @@ Every transfer may have wait states, with ``hreadyout`` low. Their number is not
 the code memory, the data memory or a core-side register crosses to the core clock and back, and the
 slave holds ``hreadyout`` low until the core side has answered. A data memory access waits for its bank
 at most eight core cycles while no pair holds the bank's reservation. A reservation holder wins even
-then, but no new reservation is taken on the bank until the access is granted. A data transfer
+then, but no reservation becomes active on the bank until the access is granted. A data transfer
 therefore ends within 399 ns of its address phase with any number of pairs on the bank, and within
 631 ns if the holder fails its compare twice (Quail-LSC specification, AHB wait).
 
@@ -500,9 +500,10 @@ and pairs 4 to 7 in pipeline 1.
      - 0
      - pass bit per macro
 
-Offsets 0x5C, 0x68, 0x6C, 0x78 and 0x7C are reserved. They read as 0 and ignore writes, with OKAY. In
-every register, bits that are not listed read as 0 and ignore writes. A write-only register reads as
-0. A write to a read-only register or field is ignored with OKAY.
+Offsets 0x5C, 0x68, 0x6C, 0x78 and 0x7C are reserved. They read as 0 and ignore writes, with OKAY.
+They are in the core domain and answer with ERROR while ``CORE_STATUS.ready`` is 0. In every
+register, bits that are not listed read as 0 and ignore writes. A write-only register reads as 0. A
+write to a read-only register or field is ignored with OKAY.
 
 ID (0x00)
 ---------
@@ -663,6 +664,9 @@ fabric cycles before a core reset is recorded whole or not at all.
    * - 5
      - Illegal instruction.
 
+When one instruction meets several causes, the lowest of causes 2 to 5 is recorded, and cause 1 only
+when none of them applies.
+
 FAULT_PC (0x18, fabric)
 -----------------------
 
@@ -800,7 +804,9 @@ The leading copy's first pass takes an operand from the slip buffer instead when
 before it wrote that register, and that operand is neither read from the register file nor counted.
 Later passes and the trailing copy always read the register file. A fetch that loses its bank to the AHB
 side reads and counts nothing. A replay makes the replayed instruction's reads again, and they count
-again.
+again. The leading copy of the next instruction fetches its word before the compare of an ECALL,
+EBREAK, halt or replay kills it, so a correction there counts once. The old word of a byte or halfword
+store is read once and counts once, though both copies correct it.
 
 INJ_CMP (0x60)
 --------------
@@ -953,7 +959,8 @@ Instruction set
 - Any encoding that RV32IM does not define, CSR instructions, FENCE.I, MRET and WFI among them, halts
   the pair with cause 5 at its compare.
 - Fetch uses PC[10:2] as the word address in the pipeline's own code memory. PC[31:11] and PC[1:0] are
-  ignored, so a jump beyond 2 KB wraps.
+  ignored, so a jump beyond 2 KB wraps. PC[1:0] stay in the PC and show in AUIPC and link values. A
+  branch or jump to a target with bit 1 set raises no exception.
 - A load or store uses address[11:0] as the byte address in the 4 KB data memory, and address[31:12]
   is ignored. A misaligned halfword or word access is aligned down, and its low address bits are
   ignored.
@@ -1012,7 +1019,8 @@ decides the pair's outcome at the compare, as for any other instruction.
        settles does not change the turn.
    * - A pair that holds the bank's reservation, and any other requester.
      - The holder wins. The other requester loses, or waits if it is the AHB side, even after eight
-       cycles. A claim on a bank for which the AHB side has waited eight cycles is ignored.
+       cycles. Once the AHB side has waited eight cycles for a bank, no reservation becomes active on
+       it until the AHB side is granted, and claims still join the waiting list.
    * - The AHB side and a pipeline on one data bank, no reservation held by that pipeline's pair.
      - The pipeline wins until the AHB side has waited eight core cycles. Then the AHB side wins and
        the pipeline's pair replays.
@@ -1069,7 +1077,8 @@ Same word
      - ERROR. The word is unchanged. A full-word write replaces it.
    * - An AHB write to a code word that a running pair executes.
      - Not supported. The two copies can fetch different words, which counts as a mismatch. Reload a
-       code bank only while no running pair fetches from it.
+       code bank only while no running pair fetches from it. An AHB write to a code word that no
+       running pair executes is supported in any bank.
 
 Control
 -------

@@ -514,7 +514,7 @@ undefined at power-up. Memory BIST leaves them at zero, and you load the code ag
 
 A code word that a running pair executes must not be rewritten. The two copies of the pair can then
 fetch different words, which counts as a mismatch. Reload a half only while no running pair fetches
-from it.
+from it. An AHB write to a code word that no running pair executes is supported in any bank.
 
 Data memory
 -----------
@@ -2199,7 +2199,7 @@ The models needed rules that the plan did not state. Each is folded into the sec
 - The designated holder's claim counts among the claims of its cycle. If only one claim per cycle
   were taken, a designated pair that shares its slot with a pair of the other pipeline could never
   become active (`Reservations`_).
-- After a reset the rotating order starts at pair 0 of pipeline 0.
+- After a reset the rotating order starts at place 1.
 - Every replay comes in the compare cycle, four cycles after a leading WB that has written any
   committed entry to the leading context, so a replay never meets a committed entry. That write at
   every leading WB, a pass that is not the last included, is a required rule (`Replay`_).
