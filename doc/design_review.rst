@@ -107,7 +107,7 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
        pipeline_r3_no_reservations fail as expected. At the model's size the claim rule that the RTL
        now implements (pipeline_claims_stopped_for_ahb, F7) bounds a pair at eight replays, 136 cycles,
        where the pipeline run without it gives five, 88 cycles. At full size no bound is shown, and the
-       last case of ``ahb`` measures a gap of 280 cycles between two commits of one pair (F8).
+       eight-pair case of ``ahb`` measures a gap of 280 cycles between two commits of one pair (F8).
    * - R4
      - Divide in passes put its compare at t+21 or later, beyond the 13-cycle bound that holds for all
        but a multiply.
@@ -510,7 +510,7 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
        core-side access with both synchronizers at 349 ns (581 ns with two failed compares of the
        holder), and a data transfer at 399 ns from its address phase.
      - Closed, with F9's limit. The crossbar asserts the three bounds in every bench run, and run 118's
-       bench passed. The last case
+       bench passed. The eight-pair case
        of ``ahb``, with all eight pairs of both pipelines storing into one word of one bank, measured
        7, 24 and 25 cycles and 290 ns per transfer at most. Murphi pipeline_claims_stopped_for_ahb
        passes with 42 cycles for the AHB side at the model's size. F9 limits what these runs show.
@@ -518,7 +518,7 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
      - With eight pairs on one bank, pairs whose compares fall in one cycle claim together and pipeline
        0's claim is taken, and a pair whose compare shares the cycle of the holder's commit claims in
        the release cycle, while the bank is still held. A pair can therefore wait for several holders
-       in turn. In the last case of ``ahb`` the pipeline reports a gap of 280 cycles (17 replays)
+       in turn. In the eight-pair case of ``ahb`` the pipeline reports a gap of 280 cycles (17 replays)
        between two commits of pair 1 of pipeline 1, against 136 at the model's size, and a run made by
        hand with claims not stopped for the AHB side gave 248 cycles.
      - medium
@@ -529,7 +529,7 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
        functional ECO on release 1.1's routed database, with its RTL and bench changes as patches
        (``eco/claim_order``).
      - Closed on the patched copy, the layout pending. The pipeline asserts B in every bench run,
-       and the last case of ``ahb``, now 600 stores long, reports gaps of 104 to 136 cycles for every
+       and the eight-pair case of ``ahb``, now 600 stores long, reports gaps of 104 to 136 cycles for every
        pair. Murphi pipeline_claim_order, pipeline_claim_order_ahb_access and
        pipeline_claim_order_two_pairs pass at three and two pairs, and the runs with a part of the
        rule switched off fail as expected. The ECO level's sign-off has not run yet.
@@ -546,7 +546,7 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
        side that has waited its eight cycles is granted ahead of the pipelines. The stop is kept, and
        its cost to the pairs is in the pair bound (G6).
      - Closed by reasoning. With the stop removed from the claim order's arbiter every bench run
-       passed, and the last case of ``ahb`` measured 9, 24 and 28 cycles and 307 ns (run made by
+       passed, and the eight-pair case of ``ahb`` measured 9, 24 and 28 cycles and 307 ns (run made by
        hand). Murphi pipeline_claim_order_no_ahb_stop fails as expected, but only at a placement of the
        pairs that the RTL does not have and with claims that act in their own cycle, which the RTL's
        do not. A mutant that drops the stop would survive, and it stays a listed weakness.
@@ -628,28 +628,28 @@ patch was written.
      - high
      - An AHB merged write never waits for a reservation and is never refused by one. Only a word
        write and the read of a byte or halfword write wait for the active reservation (Reservations).
-     - Murphi pipeline_claim_order_ahb_access and pipeline_claim_order_two_pairs, with AHB byte writes against holders. The crossbar's AHB bound assertion in every bench run of the patched copy; the last case of ``ahb`` measured 27 cycles for a byte write against 38.
+     - Murphi pipeline_claim_order_ahb_access and pipeline_claim_order_two_pairs, with AHB byte writes against holders. The crossbar's AHB bound assertion in every bench run of the patched copy; the eight-pair case of ``ahb`` measured 27 cycles for a byte write against 38.
    * - G2
      - The text did not say whether a designated reservation reserves its word. If it does, an AHB word
        write to that word waits for the designated pair, whose activation waits for the AHB side.
      - high
      - Only the active reservation reserves its word. A designated reservation wins nothing, refuses
        nothing and holds back nothing.
-     - The patched arbiter holds back AHB writes only with ``resv_valid``, the active state. Murphi pipeline_claim_order_two_pairs and the crossbar's assertion in the last case of ``ahb`` (word write 25 cycles against 25).
+     - The patched arbiter holds back AHB writes only with ``resv_valid``, the active state. Murphi pipeline_claim_order_two_pairs and the crossbar's assertion in the eight-pair case of ``ahb`` (word write 25 cycles against 25).
    * - G3
      - "A claim from the holder changes nothing" contradicted the activation of a designated holder at
        its next claim, which would leave the bank designated for good.
      - high
      - A claim from the active holder changes nothing, and a claim from the designated holder makes the
        reservation active.
-     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the last case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the eight-pair case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
    * - G4
      - The derivation allowed one AHB case per tenure. An AHB read granted at the designated pair's claim
        and a byte write read just before its next claim, about 16 cycles apart, fall in one tenure, which
        then lasts 65 cycles, not 49.
      - medium
      - The bound counts both cases in every tenure: 65 cycles a tenure, B = 528 + 16f + 16a.
-     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the last case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
+     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the eight-pair case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
    * - G5
      - The 20-cycle spacing of AHB accesses did not follow from the handshake's latencies, which give
        about 13 to 17 core cycles from one access's last grant to the next take.
@@ -669,7 +669,7 @@ patch was written.
        the pair's claim and another pair's claim at c + 10.
      - medium
      - The bound starts the chain at c + 11.
-     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the last case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
+     - Specification (Pair bound at full size). The pipeline asserts B in every bench run of the patched copy, and the eight-pair case of ``ahb`` reports gaps of 104 to 136 cycles against 528.
    * - G8
      - A fetch that the AHB side takes from a designated holder's code bank makes it replay without a
        claim, so every pair behind it waits 16 more cycles, and nothing bounds how many such fetches
@@ -720,7 +720,7 @@ patch was written.
      - The text did not say how a listed pair that also claims in the choice cycle is taken.
      - low
      - It is chosen from its claim and is active from the next cycle.
-     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the last case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
+     - Murphi pipeline_claim_order, whose designated holder activates at its own claim. Murphi pipeline_claim_order_active_at_once fails as expected with the designation off. In the RTL only the crossbar's word-write assertion catches the designation switched off (26 cycles against 25 in the eight-pair case of ``ahb``), and mutant runs strip assertions, so no port-level case does (listed weakness). The ``ahb`` case of that counterexample passes on the variant, with byte writes of up to 36 cycles.
    * - G16
      - Timing facts that the derivations use were not stated: the two cycles from compare to bank, the
        16-cycle retry, the retry's first request, leaving the list on any commit, and the order after

@@ -843,8 +843,9 @@ INJ_CMP (0x60)
 
 The flip applies to the trailing copy's word at the pair's next compare, which is the encoded result at
 WB or, for a store, the encoded store word in MA. For a store, INJ_CMP is read one core cycle ahead of
-that compare, in the store's EX. The compare then mismatches and counts as a failure.
-A flipped store compare leaves the bank unwritten. With ``repeat`` set, the third consecutive compare
+that compare, in the store's EX. The compare then mismatches and counts as a failure. A byte or
+halfword store found stale in its MA replays uncounted, and ``once`` stays set for the pair's next
+compare. A flipped store compare leaves the bank unwritten. With ``repeat`` set, the third consecutive compare
 halts the pair with cause 1.
 
 INJ_MEM (0x64)
@@ -1112,7 +1113,8 @@ Control
    * - INJ_CMP armed for a pair that does not run.
      - Stays armed until that pair's next compare.
    * - A write to INJ_CMP or INJ_MEM in the core cycle in which the injection fires.
-     - The written value stands.
+     - The written value stands. A register-file flip written in that cycle can fire from the second
+       core cycle after it.
    * - INJ_MEM armed for the data memory, with a store and an AHB write pending.
      - The flip goes into whichever write is granted first, and into every other data write granted in
        the same core cycle.
@@ -1173,8 +1175,8 @@ First access after a reset
      - Accepted. It waits with ``hreadyout`` low until 64 fabric cycles have passed since the reset
        ended and the acknowledge of any earlier access is low, then completes normally.
    * - A transfer to the core side after a core reset, while ``CORE_STATUS.ready`` is 0.
-     - ERROR, with no effect. The register file clear takes 256 core cycles after the core reset ends
-       and the data clear 260, and ``CORE_STATUS.ready`` rises one core cycle after both.
+     - ERROR, with no effect. The register file clear and the data clear both end 260 core cycles
+       after the core reset ends, and ``CORE_STATUS.ready`` rises one core cycle later.
    * - A transfer to the core side that starts after a core reset has asserted, before
        ``CORE_STATUS.ready`` has fallen at the fabric side.
      - ERROR, with no effect. The core side performs no request that reaches it while it is in reset or

@@ -279,7 +279,10 @@ compare in MA starts from registers instead of the slip entry's multiplexer. The
 in that EX already, each candidate against the leading copy's before the branch outcome selects one,
 and only the result is registered. An INJ_CMP flip is decoded in the store's EX as well, from the
 register as it stands in that cycle, and registered beside the word as a 39-bit mask. MA then holds
-only the XOR, the 39-bit equality and the gating.
+only the XOR, the 39-bit equality and the gating. The flip is reported applied from MA, unless a
+byte or halfword store is found stale there, so that it reaches INJ_CMP one cycle after the read as a
+compare's flip does from WB. INJ_CMP and INJ_MEM ignore a report in the cycle after a write to them,
+since that report belongs to the value that the write replaced.
 
 The bank write in MA is gated by every cause that would replay or halt the pair and is known by then:
 
@@ -683,15 +686,17 @@ Each failed compare of the holder keeps the reservation for another 16 cycles, a
 pair and releases it. A fault can therefore add up to 32 cycles to the two writes. An AHB access to a
 code bank meets no reservation, so it waits only its eight cycles for the fetches.
 
-The crossbar RTL checks the three bounds with an assertion and reports the longest wait of each kind.
-The last case of the ``ahb`` run measured the figures in the table with the claim order. It keeps all
+The crossbar RTL checks the three bounds with an assertion, which allows 16 more cycles for each
+compare that the active holder fails while a write waits for its word, two at most, and reports the
+longest wait of each kind. The eight-pair case of the ``ahb`` run measured the figures in the table with the claim order. It keeps all
 eight pairs of both pipelines storing into one word of one bank and loading it back for 600 stores
 each, so that they conflict, are refused and hold the reservation in turn, while the AHB side reads,
 writes and byte-writes that word, each timed transfer moved by 0 to 16 core cycles. Its word write
 reached 25 cycles, its bound, when the case ran first in ``ahb``, and 23 once the claim order's own
 cases ran ahead of it and moved its clock phase. Under release 1.1's rule the same case, then 60
-stores long, measured 7, 24 and 25 cycles. The crossbar's assertion holds the fault-free bounds, so
-a case with failed compares of a holder would need the 16 cycles that each adds.
+stores long, measured 7, 24 and 25 cycles. The last case of the ``ahb`` run fails every compare of a
+holder with INJ_CMP repeat while the AHB side writes its word back to back, and measured a word write
+wait of 50 cycles with two failed compares (bound 57) and a transfer of 470 ns.
 
 The core bridge starts an access in the cycle in which its synchronizer shows the request, the crossbar
 takes it one cycle later, and the acknowledge rises two cycles after the last grant. A core-side access
@@ -701,7 +706,7 @@ core-side access with both synchronizers is thus 44 x 7.25 + 3 x 10 = 349 ns, ag
 quiet period after a fabric reset (see `Resets`_), and 581 ns with two failed compares of the holder.
 On the AHB port the fabric side adds three cycles before the request rises and one to respond, so a
 data transfer ends within 44 core cycles and 8 fabric cycles (399 ns) of its address phase. The
-``ahb`` run checks that bound on every transfer of its last case and measured 309 ns at most (290 ns
+``ahb`` run checks that bound on every transfer of its eight-pair case and measured 309 ns at most (290 ns
 under release 1.1's rule).
 
 Pair bound at full size
@@ -747,12 +752,12 @@ only by its commit. With no AHB traffic the worst start is another holder chosen
 bound is 9 + 7 x 33 + 16 + 14 + 16f = 270 + 16f. The
 pipeline RTL asserts B on every gap whose replays were all for conflicts, stale loads or refused
 writes, with f counted from both pipelines' failed compares since the pair's commit, up to 16, and a
-from the code banks' AHB accesses. The last case of the ``ahb`` run has no failed compares and no AHB
+from the code banks' AHB accesses. The eight-pair case of the ``ahb`` run has no failed compares and no AHB
 access to a code bank. Its longest gaps are 104 to 136 core cycles for every pair, against 528.
 
 Under release 1.1's rule no bound was shown at this size. A pair whose compare shared the cycle of
 another pipeline's claim, or of the holder's commit, could wait for several holders in turn, and the
-last case of the ``ahb`` run reported a gap of 280 core cycles (17 replays) for pair 1 of pipeline 1.
+eight-pair case of the ``ahb`` run reported a gap of 280 core cycles (17 replays) for pair 1 of pipeline 1.
 
 AHB sub-word writes
 -------------------
@@ -863,10 +868,10 @@ A core reset alone does the following:
 
 - Both pipelines stop. Slip buffers, PCs, reservations, counters and the core-side registers return to
   their reset values. ``irq`` and ``fault`` fall.
-- The register file clear starts as the reset ends and the data clear four cycles later, so that no
-  data bank access falls next to a change of ``BIST_EN`` when the reset has stopped a BIST run. Each
-  writes one word per cycle to all 256 words of its macros, so the data clear ends 260 core cycles
-  after the reset. ``CORE_STATUS.ready`` rises one core cycle later and reaches the fabric side through
+- The register file clear and the data clear make no access during the reset and start four cycles
+  after it ends, so that no macro access falls next to a change of ``BIST_EN`` when the reset has
+  stopped a BIST run. Each writes one word per cycle to all 256 words of its macros, so both end 260
+  core cycles after the reset. ``CORE_STATUS.ready`` rises one core cycle later and reaches the fabric side through
   its two-flop synchronizer.
 - The code banks keep their contents. An access that is under way when the reset asserts completes in
   its cycle.
@@ -1739,18 +1744,22 @@ figure. The Quail-LSC design review marks the findings that are open for this re
        ``divu`` or ``remu`` of 7 by 2 for the divider's result. A rewrite between the two copies'
        fetches gives results that differ only in bits 1:0, below the word address that the compare
        also takes, so only the data equality sees it. Each case requires at least one mismatch, a
-       replay for each, the exact commit count and a sum in which both words were committed.
+       replay for each, the exact commit count and a sum in which both words were committed. A pair
+       that fails three times shows three mismatches and three replays. Once flips on byte stores that
+       turn stale each count exactly one mismatch, and an INJ_CMP write swept across a firing stands.
    * - ecc
      - Single-bit and uncorrectable errors in each memory, and halts at the compare. A single-bit
        error under a divide's operand, under its code word and under a multiply's code word, counted
-       once per pass of each copy that reads it.
+       once per pass of each copy that reads it. An INJ_MEM write for a register file swept across
+       the firing register write stands and fires later.
    * - sharing
      - Bank conflicts, stale loads, reservations, sub-word stores and progress between pairs and
        pipelines, with a commit watchdog per pair. AHB code reads that take fetches of every pass of
        divides and multiplies in both copies, with no mismatch and one replay per read.
    * - ahb
      - The address map, sizes and errors. The AHB wait with all eight pairs storing into one word of
-       one bank, with the bound of every transfer checked (see `AHB wait`_).
+       one bank, with the bound of every transfer checked (see `AHB wait`_). A holder that fails its
+       compares while the AHB side writes its word.
    * - reset_core
      - A core reset alone in mid-traffic, at varied phases, with an access in the first cycle after it.
        A core reset at 40 delays into an ID read, each taken twice.
@@ -1759,7 +1768,9 @@ figure. The Quail-LSC design review marks the findings that are open for this re
      - A fabric reset alone in mid-traffic, at varied phases, with an access in the first cycle after
        it.
    * - mbist
-     - Memory BIST on every macro.
+     - Memory BIST on every macro, and BIST runs cut by core resets of 2, 9 and 30 ns. Each SRAM
+       wrapper asserts that no functional access falls in the cycle before or after a change of
+       ``BIST_EN``.
    * - feedthrough
      - Every beat delivered two cycles later, through core resets too.
 

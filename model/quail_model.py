@@ -148,11 +148,10 @@ class Pair:
             mismatch = True
         if mismatch:
             cluster.counters["mismatch"] += 1
+            cluster.counters["replay"] += 1
             self.failures += 1
             if self.failures >= 3:
                 self.halt(CAUSE_MISMATCH)
-            else:
-                cluster.counters["replay"] += 1
             return
 
         try:

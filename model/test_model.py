@@ -146,7 +146,7 @@ def test_third_mismatch_halts():
     assert read(cluster, model.FAULT) == 0x1 | (model.CAUSE_MISMATCH << 4)
     assert read(cluster, model.FAULT_PC) == 0
     assert read(cluster, model.CNT_MISMATCH) == 3
-    assert read(cluster, model.CNT_REPLAY) == 2
+    assert read(cluster, model.CNT_REPLAY) == 3
 
 
 def test_data_check_flip():

@@ -173,9 +173,245 @@
      end
    end
  
+--- a/rtl/qlsc_csr.sv
++++ b/rtl/qlsc_csr.sv
+@@ -96,6 +96,8 @@
+   logic [6:0]       inj_mem_mask;
+   logic             inj_cmp_fired;
+   logic             inj_mem_fired;
++  logic             inj_cmp_written;
++  logic             inj_mem_written;
+   logic             mbist_error;
+   logic             fault_ack_sync;
+   logic             fault_new;
+@@ -203,12 +205,25 @@
+     end
+   end
+ 
++  // Note a write to each injection register
++  // The pipelines and the code bridge report a flip one cycle after they read the register, so a done
++  // that follows a write belongs to the value that the write replaced and is ignored.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      inj_cmp_written <= 1'b0;
++      inj_mem_written <= 1'b0;
++    end else begin
++      inj_cmp_written <= write_strobe & (csr_addr == ADDR_INJ_CMP);
++      inj_mem_written <= write_strobe & (csr_addr == ADDR_INJ_MEM);
++    end
++  end
++
+   // Compare injection
+   assign inject_cmp_valid[0] = (inj_cmp_once | inj_cmp_repeat) & ~inj_cmp_target[2];
+   assign inject_cmp_valid[1] = (inj_cmp_once | inj_cmp_repeat) & inj_cmp_target[2];
+   assign inject_cmp_pair = inj_cmp_target[1:0];
+   assign inject_cmp_bit = inj_cmp_bit_value;
+-  assign inj_cmp_fired = |(inject_cmp_done & inject_cmp_valid);
++  assign inj_cmp_fired = (|(inject_cmp_done & inject_cmp_valid)) & ~inj_cmp_written;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -232,7 +247,7 @@
+   assign inject_rf_valid[0] = inj_mem_armed & (inj_mem_target == 2'd2);
+   assign inject_rf_valid[1] = inj_mem_armed & (inj_mem_target == 2'd3);
+   assign inject_mask = inj_mem_mask;
+-  assign inj_mem_fired = (inject_data_done & inject_data_valid) | (inject_code_done & inject_code_valid) | (|(inject_rf_done & inject_rf_valid));
++  assign inj_mem_fired = (inject_data_done & inject_data_valid) | (((inject_code_done & inject_code_valid) | (|(inject_rf_done & inject_rf_valid))) & ~inj_mem_written);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+--- a/rtl/qlsc_data_xbar.sv
++++ b/rtl/qlsc_data_xbar.sv
+@@ -338,12 +338,21 @@
+   localparam int AHB_READ_BOUND = 10;
+   localparam int AHB_WORD_WRITE_BOUND = 25;
+   localparam int AHB_SUBWORD_WRITE_BOUND = 38;
++  localparam int FAILED_COMPARE_CYCLES = 16;
++  localparam int FAILED_COMPARES_COUNTED = 2;
+ 
+   int unsigned cycle;
+   int unsigned taken_at;
+   int unsigned access_kind;
+   int unsigned waited;
++  int unsigned failed_compares;
++  int unsigned allowed;
+   int unsigned worst [3];
++  logic [1:0]  mismatch_late;
++  logic [3:0]  holder_active;
++  logic [3:0]  holder_was_active;
++  logic [3:0]  holder_failed;
++  logic        reserved_wait;
+ 
+   function automatic int unsigned kind_bound(input int unsigned kind);
+     return (kind == KIND_READ) ? AHB_READ_BOUND : (kind == KIND_WORD_WRITE) ? AHB_WORD_WRITE_BOUND : AHB_SUBWORD_WRITE_BOUND;
+@@ -369,19 +378,56 @@
+     end
+   end
+ 
++  // Find the failed compares of each bank's active holder
++  // A mismatch event comes one cycle ahead of its pair number on resv_pair, so it is delayed to
++  // meet it. A failure that comes with a release is the third, which halts the pair and ends the
++  // wait, so it is not counted.
++  always @(posedge clk) begin
++    mismatch_late <= quail_lsc.mismatch_event;
++    holder_was_active <= holder_active;
++  end
++
++  for (genvar b = 0; b < 4; b++) begin : holder
++    logic [1:0] failing;
++
++    for (genvar p = 0; p < 2; p++) begin : pipe
++      assign failing[p] = mismatch_late[p] & ~resv_release[p] & (bank[b].arbiter.resv_pipe == (p == 1)) & (bank[b].arbiter.resv_holder_pair == resv_pair[p]);
++    end
++
++    assign holder_active[b] = bank[b].arbiter.resv_valid;
++    assign holder_failed[b] = holder_active[b] & (|failing);
++  end
++
++  // Count the holder's failures during the wait
++  // Only a word write and the read of a sub-word write wait for a release. A reservation that
++  // becomes active during that wait is held to its own 16 cycles, so the count restarts with it.
++  assign reserved_wait = ((ahb_state == AHB_WRITE) | (ahb_state == AHB_READ)) & ahb_write & ~lock_valid;
++
++  always @(posedge clk) begin
++    if (ahb_state == AHB_IDLE && ahb_req) begin
++      failed_compares <= 0;
++    end else if (reserved_wait && holder_active[ahb_addr[9:8]] && !holder_was_active[ahb_addr[9:8]]) begin
++      failed_compares <= 0;
++    end else if (reserved_wait && holder_failed[ahb_addr[9:8]]) begin
++      failed_compares <= failed_compares + 1;
++    end
++  end
++
+   // Bound the cycles from the take to the grant of the access's last bank cycle, by kind, while
+-  // the access waits and at its grant. Report the longest of each kind when it grows.
++  // the access waits and at its grant, with 16 more for each failed compare of the holder, two at
++  // most. Report the longest of each kind when it grows.
+   assign waited = cycle - taken_at;
++  assign allowed = kind_bound(access_kind) + FAILED_COMPARE_CYCLES * ((failed_compares < FAILED_COMPARES_COUNTED) ? failed_compares : FAILED_COMPARES_COUNTED);
+ 
+   always @(posedge clk) begin
+     if (rst_n && (ahb_state == AHB_WRITE || (ahb_state == AHB_READ && !ahb_write))) begin
+-      assert (waited <= kind_bound(access_kind)) begin
++      assert (waited <= allowed) begin
+         if (ahb_granted && waited > worst[access_kind]) begin
+-          $info("qlsc_data_xbar: longest AHB %s wait so far, %0d cycles from its take to its last grant (bound %0d)", kind_name(access_kind), waited, kind_bound(access_kind));
++          $info("qlsc_data_xbar: longest AHB %s wait so far, %0d cycles from its take to its last grant with %0d failed compares of the holder (bound %0d)", kind_name(access_kind), waited, failed_compares, allowed);
+           worst[access_kind] <= waited;
+         end
+       end else begin
+-        $error("qlsc_data_xbar: AHB %s waited %0d cycles for its last grant (bound %0d)", kind_name(access_kind), waited, kind_bound(access_kind));
++        $error("qlsc_data_xbar: AHB %s waited %0d cycles for its last grant with %0d failed compares of the holder (bound %0d)", kind_name(access_kind), waited, failed_compares, allowed);
+       end
+     end
+   end
 --- a/rtl/qlsc_pipeline.sv
 +++ b/rtl/qlsc_pipeline.sv
-@@ -1455,27 +1455,89 @@
+@@ -275,7 +275,6 @@
+   logic                 ex_read_kind;
+   logic                 ex_store_ready;
+   logic                 ex_flip_armed;
+-  logic                 ex_flip_applied;
+   logic [38:0]          ex_flip;
+ 
+   // MA
+@@ -306,6 +305,8 @@
+   logic                 ma_store_request;
+   logic                 ma_stale;
+   logic [38:0]          ma_flip;
++  logic                 ma_flip_armed;
++  logic                 ma_flip_applied;
+   logic                 ma_code_equal;
+   logic                 ma_write;
+   logic                 ma_lost;
+@@ -391,6 +392,7 @@
+   logic [9:0]           outcome_addr;
+   logic                 compare_kill;
+   logic                 compare_inject;
++  logic                 compare_inject_done;
+   logic [3:0]           entry_pending;
+   logic [1:0]           wb_pair;
+   logic                 wb_trailing;
+@@ -770,7 +772,6 @@
+   // The injected flip of a trailing store is decoded here and registered beside its word, so
+   // that the MA compare in front of the bank's write enable is only the XOR and the equality.
+   assign ex_flip_armed = inject_cmp_valid & (inject_cmp_pair == ex_slot[1:0]) & ex_store_ready;
+-  assign ex_flip_applied = ex_valid & ~compare_kill & ex_flip_armed;
+   assign ex_flip = ex_flip_armed ? (39'd1 << inject_cmp_bit) : 39'd0;
+ 
+   // MA: crossbar request, trailing store compare, multiply accumulate
+@@ -799,6 +800,7 @@
+     ma_mask <= ex_mask;
+     ma_store_code <= ex_store_code;
+     ma_flip <= ex_flip;
++    ma_flip_armed <= ex_flip_armed;
+     ma_acc_in <= ex_acc;
+     ma_fields_equal <= ex_fields_equal;
+     ma_read_kind <= ex_read_kind;
+@@ -885,6 +887,10 @@
+   assign ma_store_request = ma_valid & ma_store_ready & ma_fields_equal;
+   assign ma_write = ma_store_request & ~(ma_subword & ma_stale) & ma_code_equal;
+ 
++  // A store found stale here replays uncounted, so its flip is reported applied only without a stale
++  // mark and otherwise stays armed for the pair's next compare.
++  assign ma_flip_applied = ma_valid & ma_flip_armed & ~(ma_subword & ma_stale);
++
+   // A trailing store asks for its bank before its word compare ends. The compare and the
+   // stale check gate only the bank's write enable, so they stay off the grant.
+   assign dreq_valid = ma_read | ma_store_request;
+@@ -1111,13 +1117,13 @@
+   assign rf_inject_armed = inject_rf_valid & ~rf_inject_used & ~clear_busy;
+   assign rf_inject_now = rf_inject_armed & rf_wr_req;
+ 
++  // Hold the flip back for the one cycle in which INJ_MEM still shows it armed, since the done is
++  // registered. A value written in the firing cycle can fire from the second cycle after it.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       rf_inject_used <= 1'b0;
+-    end else if (rf_inject_now) begin
+-      rf_inject_used <= 1'b1;
+-    end else if (!inject_rf_valid) begin
+-      rf_inject_used <= 1'b0;
++    end else begin
++      rf_inject_used <= rf_inject_now;
+     end
+   end
+ 
+@@ -1308,18 +1314,19 @@
+       ecall_event <= 4'd0;
+       resv_claim <= 1'b0;
+       resv_release <= 1'b0;
+-      inject_cmp_done <= 1'b0;
++      compare_inject_done <= 1'b0;
+       inject_rf_done <= 1'b0;
+       ecc_corrected <= 3'd0;
+     end else begin
+       commit_event <= compare_commit;
+-      replay_event <= compare_replay;
++      // A third mismatch halts the pair instead of replaying it, and still counts as a replay.
++      replay_event <= compare_replay | compare_mismatch;
+       mismatch_event <= compare_mismatch;
+       fault_event <= compare_halt;
+       ecall_event <= {3'd0, compare_ecall} << wb_pair;
+       resv_claim <= outcome_claim & run[outcome_pair] & ~release_now;
+       resv_release <= release_now;
+-      inject_cmp_done <= compare_inject | ex_flip_applied;
++      compare_inject_done <= compare_inject;
+       inject_rf_done <= rf_inject_now;
+       ecc_corrected <= ecc_sum;
+     end
+@@ -1343,6 +1350,10 @@
+     end
+   end
+ 
++  // Report a store's flip from MA unregistered, so that it reaches INJ_CMP one cycle after the read
++  // in EX, as a compare's registered done does after WB.
++  assign inject_cmp_done = compare_inject_done | ma_flip_applied;
++
+   // corrections this cycle: fetch, both operands, load
+   assign ecc_sum = {2'b00, id_valid & ~id_lost & id_corrected} + {2'b00, op_valid & rs1_from_file & rs1_corrected} + {2'b00, op_valid & rs2_from_file & rs2_corrected} + {2'b00, la_valid & la_read & la_corrected};
+ 
+@@ -1455,27 +1466,89 @@
    end
  
    // Commit gap report
@@ -269,3 +505,141 @@
            gap_counted[p] <= 1'b1;
          end else if (compare_now[p] && compare_replay && !compare_claim) begin
            gap_counted[p] <= 1'b0;
+--- a/rtl/qlsc_regfile.sv
++++ b/rtl/qlsc_regfile.sv
+@@ -27,7 +27,9 @@
+   output logic [3:0]  mbist_fail
+ );
+ 
+-  logic [8:0]  clear_count;
++  logic        clear_active;
++  logic [1:0]  clear_lead;
++  logic [7:0]  clear_index;
+   logic        port_a_req;
+   logic [7:0]  port_a_addr;
+   logic [31:0] port_a_data;
+@@ -39,22 +41,33 @@
+   /* verilator lint_on UNUSEDSIGNAL */
+ 
+   // Clear every word after reset. Zero data has zero check bits in this code.
++  // The clear is idle during the reset and starts four cycles after it, as the data clear does.
++  // BIST_EN falls two cycles after a reset that stops a BIST run, which is after a short reset has
++  // ended, and the macros must see no access next to that edge.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      clear_count <= 9'd0;
+-    end else if (!clear_count[8]) begin
+-      clear_count <= clear_count + 9'd1;
++      clear_busy <= 1'b1;
++      clear_active <= 1'b0;
++      clear_lead <= 2'd0;
++      clear_index <= 8'd0;
++    end else if (clear_busy && !clear_active) begin
++      clear_lead <= clear_lead + 2'd1;
++      clear_active <= clear_lead == 2'd3;
++    end else if (clear_active) begin
++      clear_index <= clear_index + 8'd1;
++      if (clear_index == 8'd255) begin
++        clear_active <= 1'b0;
++        clear_busy <= 1'b0;
++      end
+     end
+   end
+ 
+-  assign clear_busy = ~clear_count[8];
+-
+   // port A: the clear or one write
+-  assign port_a_req = clear_busy | wr_req;
+-  assign port_a_addr = clear_busy ? clear_count[7:0] : wr_addr;
+-  assign port_a_data = clear_busy ? 32'h00000000 : wr_code[31:0];
+-  assign port_a_check = clear_busy ? 7'd0 : wr_code[38:32];
+-  assign port_a_check_rs1 = clear_busy ? 7'd0 : (wr_code[38:32] ^ wr_check_flip);
++  assign port_a_req = clear_active | wr_req;
++  assign port_a_addr = clear_active ? clear_index : wr_addr;
++  assign port_a_data = clear_active ? 32'h00000000 : wr_code[31:0];
++  assign port_a_check = clear_active ? 7'd0 : wr_code[38:32];
++  assign port_a_check_rs1 = clear_active ? 7'd0 : (wr_code[38:32] ^ wr_check_flip);
+ 
+   // rs1 set
+   qlsc_sram_2p_256x32 rs1_data_bank (
+--- a/rtl/qlsc_sram_1p_256x48.sv
++++ b/rtl/qlsc_sram_1p_256x48.sv
+@@ -83,4 +83,24 @@
+     rdata <= dout;
+   end
+ 
++  // BIST_EN gap check
++
++`ifndef SYNTHESIS
++  logic bist_en_before;
++  logic access_before;
++
++  // Flag a functional access in the cycle before or after a change of BIST_EN
++  // The datasheet leaves such an access undefined, while the kit's model performs it. An unknown
++  // BIST_EN, as at power-up, counts as no change.
++  always @(posedge clk) begin
++    bist_en_before <= bist_en;
++    access_before <= req;
++    if ((bist_en_before ^ bist_en) === 1'b1) begin
++      assert (!(access_before || req)) else begin
++        $error("qlsc_sram_1p_256x48: functional access next to BIST_EN changing to %0b (cycle before %0b, cycle after: access %0b, write %0b to word %0d)", bist_en, access_before, req, write, addr);
++      end
++    end
++  end
++`endif
++
+ endmodule
+--- a/rtl/qlsc_sram_2p_256x16.sv
++++ b/rtl/qlsc_sram_2p_256x16.sv
+@@ -103,4 +103,24 @@
+     bist_rdata_a <= dout_a;
+   end
+ 
++  // BIST_EN gap check
++
++`ifndef SYNTHESIS
++  logic bist_en_before;
++  logic access_before;
++
++  // Flag a functional access in the cycle before or after a change of BIST_EN
++  // The datasheet leaves such an access undefined, while the kit's model performs it. An unknown
++  // BIST_EN, as at power-up, counts as no change.
++  always @(posedge clk) begin
++    bist_en_before <= bist_en;
++    access_before <= wr_req | rd_req;
++    if ((bist_en_before ^ bist_en) === 1'b1) begin
++      assert (!(access_before || wr_req || rd_req)) else begin
++        $error("qlsc_sram_2p_256x16: functional access next to BIST_EN changing to %0b (cycle before %0b, cycle after: write %0b to word %0d, read %0b)", bist_en, access_before, wr_req, wr_addr, rd_req);
++      end
++    end
++  end
++`endif
++
+ endmodule
+--- a/rtl/qlsc_sram_2p_256x32.sv
++++ b/rtl/qlsc_sram_2p_256x32.sv
+@@ -103,4 +103,24 @@
+     bist_rdata_a <= dout_a;
+   end
+ 
++  // BIST_EN gap check
++
++`ifndef SYNTHESIS
++  logic bist_en_before;
++  logic access_before;
++
++  // Flag a functional access in the cycle before or after a change of BIST_EN
++  // The datasheet leaves such an access undefined, while the kit's model performs it. An unknown
++  // BIST_EN, as at power-up, counts as no change.
++  always @(posedge clk) begin
++    bist_en_before <= bist_en;
++    access_before <= wr_req | rd_req;
++    if ((bist_en_before ^ bist_en) === 1'b1) begin
++      assert (!(access_before || wr_req || rd_req)) else begin
++        $error("qlsc_sram_2p_256x32: functional access next to BIST_EN changing to %0b (cycle before %0b, cycle after: write %0b to word %0d, read %0b)", bist_en, access_before, wr_req, wr_addr, rd_req);
++      end
++    end
++  end
++`endif
++
+ endmodule
