@@ -14,7 +14,6 @@ include model/murphi/murphi.mk
 include tests/cases/cases.mk
 include scripts/checks.mk
 include eco/claim_order/claim_order.mk
-include eco/claim_order/layout.mk
 
 # sign-off function checks that CI gates on, coverage among them since the RTL freeze
 test:
@@ -24,30 +23,38 @@ test:
 test-claim-order: claim-order-rtl
 	signoff run signoff/quail_lsc_claim_order.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_claim_order
 
-# Rebuild release 1.1 and its claim_order ECO, sign off both levels, then run every own check at both
-# The patched copy is synthesized beside release 1.1's flow, and release 1.1's sign-off runs beside
-# the ECO stage and the ECO level's sign-off, each into its own log. The files that both branches
-# share are made first, so that no two makes write one file. A failing sign-off run still lets the
-# checks run, and the target fails if any run or check did.
+# Rebuild both levels, sign both off, then run every own check at both
+# Release 1.1's flow (8 threads) and the claim_order level's flow (7 threads) run side by side, each
+# into its own log, after the files that both share are made, so that no two makes write one file.
+# Each level's sign-off starts once its layout and views are written, the claim_order level's also
+# after release 1.1's, which its frozen table reads. A failing sign-off run still lets the checks
+# run, and the target fails if any flow, run or check did.
 CLAIM_ORDER_SIGNOFF_OUT := $(BUILD)/signoff/quail_lsc_claim_order
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) $(FLOW_DIR)/tools.txt claim-order-rtl
+	@echo "signoff: flow logs in $(BUILD)/signoff/quail_lsc_flow.log and $(BUILD)/signoff/quail_lsc_claim_order_flow.log"
 	status=0; \
-	$(MAKE) claim-order-synth > $(BUILD)/signoff/claim_order_synth.log 2>&1 & synth=$$!; \
-	$(MAKE) $(FINAL).gds views || status=1; \
-	wait $$synth || { echo "signoff: FAIL synthesis of the claim_order copy, see $(BUILD)/signoff/claim_order_synth.log"; status=1; }; \
-	if [ $$status = 0 ]; then \
-	  echo "signoff: release 1.1's sign-off logs to $(BUILD)/signoff/quail_lsc.log, the ECO and its sign-off to $(BUILD)/signoff/quail_lsc_claim_order.log"; \
+	$(MAKE) $(FINAL).gds views > $(BUILD)/signoff/quail_lsc_flow.log 2>&1 & release_flow=$$!; \
+	$(MAKE) claim-order-final claim-order-views > $(BUILD)/signoff/quail_lsc_claim_order_flow.log 2>&1 & level_flow=$$!; \
+	release_ok=0; level_ok=0; \
+	wait $$release_flow && release_ok=1 || { echo "signoff: FAIL release 1.1's flow"; status=1; }; \
+	if [ $$release_ok = 1 ]; then \
 	  signoff run signoff/$(FLOW_DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/quail_lsc.log 2>&1 & release=$$!; \
-	  { $(MAKE) claim-order-final claim-order-views && \
-	    signoff run signoff/quail_lsc_claim_order.toml --out $(CLAIM_ORDER_SIGNOFF_OUT) $(SIGNOFF_ARGS); } \
-	    > $(BUILD)/signoff/quail_lsc_claim_order.log 2>&1 & eco=$$!; \
-	  wait $$release || status=1; \
-	  wait $$eco || status=1; \
-	  tail -1 $(BUILD)/signoff/quail_lsc.log; \
+	fi; \
+	wait $$level_flow && level_ok=1 || { echo "signoff: FAIL the claim_order level's flow"; status=1; }; \
+	if [ $$release_ok = 1 ] && [ $$level_ok = 1 ]; then \
+	  signoff run signoff/quail_lsc_claim_order.toml --out $(CLAIM_ORDER_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff/quail_lsc_claim_order.log 2>&1 & level=$$!; \
+	  wait $$level || status=1; \
 	  tail -1 $(BUILD)/signoff/quail_lsc_claim_order.log; \
+	fi; \
+	if [ $$release_ok = 1 ]; then \
+	  wait $$release || status=1; \
+	  tail -1 $(BUILD)/signoff/quail_lsc.log; \
 	  $(MAKE) -k checks || status=1; \
+	fi; \
+	if [ $$release_ok = 1 ] && [ $$level_ok = 1 ]; then \
 	  $(MAKE) -k checks LEVEL=claim_order || status=1; \
 	fi; \
 	exit $$status

@@ -99,50 +99,19 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the AHB-Lite slave acts on htrans[1] alone: SEQ is served as NONSEQ, and IDLE and BUSY both get a zero-wait OKAY (interface specification, AHB-Lite slave)"
 
-# Views that the change's stage writes on release 1.1's database
+# Views of the level's own layout
 [files]
 synth = "build/claim_order/synth/quail_lsc.v"
 odb = "build/claim_order/final/quail_lsc.odb"
 gds = "build/claim_order/final/quail_lsc.gds"
 
 # Frozen against release 1.1
-# The ECO starts from release 1.1's final database, fill included, as make rebuilds it from
-# commit cd016b5's RTL and scripts. Only the four arbiters' replaced cells and the fill cells that
-# the new cells take the place of may go: the cone's cells because the claim order replaces their
-# logic, the fill because the new cells stand on its sites. Every other cell keeps its place.
+# The level is laid out anew from the patched copy by the flow's own stages, so its cells and wires
+# differ from release 1.1's. What chip integration reads of the block stays as release 1.1's.
 [frozen]
 start = "build/quail_lsc/final/quail_lsc.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the cells named are the four bank arbiters' cells that the claim order replaces, from the ECO's cone report, and the fill cells on whose sites the new cells stand, from its displaced-fill list; no other start cell is moved or removed"
-# Exceptions written by eco/claim_order/frozen_except.py from the ECO's cone and fill reports
-except = []
-# End of the written exceptions
-
-# Targets on the frozen figures
-# Set from the patch's synthesized size before the ECO ran (runs/201): the four arbiters take
-# 748 cells in release 1.1 and 1,388 with the claim order when synthesized alone, with 36 more
-# flip-flops. The ECO's plan keeps what the change leaves alone, and these bounds allow the whole of
-# both. Removed: the old arbiters (748) and at most two fill cells for each new cell (2 x 1,388).
-# Added: the new arbiters (1,388), a tie cell for each new flip-flop (36), a clock leaf for each
-# eight of them (5), repair of a quarter of the new logic (347), and the fill pieces that fill the
-# displaced fill's leftover sites, at most one for each displaced cell (2,776). Rerouted: each new
-# or reconnected cell's output and inputs, taken as twice the new arbiters' cells, and the four clock
-# trunks. No start cell moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 3524
-
-[[goal]]
-figure = "cells_added"
-max = 4552
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2780
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the level's layout is a new run of the flow on the patched RTL, whose changes reach both pipelines, the CSR block, the register files' clear and the four bank arbiters; the ports, their pin shapes and edge order and the die and core outline stay as release 1.1's, so that integration changes nothing at the block's boundary"
 
 # Supply taps: TopMetal1 pins at W/6, W/2 and 5W/6 on the south and north edges
 # make floorplan writes the points to build/quail_lsc/floorplan/power_sources.toml, and make

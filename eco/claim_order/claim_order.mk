@@ -7,7 +7,7 @@ CLAIM_ORDER_BENCH := $(sort $(wildcard tb/*.sv tb/*.svh))
 CLAIM_ORDER_PATCHES := $(CLAIM_ORDER_ECO)/rtl.patch $(CLAIM_ORDER_ECO)/bench.patch
 CLAIM_ORDER_INPUTS := $(CLAIM_ORDER_RTL) $(CLAIM_ORDER_BENCH) tests/reset_xcheck_tb.sv $(CLAIM_ORDER_PATCHES) $(CLAIM_ORDER_ECO)/design.json
 
-.PHONY: claim-order-rtl claim-order-patches claim-order-reset-xcheck claim-order-frozen-except
+.PHONY: claim-order-rtl claim-order-patches claim-order-reset-xcheck
 
 claim-order-rtl: $(CLAIM_ORDER_DIR)/applied
 
@@ -55,9 +55,29 @@ claim-order-patches:
 claim-order-reset-xcheck: $(CLAIM_ORDER_DIR)/applied
 	cd $(CLAIM_ORDER_DIR) && BUILD=. $(CURDIR)/scripts/reset_xcheck
 
-# Write the configuration's frozen exceptions from the ECO's cone and displaced-fill lists
-# Run after the ECO stage whenever its cone or its placement of new cells changes, and commit the
-# configuration with it.
-claim-order-frozen-except: $(CLAIM_ORDER_DIR)/eco/displaced_fill.txt
-	python3 $(CLAIM_ORDER_ECO)/frozen_except.py --cone $(CLAIM_ORDER_DIR)/plan/cone.rpt \
-	  --fill $(CLAIM_ORDER_DIR)/eco/displaced_fill.txt --config signoff/quail_lsc_claim_order.toml
+# Layout of the patched copy
+# The flow's own stages run on the patched RTL with the level's folder as the flow's folder, so that
+# each stage saves its database under build/claim_order where the level's configuration and checks
+# read it. The level runs on 7 threads so that it fits beside release 1.1's flow on 8.
+CLAIM_ORDER_THREADS := 7
+CLAIM_ORDER_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CLAIM_ORDER_ECO)/design.json"))["files"]))')
+CLAIM_ORDER_FLOW = $(MAKE) --no-print-directory FLOW_DIR=$(CLAIM_ORDER_DIR) FLOW_THREADS=$(CLAIM_ORDER_THREADS) \
+  RTL_FILES="$(CLAIM_ORDER_FILES)"
+
+.PHONY: claim-order-synth claim-order-place claim-order-final claim-order-views claim-order-image
+
+claim-order-synth: claim-order-rtl
+	$(CLAIM_ORDER_FLOW) synth
+
+claim-order-place: claim-order-rtl
+	$(CLAIM_ORDER_FLOW) place
+
+claim-order-final: claim-order-rtl
+	$(CLAIM_ORDER_FLOW) final gds
+
+claim-order-views: claim-order-rtl
+	$(CLAIM_ORDER_FLOW) views
+
+# Pictures of the level's routed layout for the README
+claim-order-image:
+	$(CLAIM_ORDER_FLOW) layout-routed-image

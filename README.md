@@ -9,15 +9,15 @@ changes only when both copies agree. A mismatch replays the pair, and the third 
 a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
 hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
-![Routed layout, run 118](doc/layout_routed.png)
+![Routed layout, run 217](doc/layout_routed.png)
 
-The picture is the routed layout of run 118 (`make layout-routed-image`): standard cells, the 16
-macros, the TopMetal1 supply straps and the signal routes on Metal2 to Metal5. Pipeline 0 fills the
-west third and pipeline 1 the east third with their register-file columns, the code banks stand at
-the north and south corners, and the four data banks in the centre column.
+The picture is the routed layout of run 217, the claim_order level (`make claim-order-image`):
+standard cells, the 16 macros, the TopMetal1 supply straps and the signal routes on Metal2 to Metal5.
+Pipeline 0 fills the west third and pipeline 1 the east third with their register-file columns, the
+code banks stand at the north and south corners, and the four data banks in the centre column.
 `doc/layout_routed_detail.png` shows a 100 by 62 um window in pipeline 0's logic band, with Metal1
 and the TopMetal1 straps hidden, at a scale where single cells and routes can be told apart. The
-supply maps are in `doc/power_*.png`.
+supply maps are in `doc/power_*.png` (release 1.1) and `doc/claim_order/` (the claim_order level).
 
 ## Release 1.1
 
@@ -52,57 +52,76 @@ compare), where sign-off reads +0.196 ns (`doc/port_timing.rst`). The flow's ext
 sign-off's slack to the tenth of a picosecond when timed with sign-off's Liberty, so the difference
 is the cells' alone (run 118's record).
 
-## Claim order change, toward release 1.2
+## Claim order level
 
 With eight pairs on one data bank, release 1.1's claim rule let a pair wait for several reservation
 holders in turn, and no bound on a pair's delay between two commits was shown at full size (280
-cycles measured, design review F8). The `claim_order` change gives every pair its turn. Each bank keeps
+cycles measured, design review F8). The `claim_order` level gives every pair its turn. Each bank keeps
 a waiting list of the pairs that claimed, and hands the reservation over in a fixed rotating order
 after its last holder. A pair taken from the list is designated, and its reservation becomes active at
 its own next claim, so the AHB bounds (10, 25 and 38 core cycles) hold as before. A pair then commits
 within 528 + 16f + 16a core cycles of its previous commit, with f failed compares and a fetches taken
 by the AHB side in that time (specification, Reservations and Pair bound at full size). The rule was
 reviewed before the patch (design review G1 to G16) and model-checked at three pairs (specification,
-Model checking).
+Model checking). The level also mends five defects that release 1.1's RTL has: CNT_REPLAY now counts
+the compare that halts a pair, the crossbar's AHB wait assertion allows 16 cycles for each failed
+compare of the holder, a store's INJ_CMP flip is reported from MA so that a stale store keeps it
+armed, an INJ_CMP or INJ_MEM write in the firing cycle stands, and the register-file clear starts
+four cycles after a core reset, away from the fall of BIST_EN (commit 547b851).
 
 Release 1.1 stays as it is: `rtl/`, `tb/` and the flow rebuild it unchanged, and the lock holds
-`rtl/`. The change is a functional ECO on release 1.1's routed database.
+`rtl/`. The level's RTL and bench changes are patches that make applies to a copy, and the level is
+laid out by a new run of the flow's own stages on that copy, since its changes reach both pipelines,
+the CSR block, the register files and the four arbiters (runs 216 and 217). The frozen table holds its
+ports, pin shapes, pin order and outline to release 1.1's. The ECO on release 1.1's routed database
+that was tried first (runs 201 to 215) never met setup, its best routed figure -0.205 ns inside bank
+0's arbiter. Its scripts (`eco.tcl`, `repair.tcl`, `layout.mk` and their helpers in `eco/claim_order/`)
+stay in the tree outside the build and CI, and run as they stand at commit 503b09b.
 
 | item | where | state at this commit |
 |---|---|---|
-| RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors and no survivor in the arbiter; the last case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb` |
-| sign-off configuration | `signoff/quail_lsc_claim_order.toml`, with the locked limits, `[frozen]` against release 1.1's final database and targets on the frozen figures | lock, design, bench, mutants and coverage pass; the layout checks have not run |
-| ECO stage | `eco/claim_order/eco.tcl` (patch stage, `make claim-order-patch`): synthesis of the copy, the arbiters' cone found in the routed netlist, the patch placed by a fenced global placement among the locked start with the start's cells inside the fence counted, new flip-flops stitched and clocked, touched nets and the start nets that cross new cells rerouted, routing violations left to the repair rounds; `repair.tcl` (`make claim-order-eco`): repair rounds (one in make), each on the routed layout and extraction of the one before, with wire estimates beneath the extraction for the nets that repair makes; then fill, GDS and views (`make claim-order-final claim-order-views`); `make claim-order-image` draws the arbiters' cells (`doc/claim_order_patch.png`) | open: no ECO layout has met timing. The repair round now estimates the nets that it changes at 1.4 times the placement's wire values (the extraction's measured ratio on them), holds the start cells that find no room to grow and repairs around them, and routes the clock trunks again inside their guides of the round's input, which keeps them at their lengths (`trunk_wires.py` checks it). By hand on run 214's patch stage (-3.032 ns) the round read -0.205 ns setup (TNS -0.921 ns) with hold met, the best routed figure; make's run with the committed scripts read -2.818 ns after the patch stage and -0.524 ns (TNS -8.213 ns) and -0.004 ns hold after the round, since the routing does not repeat exactly at 8 threads. Second rounds read worse (-0.970 ns full, -0.258 ns sizing in place), so make runs one. The last misses are inside bank 0's arbiter, whose cells find no room to grow beside the crossbar (`runs/215`) |
-| both levels in one run | `make signoff` rebuilds release 1.1, runs the ECO, signs off both levels and runs every own check at both | not run yet |
+| RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors; the eight-pair case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb`, and each mend has a case that failed before it |
+| layout | `make claim-order-final claim-order-views`: the flow's stages with `build/claim_order/` as their folder, on 7 threads | run 217: setup +0.129 ns at the slow corner with maximum RC, hold +0.057 ns, 0 DRC violations; +0.006 ns on the kit's cell Liberty 0.1.4, which the hand-off timing models read (`doc/claim_order/port_timing.rst`, `make port-timing LEVEL=claim_order RUN=217`); supply maps in `doc/claim_order/` (`make power-maps LEVEL=claim_order RUN=217`) |
+| sign-off | `signoff/quail_lsc_claim_order.toml`, with the locked limits and `[frozen]` against release 1.1's final database | run 217: `SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record`, and every own check passed (`make checks LEVEL=claim_order`) |
+| both levels in one run | `make signoff` builds both levels side by side, signs both off and runs every own check at both | not run yet in one piece; run 217 built the level and release 1.1's final database in one session and signed off the level alone |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
-them to it, so release 1.1's views of run 118 fail that item until they are rebuilt.
+them to it, so release 1.1's views of run 118 fail that item until they are rebuilt. The claim_order
+level's views of run 217 pass it.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+The table gives the claim_order level, the netlist that ships, from run 217 (commit 547b851's
+patches, signed off with `signoff run signoff/quail_lsc_claim_order.toml`), with release 1.1's figure
+from run 118 where it differs.
+
+| target | specification | claim_order level, run 217 | release 1.1, run 118 |
 |---|---|---|---|
-| throughput, stream run | 1000 checked instructions per kcycle | 1000 | run 118 (bench `stream`), cd016b5 |
-| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | run 118 (bench `stream`), cd016b5 |
-| bench runs on the RTL | all pass, under 40 s together | all 11 pass, 33.2 s of simulation run time | run 118, cd016b5 |
-| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | all 11 pass on both (gatesim, 22 of 22 items) | run 118 (gatesim), cd016b5 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed in the specification) | run 118, cd016b5 |
-| coverage | 90% lines and branches | 99.86% lines, 99.61% branches | run 118, cd016b5 |
-| planned size | estimate 32,000 cells, ceiling 96,000 | 72,015 cells in sign-off's count (multiplier 16 by 8) | run 118, cd016b5 |
-| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.667 ns, TNS -2.12 ns on 7 endpoints (the register files' `A_MEN`), with the measured wire values at maximum RC and the macros' 0.6 ns clock lead | run 118, cd016b5 |
-| setup, all modes, slow corner with maximum RC | 0 ns | +0.196 ns in func and mbist, +3.160 ns in shift | run 118, cd016b5 |
-| hold, all modes and corners | 0 ns | +0.031 ns (fast corner) | run 118, cd016b5 |
-| floorplan utilization and outline | 52% at the outline's freeze, near 1.6 to 1; ceiling 54% since release 1.1 | 52.9% of the fixed core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | run 118, cd016b5 |
-| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); longest 13 cycles, 21 for divide, 69 for multiply | pipeline assertion, bench runs, run 118, cd016b5 |
-| AHB wait at full size, eight pairs with reservations on one bank | bounded (specification, Arbitration) | 7, 24 and 25 core cycles for a read, a word write and a sub-word write against bounds of 10, 25 and 38; 290 ns a transfer against 399 ns | bench `ahb`, run 118, cd016b5 |
-| peak power, both phases | about 150 mW planned | 172.4 mW in the load phase (63.9 mW macros, 33.4 mW clock tree); 149.1 mW in the multiply-and-load phase | run 118 (power; `make power-multiply` for the second phase), cd016b5 |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.59%, VSS 0.53% at 172.4 mW (0.74% and 0.67% at 1.25 times) | run 118 (ir), cd016b5 |
-| current density | 60% of the LEF DC limit at 1.25 times peak current | met on every grid wire and via, worst Metal5 of VDD at 61% of the held limit; heaviest tap 39.2 mA at 1.25 times | run 118, `make check-current-density`, cd016b5 |
-| clock trunks | twice minimum width and spacing | rule on all four trunk nets, narrow only in the router's tapers at pins | run 118, `make check-clock-trunk`, cd016b5 |
-| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,673 to 1,674 flops and a fabric chain of 152 flush on the final netlist | run 118, `make check-scan-flush`, cd016b5 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | run 118 (electrical), cd016b5 |
-| DRC and LVS | clean | clean (0 DRC violations) | run 118, cd016b5 |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS | all read back and compared with the layout: die, 411 pins by side and layer, 12 supply taps, cell count, annotation, clocks, models per corner | run 118, `make check-views`, cd016b5 |
+| throughput, stream run | 1000 checked instructions per kcycle | 1000 | |
+| throughput with divides, stream run second phase | 1000 checked instructions per kcycle | 692 (8 divides in 18 instructions, listed miss) | |
+| bench runs on the RTL | all pass, under 40 s together | all 11 pass, 27.5 s of simulation run time | 33.2 s |
+| bench runs on the synthesized and final netlists | all pass, memory BIST and peak workload among them | all 11 pass on both (gatesim, 22 of 22 items) | |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed in the specification) | |
+| coverage | 90% lines and branches | 99.87% lines, 99.63% branches | 99.86%, 99.61% |
+| planned size | estimate 32,000 cells, ceiling 96,000 | 72,884 cells in sign-off's count (multiplier 16 by 8) | 72,015 |
+| setup at placement (slow corner, 5% OCV, 3% uncertainty) | within 5% of the period (-0.36 ns) | -0.094 ns, TNS -0.255 ns (INJ_CMP bit to the register files' `A_MEN`), with the measured wire values at maximum RC and the macros' 0.6 ns clock lead | -0.667 ns, TNS -2.12 ns |
+| setup, all modes, slow corner with maximum RC | 0 ns | +0.129 ns in func and mbist, +3.029 ns in shift | +0.196 ns, +3.160 ns |
+| hold, all modes and corners | 0 ns | +0.057 ns (fast corner) | +0.031 ns |
+| floorplan utilization and outline | 52% at the outline's freeze, near 1.6 to 1; ceiling 54% since release 1.1 | 53.13% of the fixed core 2630.88 x 1644.30 um, die 2671.20 x 1689.66 um (1.58 to 1) | 52.9% |
+| compare within 13 cycles of the leading issue | every instruction but multiply | met, except divide (t+21, listed miss); the pipeline's assertion holds in every bench run | |
+| AHB wait at full size, eight pairs with reservations on one bank | bounded (specification, AHB wait) | 9, 23 and 27 core cycles for a read, a word write and a sub-word write against 10, 25 and 38; 309 ns a transfer against 399 ns; with two failed compares of the holder 50 cycles against 57 and 470 ns against 631 ns | 7, 24 and 25 cycles; 290 ns |
+| peak power, load phase | about 150 mW planned | 172.6 mW (63.9 mW macros, 33.3 mW clock tree) | 172.4 mW |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.52%, VSS 0.54% at 172.6 mW | 0.59%, 0.53% |
+| current density | 60% of the LEF DC limit at 1.25 times peak current | met on every grid wire and via, worst Metal5 of VDD at 61% of the held limit; heaviest tap 39.1 mA at 1.25 times (`make check-current-density`) | 39.2 mA |
+| clock trunks | twice minimum width and spacing | rule on all four trunk nets, narrow only in the router's tapers at pins (`make check-clock-trunk`) | |
+| scan chains | 8 chains, balanced within 10%, flushed in shift mode | 7 core chains of 1,680 to 1,681 flops and a fabric chain of 152 flush on the final netlist (`make check-scan-flush`) | 1,673 to 1,674 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | |
+| DRC and LVS | clean | clean (0 DRC violations) | |
+| frozen against release 1.1 | ports, pins, pin order and outline unchanged | no change | |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS | all read back and compared with the layout (`make check-views`) | |
+
+The multiply-and-load phase of the peak workload (149.1 mW at release 1.1, `make power-multiply`)
+was not run at the claim_order level.
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
@@ -157,15 +176,14 @@ Other targets:
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
 | `make checks` | the project's own checks (divider stage and commit compare proofs, reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, and the views read back against the final layout) on release 1.1, into `build/checks/` |
-| `make checks LEVEL=claim_order` | the same checks on the claim_order ECO level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
+| `make checks LEVEL=claim_order` | the same checks on the claim_order level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
-| `make signoff` | release 1.1's chain to GDS and the views, the claim_order ECO on it, both levels' sign-off runs side by side (logs in `build/signoff/`), then every own check at both levels; it fails if any of them fails |
+| `make signoff` | release 1.1's chain and the claim_order level's to GDS and the views side by side, both levels' sign-off runs (logs in `build/signoff/`), then every own check at both levels; it fails if any of them fails |
 | `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
 | `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
-| `make claim-order-final`, `make claim-order-views` | the claim_order ECO on release 1.1's final database, then fill, GDS and the hand-off views under `build/claim_order/` |
-| `make claim-order-image` | a picture of the patch stage's routed layout around the arbiters, with their cells highlighted, into `doc/claim_order_patch.png` (run 214's is committed) |
-| `make claim-order-frozen-except` | writes the claim_order configuration's frozen exceptions from the ECO's cone and displaced-fill lists |
+| `make claim-order-synth`, `make claim-order-place`, `make claim-order-final`, `make claim-order-views` | the flow's stages on the patched copy, saved under `build/claim_order/<stage>/`: synthesis, placement, the back end to fill and GDS, and the hand-off views |
+| `make claim-order-image` | the pictures of the level's routed layout, `doc/layout_routed.png` and `doc/layout_routed_detail.png` (run 217's are committed) |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
 | `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty, and the block's worst slack at the slow corner on both cell Liberty revisions |
@@ -175,16 +193,16 @@ Other targets:
 | `make compare-parasitics` | slow-corner setup with sign-off's Liberty on sign-off's parasitics, the ECO's and the hand-off SPEF, to hold the flow's extraction to sign-off's |
 
 `LEVEL=claim_order` takes every check, its failing variant, `power-maps`, `power-multiply`,
-`port-timing` and `compare-parasitics` to the ECO level. They then read the patched RTL copy through
+`port-timing` and `compare-parasitics` to the claim_order level. They then read the patched RTL copy through
 `eco/claim_order/design.json`, the layout and views under `build/claim_order/`, the configuration
 `signoff/quail_lsc_claim_order.toml` and its sign-off output in `build/signoff/quail_lsc_claim_order/`.
-The level has no placement of its own, so its damaged floorplans and its scan flush with a flop held
-in reset start from its routed database and final netlist. The level's documents go to
+The level's damaged floorplans and its scan flush with a flop held in reset start from its routed
+database and final netlist. The level's documents go to
 `doc/claim_order/` and its multiply-and-load run to `build/signoff/multiply_claim_order/`. Without
 `LEVEL` the targets check release 1.1.
 
-Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 threads (4 up to run
-111), since results repeat only at one thread count.
+Stages rerun only when the content of their inputs changes. Release 1.1's OpenROAD runs use 8 threads
+(4 up to run 111) and the claim_order level's 7, since results repeat only at one thread count.
 
 ## Required tools
 
@@ -205,6 +223,6 @@ Stages rerun only when the content of their inputs changes. OpenROAD runs use 8 
 | `flow/` | the Tcl flow: `flow/lib/` and the block's own files in `flow/quail_lsc/` |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | the sign-off configurations of both levels, the specification's limits and the open items |
-| `eco/claim_order/` | the claim_order change: RTL and bench patches, its design description, make rules and the ECO stage |
+| `eco/claim_order/` | the claim_order level: RTL and bench patches, its design description and make rules, and the ECO scripts of runs 201 to 215 |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
