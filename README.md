@@ -38,12 +38,10 @@ build ended
 The divide compare bound stays listed in `signoff/pending` as a row of the project's own (a divide
 compares 21 cycles after its leading issue, not 13), as it was in release 1.0.
 
-The figures of the targets table, `runs/signoff.csv`, the hand-off views, the integration notes
-(`doc/integration.rst`), the power-integrity maps and tables (`doc/power_*.png`,
-`doc/power_tables.rst`), the port timing (`doc/port_timing.rst`) and the layout pictures come from run
-118. The commits after cd016b5 change documents, the generators of the port timing table and the
-layout pictures, and `make compare-parasitics`, and record the run. None of them changes the RTL, the
-constraints, the flow's stages or the sign-off configuration.
+Release 1.1's column of the targets table, the `quail_lsc` rows of `runs/signoff.csv`, the
+integration notes (`doc/integration.rst`), the power-integrity maps and tables (`doc/power_*.png`,
+`doc/power_tables.rst`) and the port timing (`doc/port_timing.rst`) come from run 118. No commit
+after cd016b5 changes release 1.1's RTL, constraints, flow stages or sign-off configuration.
 
 Sign-off times the cells with the flow platform's copy of the cell Liberty (revision 0.1.3). The
 flow and the hand-off timing models use the kit's revision 0.1.4, which is slower, and on it the
