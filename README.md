@@ -73,7 +73,7 @@ laid out by a new run of the flow's own stages on that copy, since its changes r
 the CSR block, the register files and the four arbiters (runs 216 and 217). The frozen table holds its
 ports, pin shapes, pin order and outline to release 1.1's. The ECO on release 1.1's routed database
 that was tried first (runs 201 to 215) never met setup, its best routed figure -0.205 ns inside bank
-0's arbiter. Its scripts (`eco.tcl`, `repair.tcl`, `layout.mk` and their helpers in `eco/claim_order/`)
+0's arbiter. Its scripts (`eco.tcl`, `repair.tcl`, `layout.mk` and the Python and Tcl files they call in `eco/claim_order/`)
 stay in the tree outside the build and CI, and run as they stand at commit 503b09b.
 
 | item | where | state at this commit |
@@ -81,7 +81,7 @@ stay in the tree outside the build and CI, and run as they stand at commit 503b0
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors; the eight-pair case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb`, and each mend has a case that failed before it |
 | layout | `make claim-order-final claim-order-views`: the flow's stages with `build/claim_order/` as their folder, on 7 threads | run 217: setup +0.129 ns at the slow corner with maximum RC, hold +0.057 ns, 0 DRC violations; +0.006 ns on the kit's cell Liberty 0.1.4, which the hand-off timing models read (`doc/claim_order/port_timing.rst`, `make port-timing LEVEL=claim_order RUN=217`); supply maps in `doc/claim_order/` (`make power-maps LEVEL=claim_order RUN=217`) |
 | sign-off | `signoff/quail_lsc_claim_order.toml`, with the locked limits and `[frozen]` against release 1.1's final database | run 217: `SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record`, and every own check passed (`make checks LEVEL=claim_order`) |
-| both levels in one run | `make signoff` builds both levels side by side, signs both off and runs every own check at both | not run yet in one piece; run 217 built the level and release 1.1's final database in one session and signed off the level alone |
+| both levels in one run | `make signoff` builds both levels side by side, signs both off and runs every own check at both | not run yet in one piece; run 217 built the level and release 1.1's final database in one build folder and signed off the level alone |
 
 The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
 them to it, so release 1.1's views of run 118 fail that item until they are rebuilt. The claim_order
