@@ -104,8 +104,8 @@ patched copy of the RTL, and the specification gives the reason that closes F9.
        every bank write, the AHB side included. A reservation for the replaying pair.
      - Partly open. ``sharing``, with pollers of both pipelines against word stores and AHB writes on
        one bank and a commit watchdog per pair, passes in run 115. Murphi pipeline_r3_stale_window and
-       pipeline_r3_no_reservations fail as expected. At the model's size the claim rule that the RTL
-       now implements (pipeline_claims_stopped_for_ahb, F7) bounds a pair at eight replays, 136 cycles,
+       pipeline_r3_no_reservations fail as expected. At the model's size release 1.1's claim rule
+       (pipeline_claims_stopped_for_ahb, F7) bounds a pair at eight replays, 136 cycles,
        where the pipeline run without it gives five, 88 cycles. At full size no bound is shown, and the
        eight-pair case of ``ahb`` measures a gap of 280 cycles between two commits of one pair (F8).
    * - R4

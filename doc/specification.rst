@@ -2052,7 +2052,7 @@ Runs with every rule
      - 149 s
    * - pipeline_claims_stopped_for_ahb
      - a claim is ignored while the AHB side has waited its eight cycles, with bounds of eight replays
-       and 42 cycles, the setting that the RTL implements (see `Reservations`_)
+       and 42 cycles, release 1.1's rule (see `Reservations`_)
      - 23,697,128
      - 140 s
    * - pipeline_claim_order
@@ -2198,9 +2198,8 @@ The models needed rules that the plan did not state. Each is folded into the sec
 - The read of an AHB byte or halfword write waits while its word is reserved, and once its word is
   locked its write is never refused. The plan's rule that refuses every write to a reserved word
   deadlocks against the lock (`AHB sub-word writes`_).
-- A pair commits within 136 core cycles of its previous commit, at most eight replays, with the other
-  pair, AHB traffic and one transient at the model's size, when claims are ignored while the AHB side
-  has waited its eight cycles (`Reservations`_).
+- Once the AHB side has waited its eight cycles for a bank, no reservation becomes active on it until
+  the AHB side is granted, and claims still join the waiting list (`Reservations`_).
 - Under the rotating order, "a claim from the holder changes nothing" is read as the active holder's
   claim. A designated holder's claim activates its reservation (`Reservations`_).
 - A pair on the list that claims again in a cycle that starts with the bank free counts as chosen
