@@ -563,6 +563,159 @@ SPEF's values, the SDC against ``constraints/``, hold slack, the timing models' 
 and power, or the abstract's antenna data. It makes none of sign-off's layout checks.
 
 
+Claim order level
+=================
+
+The claim_order level is the netlist that ships. It is laid out by its own run of the flow on the
+patched RTL, ``make claim-order-final claim-order-views``, into ``build/claim_order/``, and every
+figure in this section comes from run 217 (the patches of commit 547b851) unless another run is
+named. Its sign-off ended::
+
+   SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its sign-off holds the ports, the pin shapes, the pin order and the outline to release 1.1's final
+database, and run 217 found none of them changed. Placing the block, the tap positions, the pins
+table, the clocks' periods and uncertainties, the resets, the modes and the view files above
+therefore hold for the level as they stand. Its clock arrivals and port slack are its own, below.
+The views lie in ``build/claim_order/views/``, and ``make checks LEVEL=claim_order`` read them back
+as above: 107,307 cells and 411 ports in the netlist, the die's area in every timing model. The
+tables below replace run 118's for the level.
+
+.. list-table:: Taps and TopVia2 cuts, claim_order level (run 217)
+   :header-rows: 1
+   :widths: 8 10 22 14 14 16 16
+
+   * - Rail
+     - Edge
+     - Pin x range (um)
+     - Current
+     - At 1.25 times
+     - Cuts at 10 mA
+     - Cuts at 6 mA
+   * - VDD
+     - south
+     - 427.20 to 443.20
+     - 21.9 mA
+     - 27.3 mA
+     - 3
+     - 5
+   * - VDD
+     - north
+     - 427.20 to 443.20
+     - 28.6 mA
+     - 35.7 mA
+     - 4
+     - 6
+   * - VDD
+     - south
+     - 1317.60 to 1333.60
+     - 19.6 mA
+     - 24.5 mA
+     - 3
+     - 5
+   * - VDD
+     - north
+     - 1317.60 to 1333.60
+     - 17.4 mA
+     - 21.7 mA
+     - 3
+     - 4
+   * - VDD
+     - south
+     - 2208.00 to 2224.00
+     - 25.2 mA
+     - 31.4 mA
+     - 4
+     - 6
+   * - VDD
+     - north
+     - 2208.00 to 2224.00
+     - 31.3 mA
+     - 39.1 mA
+     - 4
+     - 7
+   * - VSS
+     - south
+     - 447.20 to 463.20
+     - 27.9 mA
+     - 34.9 mA
+     - 4
+     - 6
+   * - VSS
+     - north
+     - 447.20 to 463.20
+     - 24.5 mA
+     - 30.6 mA
+     - 4
+     - 6
+   * - VSS
+     - south
+     - 1337.60 to 1353.60
+     - 18.0 mA
+     - 22.5 mA
+     - 3
+     - 4
+   * - VSS
+     - north
+     - 1337.60 to 1353.60
+     - 19.7 mA
+     - 24.6 mA
+     - 3
+     - 5
+   * - VSS
+     - south
+     - 2228.00 to 2244.00
+     - 29.4 mA
+     - 36.7 mA
+     - 4
+     - 7
+   * - VSS
+     - north
+     - 2228.00 to 2244.00
+     - 24.4 mA
+     - 30.5 mA
+     - 4
+     - 6
+
+The heaviest tap carries 39.1 mA at 1.25 times, so a TopMetal2 strap over it at 60% of its limit
+(9.6 mA/um) must again be at least 4.1 um wide. The heaviest edge of one rail, VDD north with 96.5 mA
+at 1.25 times, needs a strap of at least 10.1 um. ``make power-maps LEVEL=claim_order RUN=217``
+writes these tables in full to ``doc/claim_order/power_tables.rst``, and the level's supply maps to
+``doc/claim_order/``.
+
+.. list-table:: Static drop per rail and phase, claim_order level (run 217)
+   :header-rows: 1
+
+   * - Phase
+     - Power
+     - VDD drop
+     - VSS drop
+     - At 1.25 times, worst rail
+   * - load (sign-off's window)
+     - 172.6 mW
+     - 6.21 mV, 0.52%
+     - 6.50 mV, 0.54%
+     - 8.1 mV, 0.68%
+   * - multiply and load
+     - 149.3 mW
+     - 6.02 mV, 0.50%
+     - 6.34 mV, 0.53%
+     - 7.9 mV, 0.66%
+
+The multiply-and-load row comes from ``make power-multiply LEVEL=claim_order`` on run 217's layout,
+sign-off's power and IR checks over the same window as release 1.1's (646.9 to 670.2 us of the peak
+workload's run), both of which passed.
+
+``doc/claim_order/port_timing.rst`` (``make port-timing LEVEL=claim_order RUN=217``) gives the
+level's port timing in the form of the Pins section, the mean clock arrival at the port registers
+among it (clk_core 1.647 / 1.080 / 0.750 ns, clk_fabric 0.621 / 0.383 / 0.243 ns at the slow, typical
+and fast corners). Every interface has positive setup and hold
+slack at every corner. The worst interface setup slack at the slow corner is 1.135 ns (events), and
+the worst hold slack 0.083 ns (feed-through in, fast corner). The block's worst setup slack at the
+slow corner is 0.129 ns on the flow platform's cell Liberty (revision 0.1.3), which sign-off reads,
+and 0.006 ns on the kit's revision 0.1.4, which the level's timing models read.
+
+
 Listed misses
 =============
 

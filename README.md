@@ -39,8 +39,9 @@ The divide compare bound stays listed in `signoff/pending` as a row of the proje
 compares 21 cycles after its leading issue, not 13), as it was in release 1.0.
 
 Release 1.1's column of the targets table, the `quail_lsc` rows of `runs/signoff.csv`, the
-integration notes (`doc/integration.rst`), the power-integrity maps and tables (`doc/power_*.png`,
-`doc/power_tables.rst`) and the port timing (`doc/port_timing.rst`) come from run 118. No commit
+integration notes (`doc/integration.rst`, but for its Claim order level section, which comes from
+run 217), the power-integrity maps and tables (`doc/power_*.png`, `doc/power_tables.rst`) and the
+port timing (`doc/port_timing.rst`) come from run 118. No commit
 after cd016b5 changes release 1.1's RTL, constraints, flow stages or sign-off configuration.
 
 Sign-off times the cells with the flow platform's copy of the cell Liberty (revision 0.1.3). The
@@ -118,8 +119,10 @@ from run 118 where it differs.
 | frozen against release 1.1 | ports, pins, pin order and outline unchanged | no change | |
 | hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS | all read back and compared with the layout (`make check-views`) | |
 
-The multiply-and-load phase of the peak workload (149.1 mW at release 1.1, `make power-multiply`)
-was not run at the claim_order level.
+The multiply-and-load phase of the peak workload, sign-off's power and IR checks over its window
+on run 217's layout (`make power-multiply LEVEL=claim_order`), draws 149.3 mW with drops of 0.50% on
+VDD and 0.53% on VSS (release 1.1, run 118: 149.1 mW). The integration notes (`doc/integration.rst`,
+Claim order level) give the level's taps, drops and port timing.
 
 Divide misses the 13-cycle compare bound. A single-pass divider did not fit the slow corner after three
 attempts (worst stage 11.43 ns against 7.04 ns), so divide runs in two passes, as the plan allows. Each
