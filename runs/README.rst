@@ -21,7 +21,7 @@ and 211 taken by hand, with the stage's own procedure, from the database that th
 it stopped on its last shorts; run 212's is its patch stage's, since its repair round was stopped in
 detailed routing). Run 213's are its repair round's on the extraction and estimates, with the
 detailed router's count when it was stopped; run 214's are those of its rerun with the committed scripts, on its repair round's own
-extraction. Run 215's are its first repair round's (by hand, on run 214's patch stage), on its own extraction. Runs 216 and 217 lay the level out anew with the flow's own stages on the patched copy: run 216's figures are its global routes' after repair (setup at the slow corner, hold at the fast), since it was stopped in detailed routing, and run 217's are its sign-off's, as run 118's are. Hold is the worse of the two corners. Run 209 ended in a crash of the global router.
+extraction. Run 215's are its first repair round's (by hand, on run 214's patch stage), on its own extraction. Runs 216 and 217 lay the level out anew with the flow's own stages on the patched copy: run 216's figures are its global routes' after repair (setup at the slow corner, hold at the fast), since it was stopped in detailed routing, and run 217's are its sign-off's, as run 118's are. Run 218 is both levels in one ``make signoff``, a row for each level, with its sign-off's figures. Hold is the worse of the two corners. Run 209 ended in a crash of the global router.
 
 Runs 101 and up are the back end. Run 101's figures are after the tree's repair at the slow
 corner, with hold the worse of the slow and fast corners; run 102's are at global route,
@@ -82,6 +82,8 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 215   round: scaled estimates, guides ECO routed  -0.205   -0.921    +0.004   --       0     1,115,544
 216   claim order, new run            global rt.  +0.033   0.000     -0.122   0        --    1,115,544
 217   mended claim order, new run     sign-off    +0.129   0.000     +0.057   0        0     1,116,518
+218   release 1.2, 1.1 level          sign-off    +0.196   0.000     +0.031   0        0     1,107,365
+218   release 1.2, claim order        sign-off    +0.129   0.000     +0.057   0        0     1,116,518
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
@@ -150,3 +152,4 @@ Records:
 - ``215-claim-order-round-estimates.rst``
 - ``216-claim-order-new-run.rst``
 - ``217-claim-order-mended-run.rst``
+- ``218-both-levels-in-one-piece.rst``

@@ -19,6 +19,33 @@ code banks stand at the north and south corners, and the four data banks in the 
 and the TopMetal1 straps hidden, at a scale where single cells and routes can be told apart. The
 supply maps are in `doc/power_*.png` (release 1.1) and `doc/claim_order/` (the claim_order level).
 
+## Release 1.2
+
+Release 1.2 is commit 00184b9. It ships the claim_order level (below) and keeps release 1.1's level
+beside it. A `make signoff SIGNOFF_ARGS="-j 7 --record"` from a clean checkout of that commit, with an
+empty build folder and in one piece (run 218, `runs/218-both-levels-in-one-piece.rst`), built both
+levels to GDS and the hand-off views side by side in 2 hours 30 minutes and ended
+
+    SIGNOFF PASS quail_lsc_claim_order: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS quail_lsc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and every one of the project's own checks passed at both levels after it. The clean checkout held no
+copy of the specification's locked limits beside it, so `lock` had nothing to compare there.
+`signoff run --release` on the same build, from a working copy with the locked limits beside it,
+ended
+
+    SIGNOFF PASS quail_lsc_claim_order: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS quail_lsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with `lock` passed and `record` finding all 32 recorded figures of each level in line with
+`runs/signoff.csv`. The divide compare bound stays listed in `signoff/pending` as a row of the
+project's own.
+
+Both final databases are equal byte for byte to those of run 217's build, and every figure of the
+claim_order level's sign-off equals run 217's but the bench's run time, so the figures that this
+README and the documents give from run 217 hold for release 1.2. Release 1.1's figures equal run
+118's.
+
 ## Release 1.1
 
 Release 1.1 is commit cd016b5. A `make signoff SIGNOFF_ARGS="-j 8 --record"` from a clean checkout of
@@ -82,17 +109,18 @@ stay in the tree outside the build and CI, and run as they stand at commit 503b0
 | RTL and bench patches | `eco/claim_order/rtl.patch`, `bench.patch`; `make claim-order-rtl` applies them to a copy in `build/claim_order/` | bench, mutants and coverage pass on the copy (`make test-claim-order`), with release 1.1's three survivors; the eight-pair case of `ahb` reports gaps of 104 to 136 cycles for every pair against 528; the Murphi counterexamples are bench cases in `sharing` and `ahb`, and each mend has a case that failed before it |
 | layout | `make claim-order-final claim-order-views`: the flow's stages with `build/claim_order/` as their folder, on 7 threads | run 217: setup +0.129 ns at the slow corner with maximum RC, hold +0.057 ns, 0 DRC violations; +0.006 ns on the kit's cell Liberty 0.1.4, which the hand-off timing models read (`doc/claim_order/port_timing.rst`, `make port-timing LEVEL=claim_order RUN=217`); supply maps in `doc/claim_order/` (`make power-maps LEVEL=claim_order RUN=217`) |
 | sign-off | `signoff/quail_lsc_claim_order.toml`, with the locked limits and `[frozen]` against release 1.1's final database | run 217: `SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record`, and every own check passed (`make checks LEVEL=claim_order`) |
-| both levels in one run | `make signoff` builds both levels side by side, signs both off and runs every own check at both | not run yet in one piece; run 217 built the level and release 1.1's final database in one build folder and signed off the level alone |
+| both levels in one run | `make signoff` builds both levels side by side, signs both off and runs every own check at both | run 218 (release 1.2): both levels SIGNOFF PASS and every own check passed, in one piece from a clean checkout |
 
-The hand-off timing models now declare the die's area (4,513,420 um2), and `make check-views` holds
-them to it, so release 1.1's views of run 118 fail that item until they are rebuilt. The claim_order
-level's views of run 217 pass it.
+The hand-off timing models declare the die's area (4,513,420 um2), and `make check-views` holds
+them to it. Release 1.1's views of run 118 were written before and fail that item. Its views of run
+218 and the claim_order level's of runs 217 and 218 pass it.
 
 ## Targets and results
 
 The table gives the claim_order level, the netlist that ships, from run 217 (commit 547b851's
 patches, signed off with `signoff run signoff/quail_lsc_claim_order.toml`), with release 1.1's figure
-from run 118 where it differs.
+from run 118 where it differs. Run 218 (release 1.2) gave the same figures at both levels, but for the
+bench's run time (33.3 s at the claim_order level, 24.7 s at release 1.1's, with the machine shared).
 
 | target | specification | claim_order level, run 217 | release 1.1, run 118 |
 |---|---|---|---|
