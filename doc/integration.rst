@@ -573,6 +573,12 @@ named. Its sign-off ended::
 
    SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Run 218, release 1.2's ``make signoff`` from a clean checkout of commit 00184b9, built the level to a
+final database equal byte for byte to run 217's, with the same netlist, LEF abstract and timing
+models, and its sign-off gave the same figures. ``signoff run --release`` on it ended::
+
+   SIGNOFF PASS quail_lsc_claim_order: 31 passed; not applicable: rebuilt, levels, faults
+
 Its sign-off holds the ports, the pin shapes, the pin order and the outline to release 1.1's final
 database, and run 217 found none of them changed. Placing the block, the tap positions, the pins
 table, the clocks' periods and uncertainties, the resets, the modes and the view files above
