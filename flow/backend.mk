@@ -11,7 +11,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(FLOW_DESIGN)
 FINAL := $(FLOW_DIR)/final/$(FLOW_DESIGN)
 VIEWS := $(FLOW_DIR)/views/$(FLOW_DESIGN)
 
-.PHONY: cts global_route detail_route eco final gds views signoff-run layout-routed-image
+.PHONY: cts global_route detail_route eco eco_round final gds views signoff-run layout-routed-image
 
 # Run a back-end script into a log, showing the script's own progress lines
 define backend_run
@@ -22,10 +22,11 @@ define backend_run
 endef
 
 $(eval $(call stage_inputs,cts,$(BACKEND_COMMON) flow/lib/cts.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_DIR)/detail_place/$(FLOW_DESIGN).odb))
-$(eval $(call stage_inputs,global_route,$(BACKEND_COMMON) flow/lib/route.tcl $(FLOW_DIR)/cts/$(FLOW_DESIGN).def))
+$(eval $(call stage_inputs,global_route,$(BACKEND_COMMON) flow/lib/route.tcl flow/lib/diodes.tcl $(FLOW_DIR)/cts/$(FLOW_DESIGN).def))
 $(eval $(call stage_inputs,detail_route,$(BACKEND_COMMON) flow/lib/detail_route.tcl $(FLOW_DIR)/global_route/$(FLOW_DESIGN).def $(FLOW_DIR)/global_route/$(FLOW_DESIGN).guide))
-$(eval $(call stage_inputs,eco,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb))
-$(eval $(call stage_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,eco,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl flow/lib/diodes.tcl $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,eco_round,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl flow/lib/diodes.tcl $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb $(FLOW_DIR)/eco/$(FLOW_DESIGN).spef))
+$(eval $(call stage_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(FINAL).odb))
 
 # Clock tree and timing repair at both corners
@@ -59,6 +60,13 @@ eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb
 $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha256
 	@echo "flow: ECO"
 	$(call backend_run,flow/$(FLOW_DESIGN)/eco.tcl,$(@D)/log)
+
+# A second ECO round on the ECO's database and its own extraction
+eco_round: $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb
+
+$(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco_round/inputs.sha256
+	@echo "flow: ECO round"
+	$(call backend_run,flow/$(FLOW_DESIGN)/eco.tcl,$(@D)/log,ECO_FROM=eco ECO_TO=eco_round)
 
 # Fill, final database and GDS streamed by KLayout
 final: $(FINAL).odb

@@ -38,11 +38,12 @@ VIEWS_SOURCE = $(VIEWS_BUILD)/$(LEVEL_FOLDER)
   check-sram-reset check-clock-trunk check-clock-trunk-case check-floorplan-routed \
   check-reset-xcheck-bad check-scan-flush-bad check-current-density-bad check-sram-reset-bad check-clock-trunk-bad check-clock-trunk-taper-bad \
   check-floorplan-outline-bad check-floorplan-utilization-bad check-floorplan-orientation-bad check-floorplan-pins-bad \
-  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad power-multiply check-views check-views-bad
+  check-floorplan-layers-bad check-floorplan-chain-bad power-maps check-power-maps-bad power-multiply check-views check-views-bad \
+  check-antenna-strict check-antenna-strict-bad
 
 # Checks on the level's design
 checks: check-divider-stage check-compare-miter check-reset-xcheck check-scan-flush check-current-density check-sram-reset \
-  check-clock-trunk check-floorplan-routed check-views
+  check-clock-trunk check-floorplan-routed check-views check-antenna-strict
 	@echo "checks: every check passed on $(LEVEL_TITLE), reports in $(CHECKS_DIR)"
 
 # Checks on the claim_order ECO level
@@ -164,7 +165,7 @@ port-timing:
 # The three sessions differ in their parasitics alone, so that the flow's extraction can be held
 # to sign-off's.
 COMPARE_SIGNOFF ?= $(LEVEL_SIGNOFF)
-COMPARE_ECO_SPEF ?= $(LEVEL_DIR)/eco/quail_lsc_slow.spef
+COMPARE_ECO_SPEF ?= $(LEVEL_DIR)/eco_round/quail_lsc_slow.spef
 compare-parasitics:
 	mkdir -p $(CHECKS_DIR)/parasitics
 	set -o pipefail; for spef in $(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(COMPARE_ECO_SPEF) \
@@ -177,6 +178,14 @@ compare-parasitics:
 	  grep -q "compare-parasitics: .* setup WNS" $(CHECKS_DIR)/parasitics/$$name.log || exit 1; \
 	done
 
+# Antenna ratios on the final GDS by the kit's rule, with a driver or diode counted only from the
+# metal that joins it to the gate, and the macros' inner metal and gates seen; about half an hour
+ANTENNA_STRICT_THREADS ?= 4
+check-antenna-strict:
+	python3 scripts/antenna_strict --gds $(LEVEL_DIR)/final/quail_lsc.gds --top quail_lsc \
+	  --def $(LEVEL_DIR)/final/quail_lsc.def $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+	  --threads $(ANTENNA_STRICT_THREADS) --work $(CHECKS_DIR)/antenna_strict
+
 # Trunk rule on the hand-made trunk case
 check-clock-trunk-case:
 	$(CHECKS_ENV) scripts/check_clock_trunk --def tests/cases/clock_trunk/trunk.def
@@ -188,6 +197,15 @@ check-port-timing-bad:
 	mkdir -p $(CHECKS_DIR)/port_timing_bad/parasitics
 	head -c 45000000 $(PORT_TIMING_PARASITICS)/slow_1p08V_125C.spef > $(CHECKS_DIR)/port_timing_bad/parasitics/slow_1p08V_125C.spef
 	$(call port_timing_corner,$(CHECKS_DIR)/port_timing_bad,slow,$(CHECKS_DIR)/port_timing_bad/parasitics)
+
+# An inverter's input on 100 um of Metal2 that meets its driver only through Metal5, beside one
+# with a diode and one on a short wire: the check must fail on the first alone
+check-antenna-strict-bad:
+	mkdir -p $(CHECKS_DIR)/antenna_strict_bad
+	klayout -b -r tests/cases/antenna_strict/make_case.py \
+	  -rd cell_gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds -rd output=$(CHECKS_DIR)/antenna_strict_bad/case.gds
+	python3 scripts/antenna_strict --gds $(CHECKS_DIR)/antenna_strict_bad/case.gds --top antenna_case \
+	  --threads 2 --work $(CHECKS_DIR)/antenna_strict_bad
 
 # The commit compare leaves the flip's own check bits out of the flip's syndrome
 check-compare-miter-bad:

@@ -4,7 +4,7 @@ source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
 
-open_corner_stage eco
+open_corner_stage eco_round
 set final $::env(BUILD_DIR)/final
 
 # Fill the rows

@@ -3,6 +3,7 @@
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
+source flow/lib/diodes.tcl
 
 set stage $::env(BUILD_DIR)/global_route
 set reports $stage
@@ -108,6 +109,12 @@ set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
 
+# Diodes beside the macros' pins and the gates that the macros drive, legalized before routing
+macro_pin_diodes
+detailed_placement
+connect_supplies
+check_placement
+
 # Derate the routing capacity by layer
 # Crowded Metal2 slows detailed routing most, so global routing leaves it the most room. Metal5
 # carries every route across the macros and is kept nearly whole.
@@ -186,7 +193,9 @@ puts [format "route: before repair, %d slew, %d capacitance and %d fanout violat
   {*}[dict values [electrical_violations $reports/electrical_before.rpt]]]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
+macro_pin_diodes
 detailed_placement
+connect_supplies
 tee -file $reports/global_route_repair.log [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/congestion_repair.rpt]
 estimate_parasitics -global_routing

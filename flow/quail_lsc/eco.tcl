@@ -1,17 +1,25 @@
 # Quail-LSC ECO on the routed database
+#
+# The stage reads the database and parasitics of the stage that ECO_FROM names (detailed routing by
+# default) and saves its own under ECO_TO (eco by default). The ECO round stage runs it once more on
+# the ECO's database and extraction: the first round repairs the nets that it rebuilds on placement
+# estimates, and the second repairs what their routes then show.
 
 source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
+source flow/lib/diodes.tcl
 
-open_corner_stage detail_route
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "detail_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+open_corner_stage $eco_from
 set ::clock_tree_built 1
 read_flow_constraints
 set_data_slew_target
 set_wire_parasitics
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set_flow_dont_use
-set reports $::env(BUILD_DIR)/eco
+set reports $::env(BUILD_DIR)/$eco_to
 file mkdir $reports
 set block [ord::get_db_block]
 
@@ -32,7 +40,7 @@ proc electrical_violations {log} {
 }
 
 # Time the routed layout on its extracted parasitics
-read_corner_spef $::env(BUILD_DIR)/detail_route/$design.spef
+read_corner_spef $::env(BUILD_DIR)/$eco_from/$design.spef
 foreach corner $timing_corners {
   puts [format "eco: routed, %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
     [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
@@ -165,16 +173,26 @@ if {$setup_violating || $hold_violating || $design_violating} {
   estimate_parasitics -placement
   repair_design -slew_margin 15 -cap_margin 15
 
+  # Diodes for the macro pins and gates that the buffers and repairs put on new nets
+  macro_pin_diodes
+  connect_supplies
+
   # Legalize the new and resized cells alone
+  # The unchanged cells stay locked in the saved database, so that a second round finds the cells
+  # of the first locked: a cell that this round resizes is then freed for legalization.
   set locked {}
   set changed_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED LOCKED}} continue
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
+      if {$status eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
       incr changed_cells
     }
   }
@@ -201,7 +219,7 @@ if {$setup_violating || $hold_violating || $design_violating} {
     detailed_route {*}$route_arguments
   }
   check_antennas -report_file $reports/antenna.rpt
-  save_stage eco
+  save_stage $eco_to
 
   # Time the changed layout on its own extraction
   # Extraction drops the router's patches from the wires in memory, so it follows the write.
@@ -219,5 +237,5 @@ if {$setup_violating || $hold_violating || $design_violating} {
   report_corner_timing $reports
 } else {
   puts "eco: no violation on the routed layout, nothing changed"
-  save_stage eco
+  save_stage $eco_to
 }
