@@ -16,6 +16,14 @@ target of the specification is still missed, the divide compare bound, which sta
 end with its figure.
 
 
+Run 219 laid both levels out anew with an antenna diode beside each macro input and beside each gate
+that a macro output drives, and with a second ECO round. Its layouts, views and sign-off replace
+those of runs 118 and 217 for both levels; section Antennas at the end gives its figures. The
+figures in the other sections come from runs 118 and 217 as they name, and the diodes and the round
+moved cells and routes: they stand for the layouts before the diodes, and run 219's sign-off figures
+are in the README.
+
+
 Placing the block
 =================
 
@@ -748,3 +756,30 @@ bench on the final netlist among them, pass in run 118. Setup has 0.196 ns of sl
 corner and hold 0.031 ns at the fast corner. Current density, the scan flush, the clock trunk rule,
 the routed floorplan check and the views read-back, among the project's own checks, pass too. Every
 port has positive slack against its budget at every corner.
+
+
+Antennas
+========
+
+Run 219's layouts carry an ``sg13g2_antennanp`` beside each macro input, just outside the macro's
+10 um halo, and beside each gate that a macro output drives: 8,219 such diodes at release 1.1's level
+and 8,619 at the claim_order level, besides the 336 and 327 that ``repair_antennas`` placed. They
+are cells of the netlist view and of the GDS like any other. Sign-off's antenna item,
+``check_antennas`` on the routed wires, passed at both levels.
+
+``make check-antenna-strict`` reads each level's final GDS by the kit's antenna rule with a driver's
+or diode's diffusion counted only from the metal that joins it to the gate, and with the macros'
+inner metal and gates seen. On run 219's layouts:
+
+- claim_order level, the netlist that ships: no net over a limit.
+- release 1.1's level: three nets at a ratio of 201 against the limit of 200, listed misses. The
+  gates inside ``data_xbar.bank[1].memory.macro`` on one of its input nets break it at Metal3, the
+  input of ``pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]``, on a net between standard
+  cells, at Metal4, and the buffer ``wire23098`` of the port ``ft_in_data[57]`` at Metal5.
+
+Run 219's sign-off runs of both levels had not ended when this section was written; the README
+gives their state.
+
+The GDS of the block alone has no driver for a net that comes in at a port: such a net reads as
+unprotected on every layer. Inside the chip, the driver of an input counts from the layer on which
+the chip's route meets the block's pin.

@@ -9,15 +9,60 @@ changes only when both copies agree. A mismatch replays the pair, and the third 
 a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
 hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
-![Routed layout, run 217](doc/layout_routed.png)
+![Routed layout, run 219](doc/layout_routed.png)
 
-The picture is the routed layout of run 217, the claim_order level (`make claim-order-image`):
+The picture is the routed layout of run 219, the claim_order level (`make claim-order-image`):
 standard cells, the 16 macros, the TopMetal1 supply straps and the signal routes on Metal2 to Metal5.
 Pipeline 0 fills the west third and pipeline 1 the east third with their register-file columns, the
 code banks stand at the north and south corners, and the four data banks in the centre column.
 `doc/layout_routed_detail.png` shows a 100 by 62 um window in pipeline 0's logic band, with Metal1
 and the TopMetal1 straps hidden, at a scale where single cells and routes can be told apart. The
-supply maps are in `doc/power_*.png` (release 1.1) and `doc/claim_order/` (the claim_order level).
+supply maps are in `doc/power_*.png` (release 1.1, run 118) and `doc/claim_order/` (the claim_order
+level, run 217).
+
+## Antenna diodes at the macros (run 219)
+
+The kit's antenna rule counts a driver's or a diode's diffusion only on the layers at and above the
+one that joins it to the gate, and it sees the metal and gates inside the SRAMs. Sign-off's antenna
+item, `check_antennas`, sees a macro only through its LEF, so a net into or out of a macro can break
+the rule in the GDS while sign-off passes it. The layouts of releases 1.1 and 1.2 carry no diode at
+the macros' pins, and no strict reading of them was made in this repository's runs.
+
+The flow now puts an `sg13g2_antennanp` beside each macro input, outside the macro's halo, and beside
+each gate that a macro output drives (`flow/lib/diodes.tcl`), before global routing and again in the
+ECO stage for the nets that its buffers make. A second ECO round (`make eco_round`) repairs timing on
+the first round's own extraction. `make check-antenna-strict` reads the final GDS with a copy of the
+kit's antenna deck, made at run time, in which a diffusion counts only from the metal that joins it;
+it fails on any net over a limit, and `make check-antenna-strict-bad` (in CI) shows it failing on its
+case. Run 219 laid both levels out anew this way, stage by stage from an empty build folder
+(`runs/219-macro-pin-diodes.rst`):
+
+| item | claim_order level | release 1.1's level |
+|---|---|---|
+| diodes beside macro pins and macro-driven gates | 8,619 (and 327 from `repair_antennas`) | 8,219 (and 336) |
+| flow's own slack after the ECO round (kit's cell Liberty 0.1.4) | setup +0.057 ns, hold +0.022 ns | setup +0.034 ns, hold +0.046 ns |
+| `make check-antenna-strict` | passes: no net over a limit | fails: 3 nets at a ratio of 201 against 200, listed below |
+| sign-off (`signoff run ... --record`, from 13:13) | still running when this was written: lock, design, size, structure, equiv, grid, antenna, frozen, placement, LVS and crossings passed | still running when this was written: lock, design, size, structure, equiv, placement, crossings, antenna and power passed |
+| the project's other own checks | divider stage, commit compare, reset, scan flush, SRAM reset, clock trunk, routed floorplan and views passed; current density waits for sign-off's IR results | the same |
+
+Release 1.1's three nets over the limit, each at 201, are listed misses: the gates inside
+`data_xbar.bank[1].memory.macro` on one of its input nets, at Metal3; the input of
+`pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]`, whose net comes from a buffer some 200 um
+away, at Metal4; and the buffer of the port `ft_in_data[57]`, at Metal5, whose net has no driver
+inside the block. The first lies on a macro input's net, which the flow gives diodes, and its route's lower metal
+meets none of them (the net was not traced further); the second joins two standard cells, which the
+procedure does not cover; the third is a port's net, which the flow gives no diode. Each reads the
+same on the detailed routing stage's database, before both ECO rounds.
+
+The calls that add the diodes add more each time that legalization has put earlier ones more than
+25 um from their pins, which happens at the crowded edges of the data banks: each level holds more
+than two diodes for each macro input. This is a weakness of the procedure, listed here; it costs
+about 1% of the core's area.
+
+Its layouts, views and sign-off replace those of runs 118 and 217. The sections below, the targets
+table, the integration notes (but for their section Antennas), the supply maps and tables and the
+port timing give the figures of runs 118 and 217, made before the diodes, as they name them; they
+were not made again for run 219.
 
 ## Release 1.2
 
@@ -193,7 +238,8 @@ The test command that CI runs is
 which runs `signoff run signoff/quail_lsc.toml --only lock,design,bench,mutants,coverage` (coverage since the RTL freeze). The whole CI sequence
 is `.ci/run`: dependencies, the test programs against their generator, the test command, the four-state
 reset check, the claim_order level's function checks and reset check, the flow through global
-placement, the SRAM reset check, early sign-off and the floorplan check.
+placement, the SRAM reset check, early sign-off, the floorplan check, and the strict antenna check on
+its case, which must fail on the one unprotected gate alone.
 
 Other targets:
 
@@ -202,9 +248,9 @@ Other targets:
 | `make cases` | assembles the test programs and regenerates their expected results with the reference model |
 | `make model` | runs the Murphi models (28 runs, about 15 minutes on 4 threads; outside CI) |
 | `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
-| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database, fill and GDS streamed by KLayout |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_round`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database and its second round on the ECO's own extraction, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
-| `make checks` | the project's own checks (divider stage and commit compare proofs, reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, and the views read back against the final layout) on release 1.1, into `build/checks/` |
+| `make checks` | the project's own checks (divider stage and commit compare proofs, reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, the views read back against the final layout, and the strict antenna check) on release 1.1, into `build/checks/` |
 | `make checks LEVEL=claim_order` | the same checks on the claim_order level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
 | `make check-floorplan` | outline, utilization, macro places and orientations, pin sides, supply taps, layer settings and scan chains on the global placement (CI) |
 | `make check-floorplan-*-bad` | the floorplan check on a damaged input (outline, orientation, pins, utilization, layers, chain); each must fail |
@@ -212,13 +258,14 @@ Other targets:
 | `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
 | `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
 | `make claim-order-synth`, `make claim-order-place`, `make claim-order-final`, `make claim-order-views` | the flow's stages on the patched copy, saved under `build/claim_order/<stage>/`: synthesis, placement, the back end to fill and GDS, and the hand-off views |
-| `make claim-order-image` | the pictures of the level's routed layout, `doc/layout_routed.png` and `doc/layout_routed_detail.png` (run 217's are committed) |
+| `make claim-order-image` | the pictures of the level's routed layout, `doc/layout_routed.png` and `doc/layout_routed_detail.png` (run 219's are committed) |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
 | `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty, and the block's worst slack at the slow corner on both cell Liberty revisions |
 | `make check-views` | the hand-off views read back once and compared with the final database and GDS (also in `make checks`) |
 | `make check-compare-miter` | a SAT proof in Yosys that the commit compare equals the encoded compare for every input, in seconds (also in `make checks`); `make check-compare-miter-bad` must fail on a compare without the flip's check bits |
 | `make check-divider-stage` | a Yosys proof that the divider's stage with the overlapped digit selection equals the sequential selection for every input whose first digit is a single digit (also in `make checks`); `make check-divider-stage-bad` must fail on a stage with one selection limit changed |
+| `make check-antenna-strict` | the kit's antenna rule on the final GDS with a driver's or diode's diffusion counted only from the layer that joins it to the gate, and the macros' inner metal and gates seen, by a copy of the kit's deck made at run time (also in `make checks`; about 30 minutes on 4 threads); `make check-antenna-strict-bad` must fail on its case, an inverter whose input meets its driver only through Metal5 (in CI) |
 | `make compare-parasitics` | slow-corner setup with sign-off's Liberty on sign-off's parasitics, the ECO's and the hand-off SPEF, to hold the flow's extraction to sign-off's |
 
 `LEVEL=claim_order` takes every check, its failing variant, `power-maps`, `power-multiply`,
