@@ -133,9 +133,15 @@ Sign-off
 --------
 
 ``signoff run signoff/quail_lsc.toml --out build/signoff/quail_lsc -j 4 --record`` and the claim_order
-level's, side by side from 13:13. They had not ended when this record was written. By then the
-claim_order level had passed lock, design, size, structure, equiv, grid, antenna, frozen, placement,
-LVS and crossings, and release 1.1's level lock, design, size, structure, equiv, placement,
-crossings, antenna and power. The project's own checks but current density and the strict antenna
-check (divider stage, commit compare, reset, scan flush, SRAM reset, clock trunk, routed floorplan,
-views) passed at both levels.
+level's, side by side from 13:13, with 4 jobs each beside the strict checks. They had not ended at
+15:45, when this record was last written, and no verdict is given. By then no group had failed.
+The claim_order level had passed lock, design, size, structure, equiv, grid, antenna, frozen,
+placement, LVS, crossings, bench, power, parasitics, electrical, slack (57 of 57 items: setup and
+hold in every mode and corner), corners and IR. Release 1.1's level had passed lock, design, size,
+structure, equiv, placement, crossings, antenna, power, grid, LVS, parasitics, electrical, slack (57
+of 57), corners, bench, coverage, routing, DRC and IR. ``runs/signoff.csv`` is as before, since a
+``--record`` run writes it only at its end.
+
+Every own check but the strict antenna check passed at both levels: divider stage, commit compare,
+reset, scan flush, SRAM reset, clock trunk, routed floorplan, views, and current density on the
+sign-off runs' IR results.
