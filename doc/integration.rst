@@ -777,9 +777,9 @@ inner metal and gates seen. On run 219's layouts:
   input of ``pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]``, on a net between standard
   cells, at Metal4, and the buffer ``wire23098`` of the port ``ft_in_data[57]`` at Metal5.
 
-Run 219's sign-off runs of both levels had not ended when this section was written (15:45). No
-group had failed by then, and setup and hold had passed in every mode and corner at both levels; the
-README gives their state.
+Run 219's sign-off passed at release 1.1's level. At the claim_order level every group passed but
+routing, whose rules item stopped at its time-out on one tile and has to run again; the README gives
+the figures.
 
 The GDS of the block alone has no driver for a net that comes in at a port: such a net reads as
 unprotected on every layer. Inside the chip, the driver of an input counts from the layer on which

@@ -133,14 +133,17 @@ Sign-off
 --------
 
 ``signoff run signoff/quail_lsc.toml --out build/signoff/quail_lsc -j 4 --record`` and the claim_order
-level's, side by side from 13:13, with 4 jobs each beside the strict checks. They had not ended at
-15:45, when this record was last written, and no verdict is given. By then no group had failed.
-The claim_order level had passed lock, design, size, structure, equiv, grid, antenna, frozen,
-placement, LVS, crossings, bench, power, parasitics, electrical, slack (57 of 57 items: setup and
-hold in every mode and corner), corners and IR. Release 1.1's level had passed lock, design, size,
-structure, equiv, placement, crossings, antenna, power, grid, LVS, parasitics, electrical, slack (57
-of 57), corners, bench, coverage, routing, DRC and IR. ``runs/signoff.csv`` is as before, since a
-``--record`` run writes it only at its end.
+level's, side by side from 13:13, with 4 jobs each beside the strict checks. They ended at 15:55::
+
+   SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
+
+The claim_order level's routing item failed on a time-out: OpenROAD had not finished one tile of the
+rules check (tile 46) after 30 minutes, three times, while the machine also ran CI at a load of
+about 32. Its other five items passed, and the run gives no rule violation. The item has not been
+run again. Setup +0.211 and +0.219 ns (slow corner, maximum RC), hold +0.067 and +0.049 ns, power
+172.7 and 173.1 mW, at release 1.1's level and the claim_order level; ``runs/signoff.csv`` holds
+these figures now.
 
 Every own check but the strict antenna check passed at both levels: divider stage, commit compare,
 reset, scan flush, SRAM reset, clock trunk, routed floorplan, views, and current density on the

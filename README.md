@@ -42,7 +42,7 @@ case. Run 219 laid both levels out anew this way, stage by stage from an empty b
 | diodes beside macro pins and macro-driven gates | 8,619 (and 327 from `repair_antennas`) | 8,219 (and 336) |
 | flow's own slack after the ECO round (kit's cell Liberty 0.1.4) | setup +0.057 ns, hold +0.022 ns | setup +0.034 ns, hold +0.046 ns |
 | `make check-antenna-strict` | passes: no net over a limit | fails: 3 nets at a ratio of 201 against 200, listed below |
-| sign-off (`signoff run ... --record`, from 13:13) | not ended at 15:45, when this was written; lock, design, size, structure, equiv, grid, antenna, frozen, placement, LVS, crossings, bench, power, parasitics, electrical, slack (setup and hold in every mode and corner), corners and IR had passed, and none had failed | not ended at 15:45; lock, design, size, structure, equiv, placement, crossings, antenna, power, grid, LVS, parasitics, electrical, slack, corners, bench, coverage, routing, DRC and IR had passed, and none had failed |
+| sign-off (`signoff run ... -j 4 --record`, from 13:13 to 15:55) | `SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record`: routing's rules item stopped at its 90-minute time-out on one tile while the machine also ran CI, and found no violation in the tiles it finished; setup +0.219 ns, hold +0.049 ns, 173.1 mW | `SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; setup +0.211 ns, hold +0.067 ns, 172.7 mW |
 | the project's other own checks | all passed: divider stage, commit compare, reset, scan flush, SRAM reset, clock trunk, routed floorplan, views, and current density on sign-off's IR results | the same |
 
 Release 1.1's three nets over the limit, each at 201, are listed misses: the gates inside
@@ -59,8 +59,8 @@ The calls that add the diodes add more each time that legalization has put earli
 than two diodes for each macro input. This is a weakness of the procedure, listed here; it costs
 about 1% of the core's area.
 
-A verdict of run 219's sign-off is therefore not given here, and `runs/signoff.csv` still holds the
-figures of runs 118 and 217, which the `record` item of a later run would compare against. Its
+The claim_order level's routing item is open: it has to run again, on a machine not shared, before
+that level is signed off. `runs/signoff.csv` holds run 219's recorded figures for both levels. Its
 layouts, views and sign-off replace those of runs 118 and 217. The sections below, the targets
 table, the integration notes (but for their section Antennas), the supply maps and tables and the
 port timing give the figures of runs 118 and 217, made before the diodes, as they name them; they
