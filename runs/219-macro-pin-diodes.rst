@@ -139,9 +139,8 @@ level's, side by side from 13:13, with 4 jobs each beside the strict checks. The
    SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
 
 The claim_order level's routing item failed on a time-out: OpenROAD had not finished one tile of the
-rules check (tile 46) after 30 minutes, three times, while the machine also ran CI at a load of
-about 32. Its other five items passed, and the run gives no rule violation. The item has not been
-run again. Setup +0.211 and +0.219 ns (slow corner, maximum RC), hold +0.067 and +0.049 ns, power
+rules check (tile 46) after 30 minutes (the time-out with a patience of 3), while the machine also
+ran CI at a load of about 32. Its other five items passed. The item has not been run again. Setup +0.211 and +0.219 ns (slow corner, maximum RC), hold +0.067 and +0.049 ns, power
 172.7 and 173.1 mW, at release 1.1's level and the claim_order level; ``runs/signoff.csv`` holds
 these figures now.
 

@@ -42,7 +42,7 @@ case. Run 219 laid both levels out anew this way, stage by stage from an empty b
 | diodes beside macro pins and macro-driven gates | 8,619 (and 327 from `repair_antennas`) | 8,219 (and 336) |
 | flow's own slack after the ECO round (kit's cell Liberty 0.1.4) | setup +0.057 ns, hold +0.022 ns | setup +0.034 ns, hold +0.046 ns |
 | `make check-antenna-strict` | passes: no net over a limit | fails: 3 nets at a ratio of 201 against 200, listed below |
-| sign-off (`signoff run ... -j 4 --record`, from 13:13 to 15:55) | `SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record`: routing's rules item stopped at its 90-minute time-out on one tile while the machine also ran CI, and found no violation in the tiles it finished; setup +0.219 ns, hold +0.049 ns, 173.1 mW | `SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; setup +0.211 ns, hold +0.067 ns, 172.7 mW |
+| sign-off (`signoff run ... -j 4 --record`, from 13:13 to 15:55) | `SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record`: routing's rules item stopped at its 30-minute time-out (patience 3) on one tile while the machine also ran CI; setup +0.219 ns, hold +0.049 ns, 173.1 mW | `SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; setup +0.211 ns, hold +0.067 ns, 172.7 mW |
 | the project's other own checks | all passed: divider stage, commit compare, reset, scan flush, SRAM reset, clock trunk, routed floorplan, views, and current density on sign-off's IR results | the same |
 
 Release 1.1's three nets over the limit, each at 201, are listed misses: the gates inside
