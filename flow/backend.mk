@@ -11,13 +11,13 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(FLOW_DESIGN)
 FINAL := $(FLOW_DIR)/final/$(FLOW_DESIGN)
 VIEWS := $(FLOW_DIR)/views/$(FLOW_DESIGN)
 
-.PHONY: cts global_route detail_route eco eco_round final gds views signoff-run layout-routed-image
+.PHONY: cts global_route detail_route eco eco_round antenna_eco final gds views signoff-run layout-routed-image
 
 # Run a back-end script into a log, showing the script's own progress lines
 define backend_run
 	set -o pipefail; \
 	$(if $(3),export $(3);) $(OPENROAD) $(1) 2>&1 | tee $(2) | \
-	  { grep --line-buffered -E '^(clock|route|eco|finish|views|timing|check[a-z_]*):|ERROR' || true; } \
+	  { grep --line-buffered -E '^(clock|route|eco|antenna|finish|views|timing|check[a-z_]*):|ERROR' || true; } \
 	  || { echo "flow: $(1) failed, see $(2)"; tail -5 $(2); exit 1; }
 endef
 
@@ -26,7 +26,8 @@ $(eval $(call stage_inputs,global_route,$(BACKEND_COMMON) flow/lib/route.tcl flo
 $(eval $(call stage_inputs,detail_route,$(BACKEND_COMMON) flow/lib/detail_route.tcl $(FLOW_DIR)/global_route/$(FLOW_DESIGN).def $(FLOW_DIR)/global_route/$(FLOW_DESIGN).guide))
 $(eval $(call stage_inputs,eco,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl flow/lib/diodes.tcl $(FLOW_DIR)/detail_route/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,eco_round,$(BACKEND_COMMON) flow/$(FLOW_DESIGN)/eco.tcl flow/lib/diodes.tcl $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb $(FLOW_DIR)/eco/$(FLOW_DESIGN).spef))
-$(eval $(call stage_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,antenna_eco,$(BACKEND_COMMON) flow/lib/antenna_eco.tcl flow/lib/antennas.tcl flow/lib/diodes.tcl $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb))
+$(eval $(call stage_inputs,final,$(BACKEND_COMMON) flow/lib/finish.tcl flow/lib/stream.py $(FLOW_DIR)/antenna_eco/$(FLOW_DESIGN).odb))
 $(eval $(call stage_inputs,views,$(FLOW_COMMON) flow/lib/open.tcl flow/lib/views.tcl constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(FINAL).odb))
 
 # Clock tree and timing repair at both corners
@@ -67,6 +68,14 @@ eco_round: $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb
 $(FLOW_DIR)/eco_round/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco_round/inputs.sha256
 	@echo "flow: ECO round"
 	$(call backend_run,flow/$(FLOW_DESIGN)/eco.tcl,$(@D)/log,ECO_FROM=eco ECO_TO=eco_round)
+
+# Antenna repair on the ECO round's database, for the pins that the kit's rule reads at or near
+# its limit in the GDS
+antenna_eco: $(FLOW_DIR)/antenna_eco/$(FLOW_DESIGN).odb
+
+$(FLOW_DIR)/antenna_eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/antenna_eco/inputs.sha256
+	@echo "flow: antenna ECO"
+	$(call backend_run,flow/lib/antenna_eco.tcl,$(@D)/log)
 
 # Fill, final database and GDS streamed by KLayout
 final: $(FINAL).odb

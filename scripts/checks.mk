@@ -165,7 +165,7 @@ port-timing:
 # The three sessions differ in their parasitics alone, so that the flow's extraction can be held
 # to sign-off's.
 COMPARE_SIGNOFF ?= $(LEVEL_SIGNOFF)
-COMPARE_ECO_SPEF ?= $(LEVEL_DIR)/eco_round/quail_lsc_slow.spef
+COMPARE_ECO_SPEF ?= $(LEVEL_DIR)/antenna_eco/quail_lsc_slow.spef
 compare-parasitics:
 	mkdir -p $(CHECKS_DIR)/parasitics
 	set -o pipefail; for spef in $(COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(COMPARE_ECO_SPEF) \

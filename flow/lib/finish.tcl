@@ -4,7 +4,7 @@ source $::env(FLOW_SETUP)
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
 
-open_corner_stage eco_round
+open_corner_stage antenna_eco
 set final $::env(BUILD_DIR)/final
 
 # Fill the rows

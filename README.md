@@ -250,7 +250,7 @@ Other targets:
 | `make cases` | assembles the test programs and regenerates their expected results with the reference model |
 | `make model` | runs the Murphi models (28 runs, about 15 minutes on 4 threads; outside CI) |
 | `make synth`, `make floorplan`, `make place` | the front of the flow, each stage saved under `build/quail_lsc/<stage>/` |
-| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_round`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database and its second round on the ECO's own extraction, fill and GDS streamed by KLayout |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_round`, `make antenna_eco`, `make final`, `make gds` | the back end: clock tree and repair, routing, the ECO stage on the routed database and its second round on the ECO's own extraction, the antenna ECO for pins that the kit's rule reads near its limit, fill and GDS streamed by KLayout |
 | `make views` | the hand-off views in `build/quail_lsc/views/`: LEF abstract, netlist, SPEF, SDC per mode, Liberty per corner |
 | `make checks` | the project's own checks (divider stage and commit compare proofs, reset, scan flush, current density, SRAM reset, clock trunk, the floorplan check on the routed database, the views read back against the final layout, and the strict antenna check) on release 1.1, into `build/checks/` |
 | `make checks LEVEL=claim_order` | the same checks on the claim_order level (also `make checks-claim-order`), into `build/checks/claim_order/`; see below |
