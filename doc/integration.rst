@@ -17,11 +17,11 @@ end with its figure.
 
 
 Run 219 laid both levels out anew with an antenna diode beside each macro input and beside each gate
-that a macro output drives, and with a second ECO round. Its layouts, views and sign-off replace
-those of runs 118 and 217 for both levels; section Antennas at the end gives its figures. The
-figures in the other sections come from runs 118 and 217 as they name, and the diodes and the round
-moved cells and routes: they stand for the layouts before the diodes, and run 219's sign-off figures
-are in the README.
+that a macro output drives, and with a second ECO round; run 220 added an antenna ECO on run 219's
+routed databases. Run 220's layouts, views and sign-off replace those of runs 118, 217 and 219 for
+both levels; section Antennas at the end gives its figures. The figures in the other sections come
+from runs 118 and 217 as they name, and the diodes and the rounds moved cells and routes: they stand
+for the layouts before the diodes, and run 220's sign-off figures are in the README.
 
 
 Placing the block
@@ -761,26 +761,32 @@ port has positive slack against its budget at every corner.
 Antennas
 ========
 
-Run 219's layouts carry an ``sg13g2_antennanp`` beside each macro input, just outside the macro's
+Run 220's layouts carry an ``sg13g2_antennanp`` beside each macro input, just outside the macro's
 10 um halo, and beside each gate that a macro output drives: 8,219 such diodes at release 1.1's level
-and 8,619 at the claim_order level, besides the 336 and 327 that ``repair_antennas`` placed. They
-are cells of the netlist view and of the GDS like any other. Sign-off's antenna item,
-``check_antennas`` on the routed wires, passed at both levels.
+and 8,619 at the claim_order level (run 219), besides the 336 and 327 that ``repair_antennas``
+placed. Run 220's antenna ECO added 20 diodes (``antenna_diode_*``) and one buffer at a macro input
+(``antenna_input_0``) at release 1.1's level, and 19 diodes at the claim_order level, for the pins
+that the kit's rule read at 95% of its limit or above. They are cells of the netlist view and of the
+GDS like any other. Sign-off's antenna item, ``check_antennas`` on the routed wires, passed at both
+levels.
 
 ``make check-antenna-strict`` reads each level's final GDS by the kit's antenna rule with a driver's
 or diode's diffusion counted only from the metal that joins it to the gate, and with the macros'
-inner metal and gates seen. On run 219's layouts:
+inner metal and gates seen. On run 220's layouts:
 
-- claim_order level, the netlist that ships: no net over a limit.
-- release 1.1's level: three nets at a ratio of 201 against the limit of 200, listed misses. The
-  gates inside ``data_xbar.bank[1].memory.macro`` on one of its input nets break it at Metal3, the
-  input of ``pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]``, on a net between standard
-  cells, at Metal4, and the buffer ``wire23098`` of the port ``ft_in_data[57]`` at Metal5.
+- claim_order level, the netlist that ships: no net at or over a limit.
+- release 1.1's level: no net at or over a limit. Run 219's three nets at 201 (the gates inside
+  ``data_xbar.bank[1].memory.macro`` on one of its inputs, which the antenna ECO read as
+  ``A_BIST_ADDR[4]`` at 200.9, the only macro input at 95% of the limit or above in its first
+  read; the input of
+  ``pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]`` and the buffer ``wire23098`` of the
+  port ``ft_in_data[57]``) were repaired by the antenna ECO: a buffer at the macro's pin and a
+  diode beside each of the two gates.
 
-Run 219's sign-off passed at release 1.1's level. At the claim_order level every group passed but
-routing, whose rules item stopped at its time-out on one tile and has to run again; the README gives
-the figures.
+Run 220's sign-off passed at both levels (``SIGNOFF PASS quail_lsc_claim_order: 30 passed`` and
+``SIGNOFF PASS quail_lsc: 29 passed``); the README gives the figures.
 
 The GDS of the block alone has no driver for a net that comes in at a port: such a net reads as
-unprotected on every layer. Inside the chip, the driver of an input counts from the layer on which
-the chip's route meets the block's pin.
+unprotected on every layer, and the antenna ECO gave the port buffers whose gates read at 95% of the
+limit a diode (``ft_in_data[57]`` and ``ft_in_data[58]`` among them). Inside the chip, the driver of
+an input counts from the layer on which the chip's route meets the block's pin.

@@ -86,10 +86,14 @@ run   what                            reached     WNS ns   TNS ns    hold ns  ov
 218   release 1.2, claim order        sign-off    +0.129   0.000     +0.057   0        0     1,116,518
 219   macro diodes, 1.1 level         ECO round   +0.034   0.000     +0.046   0        0     1,107,365
 219   macro diodes, claim order       ECO round   +0.057   0.000     +0.022   0        0     1,116,518
+220   antenna ECO, 1.1 level          antenna ECO +0.034   0.000     +0.046   --       0     1,107,365
+220   antenna ECO, claim order        antenna ECO +0.060   0.000     +0.022   --       0     1,116,518
 ===== =============================== =========== ======== ========= ======== ======== ===== ============
 
 Run 219's figures are its ECO round's own extraction, setup at the slow corner on the kit's
-cell Liberty 0.1.4 and hold at the fast corner, with the router's count after the round. Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
+cell Liberty 0.1.4 and hold at the fast corner, with the router's count after the round. Run 220's
+are its antenna ECO stage's own extraction, read the same way; that stage's log keeps no overflow
+figure of its global routing. Run 103's count is the router's after its fifth iteration, in a trial that was stopped. Run
 116 was stopped after the clock tree, and its figures are that stage's own at the slow corner.
 Runs 116 and 117 ran an RTL change that was not merged as it stood (commit 4195d04). Run
 117's sign-off was stopped after its slack and electrical checks, so its hold figure (*) is the
@@ -157,3 +161,4 @@ Records:
 - ``217-claim-order-mended-run.rst``
 - ``218-both-levels-in-one-piece.rst``
 - ``219-macro-pin-diodes.rst``
+- ``220-antenna-eco.rst``

@@ -9,9 +9,9 @@ changes only when both copies agree. A mismatch replays the pair, and the third 
 a 32-bit AHB-Lite slave on the fabric clock, memory BIST and a 144-bit feed-through stream. It is
 hardened flat in IHP SG13G2 at 138 MHz (7.25 ns).
 
-![Routed layout, run 219](doc/layout_routed.png)
+![Routed layout, run 220](doc/layout_routed.png)
 
-The picture is the routed layout of run 219, the claim_order level (`make claim-order-image`):
+The picture is the routed layout of run 220, the claim_order level (`make claim-order-image`):
 standard cells, the 16 macros, the TopMetal1 supply straps and the signal routes on Metal2 to Metal5.
 Pipeline 0 fills the west third and pipeline 1 the east third with their register-file columns, the
 code banks stand at the north and south corners, and the four data banks in the centre column.
@@ -20,7 +20,7 @@ and the TopMetal1 straps hidden, at a scale where single cells and routes can be
 supply maps are in `doc/power_*.png` (release 1.1, run 118) and `doc/claim_order/` (the claim_order
 level, run 217).
 
-## Antenna diodes at the macros (run 219)
+## Antennas (runs 219 and 220)
 
 The kit's antenna rule counts a driver's or a diode's diffusion only on the layers at and above the
 one that joins it to the gate, and it sees the metal and gates inside the SRAMs. Sign-off's antenna
@@ -28,43 +28,57 @@ item, `check_antennas`, sees a macro only through its LEF, so a net into or out 
 the rule in the GDS while sign-off passes it. The layouts of releases 1.1 and 1.2 carry no diode at
 the macros' pins, and no strict reading of them was made in this repository's runs.
 
-The flow now puts an `sg13g2_antennanp` beside each macro input, outside the macro's halo, and beside
-each gate that a macro output drives (`flow/lib/diodes.tcl`), before global routing and again in the
-ECO stage for the nets that its buffers make. A second ECO round (`make eco_round`) repairs timing on
-the first round's own extraction. `make check-antenna-strict` reads the final GDS with a copy of the
-kit's antenna deck, made at run time, in which a diffusion counts only from the metal that joins it;
-it fails on any net over a limit, and `make check-antenna-strict-bad` (in CI) shows it failing on its
-case. Run 219 laid both levels out anew this way, stage by stage from an empty build folder
-(`runs/219-macro-pin-diodes.rst`):
+`make check-antenna-strict` reads a level's final GDS with a copy of the kit's antenna deck, made at
+run time, in which a diffusion counts only from the metal that joins it; it fails on any net at or
+over a limit, and `make check-antenna-strict-bad` (in CI) shows it failing on its case. Two steps of
+the flow answer it:
+
+- Diodes at the macros' pins (run 219, `runs/219-macro-pin-diodes.rst`): an `sg13g2_antennanp`
+  beside each macro input, outside the macro's halo, and beside each gate that a macro output drives
+  (`flow/lib/diodes.tcl`), before global routing and again in the ECO stage for the nets that its
+  buffers make; a second ECO round (`make eco_round`) repairs timing on the first round's own
+  extraction. Run 219's strict check then found three nets of release 1.1's level at a ratio of
+  201 against 200, and none at the claim_order level.
+- The antenna ECO (run 220, `runs/220-antenna-eco.rst`): `make antenna_eco`, between the ECO round
+  and fill, reads each input pin's ratio as the kit's rule does from `check_antennas -verbose -net`
+  (the cumulative ratio at the highest layer that no diffusion joins, with the SRAM's own wire of a
+  macro input added from the pin's `ANTENNAMAXAREACAR`), and repairs every pin at 95% of a limit or
+  above: a buffer at a macro input's pin, a diode beside any other gate. It routes the changed nets
+  again and reads once more, up to three rounds. `check_antennas` read run 219's three nets at 199.79,
+  199.85 and (without the SRAM's wire) 140.6, so that it passed them; `repair_antennas` ignores its
+  ratio margin on routed nets.
+
+Run 220 took both levels from run 219's ECO round through the antenna ECO, fill, GDS, views, the
+strict check and sign-off:
 
 | item | claim_order level | release 1.1's level |
 |---|---|---|
-| diodes beside macro pins and macro-driven gates | 8,619 (and 327 from `repair_antennas`) | 8,219 (and 336) |
-| flow's own slack after the ECO round (kit's cell Liberty 0.1.4) | setup +0.057 ns, hold +0.022 ns | setup +0.034 ns, hold +0.046 ns |
-| `make check-antenna-strict` | passes: no net over a limit | fails: 3 nets at a ratio of 201 against 200, listed below |
-| sign-off (`signoff run ... -j 4 --record`, from 13:13 to 15:55) | `SIGNOFF FAIL quail_lsc_claim_order (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record`: routing's rules item stopped at its 30-minute time-out (patience 3) on one tile while the machine also ran CI; setup +0.219 ns, hold +0.049 ns, 173.1 mW | `SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; setup +0.211 ns, hold +0.067 ns, 172.7 mW |
+| diodes beside macro pins and macro-driven gates (run 219) | 8,619 (and 327 from `repair_antennas`) | 8,219 (and 336) |
+| pins that the antenna ECO repaired (run 220) | 19, each with a diode | 21: 20 with a diode, one macro input (`data_xbar.bank[1].memory.macro/A_BIST_ADDR[4]`) with a buffer at its pin |
+| flow's own slack after the antenna ECO (kit's cell Liberty 0.1.4) | setup +0.060 ns, hold +0.022 ns | setup +0.034 ns, hold +0.046 ns |
+| `make check-antenna-strict` | passes: no net at or over a limit | passes: no net at or over a limit |
+| sign-off (`signoff run ... -j 4 --record`) | `SIGNOFF PASS quail_lsc_claim_order: 30 passed; not applicable: rebuilt, levels, faults, record`, from 18:35 to 20:52; setup +0.219 ns, hold +0.049 ns, 173.1 mW | `SIGNOFF PASS quail_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, from 18:57 to 21:04; setup +0.211 ns, hold +0.067 ns, 172.7 mW |
 | the project's other own checks | all passed: divider stage, commit compare, reset, scan flush, SRAM reset, clock trunk, routed floorplan, views, and current density on sign-off's IR results | the same |
 
-Release 1.1's three nets over the limit, each at 201, are listed misses: the gates inside
-`data_xbar.bank[1].memory.macro` on one of its input nets, at Metal3; the input of
-`pipe[1].pipeline.regfile.rs1_data_bank.bist_rdata_a[9]`, whose net comes from a buffer some 200 um
-away, at Metal4; and the buffer of the port `ft_in_data[57]`, at Metal5, whose net has no driver
-inside the block. The first lies on a macro input's net, which the flow gives diodes, and its route's lower metal
-meets none of them (the net was not traced further); the second joins two standard cells, which the
-procedure does not cover; the third is a port's net, which the flow gives no diode. Each reads the
-same on the detailed routing stage's database, before both ECO rounds.
+The strict reading finds no net at or over a limit at either level, so the three nets of release
+1.1's level that run 219 listed as misses at 201 no longer break the rule.
 
-The calls that add the diodes add more each time that legalization has put earlier ones more than
-25 um from their pins, which happens at the crowded edges of the data banks: each level holds more
-than two diodes for each macro input. This is a weakness of the procedure, listed here; it costs
-about 1% of the core's area.
+The calls that add the diodes at the macros' pins add more each time that legalization has put
+earlier ones more than 25 um from their pins, which happens at the crowded edges of the data banks:
+each level holds more than two diodes for each macro input. This is a weakness of the procedure,
+listed here; it costs about 1% of the core's area. The antenna ECO reads only the nets whose routed
+length could bring a pin to 85% of a limit, and it takes `check_antennas`'s figures, which read 0.2
+to 0.5% under the GDS's for run 219's three nets, with a margin of 5%: the strict check on the GDS
+is what judges the result. Run 220 started from run 219's build folder, whose stage hashes run 219
+had set by hand, and the antenna ECO's recorded input hash was set by hand after a format string of
+a path that did not run was mended (`runs/220-antenna-eco.rst`); no `make signoff` from a clean
+checkout of these files has been run.
 
-The claim_order level's routing item is open: it has to run again, on a machine not shared, before
-that level is signed off. `runs/signoff.csv` holds run 219's recorded figures for both levels. Its
-layouts, views and sign-off replace those of runs 118 and 217. The sections below, the targets
-table, the integration notes (but for their section Antennas), the supply maps and tables and the
-port timing give the figures of runs 118 and 217, made before the diodes, as they name them; they
-were not made again for run 219.
+`runs/signoff.csv` holds run 220's recorded figures for both levels. Its layouts, views and sign-off
+replace those of runs 118, 217 and 219. The sections below, the targets table, the integration notes
+(but for their section Antennas), the supply maps and tables and the port timing give the figures of
+runs 118 and 217, made before the diodes, as they name them; they were not made again for runs 219
+and 220.
 
 ## Release 1.2
 
@@ -260,7 +274,7 @@ Other targets:
 | `make test-claim-order` | lock, design, bench, mutants and coverage on the claim_order level's patched copy (CI) |
 | `make claim-order-rtl` | the patched copy of the RTL and bench in `build/claim_order/` |
 | `make claim-order-synth`, `make claim-order-place`, `make claim-order-final`, `make claim-order-views` | the flow's stages on the patched copy, saved under `build/claim_order/<stage>/`: synthesis, placement, the back end to fill and GDS, and the hand-off views |
-| `make claim-order-image` | the pictures of the level's routed layout, `doc/layout_routed.png` and `doc/layout_routed_detail.png` (run 219's are committed) |
+| `make claim-order-image` | the pictures of the level's routed layout, `doc/layout_routed.png` and `doc/layout_routed_detail.png` (run 220's are committed) |
 | `make power-maps RUN=<run>` | current-density and static-drop maps per rail in `doc/`, with the tables of drop, current per tap and TopVia2 cuts, from a sign-off run's power and IR results |
 | `make power-multiply` | sign-off's power and IR checks on the peak workload's multiply-and-load window, into `build/signoff/multiply/` |
 | `make port-timing RUN=<run>` | `doc/port_timing.rst`: clock arrival at the port registers and worst slack per interface at each corner, on sign-off's parasitics and Liberty, and the block's worst slack at the slow corner on both cell Liberty revisions |
